@@ -1,0 +1,48 @@
+{
+  "top": "mcfi",
+  "files": [
+    "rtl/mcfi_sync2.sv",
+    "rtl/mcfi_reset_sync.sv",
+    "rtl/mcfi_pulse_sync.sv",
+    "rtl/mcfi_handshake_sync.sv",
+    "rtl/mcfi_clock_gate.sv",
+    "rtl/mcfi_async_fifo.sv",
+    "rtl/mcfi_sram_2p_512x32.sv",
+    "rtl/mcfi_sram_1p_512x64.sv",
+    "rtl/mcfi_clock_test_mux.sv",
+    "rtl/mcfi_clock_mux.sv",
+    "rtl/mcfi_clocks.sv",
+    "rtl/mcfi_scan_out.sv",
+    "rtl/mcfi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "proc_clk_120", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "proc_clk_100", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "pix_clk_120", "period_ns": 14.064, "target_ns": 14.064},
+    {"port": "pix_clk_100", "period_ns": 16.877, "target_ns": 16.877},
+    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "proc_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "pix_rst_n", "active": "low", "sync": false},
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mcfi_tb",
+    "files": ["tb/mcfi_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mcfi_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mcfi_func_120.sdc"]},
+  "goal": {"figure": "bench_mpix_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

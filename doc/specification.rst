@@ -1,0 +1,508 @@
+Fernbird-MCFI specification
+===========================
+
+Fernbird-MCFI (level ``mcfi``) is the motion-compensated frame
+interpolator of a 120 Hz TV scaler. It takes one motion vector per 8x8
+output block from a 64-bit stream, reads the previous and next film frames
+over a 128-bit AXI4 read port, interpolates both predictions at quarter-pel
+precision, blends them and sends the output frame in raster order as
+YCbCr 4:2:2 pixel pairs. This document is the reference for the RTL, the
+reference model in ``model/`` and the testbench. Port-level behaviour is
+collected in the interface document (:doc:`interface`).
+
+Frame geometry
+--------------
+
+A frame is ``B`` blocks wide and ``H`` strips tall. A block is 8x8 pixels
+and a strip is 8 lines, so a frame is ``8B`` pixels by ``8H`` lines. The
+production frame is 1366x768, padded to ``B = 171`` (1368 pixels) and
+``H = 96``. ``B`` is at most 192 and ``H`` at most 128.
+
+A pixel is 16 bits: luma in bits 7:0 and chroma in bits 15:8. Chroma is
+Cb at even columns and Cr at odd columns. The blank pixel is ``0x8010``.
+
+Film frames are stored in four frame buffers. Film frame ``f`` starts at
+byte address ``FB_BASE + (f mod 4) * FB_SIZE``. Pixel ``(x, y)`` of a
+frame buffer is the little-endian 16-bit word at byte offset
+``y * FB_STRIDE + 2x``. ``FB_BASE`` and ``FB_SIZE`` are multiples of 4096
+and ``FB_STRIDE`` is a multiple of 32 of at least ``32 * ceil(8B / 16)``.
+
+Data flow
+---------
+
+Each output frame is produced as strips of eight lines, and each strip as
+blocks from left to right. Vectors arrive in the same order, ``B * H``
+vectors after each start-of-frame packet.
+
+#. The stream input accepts packets on fab_clk and passes the beats
+   through an asynchronous FIFO to proc_clk, where the packet parser
+   decodes them.
+#. The cadence detector takes the statistics packets and gives the lock
+   confidence.
+#. At each frame start the phase scheduler gives the frame its source
+   pair, its phase and its gain.
+#. The fetch engine scales each vector, finds the two reference windows,
+   checks their tiles against the window cache four blocks ahead of issue,
+   requests the missing tiles over AXI and reads each window when all of
+   its tiles are resident.
+#. The aligner holds the window rows and feeds each interpolation lane a
+   4x4 neighbourhood of each frame every cycle.
+#. Each lane interpolates the previous and next luma and chroma of one
+   output pixel a cycle. The blender combines the two predictions.
+#. The strip writer packs eight pixels of one block row into an element
+   and writes it into the strip buffer in place.
+#. The strip reader reads the strip in raster order into the pixel FIFO.
+   The video output sends one pixel pair a pix_clk cycle.
+
+Packets
+-------
+
+Every packet starts with a header beat. The packet type is in bits 63:56
+of the header and fixes the packet's length. The last beat of every
+packet has ``s_last`` set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Beats
+     - Header fields
+     - Payload beat
+   * - Start of frame
+     - 0x01
+     - 1
+     - none
+     - none
+   * - Configuration
+     - 0x02
+     - 2
+     - register index in bits 55:48
+     - write data in bits 31:0
+   * - Statistics
+     - 0x03
+     - 2
+     - none
+     - ``diff_same`` in bits 23:0, ``diff_adj`` in bits 47:24
+   * - Vector
+     - 0x04
+     - 2
+     - none
+     - ``mvx`` in bits 11:0, ``mvy`` in bits 23:12, ``vconf`` in bits 27:24
+
+Unused bits are ignored. ``mvx`` and ``mvy`` are two's complement in
+quarter pixels and give the motion from the previous film frame to the
+next. ``vconf`` (0 to 15) is the motion estimator's confidence in the
+vector.
+
+A packet is malformed when its type is unknown, when ``s_last`` is set
+before its last beat, or when ``s_last`` is clear on its last beat. The
+parser then drops beats up to and including the next beat with ``s_last``
+set, and then drops vector packets until a start-of-frame packet.
+Configuration and statistics packets are taken in that state, so a frame's
+configuration can be sent ahead of its start-of-frame packet. The parser
+starts in the same dropping state after a reset of proc_clk or fab_clk,
+and enters the vector-dropping state when a frame is abandoned. Vector
+packets beyond the ``B * H`` of a frame are dropped.
+
+A start-of-frame packet is held by the parser until a frame start event
+(see Pixel output) has occurred since the last frame started. Packets
+behind it wait in the stream FIFO, so ``s_ready`` can stay low for up to
+a frame time. At most 24 vector packets are accepted at ``s_data`` ahead
+of the block that the hit check is working on.
+
+Register map
+------------
+
+Registers are written only by configuration packets. A write to an index
+that is not listed is ignored. The proc_clk units sample their registers
+when a frame starts, so a write during a frame takes effect from the next
+frame. The raster registers are passed to pix_clk by a handshake after
+each write, and the video output loads them when its raster wraps to line
+0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Use
+   * - 0x00
+     - FRAME_BLOCKS
+     - 7:0
+     - 171
+     - ``B``, blocks a line
+   * - 0x01
+     - FRAME_STRIPS
+     - 6:0
+     - 96
+     - ``H``, strips a frame
+   * - 0x02
+     - FB_BASE
+     - 31:12
+     - 0
+     - frame buffer 0 address
+   * - 0x03
+     - FB_SIZE
+     - 31:12
+     - 0x00203
+     - frame buffer size in 4 KB
+   * - 0x04
+     - FB_STRIDE
+     - 15:5
+     - 86
+     - line stride in 32-byte units
+   * - 0x05
+     - GAIN
+     - 8:0
+     - 256
+     - frame-level gain at full lock, 256 is 1.0
+   * - 0x06
+     - BLEND_MODE
+     - 0
+     - 0
+     - fallback: 0 repeat of the nearer frame, 1 linear blend
+   * - 0x07
+     - CADENCE_THRESHOLD
+     - 23:0
+     - 0x000400
+     - field difference below which a field is a repeat
+   * - 0x10
+     - H_ACTIVE
+     - 10:0
+     - 683
+     - active pixel pairs a line
+   * - 0x11
+     - H_TOTAL
+     - 10:0
+     - 750
+     - pixel pairs a line
+   * - 0x12
+     - H_SYNC_START
+     - 10:0
+     - 700
+     - first pair with HS
+   * - 0x13
+     - H_SYNC_END
+     - 10:0
+     - 720
+     - first pair after HS
+   * - 0x14
+     - V_ACTIVE
+     - 10:0
+     - 768
+     - active lines
+   * - 0x15
+     - V_TOTAL
+     - 10:0
+     - 790
+     - lines a frame
+   * - 0x16
+     - V_SYNC_START
+     - 10:0
+     - 772
+     - first line with VS
+   * - 0x17
+     - V_SYNC_END
+     - 10:0
+     - 776
+     - first line after VS
+
+FB_BASE, FB_SIZE and FB_STRIDE hold address bits, so the written word is
+used as ``data[31:12]``, ``data[31:12]`` and ``data[15:5]``. The other
+registers use the written word's low bits.
+
+Cadence detector
+----------------
+
+The rate follows the synchronized ``region_sel``: 0 is a 60 Hz region
+(3:2 pulldown, 120 Hz output, period ``P = 5``) and 1 a 50 Hz region (2:2
+pulldown, 100 Hz output, ``P = 2``). For each statistics packet the
+detector takes ``low = diff_same < CADENCE_THRESHOLD`` for 3:2 and
+``low = diff_adj < CADENCE_THRESHOLD`` for 2:2.
+
+The detector keeps a field counter ``c`` (0 to ``P - 1``), the expected
+position ``pos`` of the low field and a match count ``count`` (0 to 16).
+For each field, in this order:
+
+#. If ``low`` and ``c == pos``, ``count = min(count + 1, 16)``.
+#. If ``low`` and ``c != pos``, ``pos = c`` and ``count = 0``.
+#. If not ``low`` and ``c == pos``, ``count = 0``.
+#. ``c = (c + 1) mod P``.
+
+The lock confidence is ``conf = count``. A change of region clears ``c``,
+``pos`` and ``count``, as does a proc_clk reset.
+
+Phase scheduler
+---------------
+
+The scheduler keeps the output phase ``k`` (0 to ``D - 1``) and the film
+frame ``p``, where ``D`` is 5 at 120 Hz and 4 at 100 Hz. When a frame
+starts it gives the frame:
+
+- previous frame buffer address ``FB_BASE + (p mod 4) * FB_SIZE`` and next
+  ``FB_BASE + ((p + 1) mod 4) * FB_SIZE``;
+- phase ``ph = PHASE[D][k]`` in 1/256, from 0, 51, 102, 154, 205 for
+  ``D = 5`` and 0, 64, 128, 192 for ``D = 4``;
+- gain ``g = (conf * GAIN) >> 4``, 0 to 256.
+
+It then sets ``k = k + 1`` and, where ``k`` reaches ``D``, ``k = 0`` and
+``p = p + 1``. A change of region sets ``k = 0``. A proc_clk reset clears
+``k`` and ``p``.
+
+Vectors and windows
+-------------------
+
+For the block in strip ``by`` and column ``bx``, with ``mv`` one
+component of its vector, the fetch engine computes, per component and with
+arithmetic shifts that round toward minus infinity:
+
+- scaled vector ``sv = (mv * g + 128) >> 8``;
+- previous displacement ``dp = (sv * ph + 128) >> 8``;
+- offsets ``off_prev = -dp`` and ``off_next = sv - dp``, in quarter
+  pixels.
+
+For each frame, with ``off`` that frame's offset, the integer part is
+``off >> 2`` and the fraction ``f = off & 3``. The window is 11x11
+pixels. Its top-left pixel is
+
+- ``wx = clamp(8 * bx + (offx >> 2) - 1, 0, 8B - 11)``,
+- ``wy = clamp(8 * by + (offy >> 2) - 1, 0, 8H - 11)``.
+
+Clamping moves the whole window and keeps the fraction, so that no pixel
+outside the frame is read. Window pixel ``(i, j)`` (column ``i``, row
+``j``, both 0 to 10) is frame pixel ``(wx + i, wy + j)``.
+
+Interpolation
+-------------
+
+Each output pixel ``(x, y)`` of a block (0 to 7) is interpolated from the
+4x4 neighbourhood of window columns ``x`` to ``x + 3`` and rows ``y`` to
+``y + 3``, once for the previous frame and once for the next.
+
+Luma uses these 4-tap filters, horizontally with ``fx`` and then
+vertically with ``fy``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fraction
+     - Taps
+   * - 0
+     - 0, 64, 0, 0
+   * - 1
+     - -4, 54, 16, -2
+   * - 2
+     - -4, 36, 36, -4
+   * - 3
+     - -2, 16, 54, -4
+
+With ``Y(i, j)`` the luma of window pixel ``(i, j)``:
+
+- ``h[r] = sum over t of tap[fx][t] * Y(x + t, y + r)`` for rows
+  ``r = 0..3``;
+- ``v = sum over r of tap[fy][r] * h[r]``;
+- luma ``= clamp((v + 2048) >> 12, 0, 255)``.
+
+Chroma uses 2-tap bilinear filters between the two nearest samples of the
+output pixel's own chroma kind. The output pixel needs Cb when ``x`` is
+even and Cr when ``x`` is odd. Of window columns ``x + 1`` and ``x``, the
+first whose absolute column ``wx + column`` has the parity of ``x`` is
+``c0``. Then ``q = 4 * (x + 1 - c0) + fx`` (0 to 7) and, with ``C(i, j)``
+the chroma of window pixel ``(i, j)``:
+
+- ``hc[r] = (8 - q) * C(c0, y + r) + q * C(c0 + 2, y + r)`` for
+  ``r = 1, 2``;
+- ``vc = (4 - fy) * hc[1] + fy * hc[2]``;
+- chroma ``= (vc + 16) >> 5``.
+
+Every coefficient is a constant multiplier built as a canonic
+signed-digit shift-add, as in the reference document on canonic
+signed-digit recoding, section on minimal representations. A multiplier
+whose coefficient depends on the fraction is a multiplexer of such
+constant products.
+
+Blending
+--------
+
+The blender combines the previous prediction ``(Py, Pc)`` and the next
+``(Ny, Nc)`` of each output pixel. The frame's phase weight is
+``wp = (ph + 2) >> 2`` (0 to 64) and its nearer-frame weight is
+``wn = 64`` if ``wp >= 32`` and 0 otherwise. Per pixel:
+
+- difference ``d = |Py - Ny|``;
+- reliability ``rel = min(vconf + 1, 16 - min(16, d >> 3))``;
+- motion-compensated weight ``wm = (rel * wp + (16 - rel) * wn + 8) >> 4``;
+- fallback weight ``wf = wp`` with BLEND_MODE 1 and ``wf = wn`` with 0;
+- weight ``w = (g * wm + (256 - g) * wf + 128) >> 8``;
+- luma ``= (Py * (64 - w) + Ny * w + 32) >> 6``, chroma alike from
+  ``Pc`` and ``Nc``.
+
+At ``g = 0`` the vectors are scaled to zero, so the fetch is co-located,
+and the output is the fallback: a repeat of the nearer frame or a linear
+blend.
+
+Window cache
+------------
+
+Frames are cached as tiles of 16x2 pixels. Tile ``(tx, ty)`` covers
+columns ``16 tx`` to ``16 tx + 15`` and rows ``2 ty`` and ``2 ty + 1``.
+Each frame has 64 tile entries, direct-mapped by tile position to entry
+``8 * (ty mod 8) + (tx mod 8)``. A window spans two tile columns and six
+tile rows. Its tiles map to distinct entries.
+
+Each frame owns two RM_IHPSG13_2P_512x32_c2_bm_bist macros. Within a tile
+row, pixel pair ``q`` (pixels ``2q`` and ``2q + 1``, ``q`` 0 to 7) is held
+by macro ``q mod 2`` at word address ``entry * 8 + row * 4 + (q >> 1)``.
+Port A writes fills and port B reads windows.
+
+An entry is empty, filling or resident, and holds its tile's position and
+a pin count. The hit check takes the next vector from the vector queue
+and, in one cycle, compares the 12 tiles of each window with their
+entries:
+
+- A tile whose entry holds it is pinned (its pin count is raised).
+- A tile whose entry holds another tile with a pin count of 0, or is
+  empty, is allocated: the entry takes the new tile, becomes filling and
+  is pinned, and the tile is requested.
+- If any tile's entry holds another tile that is pinned, nothing changes
+  and the check is repeated next cycle.
+
+A block issues when every tile of both windows is resident. Issue reads
+the windows, 11 rows of three reads for each frame, both frames at once.
+A row read starts at the even column ``wx & ~1`` and returns pixels
+``4r`` to ``4r + 3`` of the row on read ``r``. When its last read is made
+the block unpins its tiles. A pinned tile is never replaced, and at most
+four checked blocks wait for issue.
+
+Each tile is requested as two AXI reads of two beats, one for each row,
+alternating between the previous and the next frame. Each read takes a
+free ID from 0 to 15, which it holds until its last beat has been
+written. Beat ``b`` of a tile row holds pairs ``4b`` to ``4b + 3``. An
+entry becomes resident when its four beats are written. Beats of different
+IDs can interleave in any order. The read response is not checked, and
+each beat is written as received.
+
+Strip buffer
+------------
+
+The strip buffer holds one strip of ``N = 8B`` elements. An element is
+one block row of eight pixels, 128 bits, with pixel ``i`` in bits
+``16i + 15`` to ``16i``. It is built from six
+RM_IHPSG13_1P_512x64_c2_bm_bist macros as three banks of 128 bits. Slot
+``s`` is in bank ``s >> 9`` at address ``s mod 512``.
+
+The writer produces the elements of strip ``n`` in block order, element
+``i = 8 * column + row``, and the reader takes them in raster order,
+element ``k = B * row + column``. Element ``i`` of strip ``n`` is written
+to slot ``i * 8^n mod (N - 1)``, where the strip count ``n`` restarts at
+0 with each frame, and element ``N - 1`` always to slot ``N - 1``. The
+reader of strip ``n`` takes raster element ``k`` from slot
+``k * 8^(n+1) mod (N - 1)`` (slot ``N - 1`` for ``k = N - 1``), which
+holds write element ``8k mod (N - 1)``. The writer of strip ``n + 1``
+writes its element ``i`` into the slot from which the reader has just
+taken raster element ``i`` of strip ``n``. Writer and reader each keep a
+stride and a modular accumulator.
+
+The writer writes element ``i`` of strip 0 at any time. Element ``i`` of
+a later strip waits until the reader has taken element ``i`` of the
+strip before. The reader takes raster element ``k`` of a strip once the
+writer has written write element ``8k mod (N - 1)`` of it.
+
+Pixel output
+------------
+
+The reader sends each element through the pixel FIFO with its frame
+parity, line (0 to 1023) and element (0 to ``B - 1``). The video output
+runs its raster from the timing registers and sends one pixel pair each
+pix_clk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ``pix_de``
+     - 1 for ``h < H_ACTIVE`` and ``v < V_ACTIVE``
+   * - ``pix_hs``
+     - 1 for ``H_SYNC_START <= h < H_SYNC_END``
+   * - ``pix_vs``
+     - 1 for ``V_SYNC_START <= v < V_SYNC_END``
+   * - ``pix_data``
+     - pixels ``2h`` (bits 15:0) and ``2h + 1`` (bits 31:16) of line ``v``
+       with ``pix_de``, otherwise 0
+
+At pair ``h`` of active line ``v`` the video output looks for element
+``h >> 2`` of line ``v`` at the head of the pixel FIFO. It discards a
+head word that belongs to an earlier place in the frame or to the other
+frame parity, and sends the blank pair ``0x80108010`` while the word it
+needs is not there. This is an underflow. The rest of the line is then
+blank up to the first pair of an element that arrives in time, and the
+next line starts clean.
+
+The frame start event is the first cycle after the last active pair of
+line ``V_ACTIVE - 1``. It toggles the video output's frame parity and
+passes to proc_clk, where it toggles the reader's parity and restarts the
+reader at strip 0. A frame in progress at that event is abandoned. The
+next frame starts when a start-of-frame packet has been taken after the
+event. Strip 0 is then written while the raster is in vertical blanking.
+
+Resets
+------
+
+proc_rst_n, pix_rst_n and fab_rst_n are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. The minimum asserted length of each is 150 ns, which is eight
+cycles of the slowest clock (pix_clk_100) and covers the synchronizers of
+every domain that must see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Own domain
+     - Other domains
+   * - proc_rst_n
+     - clears the parser, cadence detector, scheduler, fetch engine, cache
+       tags, datapath, strip writer and reader
+     - fab: the stream FIFO and AR FIFO are cleared, ``s_ready`` is 0, and
+       the R beats of reads issued before the release are discarded; the
+       AR register and the outstanding beat counts are kept. pix: the
+       pixel FIFO is cleared and the frame parity is reset
+   * - fab_rst_n
+     - clears the stream input, AXI master and the fab side of their FIFOs;
+       ``s_ready``, ``m_axi_arvalid`` and ``m_axi_rready`` are 0
+     - proc: the parser drops to the next start-of-frame, the fetch engine
+       and cache tags are cleared and the frame is abandoned
+   * - pix_rst_n
+     - clears the raster (restarting at line 0, pair 0), the video output
+       and the pix side of the pixel FIFO
+     - proc: the frame is abandoned and the reader's parity is reset
+
+The registers are cleared only by proc_rst_n. The interconnect and the
+stream source share fab_rst_n, so no beat of a read issued before a fab
+reset returns after it.
+
+Clocks
+------
+
+The proc and pix clocks each pass through a glitch-free mux of the two
+region sources followed by a test mux to scan_clk. fab_clk passes through
+the test mux alone. The mux select is ``region_sel`` (0 selects the 120 Hz
+sources), synchronized into each source in two stages. Each source's
+enable changes on that source's falling edge, and only after the other
+source's enable has fallen, so a switch takes at most three cycles of
+each source. The mux flip-flops are reset to the 120 Hz sources only while
+all three resets are asserted, and are held reset while ``scan_mode`` is
+1.
+
+Test
+----
+
+``scan_mode`` selects scan_clk on all three trees, bypasses the reset
+synchronizers and enables every clock gate by its test input.
+``scan_en`` selects the shift path of the scan flip-flops. There are eight
+chains: five on the proc tree, two on fab and one on pix. ``scan_out`` is
+low outside ``scan_mode``.
