@@ -7,8 +7,9 @@ output block from a 64-bit stream, reads the previous and next film frames
 over a 128-bit AXI4 read port, interpolates both predictions at quarter-pel
 precision, blends them and sends the output frame in raster order as
 YCbCr 4:2:2 pixel pairs. This document is the reference for the RTL, the
-reference model in ``model/`` and the testbench. Port-level behaviour is
-collected in the interface document (:doc:`interface`).
+reference model in ``model/`` and the testbench. The ports, the stream packets, the
+register map and the resets are given in the interface document
+(:doc:`interface`, file ``doc/interface.rst``).
 
 Frame geometry
 --------------
@@ -53,166 +54,6 @@ vectors after each start-of-frame packet.
    and writes it into the strip buffer in place.
 #. The strip reader reads the strip in raster order into the pixel FIFO.
    The video output sends one pixel pair a pix_clk cycle.
-
-Packets
--------
-
-Every packet starts with a header beat. The packet type is in bits 63:56
-of the header and fixes the packet's length. The last beat of every
-packet has ``s_last`` set.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Type
-     - Code
-     - Beats
-     - Header fields
-     - Payload beat
-   * - Start of frame
-     - 0x01
-     - 1
-     - none
-     - none
-   * - Configuration
-     - 0x02
-     - 2
-     - register index in bits 55:48
-     - write data in bits 31:0
-   * - Statistics
-     - 0x03
-     - 2
-     - none
-     - ``diff_same`` in bits 23:0, ``diff_adj`` in bits 47:24
-   * - Vector
-     - 0x04
-     - 2
-     - none
-     - ``mvx`` in bits 11:0, ``mvy`` in bits 23:12, ``vconf`` in bits 27:24
-
-Unused bits are ignored. ``mvx`` and ``mvy`` are two's complement in
-quarter pixels and give the motion from the previous film frame to the
-next. ``vconf`` (0 to 15) is the motion estimator's confidence in the
-vector.
-
-A packet is malformed when its type is unknown, when ``s_last`` is set
-before its last beat, or when ``s_last`` is clear on its last beat. The
-parser then drops beats up to and including the next beat with ``s_last``
-set, and then drops vector packets until a start-of-frame packet.
-Configuration and statistics packets are taken in that state, so a frame's
-configuration can be sent ahead of its start-of-frame packet. The parser
-starts in the same dropping state after a reset of proc_clk or fab_clk,
-and enters the vector-dropping state when a frame is abandoned. Vector
-packets beyond the ``B * H`` of a frame are dropped.
-
-A start-of-frame packet is held by the parser until a frame start event
-(see Pixel output) has occurred since the last frame started. Packets
-behind it wait in the stream FIFO, so ``s_ready`` can stay low for up to
-a frame time. At most 24 vector packets are accepted at ``s_data`` ahead
-of the block that the hit check is working on.
-
-Register map
-------------
-
-Registers are written only by configuration packets. A write to an index
-that is not listed is ignored. The proc_clk units sample their registers
-when a frame starts, so a write during a frame takes effect from the next
-frame. The raster registers are passed to pix_clk by a handshake after
-each write, and the video output loads them when its raster wraps to line
-0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Index
-     - Name
-     - Bits
-     - Reset
-     - Use
-   * - 0x00
-     - FRAME_BLOCKS
-     - 7:0
-     - 171
-     - ``B``, blocks a line
-   * - 0x01
-     - FRAME_STRIPS
-     - 6:0
-     - 96
-     - ``H``, strips a frame
-   * - 0x02
-     - FB_BASE
-     - 31:12
-     - 0
-     - frame buffer 0 address
-   * - 0x03
-     - FB_SIZE
-     - 31:12
-     - 0x00203
-     - frame buffer size in 4 KB
-   * - 0x04
-     - FB_STRIDE
-     - 15:5
-     - 86
-     - line stride in 32-byte units
-   * - 0x05
-     - GAIN
-     - 8:0
-     - 256
-     - frame-level gain at full lock, 256 is 1.0
-   * - 0x06
-     - BLEND_MODE
-     - 0
-     - 0
-     - fallback: 0 repeat of the nearer frame, 1 linear blend
-   * - 0x07
-     - CADENCE_THRESHOLD
-     - 23:0
-     - 0x000400
-     - field difference below which a field is a repeat
-   * - 0x10
-     - H_ACTIVE
-     - 10:0
-     - 683
-     - active pixel pairs a line
-   * - 0x11
-     - H_TOTAL
-     - 10:0
-     - 750
-     - pixel pairs a line
-   * - 0x12
-     - H_SYNC_START
-     - 10:0
-     - 700
-     - first pair with HS
-   * - 0x13
-     - H_SYNC_END
-     - 10:0
-     - 720
-     - first pair after HS
-   * - 0x14
-     - V_ACTIVE
-     - 10:0
-     - 768
-     - active lines
-   * - 0x15
-     - V_TOTAL
-     - 10:0
-     - 790
-     - lines a frame
-   * - 0x16
-     - V_SYNC_START
-     - 10:0
-     - 772
-     - first line with VS
-   * - 0x17
-     - V_SYNC_END
-     - 10:0
-     - 776
-     - first line after VS
-
-FB_BASE, FB_SIZE and FB_STRIDE hold address bits, so the written word is
-used as ``data[31:12]``, ``data[31:12]`` and ``data[15:5]``. The other
-registers use the written word's low bits.
 
 Cadence detector
 ----------------
@@ -448,42 +289,6 @@ passes to proc_clk, where it toggles the reader's parity and restarts the
 reader at strip 0. A frame in progress at that event is abandoned. The
 next frame starts when a start-of-frame packet has been taken after the
 event. Strip 0 is then written while the raster is in vertical blanking.
-
-Resets
-------
-
-proc_rst_n, pix_rst_n and fab_rst_n are active low. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. The minimum asserted length of each is 150 ns, which is eight
-cycles of the slowest clock (pix_clk_100) and covers the synchronizers of
-every domain that must see it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset alone
-     - Own domain
-     - Other domains
-   * - proc_rst_n
-     - clears the parser, cadence detector, scheduler, fetch engine, cache
-       tags, datapath, strip writer and reader
-     - fab: the stream FIFO and AR FIFO are cleared, ``s_ready`` is 0, and
-       the R beats of reads issued before the release are discarded; the
-       AR register and the outstanding beat counts are kept. pix: the
-       pixel FIFO is cleared and the frame parity is reset
-   * - fab_rst_n
-     - clears the stream input, AXI master and the fab side of their FIFOs;
-       ``s_ready``, ``m_axi_arvalid`` and ``m_axi_rready`` are 0
-     - proc: the parser drops to the next start-of-frame, the fetch engine
-       and cache tags are cleared and the frame is abandoned
-   * - pix_rst_n
-     - clears the raster (restarting at line 0, pair 0), the video output
-       and the pix side of the pixel FIFO
-     - proc: the frame is abandoned and the reader's parity is reset
-
-The registers are cleared only by proc_rst_n. The interconnect and the
-stream source share fab_rst_n, so no beat of a read issued before a fab
-reset returns after it.
 
 Clocks
 ------
