@@ -13,36 +13,115 @@
     "rtl/mcfi_clock_mux.sv",
     "rtl/mcfi_clocks.sv",
     "rtl/mcfi_scan_out.sv",
+    "rtl/mcfi_aligner.sv",
+    "rtl/mcfi_axi_master.sv",
+    "rtl/mcfi_blender.sv",
+    "rtl/mcfi_cadence.sv",
+    "rtl/mcfi_datapath.sv",
+    "rtl/mcfi_fetch.sv",
+    "rtl/mcfi_fetch_fill.sv",
+    "rtl/mcfi_fetch_issue.sv",
+    "rtl/mcfi_fetch_request.sv",
+    "rtl/mcfi_fetch_tags.sv",
+    "rtl/mcfi_fetch_vector.sv",
+    "rtl/mcfi_interp_chroma.sv",
+    "rtl/mcfi_interp_luma.sv",
+    "rtl/mcfi_lane.sv",
+    "rtl/mcfi_parser.sv",
+    "rtl/mcfi_regfile.sv",
+    "rtl/mcfi_scheduler.sv",
+    "rtl/mcfi_stream_in.sv",
+    "rtl/mcfi_strip_buffer.sv",
+    "rtl/mcfi_strip_reader.sv",
+    "rtl/mcfi_strip_writer.sv",
+    "rtl/mcfi_video_out.sv",
+    "rtl/mcfi_window_cache.sv",
     "rtl/mcfi.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "proc_clk_120", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "proc_clk_100", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "pix_clk_120", "period_ns": 14.064, "target_ns": 14.064},
-    {"port": "pix_clk_100", "period_ns": 16.877, "target_ns": 16.877},
-    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "proc_clk_120",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "proc_clk_100",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "pix_clk_120",
+      "period_ns": 14.064,
+      "target_ns": 14.064
+    },
+    {
+      "port": "pix_clk_100",
+      "period_ns": 16.877,
+      "target_ns": 16.877
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "proc_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "proc_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mcfi_tb",
-    "files": ["tb/mcfi_tb.sv"],
+    "files": [
+      "tb/mcfi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"],
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mcfi_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mcfi_func_120.sdc"]},
-  "goal": {"figure": "bench_mpix_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mcfi_func_120.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpix_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

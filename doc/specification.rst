@@ -311,3 +311,47 @@ synchronizers and enables every clock gate by its test input.
 ``scan_en`` selects the shift path of the scan flip-flops. There are eight
 chains: five on the proc tree, two on fab and one on pix. ``scan_out`` is
 low outside ``scan_mode``.
+
+Derived rates and sizes
+-----------------------
+
+The panel raster is 1500 x 790 pixel slots. At 120 Hz a line lasts
+10.55 us, and at 100 Hz 12.66 us. Because the strip buffer holds one
+strip, every strip after a frame's first must be written within eight
+line times, so the interpolators must sustain 1366 pixels a line time:
+129.5 Mpixel/s at 120 Hz and 107.9 Mpixel/s at 100 Hz, which is 1.08
+pixels a proc_clk cycle at either rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Window read
+     - 11 rows of three reads, both frames at once
+     - 33 cycles a block, 1.94 pixels a cycle
+   * - Interpolation
+     - ``LANES`` pixels a cycle, 64 pixels a block
+     - 32 cycles a block at ``LANES = 2``
+   * - Fill load, co-located
+     - six new tiles of 64 bytes a frame every two blocks
+     - 384 bytes a block, 0.78 GB/s at 129.5 Mpixel/s
+   * - AXI capacity
+     - 16 bytes a fab_clk cycle
+     - 1.6 GB/s, 49% used
+   * - Lookahead
+     - four blocks of 33 cycles at 8.333 ns
+     - 1.1 us, against a 200 ns read latency
+   * - Cache
+     - 64 tiles of 16x2 pixels a frame, two 512x32 macros
+     - 4 KB a frame
+   * - Strip buffer
+     - ``8B = 1368`` elements of 128 bits
+     - 1368 of 1536 slots
+   * - Stream
+     - two beats a vector at 100 MHz
+     - 50 Mvectors/s, against 2 Mblocks/s needed
+
+The throughput measured by the workload run is the number that counts.
+Its bar is 130 Mpixel/s, the line rate rounded up.

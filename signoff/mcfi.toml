@@ -2,6 +2,101 @@ include = "signoff/mcfi.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mcfi/synth/1_synth.v"
+synth = "build/mcfi/synth/1_2_yosys.v"
 odb = "build/mcfi/final/6_final.odb"
 gds = "build/mcfi/final/6_final.gds"
+
+# SRAM macros, every view from the kit
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Modes, all on one layout; the first is the main mode
+[[mode]]
+name = "func_120"
+sdc = ["constraints/mcfi_func_120.sdc"]
+
+[[mode]]
+name = "func_100"
+sdc = ["constraints/mcfi_func_100.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mcfi_scan_shift.sdc"]
+
+# Scan is replaced and stitched in the layout. The chains start at
+# scan_in and end at the scan_out gates; the functional netlist is
+# compared with scan_en held low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in before the power grid and stitched by location after global placement"
+
+# Raw resets in scan shift reach the registers through the bypass muxes,
+# timed against scan_clk, so no synchronizer rule applies there.
+[[crossing]]
+scheme = "other"
+from = ["proc_rst_n", "pix_rst_n", "fab_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses every reset synchronizer and the tester drives the resets on scan_clk"
+
+# Reset status levels, each a two-stage copy of a raw reset in another domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["proc_rst_n", "pix_rst_n", "fab_rst_n"]
+to = ["u_clocks.u_proc_status*", "u_clocks.u_fab_status*"]
+reason = "another domain's reset is read as a level through a two-stage synchronizer"
+
+# Clock mux flip-flops, reset only while all three resets are asserted
+[[crossing]]
+scheme = "other"
+from = ["proc_rst_n", "pix_rst_n", "fab_rst_n"]
+to = ["u_clocks.u_proc_mux*", "u_clocks.u_pix_mux*"]
+modes = ["func_120", "func_100"]
+reason = "the mux flip-flops hold their reset values while region_sel selects the 120 Hz sources, so the reset release changes no flip-flop"
+
+# Domain resets, asserted at once and released through two stages
+[[crossing]]
+scheme = "reset"
+from = ["proc_rst_n", "pix_rst_n", "fab_rst_n"]
+modes = ["func_120", "func_100"]
+reason = "each domain reset is released through its own two-stage reset synchronizer"
+
+# Region select from the SoC clock controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["region_sel"]
+gated_by = ["u_clocks.u_proc_mux.enable_b", "u_clocks.u_proc_mux.disable_a", "u_clocks.u_pix_mux.enable_b", "u_clocks.u_pix_mux.disable_a"]
+reason = "an outside pin, synchronized in two stages into each clock that reads it"
+
+# Clock mux enables passed between the two sources of each mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_proc_mux.enable_b", "u_clocks.u_proc_mux.disable_a", "u_clocks.u_pix_mux.enable_b", "u_clocks.u_pix_mux.disable_a"]
+gated_by = ["region_sel"]
+reason = "each source's enable reaches the other source through a two-stage synchronizer, combined only with the mux select"
+
+# Asynchronous FIFOs (stream, AXI requests, AXI read data, pixels)
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_gray", "*.rd_gray"]
+reason = "Gray pointers, one bit changing at a time, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.words*"]
+reason = "FIFO words, written before the Gray write pointer that makes them readable"
+
+# Pulse and handshake synchronizers (frame start event, raster registers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.src_toggle", "*.request", "*.request_seen"]
+reason = "toggles and handshake requests, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.hold"]
+reason = "raster registers held stable while their request is in flight and loaded after the synchronized request"

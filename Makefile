@@ -1,0 +1,130 @@
+# Fernbird-MCFI build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_ROOT := $(abspath .)
+BUILD_DIR ?= build/mcfi
+THREADS ?= 6
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+export BUILD_DIR
+export TMPDIR ?= /tmp
+
+.PHONY: help
+help:
+	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
+	@echo "report-place ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
+
+# ---------------------------------------------------------------------------
+# Synthesis (ORFS)
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/1_2_yosys.v
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export NETLIST
+
+ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	WORK_HOME=$(abspath $(SYNTH_DIR)) \
+	RESULTS_DIR=$(abspath $(SYNTH_DIR)) \
+	LOG_DIR=$(abspath $(SYNTH_DIR))/logs \
+	REPORTS_DIR=$(abspath $(SYNTH_DIR))/reports \
+	OBJECTS_DIR=$(abspath $(SYNTH_DIR))/objects \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	NUM_CORES=$(THREADS)
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) design.json flow/config.mk constraints/mcfi_func_120.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(ORFS_SYNTH) $(abspath $(NETLIST))
+
+# ---------------------------------------------------------------------------
+# Physical stages, each saved as $(BUILD_DIR)/STAGE.odb
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+define stage
+.PHONY: $(1)
+$(1): $(BUILD_DIR)/$(1).odb
+$(BUILD_DIR)/$(1).odb: flow/$(1).tcl $(FLOW_COMMON) $(2)
+	mkdir -p $(BUILD_DIR)/logs
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST) $(CONSTRAINTS)))
+$(eval $(call stage,macros,$(BUILD_DIR)/floorplan.odb))
+$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb flow/pin_regions.tcl))
+$(eval $(call stage,scan_replace,$(BUILD_DIR)/pins.odb))
+$(eval $(call stage,pdn,$(BUILD_DIR)/scan_replace.odb))
+$(eval $(call stage,global_place,$(BUILD_DIR)/pdn.odb flow/pin_regions.tcl $(CONSTRAINTS)))
+$(eval $(call stage,scan_stitch,$(BUILD_DIR)/global_place.odb))
+$(eval $(call stage,place,$(BUILD_DIR)/scan_stitch.odb $(CONSTRAINTS)))
+
+# Timing, congestion and a picture of one stage (STAGE=place by default)
+STAGE ?= place
+.PHONY: report-place
+report-place: $(BUILD_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
+		flow/report_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_$(STAGE).log
+
+# ---------------------------------------------------------------------------
+# Checks
+
+MODES := func_120 func_100 scan_shift
+CHECK_STAGE ?= place
+CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE).odb
+
+.PHONY: check-constraints
+check-constraints: $(CHECK_DB)
+	for mode in $(MODES); do \
+		MODE=$$mode STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_constraints.tcl 2>&1 \
+			| tee $(BUILD_DIR)/logs/check_constraints_$$mode.log || exit 1; \
+	done
+
+.PHONY: check-floorplan
+check-floorplan: $(CHECK_DB)
+	DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Turn one macro and move one stream pin east; the check must catch both
+SELFTEST_DB := $(BUILD_DIR)/selftest.odb
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(CHECK_DB)
+	@echo "Making a bad floorplan from $(CHECK_DB)"
+	printf '%s\n' \
+		'read_db $(CHECK_DB)' \
+		'set block [ord::get_db_block]' \
+		'[$$block findInst u_wcache.u_prev_0.u_mem] setOrient R180' \
+		'set pin [lindex [[$$block findBTerm s_valid] getBPins] 0]' \
+		'set box [$$pin getBBox]' \
+		'$$pin setLocation [expr {[[$$block getDieArea] xMax] - 1000}] [$$box yMin]' \
+		'write_db $(SELFTEST_DB)' > $(BUILD_DIR)/selftest.tcl
+	$(OPENROAD) $(BUILD_DIR)/selftest.tcl
+	@echo "Running the floorplan check on it, which must fail"
+	if DB=$(SELFTEST_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/selftest.log 2>&1; then \
+		echo "FAIL: the check passed a bad floorplan"; exit 1; fi
+	grep -q "u_wcache.u_prev_0.u_mem" $(BUILD_DIR)/logs/selftest.log
+	grep -q "s_valid" $(BUILD_DIR)/logs/selftest.log
+	@echo "PASS: the check failed on the turned macro and the moved pin"
+
+.PHONY: early
+early: $(CHECK_DB)
+	signoff run signoff/mcfi.toml --early $(CHECK_DB)
+
+# Flow through global placement and scan stitching, as CI runs it
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) scan_stitch
+	$(MAKE) check-constraints CHECK_STAGE=scan_stitch
+	$(MAKE) check-floorplan CHECK_STAGE=scan_stitch
+	$(MAKE) early CHECK_STAGE=scan_stitch
+
+.PHONY: clean-flow
+clean-flow:
+	rm -f $(BUILD_DIR)/*.odb

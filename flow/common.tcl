@@ -1,0 +1,110 @@
+# Shared steps of the mcfi stages
+
+source flow/settings.tcl
+
+proc read_physical_libraries {} {
+  global platform_dir sram_dir sram_masters
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+proc read_timing_libraries {} {
+  global platform_dir sram_dir sram_masters corners
+  define_corners {*}$corners
+  set views {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+  foreach corner $corners {
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $views $corner].lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
+    }
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_timing_libraries
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Stop on any warning while the SDC is read, so that a name that matches
+# nothing ends the run.
+proc read_constraints {file} {
+  tee -variable ::sdc_messages -quiet [list read_sdc $file]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $::sdc_messages found]} {
+    error "constraints $file: $found"
+  }
+  puts "Read $file cleanly"
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "Saved $build_dir/$stage.odb"
+}
+
+proc macro_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Name the tree of a clock net by walking back through gates and buffers
+proc clock_tree {net} {
+  global tree_of_net
+  set roots {
+    u_clocks.u_proc_mux.u_test proc
+    u_clocks.u_fab_mux.u_test fab
+    u_clocks.u_pix_mux.u_test pix
+  }
+  set start $net
+  while {![info exists tree_of_net($net)]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "clock net [$start getName] has no driving cell" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $roots $name]} {
+      set tree_of_net($net) [dict get $roots $name]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock net [$start getName] reaches $name ($master), which roots no tree"
+    }
+  }
+  set tree_of_net($start) $tree_of_net($net)
+  return $tree_of_net($net)
+}
+
+# Join new cells to the supplies and stop on any supply pin left open
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

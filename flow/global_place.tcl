@@ -1,0 +1,62 @@
+# Global placement
+
+source flow/common.tcl
+load_stage pdn
+read_constraints $main_constraints
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Place the cells, then the pins next to them, then the cells again
+global_placement -skip_io -density $place_density
+source flow/pin_regions.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Put each clock mux in a row of its own just north of its source pins,
+# so that every tree starts at the block edge.
+set block [ord::get_db_block]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+set row_index 1
+foreach {group sources} {
+  u_clocks.u_proc_mux {proc_clk_120 proc_clk_100}
+  u_clocks.u_pix_mux {pix_clk_120 pix_clk_100}
+  u_clocks.u_fab_mux {fab_clk}
+} {
+  set x 0
+  foreach source $sources {
+    set x [expr {$x + [[[$block findBTerm $source] getBBox] xCenter] / [llength $sources]}]
+  }
+  set cells [lmap name {u_gate_a u_gate_b u_or u_test} { $block findInst $group.$name }]
+  set cells [lsearch -all -inline -not $cells NULL]
+  set width 0
+  foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+
+  # Find the row just above the core edge under the pins
+  set row ""
+  foreach entry $rows {
+    set candidate [lindex $entry 1]
+    set box [$candidate getBBox]
+    if {[$box xMin] <= $x - $width && [$box xMax] >= $x + $width} {
+      if {[incr seen($group)] > $row_index} { set row $candidate; break }
+    }
+  }
+  set site [[$row getSite] getWidth]
+  set left [expr {[[$row getBBox] xMin] + ($x - $width / 2 - [[$row getBBox] xMin]) / $site * $site}]
+  foreach cell $cells {
+    $cell setOrient [$row getOrient]
+    $cell setLocation $left [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    incr left [[$cell getMaster] getWidth]
+  }
+  puts "Placed $group at [format %.1f [ord::dbu_to_microns $x]] um on the south edge"
+  incr row_index
+}
+
+global_placement -density $place_density -timing_driven -routability_driven
+
+check_supplies
+
+save_stage global_place

@@ -1,0 +1,36 @@
+# Power grid
+
+source flow/common.tcl
+load_stage scan_replace
+
+# Supply nets, with the macros' array supply on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: Metal1 rails, TopMetal1 and TopMetal2 straps, pins on TopMetal2
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $core_strap_width -pitch $core_strap_pitch -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width $core_strap_width -pitch $core_strap_pitch -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins.
+# The pitch keeps a VDD strap over both the periphery (VDD!) and the array
+# (VDDARRAY!) in either orientation.
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Every supply pin must reach the grid
+check_supplies
+
+save_stage pdn

@@ -1,0 +1,50 @@
+# Flow settings of mcfi
+
+# Design and kit
+set design mcfi
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/mcfi"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/1_2_yosys.v"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set corners {slow fast}
+set main_constraints constraints/mcfi_func_120.sdc
+
+# Floorplan
+set start_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 10.0
+set site CoreSite
+set track_pitch {0.48 0.42}
+
+# Macros
+set pin_channel 80.0
+set macro_halo 10.0
+set blank_edge_gap 20.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_corner_keepout 20.0
+set clock_pin_span 120.0
+
+# Power grid
+set rail_width 0.44
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_spacing 8.0
+set macro_strap_pitch 24.0
+
+# Scan
+set scan_cells sg13g2_sdfrbp*
+set scan_chains {proc 5 fab 2 pix 1}
+set scan_band_height 60.0
+
+# Placement
+set place_density 0.60
+
+# Routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,650 @@
+#!/usr/bin/env python3
+"""Fernbird-MCFI test case generator."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mcfi_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+POISON = 0xDEADBEEF_DEADBEEF_DEADBEEF_DEADBEEF
+STREAM_BEATS = 8192
+MEMORY_WORDS = 32768
+EXPECTED_WORDS = 65536
+FRAME_WORDS = 4
+EVENT_WORDS = 4
+MAX_FRAMES = 64
+MAX_EVENTS = 32
+STATIC_TIME = 7
+
+# event kinds and their fields, as the testbench decodes them
+EVENT_RESET = 1
+EVENT_REGION = 2
+EVENT_STALL = 3
+TRIGGER_DELAY = 0
+TRIGGER_BEAT = 1
+TRIGGER_READ = 2
+TRIGGER_FRAME_EVENT = 3
+TRIGGER_MID_BURST = 4
+TRIGGER_ADDRESS_WAIT = 5
+RESET_PROC = 1
+RESET_FAB = 2
+RESET_PIX = 4
+RESET_ALL = 7
+RESET_OVERLAP = 8
+HOLD_ARREADY = 16
+HOLD_READ_DATA = 32
+
+SMALL_RASTER = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
+                    V_ACTIVE=24, V_TOTAL=36, V_SYNC_START=27, V_SYNC_END=30)
+WIDE_RASTER = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
+                   V_ACTIVE=24, V_TOTAL=38, V_SYNC_START=27, V_SYNC_END=29)
+
+
+class Random:
+    """xorshift64*, so that the cases never depend on the Python version."""
+
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B97F4A7C15 + 0x632BE59BD9B4E019) & 0xFFFFFFFFFFFFFFFF or 1
+
+    def next(self):
+        x = self.state
+        x ^= x >> 12
+        x ^= (x << 25) & 0xFFFFFFFFFFFFFFFF
+        x ^= x >> 27
+        self.state = x
+        return (x * 0x2545F4914F6CDD1D) & 0xFFFFFFFFFFFFFFFF
+
+    def bits(self, count):
+        return self.next() >> (64 - count) if count else 0
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, percent):
+        return self.below(100) < percent
+
+
+# Synthetic pictures
+
+def mix(*values):
+    h = 0x811C9DC5
+    for value in values:
+        h = ((h ^ (value & 0xFFFFFFFF)) * 0x01000193) & 0xFFFFFFFF
+        h ^= h >> 15
+        h = (h * 0x2C1B3C6D) & 0xFFFFFFFF
+        h ^= h >> 12
+    return h
+
+
+def value_noise(u, v, spacing, seed):
+    cell_u, fraction_u = divmod(u, spacing)
+    cell_v, fraction_v = divmod(v, spacing)
+    corners = [mix(seed, cell_u + du, cell_v + dv) & 0xFF for dv in (0, 1) for du in (0, 1)]
+    top = corners[0] * (spacing - fraction_u) + corners[1] * fraction_u
+    bottom = corners[2] * (spacing - fraction_u) + corners[3] * fraction_u
+    return (top * (spacing - fraction_v) + bottom * fraction_v) // (spacing * spacing)
+
+
+class Scene:
+    """Textured background on a pan with one object on its own motion."""
+
+    def __init__(self, seed, pan, object_motion, object_box):
+        self.seed = seed
+        self.pan = pan
+        self.object_motion = object_motion
+        self.object_box = object_box
+
+    def object_origin(self, time):
+        x, y, _, _ = self.object_box
+        return x + self.object_motion[0] * time, y + self.object_motion[1] * time
+
+    def in_object(self, x, y, time):
+        origin_x, origin_y = self.object_origin(time)
+        _, _, width, height = self.object_box
+        return origin_x <= x < origin_x + width and origin_y <= y < origin_y + height
+
+    def luma(self, x, y, time):
+        if self.in_object(x, y, time):
+            origin_x, origin_y = self.object_origin(time)
+            u, v = x - origin_x, y - origin_y
+            stripes = 60 if ((u + 2 * v) // 3) % 2 else 0
+            return 150 + stripes + (mix(self.seed + 7, u, v) & 15)
+        u = x - self.pan[0] * time
+        v = y - self.pan[1] * time
+        level = value_noise(u, v, 8, self.seed) * 3 // 4 + 16
+        if ((u // 5) + (v // 7)) % 4 == 0:
+            level += 40
+        level += (mix(self.seed + 1, u, v) & 31) - 16
+        return model.clamp(level, 0, 255)
+
+    def chroma(self, x, y, time):
+        u = x - self.pan[0] * time
+        v = y - self.pan[1] * time
+        kind = x & 1
+        return model.clamp(96 + value_noise(u, v, 16, self.seed + 3 + kind) // 4
+                           + (mix(self.seed + 5, u, v, kind) & 7), 0, 255)
+
+    def pixel(self, x, y, time):
+        return (self.chroma(x, y, time) << 8) | self.luma(x, y, time)
+
+    def vector(self, bx, by, time, random):
+        """Estimated quarter-pel motion of a block from film frame time to time + 1."""
+        x, y = 8 * bx + 4, 8 * by + 4
+        motion = self.object_motion if self.in_object(x, y, time) else self.pan
+        if random.chance(6):
+            return random.between(-2048, 2047), random.between(-2048, 2047), random.between(0, 4)
+        return (4 * motion[0] + random.between(-3, 3),
+                4 * motion[1] + random.between(-3, 3),
+                random.between(0, 15))
+
+
+# Stream packets
+
+class Stream:
+    def __init__(self, random):
+        self.random = random
+        self.beats = []
+
+    def junk(self, bits):
+        return self.random.bits(bits)
+
+    def add(self, data, last):
+        self.beats.append((data & 0xFFFFFFFFFFFFFFFF, last))
+        return len(self.beats) - 1
+
+    def sync(self):
+        return self.add(self.junk(56), True)
+
+    def config(self, index, value, junk_mask):
+        self.add((model.TYPE_CONFIG << 56) | ((index & 0xFF) << 48) | self.junk(48), False)
+        data = (value & ~junk_mask & 0xFFFFFFFF) | (self.junk(32) & junk_mask)
+        return self.add((self.junk(32) << 32) | data, True)
+
+    def statistics(self, diff_same, diff_adj):
+        self.add((model.TYPE_STATISTICS << 56) | self.junk(56), False)
+        return self.add((self.junk(16) << 48) | ((diff_adj & 0xFFFFFF) << 24) | (diff_same & 0xFFFFFF), True)
+
+    def start(self):
+        return self.add((model.TYPE_START << 56) | self.junk(56), True)
+
+    def vector(self, mvx, mvy, confidence):
+        header = self.add((model.TYPE_VECTOR << 56) | self.junk(56), False)
+        self.add((self.junk(36) << 28) | ((confidence & 0xF) << 24) | ((mvy & 0xFFF) << 12) | (mvx & 0xFFF), True)
+        return header
+
+    def malformed(self, kind):
+        """Add one malformed packet and a vector packet that any reading of the drop rule drops."""
+        first = len(self.beats)
+        if kind == "unknown":
+            self.add((0x7F << 56) | self.junk(56), True)
+        elif kind == "unknown_long":
+            self.add((0x90 << 56) | self.junk(56), False)
+            self.add(self.junk(64), False)
+            self.add(self.junk(64), True)
+        elif kind == "early_last":
+            self.add((model.TYPE_CONFIG << 56) | (0x05 << 48) | self.junk(48), True)
+        elif kind == "long_vector":
+            self.add((model.TYPE_VECTOR << 56) | self.junk(56), False)
+            self.add(self.junk(64), False)
+            self.add(self.junk(64), True)
+        elif kind == "start_without_last":
+            self.add((model.TYPE_START << 56) | self.junk(56), False)
+            self.add(self.junk(64), True)
+        elif kind == "long_statistics":
+            self.add((model.TYPE_STATISTICS << 56) | self.junk(56), False)
+            self.add(self.junk(64), False)
+            self.add(self.junk(64), True)
+        else:
+            raise ValueError(kind)
+        self.vector(self.random.between(-2048, 2047), self.random.between(-2048, 2047), 15)
+        return first
+
+
+# Registers written before every frame, with junk above each field
+REGISTER_JUNK = {
+    "FRAME_BLOCKS": 0xFFFFFF00, "FRAME_STRIPS": 0xFFFFFF80, "FB_BASE": 0x00000FFF,
+    "FB_SIZE": 0x00000FFF, "FB_STRIDE": 0xFFFF001F, "GAIN": 0xFFFFFE00, "BLEND_MODE": 0xFFFFFFFE,
+    "CADENCE_THRESHOLD": 0xFF000000, "H_ACTIVE": 0xFFFFF800, "H_TOTAL": 0xFFFFF800,
+    "H_SYNC_START": 0xFFFFF800, "H_SYNC_END": 0xFFFFF800, "V_ACTIVE": 0xFFFFF800,
+    "V_TOTAL": 0xFFFFF800, "V_SYNC_START": 0xFFFFF800, "V_SYNC_END": 0xFFFFF800,
+}
+
+
+class Case:
+    def __init__(self, name, title, seed, blocks, strips, raster, region=0, fb_base=0x10000000,
+                 stride_units=None, threshold=0x400):
+        self.name = name
+        self.title = title
+        self.random = Random(seed)
+        self.stream = Stream(Random(seed + 1))
+        self.blocks = blocks
+        self.strips = strips
+        self.raster = dict(raster)
+        self.region = region
+        self.current_region = region
+        self.fb_base = fb_base
+        minimum_units = (8 * blocks + 15) // 16
+        self.stride = 32 * (stride_units or minimum_units)
+        self.fb_size = (8 * strips * self.stride + 4095) // 4096 * 4096
+        self.threshold = threshold
+        self.scene = Scene(seed, (self.random.between(-3, 3), self.random.between(-2, 2)),
+                           (self.random.between(-6, 6), self.random.between(-3, 3)),
+                           (self.random.below(max(1, 8 * blocks - 16)), self.random.below(max(1, 8 * strips - 12)),
+                            min(24, 8 * blocks // 2), min(16, 8 * strips // 2)))
+        self.frames = []
+        self.events = []
+        self.field = 0
+        self.low_position = self.random.below(5)
+        self.settings = dict(stream_gap=20, arready_low=20, read_idle=10, latency=200, jitter=20,
+                             workload=0, watchdog=1000)
+        self.static_bases = set()
+        self.stream.sync()
+
+    # Statistics for the current region's pulldown, with a share of broken fields
+    def statistics(self, count, broken_percent=0):
+        period = 2 if self.current_region else 5
+        for _ in range(count):
+            position = self.field % period
+            low = position == self.low_position % period
+            if broken_percent and self.random.chance(broken_percent):
+                low = not low
+            small = self.random.below(self.threshold)
+            large = self.threshold + self.random.below(0x800000)
+            quiet = self.random.below(0x800000) + self.threshold
+            if self.current_region:
+                self.stream.statistics(quiet, small if low else large)
+            else:
+                self.stream.statistics(small if low else large, quiet)
+            self.field += 1
+
+    def configure(self, gain, blend_mode, fb_base, extra_writes=()):
+        values = dict(FRAME_BLOCKS=self.blocks, FRAME_STRIPS=self.strips, FB_BASE=fb_base,
+                      FB_SIZE=self.fb_size, FB_STRIDE=self.stride, GAIN=gain, BLEND_MODE=blend_mode,
+                      CADENCE_THRESHOLD=self.threshold, **self.raster)
+        for index in sorted(model.REGISTERS):
+            name = model.REGISTERS[index][0]
+            self.stream.config(index, values[name], REGISTER_JUNK[name])
+        for index, value in extra_writes:
+            self.stream.config(index, value, 0)
+
+    def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
+              truncate_after=None, extra_vectors=0, extra_writes=(), before=()):
+        stream = self.stream
+        first = len(stream.beats)
+        for kind in before:
+            stream.malformed(kind)
+        fb_base = self.fb_base if fb_base is None else fb_base
+        if static:
+            self.static_bases.add(fb_base)
+        self.configure(gain, blend_mode, fb_base, extra_writes)
+        self.statistics(fields, broken_percent)
+        sof = stream.start()
+
+        time = len(self.frames) // 5
+        vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
+                   for number in range(self.blocks * self.strips)]
+        headers = []
+        for number, vector in enumerate(vectors):
+            if truncate_after is not None and number == truncate_after:
+                stream.malformed("unknown")
+            headers.append(stream.vector(*vector))
+        for _ in range(extra_vectors):
+            stream.vector(*self.scene.vector(0, 0, time, self.random))
+
+        self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
+                                headers=headers, static=static))
+
+    def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
+        self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
+                                flags=flags, length=length, region=region))
+        if kind == EVENT_REGION:
+            self.current_region = region
+
+    def reset_in(self, frame, vector, part=0, **fields):
+        """A reset with the source held inside the given frame's vectors."""
+        beat = self.frames[frame]["headers"][vector] + part
+        check_beat = beat - self.frames[frame]["sof"]
+        model.check(check_beat >= 24, "reset stop before the frame surely started")
+        model.check(vector < len(self.frames[frame]["headers"]) - 1, "no vector after the stop")
+        self.event(EVENT_RESET, beat, **fields)
+
+    def region_after(self, frame, region):
+        self.event(EVENT_REGION, self.frames[frame]["end"] - 1, region=region)
+
+
+# Model run over a case
+
+def next_packet(beats, beat):
+    """First beat of the packet after the given accepted beat."""
+    while not beats[beat][1]:
+        beat += 1
+    return beat + 1
+
+
+def run_model(case):
+    block = model.Mcfi(case.region)
+    beats = case.stream.beats
+    stops = {event["beat"]: event for event in case.events if event["kind"] in (EVENT_RESET, EVENT_REGION)}
+    beat = 0
+    while beat < len(beats):
+        data, last = beats[beat]
+        block.feed(data, last, beat)
+        event = stops.get(beat)
+        following = beat + 1
+        if event and event["kind"] == EVENT_REGION:
+            block.set_region(event["region"])
+        elif event:
+            mask = event["flags"] & RESET_ALL
+            if mask & RESET_PROC:
+                block.proc_reset()
+            elif mask & RESET_FAB:
+                block.fab_reset()
+            if mask & RESET_PIX:
+                block.pix_reset()
+            if mask & RESET_FAB:
+                following = next_packet(beats, beat)
+        beat = following
+    return block
+
+
+def build_memory(case, frames):
+    plan = {}
+    for frame, record in zip(frames, case.frames):
+        if record["static"]:
+            times = (STATIC_TIME, STATIC_TIME)
+        else:
+            times = (frame["film_frame"], frame["film_frame"] + 1)
+        for base, time in zip((frame["prev_base"], frame["next_base"]), times):
+            model.check(plan.get(base, time) == time, "buffer 0x%x holds two pictures" % base)
+            plan[base] = time
+
+    memory = model.Memory()
+    tile_width = (8 * case.blocks + 15) // 16 * 16
+    for base, time in sorted(plan.items()):
+        for y in range(8 * case.strips):
+            for x in range(tile_width):
+                memory.write_pixel(base + y * case.stride + 2 * x, case.scene.pixel(x, y, time))
+    return memory
+
+
+def generate(case):
+    block = run_model(case)
+    frames = block.frames
+    model.check(len(frames) == len(case.frames), "%s: %d frames started, %d sent"
+                % (case.name, len(frames), len(case.frames)))
+    memory = build_memory(case, frames)
+    shuffle = Random(len(case.frames) + 99)
+
+    expected = []
+    incomplete = []
+    for frame, record in zip(frames, case.frames):
+        model.check(frame["raster"] == case.raster, "raster changed within a case")
+        complete = len(frame["vectors"]) == case.blocks * case.strips
+        if complete:
+            model.check(frame["vectors"] == [tuple(v) for v in record["vectors"]],
+                        "frame %d vectors differ from the sent ones" % frame["index"])
+        incomplete.append(not complete)
+        expected.extend(model.display_frame(memory, frame, record["vectors"], shuffle.next))
+    return block, memory, expected, incomplete
+
+
+# Files
+
+HEADER = "// Generated by model/gen_cases.py from the reference model; do not edit.\n"
+
+
+def write_words(path, lines):
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.writelines(line + "\n" for line in lines)
+
+
+def write_case(case):
+    block, memory, expected, incomplete = generate(case)
+    frames = block.frames
+    directory = os.path.join(CASES_DIR, case.name)
+    os.makedirs(directory, exist_ok=True)
+    raster = case.raster
+    beats = case.stream.beats
+
+    model.check(len(beats) <= STREAM_BEATS, "stream too long")
+    model.check(len(expected) <= EXPECTED_WORDS, "expected pairs too many")
+    model.check(len(frames) <= MAX_FRAMES and len(case.events) <= MAX_EVENTS, "too many frames or events")
+
+    memory_base = min(memory.words) * 16
+    span = max(memory.words) - min(memory.words) + 1
+    model.check(span <= MEMORY_WORDS, "memory image too large")
+
+    settings = case.settings
+    setup = [
+        (case.region, "region_sel at start"),
+        (len(frames), "frames"),
+        (len(beats), "stream beats"),
+    ] + [(raster[name], name) for name in model.RASTER_NAMES] + [
+        (memory_base, "memory base address"),
+        (span, "memory words"),
+        (len(case.events), "events"),
+        (settings["stream_gap"], "stream gap percent"),
+        (settings["arready_low"], "arready low percent"),
+        (settings["read_idle"], "read data idle percent"),
+        (settings["latency"], "read latency ns"),
+        (settings["jitter"], "read latency jitter ns"),
+        (settings["workload"], "vectors timed for the workload figure"),
+        (settings["watchdog"], "watchdog us"),
+        (raster["V_ACTIVE"] * raster["H_ACTIVE"], "pairs a frame"),
+    ]
+    write_words(os.path.join(directory, "setup.hex"),
+                ["%08x // %02d %s" % (value, index, name) for index, (value, name) in enumerate(setup)])
+
+    write_words(os.path.join(directory, "stream.hex"),
+                ["%x%016x" % (int(last), data) for data, last in beats])
+
+    lines = []
+    previous = None
+    for word in sorted(memory.words):
+        index = word - memory_base // 16
+        if previous is None or index != previous + 1:
+            lines.append("@%x" % index)
+        value = memory.words[word]
+        model.check(value != POISON, "picture word equals the poison pattern")
+        lines.append("%032x" % value)
+        previous = index
+    write_words(os.path.join(directory, "memory.hex"), lines)
+
+    write_words(os.path.join(directory, "expected.hex"), ["%08x" % pair for pair in expected])
+
+    lines = []
+    for number, (frame, record) in enumerate(zip(frames, case.frames)):
+        lines += ["%08x // frame %d first beat" % (record["first"], number),
+                  "%08x // start-of-frame beat" % record["sof"],
+                  "%08x // end beat" % record["end"],
+                  "%08x // flags: incomplete" % int(incomplete[number])]
+    write_words(os.path.join(directory, "frames.hex"), lines)
+
+    lines = []
+    for number, event in enumerate(case.events):
+        trigger = event["trigger"] | (event["cycles"] << 8) | (event["delay"] << 16)
+        if event["kind"] == EVENT_RESET:
+            parameter = event["flags"] | (event["length"] << 16)
+        elif event["kind"] == EVENT_REGION:
+            parameter = event["region"]
+        else:
+            parameter = event["flags"]
+        lines += ["%08x // event %d kind" % (event["kind"], number),
+                  "%08x // stop beat or frame" % event["beat"],
+                  "%08x // trigger" % trigger,
+                  "%08x // parameter" % parameter]
+    write_words(os.path.join(directory, "events.hex"), lines)
+
+    with open(os.path.join(directory, "README"), "w") as handle:
+        handle.write("Generated by model/gen_cases.py from the reference model; do not edit.\n\n")
+        handle.write(case.title + "\n\n")
+        for frame in frames:
+            handle.write("frame %2d: gain %3d phase %3d film %d blend %d confidence %2d vectors %d\n"
+                         % (frame["index"], frame["gain"], frame["phase"], frame["film_frame"],
+                            frame["blend_mode"], frame["confidence"], len(frame["vectors"])))
+    return frames, incomplete
+
+
+# Cases
+
+def small_case(name, title, seed, **fields):
+    fields.setdefault("blocks", 6)
+    fields.setdefault("strips", 3)
+    fields.setdefault("raster", SMALL_RASTER)
+    return Case(name, title, seed, **fields)
+
+
+def case_workload():
+    case = Case("workload", "Full-width workload at 120 Hz, then a static picture at gain 0.",
+                1001, 171, 3, WIDE_RASTER, fb_base=0x20000000)
+    case.statistics(90)
+    case.frame(gain=256, blend_mode=0)
+    static_base = case.fb_base + 2 * case.fb_size
+    case.frame(gain=0, blend_mode=0, fb_base=static_base, static=True)
+    case.settings.update(stream_gap=0, arready_low=10, read_idle=5, jitter=20, workload=171, watchdog=2500)
+    return case
+
+
+def case_whole_100():
+    case = Case("whole_100", "Full-width whole frame at 100 Hz.", 1002, 171, 3, WIDE_RASTER,
+                region=1, fb_base=0x08000000)
+    case.statistics(40)
+    case.frame(gain=200, blend_mode=1)
+    case.settings.update(stream_gap=5, arready_low=10, read_idle=5, watchdog=2500)
+    return case
+
+
+def case_basic_120():
+    case = small_case("basic_120", "Small frames at 120 Hz over every phase.", 1003)
+    case.statistics(85)
+    for number in range(8):
+        case.frame(gain=(256, 256, 192, 256, 64, 256, 128, 256)[number], blend_mode=number % 2,
+                   fields=number % 2, broken_percent=5)
+    case.settings.update(watchdog=600)
+    return case
+
+
+def case_basic_100():
+    case = small_case("basic_100", "Small frames at 100 Hz with a wide stride and heavy AXI back-pressure.",
+                      1004, blocks=5, strips=4, region=1, fb_base=0x80004000, stride_units=5,
+                      raster=dict(H_ACTIVE=20, H_TOTAL=52, H_SYNC_START=30, H_SYNC_END=40,
+                                  V_ACTIVE=32, V_TOTAL=44, V_SYNC_START=34, V_SYNC_END=36))
+    case.statistics(24)
+    for number in range(8):
+        case.frame(gain=(256, 256, 100, 256, 256, 0, 256, 256)[number], blend_mode=(number // 2) % 2,
+                   fields=1, broken_percent=10)
+    case.settings.update(stream_gap=50, arready_low=60, read_idle=50, jitter=300, watchdog=800)
+    return case
+
+
+def case_region_switch():
+    case = small_case("region_switch", "Region switches between 120 Hz and 100 Hz during frames.", 1005)
+    case.statistics(60)
+    for number in range(3):
+        case.frame(gain=256, blend_mode=0, fields=1)
+    case.region_after(2, 1)
+    for number in range(3):
+        case.frame(gain=256, blend_mode=1, fields=8)
+    case.region_after(5, 0)
+    for number in range(2):
+        case.frame(gain=256, blend_mode=0, fields=12)
+    case.settings.update(watchdog=700)
+    return case
+
+
+def case_malformed():
+    raster = dict(H_ACTIVE=18, H_TOTAL=52, H_SYNC_START=30, H_SYNC_END=38,
+                  V_ACTIVE=26, V_TOTAL=38, V_SYNC_START=28, V_SYNC_END=31)
+    case = small_case("malformed", "Malformed packets, extra vectors and an active area beyond the frame.",
+                      1006, blocks=4, strips=3, raster=raster)
+    case.statistics(40)
+    case.frame(extra_writes=((0x08, 0x12345678), (0xFF, 0), (0x1F, 0x55)))
+    case.frame(before=("unknown",), extra_vectors=3, blend_mode=1)
+    case.frame(before=("early_last", "long_vector"), truncate_after=7)
+    case.frame(before=("start_without_last", "long_statistics", "unknown_long"), gain=180)
+    case.frame(extra_writes=((0x18, 0x7), (0x0F, 0x3)), extra_vectors=1)
+    case.frame(before=("unknown",), blend_mode=1)
+    case.frame()
+    case.settings.update(stream_gap=30, watchdog=600)
+    return case
+
+
+def case_resets():
+    case = small_case("resets", "Each domain reset alone in mid-traffic.", 1007)
+    case.statistics(60)
+    for number in range(10):
+        case.frame(gain=256, blend_mode=number % 2, fields=12)
+    case.reset_in(1, 12, 0, trigger=TRIGGER_DELAY, delay=300, flags=RESET_PROC | HOLD_READ_DATA)
+    case.reset_in(3, 13, 0, trigger=TRIGGER_MID_BURST, flags=RESET_FAB)
+    case.reset_in(5, 12, 1, trigger=TRIGGER_DELAY, delay=3000, flags=RESET_PIX)
+    case.reset_in(7, 12, 0, trigger=TRIGGER_ADDRESS_WAIT, flags=RESET_PROC | HOLD_ARREADY)
+    case.settings.update(watchdog=900)
+    return case
+
+
+def case_reset_sweep():
+    raster = dict(H_ACTIVE=32, H_TOTAL=56, H_SYNC_START=40, H_SYNC_END=48,
+                  V_ACTIVE=16, V_TOTAL=28, V_SYNC_START=18, V_SYNC_END=21)
+    case = small_case("reset_sweep", "Resets of 150 ns, alone and together, across each crossing.",
+                      1008, blocks=8, strips=2, raster=raster)
+    case.statistics(40)
+    masks = (RESET_PROC, RESET_FAB, RESET_PIX, RESET_ALL)
+    plan = []
+    for trigger in (TRIGGER_BEAT, TRIGGER_READ, TRIGGER_FRAME_EVENT):
+        for cycles in range(4):
+            plan.append((trigger, cycles, masks[(trigger + cycles) % 4], 0))
+    plan.append((TRIGGER_DELAY, 0, RESET_ALL | RESET_OVERLAP, 4000))
+    plan.append((TRIGGER_DELAY, 0, RESET_ALL, 6000))
+
+    frames = 2 * len(plan) + 1
+    for number in range(frames):
+        case.frame(gain=256, blend_mode=number % 2, fields=8)
+    for number, (trigger, cycles, mask, delay) in enumerate(plan):
+        case.reset_in(2 * number, 12 + number % 3, number % 2, trigger=trigger, cycles=cycles,
+                      delay=delay, flags=mask, length=150)
+    case.settings.update(stream_gap=10, arready_low=10, read_idle=10, watchdog=2000)
+    return case
+
+
+def case_underflow():
+    case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
+    case.statistics(80)
+    for number in range(5):
+        case.frame(gain=256, blend_mode=number % 2, fields=1)
+    case.event(EVENT_STALL, 2, flags=12)
+    case.settings.update(watchdog=500)
+    return case
+
+
+CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
+         case_malformed, case_resets, case_reset_sweep, case_underflow)
+
+
+def self_check():
+    random = Random(5)
+    for blocks in (2, 3, 5, 6, 8, 171):
+        model.check_strip_addressing(blocks, 8, random.next)
+    print("strip addressing checked for B = 2, 3, 5, 6, 8 and 171 over eight strips")
+
+
+def main():
+    self_check()
+    for build in CASES:
+        case = build()
+        frames, incomplete = write_case(case)
+        excused = [number for number, flag in enumerate(incomplete) if flag]
+        print("%-14s %3d frames, %5d beats, %2d events, incomplete frames %s"
+              % (case.name, len(frames), len(case.stream.beats), len(case.events), excused or "none"))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,539 @@
+-- Window cache tile protocol
+
+const
+  ENTRIES: 3;
+  POSITIONS: 4;
+  LOOKAHEAD: 4;
+  IDS: 2;
+  BUS_DEPTH: 2;
+  DISRUPTIONS: 1;
+
+  -- Rule choices. The Makefile's counterexample runs flip them.
+  TAG_HOLDS_BUFFER: true;
+  FILLING_REPLACEABLE: false;
+  STALE_COUNT_PER_ID: true;
+  STALE_COUNT_HOLDS_AR_REGISTER: true;
+
+type
+  frame_t: 0..1;
+  buffer_t: 0..1;
+  position_t: 0..POSITIONS-1;
+  window_t: 0..POSITIONS-2;
+  column_t: 0..1;
+  entry_t: 0..ENTRIES-1;
+  row_t: 0..1;
+  beat_t: 0..1;
+  id_t: 0..IDS-1;
+  slot_t: 0..LOOKAHEAD-1;
+  count_t: 0..LOOKAHEAD;
+  bus_count_t: 0..BUS_DEPTH;
+
+  tile_t: record
+    buffer: buffer_t;
+    position: position_t;
+  end;
+
+  entry_state_t: enum { empty, filling, resident };
+
+  entry_rec_t: record
+    state: entry_state_t;
+    tile: tile_t;
+    pins: count_t;
+    written: 0..3;
+    pending: array [row_t] of boolean;
+  end;
+
+  id_rec_t: record
+    busy: boolean;
+    frame: frame_t;
+    entry: entry_t;
+    row: row_t;
+    beat: beat_t;
+  end;
+
+  -- Address and ID of one AXI read
+  read_t: record
+    id: id_t;
+    frame: frame_t;
+    tile: tile_t;
+    row: row_t;
+  end;
+
+  bus_read_t: record
+    frame: frame_t;
+    tile: tile_t;
+    row: row_t;
+    beat: beat_t;
+  end;
+
+  bus_queue_t: record
+    count: bus_count_t;
+    reads: array [0..BUS_DEPTH-1] of bus_read_t;
+  end;
+
+  block_t: array [frame_t] of window_t;
+
+var
+  cache: array [frame_t] of array [entry_t] of entry_rec_t;
+  ids: array [id_t] of id_rec_t;
+  film: buffer_t;
+  held_valid: boolean;
+  held: block_t;
+  checked_count: count_t;
+  checked: array [slot_t] of block_t;
+  ar_fifo_valid: boolean;
+  ar_fifo: read_t;
+  ar_register_valid: boolean;
+  ar_register: read_t;
+  bus: array [id_t] of bus_queue_t;
+  stale: array [id_t] of bus_count_t;
+  stale_beats: 0..2*IDS*BUS_DEPTH;
+  disruptions: 0..DISRUPTIONS;
+
+-- Tile geometry
+
+function tile_of(f: frame_t; w: window_t; c: column_t): tile_t;
+var
+  t: tile_t;
+begin
+  t.buffer := (film + f) % 2;
+  t.position := w + c;
+  return t;
+end;
+
+function entry_of(t: tile_t): entry_t;
+begin
+  return t.position % ENTRIES;
+end;
+
+-- Tag compare and replacement
+
+function holds(e: entry_rec_t; t: tile_t): boolean;
+begin
+  if e.state = empty then
+    return false;
+  endif;
+  if TAG_HOLDS_BUFFER then
+    return e.tile.buffer = t.buffer & e.tile.position = t.position;
+  endif;
+  return e.tile.position = t.position;
+end;
+
+function replaceable(e: entry_rec_t): boolean;
+begin
+  if e.state = empty then
+    return true;
+  endif;
+  return e.pins = 0 & (e.state = resident | FILLING_REPLACEABLE);
+end;
+
+function conflict(b: block_t): boolean;
+var
+  t: tile_t;
+begin
+  for f: frame_t do
+    for c: column_t do
+      t := tile_of(f, b[f], c);
+      if !holds(cache[f][entry_of(t)], t) & !replaceable(cache[f][entry_of(t)]) then
+        return true;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
+function ready(b: block_t): boolean;
+var
+  t: tile_t;
+begin
+  for f: frame_t do
+    for c: column_t do
+      t := tile_of(f, b[f], c);
+      if !holds(cache[f][entry_of(t)], t) | cache[f][entry_of(t)].state != resident then
+        return false;
+      endif;
+    end;
+  end;
+  return true;
+end;
+
+-- Reset helpers
+
+procedure clear_entry(f: frame_t; e: entry_t);
+begin
+  cache[f][e].state := empty;
+  cache[f][e].pins := 0;
+  undefine cache[f][e].tile;
+  undefine cache[f][e].written;
+  undefine cache[f][e].pending;
+end;
+
+procedure clear_blocks();
+begin
+  held_valid := false;
+  undefine held;
+  checked_count := 0;
+  undefine checked;
+end;
+
+procedure clear_fetch();
+begin
+  for f: frame_t do
+    for e: entry_t do
+      clear_entry(f, e);
+    end;
+  end;
+  for i: id_t do
+    ids[i].busy := false;
+    undefine ids[i].frame;
+    undefine ids[i].entry;
+    undefine ids[i].row;
+    undefine ids[i].beat;
+  end;
+  clear_blocks();
+  ar_fifo_valid := false;
+  undefine ar_fifo;
+end;
+
+ruleset budget: 0..DISRUPTIONS do
+  startstate "reset"
+  begin
+    film := 0;
+    clear_fetch();
+    ar_register_valid := false;
+    undefine ar_register;
+    for i: id_t do
+      bus[i].count := 0;
+      undefine bus[i].reads;
+      stale[i] := 0;
+    end;
+    stale_beats := 0;
+    disruptions := budget;
+  end;
+end;
+
+-- Vector queue to the registered vector
+
+ruleset previous: window_t; next: window_t do
+  rule "vector"
+    !held_valid
+  ==>
+  begin
+    held[0] := previous;
+    held[1] := next;
+    held_valid := true;
+  end;
+end;
+
+-- Hit check: pin hits, allocate misses
+
+rule "hit check"
+  held_valid & checked_count < LOOKAHEAD & !conflict(held)
+==>
+var
+  t: tile_t;
+  e: entry_t;
+begin
+  for f: frame_t do
+    for c: column_t do
+      t := tile_of(f, held[f], c);
+      e := entry_of(t);
+      if holds(cache[f][e], t) then
+        cache[f][e].pins := cache[f][e].pins + 1;
+      else
+        cache[f][e].state := filling;
+        cache[f][e].tile := t;
+        cache[f][e].pins := 1;
+        cache[f][e].written := 0;
+        cache[f][e].pending[0] := true;
+        cache[f][e].pending[1] := true;
+      endif;
+    end;
+  end;
+  checked[checked_count] := held;
+  checked_count := checked_count + 1;
+  held_valid := false;
+  undefine held;
+end;
+
+-- Fill request: one AXI read per tile row
+
+ruleset f: frame_t; e: entry_t; r: row_t do
+  rule "request"
+    cache[f][e].state = filling & cache[f][e].pending[r] & !ar_fifo_valid
+    & exists i: id_t do !ids[i].busy endexists
+  ==>
+  var
+    free: id_t;
+  begin
+    for i: id_t do
+      if !ids[IDS-1-i].busy then
+        free := IDS-1-i;
+      endif;
+    end;
+    ids[free].busy := true;
+    ids[free].frame := f;
+    ids[free].entry := e;
+    ids[free].row := r;
+    ids[free].beat := 0;
+    ar_fifo.id := free;
+    ar_fifo.frame := f;
+    ar_fifo.tile := cache[f][e].tile;
+    ar_fifo.row := r;
+    ar_fifo_valid := true;
+    cache[f][e].pending[r] := false;
+  end;
+end;
+
+-- AR FIFO to AR register to the interconnect
+
+rule "ar register load"
+  ar_fifo_valid & !ar_register_valid
+==>
+begin
+  ar_register := ar_fifo;
+  ar_register_valid := true;
+  ar_fifo_valid := false;
+  undefine ar_fifo;
+end;
+
+rule "ar accept"
+  ar_register_valid
+==>
+var
+  i: id_t;
+begin
+  i := ar_register.id;
+  assert bus[i].count < BUS_DEPTH "interconnect queue overflow";
+  bus[i].reads[bus[i].count].frame := ar_register.frame;
+  bus[i].reads[bus[i].count].tile := ar_register.tile;
+  bus[i].reads[bus[i].count].row := ar_register.row;
+  bus[i].reads[bus[i].count].beat := 0;
+  bus[i].count := bus[i].count + 1;
+  ar_register_valid := false;
+  undefine ar_register;
+end;
+
+-- R beat: any ID, in order within an ID
+
+procedure fill(i: id_t; r: bus_read_t; last: boolean);
+var
+  f: frame_t;
+  e: entry_t;
+begin
+  assert ids[i].busy "R beat for an ID that is not in use";
+  assert ids[i].beat = r.beat "R beat out of order within its ID";
+  assert ids[i].frame = r.frame & ids[i].row = r.row "R beat of another read";
+  f := ids[i].frame;
+  e := ids[i].entry;
+  assert cache[f][e].state = filling "fill into an entry that is not filling";
+  assert cache[f][e].tile.buffer = r.tile.buffer & cache[f][e].tile.position = r.tile.position
+    "fill into an entry that holds another tile";
+  if cache[f][e].written = 3 then
+    cache[f][e].state := resident;
+    undefine cache[f][e].written;
+    undefine cache[f][e].pending;
+  else
+    cache[f][e].written := cache[f][e].written + 1;
+  endif;
+  if last then
+    ids[i].busy := false;
+    undefine ids[i].frame;
+    undefine ids[i].entry;
+    undefine ids[i].row;
+    undefine ids[i].beat;
+  else
+    ids[i].beat := 1;
+  endif;
+end;
+
+ruleset i: id_t do
+  rule "r beat"
+    bus[i].count > 0
+  ==>
+  var
+    r: bus_read_t;
+    last: boolean;
+  begin
+    r := bus[i].reads[0];
+    last := r.beat = 1;
+    if last then
+      for s: 0..BUS_DEPTH-2 do
+        bus[i].reads[s] := bus[i].reads[s+1];
+      end;
+      undefine bus[i].reads[BUS_DEPTH-1];
+      bus[i].count := bus[i].count - 1;
+      if bus[i].count = 0 then
+        undefine bus[i].reads;
+      endif;
+    else
+      bus[i].reads[0].beat := 1;
+    endif;
+
+    -- drop beats of reads issued before a proc reset
+    if STALE_COUNT_PER_ID & stale[i] > 0 then
+      if last then
+        stale[i] := stale[i] - 1;
+      endif;
+    elsif !STALE_COUNT_PER_ID & stale_beats > 0 then
+      stale_beats := stale_beats - 1;
+    else
+      fill(i, r, last);
+    endif;
+  end;
+end;
+
+-- Issue: read the windows, then unpin
+
+rule "issue"
+  checked_count > 0 & ready(checked[0])
+==>
+var
+  t: tile_t;
+  e: entry_t;
+begin
+  for f: frame_t do
+    for c: column_t do
+      t := tile_of(f, checked[0][f], c);
+      e := entry_of(t);
+      assert cache[f][e].tile.buffer = t.buffer & cache[f][e].tile.position = t.position
+        "block reads another tile's data";
+      cache[f][e].pins := cache[f][e].pins - 1;
+    end;
+  end;
+  for s: 0..LOOKAHEAD-2 do
+    checked[s] := checked[s+1];
+  end;
+  undefine checked[LOOKAHEAD-1];
+  checked_count := checked_count - 1;
+  if checked_count = 0 then
+    undefine checked;
+  endif;
+end;
+
+-- Frame start: the scheduler moves to the next film frame
+
+rule "frame start"
+  !held_valid & checked_count = 0
+==>
+begin
+  film := 1 - film;
+end;
+
+-- Frame abandoned: drop blocks and their pins, fills go on
+
+rule "abandon"
+  disruptions > 0
+==>
+begin
+  clear_blocks();
+  for f: frame_t do
+    for e: entry_t do
+      cache[f][e].pins := 0;
+    end;
+  end;
+  disruptions := disruptions - 1;
+end;
+
+-- proc reset: fab side keeps its reads and drops their beats
+
+rule "proc reset"
+  disruptions > 0
+==>
+var
+  held_read: 0..1;
+begin
+  stale_beats := 0;
+  for i: id_t do
+    held_read := 0;
+    if STALE_COUNT_HOLDS_AR_REGISTER & ar_register_valid then
+      if ar_register.id = i then
+        held_read := 1;
+      endif;
+    endif;
+    stale[i] := bus[i].count + held_read;
+    stale_beats := stale_beats + 2 * bus[i].count + 2 * held_read;
+    if bus[i].count > 0 then
+      stale_beats := stale_beats - bus[i].reads[0].beat;
+    endif;
+  end;
+  film := 0;
+  clear_fetch();
+  disruptions := disruptions - 1;
+end;
+
+-- fab reset: the interconnect resets with it
+
+rule "fab reset"
+  disruptions > 0
+==>
+begin
+  for i: id_t do
+    bus[i].count := 0;
+    undefine bus[i].reads;
+    stale[i] := 0;
+  end;
+  stale_beats := 0;
+  ar_register_valid := false;
+  undefine ar_register;
+  clear_fetch();
+  disruptions := disruptions - 1;
+end;
+
+-- Ownership and pins
+
+function block_held(b: block_t): boolean;
+var
+  t: tile_t;
+  e: entry_rec_t;
+begin
+  for f: frame_t do
+    for c: column_t do
+      t := tile_of(f, b[f], c);
+      e := cache[f][entry_of(t)];
+      if e.state = empty then
+        return false;
+      endif;
+      if e.tile.buffer != t.buffer | e.tile.position != t.position then
+        return false;
+      endif;
+    end;
+  end;
+  return true;
+end;
+
+invariant "a checked block's tiles stay in their entries"
+  forall s: slot_t do
+    s < checked_count -> block_held(checked[s])
+  endforall;
+
+function pins_expected(f: frame_t; e: entry_t): count_t;
+var
+  n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if s < checked_count then
+      for c: column_t do
+        if entry_of(tile_of(f, checked[s][f], c)) = e then
+          n := n + 1;
+        endif;
+      end;
+    endif;
+  end;
+  return n;
+end;
+
+invariant "pin count is the number of checked blocks that hold the tile"
+  forall f: frame_t do
+    forall e: entry_t do
+      cache[f][e].pins = pins_expected(f, e)
+    endforall
+  endforall;
+
+-- Deadlock freedom
+
+liveness "the fetch engine can always drain"
+  !held_valid & checked_count = 0 & !ar_fifo_valid & !ar_register_valid
+  & forall f: frame_t do forall e: entry_t do cache[f][e].state != filling endforall endforall
+  & forall i: id_t do bus[i].count = 0 endforall;

@@ -1,0 +1,271 @@
+// Fetch issue queue and read sequencer
+
+module mcfi_fetch_issue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic [8:0]       frame_gain,
+  input  logic [7:0]       frame_phase,
+  input  logic             frame_blend_mode,
+  input  logic             check_done,
+  input  logic [1:0][10:0] check_x,
+  input  logic [1:0][9:0]  check_y,
+  input  logic [1:0][1:0]  check_fx,
+  input  logic [1:0][1:0]  check_fy,
+  input  logic [3:0]       check_conf,
+  input  logic             check_tag,
+  output logic             queue_full,
+  output logic [1:0]       write_slot,
+  output logic [1:0]       oldest_slot,
+  output logic             head_valid,
+  output logic [1:0][2:0]  head_column,
+  output logic [1:0][2:0]  head_row,
+  output logic             issue_start,
+  input  logic             head_ready,
+  output logic [4:0]           pin_valid,
+  output logic [4:0][1:0][2:0] pin_column,
+  output logic [4:0][1:0][2:0] pin_row,
+  output logic [1:0]       read_enable,
+  output logic [35:0]      read_addr,
+  input  logic [63:0]      read_data_prev,
+  input  logic [63:0]      read_data_next,
+  input  logic             row_ready,
+  output logic             row_start,
+  output logic             win_valid,
+  output logic [3:0]       win_row,
+  output logic [1:0]       win_part,
+  output logic [63:0]      win_prev,
+  output logic [63:0]      win_next,
+  output logic [37:0]      win_meta
+);
+
+  // Block record: per frame x[6:0], y[3:0], fx, fy, then vconf and tag
+  localparam int RECORD_BITS = 35;
+
+  logic [RECORD_BITS-1:0] slots [4];
+  logic [3:0]             slot_clk;
+  logic [2:0]             waiting;
+  logic [RECORD_BITS-1:0] check_record;
+  logic [RECORD_BITS-1:0] head_record;
+
+  logic                   block_clk;
+  logic [RECORD_BITS-1:0] block;
+  logic [1:0][6:0]        block_x;
+  logic [1:0][3:0]        block_y;
+  logic                   active;
+  logic [3:0]             row;
+  logic [1:0]             part;
+  logic [1:0][3:0]        line;
+  logic [1:0][5:0]        pair;
+  logic                   issue;
+  logic                   last_read;
+  logic                   address_clk;
+  logic [35:0]            address;
+  logic [1:0][1:0][5:0]   macro_pair;
+
+  logic                   first_1;
+  logic                   valid_1;
+  logic [3:0]             row_1;
+  logic [1:0]             part_1;
+  logic                   first_2;
+  logic                   valid_2;
+  logic [3:0]             row_2;
+  logic [1:0]             part_2;
+  logic                   meta_clk;
+  logic [1:0]             swap;
+
+  // Block records of checked blocks
+  assign check_record = {check_tag, check_conf,
+                         check_fy[1], check_fx[1], check_y[1][3:0], check_x[1][6:0],
+                         check_fy[0], check_fx[0], check_y[0][3:0], check_x[0][6:0]};
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    mcfi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (check_done && write_slot == slot),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    logic [RECORD_BITS-1:0] record;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      record <= check_record;
+    end
+
+    assign slots[slot] = record;
+  end
+
+  assign head_record = slots[oldest_slot];
+  assign queue_full = waiting == 3'd4;
+  assign head_valid = waiting != 3'd0;
+
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      head_column[frame] = head_record[15 * frame + 6 -: 3];
+      head_row[frame] = head_record[15 * frame + 10 -: 3];
+    end
+  end
+
+  // Count waiting blocks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= 2'd0;
+      oldest_slot <= 2'd0;
+      waiting <= 3'd0;
+    end else begin
+      write_slot <= write_slot + {1'b0, check_done};
+      oldest_slot <= oldest_slot + {1'b0, issue_start};
+      waiting <= waiting + {2'b00, check_done} - {2'b00, issue_start};
+    end
+  end
+
+  // Issue reads, obeying row_ready at each row start
+  assign issue = active & (part != 2'd0 | row_ready);
+  assign last_read = issue & row == 4'd10 & part == 2'd2;
+  assign issue_start = (~active | last_read) & head_valid & head_ready;
+
+  mcfi_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (issue_start),
+    .test_enable (test_mode),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block <= head_record;
+  end
+
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      block_x[frame] = block[15 * frame +: 7];
+      block_y[frame] = block[15 * frame + 7 +: 4];
+    end
+  end
+
+  // Pin the tiles of waiting blocks and of the issuing block
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      pin_valid[slot] = 3'(2'(2'(slot) - oldest_slot)) < waiting;
+      for (int frame = 0; frame < 2; frame++) begin
+        pin_column[slot][frame] = slots[slot][15 * frame + 6 -: 3];
+        pin_row[slot][frame] = slots[slot][15 * frame + 10 -: 3];
+      end
+    end
+    pin_valid[4] = active;
+    for (int frame = 0; frame < 2; frame++) begin
+      pin_column[4][frame] = block_x[frame][6:4];
+      pin_row[4][frame] = block_y[frame][3:1];
+    end
+  end
+
+  // Step rows and reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      row <= 4'd0;
+      part <= 2'd0;
+      line <= '0;
+      pair <= '0;
+    end else if (issue_start) begin
+      active <= 1'b1;
+      row <= 4'd0;
+      part <= 2'd0;
+      for (int frame = 0; frame < 2; frame++) begin
+        line[frame] <= head_record[15 * frame + 7 +: 4];
+        pair[frame] <= head_record[15 * frame + 1 +: 6];
+      end
+    end else if (last_read) begin
+      active <= 1'b0;
+    end else if (issue) begin
+      if (part == 2'd2) begin
+        part <= 2'd0;
+        row <= row + 4'd1;
+        for (int frame = 0; frame < 2; frame++) begin
+          line[frame] <= line[frame] + 4'd1;
+          pair[frame] <= block_x[frame][6:1];
+        end
+      end else begin
+        part <= part + 2'd1;
+        for (int frame = 0; frame < 2; frame++) begin
+          pair[frame] <= pair[frame] + 6'd2;
+        end
+      end
+    end
+  end
+
+  // Address both macros of each frame
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        macro_pair[frame][macro] = pair[frame] + {5'd0, pair[frame][0] ^ 1'(macro)};
+        address[18 * frame + 9 * macro +: 9] = {line[frame][3:1], macro_pair[frame][macro][5:3],
+                                                line[frame][0], macro_pair[frame][macro][2:1]};
+      end
+    end
+  end
+
+  mcfi_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_addr <= address;
+  end
+
+  // Follow each read to the capture registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 2'b00;
+      row_start <= 1'b0;
+      valid_1 <= 1'b0;
+      first_1 <= 1'b0;
+      row_1 <= 4'd0;
+      part_1 <= 2'd0;
+      valid_2 <= 1'b0;
+      first_2 <= 1'b0;
+      row_2 <= 4'd0;
+      part_2 <= 2'd0;
+      win_valid <= 1'b0;
+      win_row <= 4'd0;
+      win_part <= 2'd0;
+    end else begin
+      read_enable <= {issue, issue};
+      row_start <= issue & part == 2'd0;
+      valid_1 <= issue;
+      first_1 <= issue & row == 4'd0 & part == 2'd0;
+      row_1 <= row;
+      part_1 <= part;
+      valid_2 <= valid_1;
+      first_2 <= first_1;
+      row_2 <= row_1;
+      part_2 <= part_1;
+      win_valid <= valid_2;
+      win_row <= row_2;
+      win_part <= part_2;
+    end
+  end
+
+  // Load the block's meta with its first beat
+  mcfi_clock_gate u_meta_gate (
+    .clk         (clk),
+    .enable      (first_2),
+    .test_enable (test_mode),
+    .gated_clk   (meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    win_meta <= {block[12:11], block[14:13], block[0],
+                 block[27:26], block[29:28], block[15],
+                 block[33:30], frame_gain, frame_phase, frame_blend_mode, block[34], 5'd0};
+    swap <= {block[16], block[1]};
+  end
+
+  // Put the four pixels in column order
+  assign win_prev = swap[0] ? {read_data_prev[31:0], read_data_prev[63:32]} : read_data_prev;
+  assign win_next = swap[1] ? {read_data_next[31:0], read_data_next[63:32]} : read_data_next;
+
+endmodule

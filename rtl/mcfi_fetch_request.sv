@@ -1,0 +1,217 @@
+// Fill request generator
+
+module mcfi_fetch_request (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic [19:0]      frame_prev_base,
+  input  logic [19:0]      frame_next_base,
+  input  logic [10:0]      frame_stride,
+  input  logic             check_done,
+  input  logic [1:0]       write_slot,
+  input  logic [1:0]       oldest_slot,
+  input  logic [1:0][10:0] check_x,
+  input  logic [1:0][9:0]  check_y,
+  input  logic [1:0][11:0] check_allocate,
+  output logic             ar_valid,
+  input  logic             ar_ready,
+  output logic [31:5]      ar_addr,
+  output logic [3:0]       ar_id,
+  input  logic             id_available,
+  input  logic [3:0]       id_free,
+  output logic             id_take,
+  output logic             id_frame,
+  output logic [5:0]       id_entry,
+  output logic             id_row
+);
+
+  logic [1:0][15:0] origins [4];
+  logic [3:0]       origin_clk;
+  logic [1:0][11:0] masks [4];
+
+  logic [1:0][3:0]  pending;
+  logic [1:0]       frame_pending;
+  logic             last_frame;
+  logic             select;
+  logic             select_frame;
+  logic [1:0]       select_slot;
+  logic [11:0]      select_mask;
+  logic [3:0]       select_tile;
+  logic [6:0]       select_x;
+  logic [8:0]       select_y;
+
+  logic             tile_valid;
+  logic             tile_row;
+  logic             tile_frame;
+  logic [6:0]       tile_x;
+  logic [8:0]       tile_y;
+  logic             tile_clk;
+
+  logic             load_multiply;
+  logic             multiply_valid;
+  logic             multiply_frame;
+  logic [6:0]       multiply_x;
+  logic [5:0]       multiply_entry;
+  logic             multiply_row;
+  logic [20:0]      multiply_product;
+  logic             multiply_clk;
+
+  logic             address_clk;
+  logic [19:0]      base;
+
+  // Store tile origins of checked blocks
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    mcfi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (check_done && write_slot == slot),
+      .test_enable (test_mode),
+      .gated_clk   (origin_clk[slot])
+    );
+
+    logic [1:0][15:0] origin;
+
+    always_ff @(posedge origin_clk[slot]) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        origin[frame] <= {check_y[frame][9:1], check_x[frame][10:4]};
+      end
+    end
+
+    assign origins[slot] = origin;
+  end
+
+  // Pick the frame, then the oldest block, then its first tile
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        pending[frame][slot] = |masks[slot][frame];
+      end
+      frame_pending[frame] = |pending[frame];
+    end
+
+    select_frame = &frame_pending ? ~last_frame : frame_pending[1];
+
+    select_slot = oldest_slot;
+    for (int step = 3; step >= 0; step--) begin
+      if (pending[select_frame][2'(oldest_slot + 2'(step))]) begin
+        select_slot = 2'(oldest_slot + 2'(step));
+      end
+    end
+
+    select_mask = masks[select_slot][select_frame];
+    select_tile = 4'd0;
+    for (int tile = 11; tile >= 0; tile--) begin
+      if (select_mask[tile]) begin
+        select_tile = 4'(tile);
+      end
+    end
+
+    select_x = origins[select_slot][select_frame][6:0] + {6'd0, select_tile[0]};
+    select_y = origins[select_slot][select_frame][15:7] + {6'd0, select_tile[3:1]};
+  end
+
+  assign select = |frame_pending & (~tile_valid | (tile_row & load_multiply));
+
+  // Set and clear the request masks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        masks[slot] <= '0;
+      end
+      last_frame <= 1'b1;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (check_done && write_slot == 2'(slot)) begin
+          masks[slot] <= check_allocate;
+        end else if (select && select_slot == 2'(slot)) begin
+          masks[slot][select_frame][select_tile] <= 1'b0;
+        end
+      end
+      if (select) begin
+        last_frame <= select_frame;
+      end
+    end
+  end
+
+  // Hold the tile for its two row reads
+  assign load_multiply = ~multiply_valid | id_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_valid <= 1'b0;
+      tile_row <= 1'b0;
+    end else if (select) begin
+      tile_valid <= 1'b1;
+      tile_row <= 1'b0;
+    end else if (tile_valid && load_multiply) begin
+      tile_valid <= ~tile_row;
+      tile_row <= 1'b1;
+    end
+  end
+
+  mcfi_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (test_mode),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_frame <= select_frame;
+    tile_x <= select_x;
+    tile_y <= select_y;
+  end
+
+  // Multiply the frame line by the stride
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid <= 1'b0;
+    end else if (load_multiply) begin
+      multiply_valid <= tile_valid;
+    end
+  end
+
+  mcfi_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (load_multiply & tile_valid),
+    .test_enable (test_mode),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    multiply_frame <= tile_frame;
+    multiply_x <= tile_x;
+    multiply_entry <= {tile_y[2:0], tile_x[2:0]};
+    multiply_row <= tile_row;
+    multiply_product <= {tile_y, tile_row} * frame_stride;
+  end
+
+  // Issue the read with a free ID
+  assign id_take = multiply_valid & id_available & (~ar_valid | ar_ready);
+  assign id_frame = multiply_frame;
+  assign id_entry = multiply_entry;
+  assign id_row = multiply_row;
+  assign base = multiply_frame ? frame_next_base : frame_prev_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (id_take) begin
+      ar_valid <= 1'b1;
+    end else if (ar_ready) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  mcfi_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (id_take),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    ar_addr <= {base, 7'd0} + {6'd0, multiply_product} + {20'd0, multiply_x};
+    ar_id <= id_free;
+  end
+
+endmodule

@@ -1,0 +1,404 @@
+// Fetch vector pipeline
+
+module mcfi_fetch_vector (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 frame_start,
+  input  logic                 frame_abandon,
+  input  logic                 frame_tag,
+  input  logic [7:0]           frame_blocks,
+  input  logic [6:0]           frame_strips,
+  input  logic [8:0]           frame_gain,
+  input  logic [7:0]           frame_phase,
+  input  logic                 vec_valid,
+  output logic                 vec_ready,
+  input  logic [11:0]          vec_mvx,
+  input  logic [11:0]          vec_mvy,
+  input  logic [3:0]           vec_conf,
+  input  logic                 check_done,
+  output logic                 check_valid,
+  output logic [1:0][10:0]     check_x,
+  output logic [1:0][9:0]      check_y,
+  output logic [1:0][1:0]      check_fx,
+  output logic [1:0][1:0]      check_fy,
+  output logic [3:0]           check_conf,
+  output logic                 check_tag,
+  output logic [1:0][7:0]      check_column_hit,
+  output logic [1:0][7:0][3:0] check_column_tag,
+  output logic [1:0][7:0]      check_row_hit,
+  output logic [1:0][7:0][5:0] check_row_tag
+);
+
+  logic [28:0]       queue_words [8];
+  logic [7:0]        queue_clk;
+  logic [2:0]        queue_write_pointer;
+  logic [2:0]        queue_read_pointer;
+  logic [3:0]        queue_count;
+  logic              queue_push;
+  logic              queue_pop;
+  logic [28:0]       queue_head;
+  logic              head_current;
+
+  logic [7:0]        block_x;
+  logic [6:0]        block_y;
+
+  logic              load_0;
+  logic              load_1;
+  logic              load_2;
+  logic              load_3;
+  logic              load_4;
+  logic              load_5;
+  logic              load_check;
+  logic              valid_0;
+  logic              valid_1;
+  logic              valid_2;
+  logic              valid_3;
+  logic              valid_4;
+  logic              valid_5;
+  logic              stage_0_clk;
+  logic              stage_1_clk;
+  logic              stage_2_clk;
+  logic              stage_3_clk;
+  logic              stage_4_clk;
+  logic              stage_5_clk;
+  logic              check_clk;
+
+  logic [1:0][11:0]        vector_0;
+  logic [3:0]              conf_0;
+  logic                    tag_0;
+  logic signed [20:0]      scaled_product_1 [2];
+  logic [3:0]              conf_1;
+  logic                    tag_1;
+  logic signed [12:0]      scaled_2 [2];
+  logic [3:0]              conf_2;
+  logic                    tag_2;
+  logic signed [20:0]      phase_product_3 [2];
+  logic signed [12:0]      scaled_3 [2];
+  logic [3:0]              conf_3;
+  logic                    tag_3;
+  logic signed [13:0]      offset_4 [2][2];
+  logic [3:0]              conf_4;
+  logic                    tag_4;
+  logic [1:0][10:0]        x_5;
+  logic [1:0][9:0]         y_5;
+  logic [1:0][1:0]         fx_5;
+  logic [1:0][1:0]         fy_5;
+  logic [3:0]              conf_5;
+  logic                    tag_5;
+
+  logic signed [20:0]      scaled_product [2];
+  logic signed [20:0]      scaled_rounded [2];
+  logic signed [20:0]      phase_product [2];
+  logic signed [20:0]      phase_rounded [2];
+  logic signed [12:0]      displacement [2];
+  logic signed [11:0]      limit_x;
+  logic signed [11:0]      limit_y;
+  logic [1:0][10:0]        window_x;
+  logic [1:0][9:0]         window_y;
+  logic [1:0][6:0]         tile_x;
+  logic [1:0][6:0]         tile_x_right;
+  logic [1:0][8:0]         tile_y;
+  logic [1:0][7:0]         column_hit;
+  logic [1:0][7:0][3:0]    column_tag;
+  logic [1:0][7:0]         row_hit;
+  logic [1:0][7:0][5:0]    row_tag;
+
+  // Clamp one window coordinate
+  function automatic logic [10:0] clamp_window(input logic [10:0] block_origin,
+                                               input logic signed [13:0] offset_quarter,
+                                               input logic signed [11:0] limit);
+    logic signed [13:0] position;
+    position = $signed({3'b000, block_origin}) + (offset_quarter >>> 2) - 14'sd1;
+    if (position < 14'sd0) begin
+      return 11'd0;
+    end
+    if (position > 14'(limit)) begin
+      return limit[10:0];
+    end
+    return position[10:0];
+  endfunction
+
+  // Queue vectors
+  assign queue_push = vec_valid & vec_ready;
+  assign queue_head = queue_words[queue_read_pointer];
+  assign head_current = queue_head[28] == frame_tag;
+  assign queue_pop = queue_count != 4'd0 & load_0;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_queue
+    mcfi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write_pointer == slot),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk[slot])
+    );
+
+    logic [28:0] word;
+
+    always_ff @(posedge queue_clk[slot]) begin
+      word <= {frame_tag, vec_conf, vec_mvy, vec_mvx};
+    end
+
+    assign queue_words[slot] = word;
+  end
+
+  // Flush the queue on abandon
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_pointer <= 3'd0;
+      queue_read_pointer <= 3'd0;
+      queue_count <= 4'd0;
+      vec_ready <= 1'b0;
+    end else if (frame_abandon) begin
+      queue_write_pointer <= 3'd0;
+      queue_read_pointer <= 3'd0;
+      queue_count <= 4'd0;
+      vec_ready <= 1'b1;
+    end else begin
+      queue_write_pointer <= queue_write_pointer + {2'b00, queue_push};
+      queue_read_pointer <= queue_read_pointer + {2'b00, queue_pop};
+      queue_count <= queue_count + {3'b000, queue_push} - {3'b000, queue_pop};
+      vec_ready <= queue_count + {3'b000, queue_push} - {3'b000, queue_pop} < 4'd8;
+    end
+  end
+
+  // Number the blocks of the current frame as they are placed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_x <= 8'd0;
+      block_y <= 7'd0;
+    end else if (frame_start) begin
+      block_x <= 8'd0;
+      block_y <= 7'd0;
+    end else if (load_5 && valid_4 && tag_4 == frame_tag) begin
+      if (block_x == frame_blocks - 8'd1) begin
+        block_x <= 8'd0;
+        block_y <= block_y + 7'd1;
+      end else begin
+        block_x <= block_x + 8'd1;
+      end
+    end
+  end
+
+  // Advance stages into free slots
+  assign load_check = ~check_valid;
+  assign load_5 = ~valid_5 | load_check;
+  assign load_4 = ~valid_4 | load_5;
+  assign load_3 = ~valid_3 | load_4;
+  assign load_2 = ~valid_2 | load_3;
+  assign load_1 = ~valid_1 | load_2;
+  assign load_0 = ~valid_0 | load_1;
+
+  // A vector of an earlier frame is dropped at the queue head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      check_valid <= 1'b0;
+    end else begin
+      if (load_0) begin
+        valid_0 <= queue_pop & head_current;
+      end
+      if (load_1) begin
+        valid_1 <= valid_0;
+      end
+      if (load_2) begin
+        valid_2 <= valid_1;
+      end
+      if (load_3) begin
+        valid_3 <= valid_2;
+      end
+      if (load_4) begin
+        valid_4 <= valid_3;
+      end
+      if (load_5) begin
+        valid_5 <= valid_4;
+      end
+      if (load_check) begin
+        check_valid <= valid_5;
+      end else if (check_done) begin
+        check_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Gate each stage
+  mcfi_clock_gate u_stage_0_gate (
+    .clk         (clk),
+    .enable      (queue_pop & head_current),
+    .test_enable (test_mode),
+    .gated_clk   (stage_0_clk)
+  );
+
+  mcfi_clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (load_1 & valid_0),
+    .test_enable (test_mode),
+    .gated_clk   (stage_1_clk)
+  );
+
+  mcfi_clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (load_2 & valid_1),
+    .test_enable (test_mode),
+    .gated_clk   (stage_2_clk)
+  );
+
+  mcfi_clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (load_3 & valid_2),
+    .test_enable (test_mode),
+    .gated_clk   (stage_3_clk)
+  );
+
+  mcfi_clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (load_4 & valid_3),
+    .test_enable (test_mode),
+    .gated_clk   (stage_4_clk)
+  );
+
+  mcfi_clock_gate u_stage_5_gate (
+    .clk         (clk),
+    .enable      (load_5 & valid_4),
+    .test_enable (test_mode),
+    .gated_clk   (stage_5_clk)
+  );
+
+  mcfi_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (load_check & valid_5),
+    .test_enable (test_mode),
+    .gated_clk   (check_clk)
+  );
+
+  // Take the head vector
+  always_ff @(posedge stage_0_clk) begin
+    vector_0[0] <= queue_head[11:0];
+    vector_0[1] <= queue_head[23:12];
+    conf_0 <= queue_head[27:24];
+    tag_0 <= queue_head[28];
+  end
+
+  // Multiply by the gain
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      scaled_product[axis] = 21'($signed(vector_0[axis])) * $signed({12'd0, frame_gain});
+    end
+  end
+
+  always_ff @(posedge stage_1_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      scaled_product_1[axis] <= scaled_product[axis];
+    end
+    conf_1 <= conf_0;
+    tag_1 <= tag_0;
+  end
+
+  // Round the scaled vector
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      scaled_rounded[axis] = scaled_product_1[axis] + 21'sd128;
+    end
+  end
+
+  always_ff @(posedge stage_2_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      scaled_2[axis] <= scaled_rounded[axis][20:8];
+    end
+    conf_2 <= conf_1;
+    tag_2 <= tag_1;
+  end
+
+  // Multiply by the phase
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      phase_product[axis] = 21'(scaled_2[axis]) * $signed({13'd0, frame_phase});
+    end
+  end
+
+  always_ff @(posedge stage_3_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      phase_product_3[axis] <= phase_product[axis];
+      scaled_3[axis] <= scaled_2[axis];
+    end
+    conf_3 <= conf_2;
+    tag_3 <= tag_2;
+  end
+
+  // Split into frame offsets
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      phase_rounded[axis] = phase_product_3[axis] + 21'sd128;
+      displacement[axis] = phase_rounded[axis][20:8];
+    end
+  end
+
+  always_ff @(posedge stage_4_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      offset_4[0][axis] <= -14'(displacement[axis]);
+      offset_4[1][axis] <= 14'(scaled_3[axis]) - 14'(displacement[axis]);
+    end
+    conf_4 <= conf_3;
+    tag_4 <= tag_3;
+  end
+
+  // Place and clamp the windows
+  always_ff @(posedge clk) begin
+    limit_x <= $signed({1'b0, frame_blocks, 3'b000}) - 12'sd11;
+    limit_y <= $signed({2'b00, frame_strips, 3'b000}) - 12'sd11;
+  end
+
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      window_x[frame] = clamp_window({block_x, 3'b000}, offset_4[frame][0], limit_x);
+      window_y[frame] = 10'(clamp_window({1'b0, block_y, 3'b000}, offset_4[frame][1], limit_y));
+    end
+  end
+
+  always_ff @(posedge stage_5_clk) begin
+    for (int frame = 0; frame < 2; frame++) begin
+      x_5[frame] <= window_x[frame];
+      y_5[frame] <= window_y[frame];
+      fx_5[frame] <= offset_4[frame][0][1:0];
+      fy_5[frame] <= offset_4[frame][1][1:0];
+    end
+    conf_5 <= conf_4;
+    tag_5 <= tag_4;
+  end
+
+  // Decode tile columns and rows
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      tile_x[frame] = x_5[frame][10:4];
+      tile_x_right[frame] = tile_x[frame] + 7'd1;
+      tile_y[frame] = y_5[frame][9:1];
+      for (int column = 0; column < 8; column++) begin
+        column_hit[frame][column] = tile_x[frame][2:0] == 3'(column) || tile_x_right[frame][2:0] == 3'(column);
+        column_tag[frame][column] = tile_x[frame][2:0] == 3'(column) ? tile_x[frame][6:3] : tile_x_right[frame][6:3];
+      end
+      for (int row = 0; row < 8; row++) begin
+        row_hit[frame][row] = 3'(3'(row) - tile_y[frame][2:0]) <= 3'd5;
+        row_tag[frame][row] = 3'(row) >= tile_y[frame][2:0] ? tile_y[frame][8:3] : tile_y[frame][8:3] + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge check_clk) begin
+    check_x <= x_5;
+    check_y <= y_5;
+    check_fx <= fx_5;
+    check_fy <= fy_5;
+    check_conf <= conf_5;
+    check_tag <= tag_5;
+    check_column_hit <= column_hit;
+    check_column_tag <= column_tag;
+    check_row_hit <= row_hit;
+    check_row_tag <= row_tag;
+  end
+
+endmodule

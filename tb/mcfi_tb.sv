@@ -1,0 +1,1026 @@
+// Fernbird-MCFI top-level testbench
+`timescale 1ns/1ps
+
+module mcfi_tb;
+
+  localparam int STREAM_BEATS = 8192;
+  localparam int MEMORY_WORDS = 32768;
+  localparam int EXPECTED_WORDS = 65536;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_EVENTS = 32;
+  localparam int PERIOD_PAIRS = 32768;
+  localparam int READ_SLOTS = 64;
+  localparam logic [31:0] BLANK_PAIR = 32'h80108010;
+  localparam logic [127:0] POISON = {4{32'hDEADBEEF}};
+
+  // setup words
+  localparam int SETUP_REGION = 0;
+  localparam int SETUP_FRAMES = 1;
+  localparam int SETUP_BEATS = 2;
+  localparam int SETUP_RASTER = 3;
+  localparam int SETUP_MEMORY_BASE = 11;
+  localparam int SETUP_MEMORY_SPAN = 12;
+  localparam int SETUP_EVENTS = 13;
+  localparam int SETUP_STREAM_GAP = 14;
+  localparam int SETUP_ARREADY_LOW = 15;
+  localparam int SETUP_READ_IDLE = 16;
+  localparam int SETUP_LATENCY = 17;
+  localparam int SETUP_JITTER = 18;
+  localparam int SETUP_WORKLOAD = 19;
+  localparam int SETUP_WATCHDOG = 20;
+  localparam int SETUP_PAIRS = 21;
+
+  // events
+  localparam int EVENT_RESET = 1;
+  localparam int EVENT_REGION = 2;
+  localparam int EVENT_STALL = 3;
+  localparam int TRIGGER_DELAY = 0;
+  localparam int TRIGGER_BEAT = 1;
+  localparam int TRIGGER_READ = 2;
+  localparam int TRIGGER_FRAME_EVENT = 3;
+  localparam int TRIGGER_MID_BURST = 4;
+  localparam int TRIGGER_ADDRESS_WAIT = 5;
+  localparam int RESET_PROC = 1;
+  localparam int RESET_FAB = 2;
+  localparam int RESET_PIX = 4;
+  localparam int RESET_OVERLAP = 8;
+  localparam int HOLD_ARREADY = 16;
+  localparam int HOLD_READ_DATA = 32;
+
+  // workload: the vector queue holds 24, so timing starts at the 25th
+  localparam int WORKLOAD_FIRST = 25;
+
+  // Ports
+
+  logic proc_clk_120 = 0;
+  logic proc_clk_100 = 0;
+  logic pix_clk_120 = 0;
+  logic pix_clk_100 = 0;
+  logic fab_clk = 0;
+  logic scan_clk = 0;
+  logic proc_rst_n = 0;
+  logic pix_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic region_sel = 0;
+
+  logic s_valid = 0;
+  wire s_ready;
+  logic [63:0] s_data = 0;
+  logic s_last = 0;
+
+  wire m_axi_arvalid;
+  logic m_axi_arready = 0;
+  wire [31:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  wire [3:0] m_axi_arid;
+  wire [3:0] m_axi_arcache;
+  wire [2:0] m_axi_arprot;
+  logic m_axi_rvalid = 0;
+  wire m_axi_rready;
+  logic [127:0] m_axi_rdata = 0;
+  logic [1:0] m_axi_rresp = 0;
+  logic m_axi_rlast = 0;
+  logic [3:0] m_axi_rid = 0;
+
+  wire [31:0] pix_data;
+  wire pix_de;
+  wire pix_hs;
+  wire pix_vs;
+
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  mcfi dut (
+    .proc_clk_120(proc_clk_120),
+    .proc_clk_100(proc_clk_100),
+    .pix_clk_120(pix_clk_120),
+    .pix_clk_100(pix_clk_100),
+    .fab_clk(fab_clk),
+    .scan_clk(scan_clk),
+    .proc_rst_n(proc_rst_n),
+    .pix_rst_n(pix_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .region_sel(region_sel),
+    .s_valid(s_valid),
+    .s_ready(s_ready),
+    .s_data(s_data),
+    .s_last(s_last),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rid(m_axi_rid),
+    .pix_data(pix_data),
+    .pix_de(pix_de),
+    .pix_hs(pix_hs),
+    .pix_vs(pix_vs),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Random numbers
+
+  function automatic int unsigned random_below(ref logic [63:0] state, input int unsigned limit);
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    if (limit == 0) return 0;
+    return 32'((state * 64'h2545F4914F6CDD1D) >> 32) % limit;
+  endfunction
+
+  function automatic logic [63:0] seed_state(input int unsigned stream);
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    return 64'(seed) * 64'h9E3779B97F4A7C15 + 64'(stream) * 64'hD1B54A32D192ED03 + 64'h1;
+  endfunction
+
+  // Clocks: own periods, random phases from the seed
+
+  localparam real PROC_120_PERIOD = 8.333;
+  localparam real PROC_100_PERIOD = 10.0;
+  localparam real PIX_120_PERIOD = 14.064;
+  localparam real PIX_100_PERIOD = 16.877;
+  localparam real FAB_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 20.0;
+
+  function automatic real clock_phase(input int unsigned index, input real period);
+    logic [63:0] state = seed_state(100 + index);
+    return period * real'(random_below(state, 1000)) / 1000.0;
+  endfunction
+
+  real fab_phase = 0.0;
+
+  initial begin
+    #(clock_phase(0, PROC_120_PERIOD));
+    forever #(PROC_120_PERIOD / 2.0) proc_clk_120 = ~proc_clk_120;
+  end
+
+  initial begin
+    #(clock_phase(1, PROC_100_PERIOD));
+    forever #(PROC_100_PERIOD / 2.0) proc_clk_100 = ~proc_clk_100;
+  end
+
+  initial begin
+    #(clock_phase(2, PIX_120_PERIOD));
+    forever #(PIX_120_PERIOD / 2.0) pix_clk_120 = ~pix_clk_120;
+  end
+
+  initial begin
+    #(clock_phase(3, PIX_100_PERIOD));
+    forever #(PIX_100_PERIOD / 2.0) pix_clk_100 = ~pix_clk_100;
+  end
+
+  initial begin
+    fab_phase = clock_phase(4, FAB_PERIOD);
+    #(fab_phase);
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #(clock_phase(5, SCAN_PERIOD));
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Case data
+
+  string test_name = "basic_120";
+  string case_dir = "";
+  logic [31:0] setup [0:63];
+  logic [67:0] stream [0:STREAM_BEATS-1];
+  logic [127:0] memory [0:MEMORY_WORDS-1];
+  logic [31:0] expected [0:EXPECTED_WORDS-1];
+  logic [31:0] frame_table [0:4*MAX_FRAMES-1];
+  logic [31:0] event_table [0:4*MAX_EVENTS-1];
+  bit loaded = 0;
+
+  int frame_count = 0;
+  int beat_count = 0;
+  int event_total = 0;
+  int h_active = 0;
+  int h_total = 0;
+  int h_sync_start = 0;
+  int h_sync_end = 0;
+  int v_active = 0;
+  int v_total = 0;
+  int v_sync_start = 0;
+  int v_sync_end = 0;
+  int frame_pairs = 0;
+  logic [31:0] memory_base = 0;
+  int memory_span = 0;
+
+  function automatic int frame_first(input int frame);
+    return int'(frame_table[4 * frame]);
+  endfunction
+
+  function automatic int frame_start_beat(input int frame);
+    return int'(frame_table[4 * frame + 1]);
+  endfunction
+
+  function automatic int frame_end(input int frame);
+    return int'(frame_table[4 * frame + 2]);
+  endfunction
+
+  // Failure and finish
+
+  int error_count = 0;
+  bit finished = 0;
+
+  function automatic string now();
+    return $sformatf("[%10.3f us]", $realtime / 1000.0);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    if (error_count == 0) begin
+      $display("%s BENCH PASS", now());
+    end else begin
+      $display("%s BENCH FAIL %0d errors", now(), error_count);
+    end
+    $finish;
+  endtask
+
+  function automatic void error(input string message);
+    error_count++;
+    $display("%s ERROR %s", now(), message);
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (error_count >= 10 && !finished) finish_run();
+  end
+
+  // Frame accounting
+
+  int want = 0;
+  bit blank_allowed = 1;
+  bit excused [MAX_FRAMES];
+  string excuse_reason [MAX_FRAMES];
+  int periods_judged = 0;
+  int frames_matched = 0;
+
+  function automatic void excuse(input int first, input int last, input string reason);
+    for (int frame = first; frame <= last && frame < frame_count; frame++) begin
+      if (!excused[frame]) begin
+        excused[frame] = 1;
+        excuse_reason[frame] = reason;
+      end
+    end
+  endfunction
+
+  // Loading
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic_120";
+    case_dir = {"tests/cases/", test_name};
+    for (int index = 0; index < 64; index++) setup[index] = 0;
+    for (int index = 0; index < MEMORY_WORDS; index++) memory[index] = POISON;
+    for (int index = 0; index < 4 * MAX_FRAMES; index++) frame_table[index] = 0;
+    for (int index = 0; index < 4 * MAX_EVENTS; index++) event_table[index] = 0;
+    $readmemh({case_dir, "/setup.hex"}, setup);
+    $readmemh({case_dir, "/stream.hex"}, stream);
+    $readmemh({case_dir, "/memory.hex"}, memory);
+    $readmemh({case_dir, "/expected.hex"}, expected);
+    $readmemh({case_dir, "/frames.hex"}, frame_table);
+    $readmemh({case_dir, "/events.hex"}, event_table);
+
+    frame_count = int'(setup[SETUP_FRAMES]);
+    beat_count = int'(setup[SETUP_BEATS]);
+    event_total = int'(setup[SETUP_EVENTS]);
+    h_active = int'(setup[SETUP_RASTER + 0]);
+    h_total = int'(setup[SETUP_RASTER + 1]);
+    h_sync_start = int'(setup[SETUP_RASTER + 2]);
+    h_sync_end = int'(setup[SETUP_RASTER + 3]);
+    v_active = int'(setup[SETUP_RASTER + 4]);
+    v_total = int'(setup[SETUP_RASTER + 5]);
+    v_sync_start = int'(setup[SETUP_RASTER + 6]);
+    v_sync_end = int'(setup[SETUP_RASTER + 7]);
+    frame_pairs = int'(setup[SETUP_PAIRS]);
+    memory_base = setup[SETUP_MEMORY_BASE];
+    memory_span = int'(setup[SETUP_MEMORY_SPAN]);
+    region_sel = setup[SETUP_REGION][0];
+
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      excused[frame] = 0;
+      excuse_reason[frame] = "";
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_table[4 * frame + 3][0]) excuse(frame, frame, "its vectors are cut short in the stream");
+    end
+
+    if (frame_count == 0 || frame_count > MAX_FRAMES || frame_pairs != h_active * v_active
+        || frame_pairs > PERIOD_PAIRS || frame_count * frame_pairs > EXPECTED_WORDS) begin
+      $display("BENCH FAIL case %s is missing or malformed", test_name);
+      $finish;
+    end
+    $display("%s case %s: %0d frames, %0d stream beats, %0d events, raster %0dx%0d of %0dx%0d, %s",
+             now(), test_name, frame_count, beat_count, event_total, h_active, v_active, h_total,
+             v_total, region_sel ? "100 Hz" : "120 Hz");
+    loaded = 1;
+  end
+
+  // Stream source
+
+  logic [63:0] source_random = seed_state(1);
+  int source_beat = 0;
+  int source_stop_beat = -1;
+  bit source_stopped = 0;
+  bit source_accepted = 0;
+  bit source_in_reset = 0;
+  int gate_beat = -1;
+  int gate_event_base = 0;
+  int beats_accepted = 0;
+  int last_beat_accepted = -1;
+  realtime workload_first_time = 0;
+  realtime workload_last_time = 0;
+  real workload_blocks = 0.0;
+  real workload_span = 0.0;
+
+  int event_count = 0;
+  realtime last_event_time = 0;
+
+  function automatic int next_packet(input int beat);
+    if (beat == 0 || stream[beat - 1][64]) return beat;
+    while (beat < beat_count && !stream[beat][64]) beat++;
+    return beat + 1;
+  endfunction
+
+  function automatic bit gate_closed();
+    if (gate_beat < 0 || source_beat != gate_beat) return 0;
+    if (event_count > gate_event_base && $realtime >= last_event_time + 300.0) begin
+      gate_beat = -1;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (loaded && s_valid && s_ready) begin
+      if (!fab_rst_n || !proc_rst_n) error($sformatf("stream beat %0d accepted while in reset", source_beat));
+      source_accepted = 1;
+      beats_accepted++;
+      last_beat_accepted = source_beat;
+      if (setup[SETUP_WORKLOAD] != 0) begin
+        if (source_beat == frame_start_beat(0) + 2 * WORKLOAD_FIRST) workload_first_time = $realtime;
+        if (source_beat == frame_start_beat(0) + 2 * int'(setup[SETUP_WORKLOAD])) workload_last_time = $realtime;
+      end
+      if (source_beat == source_stop_beat) source_stopped = 1;
+      source_beat++;
+    end
+  end
+
+
+  bit source_presenting = 0;
+
+  always @(negedge fab_clk) begin
+    if (!loaded || !fab_rst_n) begin
+      if (loaded && !source_in_reset) source_beat = next_packet(source_beat);
+      source_in_reset = loaded;
+      source_presenting = 0;
+      source_accepted = 0;
+      s_valid <= 0;
+    end else begin
+      source_in_reset = 0;
+      if (source_accepted) begin
+        source_presenting = 0;
+        source_accepted = 0;
+      end
+      if (!source_presenting && source_beat < beat_count
+          && !(source_stop_beat >= 0 && source_beat > source_stop_beat)
+          && !gate_closed() && random_below(source_random, 100) >= setup[SETUP_STREAM_GAP]) begin
+        source_presenting = 1;
+        s_data <= stream[source_beat][63:0];
+        s_last <= stream[source_beat][64];
+      end
+      s_valid <= source_presenting;
+    end
+  end
+
+  // AXI read slave
+
+  logic [63:0] axi_random = seed_state(2);
+  bit read_live [READ_SLOTS];
+  logic [3:0] read_id [READ_SLOTS];
+  int read_index [READ_SLOTS];
+  int read_beat [READ_SLOTS];
+  realtime read_ready_time [READ_SLOTS];
+  bit read_stale [READ_SLOTS];
+  longint read_order [READ_SLOTS];
+  longint read_sequence = 0;
+  int read_presented = -1;
+  bit read_accepted = 0;
+  bit ar_stale_pending = 0;
+  bit ar_waiting = 0;
+  logic [55:0] ar_payload = 0;
+  bit axi_stall = 0;
+  bit hold_arready = 0;
+  bit hold_read_data = 0;
+  bit fab_first_cycle = 0;
+  bit proc_reset_seen = 0;
+  bit first_after_proc_reset = 0;
+  int reads_issued = 0;
+  int stale_reads = 0;
+  int beats_returned = 0;
+  int read_handshakes = 0;
+  bit last_read_mid_burst = 0;
+
+  initial begin
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      read_live[slot] = 0;
+      read_id[slot] = 0;
+      read_index[slot] = 0;
+      read_beat[slot] = 0;
+      read_ready_time[slot] = 0;
+      read_stale[slot] = 0;
+      read_order[slot] = 0;
+    end
+  end
+
+  function automatic logic [55:0] address_payload();
+    return {m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arid, m_axi_arcache, m_axi_arprot};
+  endfunction
+
+  function automatic void mark_reads_stale();
+    for (int slot = 0; slot < READ_SLOTS; slot++) read_stale[slot] = read_live[slot];
+    if (m_axi_arvalid) ar_stale_pending = 1;
+  endfunction
+
+  function automatic void accept_read();
+    logic [31:0] address = m_axi_araddr;
+    int index = 0;
+    int slot = -1;
+    if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd4 || m_axi_arburst != 2'd1)
+      error($sformatf("read 0x%h: arlen %0d arsize %0d arburst %0d, expected 1, 4, INCR",
+                      address, m_axi_arlen, m_axi_arsize, m_axi_arburst));
+    if (m_axi_arcache != 4'b0011 || m_axi_arprot != 3'b000)
+      error($sformatf("read 0x%h: arcache %b arprot %b", address, m_axi_arcache, m_axi_arprot));
+    if (address[4:0] != 0) error($sformatf("read 0x%h is not 32-byte aligned", address));
+    index = int'((address - memory_base) >> 4);
+    if (address < memory_base || index + 1 >= memory_span || memory[index] === POISON
+        || memory[index + 1] === POISON) begin
+      error($sformatf("read 0x%h lies outside the pixels of the frame buffers", address));
+      index = 0;
+    end
+    for (int other = 0; other < READ_SLOTS; other++) begin
+      if (read_live[other] && !read_stale[other] && !ar_stale_pending && read_id[other] == m_axi_arid)
+        error($sformatf("read 0x%h reuses ID %0d while a read with that ID is outstanding", address, m_axi_arid));
+      if (!read_live[other] && slot < 0) slot = other;
+    end
+    if (slot < 0) begin
+      error("more than 64 reads outstanding");
+      return;
+    end
+    read_live[slot] = 1;
+    read_id[slot] = m_axi_arid;
+    read_index[slot] = index;
+    read_beat[slot] = 0;
+    read_ready_time[slot] = $realtime + real'(setup[SETUP_LATENCY])
+                            + real'(random_below(axi_random, setup[SETUP_JITTER] + 1));
+    read_stale[slot] = ar_stale_pending;
+    read_order[slot] = read_sequence++;
+    reads_issued++;
+    if (ar_stale_pending) stale_reads++;
+    ar_stale_pending = 0;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (loaded) begin
+      if (!fab_rst_n && m_axi_arvalid) error("m_axi_arvalid high while fab_rst_n is asserted");
+      if (ar_waiting && fab_rst_n) begin
+        if (!m_axi_arvalid) error("m_axi_arvalid fell before m_axi_arready");
+        else if (address_payload() != ar_payload) error("read address payload changed before m_axi_arready");
+      end
+      if (!proc_rst_n && m_axi_arvalid) ar_stale_pending = 1;
+      if (m_axi_arvalid && m_axi_arready && fab_rst_n) accept_read();
+      ar_waiting = m_axi_arvalid && !m_axi_arready && fab_rst_n;
+      ar_payload = address_payload();
+
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (!fab_rst_n) error("R beat accepted while fab_rst_n is asserted");
+        read_accepted = 1;
+        read_handshakes++;
+        last_read_mid_burst = !m_axi_rlast;
+      end
+    end
+  end
+
+  function automatic int choose_read();
+    int candidates [READ_SLOTS];
+    int count = 0;
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      bit older = 0;
+      if (!read_live[slot] || read_ready_time[slot] > $realtime) continue;
+      for (int other = 0; other < READ_SLOTS; other++) begin
+        if (read_live[other] && read_id[other] == read_id[slot] && read_order[other] < read_order[slot]) older = 1;
+      end
+      if (!older) candidates[count++] = slot;
+    end
+    if (count == 0) return -1;
+    return candidates[random_below(axi_random, count)];
+  endfunction
+
+  always @(negedge fab_clk) begin
+    if (!loaded || !fab_rst_n) begin
+      for (int slot = 0; slot < READ_SLOTS; slot++) read_live[slot] = 0;
+      read_presented = -1;
+      read_accepted = 0;
+      ar_stale_pending = 0;
+      fab_first_cycle = 1;
+      m_axi_rvalid <= 0;
+      m_axi_arready <= random_below(axi_random, 2) == 1;
+    end else begin
+      first_after_proc_reset = proc_rst_n && proc_reset_seen;
+      proc_reset_seen = !proc_rst_n;
+
+      if (read_accepted) begin
+        read_beat[read_presented]++;
+        if (read_beat[read_presented] == 2) read_live[read_presented] = 0;
+        beats_returned++;
+        read_presented = -1;
+        read_accepted = 0;
+      end
+
+      if (fab_first_cycle) m_axi_arready <= 1;
+      else m_axi_arready <= !axi_stall && !hold_arready
+                            && random_below(axi_random, 100) >= setup[SETUP_ARREADY_LOW];
+      fab_first_cycle = 0;
+
+      if (read_presented < 0 && !axi_stall && !(hold_read_data && !proc_rst_n)
+          && (first_after_proc_reset || random_below(axi_random, 100) >= setup[SETUP_READ_IDLE])) begin
+        read_presented = choose_read();
+        if (read_presented >= 0) begin
+          m_axi_rid <= read_id[read_presented];
+          m_axi_rdata <= memory[read_index[read_presented] + read_beat[read_presented]];
+          m_axi_rlast <= read_beat[read_presented] == 1;
+          m_axi_rresp <= random_below(axi_random, 8) == 0 ? 2'(random_below(axi_random, 4)) : 2'b00;
+        end
+      end
+      m_axi_rvalid <= read_presented >= 0;
+    end
+  end
+
+  // Pixel bus: raster, pairs and frames
+
+  bit pix_sample_select = 0;
+  wire pix_sample_clock = pix_sample_select ? pix_clk_100 : pix_clk_120;
+  bit raster_enabled = 0;
+  bit raster_locked = 0;
+  bit raster_skip = 0;
+  int raster_skip_line = 0;
+  int raster_h = 0;
+  int raster_v = 0;
+  int unlocked_cycles = 0;
+  bit period_open = 0;
+  int received_count = 0;
+  logic [31:0] received [0:PERIOD_PAIRS-1];
+  int line_end_count = 0;
+  int line_end_line = 0;
+
+  function automatic string excuse_text(input int frame);
+    return excuse_reason[frame];
+  endfunction
+
+  function automatic bit period_matches(input int frame);
+    if (received_count != frame_pairs) return 0;
+    for (int index = 0; index < frame_pairs; index++) begin
+      if (received[index] != expected[frame * frame_pairs + index]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void judge_period(input bit full);
+    int found = -1;
+    int blanks = 0;
+    int last = 0;
+    periods_judged++;
+    if (received_count == 0 || want >= frame_count) return;
+
+    if (full) begin
+      for (int frame = want; frame < frame_count; frame++) begin
+        if (period_matches(frame)) begin
+          found = frame;
+          break;
+        end
+        if (!excused[frame]) break;
+      end
+    end
+    if (found >= 0) begin
+      for (int frame = want; frame < found; frame++)
+        $display("%s frame %0d not displayed, excused: %s", now(), frame, excuse_text(frame));
+      $display("%s frame %0d matched, %0d pairs", now(), found, frame_pairs);
+      want = found + 1;
+      blank_allowed = 0;
+      frames_matched++;
+      return;
+    end
+
+    for (int index = 0; index < received_count; index++) begin
+      if (received[index] == BLANK_PAIR) blanks++;
+    end
+    if (blanks == received_count && (blank_allowed || excused[want])) begin
+      $display("%s period of %0d pairs blank, excused: %s", now(), received_count,
+               blank_allowed ? "no frame has started since power-up" : excuse_text(want));
+      return;
+    end
+
+    if (excused[want]) begin
+      last = want;
+      while (last + 1 < frame_count && excused[last + 1]) last++;
+      for (int index = 0; index < received_count; index++) begin
+        bit allowed = received[index] == BLANK_PAIR;
+        for (int frame = want; frame <= last; frame++) begin
+          if (received[index] == expected[frame * frame_pairs + index]) allowed = 1;
+        end
+        if (!allowed) begin
+          error($sformatf("frame %0d, excused (%s), line %0d pair %0d: %h is neither blank nor that frame's %h",
+                          want, excuse_text(want), index / h_active, index % h_active, received[index],
+                          expected[want * frame_pairs + index]));
+          return;
+        end
+      end
+      $display("%s period of %0d pairs, %0d blank, rest as frame %0d, excused: %s", now(), received_count,
+               blanks, want, excuse_text(want));
+      return;
+    end
+
+    for (int index = 0; index < frame_pairs; index++) begin
+      if (index >= received_count) begin
+        error($sformatf("frame %0d cut short after %0d of %0d pairs", want, received_count, frame_pairs));
+        return;
+      end
+      if (received[index] != expected[want * frame_pairs + index]) begin
+        error($sformatf("frame %0d line %0d pair %0d: got %h, expected %h%s (%0d blank pairs in the period)",
+                        want, index / h_active, index % h_active, received[index],
+                        expected[want * frame_pairs + index],
+                        received[index] == BLANK_PAIR ? ", an unexpected blank pair" : "", blanks));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void sample_raster();
+    bit de;
+    bit hs;
+    bit vs;
+    if (!pix_rst_n) begin
+      if (period_open) begin
+        $display("%s period cut by pix_rst_n at line %0d pair %0d", now(), raster_v, raster_h);
+        judge_period(0);
+      end
+      period_open = 0;
+      if (raster_enabled && (pix_de || pix_hs || pix_vs || pix_data != 0))
+        error("pixel bus not idle while pix_rst_n is asserted");
+      raster_locked = 0;
+      raster_skip = 0;
+      unlocked_cycles = 0;
+      return;
+    end
+    if (!raster_enabled) return;
+
+    if (raster_skip) begin
+      if (!pix_de) begin
+        if (pix_data != 0) error("pix_data not 0 outside DE during a clock switch");
+        return;
+      end
+      raster_skip = 0;
+      raster_h = 0;
+      raster_v = raster_skip_line + 1;
+    end else if (!raster_locked) begin
+      if (!pix_de) begin
+        if (pix_hs || pix_vs || pix_data != 0) error("pixel bus not idle before the raster starts");
+        unlocked_cycles++;
+        if (unlocked_cycles == 64) error("raster did not start at line 0 within 64 cycles of pix_rst_n");
+        return;
+      end
+      raster_locked = 1;
+      raster_h = 0;
+      raster_v = 0;
+      $display("%s raster started at line 0", now());
+    end
+
+    de = raster_h < h_active && raster_v < v_active;
+    hs = raster_h >= h_sync_start && raster_h < h_sync_end;
+    vs = raster_v >= v_sync_start && raster_v < v_sync_end;
+    if (pix_de != de || pix_hs != hs || pix_vs != vs)
+      error($sformatf("line %0d pair %0d: DE HS VS %b%b%b, expected %b%b%b", raster_v, raster_h,
+                      pix_de, pix_hs, pix_vs, de, hs, vs));
+
+    if (de) begin
+      if (raster_h == 0 && raster_v == 0) begin
+        period_open = 1;
+        received_count = 0;
+      end
+      if (period_open && received_count == raster_v * h_active + raster_h) begin
+        received[received_count] = pix_data;
+        received_count++;
+      end
+      if (raster_v == v_active - 1 && raster_h == h_active - 1) begin
+        event_count++;
+        last_event_time = $realtime;
+        if (period_open) judge_period(1);
+        period_open = 0;
+      end
+    end else if (pix_data != 0) begin
+      error($sformatf("line %0d pair %0d: pix_data %h outside DE", raster_v, raster_h, pix_data));
+    end
+    if (raster_h == h_active) begin
+      line_end_line = raster_v;
+      line_end_count++;
+    end
+
+    raster_h++;
+    if (raster_h == h_total) begin
+      raster_h = 0;
+      raster_v++;
+      if (raster_v == v_total) raster_v = 0;
+    end
+  endfunction
+
+  always @(negedge pix_sample_clock) begin
+    if (loaded && !finished) sample_raster();
+  end
+
+  // Resets
+
+  function automatic real fab_position();
+    real offset = $realtime - fab_phase;
+    return offset - $floor(offset / FAB_PERIOD) * FAB_PERIOD;
+  endfunction
+
+  // Keep reset edges off the fab_clk rising edge, so that a handshake is never judged in the same instant.
+  task automatic avoid_fab_edge();
+    real position = fab_position();
+    if (position > 9.0 || position < 0.5) #2.0;
+  endtask
+
+  logic [63:0] director_random = seed_state(3);
+
+  function automatic string reset_names(input int mask);
+    string names = "";
+    if ((mask & RESET_PROC) != 0) names = {names, "proc "};
+    if ((mask & RESET_FAB) != 0) names = {names, "fab "};
+    if ((mask & RESET_PIX) != 0) names = {names, "pix "};
+    return names;
+  endfunction
+
+  task automatic drive_reset(input int which, input bit level);
+    if (which == RESET_PROC && !level) mark_reads_stale();
+    case (which)
+      RESET_PROC: proc_rst_n = level;
+      RESET_FAB: fab_rst_n = level;
+      default: pix_rst_n = level;
+    endcase
+  endtask
+
+  task automatic pulse_reset(input int which, input real start, input real length);
+    #(start);
+    avoid_fab_edge();
+    drive_reset(which, 0);
+    #(length);
+    avoid_fab_edge();
+    drive_reset(which, 1);
+  endtask
+
+  task automatic apply_reset(input int mask, input real length, input bit overlap);
+    real starts [3];
+    for (int which = 0; which < 3; which++)
+      starts[which] = overlap ? real'(random_below(director_random, 100)) : 0.0;
+    $display("%s %sreset for %0.0f ns%s", now(), reset_names(mask), length, overlap ? ", overlapping" : "");
+    if (!overlap) begin
+      avoid_fab_edge();
+      for (int which = 1; which <= 4; which = which * 2) if ((mask & which) != 0) drive_reset(which, 0);
+      #(length);
+      avoid_fab_edge();
+      for (int which = 1; which <= 4; which = which * 2) if ((mask & which) != 0) drive_reset(which, 1);
+    end else begin
+      fork
+        if ((mask & RESET_PROC) != 0) pulse_reset(RESET_PROC, starts[0], length);
+        if ((mask & RESET_FAB) != 0) pulse_reset(RESET_FAB, starts[1], length);
+        if ((mask & RESET_PIX) != 0) pulse_reset(RESET_PIX, starts[2], length);
+      join
+    end
+    $display("%s %sreset released", now(), reset_names(mask));
+  endtask
+
+  // Director
+
+  function automatic int event_word(input int number, input int field);
+    return int'(event_table[4 * number + field]);
+  endfunction
+
+  function automatic void set_next_stop(input int from);
+    source_stop_beat = -1;
+    for (int number = from; number < event_total; number++) begin
+      if (event_word(number, 0) == EVENT_RESET || event_word(number, 0) == EVENT_REGION) begin
+        source_stop_beat = event_word(number, 1);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic int frame_after(input int beat);
+    for (int frame = 0; frame < frame_count; frame++) if (frame_first(frame) > beat) return frame;
+    return frame_count;
+  endfunction
+
+  task automatic wait_fab_cycles(input int count);
+    repeat (count) @(posedge fab_clk);
+    #2.0;
+  endtask
+
+  task automatic power_up();
+    $display("%s power-up: all resets asserted", now());
+    #(200.0 + real'(random_below(director_random, 50)));
+    fork
+      begin
+        #(real'(random_below(director_random, 40)));
+        avoid_fab_edge();
+        proc_rst_n = 1;
+      end
+      begin
+        #(real'(random_below(director_random, 40)));
+        avoid_fab_edge();
+        fab_rst_n = 1;
+      end
+      begin
+        #(real'(random_below(director_random, 40)));
+        avoid_fab_edge();
+        pix_rst_n = 1;
+      end
+    join
+    $display("%s resets released, sending the first configuration", now());
+    while (source_beat < frame_start_beat(0)) @(posedge fab_clk);
+    #1000.0;
+    // Restart the raster so that it runs the configured timing from line 0.
+    raster_enabled = 1;
+    apply_reset(RESET_PIX, 150.0 + real'(random_below(director_random, 150)), 0);
+    gate_event_base = event_count;
+  endtask
+
+  task automatic reset_event(input int number);
+    int beat = event_word(number, 1);
+    int trigger = event_word(number, 2);
+    int setting = event_word(number, 3);
+    int mask = setting & 7;
+    int cycles = (trigger >> 8) & 255;
+    int resume = frame_after(beat);
+    int count = 0;
+    real length = real'(setting >> 16);
+
+    while (!source_stopped) @(posedge fab_clk);
+    excuse(want, resume - 1, $sformatf("abandoned by the %sreset of event %0d", reset_names(mask), number));
+    $display("%s event %0d: stream held after beat %0d, frames %0d to %0d may be lost, frame %0d must follow",
+             now(), number, beat, want, resume - 1, resume);
+    if (length == 0.0) length = 150.0 + real'(random_below(director_random, 250));
+    hold_read_data = (setting & HOLD_READ_DATA) != 0;
+    if ((setting & HOLD_ARREADY) != 0) hold_arready = 1;
+
+    case (trigger & 15)
+      TRIGGER_DELAY: begin
+        #(real'(random_below(director_random, (trigger >> 16) + 1)));
+      end
+      TRIGGER_BEAT: begin
+        wait_fab_cycles(cycles);
+      end
+      TRIGGER_READ: begin
+        count = read_handshakes;
+        for (int wait_cycle = 0; wait_cycle < 1000 && read_handshakes == count; wait_cycle++) @(posedge fab_clk);
+        if (read_handshakes == count) $display("%s no read data within 10 us, reset anyway", now());
+        wait_fab_cycles(cycles);
+      end
+      TRIGGER_FRAME_EVENT: begin
+        count = event_count;
+        while (event_count == count) @(negedge pix_sample_clock);
+        repeat (cycles) @(negedge pix_sample_clock);
+        avoid_fab_edge();
+      end
+      TRIGGER_MID_BURST: begin
+        count = read_handshakes;
+        for (int wait_cycle = 0; wait_cycle < 1000 && !(read_handshakes != count && last_read_mid_burst); wait_cycle++) begin
+          @(posedge fab_clk);
+        end
+        if (!last_read_mid_burst) error("no read burst in flight for a reset in mid-burst");
+        #2.0;
+      end
+      TRIGGER_ADDRESS_WAIT: begin
+        for (int wait_cycle = 0; wait_cycle < 1000 && !m_axi_arvalid; wait_cycle++) @(posedge fab_clk);
+        if (!m_axi_arvalid) error("no read address waiting while m_axi_arready is held low");
+        wait_fab_cycles(3);
+      end
+      default: error($sformatf("event %0d: unknown trigger %0d", number, trigger & 15));
+    endcase
+
+    apply_reset(mask, length, (setting & RESET_OVERLAP) != 0);
+    if ((setting & HOLD_ARREADY) != 0) begin
+      wait_fab_cycles(random_below(director_random, 8));
+      hold_arready = 0;
+    end
+    hold_read_data = 0;
+    gate_beat = frame_start_beat(resume);
+    gate_event_base = event_count;
+    set_next_stop(number + 1);
+    source_stopped = 0;
+  endtask
+
+  task automatic region_event(input int number);
+    int beat = event_word(number, 1);
+    bit region = event_word(number, 3) != 0;
+    int count = 0;
+
+    while (!source_stopped) @(posedge fab_clk);
+    $display("%s event %0d: stream held after beat %0d for a switch to %s", now(), number, beat,
+             region ? "100 Hz" : "120 Hz");
+    do begin
+      count = line_end_count;
+      while (line_end_count == count) @(negedge pix_sample_clock);
+    end while (!(line_end_line >= 1 && line_end_line <= v_active - 8));
+    raster_skip_line = line_end_line;
+    raster_skip = 1;
+    region_sel = region;
+    $display("%s region_sel set to %0d after line %0d", now(), region, line_end_line);
+    #250.0;
+    pix_sample_select = region;
+    #2000.0;
+    set_next_stop(number + 1);
+    source_stopped = 0;
+  endtask
+
+  task automatic stall_event(input int number);
+    int frame = event_word(number, 1);
+    int lines = event_word(number, 3);
+    int count = 0;
+    real period = pix_sample_select ? PIX_100_PERIOD : PIX_120_PERIOD;
+
+    while (want < frame) @(negedge pix_sample_clock);
+    if (want != frame) error($sformatf("event %0d: frame %0d already displayed before the stall", number, frame));
+    do begin
+      count = line_end_count;
+      while (line_end_count == count) @(negedge pix_sample_clock);
+    end while (line_end_line != 1);
+    excuse(frame, frame, "AXI stalled for a strip during its display");
+    $display("%s event %0d: AXI stalled for %0d lines in frame %0d", now(), number, lines, frame);
+    axi_stall = 1;
+    #(real'(lines * h_total) * period);
+    axi_stall = 0;
+    $display("%s AXI stall released", now());
+  endtask
+
+  initial begin
+    wait (loaded);
+    pix_sample_select = region_sel;
+    gate_beat = frame_start_beat(0);
+    set_next_stop(0);
+    power_up();
+    for (int number = 0; number < event_total; number++) begin
+      case (event_word(number, 0))
+        EVENT_RESET: reset_event(number);
+        EVENT_REGION: region_event(number);
+        EVENT_STALL: stall_event(number);
+        default: error($sformatf("event %0d: unknown kind %0d", number, event_word(number, 0)));
+      endcase
+    end
+    wait (want >= frame_count);
+
+    $display("%s all %0d frames checked: %0d matched, %0d periods, %0d stream beats, %0d reads (%0d issued before a proc reset), %0d read beats",
+             now(), frame_count, frames_matched, periods_judged, beats_accepted, reads_issued, stale_reads,
+             beats_returned);
+    if (setup[SETUP_WORKLOAD] != 0) begin
+      workload_blocks = real'(int'(setup[SETUP_WORKLOAD]) - WORKLOAD_FIRST);
+      workload_span = workload_last_time - workload_first_time;
+      if (workload_first_time == 0 || workload_span <= 0.0) begin
+        error("workload vectors were not timed");
+      end else begin
+        $display("%s workload: vectors %0d to %0d of the first strip accepted in %0.3f us", now(),
+                 WORKLOAD_FIRST, setup[SETUP_WORKLOAD], workload_span / 1000.0);
+        $display("FIGURE mpix_per_s %0.1f", 64.0 * workload_blocks / (workload_span / 1000.0));
+      end
+    end
+    finish_run();
+  end
+
+  // Watchdog
+
+  initial begin
+    wait (loaded);
+    #(real'(setup[SETUP_WATCHDOG]) * 1000.0);
+    error($sformatf("watchdog: frame %0d of %0d not displayed after %0d us", want, frame_count,
+                    setup[SETUP_WATCHDOG]));
+    finish_run();
+  end
+
+endmodule
