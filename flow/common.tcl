@@ -89,8 +89,9 @@ proc clock_tree {net} {
   return $tree_of_net($net)
 }
 
-# Join new cells to the supplies and stop on any supply pin left open
-proc check_supplies {} {
+# Join new cells to the supplies and stop on any supply pin left open.
+# The grid is traced only once the cells sit on rows.
+proc check_supplies {{trace_grid 1}} {
   global_connect
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -104,7 +105,9 @@ proc check_supplies {} {
   if {$open} {
     error "$open supply pins are unconnected"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$trace_grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
 }

@@ -57,6 +57,6 @@ foreach {group sources} {
 
 global_placement -density $place_density -timing_driven -routability_driven
 
-check_supplies
+check_supplies 0
 
 save_stage global_place

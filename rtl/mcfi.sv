@@ -222,7 +222,7 @@ module mcfi #(
     .stat_valid     (stat_valid),
     .stat_diff_same (stat_diff_same),
     .stat_diff_adj  (stat_diff_adj),
-    .threshold      (reg_cadence_threshold),
+    .threshold      (frame_threshold),
     .region         (region),
     .region_change  (region_change),
     .conf           (conf)

@@ -69,9 +69,13 @@ module mcfi_async_fifo #(
       .gated_clk   (word_clk[index])
     );
 
+    logic [WIDTH-1:0] word;
+
     always_ff @(posedge word_clk[index]) begin
-      words[index] <= wr_data;
+      word <= wr_data;
     end
+
+    assign words[index] = word;
   end
 
   // read pointer

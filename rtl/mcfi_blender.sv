@@ -187,10 +187,10 @@ module mcfi_blender #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [8:0]  luma_step;
     logic [8:0]  chroma_step;
-    logic [7:0]  distance;
+    logic [8:0]  luma_back;
     logic [4:0]  coarse;
-    logic [4:0]  room;
-    logic [4:0]  confidence;
+    logic [3:0]  vconf;
+    logic        fits;
     logic [4:0]  reliability;
     logic [12:0] mc_sum;
     logic [15:0] gain_sum;
@@ -224,11 +224,22 @@ module mcfi_blender #(
     // difference and reliability
     assign luma_step = {1'b0, next_luma[lane]} - {1'b0, prev_luma[lane]};
     assign chroma_step = {1'b0, next_chroma[lane]} - {1'b0, prev_chroma[lane]};
-    assign distance = luma_step[8] ? 8'(9'd0 - luma_step) : luma_step[7:0];
-    assign coarse = 5'(distance >> 3);
-    assign room = 5'd16 - ((coarse > 5'd16) ? 5'd16 : coarse);
-    assign confidence = {1'b0, block_table[side[FIRST_BLEND].block].vconf} + 5'd1;
-    assign reliability = (confidence <= room) ? confidence : room;
+    assign luma_back = {1'b0, prev_luma[lane]} - {1'b0, next_luma[lane]};
+    assign coarse = 5'((luma_step[8] ? luma_back : luma_step) >> 3);
+    assign vconf = block_table[side[FIRST_BLEND].block].vconf;
+
+    // vconf + 1 <= 16 - (d >> 3) is tested as a carry, beside the two sums
+    assign fits = ({1'b0, vconf} + {1'b0, coarse[3:0]}) <= 5'd15;
+
+    always_comb begin
+      if (coarse[4]) begin
+        reliability = 5'd0;
+      end else if (fits) begin
+        reliability = {1'b0, vconf} + 5'd1;
+      end else begin
+        reliability = 5'd16 - {1'b0, coarse[3:0]};
+      end
+    end
 
     always_ff @(posedge stage_clk[0]) begin
       base_luma_1 <= prev_luma[lane];

@@ -80,6 +80,7 @@ module mcfi_parser (
     config_end = 1'b0;
     statistics_end = 1'b0;
     vector_end = 1'b0;
+
     case (state)
       DROP: begin
         if (beat_last) begin

@@ -54,8 +54,8 @@ module mcfi_scheduler (
   logic        start_clk;
   logic        event_pending;
   logic        frame_open;
-  logic        pix_in_reset;
-  logic        fab_in_reset;
+  logic        pix_in_reset_last;
+  logic        fab_in_reset_last;
   logic        abandon;
 
   // synchronize the region
@@ -128,28 +128,27 @@ module mcfi_scheduler (
   end
 
   // decide start and abandon
-  assign abandon = (frame_event & frame_open & ~vectors_done) | (proc_pix_in_reset & ~pix_in_reset) | (proc_fab_in_reset & ~fab_in_reset);
+  assign abandon = (frame_event & frame_open & ~vectors_done) | (proc_pix_in_reset & ~pix_in_reset_last) | (proc_fab_in_reset & ~fab_in_reset_last);
   assign sof_ready = event_pending & ~abandon & ~frame_abandon & ~frame_start;
   assign start = sof_valid & sof_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pix_in_reset <= 1'b0;
-      fab_in_reset <= 1'b0;
+      pix_in_reset_last <= 1'b0;
+      fab_in_reset_last <= 1'b0;
       event_pending <= 1'b0;
       frame_open <= 1'b0;
       frame_start <= 1'b0;
       frame_abandon <= 1'b0;
     end else begin
-      pix_in_reset <= proc_pix_in_reset;
-      fab_in_reset <= proc_fab_in_reset;
+      pix_in_reset_last <= proc_pix_in_reset;
+      fab_in_reset_last <= proc_fab_in_reset;
 
-      if (proc_pix_in_reset) begin
+      // An event in the cycle of a start is taken by that start.
+      if (proc_pix_in_reset || start) begin
         event_pending <= 1'b0;
       end else if (frame_event) begin
         event_pending <= 1'b1;
-      end else if (start) begin
-        event_pending <= 1'b0;
       end
 
       if (start) begin

@@ -11,10 +11,10 @@ Constant products
 -----------------
 
 Every tap is a constant multiplier built from the canonic signed-digit
-form of its coefficient (Kiran, Kasi babu and Sri Vijay, *Hardware
-Implementation of Canonic Signed Digit Recoding*, section I and section
-"CSD Recoding"): no two adjacent digits are nonzero, so the number of
-terms is minimal.
+form of its coefficient, as in *Hardware Implementation of Canonic Signed
+Digit Recoding* (IOSR Journal of VLSI and Signal Processing, 2016),
+section I, "CSD Recoding". No two adjacent digits are nonzero, so the
+number of added terms is minimal.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ Pipeline
      - ``v = top + bottom - outer``, ``(v + 2048) >> 12``, clamp
      - ``luma``, 8 bits
 
-The row sums lie in -2040..18360 and ``v`` in about -1.5e5..1.34e6, so
-16 and 22 bits hold them without overflow. ``fy`` travels with the data
+The row sums lie in -2040..18360 and ``v`` in -293760..1338240, so 16
+and 22 bits hold them without overflow. ``fy`` travels with the data
 to stage 3.
 
 Every stage register is clocked through its own ``mcfi_clock_gate``

@@ -1,0 +1,88 @@
+mcfi_stream_in
+==============
+
+The stream input takes packet beats at the ``s_*`` pins on fab_clk and
+hands them to the parser on proc_clk through a 16 x 65 asynchronous FIFO
+(``u_fifo``). Each FIFO word is the 64 data bits with ``s_last`` on top.
+
+Structure
+---------
+
+``s_valid``, ``s_data`` and ``s_last`` go straight into the pin register,
+which loads when ``s_valid`` and ``s_ready`` are both 1. ``s_ready`` is a
+register too, so it is decided a cycle before the beat that it lets in.
+When the pin register holds a beat that the FIFO cannot take, that beat
+moves into a skid register, and ``s_ready`` falls for as long as the skid
+register is full. The skid register is always the older beat and is
+written to the FIFO first. With the FIFO ready, the stream runs at one
+beat a fab_clk cycle and the skid register stays empty.
+
+Between the pins and the parser the unit holds at most 18 beats: the pin
+and skid registers and the 16 FIFO words. At two beats a vector, that is
+nine vector packets.
+
+The proc side is the FIFO's read port as it is. ``beat_data`` and
+``beat_last`` are the head word while ``beat_valid`` is 1.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_pin_gate``
+     - pin data and last (65 bits)
+     - ``s_valid & s_ready``
+   * - ``u_skid_gate``
+     - skid data and last (65 bits)
+     - pin beat valid, ``s_ready`` high and the FIFO full
+
+Resets
+------
+
+Every fab_clk control register resets on ``fab_proc_rst_n``, which is
+asserted by either fab_rst_n or proc_rst_n. ``s_ready`` is therefore 0
+while either domain is in reset, and a beat held in the pin or skid
+register is dropped with the FIFO. The parser drops to the next
+``s_last`` after any such reset, so no half packet reaches it as a
+header.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Bits
+     - Clock
+     - Meaning
+   * - ``fab_clk``, ``fab_proc_rst_n``
+     - in
+     - 1, 1
+     - fab
+     - clock and reset of the pin side
+   * - ``s_valid``, ``s_ready``, ``s_data``, ``s_last``
+     - in, out, in, in
+     - 1, 1, 64, 1
+     - fab
+     - stream pins
+   * - ``proc_clk``, ``proc_fab_rst_n``
+     - in
+     - 1, 1
+     - proc
+     - clock and reset of the parser side
+   * - ``beat_valid``, ``beat_ready``, ``beat_data``, ``beat_last``
+     - out, in, out, out
+     - 1, 1, 64, 1
+     - proc
+     - beats to the parser
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - clock gate test enable
