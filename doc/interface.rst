@@ -145,7 +145,8 @@ and enters the vector-dropping state when a frame is abandoned. Vector
 packets beyond the ``B * H`` of a frame are dropped.
 
 A start-of-frame packet is held by the parser until a frame start event
-(see Pixel output) has occurred since the last frame started. Packets
+(see Pixel output) has occurred since the last frame started, or since
+the last reset of proc_clk. Packets
 behind it wait in the stream FIFO, so ``s_ready`` can stay low for up to
 a frame time. At most 24 vector packets are accepted at ``s_data`` ahead
 of the block that the hit check is working on.
@@ -158,7 +159,8 @@ that is not listed is ignored. The proc_clk units sample their registers
 when a frame starts, so a write during a frame takes effect from the next
 frame. The raster registers are passed to pix_clk by a handshake after
 each write, and the video output loads them when its raster wraps to line
-0.
+0 and when it leaves a pix_clk reset, so that a reset of pix_clk alone
+restarts the raster with the registers' current values.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ each write, and the video output loads them when its raster wraps to line
    * - 0x03
      - FB_SIZE
      - 31:12
-     - 0x00203
+     - 0x00204
      - frame buffer size in 4 KB
    * - 0x04
      - FB_STRIDE
@@ -197,7 +199,8 @@ each write, and the video output loads them when its raster wraps to line
      - GAIN
      - 8:0
      - 256
-     - frame-level gain at full lock, 256 is 1.0
+     - frame-level gain at full lock, 256 is 1.0; values above 256 are
+       reserved
    * - 0x06
      - BLEND_MODE
      - 0

@@ -40,7 +40,7 @@ Units
    * - ``u_stream``
      - ``mcfi_stream_in``
      - fab, proc
-     - stream port registers, stream FIFO (16 x 65)
+     - stream port registers, stream FIFO (8 x 65)
    * - ``u_parser``
      - ``mcfi_parser``
      - proc
@@ -66,7 +66,7 @@ Units
      - ``mcfi_axi_master``
      - fab, proc
      - AR FIFO (4 x 31), AR register, R input register, stale-beat
-       discard, R FIFO (16 x 133)
+       discard, R FIFO (8 x 133)
    * - ``u_wcache``
      - ``mcfi_window_cache``
      - proc

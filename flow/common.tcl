@@ -41,6 +41,33 @@ proc read_constraints {file} {
   puts "Read $file cleanly"
 }
 
+# Stop on any unconstrained endpoint, port or register clock. An endpoint
+# without a clocked check passes only if a set_max_delay bounds it.
+proc check_constrained {mode} {
+  set flags {
+    input_delay {1 0 0 0 0 0 0}
+    output_delay {0 1 0 0 0 0 0}
+    clock {0 0 0 1 0 0 0}
+    endpoints {0 0 0 0 1 0 0}
+    loops {0 0 0 0 0 1 0}
+  }
+  set failures 0
+  dict for {kind setting} $flags {
+    foreach finding [sta::check_timing_cmd {*}$setting] {
+      foreach name [lrange $finding 1 end] {
+        if {$kind eq "input_delay" && [llength [find_timing_paths -from [get_ports $name] -path_delay max]]} continue
+        if {$kind eq "endpoints" && [llength [find_timing_paths -to [get_pins $name] -path_delay max]]} continue
+        puts "Unconstrained in $mode ($kind): $name"
+        incr failures
+      }
+    }
+  }
+  if {$failures} {
+    error "$failures unconstrained items in $mode"
+  }
+  puts "Mode $mode: every endpoint and port is constrained"
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

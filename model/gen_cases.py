@@ -20,6 +20,7 @@ EVENT_WORDS = 4
 MAX_FRAMES = 64
 MAX_EVENTS = 32
 STATIC_TIME = 7
+REGION_TIME_STEP = 20
 
 # event kinds and their fields, as the testbench decodes them
 EVENT_RESET = 1
@@ -42,7 +43,7 @@ HOLD_READ_DATA = 32
 SMALL_RASTER = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
                     V_ACTIVE=24, V_TOTAL=36, V_SYNC_START=27, V_SYNC_END=30)
 WIDE_RASTER = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
-                   V_ACTIVE=24, V_TOTAL=38, V_SYNC_START=27, V_SYNC_END=29)
+                   V_ACTIVE=24, V_TOTAL=36, V_SYNC_START=27, V_SYNC_END=29)
 
 
 class Random:
@@ -275,13 +276,18 @@ class Case:
         for index, value in extra_writes:
             self.stream.config(index, value, 0)
 
+    def region_spacing(self):
+        # Frames take turns over three sets of buffers with other pictures, so that no three frames in a row look alike.
+        return 4 * self.fb_size
+
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
               truncate_after=None, extra_vectors=0, extra_writes=(), before=()):
         stream = self.stream
         first = len(stream.beats)
         for kind in before:
             stream.malformed(kind)
-        fb_base = self.fb_base if fb_base is None else fb_base
+        if fb_base is None:
+            fb_base = self.fb_base + (len(self.frames) % 3) * self.region_spacing()
         if static:
             self.static_bases.add(fb_base)
         self.configure(gain, blend_mode, fb_base, extra_writes)
@@ -361,7 +367,9 @@ def build_memory(case, frames):
         if record["static"]:
             times = (STATIC_TIME, STATIC_TIME)
         else:
-            times = (frame["film_frame"], frame["film_frame"] + 1)
+            region = (frame["prev_base"] - case.fb_base) // case.region_spacing()
+            times = (frame["film_frame"] + REGION_TIME_STEP * region,
+                     frame["film_frame"] + 1 + REGION_TIME_STEP * region)
         for base, time in zip((frame["prev_base"], frame["next_base"]), times):
             model.check(plan.get(base, time) == time, "buffer 0x%x holds two pictures" % base)
             plan[base] = time
@@ -392,8 +400,14 @@ def generate(case):
             model.check(frame["vectors"] == [tuple(v) for v in record["vectors"]],
                         "frame %d vectors differ from the sent ones" % frame["index"])
         incomplete.append(not complete)
-        expected.extend(model.display_frame(memory, frame, record["vectors"], shuffle.next))
-    return block, memory, expected, incomplete
+        expected.append(model.display_frame(memory, frame, record["vectors"], shuffle.next))
+
+    # The testbench tells frames apart by their pixels only.
+    for number in range(1, len(expected)):
+        for earlier in range(max(0, number - 2), number):
+            model.check(expected[number] != expected[earlier],
+                        "%s: frames %d and %d look alike" % (case.name, earlier, number))
+    return block, memory, [pair for frame in expected for pair in frame], incomplete
 
 
 # Files
@@ -581,13 +595,14 @@ def case_malformed():
 def case_resets():
     case = small_case("resets", "Each domain reset alone in mid-traffic.", 1007)
     case.statistics(60)
-    for number in range(10):
+    for number in range(12):
         case.frame(gain=256, blend_mode=number % 2, fields=12)
     case.reset_in(1, 12, 0, trigger=TRIGGER_DELAY, delay=300, flags=RESET_PROC | HOLD_READ_DATA)
     case.reset_in(3, 13, 0, trigger=TRIGGER_MID_BURST, flags=RESET_FAB)
-    case.reset_in(5, 12, 1, trigger=TRIGGER_DELAY, delay=3000, flags=RESET_PIX)
+    case.reset_in(5, 12, 1, trigger=TRIGGER_DELAY, delay=18000, flags=RESET_PIX)
     case.reset_in(7, 12, 0, trigger=TRIGGER_ADDRESS_WAIT, flags=RESET_PROC | HOLD_ARREADY)
-    case.settings.update(watchdog=900)
+    case.reset_in(9, 14, 0, trigger=TRIGGER_DELAY, delay=16000, flags=RESET_PROC)
+    case.settings.update(watchdog=1000)
     return case
 
 
@@ -620,7 +635,7 @@ def case_underflow():
     case.statistics(80)
     for number in range(5):
         case.frame(gain=256, blend_mode=number % 2, fields=1)
-    case.event(EVENT_STALL, 2, flags=12)
+    case.event(EVENT_STALL, 2, flags=16)
     case.settings.update(watchdog=500)
     return case
 

@@ -156,7 +156,7 @@ class PhaseScheduler:
 # Packet parser
 
 class PacketParser:
-    """Decodes beats into packets; frame bookkeeping is left to the caller."""
+    """Decodes beats into packets. The caller keeps the frames."""
 
     def __init__(self):
         self.reset()

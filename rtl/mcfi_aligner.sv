@@ -85,8 +85,8 @@ module mcfi_aligner #(
   logic [3:0]                          inflight_next;
   logic [3:0]                          complete;
   logic [3:0]                          complete_next;
-  logic [2:0]                          dead;
-  logic                                shift;
+  logic [2:0]                          waiting;
+  logic                                retire;
   logic [3:0]                          write_slot;
   logic                                write_block;
   logic                                read_block;
@@ -171,31 +171,31 @@ module mcfi_aligner #(
   // queue one a cycle. The first leaves while the window loads, and the
   // other three at a block end leave during the rest of that output row.
   assign last_group = out_group == 2'(GROUPS - 1);
-  assign row_load = (out_group == 2'd0) & (complete >= 4'd4) & (dead == 3'd0);
+  assign row_load = (out_group == 2'd0) & (complete >= 4'd4) & (waiting == 3'd0);
   assign issue = advance & ~flush & ((out_group != 2'd0) | row_load);
-  assign shift = (dead != 3'd0) | (issue & row_load);
-  assign complete_next = complete + {3'b0, row_done} - {3'b0, shift};
-  assign write_slot = complete - {3'b0, shift};
+  assign retire = (waiting != 3'd0) | (issue & row_load);
+  assign complete_next = complete + {3'b0, row_done} - {3'b0, retire};
+  assign write_slot = complete - {3'b0, retire};
 
   // promise room for every row started plus one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight <= '0;
       complete <= '0;
-      dead <= '0;
+      waiting <= '0;
       row_ready <= 1'b0;
     end else if (flush) begin
       inflight <= '0;
       complete <= '0;
-      dead <= '0;
+      waiting <= '0;
       row_ready <= 1'b0;
     end else begin
       inflight <= inflight_next;
       complete <= complete_next;
       if (issue && row_load) begin
-        dead <= (out_row == 3'd7) ? 3'd3 : 3'd0;
-      end else if (dead != 3'd0) begin
-        dead <= dead - 3'd1;
+        waiting <= (out_row == 3'd7) ? 3'd3 : 3'd0;
+      end else if (waiting != 3'd0) begin
+        waiting <= waiting - 3'd1;
       end
       row_ready <= (drain <= 3'd1) & ({1'b0, complete_next} + {1'b0, inflight_next} <= 5'd7);
     end
@@ -212,7 +212,7 @@ module mcfi_aligner #(
     end
   end
 
-  // store rows, moving every row down one slot on a shift
+  // store rows, moving every row down one slot when the bottom one retires
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar span = 0; span < SPANS; span++) begin : g_span
       localparam int FIRST = span_first(span);
@@ -243,14 +243,14 @@ module mcfi_aligner #(
 
       mcfi_clock_gate u_prev_gate (
         .clk         (clk),
-        .enable      (shift | prev_write),
+        .enable      (retire | prev_write),
         .test_enable (test_mode),
         .gated_clk   (prev_clk)
       );
 
       mcfi_clock_gate u_next_gate (
         .clk         (clk),
-        .enable      (shift | next_write),
+        .enable      (retire | next_write),
         .test_enable (test_mode),
         .gated_clk   (next_clk)
       );

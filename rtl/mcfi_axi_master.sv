@@ -60,9 +60,9 @@ module mcfi_axi_master (
   logic         hold_valid_next;
   logic         beat_ready;
 
-  logic [3:0]   outstanding [16];
-  logic [3:0]   stale [16];
-  logic [3:0]   outstanding_next [16];
+  logic [1:0]   outstanding [16];
+  logic [1:0]   stale [16];
+  logic [1:0]   outstanding_next [16];
 
   // Cross requests to fab_clk
   mcfi_async_fifo #(
@@ -82,8 +82,10 @@ module mcfi_axi_master (
     .test_mode (test_mode)
   );
 
-  // Hold the address until arready, loading it only when free
-  assign request_room = outstanding[request[30:27]] < 4'd14;
+  // Hold the address until arready, loading it only when free. After a proc
+  // reset a new read waits while its ID still has reads in flight, so no two
+  // outstanding reads ever share an ID.
+  assign request_room = outstanding[request[30:27]] == 2'd0 && !(m_axi_arvalid && m_axi_arid == request[30:27]);
   assign address_free = ~m_axi_arvalid | m_axi_arready;
   assign request_take = address_free & request_room;
   assign address_fire = m_axi_arvalid & m_axi_arready;
@@ -140,7 +142,7 @@ module mcfi_axi_master (
   assign head_valid = hold_valid | pin_valid;
   assign head_beat = hold_valid ? hold_beat : pin_beat;
   assign head_id = head_beat[132:129];
-  assign head_stale = stale[head_id] != 4'd0;
+  assign head_stale = stale[head_id] != 2'd0;
   assign head_leaves = head_valid & (head_stale | beat_ready);
   assign hold_load = ~hold_valid & pin_valid & ~head_leaves & m_axi_rready;
 
@@ -174,8 +176,8 @@ module mcfi_axi_master (
   always_comb begin
     for (int id = 0; id < 16; id++) begin
       outstanding_next[id] = outstanding[id]
-                           + {2'b00, address_fire && m_axi_arid == 4'(id), 1'b0}
-                           - {3'b000, head_leaves && head_id == 4'(id)};
+                           + {address_fire && m_axi_arid == 4'(id), 1'b0}
+                           - {1'b0, head_leaves && head_id == 4'(id)};
     end
   end
 
@@ -183,8 +185,8 @@ module mcfi_axi_master (
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       for (int id = 0; id < 16; id++) begin
-        outstanding[id] <= 4'd0;
-        stale[id] <= 4'd0;
+        outstanding[id] <= 2'd0;
+        stale[id] <= 2'd0;
       end
     end else begin
       for (int id = 0; id < 16; id++) begin
@@ -193,8 +195,8 @@ module mcfi_axi_master (
           stale[id] <= outstanding_next[id];
         end else begin
           stale[id] <= stale[id]
-                     + {2'b00, address_fire && address_stale && m_axi_arid == 4'(id), 1'b0}
-                     - {3'b000, head_leaves && head_stale && head_id == 4'(id)};
+                     + {address_fire && address_stale && m_axi_arid == 4'(id), 1'b0}
+                     - {1'b0, head_leaves && head_stale && head_id == 4'(id)};
         end
       end
     end

@@ -44,7 +44,7 @@ module mcfi_fetch_issue (
 
   logic [RECORD_BITS-1:0] slots [4];
   logic [3:0]             slot_clk;
-  logic [2:0]             waiting;
+  logic [3:0]             slot_valid;
   logic [RECORD_BITS-1:0] check_record;
   logic [RECORD_BITS-1:0] head_record;
 
@@ -97,8 +97,8 @@ module mcfi_fetch_issue (
   end
 
   assign head_record = slots[oldest_slot];
-  assign queue_full = waiting == 3'd4;
-  assign head_valid = waiting != 3'd0;
+  assign queue_full = &slot_valid;
+  assign head_valid = |slot_valid;
 
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
@@ -107,16 +107,22 @@ module mcfi_fetch_issue (
     end
   end
 
-  // Count waiting blocks
+  // Track waiting blocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 2'd0;
       oldest_slot <= 2'd0;
-      waiting <= 3'd0;
+      slot_valid <= 4'd0;
     end else begin
       write_slot <= write_slot + {1'b0, check_done};
       oldest_slot <= oldest_slot + {1'b0, issue_start};
-      waiting <= waiting + {2'b00, check_done} - {2'b00, issue_start};
+      for (int slot = 0; slot < 4; slot++) begin
+        if (check_done && write_slot == 2'(slot)) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (issue_start && oldest_slot == 2'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -146,7 +152,7 @@ module mcfi_fetch_issue (
   // Pin the tiles of waiting blocks and of the issuing block
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      pin_valid[slot] = 3'(2'(2'(slot) - oldest_slot)) < waiting;
+      pin_valid[slot] = slot_valid[slot];
       for (int frame = 0; frame < 2; frame++) begin
         pin_column[slot][frame] = slots[slot][15 * frame + 6 -: 3];
         pin_row[slot][frame] = slots[slot][15 * frame + 10 -: 3];

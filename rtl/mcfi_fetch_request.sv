@@ -37,15 +37,21 @@ module mcfi_fetch_request (
   logic [1:0]       select_slot;
   logic [11:0]      select_mask;
   logic [3:0]       select_tile;
-  logic [6:0]       select_x;
-  logic [8:0]       select_y;
 
   logic             tile_valid;
   logic             tile_row;
   logic             tile_frame;
-  logic [6:0]       tile_x;
-  logic [8:0]       tile_y;
+  logic [1:0]       tile_slot;
+  logic [3:0]       tile_index;
   logic             tile_clk;
+
+  logic             load_position;
+  logic             position_valid;
+  logic             position_frame;
+  logic [6:0]       position_x;
+  logic [8:0]       position_y;
+  logic             position_row;
+  logic             position_clk;
 
   logic             load_multiply;
   logic             multiply_valid;
@@ -104,12 +110,9 @@ module mcfi_fetch_request (
         select_tile = 4'(tile);
       end
     end
-
-    select_x = origins[select_slot][select_frame][6:0] + {6'd0, select_tile[0]};
-    select_y = origins[select_slot][select_frame][15:7] + {6'd0, select_tile[3:1]};
   end
 
-  assign select = |frame_pending & (~tile_valid | (tile_row & load_multiply));
+  assign select = |frame_pending & (~tile_valid | (tile_row & load_position));
 
   // Set and clear the request masks
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +137,7 @@ module mcfi_fetch_request (
 
   // Hold the tile for its two row reads
   assign load_multiply = ~multiply_valid | id_take;
+  assign load_position = ~position_valid | load_multiply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +146,7 @@ module mcfi_fetch_request (
     end else if (select) begin
       tile_valid <= 1'b1;
       tile_row <= 1'b0;
-    end else if (tile_valid && load_multiply) begin
+    end else if (tile_valid && load_position) begin
       tile_valid <= ~tile_row;
       tile_row <= 1'b1;
     end
@@ -157,8 +161,31 @@ module mcfi_fetch_request (
 
   always_ff @(posedge tile_clk) begin
     tile_frame <= select_frame;
-    tile_x <= select_x;
-    tile_y <= select_y;
+    tile_slot <= select_slot;
+    tile_index <= select_tile;
+  end
+
+  // Place the tile in the frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+    end else if (load_position) begin
+      position_valid <= tile_valid;
+    end
+  end
+
+  mcfi_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (load_position & tile_valid),
+    .test_enable (test_mode),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position_frame <= tile_frame;
+    position_x <= origins[tile_slot][tile_frame][6:0] + {6'd0, tile_index[0]};
+    position_y <= origins[tile_slot][tile_frame][15:7] + {6'd0, tile_index[3:1]};
+    position_row <= tile_row;
   end
 
   // Multiply the frame line by the stride
@@ -166,23 +193,23 @@ module mcfi_fetch_request (
     if (!rst_n) begin
       multiply_valid <= 1'b0;
     end else if (load_multiply) begin
-      multiply_valid <= tile_valid;
+      multiply_valid <= position_valid;
     end
   end
 
   mcfi_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (load_multiply & tile_valid),
+    .enable      (load_multiply & position_valid),
     .test_enable (test_mode),
     .gated_clk   (multiply_clk)
   );
 
   always_ff @(posedge multiply_clk) begin
-    multiply_frame <= tile_frame;
-    multiply_x <= tile_x;
-    multiply_entry <= {tile_y[2:0], tile_x[2:0]};
-    multiply_row <= tile_row;
-    multiply_product <= {tile_y, tile_row} * frame_stride;
+    multiply_frame <= position_frame;
+    multiply_x <= position_x;
+    multiply_entry <= {position_y[2:0], position_x[2:0]};
+    multiply_row <= position_row;
+    multiply_product <= {position_y, position_row} * frame_stride;
   end
 
   // Issue the read with a free ID

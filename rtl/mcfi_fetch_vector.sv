@@ -30,56 +30,63 @@ module mcfi_fetch_vector (
   output logic [1:0][7:0][5:0] check_row_tag
 );
 
-  logic [28:0]       queue_words [8];
-  logic [7:0]        queue_clk;
-  logic [2:0]        queue_write_pointer;
-  logic [2:0]        queue_read_pointer;
-  logic [3:0]        queue_count;
-  logic              queue_push;
-  logic              queue_pop;
-  logic [28:0]       queue_head;
-  logic              head_current;
+  logic [28:0]             queue_words [8];
+  logic [7:0]              queue_clk;
+  logic [2:0]              queue_write_pointer;
+  logic [2:0]              queue_read_pointer;
+  logic [3:0]              queue_count;
+  logic                    queue_push;
+  logic                    queue_pop;
+  logic [28:0]             queue_head;
+  logic                    head_current;
 
-  logic [7:0]        block_x;
-  logic [6:0]        block_y;
+  logic [7:0]              block_x;
+  logic [6:0]              block_y;
 
-  logic              load_0;
-  logic              load_1;
-  logic              load_2;
-  logic              load_3;
-  logic              load_4;
-  logic              load_5;
-  logic              load_check;
-  logic              valid_0;
-  logic              valid_1;
-  logic              valid_2;
-  logic              valid_3;
-  logic              valid_4;
-  logic              valid_5;
-  logic              stage_0_clk;
-  logic              stage_1_clk;
-  logic              stage_2_clk;
-  logic              stage_3_clk;
-  logic              stage_4_clk;
-  logic              stage_5_clk;
-  logic              check_clk;
+  logic                    load_0;
+  logic                    load_1;
+  logic                    load_2;
+  logic                    load_3;
+  logic                    load_4;
+  logic                    load_5;
+  logic                    load_check;
+  logic                    valid_0;
+  logic                    valid_1;
+  logic                    valid_2;
+  logic                    valid_3;
+  logic                    valid_4;
+  logic                    valid_5;
+  logic                    stage_0_clk;
+  logic                    stage_1_clk;
+  logic                    stage_2_clk;
+  logic                    stage_3_clk;
+  logic                    stage_4_clk;
+  logic                    stage_x_clk;
+  logic                    stage_y_clk;
+  logic                    check_clk;
 
-  logic [1:0][11:0]        vector_0;
+  logic [11:0]             vector_x_0;
+  logic [11:0]             vector_y_0;
   logic [3:0]              conf_0;
   logic                    tag_0;
-  logic signed [20:0]      scaled_product_1 [2];
+  logic                    axis_0;
+  logic [13:0]             scaled_product_1;
   logic [3:0]              conf_1;
   logic                    tag_1;
-  logic signed [12:0]      scaled_2 [2];
+  logic                    axis_1;
+  logic signed [12:0]      scaled_2;
   logic [3:0]              conf_2;
   logic                    tag_2;
-  logic signed [20:0]      phase_product_3 [2];
-  logic signed [12:0]      scaled_3 [2];
+  logic                    axis_2;
+  logic [13:0]             phase_product_3;
+  logic signed [12:0]      scaled_3;
   logic [3:0]              conf_3;
   logic                    tag_3;
-  logic signed [13:0]      offset_4 [2][2];
+  logic                    axis_3;
+  logic signed [13:0]      offset_4 [2];
   logic [3:0]              conf_4;
   logic                    tag_4;
+  logic                    axis_4;
   logic [1:0][10:0]        x_5;
   logic [1:0][9:0]         y_5;
   logic [1:0][1:0]         fx_5;
@@ -87,15 +94,12 @@ module mcfi_fetch_vector (
   logic [3:0]              conf_5;
   logic                    tag_5;
 
-  logic signed [20:0]      scaled_product [2];
-  logic signed [20:0]      scaled_rounded [2];
-  logic signed [20:0]      phase_product [2];
-  logic signed [20:0]      phase_rounded [2];
-  logic signed [12:0]      displacement [2];
+  logic signed [20:0]      scaled_product;
+  logic signed [20:0]      phase_product;
+  logic signed [12:0]      displacement;
   logic signed [11:0]      limit_x;
   logic signed [11:0]      limit_y;
-  logic [1:0][10:0]        window_x;
-  logic [1:0][9:0]         window_y;
+  logic [1:0][10:0]        window;
   logic [1:0][6:0]         tile_x;
   logic [1:0][6:0]         tile_x_right;
   logic [1:0][8:0]         tile_y;
@@ -170,7 +174,7 @@ module mcfi_fetch_vector (
     end else if (frame_start) begin
       block_x <= 8'd0;
       block_y <= 7'd0;
-    end else if (load_5 && valid_4 && tag_4 == frame_tag) begin
+    end else if (load_5 && valid_4 && axis_4 && tag_4 == frame_tag) begin
       if (block_x == frame_blocks - 8'd1) begin
         block_x <= 8'd0;
         block_y <= block_y + 7'd1;
@@ -180,19 +184,21 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Advance stages into free slots
+  // Advance stages into free slots. A vector leaves stage 0 as an x token
+  // and then a y token, which share the multipliers; stage 5 collects both.
   assign load_check = ~check_valid;
   assign load_5 = ~valid_5 | load_check;
   assign load_4 = ~valid_4 | load_5;
   assign load_3 = ~valid_3 | load_4;
   assign load_2 = ~valid_2 | load_3;
   assign load_1 = ~valid_1 | load_2;
-  assign load_0 = ~valid_0 | load_1;
+  assign load_0 = ~valid_0 | load_1 & axis_0;
 
   // A vector of an earlier frame is dropped at the queue head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_0 <= 1'b0;
+      axis_0 <= 1'b0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -202,6 +208,9 @@ module mcfi_fetch_vector (
     end else begin
       if (load_0) begin
         valid_0 <= queue_pop & head_current;
+        axis_0 <= 1'b0;
+      end else if (load_1) begin
+        axis_0 <= 1'b1;
       end
       if (load_1) begin
         valid_1 <= valid_0;
@@ -216,7 +225,7 @@ module mcfi_fetch_vector (
         valid_4 <= valid_3;
       end
       if (load_5) begin
-        valid_5 <= valid_4;
+        valid_5 <= valid_4 & axis_4;
       end
       if (load_check) begin
         check_valid <= valid_5;
@@ -262,11 +271,18 @@ module mcfi_fetch_vector (
     .gated_clk   (stage_4_clk)
   );
 
-  mcfi_clock_gate u_stage_5_gate (
+  mcfi_clock_gate u_stage_x_gate (
     .clk         (clk),
-    .enable      (load_5 & valid_4),
+    .enable      (load_5 & valid_4 & ~axis_4),
     .test_enable (test_mode),
-    .gated_clk   (stage_5_clk)
+    .gated_clk   (stage_x_clk)
+  );
+
+  mcfi_clock_gate u_stage_y_gate (
+    .clk         (clk),
+    .enable      (load_5 & valid_4 & axis_4),
+    .test_enable (test_mode),
+    .gated_clk   (stage_y_clk)
   );
 
   mcfi_clock_gate u_check_gate (
@@ -278,73 +294,50 @@ module mcfi_fetch_vector (
 
   // Take the head vector
   always_ff @(posedge stage_0_clk) begin
-    vector_0[0] <= queue_head[11:0];
-    vector_0[1] <= queue_head[23:12];
+    vector_x_0 <= queue_head[11:0];
+    vector_y_0 <= queue_head[23:12];
     conf_0 <= queue_head[27:24];
     tag_0 <= queue_head[28];
   end
 
-  // Multiply by the gain
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      scaled_product[axis] = 21'($signed(vector_0[axis])) * $signed({12'd0, frame_gain});
-    end
-  end
+  // Multiply by the gain, keeping bits 20:7 for the rounding
+  assign scaled_product = 21'($signed(axis_0 ? vector_y_0 : vector_x_0)) * $signed({12'd0, frame_gain});
 
   always_ff @(posedge stage_1_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      scaled_product_1[axis] <= scaled_product[axis];
-    end
+    scaled_product_1 <= scaled_product[20:7];
     conf_1 <= conf_0;
     tag_1 <= tag_0;
+    axis_1 <= axis_0;
   end
 
-  // Round the scaled vector
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      scaled_rounded[axis] = scaled_product_1[axis] + 21'sd128;
-    end
-  end
-
+  // Round the scaled vector, adding 128 before the shift
   always_ff @(posedge stage_2_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      scaled_2[axis] <= scaled_rounded[axis][20:8];
-    end
+    scaled_2 <= scaled_product_1[13:1] + {12'd0, scaled_product_1[0]};
     conf_2 <= conf_1;
     tag_2 <= tag_1;
+    axis_2 <= axis_1;
   end
 
-  // Multiply by the phase
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      phase_product[axis] = 21'(scaled_2[axis]) * $signed({13'd0, frame_phase});
-    end
-  end
+  // Multiply by the phase, keeping bits 20:7
+  assign phase_product = 21'(scaled_2) * $signed({13'd0, frame_phase});
 
   always_ff @(posedge stage_3_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      phase_product_3[axis] <= phase_product[axis];
-      scaled_3[axis] <= scaled_2[axis];
-    end
+    phase_product_3 <= phase_product[20:7];
+    scaled_3 <= scaled_2;
     conf_3 <= conf_2;
     tag_3 <= tag_2;
+    axis_3 <= axis_2;
   end
 
   // Split into frame offsets
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      phase_rounded[axis] = phase_product_3[axis] + 21'sd128;
-      displacement[axis] = phase_rounded[axis][20:8];
-    end
-  end
+  assign displacement = phase_product_3[13:1] + {12'd0, phase_product_3[0]};
 
   always_ff @(posedge stage_4_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      offset_4[0][axis] <= -14'(displacement[axis]);
-      offset_4[1][axis] <= 14'(scaled_3[axis]) - 14'(displacement[axis]);
-    end
+    offset_4[0] <= -14'(displacement);
+    offset_4[1] <= 14'(scaled_3) - 14'(displacement);
     conf_4 <= conf_3;
     tag_4 <= tag_3;
+    axis_4 <= axis_3;
   end
 
   // Place and clamp the windows
@@ -355,17 +348,25 @@ module mcfi_fetch_vector (
 
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
-      window_x[frame] = clamp_window({block_x, 3'b000}, offset_4[frame][0], limit_x);
-      window_y[frame] = 10'(clamp_window({1'b0, block_y, 3'b000}, offset_4[frame][1], limit_y));
+      if (axis_4) begin
+        window[frame] = clamp_window({1'b0, block_y, 3'b000}, offset_4[frame], limit_y);
+      end else begin
+        window[frame] = clamp_window({block_x, 3'b000}, offset_4[frame], limit_x);
+      end
     end
   end
 
-  always_ff @(posedge stage_5_clk) begin
+  always_ff @(posedge stage_x_clk) begin
     for (int frame = 0; frame < 2; frame++) begin
-      x_5[frame] <= window_x[frame];
-      y_5[frame] <= window_y[frame];
-      fx_5[frame] <= offset_4[frame][0][1:0];
-      fy_5[frame] <= offset_4[frame][1][1:0];
+      x_5[frame] <= window[frame];
+      fx_5[frame] <= offset_4[frame][1:0];
+    end
+  end
+
+  always_ff @(posedge stage_y_clk) begin
+    for (int frame = 0; frame < 2; frame++) begin
+      y_5[frame] <= window[frame][9:0];
+      fy_5[frame] <= offset_4[frame][1:0];
     end
     conf_5 <= conf_4;
     tag_5 <= tag_4;

@@ -126,7 +126,7 @@ module mcfi_regfile (
 
   always_ff @(posedge fb_size_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_fb_size <= 20'h00203;
+      reg_fb_size <= 20'h00204;
     end else begin
       reg_fb_size <= cfg_data[31:12];
     end

@@ -91,7 +91,7 @@ module mcfi_stream_in (
 
   mcfi_async_fifo #(
     .WIDTH      (65),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (3)
   ) u_fifo (
     .wr_clk    (fab_clk),
     .wr_rst_n  (fab_proc_rst_n),

@@ -232,10 +232,6 @@ module mcfi_tb;
     return int'(frame_table[4 * frame + 1]);
   endfunction
 
-  function automatic int frame_end(input int frame);
-    return int'(frame_table[4 * frame + 2]);
-  endfunction
-
   // Failure and finish
 
   int error_count = 0;
@@ -320,7 +316,7 @@ module mcfi_tb;
       excuse_reason[frame] = "";
     end
     for (int frame = 0; frame < frame_count; frame++) begin
-      if (frame_table[4 * frame + 3][0]) excuse(frame, frame, "its vectors are cut short in the stream");
+      if (frame_table[4 * frame + 3][0]) excuse(frame, frame, "the stream cuts its vectors short");
     end
 
     if (frame_count == 0 || frame_count > MAX_FRAMES || frame_pairs != h_active * v_active
@@ -368,6 +364,11 @@ module mcfi_tb;
     end
     return 1;
   endfunction
+
+  // Judge the ports only once the resets held from time 0 have reached every flop.
+  bit ports_armed = 0;
+
+  initial #100.0 ports_armed = 1;
 
   always @(posedge fab_clk) begin
     if (loaded && s_valid && s_ready) begin
@@ -499,7 +500,7 @@ module mcfi_tb;
   endfunction
 
   always @(posedge fab_clk) begin
-    if (loaded) begin
+    if (loaded && ports_armed) begin
       if (!fab_rst_n && m_axi_arvalid) error("m_axi_arvalid high while fab_rst_n is asserted");
       if (ar_waiting && fab_rst_n) begin
         if (!m_axi_arvalid) error("m_axi_arvalid fell before m_axi_arready");
@@ -585,15 +586,12 @@ module mcfi_tb;
   int raster_h = 0;
   int raster_v = 0;
   int unlocked_cycles = 0;
+  int raster_frames = 0;
   bit period_open = 0;
   int received_count = 0;
   logic [31:0] received [0:PERIOD_PAIRS-1];
   int line_end_count = 0;
   int line_end_line = 0;
-
-  function automatic string excuse_text(input int frame);
-    return excuse_reason[frame];
-  endfunction
 
   function automatic bit period_matches(input int frame);
     if (received_count != frame_pairs) return 0;
@@ -621,7 +619,7 @@ module mcfi_tb;
     end
     if (found >= 0) begin
       for (int frame = want; frame < found; frame++)
-        $display("%s frame %0d not displayed, excused: %s", now(), frame, excuse_text(frame));
+        $display("%s frame %0d not displayed, excused: %s", now(), frame, excuse_reason[frame]);
       $display("%s frame %0d matched, %0d pairs", now(), found, frame_pairs);
       want = found + 1;
       blank_allowed = 0;
@@ -634,7 +632,7 @@ module mcfi_tb;
     end
     if (blanks == received_count && (blank_allowed || excused[want])) begin
       $display("%s period of %0d pairs blank, excused: %s", now(), received_count,
-               blank_allowed ? "no frame has started since power-up" : excuse_text(want));
+               blank_allowed ? "no frame has started since power-up" : excuse_reason[want]);
       return;
     end
 
@@ -647,14 +645,16 @@ module mcfi_tb;
           if (received[index] == expected[frame * frame_pairs + index]) allowed = 1;
         end
         if (!allowed) begin
-          error($sformatf("frame %0d, excused (%s), line %0d pair %0d: %h is neither blank nor that frame's %h",
-                          want, excuse_text(want), index / h_active, index % h_active, received[index],
-                          expected[want * frame_pairs + index]));
+          error($sformatf("frame %0d, excused (%s), line %0d pair %0d: %h is neither blank nor that frame's %h%s",
+                          want, excuse_reason[want], index / h_active, index % h_active, received[index],
+                          expected[want * frame_pairs + index],
+                          last + 1 < frame_count ? $sformatf(", and frame %0d that must follow has %h", last + 1,
+                                                             expected[(last + 1) * frame_pairs + index]) : string'("")));
           return;
         end
       end
       $display("%s period of %0d pairs, %0d blank, rest as frame %0d, excused: %s", now(), received_count,
-               blanks, want, excuse_text(want));
+               blanks, want, excuse_reason[want]);
       return;
     end
 
@@ -667,7 +667,7 @@ module mcfi_tb;
         error($sformatf("frame %0d line %0d pair %0d: got %h, expected %h%s (%0d blank pairs in the period)",
                         want, index / h_active, index % h_active, received[index],
                         expected[want * frame_pairs + index],
-                        received[index] == BLANK_PAIR ? ", an unexpected blank pair" : "", blanks));
+                        received[index] == BLANK_PAIR ? string'(", an unexpected blank pair") : string'(""), blanks));
         return;
       end
     end
@@ -708,6 +708,7 @@ module mcfi_tb;
         return;
       end
       raster_locked = 1;
+      raster_frames = 0;
       raster_h = 0;
       raster_v = 0;
       $display("%s raster started at line 0", now());
@@ -717,8 +718,9 @@ module mcfi_tb;
     hs = raster_h >= h_sync_start && raster_h < h_sync_end;
     vs = raster_v >= v_sync_start && raster_v < v_sync_end;
     if (pix_de != de || pix_hs != hs || pix_vs != vs)
-      error($sformatf("line %0d pair %0d: DE HS VS %b%b%b, expected %b%b%b", raster_v, raster_h,
-                      pix_de, pix_hs, pix_vs, de, hs, vs));
+      error($sformatf("line %0d pair %0d: DE HS VS %b%b%b, expected %b%b%b from the raster registers%s", raster_v,
+                      raster_h, pix_de, pix_hs, pix_vs, de, hs, vs,
+                      raster_frames == 0 ? string'(", in the first frame after pix_rst_n") : string'("")));
 
     if (de) begin
       if (raster_h == 0 && raster_v == 0) begin
@@ -747,7 +749,10 @@ module mcfi_tb;
     if (raster_h == h_total) begin
       raster_h = 0;
       raster_v++;
-      if (raster_v == v_total) raster_v = 0;
+      if (raster_v == v_total) begin
+        raster_v = 0;
+        raster_frames++;
+      end
     end
   endfunction
 
@@ -800,7 +805,7 @@ module mcfi_tb;
     real starts [3];
     for (int which = 0; which < 3; which++)
       starts[which] = overlap ? real'(random_below(director_random, 100)) : 0.0;
-    $display("%s %sreset for %0.0f ns%s", now(), reset_names(mask), length, overlap ? ", overlapping" : "");
+    $display("%s %sreset for %0.0f ns%s", now(), reset_names(mask), length, overlap ? string'(", overlapping") : string'(""));
     if (!overlap) begin
       avoid_fab_edge();
       for (int which = 1; which <= 4; which = which * 2) if ((mask & which) != 0) drive_reset(which, 0);
@@ -892,7 +897,7 @@ module mcfi_tb;
 
     case (trigger & 15)
       TRIGGER_DELAY: begin
-        #(real'(random_below(director_random, (trigger >> 16) + 1)));
+        #(real'((trigger >> 16) / 2 + random_below(director_random, (trigger >> 16) / 2 + 1)));
       end
       TRIGGER_BEAT: begin
         wait_fab_cycles(cycles);

@@ -2,7 +2,7 @@ mcfi_stream_in
 ==============
 
 The stream input takes packet beats at the ``s_*`` pins on fab_clk and
-hands them to the parser on proc_clk through a 16 x 65 asynchronous FIFO
+hands them to the parser on proc_clk through a 8 x 65 asynchronous FIFO
 (``u_fifo``). Each FIFO word is the 64 data bits with ``s_last`` on top.
 
 Structure
