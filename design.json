@@ -99,7 +99,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=whole_100 +seed=2",
+      "+test=basic_120 +seed=3",
+      "+test=basic_100 +seed=4",
+      "+test=region_switch +seed=5",
+      "+test=malformed +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=underflow +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
