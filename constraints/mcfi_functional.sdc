@@ -17,20 +17,23 @@ set pixel_outputs [get_ports {pix_data[*] pix_de pix_hs pix_vs}]
 set_output_delay {*}$outside -max $pixel_output_delay $pixel_outputs
 set_output_delay {*}$outside -min 0.0 $pixel_outputs
 
-# Scan ports, each against the tree of its chain
+# Scan ports, each against the tree of its chain. Chains 0 to 4 run on
+# the proc tree, 5 and 6 on fab and 7 on pix.
 set outside [at_mean_arrival $proc_clock]
-set proc_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay {*}$outside -max 5.0 $proc_chains
-set_input_delay {*}$outside -min 0.0 $proc_chains
-set proc_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay {*}$outside -max 5.0 $proc_chains
-set_output_delay {*}$outside -min 0.0 $proc_chains
+set proc_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set proc_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$outside -max 5.0 $proc_scan_in
+set_input_delay {*}$outside -min 0.0 $proc_scan_in
+set_output_delay {*}$outside -max 5.0 $proc_scan_out
+set_output_delay {*}$outside -min 0.0 $proc_scan_out
 
 set outside [at_mean_arrival fab_clk]
-set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[5] scan_in[6]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[5] scan_out[6]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[5] scan_out[6]}]
+set fab_scan_in [get_ports {scan_in[5] scan_in[6]}]
+set fab_scan_out [get_ports {scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 5.0 $fab_scan_in
+set_input_delay {*}$outside -min 0.0 $fab_scan_in
+set_output_delay {*}$outside -max 5.0 $fab_scan_out
+set_output_delay {*}$outside -min 0.0 $fab_scan_out
 
 set outside [at_mean_arrival $pix_clock]
 set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[7]}]

@@ -4,7 +4,7 @@ export DESIGN_NAME = mcfi
 export DESIGN_NICKNAME = mcfi
 export PLATFORM = ihp-sg13g2
 
-# Sources
+# Main mode constraints, copied beside the netlist
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mcfi_func_120.sdc
 
 # Macro views, taken from the kit
@@ -20,7 +20,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Synthesis
+# Synthesis, flat, with the slang SystemVerilog frontend
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 export ABC_AREA = 1

@@ -34,20 +34,21 @@ foreach {group sources} {
   set width 0
   foreach cell $cells { incr width [[$cell getMaster] getWidth] }
 
-  # Find the row just above the core edge under the pins
-  set row ""
+  # Take the rows that span the group, counted from the south edge
+  set spanning {}
   foreach entry $rows {
-    set candidate [lindex $entry 1]
-    set box [$candidate getBBox]
+    set box [[lindex $entry 1] getBBox]
     if {[$box xMin] <= $x - $width && [$box xMax] >= $x + $width} {
-      if {[incr seen($group)] > $row_index} { set row $candidate; break }
+      lappend spanning [lindex $entry 1]
     }
   }
+  set row [lindex $spanning $row_index]
+  set row_box [$row getBBox]
   set site [[$row getSite] getWidth]
-  set left [expr {[[$row getBBox] xMin] + ($x - $width / 2 - [[$row getBBox] xMin]) / $site * $site}]
+  set left [expr {[$row_box xMin] + ($x - $width / 2 - [$row_box xMin]) / $site * $site}]
   foreach cell $cells {
     $cell setOrient [$row getOrient]
-    $cell setLocation $left [[$row getBBox] yMin]
+    $cell setLocation $left [$row_box yMin]
     $cell setPlacementStatus FIRM
     incr left [[$cell getMaster] getWidth]
   }

@@ -40,10 +40,10 @@ place_sram *u_wcache*u_next_1* $core_left $core_bottom MX
 set strip_height [macro_height *u_strip*u_bank_0_lo*]
 set strip_x [expr {$core_right - [macro_width *u_strip*u_bank_0_lo*]}]
 place_sram *u_strip*u_bank_0_lo* $strip_x [expr {$core_top - $strip_height}] R0
-place_sram *u_strip*u_bank_0_hi* $strip_x [expr {$core_top - 2 * $strip_height - $pin_channel}] MX
-place_sram *u_strip*u_bank_1_lo* $strip_x [expr {$core_top - 3 * $strip_height - $pin_channel - $blank_edge_gap}] R0
-place_sram *u_strip*u_bank_1_hi* $strip_x [expr {$core_bottom + 2 * $strip_height + $pin_channel + $blank_edge_gap}] MX
-place_sram *u_strip*u_bank_2_hi* $strip_x [expr {$core_bottom + $strip_height + $pin_channel}] R0
+place_sram *u_strip*u_bank_0_hi* $strip_x [expr {$core_top - 2 * $strip_height - $strip_pin_channel}] MX
+place_sram *u_strip*u_bank_1_lo* $strip_x [expr {$core_top - 3 * $strip_height - $strip_pin_channel - $blank_edge_gap}] R0
+place_sram *u_strip*u_bank_1_hi* $strip_x [expr {$core_bottom + 2 * $strip_height + $strip_pin_channel + $blank_edge_gap}] MX
+place_sram *u_strip*u_bank_2_hi* $strip_x [expr {$core_bottom + $strip_height + $strip_pin_channel}] R0
 place_sram *u_strip*u_bank_2_lo* $strip_x $core_bottom MX
 
 # Stop on a macro outside the core, off the grid or overlapping another

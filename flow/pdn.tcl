@@ -21,10 +21,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins.
-# The pitch keeps a VDD strap over both the periphery (VDD!) and the array
-# (VDDARRAY!) in either orientation.
+# With this pitch and offset a VDD strap crosses both the periphery pins
+# (VDD!, the 39 to 47 um next to the pin edge) and the array pins
+# (VDDARRAY!) of either macro in either orientation.
 define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -10,6 +10,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Case analysis holds scan_en and scan_mode in every mode, which would hide
+# their fanout from the repair below. Free them in this session only.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement

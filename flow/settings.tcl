@@ -17,8 +17,10 @@ set core_margin 10.0
 set site CoreSite
 set track_pitch {0.48 0.42}
 
-# Macros
+# Macros. The strip pairs take 282 signals each through one channel mouth,
+# against 170 for a cache pair, so their channel is wider.
 set pin_channel 80.0
+set strip_pin_channel 100.0
 set macro_halo 10.0
 set blank_edge_gap 20.0
 
@@ -34,7 +36,8 @@ set core_strap_width 2.2
 set core_strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_spacing 8.0
-set macro_strap_pitch 24.0
+set macro_strap_pitch 48.0
+set macro_strap_offset 10.0
 
 # Scan
 set scan_cells sg13g2_sdfrbp*

@@ -82,9 +82,7 @@ module mcfi_axi_master (
     .test_mode (test_mode)
   );
 
-  // Hold the address until arready, loading it only when free. After a proc
-  // reset a new read waits while its ID still has reads in flight, so no two
-  // outstanding reads ever share an ID.
+  // After a proc reset a read waits while its ID has reads in flight, so outstanding IDs stay distinct.
   assign request_room = outstanding[request[30:27]] == 2'd0 && !(m_axi_arvalid && m_axi_arid == request[30:27]);
   assign address_free = ~m_axi_arvalid | m_axi_arready;
   assign request_take = address_free & request_room;
@@ -138,7 +136,7 @@ module mcfi_axi_master (
     pin_beat <= {m_axi_rid, m_axi_rlast, m_axi_rdata};
   end
 
-  // Keep a beat that cannot leave while the pins reload
+  // Hold a blocked beat
   assign head_valid = hold_valid | pin_valid;
   assign head_beat = hold_valid ? hold_beat : pin_beat;
   assign head_id = head_beat[132:129];
@@ -181,7 +179,7 @@ module mcfi_axi_master (
     end
   end
 
-  // While the proc side is in reset every outstanding beat becomes stale; afterwards stale beats are dropped in order.
+  // While the proc side is in reset, every beat in flight becomes stale.
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       for (int id = 0; id < 16; id++) begin

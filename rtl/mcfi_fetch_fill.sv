@@ -63,7 +63,7 @@ module mcfi_fetch_fill (
     assign owners[id] = record;
   end
 
-  // Write each beat as two halves, popping it with the second
+  // Write each beat in two halves
   assign owner = owners[r_id];
   assign release_id = second_half & r_last;
 
@@ -105,7 +105,7 @@ module mcfi_fetch_fill (
   assign row_filled_frame = write_frame;
   assign row_filled_entry = write_addr[8:3];
 
-  // Both macros of the frame take the same address
+  // Drive both macros of a frame
   assign fill_addr = {4{write_addr}};
   assign fill_data = {2{write_data}};
 

@@ -39,7 +39,6 @@ module mcfi_fetch_issue (
   output logic [37:0]      win_meta
 );
 
-  // Block record: per frame x[6:0], y[3:0], fx, fy, then vconf and tag
   localparam int RECORD_BITS = 35;
 
   logic [RECORD_BITS-1:0] slots [4];
@@ -74,7 +73,7 @@ module mcfi_fetch_issue (
   logic                   meta_clk;
   logic [1:0]             swap;
 
-  // Block records of checked blocks
+  // Record checked blocks
   assign check_record = {check_tag, check_conf,
                          check_fy[1], check_fx[1], check_y[1][3:0], check_x[1][6:0],
                          check_fy[0], check_fx[0], check_y[0][3:0], check_x[0][6:0]};
@@ -126,7 +125,7 @@ module mcfi_fetch_issue (
     end
   end
 
-  // Issue reads, obeying row_ready at each row start
+  // Issue reads
   assign issue = active & (part != 2'd0 | row_ready);
   assign last_read = issue & row == 4'd10 & part == 2'd2;
   assign issue_start = (~active | last_read) & head_valid & head_ready;
@@ -149,7 +148,7 @@ module mcfi_fetch_issue (
     end
   end
 
-  // Pin the tiles of waiting blocks and of the issuing block
+  // Pin waiting and issuing blocks
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       pin_valid[slot] = slot_valid[slot];
@@ -222,7 +221,7 @@ module mcfi_fetch_issue (
     read_addr <= address;
   end
 
-  // Follow each read to the capture registers
+  // Follow reads to the capture registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 2'b00;
@@ -255,7 +254,7 @@ module mcfi_fetch_issue (
     end
   end
 
-  // Load the block's meta with its first beat
+  // Load meta with the first beat
   mcfi_clock_gate u_meta_gate (
     .clk         (clk),
     .enable      (first_2),
@@ -270,7 +269,7 @@ module mcfi_fetch_issue (
     swap <= {block[16], block[1]};
   end
 
-  // Put the four pixels in column order
+  // Order the four pixels
   assign win_prev = swap[0] ? {read_data_prev[31:0], read_data_prev[63:32]} : read_data_prev;
   assign win_next = swap[1] ? {read_data_next[31:0], read_data_next[63:32]} : read_data_next;
 

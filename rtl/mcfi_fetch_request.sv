@@ -85,7 +85,7 @@ module mcfi_fetch_request (
     assign origins[slot] = origin;
   end
 
-  // Pick the frame, then the oldest block, then its first tile
+  // Pick frame, block and tile
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int slot = 0; slot < 4; slot++) begin
@@ -135,7 +135,7 @@ module mcfi_fetch_request (
     end
   end
 
-  // Hold the tile for its two row reads
+  // Hold the tile for two reads
   assign load_multiply = ~multiply_valid | id_take;
   assign load_position = ~position_valid | load_multiply;
 
@@ -188,7 +188,7 @@ module mcfi_fetch_request (
     position_row <= tile_row;
   end
 
-  // Multiply the frame line by the stride
+  // Multiply line by stride
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;

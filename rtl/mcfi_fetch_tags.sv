@@ -50,7 +50,7 @@ module mcfi_fetch_tags (
   logic         conflict;
   logic         head_resident;
 
-  // Tile columns and rows of a window
+  // Decode window rows and columns
   function automatic logic column_in_window(input logic [2:0] column, input logic [2:0] left);
     return column == left || column == left + 3'd1;
   endfunction
@@ -59,14 +59,14 @@ module mcfi_fetch_tags (
     return 3'(row - top) <= 3'd5;
   endfunction
 
-  // Compare each entry with its one window tile. An entry is pinned while a
-  // waiting or issuing block covers it, which is the pin count being nonzero.
+  // Expect each entry's window tile
   always_comb begin
     for (int entry = 0; entry < 128; entry++) begin
       expected[entry] = {check_row_tag[entry / 64][(entry / 8) % 8], check_column_tag[entry / 64][entry % 8]};
     end
   end
 
+  // Decode head and pinning blocks
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int line = 0; line < 8; line++) begin
@@ -80,6 +80,7 @@ module mcfi_fetch_tags (
     end
   end
 
+  // An entry's pin count is nonzero exactly while a waiting or issuing block covers it.
   always_comb begin
     for (int entry = 0; entry < 128; entry++) begin
       pinned[entry] = 1'b0;
@@ -91,6 +92,7 @@ module mcfi_fetch_tags (
     end
   end
 
+  // Compare entries with window tiles
   always_comb begin
     for (int entry = 0; entry < 128; entry++) begin
       in_window[entry] = check_row_hit[entry / 64][(entry / 8) % 8] & check_column_hit[entry / 64][entry % 8];
@@ -105,7 +107,7 @@ module mcfi_fetch_tags (
   assign conflict = |blocked;
   assign check_done = check_valid & ~queue_full & ~conflict;
 
-  // Gather allocations in tile order, columns first
+  // Gather allocations in tile order
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int row = 0; row < 8; row++) begin
@@ -166,7 +168,7 @@ module mcfi_fetch_tags (
   // Check that the next block is resident
   assign head_resident = &(~in_head | resident);
 
-  // The result is held back for the cycle after a start, because it still describes the block that started.
+  // Hold the result at 0 for the cycle after a start, because it still describes the block that started.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_ready <= 1'b0;

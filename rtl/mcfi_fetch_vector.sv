@@ -94,8 +94,8 @@ module mcfi_fetch_vector (
   logic [3:0]              conf_5;
   logic                    tag_5;
 
-  logic signed [20:0]      scaled_product;
-  logic signed [20:0]      phase_product;
+  logic [13:0]             scaled_product;
+  logic [13:0]             phase_product;
   logic signed [12:0]      displacement;
   logic signed [11:0]      limit_x;
   logic signed [11:0]      limit_y;
@@ -166,7 +166,7 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Number the blocks of the current frame as they are placed
+  // Count block positions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_x <= 8'd0;
@@ -184,8 +184,7 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Advance stages into free slots. A vector leaves stage 0 as an x token
-  // and then a y token, which share the multipliers; stage 5 collects both.
+  // Each vector passes as an x token and then a y token, which share the multipliers.
   assign load_check = ~check_valid;
   assign load_5 = ~valid_5 | load_check;
   assign load_4 = ~valid_4 | load_5;
@@ -194,7 +193,7 @@ module mcfi_fetch_vector (
   assign load_1 = ~valid_1 | load_2;
   assign load_0 = ~valid_0 | load_1 & axis_0;
 
-  // A vector of an earlier frame is dropped at the queue head.
+  // Drop vectors of earlier frames
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_0 <= 1'b0;
@@ -300,17 +299,17 @@ module mcfi_fetch_vector (
     tag_0 <= queue_head[28];
   end
 
-  // Multiply by the gain, keeping bits 20:7 for the rounding
-  assign scaled_product = 21'($signed(axis_0 ? vector_y_0 : vector_x_0)) * $signed({12'd0, frame_gain});
+  // Multiply by the gain, keep bits 20:7
+  assign scaled_product = 14'((21'($signed(axis_0 ? vector_y_0 : vector_x_0)) * $signed({12'd0, frame_gain})) >>> 7);
 
   always_ff @(posedge stage_1_clk) begin
-    scaled_product_1 <= scaled_product[20:7];
+    scaled_product_1 <= scaled_product;
     conf_1 <= conf_0;
     tag_1 <= tag_0;
     axis_1 <= axis_0;
   end
 
-  // Round the scaled vector, adding 128 before the shift
+  // Adding 128 before the shift equals adding bit 7 after it.
   always_ff @(posedge stage_2_clk) begin
     scaled_2 <= scaled_product_1[13:1] + {12'd0, scaled_product_1[0]};
     conf_2 <= conf_1;
@@ -318,11 +317,11 @@ module mcfi_fetch_vector (
     axis_2 <= axis_1;
   end
 
-  // Multiply by the phase, keeping bits 20:7
-  assign phase_product = 21'(scaled_2) * $signed({13'd0, frame_phase});
+  // Multiply by the phase, keep bits 20:7
+  assign phase_product = 14'((21'(scaled_2) * $signed({13'd0, frame_phase})) >>> 7);
 
   always_ff @(posedge stage_3_clk) begin
-    phase_product_3 <= phase_product[20:7];
+    phase_product_3 <= phase_product;
     scaled_3 <= scaled_2;
     conf_3 <= conf_2;
     tag_3 <= tag_2;

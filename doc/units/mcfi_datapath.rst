@@ -73,17 +73,24 @@ when its queue fills, so no beat is lost.
 Flush
 -----
 
-``flush`` must be driven by ``mcfi`` with ``frame_abandon`` or
-``proc_fab_in_reset``. It empties the aligner's row queue, clears its
-row counts and makes it drop beats for seven cycles and then every row up
-to the next row 0. You need it because the fetch engine is reset by
-``proc_fab_rst_n`` and the datapath by ``proc_pix_rst_n``: without it a
-reset of one side in the middle of a block leaves the other with part of
-a block or with a row count that never returns. Groups already in the
-lanes go on to the packer, which only sends complete rows, so these
-elements carry the abandoned frame's tag and the strip writer drops them.
-The seven cycles cover the three beats of a row started in the cycle of
-the flush, which arrive up to four cycles later.
+``flush`` is driven by ``proc_fab_in_reset``. While it is 1 the aligner
+empties its row queue and clears its row counts, and for seven cycles
+after it drops every beat, then every row up to the next row 0. The
+flush is needed because the fetch engine is reset by ``proc_fab_rst_n``
+and the datapath by ``proc_pix_rst_n``: a fab reset in the middle of a
+block would otherwise leave the aligner with part of a block and with
+rows counted that never arrive. The seven cycles cover the three beats of
+a row started just before the fetch engine went into reset. An abandoned
+frame needs no flush, because the fetch engine finishes every block that
+it has started.
+
+Groups already in the lanes go on to the packer, which only sends
+complete rows. These elements carry the abandoned frame's tag and the
+strip writer drops them.
+
+A reset of the datapath alone (a pix reset) can also cut a block. The
+fetch engine then goes on with the rest of it, and the aligner drops
+those rows because they do not start with row 0.
 
 Reset
 -----

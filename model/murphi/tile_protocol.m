@@ -1,9 +1,13 @@
 -- Window cache tile protocol
 
 const
-  ENTRIES: 3;
-  POSITIONS: 4;
+  FRAMES: 2;
+  WINDOW: 1;
+  ENTRIES: 2;
+  POSITIONS: 3;
   LOOKAHEAD: 4;
+  ROWS: 2;
+  BEATS: 2;
   IDS: 2;
   BUS_DEPTH: 2;
   DISRUPTIONS: 1;
@@ -13,17 +17,18 @@ const
   FILLING_REPLACEABLE: false;
   STALE_COUNT_PER_ID: true;
   STALE_COUNT_HOLDS_AR_REGISTER: true;
+  ABANDON_KEEPS_REQUESTS: true;
 
 type
-  frame_t: 0..1;
+  frame_t: 0..FRAMES-1;
   buffer_t: 0..1;
   position_t: 0..POSITIONS-1;
-  window_t: 0..POSITIONS-2;
-  column_t: 0..1;
+  window_t: 0..POSITIONS-WINDOW;
+  column_t: 0..WINDOW-1;
   entry_t: 0..ENTRIES-1;
-  row_t: 0..1;
-  beat_t: 0..1;
-  id_t: 0..IDS-1;
+  row_t: 0..ROWS-1;
+  beat_t: 0..BEATS-1;
+  id_t: scalarset(IDS);
   slot_t: 0..LOOKAHEAD-1;
   count_t: 0..LOOKAHEAD;
   bus_count_t: 0..BUS_DEPTH;
@@ -39,7 +44,7 @@ type
     state: entry_state_t;
     tile: tile_t;
     pins: count_t;
-    written: 0..3;
+    written: 0..ROWS*BEATS-1;
     pending: array [row_t] of boolean;
   end;
 
@@ -81,13 +86,11 @@ var
   held: block_t;
   checked_count: count_t;
   checked: array [slot_t] of block_t;
-  ar_fifo_valid: boolean;
-  ar_fifo: read_t;
   ar_register_valid: boolean;
   ar_register: read_t;
   bus: array [id_t] of bus_queue_t;
   stale: array [id_t] of bus_count_t;
-  stale_beats: 0..2*IDS*BUS_DEPTH;
+  stale_beats: 0..BEATS*IDS*BUS_DEPTH;
   disruptions: 0..DISRUPTIONS;
 
 -- Tile geometry
@@ -191,8 +194,6 @@ begin
     undefine ids[i].beat;
   end;
   clear_blocks();
-  ar_fifo_valid := false;
-  undefine ar_fifo;
 end;
 
 ruleset budget: 0..DISRUPTIONS do
@@ -216,11 +217,16 @@ end;
 
 ruleset previous: window_t; next: window_t do
   rule "vector"
-    !held_valid
+    !held_valid & (FRAMES = 2 | next = 0)
   ==>
   begin
-    held[0] := previous;
-    held[1] := next;
+    for f: frame_t do
+      if f = 0 then
+        held[f] := previous;
+      else
+        held[f] := next;
+      endif;
+    end;
     held_valid := true;
   end;
 end;
@@ -245,8 +251,9 @@ begin
         cache[f][e].tile := t;
         cache[f][e].pins := 1;
         cache[f][e].written := 0;
-        cache[f][e].pending[0] := true;
-        cache[f][e].pending[1] := true;
+        for r: row_t do
+          cache[f][e].pending[r] := true;
+        end;
       endif;
     end;
   end;
@@ -258,44 +265,26 @@ end;
 
 -- Fill request: one AXI read per tile row
 
-ruleset f: frame_t; e: entry_t; r: row_t do
+ruleset f: frame_t; e: entry_t; r: row_t; free: id_t do
   rule "request"
-    cache[f][e].state = filling & cache[f][e].pending[r] & !ar_fifo_valid
-    & exists i: id_t do !ids[i].busy endexists
+    cache[f][e].state = filling & cache[f][e].pending[r] & !ar_register_valid & !ids[free].busy
   ==>
-  var
-    free: id_t;
   begin
-    for i: id_t do
-      if !ids[IDS-1-i].busy then
-        free := IDS-1-i;
-      endif;
-    end;
     ids[free].busy := true;
     ids[free].frame := f;
     ids[free].entry := e;
     ids[free].row := r;
     ids[free].beat := 0;
-    ar_fifo.id := free;
-    ar_fifo.frame := f;
-    ar_fifo.tile := cache[f][e].tile;
-    ar_fifo.row := r;
-    ar_fifo_valid := true;
+    ar_register.id := free;
+    ar_register.frame := f;
+    ar_register.tile := cache[f][e].tile;
+    ar_register.row := r;
+    ar_register_valid := true;
     cache[f][e].pending[r] := false;
   end;
 end;
 
--- AR FIFO to AR register to the interconnect
-
-rule "ar register load"
-  ar_fifo_valid & !ar_register_valid
-==>
-begin
-  ar_register := ar_fifo;
-  ar_register_valid := true;
-  ar_fifo_valid := false;
-  undefine ar_fifo;
-end;
+-- AR register to the interconnect
 
 rule "ar accept"
   ar_register_valid
@@ -329,7 +318,7 @@ begin
   assert cache[f][e].state = filling "fill into an entry that is not filling";
   assert cache[f][e].tile.buffer = r.tile.buffer & cache[f][e].tile.position = r.tile.position
     "fill into an entry that holds another tile";
-  if cache[f][e].written = 3 then
+  if cache[f][e].written = ROWS*BEATS-1 then
     cache[f][e].state := resident;
     undefine cache[f][e].written;
     undefine cache[f][e].pending;
@@ -343,7 +332,7 @@ begin
     undefine ids[i].row;
     undefine ids[i].beat;
   else
-    ids[i].beat := 1;
+    ids[i].beat := ids[i].beat + 1;
   endif;
 end;
 
@@ -356,7 +345,7 @@ ruleset i: id_t do
     last: boolean;
   begin
     r := bus[i].reads[0];
-    last := r.beat = 1;
+    last := r.beat = BEATS-1;
     if last then
       for s: 0..BUS_DEPTH-2 do
         bus[i].reads[s] := bus[i].reads[s+1];
@@ -367,7 +356,7 @@ ruleset i: id_t do
         undefine bus[i].reads;
       endif;
     else
-      bus[i].reads[0].beat := 1;
+      bus[i].reads[0].beat := r.beat + 1;
     endif;
 
     -- drop beats of reads issued before a proc reset
@@ -430,6 +419,11 @@ begin
   for f: frame_t do
     for e: entry_t do
       cache[f][e].pins := 0;
+      if !ABANDON_KEEPS_REQUESTS & cache[f][e].state = filling then
+        for r: row_t do
+          cache[f][e].pending[r] := false;
+        end;
+      endif;
     end;
   end;
   disruptions := disruptions - 1;
@@ -452,7 +446,7 @@ begin
       endif;
     endif;
     stale[i] := bus[i].count + held_read;
-    stale_beats := stale_beats + 2 * bus[i].count + 2 * held_read;
+    stale_beats := stale_beats + BEATS * bus[i].count + BEATS * held_read;
     if bus[i].count > 0 then
       stale_beats := stale_beats - bus[i].reads[0].beat;
     endif;
@@ -534,6 +528,6 @@ invariant "pin count is the number of checked blocks that hold the tile"
 -- Deadlock freedom
 
 liveness "the fetch engine can always drain"
-  !held_valid & checked_count = 0 & !ar_fifo_valid & !ar_register_valid
+  !held_valid & checked_count = 0 & !ar_register_valid
   & forall f: frame_t do forall e: entry_t do cache[f][e].state != filling endforall endforall
   & forall i: id_t do bus[i].count = 0 endforall;
