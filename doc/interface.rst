@@ -159,8 +159,10 @@ that is not listed is ignored. The proc_clk units sample their registers
 when a frame starts, so a write during a frame takes effect from the next
 frame. The raster registers are passed to pix_clk by a handshake after
 each write, and the video output loads them when its raster wraps to line
-0 and when it leaves a pix_clk reset, so that a reset of pix_clk alone
-restarts the raster with the registers' current values.
+0. After a pix_clk reset the register file sends the set again, and the
+raster waits at line 0, with ``pix_de``, ``pix_hs`` and ``pix_vs`` low,
+until it has loaded it. A reset of pix_clk alone therefore restarts the
+raster with the registers' current values.
 
 .. list-table::
    :header-rows: 1

@@ -267,7 +267,7 @@ Window stream, fetch engine to aligner:
      - with every beat: ``prev_fx``, ``prev_fy``, ``prev_shift``
        (``wx & 1``), ``next_fx``, ``next_fy``, ``next_shift``, ``vconf``,
        ``gain``, ``phase``, ``blend_mode``, ``tag``, in that order from
-       the most significant bit
+       bit 37 down to bit 5; bits 4:0 are 0
 
 The aligner raises ``row_ready`` only while it can store every row
 started and not yet received plus one more.

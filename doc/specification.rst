@@ -160,8 +160,8 @@ the chroma of window pixel ``(i, j)``:
 - chroma ``= (vc + 16) >> 5``.
 
 Every coefficient is a constant multiplier built as a canonic
-signed-digit shift-add, as in the reference document on canonic
-signed-digit recoding, section on minimal representations. A multiplier
+signed-digit shift-add, as in *Hardware Implementation of Canonic Signed
+Digit Recoding*, section I, "CSD Recoding". A multiplier
 whose coefficient depends on the fraction is a multiplexer of such
 constant products.
 

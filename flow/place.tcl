@@ -18,6 +18,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 optimize_mirroring

@@ -49,7 +49,7 @@ module mcfi_fetch_fill (
   for (genvar id = 0; id < 16; id++) begin : g_owner
     mcfi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (id_take && id_free == id),
+      .enable      (id_take && id_free == 4'(id)),
       .test_enable (test_mode),
       .gated_clk   (owner_clk[id])
     );

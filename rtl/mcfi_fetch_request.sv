@@ -69,7 +69,7 @@ module mcfi_fetch_request (
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     mcfi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (check_done && write_slot == slot),
+      .enable      (check_done && write_slot == 2'(slot)),
       .test_enable (test_mode),
       .gated_clk   (origin_clk[slot])
     );

@@ -107,6 +107,7 @@ module mcfi_fetch_vector (
   logic [1:0][7:0][3:0]    column_tag;
   logic [1:0][7:0]         row_hit;
   logic [1:0][7:0][5:0]    row_tag;
+  logic [1:0][7:0][8:0]    row_tile;
 
   // Clamp one window coordinate
   function automatic logic [10:0] clamp_window(input logic [10:0] block_origin,
@@ -132,7 +133,7 @@ module mcfi_fetch_vector (
   for (genvar slot = 0; slot < 8; slot++) begin : g_queue
     mcfi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push && queue_write_pointer == slot),
+      .enable      (queue_push && queue_write_pointer == 3'(slot)),
       .test_enable (test_mode),
       .gated_clk   (queue_clk[slot])
     );
@@ -356,35 +357,33 @@ module mcfi_fetch_vector (
   end
 
   always_ff @(posedge stage_x_clk) begin
-    for (int frame = 0; frame < 2; frame++) begin
-      x_5[frame] <= window[frame];
-      fx_5[frame] <= offset_4[frame][1:0];
-    end
+    x_5[0] <= window[0];
+    x_5[1] <= window[1];
+    fx_5[0] <= offset_4[0][1:0];
+    fx_5[1] <= offset_4[1][1:0];
   end
 
   always_ff @(posedge stage_y_clk) begin
-    for (int frame = 0; frame < 2; frame++) begin
-      y_5[frame] <= window[frame][9:0];
-      fy_5[frame] <= offset_4[frame][1:0];
-    end
+    y_5[0] <= window[0][9:0];
+    y_5[1] <= window[1][9:0];
+    fy_5[0] <= offset_4[0][1:0];
+    fy_5[1] <= offset_4[1][1:0];
     conf_5 <= conf_4;
     tag_5 <= tag_4;
   end
 
   // Decode tile columns and rows
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      tile_x[frame] = x_5[frame][10:4];
-      tile_x_right[frame] = tile_x[frame] + 7'd1;
-      tile_y[frame] = y_5[frame][9:1];
-      for (int column = 0; column < 8; column++) begin
-        column_hit[frame][column] = tile_x[frame][2:0] == 3'(column) || tile_x_right[frame][2:0] == 3'(column);
-        column_tag[frame][column] = tile_x[frame][2:0] == 3'(column) ? tile_x[frame][6:3] : tile_x_right[frame][6:3];
-      end
-      for (int row = 0; row < 8; row++) begin
-        row_hit[frame][row] = 3'(3'(row) - tile_y[frame][2:0]) <= 3'd5;
-        row_tag[frame][row] = 3'(row) >= tile_y[frame][2:0] ? tile_y[frame][8:3] : tile_y[frame][8:3] + 6'd1;
-      end
+  for (genvar frame = 0; frame < 2; frame++) begin : g_decode
+    assign tile_x[frame] = x_5[frame][10:4];
+    assign tile_x_right[frame] = tile_x[frame] + 7'd1;
+    assign tile_y[frame] = y_5[frame][9:1];
+
+    for (genvar line = 0; line < 8; line++) begin : g_line
+      assign column_hit[frame][line] = tile_x[frame][2:0] == 3'(line) || tile_x_right[frame][2:0] == 3'(line);
+      assign column_tag[frame][line] = tile_x[frame][2:0] == 3'(line) ? tile_x[frame][6:3] : tile_x_right[frame][6:3];
+      assign row_hit[frame][line] = 3'(3'(line) - tile_y[frame][2:0]) <= 3'd5;
+      assign row_tile[frame][line] = tile_y[frame] + {6'd0, 3'(3'(line) - tile_y[frame][2:0])};
+      assign row_tag[frame][line] = row_tile[frame][line][8:3];
     end
   end
 

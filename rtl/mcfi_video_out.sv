@@ -36,6 +36,7 @@ module mcfi_video_out (
   logic [10:0] current_v_sync_end;
   logic        raster_pending;
   logic        raster_load;
+  logic        waiting;
   logic        raster_clk;
   logic [10:0] pair;
   logic [10:0] line;
@@ -62,14 +63,20 @@ module mcfi_video_out (
   logic [31:0] word_pair;
   logic [31:0] data_next;
 
-  // load the raster registers when the raster wraps to line 0
-  assign raster_load = frame_end & (raster_pending | raster_update);
+  // Load the raster registers when the raster wraps to line 0. After a
+  // reset the raster waits at line 0 for the set that the register file
+  // sends again, so a lone pix reset keeps the configured raster.
+  assign raster_load = (frame_end & (raster_pending | raster_update)) | (waiting & raster_update);
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       raster_pending <= 1'b0;
+      waiting <= 1'b1;
     end else begin
-      raster_pending <= (raster_pending | raster_update) & ~frame_end;
+      raster_pending <= (raster_pending | raster_update) & ~frame_end & ~waiting;
+      if (raster_update) begin
+        waiting <= 1'b0;
+      end
     end
   end
 
@@ -111,7 +118,7 @@ module mcfi_video_out (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       pair <= '0;
-    end else if (line_end) begin
+    end else if (line_end | waiting) begin
       pair <= '0;
     end else begin
       pair <= pair_next[10:0];
@@ -120,7 +127,7 @@ module mcfi_video_out (
 
   mcfi_clock_gate u_line_gate (
     .clk         (pix_clk),
-    .enable      (line_end),
+    .enable      (line_end & ~waiting),
     .test_enable (test_mode),
     .gated_clk   (line_clk)
   );
@@ -137,8 +144,8 @@ module mcfi_video_out (
 
   // mark the last active pair of the frame
   assign active_pair = pair < current_h_active;
-  assign active = active_pair & (line < current_v_active);
-  assign last_active = (pair_next == {1'b0, current_h_active}) & (line_next == {1'b0, current_v_active});
+  assign active = active_pair & (line < current_v_active) & ~waiting;
+  assign last_active = (pair_next == {1'b0, current_h_active}) & (line_next == {1'b0, current_v_active}) & ~waiting;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -211,8 +218,8 @@ module mcfi_video_out (
       line_blank <= active & ~show;
       pix_data <= data_next;
       pix_de <= active;
-      pix_hs <= (pair >= current_h_sync_start) & (pair < current_h_sync_end);
-      pix_vs <= (line >= current_v_sync_start) & (line < current_v_sync_end);
+      pix_hs <= (pair >= current_h_sync_start) & (pair < current_h_sync_end) & ~waiting;
+      pix_vs <= (line >= current_v_sync_start) & (line < current_v_sync_end) & ~waiting;
     end
   end
 

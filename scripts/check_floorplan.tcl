@@ -166,11 +166,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Scan chains, traced back from each output gate
+# Scan chains, traced back from each output gate through repair buffers
+proc upstream {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
 set in_chain {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[[$block findInst u_scan_out.u_gate_$chain] findITerm A] getNet]
+  set net [upstream [[[$block findInst u_scan_out.u_gate_$chain] findITerm A] getNet]]
   set members {}
   set trees {}
   while {1} {
@@ -184,7 +195,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend members $flop
     dict set in_chain [$flop getName] $chain
     dict incr trees [clock_tree [[$flop findITerm CLK] getNet]]
-    set net [[$flop findITerm SCD] getNet]
+    set net [upstream [[$flop findITerm SCD] getNet]]
     if {$net eq "NULL"} break
   }
   set start [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]

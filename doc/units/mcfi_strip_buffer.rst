@@ -200,10 +200,12 @@ Throughput and size
 The writer can write one element a cycle and the reader can read one
 element every two cycles. The blender delivers about one element every
 four cycles and the video output takes about one every seven, so the
-strip buffer does not limit throughput. In the unit testbench the writer
-took 1369 cycles for the 1368 elements of a first strip, and a frame of
-``B = 171`` and four strips passed in 2.23 cycles an element with the
-FIFO always ready.
+strip buffer does not limit throughput. In simulation of the unit alone
+the writer took 1369 cycles for the 1368 elements of a first strip, and a
+frame of ``B = 171`` and four strips passed in 2.23 cycles an element
+with the FIFO always ready. A production frame (``B = 171``, ``H = 96``)
+sent at one element in about four cycles through the pixel FIFO and the
+video output, at 120 MHz and 71.1 MHz, showed no blank pair.
 
 Synthesized alone (Yosys and ABC with the slow-corner library), the unit
 has 1856 cells, of which 649 are flip-flops and 12 clock gates, plus the

@@ -4,7 +4,7 @@ const
   WINDOW: 2;
   ENTRIES: 3;
   POSITIONS: 4;
-  LOOKAHEAD: 4;
+  LOOKAHEAD: 2;
   READS: 2;
   ROWS: 2;
   BEATS: 2;

@@ -1,16 +1,16 @@
 -- Window cache tile protocol
 
 const
-  FRAMES: 2;
-  WINDOW: 1;
-  ENTRIES: 2;
-  POSITIONS: 3;
+  FRAMES: 1;
+  WINDOW: 2;
+  ENTRIES: 3;
+  POSITIONS: 4;
   LOOKAHEAD: 4;
   ROWS: 2;
   BEATS: 2;
   IDS: 2;
   BUS_DEPTH: 2;
-  DISRUPTIONS: 1;
+  DISRUPTIONS: 0;
 
   -- Rule choices. The Makefile's counterexample runs flip them.
   TAG_HOLDS_BUFFER: true;
