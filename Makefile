@@ -100,10 +100,12 @@ check-floorplan-selftest: $(CHECK_DB)
 	printf '%s\n' \
 		'read_db $(CHECK_DB)' \
 		'set block [ord::get_db_block]' \
-		'[$$block findInst u_wcache.u_prev_0.u_mem] setOrient R180' \
-		'set pin [lindex [[$$block findBTerm s_valid] getBPins] 0]' \
-		'set box [$$pin getBBox]' \
-		'$$pin setLocation [expr {[[$$block getDieArea] xMax] - 1000}] [$$box yMin]' \
+		'set macro [$$block findInst u_wcache.u_prev_0.u_mem]' \
+		'$$macro setPlacementStatus PLACED' \
+		'$$macro setOrient R180' \
+		'set right [ord::dbu_to_microns [[$$block getDieArea] xMax]]' \
+		'set y [ord::dbu_to_microns [[[$$block findBTerm s_valid] getBBox] yCenter]]' \
+		'place_pin -pin_name s_valid -layer Metal3 -location [list $$right $$y] -pin_size {0.3 0.3} -force_to_die_boundary' \
 		'write_db $(SELFTEST_DB)' > $(BUILD_DIR)/selftest.tcl
 	$(OPENROAD) $(BUILD_DIR)/selftest.tcl
 	@echo "Running the floorplan check on it, which must fail"

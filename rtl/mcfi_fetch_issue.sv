@@ -51,6 +51,7 @@ module mcfi_fetch_issue (
   logic [RECORD_BITS-1:0] block;
   logic [1:0][6:0]        block_x;
   logic [1:0][3:0]        block_y;
+  logic [1:0][5:0]        block_pair;
   logic                   active;
   logic [3:0]             row;
   logic [1:0]             part;
@@ -60,7 +61,6 @@ module mcfi_fetch_issue (
   logic                   last_read;
   logic                   address_clk;
   logic [35:0]            address;
-  logic [1:0][1:0][5:0]   macro_pair;
 
   logic                   first_1;
   logic                   valid_1;
@@ -141,28 +141,27 @@ module mcfi_fetch_issue (
     block <= head_record;
   end
 
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      block_x[frame] = block[15 * frame +: 7];
-      block_y[frame] = block[15 * frame + 7 +: 4];
-    end
+  for (genvar frame = 0; frame < 2; frame++) begin : g_block
+    assign block_x[frame] = block[15 * frame +: 7];
+    assign block_y[frame] = block[15 * frame + 7 +: 4];
+    assign block_pair[frame] = block[15 * frame + 1 +: 6];
   end
 
   // Pin waiting and issuing blocks
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      pin_valid[slot] = slot_valid[slot];
-      for (int frame = 0; frame < 2; frame++) begin
-        pin_column[slot][frame] = slots[slot][15 * frame + 6 -: 3];
-        pin_row[slot][frame] = slots[slot][15 * frame + 10 -: 3];
-      end
-    end
-    pin_valid[4] = active;
-    for (int frame = 0; frame < 2; frame++) begin
-      pin_column[4][frame] = block_x[frame][6:4];
-      pin_row[4][frame] = block_y[frame][3:1];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_pin
+    assign pin_valid[slot] = slot_valid[slot];
+
+    for (genvar frame = 0; frame < 2; frame++) begin : g_frame
+      assign pin_column[slot][frame] = slots[slot][15 * frame + 6 -: 3];
+      assign pin_row[slot][frame] = slots[slot][15 * frame + 10 -: 3];
     end
   end
+
+  assign pin_valid[4] = active;
+  assign pin_column[4][0] = block_x[0][6:4];
+  assign pin_column[4][1] = block_x[1][6:4];
+  assign pin_row[4][0] = block_y[0][3:1];
+  assign pin_row[4][1] = block_y[1][3:1];
 
   // Step rows and reads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,7 +187,7 @@ module mcfi_fetch_issue (
         row <= row + 4'd1;
         for (int frame = 0; frame < 2; frame++) begin
           line[frame] <= line[frame] + 4'd1;
-          pair[frame] <= block_x[frame][6:1];
+          pair[frame] <= block_pair[frame];
         end
       end else begin
         part <= part + 2'd1;
@@ -200,13 +199,12 @@ module mcfi_fetch_issue (
   end
 
   // Address both macros of each frame
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      for (int macro = 0; macro < 2; macro++) begin
-        macro_pair[frame][macro] = pair[frame] + {5'd0, pair[frame][0] ^ 1'(macro)};
-        address[18 * frame + 9 * macro +: 9] = {line[frame][3:1], macro_pair[frame][macro][5:3],
-                                                line[frame][0], macro_pair[frame][macro][2:1]};
-      end
+  for (genvar frame = 0; frame < 2; frame++) begin : g_address
+    for (genvar macro = 0; macro < 2; macro++) begin : g_macro
+      logic [4:0] macro_word;
+
+      assign macro_word = 5'((pair[frame] + {5'd0, pair[frame][0] ^ 1'(macro)}) >> 1);
+      assign address[18 * frame + 9 * macro +: 9] = {line[frame][3:1], macro_word[4:2], line[frame][0], macro_word[1:0]};
     end
   end
 

@@ -25,11 +25,11 @@ module mcfi_fetch_request (
   output logic             id_row
 );
 
-  logic [1:0][15:0] origins [4];
+  logic [31:0]      origins [4];
   logic [3:0]       origin_clk;
-  logic [1:0][11:0] masks [4];
+  logic [23:0]      masks [4];
 
-  logic [1:0][3:0]  pending;
+  logic [7:0]       pending;
   logic [1:0]       frame_pending;
   logic             last_frame;
   logic             select;
@@ -74,12 +74,10 @@ module mcfi_fetch_request (
       .gated_clk   (origin_clk[slot])
     );
 
-    logic [1:0][15:0] origin;
+    logic [31:0] origin;
 
     always_ff @(posedge origin_clk[slot]) begin
-      for (int frame = 0; frame < 2; frame++) begin
-        origin[frame] <= {check_y[frame][9:1], check_x[frame][10:4]};
-      end
+      origin <= {check_y[1][9:1], check_x[1][10:4], check_y[0][9:1], check_x[0][10:4]};
     end
 
     assign origins[slot] = origin;
@@ -89,21 +87,22 @@ module mcfi_fetch_request (
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        pending[frame][slot] = |masks[slot][frame];
+        pending[4 * frame + slot] = |masks[slot][12 * frame +: 12];
       end
-      frame_pending[frame] = |pending[frame];
     end
+    frame_pending[0] = |pending[3:0];
+    frame_pending[1] = |pending[7:4];
 
     select_frame = &frame_pending ? ~last_frame : frame_pending[1];
 
     select_slot = oldest_slot;
     for (int step = 3; step >= 0; step--) begin
-      if (pending[select_frame][2'(oldest_slot + 2'(step))]) begin
+      if (pending[{select_frame, 2'(oldest_slot + 2'(step))}]) begin
         select_slot = 2'(oldest_slot + 2'(step));
       end
     end
 
-    select_mask = masks[select_slot][select_frame];
+    select_mask = masks[select_slot][12 * select_frame +: 12];
     select_tile = 4'd0;
     for (int tile = 11; tile >= 0; tile--) begin
       if (select_mask[tile]) begin
@@ -126,7 +125,7 @@ module mcfi_fetch_request (
         if (check_done && write_slot == 2'(slot)) begin
           masks[slot] <= check_allocate;
         end else if (select && select_slot == 2'(slot)) begin
-          masks[slot][select_frame][select_tile] <= 1'b0;
+          masks[slot][12 * select_frame + select_tile] <= 1'b0;
         end
       end
       if (select) begin
@@ -183,8 +182,8 @@ module mcfi_fetch_request (
 
   always_ff @(posedge position_clk) begin
     position_frame <= tile_frame;
-    position_x <= origins[tile_slot][tile_frame][6:0] + {6'd0, tile_index[0]};
-    position_y <= origins[tile_slot][tile_frame][15:7] + {6'd0, tile_index[3:1]};
+    position_x <= origins[tile_slot][16 * tile_frame +: 7] + {6'd0, tile_index[0]};
+    position_y <= origins[tile_slot][16 * tile_frame + 7 +: 9] + {6'd0, tile_index[3:1]};
     position_row <= tile_row;
   end
 

@@ -28,8 +28,6 @@ module mcfi_fetch_tags (
   input  logic [5:0]           row_filled_entry
 );
 
-  logic [9:0]   tags [128];
-  logic [127:0] tag_clk;
   logic [127:0] tag_valid;
   logic [127:0] resident;
   logic [127:0] half_filled;
@@ -42,7 +40,6 @@ module mcfi_fetch_tags (
   logic [127:0] in_head;
   logic [127:0] pinned;
   logic [127:0] filled;
-  logic [1:0][1:0][7:0] allocate_column;
   logic [1:0][7:0]      head_row_hit;
   logic [1:0][7:0]      head_column_hit;
   logic [4:0][1:0][7:0] pin_row_hit;
@@ -59,48 +56,54 @@ module mcfi_fetch_tags (
     return 3'(row - top) <= 3'd5;
   endfunction
 
-  // Expect each entry's window tile
-  always_comb begin
-    for (int entry = 0; entry < 128; entry++) begin
-      expected[entry] = {check_row_tag[entry / 64][(entry / 8) % 8], check_column_tag[entry / 64][entry % 8]};
-    end
-  end
-
   // Decode head and pinning blocks
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      for (int line = 0; line < 8; line++) begin
-        head_row_hit[frame][line] = row_in_window(3'(line), head_row[frame]);
-        head_column_hit[frame][line] = column_in_window(3'(line), head_column[frame]);
-        for (int block = 0; block < 5; block++) begin
-          pin_row_hit[block][frame][line] = pin_valid[block] & row_in_window(3'(line), pin_row[block][frame]);
-          pin_column_hit[block][frame][line] = column_in_window(3'(line), pin_column[block][frame]);
-        end
+  for (genvar frame = 0; frame < 2; frame++) begin : g_frame
+    for (genvar line = 0; line < 8; line++) begin : g_line
+      assign head_row_hit[frame][line] = row_in_window(3'(line), head_row[frame]);
+      assign head_column_hit[frame][line] = column_in_window(3'(line), head_column[frame]);
+
+      for (genvar block = 0; block < 5; block++) begin : g_block
+        assign pin_row_hit[block][frame][line] = pin_valid[block] & row_in_window(3'(line), pin_row[block][frame]);
+        assign pin_column_hit[block][frame][line] = column_in_window(3'(line), pin_column[block][frame]);
       end
     end
   end
 
-  // An entry's pin count is nonzero exactly while a waiting or issuing block covers it.
-  always_comb begin
-    for (int entry = 0; entry < 128; entry++) begin
-      pinned[entry] = 1'b0;
-      for (int block = 0; block < 5; block++) begin
-        pinned[entry] = pinned[entry]
-                      | pin_row_hit[block][entry / 64][(entry / 8) % 8]
-                      & pin_column_hit[block][entry / 64][entry % 8];
-      end
-    end
-  end
+  // Compare each entry with its window tile
+  for (genvar entry = 0; entry < 128; entry++) begin : g_entry
+    localparam int FRAME = entry / 64;
+    localparam int ROW = (entry / 8) % 8;
+    localparam int COLUMN = entry % 8;
 
-  // Compare entries with window tiles
-  always_comb begin
-    for (int entry = 0; entry < 128; entry++) begin
-      in_window[entry] = check_row_hit[entry / 64][(entry / 8) % 8] & check_column_hit[entry / 64][entry % 8];
-      matched[entry] = tag_valid[entry] && tags[entry] == expected[entry];
-      blocked[entry] = in_window[entry] & ~matched[entry] & pinned[entry];
-      allocate[entry] = in_window[entry] & ~matched[entry];
-      in_head[entry] = head_row_hit[entry / 64][(entry / 8) % 8] & head_column_hit[entry / 64][entry % 8];
-      filled[entry] = row_filled && {row_filled_frame, row_filled_entry} == 7'(entry);
+    logic [4:0] covered;
+    logic       tag_clk;
+    logic [9:0] tag;
+
+    assign expected[entry] = {check_row_tag[FRAME][ROW], check_column_tag[FRAME][COLUMN]};
+    assign in_window[entry] = check_row_hit[FRAME][ROW] & check_column_hit[FRAME][COLUMN];
+    assign matched[entry] = tag_valid[entry] && tag == expected[entry];
+    assign blocked[entry] = in_window[entry] & ~matched[entry] & pinned[entry];
+    assign allocate[entry] = in_window[entry] & ~matched[entry];
+    assign in_head[entry] = head_row_hit[FRAME][ROW] & head_column_hit[FRAME][COLUMN];
+    assign filled[entry] = row_filled && {row_filled_frame, row_filled_entry} == 7'(entry);
+
+    // A pin count is nonzero exactly while a waiting or issuing block covers the entry.
+    for (genvar block = 0; block < 5; block++) begin : g_block
+      assign covered[block] = pin_row_hit[block][FRAME][ROW] & pin_column_hit[block][FRAME][COLUMN];
+    end
+
+    assign pinned[entry] = |covered;
+
+    // Load the tag on allocation
+    mcfi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (check_done & allocate[entry]),
+      .test_enable (test_mode),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= expected[entry];
     end
   end
 
@@ -108,16 +111,16 @@ module mcfi_fetch_tags (
   assign check_done = check_valid & ~queue_full & ~conflict;
 
   // Gather allocations in tile order
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      for (int row = 0; row < 8; row++) begin
-        for (int side = 0; side < 2; side++) begin
-          allocate_column[frame][side][row] = allocate[{frame[0], 3'(row), 3'(check_x[frame][6:4] + 3'(side))}];
-        end
-      end
-      for (int tile = 0; tile < 12; tile++) begin
-        check_allocate[frame][tile] = allocate_column[frame][tile % 2][3'(check_y[frame][3:1] + 3'(tile / 2))];
-      end
+  for (genvar frame = 0; frame < 2; frame++) begin : g_gather
+    logic [1:0][7:0] allocate_column;
+
+    for (genvar line = 0; line < 8; line++) begin : g_line
+      assign allocate_column[0][line] = allocate[{frame[0], 3'(line), check_x[frame][6:4]}];
+      assign allocate_column[1][line] = allocate[{frame[0], 3'(line), 3'(check_x[frame][6:4] + 3'd1)}];
+    end
+
+    for (genvar tile = 0; tile < 12; tile++) begin : g_tile
+      assign check_allocate[frame][tile] = allocate_column[tile % 2][3'(check_y[frame][3:1] + 3'(tile / 2))];
     end
   end
 
@@ -145,24 +148,6 @@ module mcfi_fetch_tags (
 
       end
     end
-  end
-
-  // Load the tags of allocated entries
-  for (genvar entry = 0; entry < 128; entry++) begin : g_tag
-    mcfi_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (check_done & allocate[entry]),
-      .test_enable (test_mode),
-      .gated_clk   (tag_clk[entry])
-    );
-
-    logic [9:0] tag;
-
-    always_ff @(posedge tag_clk[entry]) begin
-      tag <= expected[entry];
-    end
-
-    assign tags[entry] = tag;
   end
 
   // Check that the next block is resident

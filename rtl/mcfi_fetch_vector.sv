@@ -57,6 +57,7 @@ module mcfi_fetch_vector (
   logic                    valid_4;
   logic                    valid_5;
   logic                    stage_0_clk;
+  logic                    component_clk;
   logic                    stage_1_clk;
   logic                    stage_2_clk;
   logic                    stage_3_clk;
@@ -65,7 +66,7 @@ module mcfi_fetch_vector (
   logic                    stage_y_clk;
   logic                    check_clk;
 
-  logic [11:0]             vector_x_0;
+  logic [11:0]             component_0;
   logic [11:0]             vector_y_0;
   logic [3:0]              conf_0;
   logic                    tag_0;
@@ -294,14 +295,25 @@ module mcfi_fetch_vector (
 
   // Take the head vector
   always_ff @(posedge stage_0_clk) begin
-    vector_x_0 <= queue_head[11:0];
     vector_y_0 <= queue_head[23:12];
     conf_0 <= queue_head[27:24];
     tag_0 <= queue_head[28];
   end
 
+  // Hold the component of the next token, so that no multiplexer feeds the multiplier
+  mcfi_clock_gate u_component_gate (
+    .clk         (clk),
+    .enable      (queue_pop & head_current | load_1 & valid_0 & ~axis_0),
+    .test_enable (test_mode),
+    .gated_clk   (component_clk)
+  );
+
+  always_ff @(posedge component_clk) begin
+    component_0 <= load_0 ? queue_head[11:0] : vector_y_0;
+  end
+
   // Multiply by the gain, keep bits 20:7
-  assign scaled_product = 14'((21'($signed(axis_0 ? vector_y_0 : vector_x_0)) * $signed({12'd0, frame_gain})) >>> 7);
+  assign scaled_product = 14'((21'($signed(component_0)) * $signed({12'd0, frame_gain})) >>> 7);
 
   always_ff @(posedge stage_1_clk) begin
     scaled_product_1 <= scaled_product;

@@ -245,7 +245,8 @@ module mcfi_tb;
     if (finished) return;
     finished = 1;
     if (error_count == 0) begin
-      $display("%s BENCH PASS", now());
+      $display("%s all checks passed", now());
+      $display("BENCH PASS");
     end else begin
       $display("%s BENCH FAIL %0d errors", now(), error_count);
     end

@@ -38,7 +38,7 @@ start=$(date +%s)
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -A2 'State Space Explored' "$build/$name.log" | grep -o '[0-9]* states' | head -1)
-error=$(sed -n '/error trace for the error/,$p' "$build/$name.log" | sed -n '2,4p' | grep -v '^\s*$' | head -1 | sed 's/^\s*//')
+error=$(sed -n '/error trace for the error/,$p' "$build/$name.log" | sed -n '2,4p' | grep -v '^\s*$' | head -1 | sed -e 's/^\s*//' -e 's/^Assertion failed: [^ ]*: //')
 
 # Keep the rules of a trace as a short summary
 if [ -n "$error" ]; then
