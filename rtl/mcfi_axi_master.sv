@@ -203,7 +203,7 @@ module mcfi_axi_master (
   // Cross beats to proc_clk
   mcfi_async_fifo #(
     .WIDTH      (133),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (3)
   ) u_r_fifo (
     .wr_clk    (fab_clk),
     .wr_rst_n  (fab_proc_rst_n),

@@ -54,7 +54,8 @@ cycles, which is as fast as the hit check takes them.
    * - Stage
      - Work
    * - 0
-     - head vector register
+     - head vector, and the component of the next token in its own
+       register so that no multiplexer feeds the multiplier
    * - 1
      - ``mv * g`` (12 by 9 bits), bits 20:7 kept
    * - 2
@@ -276,13 +277,16 @@ Clock gates
    * - ``u_vector.u_stage_0_gate`` to ``u_stage_4_gate``
      - stage registers
      - the stage loads a valid token
+   * - ``u_vector.u_component_gate``
+     - component of the next token
+     - a vector enters stage 0, or its x token leaves
    * - ``u_vector.u_stage_x_gate``, ``u_stage_y_gate``
      - stage 5 x and y halves
      - an x or y token arrives
    * - ``u_vector.u_check_gate``
      - check register
      - a vector enters the check
-   * - ``u_tags.g_tag[e].u_gate``
+   * - ``u_tags.g_entry[e].u_gate``
      - tag of entry ``e``
      - the entry is allocated
    * - ``u_issue.g_slot[s].u_gate``

@@ -12,8 +12,10 @@ const
   BUS_DEPTH: 2;
   DISRUPTIONS: 0;
 
-  -- Rule choices. The Makefile's counterexample runs flip them.
-  TAG_HOLDS_BUFFER: true;
+  -- Rule choices. The Makefile's other runs flip them.
+  TAG_HOLDS_BUFFER: false;
+  INVALIDATE_AT_FRAME_START: true;
+  ABANDON_DROPS_BLOCKS: false;
   FILLING_REPLACEABLE: false;
   STALE_COUNT_PER_ID: true;
   STALE_COUNT_HOLDS_AR_REGISTER: true;
@@ -42,6 +44,7 @@ type
 
   entry_rec_t: record
     state: entry_state_t;
+    valid: boolean;
     tile: tile_t;
     pins: count_t;
     written: 0..ROWS*BEATS-1;
@@ -76,7 +79,10 @@ type
     reads: array [0..BUS_DEPTH-1] of bus_read_t;
   end;
 
-  block_t: array [frame_t] of window_t;
+  block_t: record
+    buffer: buffer_t;
+    window: array [frame_t] of window_t;
+  end;
 
 var
   cache: array [frame_t] of array [entry_t] of entry_rec_t;
@@ -95,13 +101,18 @@ var
 
 -- Tile geometry
 
-function tile_of(f: frame_t; w: window_t; c: column_t): tile_t;
+function tile_of(b: block_t; f: frame_t; c: column_t): tile_t;
 var
   t: tile_t;
 begin
-  t.buffer := (film + f) % 2;
-  t.position := w + c;
+  t.buffer := (b.buffer + f) % 2;
+  t.position := b.window[f] + c;
   return t;
+end;
+
+function same_tile(a: tile_t; b: tile_t): boolean;
+begin
+  return a.buffer = b.buffer & a.position = b.position;
 end;
 
 function entry_of(t: tile_t): entry_t;
@@ -113,11 +124,11 @@ end;
 
 function holds(e: entry_rec_t; t: tile_t): boolean;
 begin
-  if e.state = empty then
+  if e.state = empty | !e.valid then
     return false;
   endif;
   if TAG_HOLDS_BUFFER then
-    return e.tile.buffer = t.buffer & e.tile.position = t.position;
+    return same_tile(e.tile, t);
   endif;
   return e.tile.position = t.position;
 end;
@@ -136,7 +147,7 @@ var
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(f, b[f], c);
+      t := tile_of(b, f, c);
       if !holds(cache[f][entry_of(t)], t) & !replaceable(cache[f][entry_of(t)]) then
         return true;
       endif;
@@ -151,8 +162,8 @@ var
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(f, b[f], c);
-      if !holds(cache[f][entry_of(t)], t) | cache[f][entry_of(t)].state != resident then
+      t := tile_of(b, f, c);
+      if cache[f][entry_of(t)].state != resident | !same_tile(cache[f][entry_of(t)].tile, t) then
         return false;
       endif;
     end;
@@ -166,6 +177,7 @@ procedure clear_entry(f: frame_t; e: entry_t);
 begin
   cache[f][e].state := empty;
   cache[f][e].pins := 0;
+  undefine cache[f][e].valid;
   undefine cache[f][e].tile;
   undefine cache[f][e].written;
   undefine cache[f][e].pending;
@@ -220,11 +232,12 @@ ruleset previous: window_t; next: window_t do
     !held_valid & (FRAMES = 2 | next = 0)
   ==>
   begin
+    held.buffer := film;
     for f: frame_t do
       if f = 0 then
-        held[f] := previous;
+        held.window[f] := previous;
       else
-        held[f] := next;
+        held.window[f] := next;
       endif;
     end;
     held_valid := true;
@@ -242,12 +255,13 @@ var
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(f, held[f], c);
+      t := tile_of(held, f, c);
       e := entry_of(t);
       if holds(cache[f][e], t) then
         cache[f][e].pins := cache[f][e].pins + 1;
       else
         cache[f][e].state := filling;
+        cache[f][e].valid := true;
         cache[f][e].tile := t;
         cache[f][e].pins := 1;
         cache[f][e].written := 0;
@@ -316,8 +330,7 @@ begin
   f := ids[i].frame;
   e := ids[i].entry;
   assert cache[f][e].state = filling "fill into an entry that is not filling";
-  assert cache[f][e].tile.buffer = r.tile.buffer & cache[f][e].tile.position = r.tile.position
-    "fill into an entry that holds another tile";
+  assert same_tile(cache[f][e].tile, r.tile) "fill into an entry that holds another tile";
   if cache[f][e].written = ROWS*BEATS-1 then
     cache[f][e].state := resident;
     undefine cache[f][e].written;
@@ -383,10 +396,9 @@ var
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(f, checked[0][f], c);
+      t := tile_of(checked[0], f, c);
       e := entry_of(t);
-      assert cache[f][e].tile.buffer = t.buffer & cache[f][e].tile.position = t.position
-        "block reads another tile's data";
+      assert same_tile(cache[f][e].tile, t) "block reads another tile's data";
       cache[f][e].pins := cache[f][e].pins - 1;
     end;
   end;
@@ -400,25 +412,43 @@ begin
   endif;
 end;
 
--- Frame start: the scheduler moves to the next film frame
+-- Frame start: the scheduler moves to the next film frame. Blocks of the
+-- frame before can still wait for issue after an abandon.
 
 rule "frame start"
-  !held_valid & checked_count = 0
+  !held_valid
 ==>
 begin
   film := 1 - film;
+  if INVALIDATE_AT_FRAME_START then
+    for f: frame_t do
+      for e: entry_t do
+        if cache[f][e].state != empty then
+          cache[f][e].valid := false;
+        endif;
+      end;
+    end;
+  endif;
 end;
 
--- Frame abandoned: drop blocks and their pins, fills go on
+-- Frame abandoned: drop the vectors, fills go on
 
 rule "abandon"
   disruptions > 0
 ==>
 begin
-  clear_blocks();
+  held_valid := false;
+  undefine held;
+  if ABANDON_DROPS_BLOCKS then
+    clear_blocks();
+    for f: frame_t do
+      for e: entry_t do
+        cache[f][e].pins := 0;
+      end;
+    end;
+  endif;
   for f: frame_t do
     for e: entry_t do
-      cache[f][e].pins := 0;
       if !ABANDON_KEEPS_REQUESTS & cache[f][e].state = filling then
         for r: row_t do
           cache[f][e].pending[r] := false;
@@ -483,12 +513,12 @@ var
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(f, b[f], c);
+      t := tile_of(b, f, c);
       e := cache[f][entry_of(t)];
       if e.state = empty then
         return false;
       endif;
-      if e.tile.buffer != t.buffer | e.tile.position != t.position then
+      if !same_tile(e.tile, t) then
         return false;
       endif;
     end;
@@ -509,7 +539,7 @@ begin
   for s: slot_t do
     if s < checked_count then
       for c: column_t do
-        if entry_of(tile_of(f, checked[s][f], c)) = e then
+        if entry_of(tile_of(checked[s], f, c)) = e then
           n := n + 1;
         endif;
       end;
