@@ -162,7 +162,9 @@ each write, and the video output loads them when its raster wraps to line
 0. After a pix_clk reset the register file sends the set again, and the
 raster waits at line 0, with ``pix_de``, ``pix_hs`` and ``pix_vs`` low,
 until it has loaded it. A reset of pix_clk alone therefore restarts the
-raster with the registers' current values.
+raster with the registers' current values. A reset of proc_clk alone
+returns the registers to their reset values but sends nothing, so the
+raster keeps its timing until the next write of a raster register.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Frame geometry
 A frame is ``B`` blocks wide and ``H`` strips tall. A block is 8x8 pixels
 and a strip is 8 lines, so a frame is ``8B`` pixels by ``8H`` lines. The
 production frame is 1366x768, padded to ``B = 171`` (1368 pixels) and
-``H = 96``. ``B`` is at most 192 and ``H`` at most 128.
+``H = 96``. ``B`` is 2 to 192 and ``H`` is 2 to 127.
 
 A pixel is 16 bits: luma in bits 7:0 and chroma in bits 15:8. Chroma is
 Cb at even columns and Cr at odd columns. The blank pixel is ``0x8010``.
@@ -191,8 +191,8 @@ Window cache
 Frames are cached as tiles of 16x2 pixels. Tile ``(tx, ty)`` covers
 columns ``16 tx`` to ``16 tx + 15`` and rows ``2 ty`` and ``2 ty + 1``.
 Each frame has 64 tile entries, direct-mapped by tile position to entry
-``8 * (ty mod 8) + (tx mod 8)``. A window spans two tile columns and six
-tile rows. Its tiles map to distinct entries.
+``8 * (ty mod 8) + (tx mod 8)``. A window spans at most two tile columns
+and six tile rows, so its tiles map to distinct entries.
 
 Each frame owns two RM_IHPSG13_2P_512x32_c2_bm_bist macros. Within a tile
 row, pixel pair ``q`` (pixels ``2q`` and ``2q + 1``, ``q`` 0 to 7) is held
@@ -201,8 +201,10 @@ Port A writes fills and port B reads windows.
 
 An entry is empty, filling or resident, and holds its tile's position and
 a pin count. The hit check takes the next vector from the vector queue
-and, in one cycle, compares the 12 tiles of each window with their
-entries:
+and, in one cycle, compares the tiles of each window with their
+entries. These are the six tile rows from ``wy >> 1`` and the tile
+column ``wx >> 4``, with the next column too where the row read reaches
+it (``wx mod 16 >= 6``). No tile past the line is read. For each tile:
 
 - A tile whose entry holds it is pinned (its pin count is raised).
 - A tile whose entry holds another tile with a pin count of 0, or is
@@ -210,6 +212,11 @@ entries:
   is pinned, and the tile is requested.
 - If any tile's entry holds another tile that is pinned, nothing changes
   and the check is repeated next cycle.
+
+A tag holds a tile's position but not its frame buffer, so at each frame
+start every entry's tag is marked invalid. An entry that is still filling
+or pinned keeps its state until its blocks have issued, and no block of
+the new frame matches it.
 
 A block issues when every tile of both windows is resident. Issue reads
 the windows, 11 rows of three reads for each frame, both frames at once.

@@ -10,6 +10,51 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Hold each macro's read capture registers in the half of its pin channel
+# next to its pins. The read data leaves the macro about 6.9 ns into the
+# 8.3 ns cycle at the slow corner, so the wire to them must stay short.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $macro_halo]
+set band_limit [ord::microns_to_dbu [expr {$pin_channel / 2}]]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+foreach macro $macros {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+        lappend registers [$load getInst]
+      }
+    }
+  }
+  if {![llength $registers]} continue
+
+  # Find the gap to the next macro across the pin edge
+  set box [$macro getBBox]
+  set pins_on_top [expr {[$macro getOrient] in {MX R180}}]
+  set edge [expr {$pins_on_top ? [$box yMax] : [$box yMin]}]
+  set gap [expr {$pins_on_top ? [[$block getCoreArea] yMax] - $edge : $edge - [[$block getCoreArea] yMin]}]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $macro || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+    set distance [expr {$pins_on_top ? [$other_box yMin] - $edge : $edge - [$other_box yMax]}]
+    if {$distance >= 0 && $distance < $gap} { set gap $distance }
+  }
+  set depth [expr {min($gap / 2, $band_limit)}]
+  if {$pins_on_top} {
+    set low [expr {$edge + $halo}]
+    set high [expr {$edge + $depth}]
+  } else {
+    set low [expr {$edge - $depth}]
+    set high [expr {$edge - $halo}]
+  }
+  set region [odb::dbRegion_create $block capture_[$macro getName]]
+  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+  set group [odb::dbGroup_create $region capture_[$macro getName]]
+  foreach register $registers { $group addInst $register }
+  puts "Holding [llength $registers] capture registers of [$macro getName] beside its pins"
+}
+
 # Place the cells, then the pins next to them, then the cells again
 global_placement -skip_io -density $place_density
 source flow/pin_regions.tcl
@@ -17,7 +62,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Put each clock mux in a row of its own just north of its source pins,
 # so that every tree starts at the block edge.
-set block [ord::get_db_block]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
 set row_index 1
 foreach {group sources} {

@@ -20,7 +20,7 @@ report_design_area
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -skip_large_fanout_nets 200 -congestion_iterations 20 -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
+global_route -verbose -allow_congestion -skip_large_fanout_nets 200 -congestion_iterations 20 -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 
 # Placement picture
 if {[gui::enabled]} {

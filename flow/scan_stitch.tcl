@@ -4,6 +4,7 @@ source flow/common.tcl
 load_stage global_place
 
 set block [ord::get_db_block]
+
 # Sort the scan flip-flops by tree
 set flops {proc {} fab {} pix {}}
 foreach inst [$block getInsts] {

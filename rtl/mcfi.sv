@@ -181,6 +181,7 @@ module mcfi #(
   logic [10:0] v_sync_start;
   logic [10:0] v_sync_end;
   logic        raster_update;
+  logic        raster_waiting;
 
   mcfi_regfile u_regs (
     .clk                   (proc_clk),
@@ -197,7 +198,7 @@ module mcfi #(
     .reg_gain              (reg_gain),
     .reg_blend_mode        (reg_blend_mode),
     .reg_cadence_threshold (reg_cadence_threshold),
-    .proc_pix_in_reset     (proc_pix_in_reset),
+    .raster_waiting        (raster_waiting),
     .pix_clk               (pix_clk),
     .pix_rst_n             (pix_only_rst_n),
     .h_active              (h_active),
@@ -471,7 +472,8 @@ module mcfi #(
     .pix_de         (pix_de),
     .pix_hs         (pix_hs),
     .pix_vs         (pix_vs),
-    .frame_event    (pix_frame_event)
+    .frame_event    (pix_frame_event),
+    .raster_waiting (raster_waiting)
   );
 
   // both ends reset by either domain, so a lone reset makes no false event

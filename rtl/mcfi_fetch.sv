@@ -64,12 +64,12 @@ module mcfi_fetch (
   logic [1:0]           write_slot;
   logic [1:0]           oldest_slot;
   logic                 head_valid;
-  logic [1:0][2:0]      head_column;
+  logic [1:0][3:0]      head_column;
   logic [1:0][2:0]      head_row;
   logic                 head_ready;
   logic                 issue_start;
   logic [4:0]           pin_valid;
-  logic [4:0][1:0][2:0] pin_column;
+  logic [4:0][1:0][3:0] pin_column;
   logic [4:0][1:0][2:0] pin_row;
 
   logic                 id_available;

@@ -18,12 +18,12 @@ module mcfi_fetch_issue (
   output logic [1:0]       write_slot,
   output logic [1:0]       oldest_slot,
   output logic             head_valid,
-  output logic [1:0][2:0]  head_column,
+  output logic [1:0][3:0]  head_column,
   output logic [1:0][2:0]  head_row,
   output logic             issue_start,
   input  logic             head_ready,
   output logic [4:0]           pin_valid,
-  output logic [4:0][1:0][2:0] pin_column,
+  output logic [4:0][1:0][3:0] pin_column,
   output logic [4:0][1:0][2:0] pin_row,
   output logic [1:0]       read_enable,
   output logic [35:0]      read_addr,
@@ -101,7 +101,7 @@ module mcfi_fetch_issue (
 
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
-      head_column[frame] = head_record[15 * frame + 6 -: 3];
+      head_column[frame] = {head_record[15 * frame + 3 -: 4] >= 4'd6, head_record[15 * frame + 6 -: 3]};
       head_row[frame] = head_record[15 * frame + 10 -: 3];
     end
   end
@@ -152,14 +152,14 @@ module mcfi_fetch_issue (
     assign pin_valid[slot] = slot_valid[slot];
 
     for (genvar frame = 0; frame < 2; frame++) begin : g_frame
-      assign pin_column[slot][frame] = slots[slot][15 * frame + 6 -: 3];
+      assign pin_column[slot][frame] = {slots[slot][15 * frame + 3 -: 4] >= 4'd6, slots[slot][15 * frame + 6 -: 3]};
       assign pin_row[slot][frame] = slots[slot][15 * frame + 10 -: 3];
     end
   end
 
   assign pin_valid[4] = active;
-  assign pin_column[4][0] = block_x[0][6:4];
-  assign pin_column[4][1] = block_x[1][6:4];
+  assign pin_column[4][0] = {block_x[0][3:0] >= 4'd6, block_x[0][6:4]};
+  assign pin_column[4][1] = {block_x[1][3:0] >= 4'd6, block_x[1][6:4]};
   assign pin_row[4][0] = block_y[0][3:1];
   assign pin_row[4][1] = block_y[1][3:1];
 

@@ -16,12 +16,12 @@ module mcfi_fetch_tags (
   output logic                 check_done,
   output logic [1:0][11:0]     check_allocate,
   input  logic                 head_valid,
-  input  logic [1:0][2:0]      head_column,
+  input  logic [1:0][3:0]      head_column,
   input  logic [1:0][2:0]      head_row,
   input  logic                 issue_start,
   output logic                 head_ready,
   input  logic [4:0]           pin_valid,
-  input  logic [4:0][1:0][2:0] pin_column,
+  input  logic [4:0][1:0][3:0] pin_column,
   input  logic [4:0][1:0][2:0] pin_row,
   input  logic                 row_filled,
   input  logic                 row_filled_frame,
@@ -47,9 +47,9 @@ module mcfi_fetch_tags (
   logic         conflict;
   logic         head_resident;
 
-  // Decode window rows and columns
-  function automatic logic column_in_window(input logic [2:0] column, input logic [2:0] left);
-    return column == left || column == left + 3'd1;
+  // Decode window rows and columns; bit 3 marks a window that needs a second column
+  function automatic logic column_in_window(input logic [2:0] column, input logic [3:0] left);
+    return column == left[2:0] || (left[3] && column == left[2:0] + 3'd1);
   endfunction
 
   function automatic logic row_in_window(input logic [2:0] row, input logic [2:0] top);

@@ -391,7 +391,8 @@ module mcfi_fetch_vector (
     assign tile_y[frame] = y_5[frame][9:1];
 
     for (genvar line = 0; line < 8; line++) begin : g_line
-      assign column_hit[frame][line] = tile_x[frame][2:0] == 3'(line) || tile_x_right[frame][2:0] == 3'(line);
+      // a read of pixels wx & ~1 to that plus 11 reaches the next tile only from column 6 of a tile
+      assign column_hit[frame][line] = tile_x[frame][2:0] == 3'(line) || (x_5[frame][3:0] >= 4'd6 && tile_x_right[frame][2:0] == 3'(line));
       assign column_tag[frame][line] = tile_x[frame][2:0] == 3'(line) ? tile_x[frame][6:3] : tile_x_right[frame][6:3];
       assign row_hit[frame][line] = 3'(3'(line) - tile_y[frame][2:0]) <= 3'd5;
       assign row_tile[frame][line] = tile_y[frame] + {6'd0, 3'(3'(line) - tile_y[frame][2:0])};

@@ -15,7 +15,7 @@ module mcfi_regfile (
   output logic [8:0]  reg_gain,
   output logic        reg_blend_mode,
   output logic [23:0] reg_cadence_threshold,
-  input  logic        proc_pix_in_reset,
+  input  logic        raster_waiting,
   input  logic        pix_clk,
   input  logic        pix_rst_n,
   output logic [10:0] h_active,
@@ -64,7 +64,8 @@ module mcfi_regfile (
   logic        fb_stride_clk;
   logic        gain_clk;
   logic        cadence_threshold_clk;
-  logic [3:0]  pix_settle;
+  logic        pix_waiting;
+  logic        raster_busy;
   logic        raster_send;
 
   // decode the writes
@@ -208,26 +209,22 @@ module mcfi_regfile (
     end
   end
 
-  // wait for the pix side to leave reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pix_settle <= 4'd0;
-    end else if (proc_pix_in_reset) begin
-      pix_settle <= 4'd15;
-    end else if (pix_settle != 4'd0) begin
-      pix_settle <= pix_settle - 4'd1;
-    end
-  end
+  // the video output waits for a set after its own reset
+  mcfi_sync2 u_waiting_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (raster_waiting),
+    .q     (pix_waiting)
+  );
 
   // Send the raster set the cycle after a write, when the register holds
-  // the new value. The reset value of 1 sends the reset values once. The
-  // set is sent again some cycles after a pix reset, because a transfer
-  // that meets the reset of the pix side can be lost.
+  // the new value, and again while the video output waits for one. A proc
+  // reset alone sends nothing, so the raster keeps running.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raster_send <= 1'b1;
+      raster_send <= 1'b0;
     end else begin
-      raster_send <= (cfg_write & cfg_index[7:3] == INDEX_RASTER) | pix_settle == 4'd1;
+      raster_send <= (cfg_write & cfg_index[7:3] == INDEX_RASTER) | (pix_waiting & ~raster_busy & ~raster_send);
     end
   end
 
@@ -238,7 +235,7 @@ module mcfi_regfile (
     .src_rst_n  (rst_n),
     .src_send   (raster_send),
     .src_data   ({g_raster[7].value, g_raster[6].value, g_raster[5].value, g_raster[4].value, g_raster[3].value, g_raster[2].value, g_raster[1].value, g_raster[0].value}),
-    .src_busy   (),
+    .src_busy   (raster_busy),
     .dst_clk    (pix_clk),
     .dst_rst_n  (pix_rst_n),
     .dst_data   ({v_sync_end, v_sync_start, v_total, v_active, h_sync_end, h_sync_start, h_total, h_active}),

@@ -21,7 +21,8 @@ module mcfi_video_out (
   output logic         pix_de,
   output logic         pix_hs,
   output logic         pix_vs,
-  output logic         frame_event
+  output logic         frame_event,
+  output logic         raster_waiting
 );
 
   localparam logic [31:0] BLANK_PAIR = 32'h8010_8010;
@@ -79,6 +80,8 @@ module mcfi_video_out (
       end
     end
   end
+
+  assign raster_waiting = waiting;
 
   mcfi_clock_gate u_raster_gate (
     .clk         (pix_clk),

@@ -3,7 +3,7 @@
 BUILD ?= ../../build/murphi
 RUN = ./run_model.sh
 
-CHECKS = tile_protocol tile_protocol_resets fetch_pipeline
+CHECKS = tile_protocol tile_protocol_resets tile_protocol_buffer_tags fetch_pipeline
 
 COUNTEREXAMPLES = \
 	position_tag \
@@ -17,16 +17,19 @@ COUNTEREXAMPLES = \
 # Model and constant settings of each run
 tile_protocol_model = tile_protocol
 tile_protocol_settings =
+RESETS = ENTRIES=2 POSITIONS=3 DISRUPTIONS=1
+BUFFER_TAGS = TAG_HOLDS_BUFFER=true INVALIDATE_AT_FRAME_START=false ABANDON_DROPS_BLOCKS=true
 tile_protocol_resets_model = tile_protocol
-tile_protocol_resets_settings = ENTRIES=2 POSITIONS=3 DISRUPTIONS=1
+tile_protocol_resets_settings = $(RESETS)
+tile_protocol_buffer_tags_model = tile_protocol
+tile_protocol_buffer_tags_settings = $(RESETS) $(BUFFER_TAGS)
 fetch_pipeline_model = fetch_pipeline
 fetch_pipeline_settings =
 
-RESETS = ENTRIES=2 POSITIONS=3 DISRUPTIONS=1
 position_tag_model = tile_protocol
-position_tag_settings = ENTRIES=2 POSITIONS=3 TAG_HOLDS_BUFFER=false
+position_tag_settings = ENTRIES=2 POSITIONS=3 INVALIDATE_AT_FRAME_START=false
 filling_replaced_model = tile_protocol
-filling_replaced_settings = $(RESETS) FILLING_REPLACEABLE=true
+filling_replaced_settings = $(RESETS) ABANDON_DROPS_BLOCKS=true FILLING_REPLACEABLE=true
 abandon_cancels_requests_model = tile_protocol
 abandon_cancels_requests_settings = $(RESETS) ABANDON_KEEPS_REQUESTS=false
 discard_without_ar_register_model = tile_protocol

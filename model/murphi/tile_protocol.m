@@ -98,6 +98,7 @@ var
   stale: array [id_t] of bus_count_t;
   stale_beats: 0..BEATS*IDS*BUS_DEPTH;
   disruptions: 0..DISRUPTIONS;
+  abandoned: boolean;
 
 -- Tile geometry
 
@@ -222,6 +223,7 @@ ruleset budget: 0..DISRUPTIONS do
     end;
     stale_beats := 0;
     disruptions := budget;
+    abandoned := false;
   end;
 end;
 
@@ -416,10 +418,11 @@ end;
 -- frame before can still wait for issue after an abandon.
 
 rule "frame start"
-  !held_valid
+  !held_valid & (checked_count = 0 | abandoned)
 ==>
 begin
   film := 1 - film;
+  abandoned := false;
   if INVALIDATE_AT_FRAME_START then
     for f: frame_t do
       for e: entry_t do
@@ -439,6 +442,7 @@ rule "abandon"
 begin
   held_valid := false;
   undefine held;
+  abandoned := true;
   if ABANDON_DROPS_BLOCKS then
     clear_blocks();
     for f: frame_t do

@@ -1,0 +1,77 @@
+#!/bin/bash
+# Clock mux switch simulation
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${BUILD:-$root/build/clock_mux}
+netlist=${NETLIST:-}
+seeds=${SEEDS:-1 2 3 4 5 6 7 8}
+actions=${ACTIONS:-200}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+# Compile one simulation; the kit's timing checks give warnings that Icarus cannot use
+compile() {
+  local output=$1
+  shift
+  iverilog -g2012 -o "$output" "$@" \
+    "$here/clock_mux_tb.sv" "$here/clock_mux_monitor.sv" \
+    "${sources[@]}" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    > "$output.log" 2>&1
+  local status=$?
+  grep -v "sorry: ifnone with an edge-sensitive path" "$output.log"
+  return $status
+}
+
+if [ -n "$netlist" ]; then
+  echo "clock mux: netlist $netlist"
+  sources=("$netlist"
+    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+  netlist_defines=(-DNETLIST
+    "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .X}"
+    "-DPIX_CLK_NET=${PIX_CLK_NET:-dut.\\u_clocks.u_pix_mux.u_test .X}")
+else
+  echo "clock mux: RTL"
+  sources=("$root/rtl/mcfi_clocks.sv" "$root/rtl/mcfi_clock_mux.sv" "$root/rtl/mcfi_clock_test_mux.sv"
+    "$root/rtl/mcfi_reset_sync.sv" "$root/rtl/mcfi_sync2.sv")
+  netlist_defines=()
+fi
+
+compile "$build/clock_mux" "${netlist_defines[@]}" || { echo "FAIL clock mux: compile"; exit 1; }
+
+# Random phases and switch times, one seed a run
+failed=0
+for seed in $seeds; do
+  echo "clock mux: seed $seed, $actions actions"
+  vvp -n "$build/clock_mux" +seed=$seed +actions=$actions > "$build/seed_$seed.log" 2>&1
+  status=$?
+  grep -E "ERROR|action|power-up|end:" "$build/seed_$seed.log" | head -20
+  if [ $status -ne 0 ] || ! grep -q "^PASS" "$build/seed_$seed.log"; then
+    echo "clock mux: seed $seed failed, log in $build/seed_$seed.log"
+    failed=$((failed + 1))
+  fi
+done
+
+# The check must catch enables that skip their falling-edge stage
+if [ -z "$netlist" ]; then
+  echo "clock mux: bad input without the falling-edge stage, must fail"
+  compile "$build/clock_mux_bad" -DNO_FALLING_EDGE_STAGE || { echo "FAIL clock mux: compile"; exit 1; }
+  vvp -n "$build/clock_mux_bad" +seed=1 +actions=50 > "$build/bad_input.log" 2>&1
+  if grep -q "^PASS" "$build/bad_input.log"; then
+    echo "clock mux: the bad input passed"
+    failed=$((failed + 1))
+  else
+    grep -m 3 "ERROR" "$build/bad_input.log"
+    echo "clock mux: the bad input failed as expected"
+  fi
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "FAIL clock mux switch simulation: $failed runs failed"
+  exit 1
+fi
+echo "PASS clock mux switch simulation"
