@@ -211,7 +211,12 @@ it (``wx mod 16 >= 6``). No tile past the line is read. For each tile:
   empty, is allocated: the entry takes the new tile, becomes filling and
   is pinned, and the tile is requested.
 - If any tile's entry holds another tile that is pinned, nothing changes
-  and the check is repeated next cycle.
+  and the check is repeated.
+
+The compare takes one cycle from the registered vector and registers its
+outcome. The entries, the pins and the request list change in the next
+cycle, and the next check starts after that, so a check takes two cycles
+and nothing can change an entry between its compare and its update.
 
 A tag holds a tile's position but not its frame buffer, so at each frame
 start every entry's tag is marked invalid. An entry that is still filling

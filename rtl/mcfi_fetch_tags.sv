@@ -45,6 +45,10 @@ module mcfi_fetch_tags (
   logic [4:0][1:0][7:0] pin_row_hit;
   logic [4:0][1:0][7:0] pin_column_hit;
   logic         conflict;
+  logic         decided;
+  logic         conflict_decided;
+  logic [127:0] allocate_decided;
+  logic         decision_clk;
   logic         head_resident;
 
   // Decode window rows and columns; bit 3 marks a window that needs a second column
@@ -97,7 +101,7 @@ module mcfi_fetch_tags (
     // Load the tag on allocation
     mcfi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (check_done & allocate[entry]),
+      .enable      (check_done & allocate_decided[entry]),
       .test_enable (test_mode),
       .gated_clk   (tag_clk)
     );
@@ -107,16 +111,40 @@ module mcfi_fetch_tags (
     end
   end
 
+  // The compare is registered and the entries change in the next cycle,
+  // so the 128-entry conflict does not fan out to every entry's update in
+  // one cycle. The vector under check stays in place until check_done.
   assign conflict = |blocked;
-  assign check_done = check_valid & ~queue_full & ~conflict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+    end else begin
+      decided <= ~decided & check_valid & ~queue_full;
+    end
+  end
+
+  mcfi_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (~decided),
+    .test_enable (test_mode),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    conflict_decided <= conflict;
+    allocate_decided <= allocate;
+  end
+
+  assign check_done = decided & ~conflict_decided;
 
   // Gather allocations in tile order
   for (genvar frame = 0; frame < 2; frame++) begin : g_gather
     logic [1:0][7:0] allocate_column;
 
     for (genvar line = 0; line < 8; line++) begin : g_line
-      assign allocate_column[0][line] = allocate[{frame[0], 3'(line), check_x[frame][6:4]}];
-      assign allocate_column[1][line] = allocate[{frame[0], 3'(line), 3'(check_x[frame][6:4] + 3'd1)}];
+      assign allocate_column[0][line] = allocate_decided[{frame[0], 3'(line), check_x[frame][6:4]}];
+      assign allocate_column[1][line] = allocate_decided[{frame[0], 3'(line), 3'(check_x[frame][6:4] + 3'd1)}];
     end
 
     for (genvar tile = 0; tile < 12; tile++) begin : g_tile
@@ -134,11 +162,11 @@ module mcfi_fetch_tags (
       for (int entry = 0; entry < 128; entry++) begin
         if (frame_start) begin
           tag_valid[entry] <= 1'b0;
-        end else if (check_done && allocate[entry]) begin
+        end else if (check_done && allocate_decided[entry]) begin
           tag_valid[entry] <= 1'b1;
         end
 
-        if (check_done && allocate[entry]) begin
+        if (check_done && allocate_decided[entry]) begin
           resident[entry] <= 1'b0;
           half_filled[entry] <= 1'b0;
         end else if (filled[entry]) begin
