@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 .PHONY: help
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
-	@echo "report-place ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
+	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -130,3 +130,43 @@ ci-flow:
 .PHONY: clean-flow
 clean-flow:
 	rm -f $(BUILD_DIR)/*.odb
+
+# ---------------------------------------------------------------------------
+# Function: sign-off of the sources, own simulations and models
+
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function
+function:
+	signoff run signoff/mcfi.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+.PHONY: clock-mux
+clock-mux:
+	bash tests/clock_mux/run.sh
+
+.PHONY: four-state
+four-state:
+	bash tests/four_state/run.sh
+
+# Murphi models of the window cache, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+.PHONY: ci
+ci:
+	$(MAKE) function
+	$(MAKE) clock-mux
+	$(MAKE) four-state
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+.PHONY: ci
+ci: ci-flow

@@ -50,7 +50,7 @@ register next to its pin, and every output leaves from a register.
      - 1
      - asynchronous
      - 0 for a 60 Hz region (120 Hz output), 1 for a 50 Hz region (100 Hz
-       output)
+       output); held 135 ns after each change
    * - ``s_valid``, ``s_ready``, ``s_data``, ``s_last``
      - in, out, in, in
      - 1, 1, 64, 1

@@ -223,6 +223,15 @@ start every entry's tag is marked invalid. An entry that is still filling
 or pinned keeps its state until its blocks have issued, and no block of
 the new frame matches it.
 
+A frame that is abandoned drops the vectors still queued. Blocks already
+checked still issue, with their pins, and their elements are dropped by the
+strip writer. A fill is never cancelled: every requested row is written,
+so no entry stays filling. An entry becomes resident at the end of the
+cycle that writes the last word of its fourth beat. The pin count of an
+entry is the number of waiting or issuing blocks whose windows cover it,
+at most five, so a pin and an unpin in one cycle both count. These rules
+were settled by the Murphi models (:doc:`window_cache_models`).
+
 A block issues when every tile of both windows is resident. Issue reads
 the windows, 11 rows of three reads for each frame, both frames at once.
 A row read starts at the even column ``wx & ~1`` and returns pixels
@@ -308,7 +317,11 @@ Clocks
 The proc and pix clocks each pass through a glitch-free mux of the two
 region sources followed by a test mux to scan_clk. fab_clk passes through
 the test mux alone. The mux select is ``region_sel`` (0 selects the 120 Hz
-sources), synchronized into each source in two stages. Each source's
+sources), synchronized into each source in two stages. ``region_sel``
+must be held for at least eight cycles of the slower source (135 ns for
+pix_clk) after each change and after the resets or ``scan_mode`` end. A
+change reversed within a switch sets both enables for part of a cycle, and
+the switch simulation showed pulses of 0.9 ns on the pix mux. Each source's
 enable changes on that source's falling edge, and only after the other
 source's enable has fallen, so a switch takes at most three cycles of
 each source. The mux flip-flops are reset to the 120 Hz sources only while

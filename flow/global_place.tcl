@@ -10,12 +10,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Hold each macro's read capture registers in the half of its pin channel
-# next to its pins. The read data leaves the macro about 6.9 ns into the
-# 8.3 ns cycle at the slow corner, so the wire to them must stay short.
+# Hold each macro's read capture registers in a band along its pin edge,
+# just outside the halo. The read data leaves the macro about 6.9 ns into
+# the 8.3 ns cycle at the slow corner, so the wire to them must stay short.
+# The band leaves the middle of each channel to the tie cells of the
+# macro's idle pins, which the placer keeps out of every region.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $macro_halo]
-set band_limit [ord::microns_to_dbu [expr {$pin_channel / 2}]]
+set band [ord::microns_to_dbu $capture_band]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
 foreach macro $macros {
   set registers {}
@@ -29,24 +31,13 @@ foreach macro $macros {
   }
   if {![llength $registers]} continue
 
-  # Find the gap to the next macro across the pin edge
   set box [$macro getBBox]
-  set pins_on_top [expr {[$macro getOrient] in {MX R180}}]
-  set edge [expr {$pins_on_top ? [$box yMax] : [$box yMin]}]
-  set gap [expr {$pins_on_top ? [[$block getCoreArea] yMax] - $edge : $edge - [[$block getCoreArea] yMin]}]
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other eq $macro || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
-    set distance [expr {$pins_on_top ? [$other_box yMin] - $edge : $edge - [$other_box yMax]}]
-    if {$distance >= 0 && $distance < $gap} { set gap $distance }
-  }
-  set depth [expr {min($gap / 2, $band_limit)}]
-  if {$pins_on_top} {
-    set low [expr {$edge + $halo}]
-    set high [expr {$edge + $depth}]
+  if {[$macro getOrient] in {MX R180}} {
+    set low [expr {[$box yMax] + $halo}]
+    set high [expr {$low + $band}]
   } else {
-    set low [expr {$edge - $depth}]
-    set high [expr {$edge - $halo}]
+    set high [expr {[$box yMin] - $halo}]
+    set low [expr {$high - $band}]
   }
   set region [odb::dbRegion_create $block capture_[$macro getName]]
   odb::dbBox_create $region [$box xMin] $low [$box xMax] $high

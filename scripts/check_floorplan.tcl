@@ -100,6 +100,31 @@ foreach inst $macros {
   }
 }
 
+# Read capture registers within half a channel of their macro's pins
+set reach [ord::microns_to_dbu [expr {$pin_channel / 2}]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set edge [expr {[pin_edge $inst] eq "top" ? [$box yMax] : [$box yMin]}]
+  set far 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] ne "D"} continue
+      incr count
+      set register [[$load getInst] getBBox]
+      set x [expr {([$register xMin] + [$register xMax]) / 2}]
+      set y [expr {([$register yMin] + [$register yMax]) / 2}]
+      if {abs($y - $edge) > $reach || $x < [$box xMin] || $x > [$box xMax]} {
+        incr far
+      }
+    }
+  }
+  if {$far} {
+    fail "$far of $count read capture registers of [$inst getName] lie away from its pins"
+  }
+}
+
 # Keep-outs: no row, and no legally placed cell, within the halo of a macro
 if {$macro_halo > 10.0} {
   fail "the halo is $macro_halo um, over 10 um"

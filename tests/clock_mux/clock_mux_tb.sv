@@ -267,7 +267,7 @@ module clock_mux_tb;
       seed, actions, select_hold, PROC_A, PROC_B, PIX_A, PIX_B);
 
     // Power-up: all three resets together, release each at its own time
-    region_sel = pick(0, 1);
+    region_sel = seed % 2;
     #(RESET_LENGTH);
     fork
       #(pick(0, 20000)) proc_rst_n = 1;

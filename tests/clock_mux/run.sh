@@ -8,7 +8,7 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/clock_mux}
 netlist=${NETLIST:-}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
-actions=${ACTIONS:-200}
+actions=${ACTIONS:-1000}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
@@ -22,14 +22,14 @@ compile() {
     "${sources[@]}" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     > "$output.log" 2>&1
   local status=$?
-  grep -v "sorry: ifnone with an edge-sensitive path" "$output.log"
+  grep -v "sorry: ifnone with an edge-sensitive path\|sorry: constant selects in always_\* processes" "$output.log"
   return $status
 }
 
 if [ -n "$netlist" ]; then
   echo "clock mux: netlist $netlist"
   sources=("$netlist"
-    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist.v"
+    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
   netlist_defines=(-DNETLIST
     "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .X}"

@@ -12,7 +12,7 @@ module four_state_tb;
   localparam longint FAB = 10000;
   localparam longint SCAN = 20000;
   localparam longint RESET_LENGTH = 150000;
-  localparam longint RUN_LENGTH = 4000000;
+  localparam longint RUN_LENGTH = 25000000;
 
   logic         proc_clk_120 = 0;
   logic         proc_clk_100 = 0;
@@ -54,6 +54,7 @@ module four_state_tb;
   wire [7:0]    scan_out;
 
   int    seed = 1;
+  int    first_seed;
   string never_reset = "";
   bit    seeded = 0;
   bit    checking = 0;
@@ -128,7 +129,7 @@ module four_state_tb;
   always #100 begin
     if (checking) begin
       samples++;
-      if ($isunknown({s_ready, m_axi_arvalid, m_axi_rready, pix_de, pix_hs, pix_vs, scan_out})) begin
+      if (^{s_ready, m_axi_arvalid, m_axi_rready, pix_de, pix_hs, pix_vs, scan_out} === 1'bx) begin
         errors++;
         if (errors <= 10) begin
           $display("%0t ps: ERROR unknown control output: s_ready %b m_axi_arvalid %b m_axi_rready %b pix_de %b pix_hs %b pix_vs %b scan_out %b",
@@ -137,6 +138,13 @@ module four_state_tb;
       end
     end
   end
+
+  // Count output activity
+  int s_ready_rises = 0;
+  int pix_hs_rises = 0;
+
+  always @(posedge s_ready) if (checking) s_ready_rises++;
+  always @(posedge pix_hs) if (checking) pix_hs_rises++;
 
   // Send one packet beat on fab_clk
   task automatic send(input logic [63:0] data, input logic last);
@@ -162,9 +170,11 @@ module four_state_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("never_reset=%s", never_reset));
-    region_sel = pick(0, 1);
+    first_seed = seed;
+    region_sel = seed % 2;
+    void'($value$plusargs("region_sel=%d", region_sel));
     seeded = 1;
-    $display("seed %0d, region_sel %0d%0s", seed, region_sel,
+    $display("seed %0d, region_sel %0d%0s", first_seed, region_sel,
       never_reset == "" ? "" : $sformatf(", bad input: %0s_rst_n never asserted", never_reset));
 
     // A reset left released for the bad input
@@ -188,12 +198,13 @@ module four_state_tb;
     $display("%0t ps: three configuration packets sent, %0d errors", $time, errors);
 
     #(RUN_LENGTH - $time);
-    $display("%0t ps: %0d samples, %0d with an unknown control output", $time, samples, errors);
+    $display("%0t ps: %0d samples, %0d with an unknown control output, s_ready rose %0d times, pix_hs %0d times",
+      $time, samples, errors, s_ready_rises, pix_hs_rises);
     if (errors == 0 && samples > 0) begin
-      $display("PASS four-state simulation, seed %0d", seed);
+      $display("PASS four-state simulation, seed %0d", first_seed);
       $finish;
     end
-    $display("FAIL four-state simulation, seed %0d", seed);
+    $display("FAIL four-state simulation, seed %0d", first_seed);
     $fatal(1);
   end
 
