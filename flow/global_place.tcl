@@ -10,40 +10,59 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Hold each macro's read capture registers in a band along its pin edge,
-# just outside the halo. The read data leaves the macro about 6.9 ns into
-# the 8.3 ns cycle at the slow corner, so the wire to them must stay short.
-# The band leaves the middle of each channel to the tie cells of the
-# macro's idle pins, which the placer keeps out of every region.
+# Place each macro's read capture registers under their data pins, in the
+# two rows just outside the halo, and fix them there. The read data leaves
+# the macro about 6.9 ns into the 8.3 ns cycle at the slow corner, so the
+# wire to the register must stay short.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $macro_halo]
-set band [ord::microns_to_dbu $capture_band]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
 foreach macro $macros {
+  set box [$macro getBBox]
   set registers {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+    set pin [$iterm getBBox]
     foreach load [$net getITerms] {
       if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
-        lappend registers [$load getInst]
+        lappend registers [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$load getInst]]
       }
     }
   }
   if {![llength $registers]} continue
 
-  set box [$macro getBBox]
-  if {[$macro getOrient] in {MX R180}} {
-    set low [expr {[$box yMax] + $halo}]
-    set high [expr {$low + $band}]
-  } else {
-    set high [expr {[$box yMin] - $halo}]
-    set low [expr {$high - $band}]
+  # Take the two rows nearest the pin edge beyond the halo
+  set pins_on_top [expr {[$macro getOrient] in {MX R180}}]
+  set candidates {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+    if {$pins_on_top && [$row_box yMin] >= [$box yMax] + $halo} {
+      lappend candidates [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    } elseif {!$pins_on_top && [$row_box yMax] <= [$box yMin] - $halo} {
+      lappend candidates [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    }
   }
-  set region [odb::dbRegion_create $block capture_[$macro getName]]
-  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
-  set group [odb::dbGroup_create $region capture_[$macro getName]]
-  foreach register $registers { $group addInst $register }
-  puts "Holding [llength $registers] capture registers of [$macro getName] beside its pins"
+  set rows [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 1] { lindex $entry 1 }]
+
+  # Fill the rows alternately, each register as near its pin as it fits
+  set index 0
+  foreach row $rows { set cursor($row) [$box xMin] }
+  foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry pin_x register
+    set row [lindex $rows [expr {$index % 2}]]
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [[$register getMaster] getWidth]
+    set x [expr {max($pin_x - $width / 2, $cursor($row))}]
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site - 1) / $site * $site}]
+    $register setOrient [$row getOrient]
+    $register setLocation $x [$row_box yMin]
+    $register setPlacementStatus FIRM
+    set cursor($row) [expr {$x + $width}]
+    incr index
+  }
+  puts "Placed [llength $registers] capture registers under the pins of [$macro getName]"
 }
 
 # Place the cells, then the pins next to them, then the cells again

@@ -23,7 +23,6 @@ set pin_channel 80.0
 set strip_pin_channel 100.0
 set macro_halo 10.0
 set blank_edge_gap 20.0
-set capture_band 20.0
 
 # Pins
 set pin_layer_vertical Metal2

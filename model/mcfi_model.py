@@ -14,7 +14,7 @@ REGISTERS = {
     0x00: ("FRAME_BLOCKS", 171, lambda data: data & 0xFF),
     0x01: ("FRAME_STRIPS", 96, lambda data: data & 0x7F),
     0x02: ("FB_BASE", 0, lambda data: data & 0xFFFFF000),
-    0x03: ("FB_SIZE", 0x00203 << 12, lambda data: data & 0xFFFFF000),
+    0x03: ("FB_SIZE", 0x00204 << 12, lambda data: data & 0xFFFFF000),
     0x04: ("FB_STRIDE", 86 << 5, lambda data: data & 0xFFE0),
     0x05: ("GAIN", 256, lambda data: data & 0x1FF),
     0x06: ("BLEND_MODE", 0, lambda data: data & 0x1),
@@ -228,6 +228,7 @@ class Mcfi:
         self.parser = PacketParser()
         self.frames = []
         self.current = None
+        self.threshold = self.registers["CADENCE_THRESHOLD"]
 
     def _abandon(self):
         self.current = None
@@ -239,6 +240,7 @@ class Mcfi:
         self.scheduler.reset()
         self.parser.reset()
         self.current = None
+        self.threshold = self.registers["CADENCE_THRESHOLD"]
 
     def fab_reset(self):
         self.parser.reset()
@@ -261,8 +263,7 @@ class Mcfi:
         if kind == TYPE_CONFIG:
             self.registers.write((header >> 48) & 0xFF, payload & 0xFFFFFFFF)
         elif kind == TYPE_STATISTICS:
-            self.cadence.update(payload & 0xFFFFFF, (payload >> 24) & 0xFFFFFF,
-                                self.registers["CADENCE_THRESHOLD"])
+            self.cadence.update(payload & 0xFFFFFF, (payload >> 24) & 0xFFFFFF, self.threshold)
         elif kind == TYPE_START:
             self._start_frame(beat_index)
         elif kind == TYPE_VECTOR:
@@ -274,6 +275,7 @@ class Mcfi:
     def _start_frame(self, beat_index):
         registers = self.registers
         frame = self.scheduler.start_frame(registers, self.cadence.confidence())
+        self.threshold = registers["CADENCE_THRESHOLD"]
         frame.update({
             "index": len(self.frames),
             "sof_beat": beat_index,

@@ -183,9 +183,12 @@ module mcfi_scheduler (
   end
 
   // load the frame parameters
+  // The gate also runs in reset, so that the reset values are clocked in.
+  // A power-up reset has no falling edge in a two-state simulation, and
+  // the cadence detector uses frame_threshold before the first frame.
   mcfi_clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (start_clk)
   );
@@ -196,7 +199,7 @@ module mcfi_scheduler (
       frame_blocks <= 8'd171;
       frame_strips <= 7'd96;
       frame_prev_base <= 20'h00000;
-      frame_next_base <= 20'h00203;
+      frame_next_base <= 20'h00204;
       frame_stride <= 11'd86;
       frame_gain <= 9'd0;
       frame_phase <= 8'd0;
