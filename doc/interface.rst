@@ -157,14 +157,16 @@ Register map
 Registers are written only by configuration packets. A write to an index
 that is not listed is ignored. The proc_clk units sample their registers
 when a frame starts, so a write during a frame takes effect from the next
-frame. The raster registers are passed to pix_clk by a handshake after
-each write, and the video output loads them when its raster wraps to line
-0. After a pix_clk reset the register file sends the set again, and the
-raster waits at line 0, with ``pix_de``, ``pix_hs`` and ``pix_vs`` low,
-until it has loaded it. A reset of pix_clk alone therefore restarts the
-raster with the registers' current values. A reset of proc_clk alone
-returns the registers to their reset values but sends nothing, so the
-raster keeps its timing until the next write of a raster register.
+frame. The eight raster registers take effect as a set. Writing
+V_SYNC_END passes all eight to pix_clk by a handshake, so V_SYNC_END is
+written last, and the video output loads the set when its raster next
+wraps to line 0. After a pix_clk reset the raster waits at line 0, with
+``pix_de``, ``pix_hs`` and ``pix_vs`` low, until it has a set. The register
+file sends the set again if V_SYNC_END has been written since the last
+proc_clk reset, so a reset of pix_clk alone restarts the raster with the
+registers' current values. After a reset of both, the raster waits for the
+write of V_SYNC_END. A reset of proc_clk alone returns the registers to
+their reset values but sends nothing, so the raster keeps its timing.
 
 .. list-table::
    :header-rows: 1

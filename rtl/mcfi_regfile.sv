@@ -66,6 +66,8 @@ module mcfi_regfile (
   logic        cadence_threshold_clk;
   logic        pix_waiting;
   logic        raster_busy;
+  logic        commit;
+  logic        committed;
   logic        raster_send;
 
   // decode the writes
@@ -217,14 +219,21 @@ module mcfi_regfile (
     .q     (pix_waiting)
   );
 
-  // Send the raster set the cycle after a write, when the register holds
-  // the new value, and again while the video output waits for one. A proc
-  // reset alone sends nothing, so the raster keeps running.
+  // The raster set goes to pix_clk whole, the cycle after V_SYNC_END is
+  // written, so the raster never loads a half-written set. It goes again
+  // while the video output waits after its reset, once a set has been
+  // written. A proc reset alone sends nothing, so the raster keeps running.
+  assign commit = cfg_write & cfg_index == 8'h17;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raster_send <= 1'b0;
+      committed <= 1'b0;
     end else begin
-      raster_send <= (cfg_write & cfg_index[7:3] == INDEX_RASTER) | (pix_waiting & ~raster_busy & ~raster_send);
+      raster_send <= commit | (pix_waiting & committed & ~raster_busy & ~raster_send);
+      if (commit) begin
+        committed <= 1'b1;
+      end
     end
   end
 

@@ -705,7 +705,8 @@ module mcfi_tb;
       if (!pix_de) begin
         if (pix_hs || pix_vs || pix_data != 0) error("pixel bus not idle before the raster starts");
         unlocked_cycles++;
-        if (unlocked_cycles == 64) error("raster did not start at line 0 within 64 cycles of pix_rst_n");
+        // after a reset of proc and pix together the raster waits for the V_SYNC_END write
+        if (unlocked_cycles == 100000) error("raster did not start at line 0 within 100000 cycles of pix_rst_n");
         return;
       end
       raster_locked = 1;
