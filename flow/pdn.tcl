@@ -12,7 +12,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: Metal1 rails, TopMetal1 and TopMetal2 straps, pins on TopMetal2
+# Core grid of Metal1 rails under TopMetal1 and TopMetal2 straps, pinned on TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $core_strap_width -pitch $core_strap_pitch -offset 13.6
@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $core_strap_width -pitch $core
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins.
+# Metal5 straps across the SRAMs' upright Metal4 supply pins.
 # With this pitch and offset a VDD strap crosses both the periphery pins
 # (VDD!, the 39 to 47 um next to the pin edge) and the array pins
 # (VDDARRAY!) of either macro in either orientation.

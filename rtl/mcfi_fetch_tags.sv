@@ -44,9 +44,12 @@ module mcfi_fetch_tags (
   logic [1:0][7:0]      head_column_hit;
   logic [4:0][1:0][7:0] pin_row_hit;
   logic [4:0][1:0][7:0] pin_column_hit;
-  logic         conflict;
   logic         decided;
-  logic         conflict_decided;
+  logic [127:0] blocked_decided;
+  logic [127:0] in_head_decided;
+  logic [14:0]  head_key;
+  logic [14:0]  head_key_decided;
+  logic         head_stable;
   logic [127:0] allocate_decided;
   logic         decision_clk;
   logic         head_resident;
@@ -114,7 +117,6 @@ module mcfi_fetch_tags (
   // The compare is registered and the entries change in the next cycle,
   // so the 128-entry conflict does not fan out to every entry's update in
   // one cycle. The vector under check stays in place until check_done.
-  assign conflict = |blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,11 +134,11 @@ module mcfi_fetch_tags (
   );
 
   always_ff @(posedge decision_clk) begin
-    conflict_decided <= conflict;
+    blocked_decided <= blocked;
     allocate_decided <= allocate;
   end
 
-  assign check_done = decided & ~conflict_decided;
+  assign check_done = decided & ~(|blocked_decided);
 
   // Gather allocations in tile order
   for (genvar frame = 0; frame < 2; frame++) begin : g_gather
@@ -178,8 +180,24 @@ module mcfi_fetch_tags (
     end
   end
 
-  // Check that the next block is resident
-  assign head_resident = &(~in_head | resident);
+  // Check that the next block is resident, from its entries decoded a cycle
+  // earlier; a head whose window changed waits one cycle more.
+  assign head_key = {head_valid, head_column, head_row};
+
+  always_ff @(posedge clk) begin
+    in_head_decided <= in_head;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_key_decided <= '0;
+    end else begin
+      head_key_decided <= head_key;
+    end
+  end
+
+  assign head_stable = head_key == head_key_decided;
+  assign head_resident = head_stable & (&(~in_head_decided | resident));
 
   // Hold the result at 0 for the cycle after a start, because it still describes the block that started.
   always_ff @(posedge clk or negedge rst_n) begin
