@@ -135,7 +135,7 @@ clean-flow:
 # Function: sign-off of the sources, own simulations and models
 
 SIGNOFF_OUT := build/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function
 function:
@@ -164,9 +164,3 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch
-
-# ---------------------------------------------------------------------------
-# Continuous integration
-
-.PHONY: ci
-ci: ci-flow
