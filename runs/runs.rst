@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that decided something. Placement figures are at
+the slow corner in mode func_120 with placement parasitics, 5% OCV
+derates and 3% setup uncertainty (proc_clk_120 has 8.333 ns). Overflow is
+from a global route after detailed placement. DRC is not run before
+routing. Area is synthesized cell area without the ABC buffers that the
+floorplan removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - ec3d361
+     - Yosys count, LANES = 2
+     -
+     -
+     -
+     -
+     -
+     - 1,222,875
+     - ``s1_first_synthesis.rst``
+   * - B1
+     - 63dc4f9
+     - bench, 9 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
+   * - P1
+     - d845d1d
+     - detailed placement
+     - -0.82
+     -
+     - not run
+     -
+     - not run
+     - 1,210,497
+     - ``p1_hit_check.rst``
+   * - P2
+     - bc6fb3d
+     - detailed placement, no setup repair
+     - -5.39
+     - -81,117
+     - not run
+     - 0
+     - not run
+     - 1,145,846
+     - ``p1_hit_check.rst``
+   * - P3
+     - 379eef1
+     - detailed placement
+     - -1.29
+     - -15.39
+     - not run
+     - 0
+     - not run
+     - 1,165,382
+     - ``p1_hit_check.rst``
+   * - P4
+     - 379eef1 with flow updates of 04d230e
+     - detailed placement
+     - +0.84
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,165,382
+     - ``p1_hit_check.rst``
+   * - B3
+     - 3532f38
+     - bench, 9 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
+   * - M1
+     - 3532f38
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
