@@ -1,0 +1,74 @@
+Integration notes
+=================
+
+This page lists what the SoC top must provide around ``mcfi`` and what it
+can rely on. Port behaviour is in :doc:`interface`.
+
+Clocks
+------
+
+Drive all six clock ports in every mode. The two rate sources of each mux
+keep running while the other is selected. ``region_sel`` comes from the
+SoC clock controller and must stay stable for at least 135 ns (eight
+cycles of pix_clk_100) after each change, after the resets end and after
+``scan_mode`` falls. A change reversed faster than that can leave both
+sources enabled for part of a cycle.
+
+Insertion delay is budgeted from the block pin, mux included, at 3.0 ns
+for proc_clk and 2.7 ns for pix_clk and fab_clk, so that the top can
+balance the block against its neighbours. These figures are targets of
+the clock tree, which is not built yet.
+
+Resets
+------
+
+Each reset is active low, asynchronous on assertion, and must be held for
+at least 150 ns. fab_rst_n must be the reset of the interconnect behind
+the AXI port and of the stream source, because the block clears its count
+of outstanding reads on it. The clock mux flip-flops return to the 120 Hz
+sources only while all three resets are asserted together.
+
+Port timing
+-----------
+
+The constraints assume 5.0 ns of outside delay on every stream and AXI
+port against fab_clk, 35% of the pix_clk period on the pixel bus, an
+``sg13g2_buf_4`` driving each input and 20 fF on each port. In scan shift
+every port has 5.0 ns against scan_clk. The SDC of each mode is in
+``constraints/``: ``mcfi_func_120.sdc``, ``mcfi_func_100.sdc`` and
+``mcfi_scan_shift.sdc``, which source the shared clock, functional and
+mux-crossing files.
+
+Test
+----
+
+``scan_mode`` selects scan_clk on all three trees, bypasses the reset
+synchronizers, enables every clock gate and holds the clock mux
+flip-flops in reset. There are eight chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Length (run P4)
+   * - ``scan_in[4:0]`` to ``scan_out[4:0]``
+     - proc
+     - 2,410 to 2,411
+   * - ``scan_in[6:5]`` to ``scan_out[6:5]``
+     - fab
+     - 1,600 to 1,601
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - pix
+     - 263
+
+``scan_out`` is low outside ``scan_mode``. The mux flip-flops inside the
+clock muxes are not scanned.
+
+Hand-off
+--------
+
+The block is flat. The hand-off views (GDS, LEF, Liberty, netlist, SPEF)
+come from the routed database, which does not exist yet; only the
+constraints above and the synthesized and placed netlists can be handed
+over now.
