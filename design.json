@@ -107,7 +107,8 @@
       "+test=malformed +seed=6",
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=underflow +seed=9"
+      "+test=underflow +seed=9",
+      "+test=tall +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,8 +20,6 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Repair setup paths at the slow corner
-repair_timing -setup -setup_margin 0.05
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,6 +26,8 @@ REGION_TIME_STEP = 20
 EVENT_RESET = 1
 EVENT_REGION = 2
 EVENT_STALL = 3
+EVENT_RASTER = 4
+EVENT_SCAN = 5
 TRIGGER_DELAY = 0
 TRIGGER_BEAT = 1
 TRIGGER_READ = 2
@@ -221,7 +223,7 @@ REGISTER_JUNK = {
 
 class Case:
     def __init__(self, name, title, seed, blocks, strips, raster, region=0, fb_base=0x10000000,
-                 stride_units=None, threshold=0x400):
+                 stride_units=None, fb_pages=None, threshold=0x400):
         self.name = name
         self.title = title
         self.random = Random(seed)
@@ -229,12 +231,15 @@ class Case:
         self.blocks = blocks
         self.strips = strips
         self.raster = dict(raster)
+        self.first_raster = dict(raster)
         self.region = region
         self.current_region = region
         self.fb_base = fb_base
         minimum_units = (8 * blocks + 15) // 16
         self.stride = 32 * (stride_units or minimum_units)
-        self.fb_size = (8 * strips * self.stride + 4095) // 4096 * 4096
+        self.picture_bytes = (8 * strips * self.stride + 4095) // 4096 * 4096
+        self.fb_size = 4096 * fb_pages if fb_pages else self.picture_bytes
+        model.check(self.fb_size >= self.picture_bytes, "%s: frame buffer smaller than its picture" % name)
         self.threshold = threshold
         self.scene = Scene(seed, (self.random.between(-3, 3), self.random.between(-2, 2)),
                            (self.random.between(-6, 6), self.random.between(-3, 3)),
@@ -325,6 +330,19 @@ class Case:
     def region_after(self, frame, region):
         self.event(EVENT_REGION, self.frames[frame]["end"] - 1, region=region)
 
+    def scan_pause(self, frame, length):
+        """Raise scan_mode with scan_clk held low for length ns during the display of the given frame."""
+        self.event(EVENT_SCAN, frame, flags=length)
+
+    def raster_after(self, frame, raster):
+        """Write a new raster with the next frame's configuration, once the given frame is displayed."""
+        model.check(not any(event["kind"] == EVENT_RASTER for event in self.events), "one raster change a case")
+        model.check(all(raster[name] == self.raster[name] for name in ("H_ACTIVE", "V_ACTIVE")),
+                    "a raster change keeps the active area")
+        model.check(frame == len(self.frames) - 1, "the raster changes after the last frame so far")
+        self.raster = dict(raster)
+        self.event(EVENT_RASTER, self.frames[frame]["end"] - 1, flags=frame)
+
 
 # Model run over a case
 
@@ -393,8 +411,10 @@ def generate(case):
 
     expected = []
     incomplete = []
+    changes = [event["flags"] for event in case.events if event["kind"] == EVENT_RASTER]
     for frame, record in zip(frames, case.frames):
-        model.check(frame["raster"] == case.raster, "raster changed within a case")
+        raster = case.raster if changes and frame["index"] > changes[0] else case.first_raster
+        model.check(frame["raster"] == raster, "frame %d has another raster than planned" % frame["index"])
         complete = len(frame["vectors"]) == case.blocks * case.strips
         if complete:
             model.check(frame["vectors"] == [tuple(v) for v in record["vectors"]],
@@ -426,15 +446,26 @@ def write_case(case):
     frames = block.frames
     directory = os.path.join(CASES_DIR, case.name)
     os.makedirs(directory, exist_ok=True)
-    raster = case.raster
+    raster = case.first_raster
     beats = case.stream.beats
 
     model.check(len(beats) <= STREAM_BEATS, "stream too long")
     model.check(len(expected) <= EXPECTED_WORDS, "expected pairs too many")
     model.check(len(frames) <= MAX_FRAMES and len(case.events) <= MAX_EVENTS, "too many frames or events")
 
-    memory_base = min(memory.words) * 16
-    span = max(memory.words) - min(memory.words) + 1
+    # Map each frame buffer's picture into the image, so that buffers far apart keep the file small.
+    memory_base = case.fb_base
+    model.check(min(memory.words) * 16 >= memory_base, "picture below the first frame buffer")
+    spacing = case.fb_size
+    length = case.picture_bytes
+
+    def image_index(word):
+        segment, within = divmod(word * 16 - memory_base, spacing)
+        model.check(within < length, "picture word beyond its frame buffer's segment")
+        return segment * (length // 16) + within // 16
+
+    image = {image_index(word): value for word, value in memory.words.items()}
+    span = max(image) + 1
     model.check(span <= MEMORY_WORDS, "memory image too large")
 
     settings = case.settings
@@ -454,7 +485,9 @@ def write_case(case):
         (settings["workload"], "vectors timed for the workload figure"),
         (settings["watchdog"], "watchdog us"),
         (raster["V_ACTIVE"] * raster["H_ACTIVE"], "pairs a frame"),
-    ]
+        (spacing, "memory segment spacing bytes"),
+        (length, "memory segment length bytes"),
+    ] + [(case.raster[name], name + " after the raster event") for name in model.RASTER_NAMES]
     write_words(os.path.join(directory, "setup.hex"),
                 ["%08x // %02d %s" % (value, index, name) for index, (value, name) in enumerate(setup)])
 
@@ -463,11 +496,10 @@ def write_case(case):
 
     lines = []
     previous = None
-    for word in sorted(memory.words):
-        index = word - memory_base // 16
+    for index in sorted(image):
         if previous is None or index != previous + 1:
             lines.append("@%x" % index)
-        value = memory.words[word]
+        value = image[index]
         model.check(value != POISON, "picture word equals the poison pattern")
         lines.append("%032x" % value)
         previous = index
@@ -538,24 +570,30 @@ def case_whole_100():
 
 
 def case_basic_120():
-    case = small_case("basic_120", "Small frames at 120 Hz over every phase.", 1003)
+    case = small_case("basic_120", "Small frames at 120 Hz over every phase, and a new raster from frame 5.", 1003)
     case.statistics(85)
     for number in range(8):
         case.frame(gain=(256, 256, 192, 256, 64, 256, 128, 256)[number], blend_mode=number % 2,
                    fields=number % 2, broken_percent=5)
+        if number == 4:
+            case.raster_after(4, dict(H_ACTIVE=24, H_TOTAL=50, H_SYNC_START=30, H_SYNC_END=41,
+                                      V_ACTIVE=24, V_TOTAL=34, V_SYNC_START=25, V_SYNC_END=29))
     case.settings.update(watchdog=600)
     return case
 
 
 def case_basic_100():
-    case = small_case("basic_100", "Small frames at 100 Hz with a wide stride and heavy AXI back-pressure.",
-                      1004, blocks=5, strips=4, region=1, fb_base=0x80004000, stride_units=5,
+    # FB_SIZE of 0x2a5 pages sets offset bits 0 to 10 over its multiples.
+    case = small_case("basic_100", "Small frames at 100 Hz with a wide stride, large frame buffers and heavy "
+                      "AXI back-pressure.", 1004, blocks=5, strips=4, region=1, fb_base=0x80004000,
+                      stride_units=5, fb_pages=0x2A5,
                       raster=dict(H_ACTIVE=20, H_TOTAL=52, H_SYNC_START=30, H_SYNC_END=40,
                                   V_ACTIVE=32, V_TOTAL=44, V_SYNC_START=34, V_SYNC_END=36))
     case.statistics(24)
     for number in range(8):
         case.frame(gain=(256, 256, 100, 256, 256, 0, 256, 256)[number], blend_mode=(number // 2) % 2,
                    fields=1, broken_percent=10)
+    case.scan_pause(5, 300)
     case.settings.update(stream_gap=50, arready_low=60, read_idle=50, jitter=300, watchdog=800)
     return case
 
@@ -630,6 +668,18 @@ def case_reset_sweep():
     return case
 
 
+def case_tall():
+    raster = dict(H_ACTIVE=8, H_TOTAL=16, H_SYNC_START=10, H_SYNC_END=13,
+                  V_ACTIVE=272, V_TOTAL=284, V_SYNC_START=274, V_SYNC_END=277)
+    case = small_case("tall", "Narrow frames 34 strips tall, so that windows start below line 255.", 1010,
+                      blocks=2, strips=34, raster=raster)
+    case.statistics(60)
+    for number in range(2):
+        case.frame(gain=256, blend_mode=number % 2, fields=1)
+    case.settings.update(watchdog=400)
+    return case
+
+
 def case_underflow():
     case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
     case.statistics(80)
@@ -641,7 +691,7 @@ def case_underflow():
 
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
-         case_malformed, case_resets, case_reset_sweep, case_underflow)
+         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall)
 
 
 def self_check():

@@ -81,6 +81,16 @@ floorplan removes.
      - not run
      - 1,165,382
      - ``p1_hit_check.rst``
+   * - P5
+     - 3532f38
+     - detailed placement
+     - +0.83
+     - 0
+     - not run
+     - 2,530
+     - not run
+     - 1,165,382
+     - ``p5_placement.rst``
    * - B3
      - 3532f38
      - bench, 9 runs

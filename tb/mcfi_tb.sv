@@ -29,11 +29,16 @@ module mcfi_tb;
   localparam int SETUP_WORKLOAD = 19;
   localparam int SETUP_WATCHDOG = 20;
   localparam int SETUP_PAIRS = 21;
+  localparam int SETUP_SEGMENT_SPACING = 22;
+  localparam int SETUP_SEGMENT_LENGTH = 23;
+  localparam int SETUP_RASTER_AFTER = 24;
 
   // events
   localparam int EVENT_RESET = 1;
   localparam int EVENT_REGION = 2;
   localparam int EVENT_STALL = 3;
+  localparam int EVENT_RASTER = 4;
+  localparam int EVENT_SCAN = 5;
   localparam int TRIGGER_DELAY = 0;
   localparam int TRIGGER_BEAT = 1;
   localparam int TRIGGER_READ = 2;
@@ -166,6 +171,11 @@ module mcfi_tb;
 
   real fab_phase = 0.0;
 
+  // scan_clk held low stops every clock tree while scan_mode is 1
+  bit scan_clock_held = 0;
+  bit clocks_frozen = 0;
+  bit raster_paused = 0;
+
   initial begin
     #(clock_phase(0, PROC_120_PERIOD));
     forever #(PROC_120_PERIOD / 2.0) proc_clk_120 = ~proc_clk_120;
@@ -194,7 +204,7 @@ module mcfi_tb;
 
   initial begin
     #(clock_phase(5, SCAN_PERIOD));
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk & ~scan_clock_held;
   end
 
   // Case data
@@ -223,6 +233,8 @@ module mcfi_tb;
   int frame_pairs = 0;
   logic [31:0] memory_base = 0;
   int memory_span = 0;
+  longint unsigned segment_spacing = 1;
+  longint unsigned segment_length = 1;
 
   function automatic int frame_first(input int frame);
     return int'(frame_table[4 * frame]);
@@ -310,6 +322,8 @@ module mcfi_tb;
     frame_pairs = int'(setup[SETUP_PAIRS]);
     memory_base = setup[SETUP_MEMORY_BASE];
     memory_span = int'(setup[SETUP_MEMORY_SPAN]);
+    segment_spacing = longint'(setup[SETUP_SEGMENT_SPACING]);
+    segment_length = longint'(setup[SETUP_SEGMENT_LENGTH]);
     region_sel = setup[SETUP_REGION][0];
 
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
@@ -321,7 +335,9 @@ module mcfi_tb;
     end
 
     if (frame_count == 0 || frame_count > MAX_FRAMES || frame_pairs != h_active * v_active
-        || frame_pairs > PERIOD_PAIRS || frame_count * frame_pairs > EXPECTED_WORDS) begin
+        || frame_pairs > PERIOD_PAIRS || frame_count * frame_pairs > EXPECTED_WORDS
+        || segment_length == 0 || segment_length % 4096 != 0 || segment_spacing < segment_length
+        || int'(setup[SETUP_RASTER_AFTER]) != h_active || int'(setup[SETUP_RASTER_AFTER + 4]) != v_active) begin
       $display("BENCH FAIL case %s is missing or malformed", test_name);
       $finish;
     end
@@ -372,7 +388,7 @@ module mcfi_tb;
   initial #100.0 ports_armed = 1;
 
   always @(posedge fab_clk) begin
-    if (loaded && s_valid && s_ready) begin
+    if (loaded && s_valid && s_ready && !clocks_frozen) begin
       if (!fab_rst_n || !proc_rst_n) error($sformatf("stream beat %0d accepted while in reset", source_beat));
       source_accepted = 1;
       beats_accepted++;
@@ -390,7 +406,9 @@ module mcfi_tb;
   bit source_presenting = 0;
 
   always @(negedge fab_clk) begin
-    if (!loaded || !fab_rst_n) begin
+    if (clocks_frozen) begin
+      // hold every input as it was
+    end else if (!loaded || !fab_rst_n) begin
       if (loaded && !source_in_reset) source_beat = next_packet(source_beat);
       source_in_reset = loaded;
       source_presenting = 0;
@@ -462,6 +480,17 @@ module mcfi_tb;
     if (m_axi_arvalid) ar_stale_pending = 1;
   endfunction
 
+  // Image word of a byte address: each frame buffer's picture is one segment of the image.
+  function automatic int memory_index(input logic [31:0] address);
+    longint unsigned offset;
+    longint unsigned position;
+    if (address < memory_base) return -1;
+    offset = longint'(address - memory_base);
+    position = offset % segment_spacing;
+    if (position >= segment_length) return -1;
+    return int'((offset / segment_spacing) * (segment_length / 16) + position / 16);
+  endfunction
+
   function automatic void accept_read();
     logic [31:0] address = m_axi_araddr;
     int index = 0;
@@ -472,9 +501,8 @@ module mcfi_tb;
     if (m_axi_arcache != 4'b0011 || m_axi_arprot != 3'b000)
       error($sformatf("read 0x%h: arcache %b arprot %b", address, m_axi_arcache, m_axi_arprot));
     if (address[4:0] != 0) error($sformatf("read 0x%h is not 32-byte aligned", address));
-    index = int'((address - memory_base) >> 4);
-    if (address < memory_base || index + 1 >= memory_span || memory[index] === POISON
-        || memory[index + 1] === POISON) begin
+    index = memory_index(address);
+    if (index < 0 || index + 1 >= memory_span || memory[index] === POISON || memory[index + 1] === POISON) begin
       error($sformatf("read 0x%h lies outside the pixels of the frame buffers", address));
       index = 0;
     end
@@ -501,7 +529,7 @@ module mcfi_tb;
   endfunction
 
   always @(posedge fab_clk) begin
-    if (loaded && ports_armed) begin
+    if (loaded && ports_armed && !clocks_frozen) begin
       if (!fab_rst_n && m_axi_arvalid) error("m_axi_arvalid high while fab_rst_n is asserted");
       if (ar_waiting && fab_rst_n) begin
         if (!m_axi_arvalid) error("m_axi_arvalid fell before m_axi_arready");
@@ -537,7 +565,9 @@ module mcfi_tb;
   endfunction
 
   always @(negedge fab_clk) begin
-    if (!loaded || !fab_rst_n) begin
+    if (clocks_frozen) begin
+      // hold every input as it was
+    end else if (!loaded || !fab_rst_n) begin
       for (int slot = 0; slot < READ_SLOTS; slot++) read_live[slot] = 0;
       read_presented = -1;
       read_accepted = 0;
@@ -593,6 +623,8 @@ module mcfi_tb;
   logic [31:0] received [0:PERIOD_PAIRS-1];
   int line_end_count = 0;
   int line_end_line = 0;
+  bit raster_change_pending = 0;
+  realtime raster_change_time = 0;
 
   function automatic bit period_matches(input int frame);
     if (received_count != frame_pairs) return 0;
@@ -674,6 +706,20 @@ module mcfi_tb;
     end
   endfunction
 
+  // Take the raster set that a raster event wrote, as the video output does at its wrap.
+  function automatic void change_raster();
+    h_total = int'(setup[SETUP_RASTER_AFTER + 1]);
+    h_sync_start = int'(setup[SETUP_RASTER_AFTER + 2]);
+    h_sync_end = int'(setup[SETUP_RASTER_AFTER + 3]);
+    v_total = int'(setup[SETUP_RASTER_AFTER + 5]);
+    v_sync_start = int'(setup[SETUP_RASTER_AFTER + 6]);
+    v_sync_end = int'(setup[SETUP_RASTER_AFTER + 7]);
+    raster_change_pending = 0;
+    $display("%s raster changed to %0d pairs by %0d lines, HS %0d to %0d, VS %0d to %0d, %0.3f us after its write",
+             now(), h_total, v_total, h_sync_start, h_sync_end, v_sync_start, v_sync_end,
+             ($realtime - raster_change_time) / 1000.0);
+  endfunction
+
   function automatic void sample_raster();
     bit de;
     bit hs;
@@ -689,6 +735,7 @@ module mcfi_tb;
       raster_locked = 0;
       raster_skip = 0;
       unlocked_cycles = 0;
+      if (raster_change_pending) change_raster();
       return;
     end
     if (!raster_enabled) return;
@@ -754,18 +801,31 @@ module mcfi_tb;
       if (raster_v == v_total) begin
         raster_v = 0;
         raster_frames++;
+        if (raster_change_pending) change_raster();
       end
     end
   endfunction
 
   always @(negedge pix_sample_clock) begin
-    if (loaded && !finished) sample_raster();
+    if (loaded && !finished && !raster_paused) sample_raster();
+  end
+
+  realtime pix_120_rise = 0;
+  realtime de_fall_time = 0;
+  bit de_fall_on_120 = 0;
+
+  always @(posedge pix_clk_120) pix_120_rise = $realtime;
+
+  always @(negedge pix_de) begin
+    de_fall_time = $realtime;
+    de_fall_on_120 = $realtime == pix_120_rise;
   end
 
   // Resets
 
+  // Time since the last fab_clk rising edge, which comes half a period after the phase delay
   function automatic real fab_position();
-    real offset = $realtime - fab_phase;
+    real offset = $realtime - fab_phase - FAB_PERIOD / 2.0;
     return offset - $floor(offset / FAB_PERIOD) * FAB_PERIOD;
   endfunction
 
@@ -833,7 +893,7 @@ module mcfi_tb;
   function automatic void set_next_stop(input int from);
     source_stop_beat = -1;
     for (int number = from; number < event_total; number++) begin
-      if (event_word(number, 0) == EVENT_RESET || event_word(number, 0) == EVENT_REGION) begin
+      if (event_word(number, 0) inside {EVENT_RESET, EVENT_REGION, EVENT_RASTER}) begin
         source_stop_beat = event_word(number, 1);
         return;
       end
@@ -987,6 +1047,92 @@ module mcfi_tb;
     $display("%s AXI stall released", now());
   endtask
 
+  function automatic bit sources_low();
+    real position = fab_position();
+    return position > 5.5 && position < 9.5 && !pix_clk_120 && !pix_clk_100 && !proc_clk_120 && !proc_clk_100;
+  endfunction
+
+  task automatic scan_event(input int number);
+    int frame = event_word(number, 1);
+    real length = real'(event_word(number, 3));
+    int line = 0;
+    bit clean = 0;
+    realtime resume_time = 0;
+
+    while (want < frame) @(negedge pix_sample_clock);
+    scan_clock_held = 1;
+    wait (!scan_clk);
+
+    // Stop just after the last active pair of a line, inside the fab_clk low phase, so that no handshake is half done.
+    forever begin
+      @(negedge pix_sample_clock);
+      #0.1;
+      if (!(raster_locked && !raster_skip && raster_h == h_active && raster_v >= v_active / 2 && raster_v < v_active - 1))
+        continue;
+      while (!pix_sample_clock && !(fab_position() > 5.5 && fab_position() < 9.5)) #0.1;
+      if (!pix_sample_clock) break;
+    end
+    line = raster_v;
+    if (!pix_de) error($sformatf("event %0d: pix_de low at the last active pair of line %0d", number, line));
+    scan_mode = 1;
+    clocks_frozen = 1;
+    raster_paused = 1;
+    $display("%s event %0d: scan_mode raised after line %0d of frame %0d with scan_clk held low", now(), number,
+             line, frame);
+    #(length);
+
+    // Restart where no clock source and no fab_clk edge is near, so that the first edges are whole.
+    for (int step = 0; step < 20000 && !clean; step++) begin
+      #0.1;
+      if (sources_low()) begin
+        #0.05;
+        clean = sources_low();
+      end
+    end
+    scan_mode = 0;
+    clocks_frozen = 0;
+    resume_time = $realtime;
+    $display("%s event %0d: scan_mode lowered", now(), number);
+
+    // The mux flip-flops are held reset in scan mode, so the pixel clock restarts on pix_clk_120 and DE falls there.
+    #100.0;
+    if (de_fall_time <= resume_time)
+      error($sformatf("event %0d: pix_de did not fall within 100 ns of scan_mode falling", number));
+    else if (!de_fall_on_120)
+      error($sformatf("event %0d: pix_de fell %0.3f ns after scan_mode, not at a pix_clk_120 edge", number,
+                      de_fall_time - resume_time));
+    else
+      $display("%s event %0d: pixel clock restarted on pix_clk_120, pix_de fell %0.3f ns after scan_mode", now(),
+               number, de_fall_time - resume_time);
+    raster_skip_line = line;
+    raster_skip = 1;
+    raster_paused = 0;
+    scan_clock_held = 0;
+  endtask
+
+  task automatic raster_event(input int number);
+    int beat = event_word(number, 1);
+    int frame = event_word(number, 3);
+    int pairs_left = 0;
+    real period = pix_sample_select ? PIX_100_PERIOD : PIX_120_PERIOD;
+
+    while (!source_stopped) @(posedge fab_clk);
+    $display("%s event %0d: stream held after beat %0d until frame %0d is displayed", now(), number, beat, frame);
+
+    // Send the new raster only after the frame's display, so that no vector is queued ahead of the write
+    // and the write lands in vertical blanking, far from the wrap.
+    while (want <= frame) @(negedge pix_sample_clock);
+    pairs_left = (v_total - raster_v) * h_total - raster_h;
+    if (real'(pairs_left) * period < 3000.0)
+      error($sformatf("event %0d: only %0d pairs left before the wrap for the raster write", number, pairs_left));
+    raster_change_pending = 1;
+    raster_change_time = $realtime;
+    $display("%s event %0d: writing the new raster at line %0d, %0d pairs before the wrap", now(), number, raster_v,
+             pairs_left);
+    set_next_stop(number + 1);
+    source_stopped = 0;
+  endtask
+
   initial begin
     wait (loaded);
     pix_sample_select = region_sel;
@@ -998,6 +1144,8 @@ module mcfi_tb;
         EVENT_RESET: reset_event(number);
         EVENT_REGION: region_event(number);
         EVENT_STALL: stall_event(number);
+        EVENT_RASTER: raster_event(number);
+        EVENT_SCAN: scan_event(number);
         default: error($sformatf("event %0d: unknown kind %0d", number, event_word(number, 0)));
       endcase
     end
