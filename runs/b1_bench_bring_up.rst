@@ -49,3 +49,11 @@ The survivors pointed at stimulus that no run had: frame buffer offsets of
 128 pages or more, frames taller than 256 lines, a raster change in
 mid-run, and resets of all three domains while ``region_sel`` selects the
 100 Hz sources. Those tests are added to the bench, not to the design.
+
+C1 (same commit), ``--only coverage``, 40 s, reached the bar of 90% of
+lines and of branches:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 40 s
+            note: 28 points in constant functions, or in code that constants switch off, are not counted

@@ -111,3 +111,13 @@ floorplan removes.
      -
      -
      - ``b1_bench_bring_up.rst``
+   * - C1
+     - 3532f38
+     - coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
