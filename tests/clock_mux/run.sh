@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/clock_mux}
-netlist=${NETLIST:-}
+netlist=${SIM_NETLIST:-}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 actions=${ACTIONS:-1000}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
