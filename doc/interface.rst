@@ -324,3 +324,15 @@ Where requests meet
        at the next frame start.
    * - start-of-frame packet against a frame in progress
      - The packet waits for the frame start event.
+
+Vertical blanking
+-----------------
+
+Strip 0 of a frame is written after the frame start event, while the
+raster is in vertical blanking, so the blanking (``V_TOTAL - V_ACTIVE``
+lines) must last longer than writing it: about 50 proc_clk cycles a block
+with the fills of a cold cache, plus the read latency of the memory. The
+production raster gives 22 lines (232 us at 120 Hz) for 171 blocks (about
+71 us). A raster with too short a blanking shows the first strip late, and
+every element that arrives after its place on the line is discarded, so
+the frames stay blank.

@@ -1047,9 +1047,14 @@ module mcfi_tb;
     $display("%s AXI stall released", now());
   endtask
 
-  function automatic bit sources_low();
+  // Inside the fab_clk low phase both handshake processes have run for the cycle.
+  function automatic bit fab_low_phase();
     real position = fab_position();
-    return position > 5.5 && position < 9.5 && !pix_clk_120 && !pix_clk_100 && !proc_clk_120 && !proc_clk_100;
+    return position > 5.5 && position < 9.5;
+  endfunction
+
+  function automatic bit sources_low();
+    return fab_low_phase() && !pix_clk_120 && !pix_clk_100 && !proc_clk_120 && !proc_clk_100;
   endfunction
 
   task automatic scan_event(input int number);
@@ -1069,7 +1074,7 @@ module mcfi_tb;
       #0.1;
       if (!(raster_locked && !raster_skip && raster_h == h_active && raster_v >= v_active / 2 && raster_v < v_active - 1))
         continue;
-      while (!pix_sample_clock && !(fab_position() > 5.5 && fab_position() < 9.5)) #0.1;
+      while (!pix_sample_clock && !fab_low_phase()) #0.1;
       if (!pix_sample_clock) break;
     end
     line = raster_v;

@@ -1,0 +1,66 @@
+# Scan netlist for simulation
+
+source flow/common.tcl
+
+set design_file $::env(DESIGN)
+set netlist_file $::env(SCAN_NETLIST)
+set broken_chain [expr {[info exists ::env(BREAK_CHAIN)] ? $::env(BREAK_CHAIN) : ""}]
+
+# Read the database or a netlist
+if {[file extension $design_file] eq ".odb"} {
+  read_db $design_file
+} else {
+  read_physical_libraries
+  read_verilog $design_file
+  link_design $design
+}
+set block [ord::get_db_block]
+
+# Count the scan flip-flops
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match $scan_cells [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+puts "Design has $scan_flops scan flip-flops"
+
+# Follow a chain from scan_in through the SCD pins
+proc chain_members {chain} {
+  global scan_cells
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [string match $scan_cells [[$inst getMaster] getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq "" || $next in $members} break
+    lappend members $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return $members
+}
+
+# Tie the SCD pin of the chain's middle flip-flop low
+if {$broken_chain ne ""} {
+  set members [chain_members $broken_chain]
+  if {[llength $members] < 2} {
+    error "chain $broken_chain has [llength $members] scan flip-flops, too few to break"
+  }
+  set victim [lindex $members [expr {[llength $members] / 2}]]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_break_tie]
+  set tie_net [odb::dbNet_create $block scan_break_low]
+  [$tie findITerm L_LO] connect $tie_net
+  set scan_data [$victim findITerm SCD]
+  $scan_data disconnect
+  $scan_data connect $tie_net
+  puts "Broke chain $broken_chain: SCD of [$victim getName] tied low, flip-flop [expr {[llength $members] / 2 + 1}] of [llength $members]"
+}
+
+write_verilog $netlist_file
+puts "Wrote $netlist_file"
