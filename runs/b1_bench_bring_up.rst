@@ -57,3 +57,10 @@ lines and of branches:
 
     PASS  coverage     3 of 3 items passed, 40 s
             note: 28 points in constant functions, or in code that constants switch off, are not counted
+
+B4 and M2 (commit 467224b) added the run ``tall`` and the stimulus that M1's
+survivors asked for. All ten runs pass; they took 36.5 s in all on a quiet
+machine and 49 s on a loaded one. The mutants check passed in 200 s: 26 of
+30 caught over all modules (86.7%, bar 85%) and 20 of 20 in control logic.
+The four survivors left, and why no test from the pins reaches them, are
+listed in ``tests/README.rst``.

@@ -121,3 +121,13 @@ floorplan removes.
      -
      -
      - ``b1_bench_bring_up.rst``
+   * - B4, M2
+     - 467224b
+     - bench, 10 runs; mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
