@@ -380,3 +380,57 @@ pixels a proc_clk cycle at either rate.
 
 The throughput measured by the workload run is the number that counts.
 Its bar is 130 Mpixel/s, the line rate rounded up.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle sized from the synthesis at ``LANES =
+2``: 1.17 mm2 of cells and 1.50 mm2 of macros at 52% give a core of
+2867.0 x 1791.7 um in a die of 2887.2 x 1814.4 um (run P5). Data flows
+from west to east, and every macro has its signal pins on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Arrangement
+   * - ``u_prev_0``, ``u_prev_1``
+     - north-west corner, flush with the core
+     - pin edges facing across an 80 um channel
+   * - ``u_next_0``, ``u_next_1``
+     - south-west corner
+     - as the previous-frame pair
+   * - ``u_bank_0_lo``, ``u_bank_0_hi``, ``u_bank_1_lo``
+     - north-east corner
+     - the pair faces across a 100 um channel, ``u_bank_1_lo`` faces the
+       east channel
+   * - ``u_bank_2_lo``, ``u_bank_2_hi``, ``u_bank_1_hi``
+     - south-east corner
+     - as the north-east stack
+
+A strip pair carries about 282 signals through its channel mouth against
+170 for a cache pair, so its channel is wider. The halo on a pin edge is
+10 um, and each macro's read capture registers are placed and fixed in the
+two rows just past it. The stream and AXI pins are on the west edge
+between the cache pairs, the pixel bus on the east edge between the strip
+stacks, and the clocks, resets, region select and test pins mid-south,
+where the clock mux cells are fixed.
+
+The power grid has Metal1 rails and straps on TopMetal1 and TopMetal2,
+with the block's supply pins on TopMetal2. Over each macro, Metal5
+straps at a 48 um pitch cross its Metal4 supply pins. Signals route on
+Metal2 to Metal5.
+
+Timing budgets
+--------------
+
+A proc_clk_120 stage has 8.333 ns, less 0.25 ns of uncertainty, about
+0.35 ns of derate, 0.4 ns of clock-to-output, 0.2 ns of setup and 0.18 ns
+of the scan flop's mux, which leaves about 6.9 ns of logic and wire. The
+RTL is written for 6.5 ns a stage. The macros' read data arrives about
+6.5 ns after the clock at the slow corner, so it goes straight into a
+capture register at the macro. The stream and AXI ports have 5.0 ns
+inside the block less 0.3 ns of uncertainty, so each goes straight to or
+from a register. The pixel bus has 65% of the pix_clk period inside the
+block.

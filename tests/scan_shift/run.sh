@@ -66,7 +66,7 @@ flops=$(grep -m 1 "^Design has" "$build/netlist.log" | awk '{ print $3 }')
 # neighbour's new Q and the chain loses a bit.
 delayed=$build/sg13g2_stdcell_q_delay.v
 sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' "$cells/sg13g2_stdcell.v" > "$delayed"
-grep -A 12 "^module sg13g2_sdfrbpq_1 " "$delayed" | grep -q "buf #(0.1) (Q, int_fwire_IQ)" \
+awk '/^module sg13g2_sdfrbpq_1 /, /^endmodule/' "$delayed" | grep -q "buf #(0.1) (Q, int_fwire_IQ)" \
   || fail "cannot add the Q delay to the cell models"
 echo "scan shift: cell models with a Q delay of 0.1 ns in $delayed"
 

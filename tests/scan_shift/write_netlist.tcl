@@ -25,23 +25,35 @@ foreach inst [$block getInsts] {
 }
 puts "Design has $scan_flops scan flip-flops"
 
-# Follow a chain from scan_in through the SCD pins
+# Follow a chain from scan_in through buffers and SCD pins
 proc chain_members {chain} {
   global scan_cells
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set members {}
   while {$net ne "NULL"} {
-    set next ""
+    set flop ""
+    set buffer ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD" && [string match $scan_cells [[$inst getMaster] getName]]} {
-        set next $inst
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [string match $scan_cells $master]} {
+        set flop $inst
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        set buffer $inst
       }
     }
-    if {$next eq "" || $next in $members} break
-    lappend members $next
-    set net [[$next findITerm Q] getNet]
+    if {$flop ne "" && ![info exists visited($flop)]} {
+      set visited($flop) 1
+      lappend members $flop
+      set net [[$flop findITerm Q] getNet]
+    } elseif {$buffer ne "" && ![info exists visited($buffer)]} {
+      set visited($buffer) 1
+      set net [[$buffer findITerm X] getNet]
+    } else {
+      break
+    }
   }
   return $members
 }
