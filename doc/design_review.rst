@@ -127,3 +127,11 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - Macros paired pin edge to pin edge across 80 um channels, halo of
        10 um on pin edges, capture registers in the channel.
      - ``make check-floorplan``; placed read-path report in ``runs/``
+
+Of these, the bench runs, the mutants check, the clock mux switch
+simulation and the floorplan check run in CI and pass (``runs/runs.rst``,
+B4, M2 and P5). The read-path slack of DR-14 is in ``runs/p5_placement.rst``
+(0.85 ns at the cache, at placement). The sign-off run in scan_shift
+(DR-09) and the skew measurement over all sinks (DR-11) need the clock
+tree and the routed layout, which do not exist yet, so those findings are
+not yet covered by a run.
