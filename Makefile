@@ -15,6 +15,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
+	@echo "function clock-mux four-state scan-shift model"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -149,6 +150,12 @@ clock-mux:
 four-state:
 	bash tests/four_state/run.sh
 
+# Scan shift through every chain
+SCAN_STAGE ?= place
+.PHONY: scan-shift
+scan-shift: $(BUILD_DIR)/$(SCAN_STAGE).odb
+	DESIGN=$(BUILD_DIR)/$(SCAN_STAGE).odb bash tests/scan_shift/run.sh
+
 # Murphi models of the window cache, outside CI
 .PHONY: model
 model:
@@ -163,4 +170,14 @@ ci:
 	$(MAKE) clock-mux
 	$(MAKE) four-state
 	$(MAKE) ci-flow
+	$(MAKE) scan-shift SCAN_STAGE=scan_stitch
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch
+
+# ---------------------------------------------------------------------------
+# Clock tree
+
+$(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS)))
+
+.PHONY: check-clocks
+check-clocks: $(BUILD_DIR)/cts.odb
+	DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log

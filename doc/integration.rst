@@ -51,16 +51,16 @@ flip-flops in reset. There are eight chains:
 
    * - Chains
      - Clock tree
-     - Length (run P4)
+     - Length (run P5)
    * - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - proc
-     - 2,410 to 2,411
+     - 2,489 to 2,490
    * - ``scan_in[6:5]`` to ``scan_out[6:5]``
      - fab
-     - 1,600 to 1,601
+     - 1,066 to 1,067
    * - ``scan_in[7]`` to ``scan_out[7]``
      - pix
-     - 263
+     - 264
 
 ``scan_out`` is low outside ``scan_mode``. The mux flip-flops inside the
 clock muxes are not scanned.

@@ -30,7 +30,7 @@ module scan_shift_tb;
   wire          pix_hs;
   wire          pix_vs;
 
-  // Functional clocks stay low, resets stay released
+  // Hold the functional clocks low and the resets released
   mcfi dut (
     .proc_clk_120  (1'b0),
     .proc_clk_100  (1'b0),
@@ -194,7 +194,7 @@ module scan_shift_tb;
     end
 
     if (errors) begin
-      $display("FAIL scan shift: %0d errors", errors);
+      $display("FAIL scan shift: errors found, %0d in all", errors);
     end else begin
       $display("PASS scan shift: %0d chains", CHAINS);
     end

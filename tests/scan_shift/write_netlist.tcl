@@ -25,35 +25,35 @@ foreach inst [$block getInsts] {
 }
 puts "Design has $scan_flops scan flip-flops"
 
-# Follow a chain from scan_in through buffers and SCD pins
-proc chain_members {chain} {
+# Find the scan flip-flop that a net reaches through buffers
+proc next_flop {net} {
   global scan_cells
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set members {}
-  while {$net ne "NULL"} {
-    set flop ""
-    set buffer ""
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [string match $scan_cells $master]} {
-        set flop $inst
-      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
-        set buffer $inst
+        return $inst
+      }
+      if {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
       }
     }
-    if {$flop ne "" && ![info exists visited($flop)]} {
-      set visited($flop) 1
-      lappend members $flop
-      set net [[$flop findITerm Q] getNet]
-    } elseif {$buffer ne "" && ![info exists visited($buffer)]} {
-      set visited($buffer) 1
-      set net [[$buffer findITerm X] getNet]
-    } else {
-      break
-    }
+  }
+  return ""
+}
+
+# Follow a chain from scan_in
+proc chain_members {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {[set flop [next_flop $net]] ne "" && ![info exists visited($flop)]} {
+    set visited($flop) 1
+    lappend members $flop
+    set net [[$flop findITerm Q] getNet]
   }
   return $members
 }
@@ -64,15 +64,16 @@ if {$broken_chain ne ""} {
   if {[llength $members] < 2} {
     error "chain $broken_chain has [llength $members] scan flip-flops, too few to break"
   }
-  set victim [lindex $members [expr {[llength $members] / 2}]]
+  set middle [lindex $members [expr {[llength $members] / 2}]]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_break_tie]
   set tie_net [odb::dbNet_create $block scan_break_low]
   [$tie findITerm L_LO] connect $tie_net
-  set scan_data [$victim findITerm SCD]
+  set scan_data [$middle findITerm SCD]
   $scan_data disconnect
   $scan_data connect $tie_net
-  puts "Broke chain $broken_chain: SCD of [$victim getName] tied low, flip-flop [expr {[llength $members] / 2 + 1}] of [llength $members]"
+  puts "Broke chain $broken_chain: SCD of [$middle getName] tied low, flip-flop [expr {[llength $members] / 2 + 1}] of [llength $members]"
 }
 
+# Write the netlist
 write_verilog $netlist_file
 puts "Wrote $netlist_file"
