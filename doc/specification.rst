@@ -412,7 +412,8 @@ from west to east, and every macro has its signal pins on one long edge.
 A strip pair carries about 282 signals through its channel mouth against
 170 for a cache pair, so its channel is wider. The halo on a pin edge is
 10 um, and each macro's read capture registers are placed and fixed in the
-two rows just past it. The stream and AXI pins are on the west edge
+two rows just past it. A soft placement blockage keeps other logic out of
+the middle of each channel, whose nets can only leave through its mouth. The stream and AXI pins are on the west edge
 between the cache pairs, the pixel bus on the east edge between the strip
 stacks, and the clocks, resets, region select and test pins mid-south,
 where the clock mux cells are fixed.

@@ -65,6 +65,27 @@ foreach macro $macros {
   puts "Placed [llength $registers] capture registers under the pins of [$macro getName]"
 }
 
+# Keep logic out of the middle of each pin channel. The channel's nets can
+# only leave through its mouth, since no vertical layer crosses a macro,
+# and logic placed deep inside it overflowed the global route there.
+set channel_keep [expr {$halo + 3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach upper $macros {
+  if {[$upper getOrient] ne "R0"} continue
+  set upper_box [$upper getBBox]
+  foreach lower $macros {
+    set lower_box [$lower getBBox]
+    if {[$lower getOrient] ne "MX" || [$lower_box xMin] != [$upper_box xMin]} continue
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    if {$gap <= 0 || $gap > [ord::microns_to_dbu 150]} continue
+    set bottom [expr {[$lower_box yMax] + $channel_keep}]
+    set top [expr {[$upper_box yMin] - $channel_keep}]
+    if {$top <= $bottom} continue
+    set blockage [odb::dbBlockage_create $block [$upper_box xMin] $bottom [$upper_box xMax] $top]
+    $blockage setSoft
+    puts "Soft blockage between [$lower getName] and [$upper getName]"
+  }
+}
+
 # Place the cells, then the pins next to them, then the cells again
 global_placement -skip_io -density $place_density
 source flow/pin_regions.tcl

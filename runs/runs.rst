@@ -131,3 +131,13 @@ floorplan removes.
      -
      -
      - ``b1_bench_bring_up.rst``
+   * - P6
+     - 4a1b0ce (RTL of 3532f38)
+     - detailed placement
+     - +0.08
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,165,382
+     - ``p6_channel_blockages.rst``

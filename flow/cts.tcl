@@ -1,0 +1,161 @@
+# Clock tree synthesis
+
+source flow/common.tcl
+load_stage place
+read_constraints $main_constraints
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# The builder gives clock gates and macros a shallow tree of their own,
+# which would clock the SRAMs well before their capture registers. Take
+# the macro clock pins off the tree here and join them to the leaf level
+# once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_pins $iterm [clock_tree [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Detached [expr {[llength $macro_pins] / 2}] macro clock pins"
+
+# Build the trees
+set start [clock seconds]
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+puts "Clock trees built in [expr {[clock seconds] - $start}] s"
+
+# The builder also buffers the source ports ahead of the muxes, which
+# only adds insertion delay there. Take those buffers out again.
+set port_buffers {}
+foreach port {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 fab_clk scan_clk} {
+  set nets [list [$block findNet $port]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+      lappend port_buffers [$inst getName]
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "Removing [llength $port_buffers] buffers from the source ports"
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+
+# A mux2_1 is too weak for the wire to the centre of its tree, so give
+# each root a strong buffer beside the mux.
+foreach {root tree} {u_clocks.u_proc_mux.u_test proc u_clocks.u_pix_mux.u_test pix u_clocks.u_fab_mux.u_test fab} {
+  set mux [$block findInst $root]
+  set location [lmap value [$mux getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$mux findITerm X] getNet] getName] \
+    -location $location -buffer_name clock_root_$tree -net_name clock_root_$tree
+}
+
+# Drive each macro clock pin from its own buffer beside the nearest leaf
+# buffer of its tree, so that it sees the same number of stages as the
+# registers.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {[catch {clock_tree $output} tree]} continue
+  # Leaves of clock gates sit a gate and a subtree early
+  set first [[[lindex [$output getITerms] 0] getInst] getMaster]
+  if {$first eq [$inst getMaster]} {
+    set first [[[lindex [$output getITerms] 1] getInst] getMaster]
+  }
+  if {![string match sg13g2_*df* [$first getName]]} continue
+  lappend leaves $tree $inst
+}
+set count 0
+foreach {iterm tree} $macro_pins {
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  set nearest ""
+  set best 0
+  foreach {leaf_tree leaf} $leaves {
+    if {$leaf_tree ne $tree} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer on the $tree tree for [[$iterm getInst] getName]"
+  }
+  set name [[$iterm getInst] getName].[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clock_buffer_$name]
+  set net [odb::dbNet_create $block clock_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+puts "Joined $count macro clock pins to the leaf level"
+check_supplies 0
+
+# Legalize the new clock cells before timing repair, so that hold is
+# repaired against their final places
+detailed_placement
+
+# Read the port budgets again against the built tree
+set ::clock_tree_built 1
+read_constraints $main_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair setup, then hold at both corners
+set start [clock seconds]
+repair_timing -setup -repair_tns 100
+puts "Setup repair took [expr {[clock seconds] - $start}] s"
+
+# Shift paths run through the same trees, so free scan_en while hold is
+# repaired and they get their delay cells too. The scan flops' hold arcs
+# depend on the scan enable, so repair again once it is held at 0.
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+puts "Hold repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# Report slack per corner
+estimate_parasitics -placement
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  foreach {check side} {setup max hold min} {
+    set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+    set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+    puts [format "Corner %-4s %-5s WNS %7.3f ns TNS %9.3f ns" $corner $check $worst $total]
+  }
+}
+report_design_area
+
+file mkdir $build_dir/reports
+report_checks -path_delay max -format full_clock_expanded -group_path_count 5 > $build_dir/reports/cts_setup.txt
+report_checks -path_delay min -format full_clock_expanded -group_path_count 5 > $build_dir/reports/cts_hold.txt
+
+save_stage cts

@@ -1,0 +1,90 @@
+# Clock tree insertion delay and skew
+
+source flow/common.tcl
+set stage_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/cts.odb"}]
+puts "Checking the clock trees of $stage_db"
+read_db $stage_db
+read_timing_libraries
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $main_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
+# CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
+# tree, so that CLOCK_SKEW_LIMIT=0.01 shows that the check can fail.
+set trees {
+  proc proc_clk_120 3.0 0.6
+  pix pix_clk_120 2.7 0.5
+  fab fab_clk 2.7 0.5
+}
+
+# Collect the sinks of each tree
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set names {A_CLK B_CLK}
+  } elseif {[string match sg13g2_slgcp* [$master getName]]} {
+    set names {CLK}
+  } elseif {[string match sg13g2_*df* [$master getName]]} {
+    set names {CLK}
+  } else {
+    continue
+  }
+  foreach name $names {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    # The mux flip-flops run on the source clocks, ahead of the trees
+    if {[catch {clock_tree [$iterm getNet]} tree]} continue
+    dict lappend sinks $tree [$inst getName]/$name
+  }
+}
+
+# Late rising arrival of a pin at one corner, in ns
+proc arrival {pin clock corner} {
+  tee -variable text -quiet [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin in corner $corner"
+  }
+  return $late
+}
+
+# Measure each tree at both corners
+set failures 0
+puts [format "%-5s %-13s %-6s %6s %10s %10s %8s %10s %8s %s" \
+  Tree Clock Corner Sinks "Min (ns)" "Max (ns)" Limit "Skew (ns)" Limit Result]
+foreach {tree clock insertion_limit skew_limit} $trees {
+  if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLOCK_INSERTION_LIMIT) }
+  if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
+  if {![dict exists $sinks $tree]} {
+    error "no sinks found on the $tree tree"
+  }
+  set pins [dict get $sinks $tree]
+  foreach corner $corners {
+    set latest ""
+    set earliest ""
+    foreach pin $pins {
+      set time [arrival $pin $clock $corner]
+      if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $pin] }
+      if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $pin] }
+    }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set result PASS
+    if {[lindex $latest 0] > $insertion_limit || $skew > $skew_limit} {
+      set result FAIL
+      incr failures
+    }
+    puts [format "%-5s %-13s %-6s %6d %10.3f %10.3f %8.2f %10.3f %8.2f %s" \
+      $tree $clock $corner [llength $pins] [lindex $earliest 0] [lindex $latest 0] \
+      $insertion_limit $skew $skew_limit $result]
+    puts "      earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  }
+}
+
+if {$failures} {
+  puts "FAIL: $failures tree and corner checks over their limits"
+  exit 1
+}
+puts "PASS: every tree within its insertion delay and skew limits"

@@ -12,7 +12,7 @@ level, so there is no timing across levels to check.
 
 ![Placed layout](runs/place.png)
 
-The picture shows placement run P5 (`runs/p5_placement.rst`): the window cache pairs on the west
+The picture shows placement run P6 (`runs/p6_channel_blockages.rst`): the window cache pairs on the west
 side, the strip buffer stacks on the east side, logic between them.
 
 ## Targets and results
@@ -25,11 +25,11 @@ setup uncertainty, from the run named in the table. Runs are listed in
 |---|---|---|---|
 | Throughput, workload run | at least 130 Mpixel/s | 149.3 Mpixel/s | B3, 3532f38 |
 | Cells, synthesized netlist | about 32,000 planned, ceiling 64,000 | 60,342 logic cells and 14,856 flip-flops, plus 65,559 ABC buffers that the floorplan removes | P5, 3532f38 |
-| proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.83 ns, TNS 0 | P5, 3532f38 |
+| proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.08 ns, TNS 0 | P6, 4a1b0ce |
 | Outline | 1.6:1, 52% starting utilization | die 2887.2 x 1814.4 um, core 2867.0 x 1791.7 um, 52.0% | P5, 3532f38 |
 | Bench runs | all pass, under 40 s | 10 of 10 pass, 36.5 s on a quiet machine | B4, 467224b |
 | Coverage, lines and branches | 90% | passed (not yet part of CI) | C1, 3532f38 |
-| Global route overflow after placement | 0 before detailed routing | 2,530 | P5, 3532f38 |
+| Global route overflow after placement | 0 before detailed routing | 0 | P6, 4a1b0ce |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M2, 467224b |
 | Insertion delay, skew, IR drop, DRC, LVS | see limits | not run yet | |
 
@@ -40,7 +40,8 @@ the RTL of every unit at full size with `LANES = 2`, the self-checking
 testbench (ten runs), the Murphi models of the window cache, the clock
 mux switch simulation, the four-state reset run, the constraints of all
 three modes, and the flow through detailed placement on the designed
-floorplan with scan chains stitched.
+floorplan with scan chains stitched, and the scan shift simulation
+through all eight chains.
 
 Open: clock tree synthesis, routing, GDS and a whole sign-off run in every
 mode; insertion delay and skew measurement; coverage. The design is not
@@ -62,9 +63,11 @@ The test command, which CI runs, is:
 It runs `signoff run signoff/mcfi.toml --only lock,design,bench,mutants`,
 the clock mux switch simulation, the four-state run, the flow through
 global placement and scan stitching with its constraint, floorplan and
-`signoff --early` checks, and the floorplan check's own failure test.
+`signoff --early` checks, the scan shift simulation on the stitched
+database, and the floorplan check's own failure test. It takes about 15
+minutes on 15 cores.
 
-Other targets: `make synth`, `make place` (through detailed placement),
+Other targets: `make scan-shift`, `make synth`, `make place` (through detailed placement),
 `make report-place` (timing, congestion and a picture), `make model`
 (Murphi models), `make function` (sign-off of the sources).
 
