@@ -12,8 +12,9 @@ level, so there is no timing across levels to check.
 
 ![Placed layout](runs/place.png)
 
-The picture shows placement run P6 (`runs/p6_channel_blockages.rst`): the window cache pairs on the west
-side, the strip buffer stacks on the east side, logic between them.
+The picture shows placement run P6 (`runs/p6_channel_blockages.rst`):
+the window cache pairs on the west side, the strip buffer stacks on the
+east side, logic between them.
 
 ## Targets and results
 
@@ -44,8 +45,12 @@ floorplan with scan chains stitched, and the scan shift simulation
 through all eight chains.
 
 Open: clock tree synthesis, routing, GDS and a whole sign-off run in every
-mode; insertion delay and skew measurement; coverage. The design is not
-signed off. Items not met stand in `signoff/pending`.
+mode, the insertion delay and skew measurement, coverage in CI (it passes,
+run C1) and RTL freeze. The design is not signed off. No whole sign-off
+run has been made yet, so `signoff/pending` does not list its misses yet.
+The synthesized size is about twice the plan's estimate of 32,000 cells,
+within the specification's ceiling; two thirds of the area is flip-flops
+(`runs/s1_first_synthesis.rst`).
 
 ## Using the repository
 
