@@ -141,3 +141,13 @@ floorplan removes.
      - not run
      - 1,165,382
      - ``p6_channel_blockages.rst``
+   * - CT1
+     - 67a86f8
+     - clock tree
+     - +0.245
+     - 0
+     - +0.046 (fast)
+     -
+     - not run
+     -
+     - ``ct1_clock_tree.rst``

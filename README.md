@@ -32,7 +32,10 @@ setup uncertainty, from the run named in the table. Runs are listed in
 | Coverage, lines and branches | 90% | passed (not yet part of CI) | C1, 3532f38 |
 | Global route overflow after placement | 0 before detailed routing | 0 | P6, 4a1b0ce |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M2, 467224b |
-| Insertion delay, skew, IR drop, DRC, LVS | see limits | not run yet | |
+| Insertion delay, proc / pix / fab, slow corner | 3.0 / 2.7 / 2.7 ns | 4.28 / 2.48 / 2.67 ns | CT1, 67a86f8 |
+| Skew, proc / pix / fab, slow corner | 0.6 / 0.5 / 0.5 ns | 1.77 / 0.84 / 1.01 ns | CT1, 67a86f8 |
+| Setup and hold after the tree, slow / fast | no violation | +0.245 / +0.046 ns | CT1, 67a86f8 |
+| IR drop, DRC, LVS | see limits | not run yet | |
 
 ## What is closed and what is open
 
@@ -44,7 +47,8 @@ three modes, and the flow through detailed placement on the designed
 floorplan with scan chains stitched, and the scan shift simulation
 through all eight chains.
 
-Open: clock tree synthesis, routing, GDS and a whole sign-off run in every
+Open: a clock tree within its insertion and skew limits (the first one,
+run CT1, misses five of six entries), routing, GDS and a whole sign-off run in every
 mode, the insertion delay and skew measurement, coverage in CI (it passes,
 run C1) and RTL freeze. The design is not signed off. No whole sign-off
 run has been made yet, so `signoff/pending` does not list its misses yet.
@@ -72,7 +76,7 @@ global placement and scan stitching with its constraint, floorplan and
 database, and the floorplan check's own failure test. It takes about 15
 minutes on 15 cores.
 
-Other targets: `make scan-shift`, `make synth`, `make place` (through detailed placement),
+Other targets: `make scan-shift`, `make cts`, `make check-clocks`, `make synth`, `make place` (through detailed placement),
 `make report-place` (timing, congestion and a picture), `make model`
 (Murphi models), `make function` (sign-off of the sources).
 
