@@ -131,7 +131,9 @@ flow run that covers the finding. The runs are listed by their plusargs.
 Of these, the bench runs, the mutants check, the clock mux switch
 simulation and the floorplan check run in CI and pass (``runs/runs.rst``,
 B4, M2 and P5). The read-path slack of DR-14 is in ``runs/p5_placement.rst``
-(0.85 ns at the cache, at placement). The sign-off run in scan_shift
-(DR-09) and the skew measurement over all sinks (DR-11) need the clock
-tree and the routed layout, which do not exist yet, so those findings are
-not yet covered by a run.
+(0.85 ns at the cache, at placement). The skew measurement over all
+sinks of DR-11 has run on the first clock tree (``make check-clocks``,
+``runs/ct1_clock_tree.rst``) and misses its limits, with the macro clock
+pins no longer the earliest sinks. The sign-off run in scan_shift (DR-09)
+needs the routed layout, which does not exist yet, so that finding is not
+yet covered by a run.
