@@ -181,3 +181,66 @@ $(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS)))
 .PHONY: check-clocks
 check-clocks: $(BUILD_DIR)/cts.odb
 	DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
+
+# ---------------------------------------------------------------------------
+# Routing, fill and GDS
+
+$(eval $(call stage,grt,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
+$(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
+$(eval $(call stage,final,$(BUILD_DIR)/route.odb))
+
+FINAL_DIR := $(BUILD_DIR)/final
+GDS := $(FINAL_DIR)/6_final.gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+.PHONY: gds
+gds: $(GDS)
+$(GDS): $(BUILD_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(FINAL_DIR)/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+			$(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef) \
+		--reference-dir $(abspath $(FINAL_DIR)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=mcfi -rd in_def=$(FINAL_DIR)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+	test -s $@
+
+# Picture of the routed layout
+.PHONY: picture
+picture: $(BUILD_DIR)/final.odb
+	STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
+		flow/report_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_final.log
+
+# ---------------------------------------------------------------------------
+# Sign-off: the layout from a clean build, the command in all three modes
+# and the project's own scripts on the routed design
+
+SIGNOFF_LOG := $(SIGNOFF_OUT)/own_checks.log
+
+.PHONY: signoff
+signoff: $(GDS)
+	mkdir -p $(SIGNOFF_OUT)
+	: > $(SIGNOFF_LOG)
+	status=0; \
+	for check in own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux; do \
+		if $(MAKE) $$check; then echo "$$check PASS" >> $(SIGNOFF_LOG); \
+		else echo "$$check FAIL" >> $(SIGNOFF_LOG); status=1; fi; \
+	done; \
+	signoff run signoff/mcfi.toml --out $(SIGNOFF_OUT)/mcfi || status=1; \
+	cat $(SIGNOFF_LOG); exit $$status
+
+.PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux
+own-clocks: $(BUILD_DIR)/final.odb
+	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
+own-floorplan: $(BUILD_DIR)/final.odb
+	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_floorplan.log
+own-scan-shift: $(BUILD_DIR)/final.odb
+	DESIGN=$(BUILD_DIR)/final.odb bash tests/scan_shift/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_scan_shift.log
+own-four-state: $(BUILD_DIR)/final.odb
+	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/four_state/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_four_state.log
+own-clock-mux: $(BUILD_DIR)/final.odb
+	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/clock_mux/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_clock_mux.log

@@ -138,3 +138,16 @@ proc check_supplies {{trace_grid 1}} {
     }
   }
 }
+
+# Report setup and hold slack at each corner
+proc report_stage_slack {label} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      puts [format "Slack %s: corner %-4s %-5s WNS %7.3f ns TNS %9.3f ns" $label $corner $check $worst $total]
+    }
+  }
+}

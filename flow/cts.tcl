@@ -23,11 +23,78 @@ foreach inst [$block getInsts] {
 }
 puts "Detached [expr {[llength $macro_pins] / 2}] macro clock pins"
 
+# A clock gate drives its registers through a subtree of its own, which
+# sits a gate delay and several buffer stages below the free registers.
+# Clone each gate so that every copy drives at most eight registers that
+# lie together, and the builder balances the copies with the registers.
+proc split_sinks {sinks} {
+  global gate_fanout
+  if {[llength $sinks] <= $gate_fanout} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr {([llength $sinks] + $gate_fanout - 1) / $gate_fanout}]
+  set cut [expr {(($groups + 1) / 2) * $gate_fanout}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] \
+                 [split_sinks [lrange $sorted $cut end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [split_sinks $sinks]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]] / [llength $group])}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+      set net [odb::dbNet_create $block [$output getName]_clone$index]
+      $net setSigType CLOCK
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+puts "Cloned [llength $gates] clock gates into $clones more"
+check_supplies 0
+detailed_placement
+
 # Build the trees
 set start [clock seconds]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
+  -sink_clustering_enable -sink_clustering_size $gate_fanout -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance -repair_clock_nets -dont_use_dummy_load
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
 
 # The builder also buffers the source ports ahead of the muxes, which
@@ -132,9 +199,9 @@ puts "Setup repair took [expr {[clock seconds] - $start}] s"
 # depend on the scan enable, so repair again once it is held at 0.
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 puts "Hold repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize
@@ -144,14 +211,7 @@ check_supplies
 
 # Report slack per corner
 estimate_parasitics -placement
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  foreach {check side} {setup max hold min} {
-    set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
-    set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
-    puts [format "Corner %-4s %-5s WNS %7.3f ns TNS %9.3f ns" $corner $check $worst $total]
-  }
-}
+report_stage_slack "after the tree"
 report_design_area
 
 file mkdir $build_dir/reports

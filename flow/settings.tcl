@@ -49,5 +49,15 @@ set place_density 0.60
 
 # Routing
 set min_signal_layer Metal2
+set clock_min_layer Metal2
 set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+set gate_fanout 8
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cluster_diameter 100
+set buffer_distance 400
+
+# Repair
+set hold_margin 0.05

@@ -9,7 +9,19 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Read extracted parasitics where given, else estimate them from placement
+if {[info exists ::env(SPEF_DIR)]} {
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef $::env(SPEF_DIR)/$name.spef
+    if {![file exists $spef]} { error "no parasitics $spef" }
+    read_spef -corner $corner $spef
+    puts "Read $spef for corner $corner"
+  }
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+}
 
 # Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
 # CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
@@ -20,14 +32,13 @@ set trees {
   fab fab_clk 2.7 0.5
 }
 
-# Collect the sinks of each tree
+# Collect the sinks of each tree. A clock gate is a cell of the tree, not a
+# sink: its enable is timed by the gating check, and its registers count.
 set sinks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set names {A_CLK B_CLK}
-  } elseif {[string match sg13g2_slgcp* [$master getName]]} {
-    set names {CLK}
   } elseif {[string match sg13g2_*df* [$master getName]]} {
     set names {CLK}
   } else {
