@@ -108,7 +108,9 @@
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=underflow +seed=9",
-      "+test=tall +seed=10"
+      "+test=tall +seed=10",
+      "+test=reset_edges +seed=11",
+      "+test=packet_resume +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

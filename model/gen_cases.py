@@ -34,6 +34,7 @@ TRIGGER_READ = 2
 TRIGGER_FRAME_EVENT = 3
 TRIGGER_MID_BURST = 4
 TRIGGER_ADDRESS_WAIT = 5
+TRIGGER_BEFORE_EDGE = 6
 RESET_PROC = 1
 RESET_FAB = 2
 RESET_PIX = 4
@@ -166,10 +167,12 @@ class Stream:
     def sync(self):
         return self.add(self.junk(56), True)
 
-    def config(self, index, value, junk_mask):
+    def config(self, index, value, junk_mask, disguise=False):
+        """Add a configuration packet. A disguised payload carries the start-of-frame type in bits 63:56."""
         self.add((model.TYPE_CONFIG << 56) | ((index & 0xFF) << 48) | self.junk(48), False)
         data = (value & ~junk_mask & 0xFFFFFFFF) | (self.junk(32) & junk_mask)
-        return self.add((self.junk(32) << 32) | data, True)
+        high = (model.TYPE_START << 24) | self.junk(24) if disguise else self.junk(32)
+        return self.add((high << 32) | data, True)
 
     def statistics(self, diff_same, diff_adj):
         self.add((model.TYPE_STATISTICS << 56) | self.junk(56), False)
@@ -201,6 +204,8 @@ class Stream:
         elif kind == "start_without_last":
             self.add((model.TYPE_START << 56) | self.junk(56), False)
             self.add(self.junk(64), True)
+        elif kind == "short_vector":
+            self.add((model.TYPE_VECTOR << 56) | self.junk(56), True)
         elif kind == "long_statistics":
             self.add((model.TYPE_STATISTICS << 56) | self.junk(56), False)
             self.add(self.junk(64), False)
@@ -223,7 +228,7 @@ REGISTER_JUNK = {
 
 class Case:
     def __init__(self, name, title, seed, blocks, strips, raster, region=0, fb_base=0x10000000,
-                 stride_units=None, fb_pages=None, threshold=0x400):
+                 stride_units=None, fb_pages=None, threshold=0x400, sync=True):
         self.name = name
         self.title = title
         self.random = Random(seed)
@@ -252,7 +257,9 @@ class Case:
         self.settings = dict(stream_gap=20, arready_low=20, read_idle=10, latency=200, jitter=20,
                              workload=0, watchdog=1000)
         self.static_bases = set()
-        self.stream.sync()
+        self.register_beats = {}
+        if sync:
+            self.stream.sync()
 
     # Statistics for the current region's pulldown, with a share of broken fields
     def statistics(self, count, broken_percent=0):
@@ -271,13 +278,20 @@ class Case:
                 self.stream.statistics(small if low else large, quiet)
             self.field += 1
 
-    def configure(self, gain, blend_mode, fb_base, extra_writes=()):
+    def configure(self, gain, blend_mode, fb_base, extra_writes=(), lead=(), omit=(), disguise=()):
         values = dict(FRAME_BLOCKS=self.blocks, FRAME_STRIPS=self.strips, FB_BASE=fb_base,
                       FB_SIZE=self.fb_size, FB_STRIDE=self.stride, GAIN=gain, BLEND_MODE=blend_mode,
                       CADENCE_THRESHOLD=self.threshold, **self.raster)
-        for index in sorted(model.REGISTERS):
+        indexes = {model.REGISTERS[index][0]: index for index in model.REGISTERS}
+        order = [indexes[name] for name in lead]
+        order += [index for index in sorted(model.REGISTERS) if index not in order]
+        self.register_beats = {}
+        for index in order:
             name = model.REGISTERS[index][0]
-            self.stream.config(index, values[name], REGISTER_JUNK[name])
+            if name in omit:
+                continue
+            self.register_beats[name] = len(self.stream.beats)
+            self.stream.config(index, values[name], REGISTER_JUNK[name], name in disguise)
         for index, value in extra_writes:
             self.stream.config(index, value, 0)
 
@@ -286,7 +300,9 @@ class Case:
         return 4 * self.fb_size
 
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
-              truncate_after=None, extra_vectors=0, extra_writes=(), before=()):
+              truncate_after=None, extra_vectors=0, extra_writes=(), before=(), configure=True, lead=(),
+              omit=(), inside=None, disguise=()):
+        """Add a frame's packets. inside is (vector, malformed kind, fields, writes) placed among its vectors."""
         stream = self.stream
         first = len(stream.beats)
         for kind in before:
@@ -295,7 +311,11 @@ class Case:
             fb_base = self.fb_base + (len(self.frames) % 3) * self.region_spacing()
         if static:
             self.static_bases.add(fb_base)
-        self.configure(gain, blend_mode, fb_base, extra_writes)
+        if configure:
+            self.configure(gain, blend_mode, fb_base, extra_writes, lead, omit, disguise)
+        else:
+            self.register_beats = {}
+        registers = dict(self.register_beats)
         self.statistics(fields, broken_percent)
         sof = stream.start()
 
@@ -306,12 +326,17 @@ class Case:
         for number, vector in enumerate(vectors):
             if truncate_after is not None and number == truncate_after:
                 stream.malformed("unknown")
+            if inside is not None and number == inside[0]:
+                stream.malformed(inside[1])
+                self.statistics(inside[2])
+                for index, value in inside[3]:
+                    stream.config(index, value, 0)
             headers.append(stream.vector(*vector))
         for _ in range(extra_vectors):
             stream.vector(*self.scene.vector(0, 0, time, self.random))
 
         self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
-                                headers=headers, static=static))
+                                headers=headers, static=static, registers=registers))
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
@@ -326,6 +351,15 @@ class Case:
         model.check(check_beat >= 24, "reset stop before the frame surely started")
         model.check(vector < len(self.frames[frame]["headers"]) - 1, "no vector after the stop")
         self.event(EVENT_RESET, beat, **fields)
+
+    def reset_before(self, frame, **fields):
+        """A reset with the source held after the last beat before the given frame's packets."""
+        model.check(frame > 0, "no frame before the stop")
+        self.event(EVENT_RESET, self.frames[frame]["first"] - 1, **fields)
+
+    def reset_in_register(self, frame, name, **fields):
+        """A reset with the source held after the header of one configuration packet of a frame."""
+        self.event(EVENT_RESET, self.frames[frame]["registers"][name], **fields)
 
     def region_after(self, frame, region):
         self.event(EVENT_REGION, self.frames[frame]["end"] - 1, region=region)
@@ -368,7 +402,8 @@ def run_model(case):
         elif event:
             mask = event["flags"] & RESET_ALL
             if mask & RESET_PROC:
-                block.proc_reset()
+                # A fab reset restarts the source at a packet, a proc reset alone leaves it where it stopped.
+                block.proc_reset(mid_packet=not last and not mask & RESET_FAB)
             elif mask & RESET_FAB:
                 block.fab_reset()
             if mask & RESET_PIX:
@@ -668,6 +703,49 @@ def case_reset_sweep():
     return case
 
 
+def case_reset_edges():
+    case = small_case("reset_edges", "Resets asserted just before a fab_clk edge that carries a read address or a "
+                      "read beat.", 1011)
+    case.statistics(60)
+    for number in range(12):
+        case.frame(gain=256, blend_mode=number % 2, fields=12)
+    case.reset_in(1, 12, 0, trigger=TRIGGER_BEFORE_EDGE, cycles=1, delay=1, flags=RESET_PROC)
+    case.reset_in(3, 13, 1, trigger=TRIGGER_BEFORE_EDGE, cycles=5, delay=0, flags=RESET_PROC, length=150)
+    case.reset_in(5, 12, 0, trigger=TRIGGER_BEFORE_EDGE, cycles=9, delay=1, flags=RESET_PROC | HOLD_READ_DATA)
+    case.reset_in(7, 14, 0, trigger=TRIGGER_BEFORE_EDGE, cycles=2, delay=0, flags=RESET_FAB)
+    case.reset_in(9, 12, 1, trigger=TRIGGER_BEFORE_EDGE, cycles=3, delay=1, flags=RESET_PROC, length=150)
+    case.settings.update(stream_gap=10, arready_low=20, read_idle=10, watchdog=1000)
+    return case
+
+
+def case_packet_resume():
+    gain_index = [index for index in model.REGISTERS if model.REGISTERS[index][0] == "GAIN"][0]
+    case = small_case("packet_resume", "Configuration and start-of-frame as the first packets after power-up and "
+                      "after each reset, a reset inside a configuration packet, and packets after a malformed "
+                      "vector.", 1012, sync=False)
+    for number in range(15):
+        fields = dict(gain=256, blend_mode=number % 2, fields=10)
+        if number in (0, 2, 4, 8, 10):
+            fields.update(lead=("FB_BASE",))
+        if number == 6:
+            fields.update(configure=False, fields=0)
+        if number == 11:
+            fields.update(lead=("GAIN",), disguise=("GAIN",))
+        if number == 12:
+            fields.update(inside=(9, "long_vector", 10, ((gain_index, 128),)))
+        if number == 13:
+            fields.update(omit=("GAIN",))
+        case.frame(**fields)
+    case.reset_before(2, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_PROC)
+    case.reset_before(4, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_FAB)
+    case.reset_before(6, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_FAB)
+    case.reset_before(8, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_ALL)
+    case.reset_before(10, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_PIX)
+    case.reset_in_register(11, "GAIN", trigger=TRIGGER_DELAY, delay=2000, flags=RESET_PROC)
+    case.settings.update(stream_gap=20, watchdog=1200)
+    return case
+
+
 def case_tall():
     raster = dict(H_ACTIVE=8, H_TOTAL=16, H_SYNC_START=10, H_SYNC_END=13,
                   V_ACTIVE=272, V_TOTAL=284, V_SYNC_START=274, V_SYNC_END=277)
@@ -691,7 +769,8 @@ def case_underflow():
 
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
-         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall)
+         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
+         case_packet_resume)
 
 
 def self_check():

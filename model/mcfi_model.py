@@ -161,8 +161,9 @@ class PacketParser:
     def __init__(self):
         self.reset()
 
-    def reset(self):
-        self.dropping_beats = True
+    def reset(self, mid_packet=False):
+        """Start at a header, or drop up to s_last when the reset cut a packet at the stream port."""
+        self.dropping_beats = mid_packet
         self.dropping_vectors = True
         self.header = None
         self.malformed = 0
@@ -234,11 +235,11 @@ class Mcfi:
         self.current = None
         self.parser.abandon()
 
-    def proc_reset(self):
+    def proc_reset(self, mid_packet=False):
         self.registers.reset()
         self.cadence.reset()
         self.scheduler.reset()
-        self.parser.reset()
+        self.parser.reset(mid_packet)
         self.current = None
         self.threshold = self.registers["CADENCE_THRESHOLD"]
 

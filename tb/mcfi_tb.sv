@@ -45,6 +45,7 @@ module mcfi_tb;
   localparam int TRIGGER_FRAME_EVENT = 3;
   localparam int TRIGGER_MID_BURST = 4;
   localparam int TRIGGER_ADDRESS_WAIT = 5;
+  localparam int TRIGGER_BEFORE_EDGE = 6;
   localparam int RESET_PROC = 1;
   localparam int RESET_FAB = 2;
   localparam int RESET_PIX = 4;
@@ -549,6 +550,21 @@ module mcfi_tb;
     end
   end
 
+  // A fab_clk output may change only at a rising fab_clk edge, or while fab_rst_n is asserted.
+  realtime fab_rise_time = -1.0;
+  int port_edge_errors = 0;
+
+  always @(posedge fab_clk) fab_rise_time = $realtime;
+
+  always @(s_ready or m_axi_arvalid or m_axi_araddr or m_axi_arid or m_axi_rready) begin
+    if (loaded && ports_armed && !clocks_frozen && fab_rst_n && $realtime != fab_rise_time) begin
+      port_edge_errors++;
+      error($sformatf("s_ready %b arvalid %b araddr %h arid %0d rready %b changed %0.3f ns after a fab_clk edge",
+                      s_ready, m_axi_arvalid, m_axi_araddr, m_axi_arid, m_axi_rready,
+                      $realtime - fab_rise_time));
+    end
+  end
+
   function automatic int choose_read();
     int candidates [READ_SLOTS];
     int count = 0;
@@ -863,13 +879,17 @@ module mcfi_tb;
     drive_reset(which, 1);
   endtask
 
+  // A trigger that places the assertion just before a fab_clk edge sets this for one reset.
+  bit reset_before_edge = 0;
+
   task automatic apply_reset(input int mask, input real length, input bit overlap);
     real starts [3];
     for (int which = 0; which < 3; which++)
       starts[which] = overlap ? real'(random_below(director_random, 100)) : 0.0;
     $display("%s %sreset for %0.0f ns%s", now(), reset_names(mask), length, overlap ? string'(", overlapping") : string'(""));
     if (!overlap) begin
-      avoid_fab_edge();
+      if (!reset_before_edge) avoid_fab_edge();
+      reset_before_edge = 0;
       for (int which = 1; which <= 4; which = which * 2) if ((mask & which) != 0) drive_reset(which, 0);
       #(length);
       avoid_fab_edge();
@@ -947,6 +967,7 @@ module mcfi_tb;
     int cycles = (trigger >> 8) & 255;
     int resume = frame_after(beat);
     int count = 0;
+    bit edge_found = 0;
     real length = real'(setting >> 16);
 
     while (!source_stopped) @(posedge fab_clk);
@@ -983,6 +1004,19 @@ module mcfi_tb;
         end
         if (!last_read_mid_burst) error("no read burst in flight for a reset in mid-burst");
         #2.0;
+      end
+      TRIGGER_BEFORE_EDGE: begin
+        // Find a cycle whose next edge transfers a read address (ns field 1) or a read beat (0).
+        for (int wait_cycle = 0; wait_cycle < 1000 && !edge_found; wait_cycle++) begin
+          @(negedge fab_clk);
+          #0.5;
+          edge_found = ((trigger >> 16) & 1) != 0 ? m_axi_arvalid && m_axi_arready : m_axi_rvalid && m_axi_rready;
+        end
+        if (!edge_found) error($sformatf("event %0d: no transfer found for a reset before a fab_clk edge", number));
+        #(FAB_PERIOD - fab_position() - real'(cycles) / 10.0);
+        reset_before_edge = 1;
+        $display("%s event %0d: reset %0.1f ns before a fab_clk edge with %s", now(), number,
+                 real'(cycles) / 10.0, ((trigger >> 16) & 1) != 0 ? string'("a read address transfer") : string'("a read beat"));
       end
       TRIGGER_ADDRESS_WAIT: begin
         for (int wait_cycle = 0; wait_cycle < 1000 && !m_axi_arvalid; wait_cycle++) @(posedge fab_clk);
