@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
-	@echo "function clock-mux four-state scan-shift model"
+	@echo "function clock-mux four-state reset-domains scan-shift model"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -150,6 +150,10 @@ clock-mux:
 four-state:
 	bash tests/four_state/run.sh
 
+.PHONY: reset-domains
+reset-domains:
+	bash tests/reset_domains/run.sh
+
 # Scan shift through every chain
 SCAN_STAGE ?= place
 .PHONY: scan-shift
@@ -169,6 +173,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) clock-mux
 	$(MAKE) four-state
+	$(MAKE) reset-domains
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift SCAN_STAGE=scan_stitch
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch

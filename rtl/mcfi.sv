@@ -56,6 +56,7 @@ module mcfi #(
   logic proc_fab_in_reset;
   logic proc_pix_in_reset;
   logic fab_proc_in_reset;
+  logic pix_proc_in_reset;
 
   mcfi_clocks u_clocks (
     .proc_clk_120      (proc_clk_120),
@@ -81,7 +82,8 @@ module mcfi #(
     .pix_proc_rst_n    (pix_proc_rst_n),
     .proc_fab_in_reset (proc_fab_in_reset),
     .proc_pix_in_reset (proc_pix_in_reset),
-    .fab_proc_in_reset (fab_proc_in_reset)
+    .fab_proc_in_reset (fab_proc_in_reset),
+    .pix_proc_in_reset (pix_proc_in_reset)
   );
 
   // stream input
@@ -91,19 +93,22 @@ module mcfi #(
   logic        beat_last;
 
   mcfi_stream_in u_stream (
-    .fab_clk        (fab_clk_tree),
-    .fab_proc_rst_n (fab_proc_rst_n),
-    .s_valid        (s_valid),
-    .s_ready        (s_ready),
-    .s_data         (s_data),
-    .s_last         (s_last),
-    .proc_clk       (proc_clk),
-    .proc_fab_rst_n (proc_fab_rst_n),
-    .beat_valid     (beat_valid),
-    .beat_ready     (beat_ready),
-    .beat_data      (beat_data),
-    .beat_last      (beat_last),
-    .test_mode      (scan_mode)
+    .fab_clk           (fab_clk_tree),
+    .fab_rst_n         (fab_only_rst_n),
+    .fab_proc_rst_n    (fab_proc_rst_n),
+    .fab_proc_in_reset (fab_proc_in_reset),
+    .s_valid           (s_valid),
+    .s_ready           (s_ready),
+    .s_data            (s_data),
+    .s_last            (s_last),
+    .proc_clk          (proc_clk),
+    .proc_fab_rst_n    (proc_fab_rst_n),
+    .proc_fab_in_reset (proc_fab_in_reset),
+    .beat_valid        (beat_valid),
+    .beat_ready        (beat_ready),
+    .beat_data         (beat_data),
+    .beat_last         (beat_last),
+    .test_mode         (scan_mode)
   );
 
   // parser
@@ -135,6 +140,7 @@ module mcfi #(
   logic [23:0] frame_threshold;
   logic        frame_abandon;
   logic        frame_event;
+  logic        frame_event_synced;
 
   mcfi_parser u_parser (
     .clk            (proc_clk),
@@ -344,6 +350,7 @@ module mcfi #(
     .fab_rst_n         (fab_only_rst_n),
     .fab_proc_rst_n    (fab_proc_rst_n),
     .fab_proc_in_reset (fab_proc_in_reset),
+    .proc_fab_in_reset (proc_fab_in_reset),
     .test_mode         (scan_mode),
     .ar_valid          (ar_valid),
     .ar_ready          (ar_ready),
@@ -412,6 +419,7 @@ module mcfi #(
   logic         proc_word_valid;
   logic         proc_word_ready;
   logic [147:0] proc_word;
+  logic         pix_fifo_valid;
   logic         pix_word_valid;
   logic         pix_word_ready;
   logic [147:0] pix_word;
@@ -442,11 +450,15 @@ module mcfi #(
     .wr_data   (proc_word),
     .rd_clk    (pix_clk),
     .rd_rst_n  (pix_proc_rst_n),
-    .rd_valid  (pix_word_valid),
-    .rd_ready  (pix_word_ready),
+    .rd_valid  (pix_fifo_valid),
+    .rd_ready  (pix_word_ready & ~pix_proc_in_reset),
     .rd_data   (pix_word),
     .test_mode (scan_mode)
   );
+
+  // Hold the video output while proc_clk is in reset, because the cleared write
+  // pointer can reach pix_clk as a mixture before the FIFO's own reset.
+  assign pix_word_valid = pix_fifo_valid & ~pix_proc_in_reset;
 
   // video output
   logic pix_frame_event;
@@ -476,15 +488,18 @@ module mcfi #(
     .raster_waiting (raster_waiting)
   );
 
-  // both ends reset by either domain, so a lone reset makes no false event
+  // Both ends are reset by either domain. A pix reset clears the source toggle
+  // before the proc end's reset, so the event is held while pix_clk is in reset.
   mcfi_pulse_sync u_frame_event_sync (
     .src_clk   (pix_clk),
     .src_rst_n (pix_proc_rst_n),
     .src_pulse (pix_frame_event),
     .dst_clk   (proc_clk),
     .dst_rst_n (proc_pix_rst_n),
-    .dst_pulse (frame_event)
+    .dst_pulse (frame_event_synced)
   );
+
+  assign frame_event = frame_event_synced & ~proc_pix_in_reset;
 
   // scan outputs, chains stitched in the flow
   mcfi_scan_out u_scan_out (

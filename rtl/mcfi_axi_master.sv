@@ -7,6 +7,7 @@ module mcfi_axi_master (
   input  logic         fab_rst_n,
   input  logic         fab_proc_rst_n,
   input  logic         fab_proc_in_reset,
+  input  logic         proc_fab_in_reset,
   input  logic         test_mode,
   input  logic         ar_valid,
   output logic         ar_ready,
@@ -59,6 +60,7 @@ module mcfi_axi_master (
   logic         pin_valid_next;
   logic         hold_valid_next;
   logic         beat_ready;
+  logic         fifo_r_valid;
 
   logic [1:0]   outstanding [16];
   logic [1:0]   stale [16];
@@ -85,7 +87,9 @@ module mcfi_axi_master (
   // After a proc reset a read waits while its ID has reads in flight, so outstanding IDs stay distinct.
   assign request_room = outstanding[request[30:27]] == 2'd0 && !(m_axi_arvalid && m_axi_arid == request[30:27]);
   assign address_free = ~m_axi_arvalid | m_axi_arready;
-  assign request_take = address_free & request_room;
+  // Stop loads while the proc side is in reset, because its cleared write pointer
+  // can reach this side as a mixture before the FIFO's own reset.
+  assign request_take = address_free & request_room & ~fab_proc_in_reset;
   assign address_fire = m_axi_arvalid & m_axi_arready;
 
   // A proc reset never clears this register, so a request held here is still completed.
@@ -95,7 +99,7 @@ module mcfi_axi_master (
       address_stale <= 1'b0;
     end else begin
       if (address_free) begin
-        m_axi_arvalid <= request_valid & request_room;
+        m_axi_arvalid <= request_valid & request_room & ~fab_proc_in_reset;
       end
       if (request_valid && request_take) begin
         address_stale <= 1'b0;
@@ -212,10 +216,13 @@ module mcfi_axi_master (
     .wr_data   (head_beat),
     .rd_clk    (proc_clk),
     .rd_rst_n  (proc_rst_n),
-    .rd_valid  (r_valid),
-    .rd_ready  (r_ready),
+    .rd_valid  (fifo_r_valid),
+    .rd_ready  (r_ready & ~proc_fab_in_reset),
     .rd_data   ({r_id, r_last, r_data}),
     .test_mode (test_mode)
   );
+
+  // hold the fill writer while fab_clk is in reset
+  assign r_valid = fifo_r_valid & ~proc_fab_in_reset;
 
 endmodule

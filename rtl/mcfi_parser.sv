@@ -161,7 +161,7 @@ module mcfi_parser (
   // advance the packet state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= DROP;
+      state <= HEADER;
       vectors_on <= 1'b0;
       cfg_write <= 1'b0;
       stat_valid <= 1'b0;

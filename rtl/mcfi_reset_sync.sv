@@ -3,6 +3,7 @@
 module mcfi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic hold_n,
   input  logic test_mode,
   output logic rst_n_out
 );
@@ -10,13 +11,13 @@ module mcfi_reset_sync (
   logic stage_1;
   logic stage_2;
 
-  // assert at once, release after two edges
+  // assert at once on rst_n_in, two edges after hold_n falls, release after two edges
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage_1 <= 1'b0;
       stage_2 <= 1'b0;
     end else begin
-      stage_1 <= 1'b1;
+      stage_1 <= hold_n;
       stage_2 <= stage_1;
     end
   end

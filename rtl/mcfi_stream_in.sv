@@ -2,13 +2,16 @@
 
 module mcfi_stream_in (
   input  logic        fab_clk,
+  input  logic        fab_rst_n,
   input  logic        fab_proc_rst_n,
+  input  logic        fab_proc_in_reset,
   input  logic        s_valid,
   output logic        s_ready,
   input  logic [63:0] s_data,
   input  logic        s_last,
   input  logic        proc_clk,
   input  logic        proc_fab_rst_n,
+  input  logic        proc_fab_in_reset,
   output logic        beat_valid,
   input  logic        beat_ready,
   output logic [63:0] beat_data,
@@ -30,6 +33,10 @@ module mcfi_stream_in (
   logic        fifo_valid;
   logic        fifo_ready;
   logic [64:0] fifo_data;
+  logic        fifo_out_valid;
+  logic        packet_open;
+  logic        packet_open_next;
+  logic        discard;
 
   // capture at the pins
   assign accept = s_valid & s_ready;
@@ -62,6 +69,24 @@ module mcfi_stream_in (
     skid_last <= pin_last;
   end
 
+  // Follow packet boundaries at the pins on fab_rst_n alone. After a proc reset the
+  // rest of a packet that the pins had started is discarded, so the FIFO restarts at a header.
+  assign packet_open_next = accept ? ~s_last : packet_open;
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      packet_open <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      packet_open <= packet_open_next;
+      if (fab_proc_in_reset) begin
+        discard <= packet_open_next;
+      end else if (accept && s_last) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
   // track both stages
   always_comb begin
     if (skid_valid) begin
@@ -78,10 +103,10 @@ module mcfi_stream_in (
       s_ready <= 1'b0;
     end else begin
       if (s_ready) begin
-        pin_valid <= s_valid;
+        pin_valid <= s_valid & ~discard;
       end
       skid_valid <= skid_valid_next;
-      s_ready <= ~skid_valid_next;
+      s_ready <= ~skid_valid_next & ~fab_proc_in_reset;
     end
   end
 
@@ -100,10 +125,14 @@ module mcfi_stream_in (
     .wr_data   (fifo_data),
     .rd_clk    (proc_clk),
     .rd_rst_n  (proc_fab_rst_n),
-    .rd_valid  (beat_valid),
-    .rd_ready  (beat_ready),
+    .rd_valid  (fifo_out_valid),
+    .rd_ready  (beat_ready & ~proc_fab_in_reset),
     .rd_data   ({beat_last, beat_data}),
     .test_mode (test_mode)
   );
+
+  // Hold the parser while fab_clk is in reset, because the write pointer has
+  // been cleared and its synchronized copy can be a mixture for a cycle.
+  assign beat_valid = fifo_out_valid & ~proc_fab_in_reset;
 
 endmodule

@@ -47,7 +47,7 @@ reason = "scan_mode bypasses every reset synchronizer and the tester drives the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["proc_rst_n", "pix_rst_n", "fab_rst_n"]
-to = ["u_clocks.u_proc_status*", "u_clocks.u_fab_status*"]
+to = ["u_clocks.u_proc_status*", "u_clocks.u_fab_status*", "u_clocks.u_pix_status*"]
 reason = "another domain's reset is read as a level through a two-stage synchronizer"
 
 # Clock mux flip-flops, reset only while all three resets are asserted

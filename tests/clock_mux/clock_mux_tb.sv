@@ -95,7 +95,7 @@ module clock_mux_tb;
 `else
   wire unused_fab_clk;
   wire [6:0] unused_resets;
-  wire [2:0] unused_status;
+  wire [3:0] unused_status;
 
   mcfi_clocks dut (
     .proc_clk_120      (proc_clk_120),
@@ -121,7 +121,8 @@ module clock_mux_tb;
     .pix_proc_rst_n    (unused_resets[6]),
     .proc_fab_in_reset (unused_status[0]),
     .proc_pix_in_reset (unused_status[1]),
-    .fab_proc_in_reset (unused_status[2])
+    .fab_proc_in_reset (unused_status[2]),
+    .pix_proc_in_reset (unused_status[3])
   );
 
   // The bad input: enables that change on the rising edge, straight from the synchronizers
