@@ -127,9 +127,41 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - Macros paired pin edge to pin edge across 80 um channels, halo of
        10 um on pin edges, capture registers in the channel.
      - ``make check-floorplan``; placed read-path report in ``runs/``
+   * - DR-15
+     - A proc reset asserted just before a fab_clk edge cleared the fab
+       side of the AR, stream and R FIFOs between edges, while the AR
+       register, ``m_axi_rready`` and the beat counts (on fab_rst_n) loaded
+       from them at that edge. They could capture a mixture of two
+       requests or count a beat that was not taken, and ``s_ready`` fell
+       between edges. A cleared Gray pointer could also reach the other
+       side as a mixture.
+     - serious
+     - Another domain's reset asserts a shared reset only at an edge, two
+       cycles after its status synchronizer. Ports and FIFO outputs that
+       face it are held on the status first. The same holds for fab and
+       pix resets in proc and for proc resets in pix.
+     - ``+test=reset_edges`` (proc resets 0.1 to 0.9 ns before an edge
+       with a read address or beat) and the port-edge check in every run,
+       which failed on the earlier RTL in three runs; ``make
+       reset-domains``, which listed 39 fab flip-flops before the fix.
+       Neither shows a capture inside a cycle, and the Gray pointer hold
+       rests on a reset arrival order that is not timed.
+   * - DR-16
+     - After every reset the parser dropped the first packet, so a stream
+       that started with configuration lost its first register write, and
+       a start-of-frame as the first packet lost its frame.
+     - serious
+     - The stream input keeps the packet position at its pins on
+       fab_rst_n and discards only the rest of a packet that a proc reset
+       cut. The parser starts at a header. Configuration and statistics
+       are taken while vectors wait for start-of-frame, also after a
+       malformed packet, which was already the case.
+     - ``+test=packet_resume``, which failed at power-up on the earlier
+       RTL (frame 0 read address 0)
 
 Of these, the bench runs, the mutants check, the clock mux switch
-simulation and the floorplan check run in CI and pass (``runs/runs.rst``,
+simulation, the reset domain check and the floorplan check run in CI and
+pass (``runs/runs.rst``,
 B4, M2 and P5). The read-path slack of DR-14 is in ``runs/p5_placement.rst``
 (0.85 ns at the cache, at placement). The skew measurement over all
 sinks of DR-11 has run on the first clock tree (``make check-clocks``,

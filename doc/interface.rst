@@ -140,9 +140,19 @@ parser then drops beats up to and including the next beat with ``s_last``
 set, and then drops vector packets until a start-of-frame packet.
 Configuration and statistics packets are taken in that state, so a frame's
 configuration can be sent ahead of its start-of-frame packet. The parser
-starts in the same dropping state after a reset of proc_clk or fab_clk,
-and enters the vector-dropping state when a frame is abandoned. Vector
-packets beyond the ``B * H`` of a frame are dropped.
+also drops vector packets until a start-of-frame packet after every reset
+and when a frame is abandoned. Vector packets beyond the ``B * H`` of a
+frame are dropped.
+
+After a reset the first beat accepted at ``s_data`` is taken as a header,
+so firmware can send configuration and then start-of-frame as the first
+packets. The stream input follows packet boundaries at its pins on
+fab_rst_n alone. A reset of proc_clk alone can therefore cut a packet only
+at the pins: the beats of that packet accepted after the reset, up to and
+including its ``s_last`` beat, are discarded, and the next packet is
+taken. Packets that were inside the block when the reset was asserted are
+lost. After a fab_clk reset the stream source starts on a packet boundary,
+because it shares fab_rst_n.
 
 A start-of-frame packet is held by the parser until a frame start event
 (see Pixel output) has occurred since the last frame started, or since
@@ -266,8 +276,17 @@ Resets
 ------
 
 proc_rst_n, pix_rst_n and fab_rst_n are active low. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. The minimum asserted length of each is 150 ns, which is eight
+asynchronously in its own domain and released through a two-stage
+synchronizer there. In another domain a reset is first seen through a
+two-stage status synchronizer and then asserts that domain's shared reset
+two edges later, at an edge of that domain's clock, and releases it the
+same way. While the status shows the other domain in reset, the ports and
+FIFO outputs that face it are held at clock edges: ``s_ready`` falls, the
+AR register takes no new request (one that waits for ``arready`` is
+kept), and the parser, the fill writer and the video output take nothing
+from their FIFOs. A reset therefore reaches another domain four of its
+cycles after the assertion and leaves it four cycles after the release.
+The minimum asserted length of each reset is 150 ns, which is eight
 cycles of the slowest clock (pix_clk_100) and covers the synchronizers of
 every domain that must see it.
 
@@ -280,10 +299,11 @@ every domain that must see it.
    * - proc_rst_n
      - clears the parser, cadence detector, scheduler, fetch engine, cache
        tags, datapath, strip writer and reader
-     - fab: the stream FIFO and AR FIFO are cleared, ``s_ready`` is 0, and
-       the R beats of reads issued before the release are discarded; the
-       AR register and the outstanding beat counts are kept. pix: the
-       pixel FIFO is cleared and the frame parity is reset
+     - fab: ``s_ready`` falls at an edge, the stream FIFO and AR FIFO are
+       cleared, and the R beats of reads issued before the release are
+       discarded. The AR register, the outstanding beat counts and the
+       stream packet position are kept. pix: the pixel FIFO is cleared and
+       the frame parity is reset
    * - fab_rst_n
      - clears the stream input, AXI master and the fab side of their FIFOs;
        ``s_ready``, ``m_axi_arvalid`` and ``m_axi_rready`` are 0

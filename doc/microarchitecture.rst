@@ -40,7 +40,8 @@ Units
    * - ``u_stream``
      - ``mcfi_stream_in``
      - fab, proc
-     - stream port registers, stream FIFO (8 x 65)
+     - stream port registers, packet position at the pins, stream FIFO
+       (8 x 65)
    * - ``u_parser``
      - ``mcfi_parser``
      - proc
@@ -115,9 +116,10 @@ Every SRAM wrapper names its macro ``u_mem``.
 Resets
 ------
 
-``mcfi_clocks`` gives each domain these active-low resets, each asserted
-asynchronously by any reset that it names and released in two stages of
-its own clock:
+``mcfi_clocks`` gives each domain these active-low resets. Each is
+asserted asynchronously by its own domain's reset, and two edges after the
+status level of the other reset that it names, and it is released in two
+stages of its own clock:
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ its own clock:
    * - ``fab_rst_n``
      - fab
      - fab_rst_n
-     - stream port registers, AR register, outstanding beat counts
+     - stream packet position, AR register, outstanding beat counts
    * - ``fab_proc_rst_n``
      - fab
      - fab_rst_n, proc_rst_n
@@ -157,8 +159,14 @@ its own clock:
 
 It also gives status levels, each a two-stage synchronized copy of a
 raw reset: ``proc_fab_in_reset`` and ``proc_pix_in_reset`` (proc),
-``fab_proc_in_reset`` (fab). In ``scan_mode`` every reset output follows
-its raw inputs directly.
+``fab_proc_in_reset`` (fab) and ``pix_proc_in_reset`` (pix). A status
+level is 1 during its own domain's reset too, so that no shared reset is
+released before the status has seen the other reset. The status levels
+hold ``s_ready``, the AR register's load, the stream and R FIFO outputs in
+proc, the pixel FIFO output and the frame start event before the shared
+reset asserts, because a Gray pointer or toggle that the other domain
+clears at once can arrive as a mixture. In ``scan_mode`` every reset
+output follows its own domain's raw reset directly.
 
 Frame parameters
 ----------------
