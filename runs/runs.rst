@@ -131,6 +131,16 @@ floorplan removes.
      -
      -
      - ``b1_bench_bring_up.rst``
+   * - B5, M3
+     - 915d405
+     - bench, 12 runs; mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b5_reset_sequencing.rst``
    * - P6
      - 4a1b0ce (RTL of 3532f38)
      - detailed placement
