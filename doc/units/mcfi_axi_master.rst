@@ -88,7 +88,12 @@ Resets
 
 A proc reset alone leaves the AR register, the counts and the pin and hold
 registers running, so reads already accepted complete at the port and
-their beats are dropped. While ``fab_rst_n`` is asserted,
+their beats are dropped. ``fab_proc_rst_n`` asserts two fab_clk edges after
+``fab_proc_in_reset`` rises, and while that level is 1 the AR register
+takes no request from the FIFO, so it never loads from a FIFO word or
+valid bit that is being cleared. A request that waits for ``arready`` is
+kept. On the proc side, ``r_valid`` and the R FIFO read are held while
+``proc_fab_in_reset`` is 1. While ``fab_rst_n`` is asserted,
 ``m_axi_arvalid`` and ``m_axi_rready`` are 0. ``m_axi_rresp`` is not used.
 
 Clock gates

@@ -33,9 +33,10 @@ is therefore the first beat of the drop. A header with ``s_last`` and a
 type of 0x02 to 0x04 ends its own drop, so the next beat is read as a
 header.
 
-After reset the parser is in ``DROP`` with ``vectors_on`` clear. The first
-packet that arrives after a fab or proc reset is therefore always
-dropped, whole or not.
+After reset the parser is in ``HEADER`` with ``vectors_on`` clear, so the
+first packet after a reset is taken, and vectors wait for a start of
+frame. The stream input discards the rest of a packet that a proc reset
+cut at the pins, so the first beat that reaches the parser is a header.
 
 ``vectors_on`` is set when the scheduler takes a start of frame and
 cleared by ``frame_abandon`` or a malformed packet. Configuration and

@@ -21,8 +21,22 @@ Between the pins and the parser the unit holds at most 18 beats: the pin
 and skid registers and the 16 FIFO words. At two beats a vector, that is
 nine vector packets.
 
-The proc side is the FIFO's read port as it is. ``beat_data`` and
-``beat_last`` are the head word while ``beat_valid`` is 1.
+The proc side is the FIFO's read port. ``beat_data`` and ``beat_last``
+are the head word while ``beat_valid`` is 1. ``beat_valid`` and the read
+are held at 0 while ``proc_fab_in_reset`` is 1, because the FIFO's write
+pointer has then been cleared and its synchronized copy can be a mixture
+for a cycle.
+
+Packet position
+---------------
+
+``packet_open`` is 1 after a beat without ``s_last`` has been accepted at
+the pins and 0 after a beat with ``s_last``. It resets on ``fab_rst_n``
+alone, so it survives a proc reset. While ``fab_proc_in_reset`` is 1,
+``discard`` takes the value of ``packet_open`` after the cycle's beat. The
+beats accepted while ``discard`` is 1 never enter the pin register, and
+the beat with ``s_last`` clears it. The FIFO therefore restarts at a
+header after every reset, and the parser can start at one.
 
 Clock gates
 -----------
@@ -43,12 +57,13 @@ Clock gates
 Resets
 ------
 
-Every fab_clk control register resets on ``fab_proc_rst_n``, which is
-asserted by either fab_rst_n or proc_rst_n. ``s_ready`` is therefore 0
-while either domain is in reset, and a beat held in the pin or skid
-register is dropped with the FIFO. The parser drops to the next
-``s_last`` after any such reset, so no half packet reaches it as a
-header.
+The pin, skid and ``s_ready`` registers reset on ``fab_proc_rst_n``, and
+``packet_open`` and ``discard`` on ``fab_rst_n``. A proc reset asserts
+``fab_proc_rst_n`` only at a fab_clk edge two cycles after
+``fab_proc_in_reset`` rises, and ``s_ready`` already falls at the first
+edge after it, so the pins never see ``s_ready`` change between edges
+outside a fab reset. A beat held in the pin or skid register is dropped
+with the FIFO.
 
 Ports
 -----
@@ -61,11 +76,16 @@ Ports
      - Bits
      - Clock
      - Meaning
-   * - ``fab_clk``, ``fab_proc_rst_n``
+   * - ``fab_clk``, ``fab_rst_n``, ``fab_proc_rst_n``
      - in
-     - 1, 1
+     - 1, 1, 1
      - fab
-     - clock and reset of the pin side
+     - clock and resets of the pin side
+   * - ``fab_proc_in_reset``
+     - in
+     - 1
+     - fab
+     - proc reset seen in fab_clk
    * - ``s_valid``, ``s_ready``, ``s_data``, ``s_last``
      - in, out, in, in
      - 1, 1, 64, 1
@@ -76,6 +96,11 @@ Ports
      - 1, 1
      - proc
      - clock and reset of the parser side
+   * - ``proc_fab_in_reset``
+     - in
+     - 1
+     - proc
+     - fab reset seen in proc_clk
    * - ``beat_valid``, ``beat_ready``, ``beat_data``, ``beat_last``
      - out, in, out, out
      - 1, 1, 64, 1
