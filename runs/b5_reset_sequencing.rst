@@ -54,3 +54,15 @@ The check does not show a capture inside a cycle, which needs delays, and
 the Gray pointer hold rests on the raw reset reaching the status
 synchronizer no later than the cleared pointer reaches the pointer
 synchronizer, which no run checks.
+
+Further seeds were run outside sign-off on the final RTL. ``reset_edges``,
+``packet_resume``, ``resets``, ``reset_sweep``, ``malformed``, ``tall`` and
+``basic_120`` passed with seeds 31 to 36, and ``region_switch`` and
+``underflow`` with seeds 31 to 33. ``basic_100`` failed its scan pause with
+seeds 43, 51, 59 and 65 of 43 to 82 on the RTL both before and after this
+change. Before it, ``pix_de`` did not fall within 100 ns of ``scan_mode``
+falling. After it, a blank pair followed the pause and then reads outside
+the frame buffers. With seeds 31 and 40 only the new RTL failed. The
+stream now starts a few cycles later after power-up, so the pause lands
+13 ns later in the raster for the same seed. The cause of these failures
+was not found. The committed seed 4 passes.
