@@ -286,7 +286,7 @@ class Case:
         return 4 * self.fb_size
 
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
-              truncate_after=None, extra_vectors=0, extra_writes=(), before=()):
+              truncate_after=None, extra_vectors=0, extra_writes=(), before=(), vectors=None):
         stream = self.stream
         first = len(stream.beats)
         for kind in before:
@@ -300,8 +300,10 @@ class Case:
         sof = stream.start()
 
         time = len(self.frames) // 5
-        vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
-                   for number in range(self.blocks * self.strips)]
+        if vectors is None:
+            vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
+                       for number in range(self.blocks * self.strips)]
+        model.check(len(vectors) == self.blocks * self.strips, "%s: frame needs its vectors" % self.name)
         headers = []
         for number, vector in enumerate(vectors):
             if truncate_after is not None and number == truncate_after:
@@ -690,8 +692,25 @@ def case_underflow():
     return case
 
 
+def case_pins():
+    # Every second block's window sits 10 rows above its left neighbour's in one of the caches, so
+    # its top tile takes the entry of that neighbour's bottom tile while the neighbour is read.
+    raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
+                  V_ACTIVE=32, V_TOTAL=44, V_SYNC_START=35, V_SYNC_END=38)
+    case = small_case("pins", "Windows that take the entry of the bottom tile of the block being read, "
+                      "with reads answered at once.", 1011, blocks=6, strips=4, raster=raster)
+    case.statistics(80)
+    for number, phase in enumerate(model.PHASES[5]):
+        shift = -40 * 256 // (256 - phase) if phase < 128 else 40 * 256 // phase
+        vectors = [(case.random.between(-3, 3), shift if block % 2 else 0, case.random.between(0, 15))
+                   for block in range(case.blocks * case.strips)]
+        case.frame(gain=256, blend_mode=number % 2, fields=1, vectors=vectors)
+    case.settings.update(stream_gap=0, arready_low=0, read_idle=0, latency=0, jitter=0, watchdog=400)
+    return case
+
+
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
-         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall)
+         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_pins)
 
 
 def self_check():

@@ -137,7 +137,9 @@ module mcfi_fetch (
     .pin_row          (pin_row),
     .row_filled       (row_filled),
     .row_filled_frame (row_filled_frame),
-    .row_filled_entry (row_filled_entry)
+    .row_filled_entry (row_filled_entry),
+    .read_enable      (read_enable),
+    .read_addr        (read_addr)
   );
 
   mcfi_fetch_issue u_issue (

@@ -25,7 +25,9 @@ module mcfi_fetch_tags (
   input  logic [4:0][1:0][2:0] pin_row,
   input  logic                 row_filled,
   input  logic                 row_filled_frame,
-  input  logic [5:0]           row_filled_entry
+  input  logic [5:0]           row_filled_entry,
+  input  logic [1:0]           read_enable,
+  input  logic [35:0]          read_addr
 );
 
   logic [127:0] tag_valid;
@@ -205,6 +207,21 @@ module mcfi_fetch_tags (
       head_ready <= 1'b0;
     end else begin
       head_ready <= head_valid & ~issue_start & head_resident;
+    end
+  end
+
+  // Check that port B reads only resident entries
+  // The macro samples a read's address one cycle after it is made, which is
+  // also the first cycle after a block's last read has unpinned its tiles.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_read_check
+    logic [6:0] read_entry;
+
+    assign read_entry = {1'(macro / 2), read_addr[9 * macro + 3 +: 6]};
+
+    always_ff @(posedge clk) begin
+      if (rst_n && read_enable[macro / 2]) begin
+        assert (resident[read_entry]);
+      end
     end
   end
 
