@@ -109,7 +109,8 @@
       "+test=reset_sweep +seed=8",
       "+test=underflow +seed=9",
       "+test=tall +seed=10",
-      "+test=pins +seed=11"
+      "+test=pins +seed=11",
+      "+test=late_frame +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -313,7 +313,7 @@ class Case:
             stream.vector(*self.scene.vector(0, 0, time, self.random))
 
         self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
-                                headers=headers, static=static))
+                                headers=headers, static=static, late=False))
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
@@ -331,6 +331,12 @@ class Case:
 
     def region_after(self, frame, region):
         self.event(EVENT_REGION, self.frames[frame]["end"] - 1, region=region)
+
+    def stall(self, frame, line, lines, late=False):
+        """Stall AXI from the given line of the frame's display; a late frame must still be unfinished at its end."""
+        model.check(not late or line + lines < self.raster["V_ACTIVE"], "a late frame's stall ends before its last line")
+        self.frames[frame]["late"] = late
+        self.event(EVENT_STALL, frame, trigger=line, flags=lines | (int(late) << 16))
 
     def scan_pause(self, frame, length):
         """Raise scan_mode with scan_clk held low for length ns during the display of the given frame."""
@@ -514,7 +520,7 @@ def write_case(case):
         lines += ["%08x // frame %d first beat" % (record["first"], number),
                   "%08x // start-of-frame beat" % record["sof"],
                   "%08x // end beat" % record["end"],
-                  "%08x // flags: incomplete" % int(incomplete[number])]
+                  "%08x // flags: incomplete, late" % (int(incomplete[number]) | int(record["late"]) << 1)]
     write_words(os.path.join(directory, "frames.hex"), lines)
 
     lines = []
@@ -687,7 +693,7 @@ def case_underflow():
     case.statistics(80)
     for number in range(5):
         case.frame(gain=256, blend_mode=number % 2, fields=1)
-    case.event(EVENT_STALL, 2, flags=16)
+    case.stall(2, 1, 16)
     case.settings.update(watchdog=500)
     return case
 
@@ -709,8 +715,25 @@ def case_pins():
     return case
 
 
+def case_late_frame():
+    # The first stall leaves vectors in the stream at the frame start event, the second leaves
+    # only blocks inside the block.
+    raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
+                  V_ACTIVE=64, V_TOTAL=76, V_SYNC_START=67, V_SYNC_END=70)
+    case = small_case("late_frame", "AXI stalled until frames are late at the frame start event, each "
+                      "followed by exact frames.", 1012, blocks=6, strips=8, raster=raster)
+    case.statistics(80)
+    for number in range(8):
+        case.frame(gain=256, blend_mode=number % 2, fields=1)
+    case.stall(2, 1, 59, late=True)
+    case.stall(5, 33, 29, late=True)
+    case.settings.update(watchdog=800)
+    return case
+
+
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
-         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_pins)
+         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_pins,
+         case_late_frame)
 
 
 def self_check():

@@ -280,6 +280,7 @@ module mcfi_tb;
   bit blank_allowed = 1;
   bit excused [MAX_FRAMES];
   string excuse_reason [MAX_FRAMES];
+  bit late [MAX_FRAMES];
   int periods_judged = 0;
   int frames_matched = 0;
 
@@ -329,9 +330,11 @@ module mcfi_tb;
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
       excused[frame] = 0;
       excuse_reason[frame] = "";
+      late[frame] = 0;
     end
     for (int frame = 0; frame < frame_count; frame++) begin
       if (frame_table[4 * frame + 3][0]) excuse(frame, frame, "the stream cuts its vectors short");
+      late[frame] = frame_table[4 * frame + 3][1];
     end
 
     if (frame_count == 0 || frame_count > MAX_FRAMES || frame_pairs != h_active * v_active
@@ -634,6 +637,40 @@ module mcfi_tb;
     return 1;
   endfunction
 
+  // A late frame shows each element whole or blank, and the elements that it had not read by the frame start
+  // event, its last one among them, stay blank.
+  function automatic bit late_period_ok(input int frame);
+    int last = -1;
+    int blanks = 0;
+    int first = 0;
+    if (received_count != frame_pairs) begin
+      error($sformatf("late frame %0d cut short after %0d of %0d pairs", frame, received_count, frame_pairs));
+      return 0;
+    end
+    for (int index = 0; index < frame_pairs; index++) begin
+      if (expected[frame * frame_pairs + index] != BLANK_PAIR) last = index;
+    end
+    if (last >= 0 && received[last] != BLANK_PAIR) begin
+      error($sformatf("frame %0d shows its last pair, so its stall did not make it late", frame));
+      return 0;
+    end
+    for (int line = 0; line < frame_pairs / h_active; line++) begin
+      for (int element = 0; 4 * element + 3 < h_active; element++) begin
+        first = line * h_active + 4 * element;
+        blanks = 0;
+        for (int pair = first; pair < first + 4; pair++) begin
+          if (received[pair] == BLANK_PAIR && expected[frame * frame_pairs + pair] != BLANK_PAIR) blanks++;
+        end
+        if (blanks != 0 && blanks != 4) begin
+          error($sformatf("late frame %0d, line %0d element %0d: %0d of its four pairs blank", frame, line,
+                          element, blanks));
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void judge_period(input bit full);
     int found = -1;
     int blanks = 0;
@@ -651,6 +688,7 @@ module mcfi_tb;
       end
     end
     if (found >= 0) begin
+      if (late[found]) error($sformatf("frame %0d was shown whole, so its stall did not make it late", found));
       for (int frame = want; frame < found; frame++)
         $display("%s frame %0d not displayed, excused: %s", now(), frame, excuse_reason[frame]);
       $display("%s frame %0d matched, %0d pairs", now(), found, frame_pairs);
@@ -686,6 +724,7 @@ module mcfi_tb;
           return;
         end
       end
+      if (late[want] && !late_period_ok(want)) return;
       $display("%s period of %0d pairs, %0d blank, rest as frame %0d, excused: %s", now(), received_count,
                blanks, want, excuse_reason[want]);
       return;
@@ -1029,7 +1068,8 @@ module mcfi_tb;
 
   task automatic stall_event(input int number);
     int frame = event_word(number, 1);
-    int lines = event_word(number, 3);
+    int start = event_word(number, 2);
+    int lines = event_word(number, 3) & 16'hffff;
     int count = 0;
     real period = pix_sample_select ? PIX_100_PERIOD : PIX_120_PERIOD;
 
@@ -1038,9 +1078,10 @@ module mcfi_tb;
     do begin
       count = line_end_count;
       while (line_end_count == count) @(negedge pix_sample_clock);
-    end while (line_end_line != 1);
-    excuse(frame, frame, "AXI stalled for a strip during its display");
-    $display("%s event %0d: AXI stalled for %0d lines in frame %0d", now(), number, lines, frame);
+    end while (line_end_line != start);
+    excuse(frame, frame, late[frame] ? "AXI stalled until the frame start event came first"
+                                     : "AXI stalled for a strip during its display");
+    $display("%s event %0d: AXI stalled for %0d lines from line %0d of frame %0d", now(), number, lines, start, frame);
     axi_stall = 1;
     #(real'(lines * h_total) * period);
     axi_stall = 0;
