@@ -235,9 +235,13 @@ were settled by the Murphi models (:doc:`window_cache_models`).
 A block issues when every tile of both windows is resident. Issue reads
 the windows, 11 rows of three reads for each frame, both frames at once.
 A row read starts at the even column ``wx & ~1`` and returns pixels
-``4r`` to ``4r + 3`` of the row on read ``r``. When its last read is made
-the block unpins its tiles. A pinned tile is never replaced, and at most
-four checked blocks wait for issue.
+``4r`` to ``4r + 3`` of the row on read ``r``. The block keeps its pins
+while it is read and unpins its tiles at the end of the cycle in which
+its last read is made. The macros sample that read's address in the next
+cycle, which is the first in which the hit check can see the tiles
+unpinned, and an entry that the check allocates changes a cycle after
+that, so no read ever meets a new tile. A pinned tile is never replaced,
+and at most four checked blocks wait for issue.
 
 Each tile is requested as two AXI reads of two beats, one for each row,
 alternating between the previous and the next frame. Each read takes a
@@ -306,10 +310,21 @@ next line starts clean.
 
 The frame start event is the first cycle after the last active pair of
 line ``V_ACTIVE - 1``. It toggles the video output's frame parity and
-passes to proc_clk, where it toggles the reader's parity and restarts the
-reader at strip 0. A frame in progress at that event is abandoned. The
-next frame starts when a start-of-frame packet has been taken after the
-event. Strip 0 is then written while the raster is in vertical blanking.
+passes to proc_clk, where it toggles the reader's parity and stops the
+strip reader and writer. The next frame starts when a start-of-frame
+packet has been taken after the event, and restarts both at strip 0.
+Strip 0 is then written while the raster is in vertical blanking.
+
+A frame that is not finished at the frame start event, for example after
+a long AXI stall, is late. It is abandoned if the parser has not yet taken
+all its vectors. Otherwise its vectors still in the vector queue are
+dropped when the next frame starts, because they carry the earlier frame
+tag. In both cases its checked blocks still issue, and the strip writer
+drops all of its elements that come after the event, so none is written
+into the next frame. On the pixel bus a late frame shows each element
+either whole or as four blank pairs, and every element that was not read
+before the event stays blank, its last element among them. The frame
+after a late frame is shown exactly.
 
 Clocks
 ------

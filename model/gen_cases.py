@@ -429,6 +429,8 @@ def generate(case):
                         "frame %d vectors differ from the sent ones" % frame["index"])
         incomplete.append(not complete)
         expected.append(model.display_frame(memory, frame, record["vectors"], shuffle.next))
+        model.check(not record["late"] or not model.late_frame_may_show(expected[-1], expected[-1], raster),
+                    "%s: frame %d would not show that it is late" % (case.name, frame["index"]))
 
     # The testbench tells frames apart by their pixels only.
     for number in range(1, len(expected)):

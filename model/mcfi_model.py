@@ -556,6 +556,29 @@ def raster_pairs(picture, blocks, strips, raster):
     return pairs
 
 
+def late_frame_may_show(expected, shown, raster):
+    """Whether a frame still unfinished at the frame start event may show these pairs.
+
+    Every element of four pairs is shown whole or blank, and the elements that
+    were not read before the event stay blank, the frame's last element among them.
+    """
+    width = raster["H_ACTIVE"]
+    if len(shown) != len(expected):
+        return False
+    pictured = [index for index, pair in enumerate(expected) if pair != BLANK_PAIR]
+    if pictured and shown[pictured[-1]] != BLANK_PAIR:
+        return False
+    for line in range(len(expected) // width):
+        for element in range(width // 4):
+            group = range(line * width + 4 * element, line * width + 4 * element + 4)
+            blank = [shown[index] == BLANK_PAIR for index in group if expected[index] != BLANK_PAIR]
+            if any(blank) and not all(blank):
+                return False
+            if not any(blank) and any(shown[index] != expected[index] for index in group):
+                return False
+    return True
+
+
 def display_frame(memory, frame, vectors, random_source):
     """Render a frame, pass it through the strip buffer and give its displayed pairs."""
     picture = render_frame(memory, frame, vectors)

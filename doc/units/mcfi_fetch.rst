@@ -119,7 +119,11 @@ a pin counter, each entry ORs the window decode of the four queue slots
 and of the issuing block. This equals the specification's pin count being
 nonzero, because every block pins all twelve tiles of each window and a
 pinned entry never changes its tile. The issuing block stays pinned until
-its last read is made.
+the end of the cycle of its last read. The macros sample that read one
+cycle later, when the check first compares against the released pins, and
+an allocation takes effect one cycle after the compare. An assertion in
+``u_tags`` fails on any port B read of an entry that is not resident, in
+the cycle in which the macros sample it.
 
 In one cycle the check compares all 128 entries:
 
@@ -207,7 +211,9 @@ microarchitecture's window stream table:
 
 ``gain``, ``phase`` and ``blend_mode`` are taken from the frame parameters
 when the first beat of a block is delivered. They hold for the whole
-frame, and every block of a frame is read before its frame ends.
+frame. A block of a late frame that is read after the next frame has
+started takes that frame's values, which does no harm, because the strip
+writer drops its elements by their tag.
 
 A block of an abandoned frame is not dropped. It issues with its old tag,
 and its pins then clear as usual. This keeps every filling entry pinned
