@@ -127,10 +127,42 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - Macros paired pin edge to pin edge across 80 um channels, halo of
        10 um on pin edges, capture registers in the channel.
      - ``make check-floorplan``; placed read-path report in ``runs/``
+   * - DR-17
+     - A block unpins its tiles at issue, but its window read takes 33
+       cycles (330 ns at 100 MHz). The next block maps another tile to the
+       entry of its bottom tile, reallocates it at once, and with 200 ns of
+       latency and 60 ns of crossings the fill lands before the last two
+       rows are read.
+     - serious
+     - None needed. The design already keeps the issuing block pinned until
+       the end of the cycle of its last read. The macros sample that read
+       in the next cycle, and an entry allocated after the release changes
+       one cycle later still, so a fill can never reach a tile that is
+       being read.
+     - ``+test=pins`` with no added read latency and the port B residency
+       assertion, passing; Murphi ``tile_protocol`` with the read in steps
+       and ``fetch_pipeline`` with the macro sampling a cycle late, passing
+       (``unpin_at_issue`` and ``unpin_one_read_early`` show the faults)
+   * - DR-18
+     - AXI stalls for 120 us in mid-frame, so the frame is not finished when
+       active video ends. If the frame start flushed only the reader and the
+       pixel FIFO, the old frame's remaining blocks would be written as the
+       top of the next frame, and every later frame would be displaced.
+     - serious
+     - None needed. At the frame start event the strip writer stops and
+       then drops every element with the old frame tag, and the reader
+       restarts with the next frame. A frame whose vectors are still in the
+       stream is abandoned, and vectors still queued when the next frame
+       starts are dropped by their tag. The specification now states what
+       a late frame shows.
+     - ``+test=late_frame`` (one late frame abandoned, one drained with all
+       vectors taken, exact frames after each), passing
 
 Of these, the bench runs, the mutants check, the clock mux switch
 simulation and the floorplan check run in CI and pass (``runs/runs.rst``,
-B4, M2 and P5). The read-path slack of DR-14 is in ``runs/p5_placement.rst``
+B4, M2 and P5). DR-17 and DR-18 were found in a later reading of the plan. Both
+cases were already handled by the design, and the runs and model checks
+named above were written to show it. The read-path slack of DR-14 is in ``runs/p5_placement.rst``
 (0.85 ns at the cache, at placement). The skew measurement over all
 sinks of DR-11 has run on the first clock tree (``make check-clocks``,
 ``runs/ct1_clock_tree.rst``) and misses its limits, with the macro clock

@@ -56,7 +56,13 @@ entry that holds another tile, all or nothing. A filling entry requests
 each row as one AXI read of two beats on any free ID. The AR register
 passes requests to the interconnect, which returns the beats of any ID at
 any time, in order within an ID. Issue takes the oldest checked block once
-all its tiles are resident and unpins them.
+all its tiles are resident and passes it to the reader, which keeps its
+pins. The reader then reads one tile row a step, each row of the top tile
+and then each row of the next, and checks at every step that the entry is
+resident and holds the block's tile. It unpins the block's tiles with its
+last read, and only then can the next block issue. Every other rule can
+fire between two read steps, so a hit check, a fill or a frame start can
+fall anywhere inside a window read.
 
 The disruptions are modelled as rules that may fire at any time: a frame
 start (next film frame), a frame abandon, a proc reset and a fab reset. A
@@ -72,18 +78,19 @@ reads that were outstanding. A fab reset also clears the interconnect.
      - States
      - Time
    * - ``tile_protocol``
-     - 3 entries, 4 tile positions, 2-tile windows, 4 checked blocks,
-       2 rows of 2 beats, 2 IDs, frame starts only
-     - 1,029,376
-     - 51 s
+     - 3 entries, 4 tile positions, 2-tile windows read in 4 steps, 4
+       checked blocks and the reader, 2 rows of 2 beats, 2 IDs, frame
+       starts only
+     - 1,112,352
+     - 59 s
    * - ``tile_protocol_resets``
      - 2 entries, 3 tile positions, as above, one abandon or reset
-     - 2,255,742
-     - 87 s
+     - 2,286,510
+     - 89 s
    * - ``tile_protocol_buffer_tags``
      - as ``tile_protocol_resets``, with the other set of frame rules
-     - 2,265,558
-     - 92 s
+     - 2,291,910
+     - 87 s
 
 The times are from a run on two threads of the project's build machine.
 
@@ -99,6 +106,9 @@ The model leaves out:
   entry, a free entry.
 - The order of requests. Any pending row may be requested next, which
   covers the alternation between frames.
+- The 33 reads of a window. The reader takes one tile row a step, four
+  steps for the two tiles, so that the tile read last is the one at the
+  window's end, as in the design.
 - More than one disruption in a run, and disruptions with the 4-deep
   lookahead. The run with disruptions has fewer entries so that it stays
   under five minutes.
@@ -124,9 +134,16 @@ state and all tables update at the end of the cycle:
 - The R register holds one beat. The fill writer writes it as two words in
   two cycles and then frees the register. A row's last word frees its ID,
   and a tile's last word makes the entry resident.
+- A read's address is registered, and the macros sample it in the next
+  cycle. The read is checked in that cycle, so the last read of a block is
+  checked in the cycle after its unpin, against any allocation that the
+  hit check makes in that cycle.
 
 It also checks that port A and port B never address one entry in the same
-cycle.
+cycle. The model's hit check allocates in the cycle of its compare. The
+design registers the compare and changes the entries a cycle later, so an
+entry can change one cycle sooner after an unpin in the model than in the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +154,10 @@ cycle.
      - Time
    * - ``fetch_pipeline``
      - 3 entries, 4 tile positions, 2-tile windows, 2 checked blocks,
-       2 reads a block, 2 rows of 2 beats of 2 words, 2 IDs
-     - 363,728
-     - 51 s
+       2 reads a block sampled a cycle after they are made, 2 rows of 2
+       beats of 2 words, 2 IDs
+     - 368,932
+     - 55 s
 
 The model leaves out resets, abandons and frame starts, which the tile
 protocol model covers, and the second frame. It models two reads a block
@@ -177,6 +195,11 @@ and the models failed without them:
    (counterexample 7).
 #. A block leaves the checked queue when its first read is made, so pin
    counts reach five. Frame starts come only while no vector is held.
+#. A block keeps its pins until its last read is made. Unpinning at issue
+   lets the next block's hit check take an entry of the window while it is
+   read (counterexample 8), and unpinning with the read before the last
+   lets the macros sample the last read from an entry that the check has
+   just allocated (counterexample 9).
 
 Both sets of frame rules pass: invalidation at frame start with checked
 blocks issuing after an abandon (``tile_protocol_resets``), and frame buffer
@@ -248,12 +271,30 @@ fault in the RTL.
        assertion bound to the fetch engine must see no pinned entry while
        no block waits or is read.
    * - 7 ``early_resident``
-     - The last beat of a block's last missing tile is taken, the entry
-       becomes resident, and the block's first read comes in the next
-       cycle, while the beat's second word is being written (28 steps).
+     - The last beat of a block's last missing tile is taken, and the entry
+       becomes resident at once. The block's first read is made in the next
+       cycle, and the macros sample it while the beat's second word is being
+       written (28 steps).
      - Bind a checker to the cache ports that keeps a written flag for each
        word, cleared when its entry is allocated, and fails on a port B
        read of an unwritten word. Then use vectors that start windows at
        ``wx mod 16`` from 4 to 7 (the second half of beat 0), and delay the
        last beat of each block's top-left tile by 0 to 8 proc_clk cycles
        beyond the others.
+   * - 8 ``unpin_at_issue``
+     - A block fills its two tiles and issues, and unpins them at once. The
+       next block's window maps another tile to the entry of one of them, so
+       its hit check allocates that entry, and the first block's next read
+       finds it filling (22 steps).
+     - ``+test=pins``: every second block's window maps another tile to the
+       entry of its neighbour's bottom tile, and reads are answered with no
+       added latency, so a fill would land inside the neighbour's read.
+   * - 9 ``unpin_one_read_early``
+     - A block unpins its tiles with its first read. The next block's hit
+       check allocates one of its entries in the cycle of the last read,
+       and the macros sample that read in the next cycle from an entry that
+       is filling (31 steps).
+     - The port B residency assertion in ``mcfi_fetch_tags``, in every run.
+       A fill needs about nine cycles after its allocation, so the pixels
+       of ``+test=pins`` show an early unpin only from about three rows
+       before the last read.

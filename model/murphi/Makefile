@@ -12,7 +12,9 @@ COUNTEREXAMPLES = \
 	discard_without_ar_register \
 	discard_by_beat_count \
 	pin_unpin_lost \
-	early_resident
+	early_resident \
+	unpin_at_issue \
+	unpin_one_read_early
 
 # Model and constant settings of each run
 tile_protocol_model = tile_protocol
@@ -40,6 +42,10 @@ pin_unpin_lost_model = fetch_pipeline
 pin_unpin_lost_settings = MERGE_PIN_UNPIN=false
 early_resident_model = fetch_pipeline
 early_resident_settings = RESIDENT_AFTER_LAST_WORD=false
+unpin_at_issue_model = tile_protocol
+unpin_at_issue_settings = UNPIN_AT_ISSUE=true
+unpin_one_read_early_model = fetch_pipeline
+unpin_one_read_early_settings = UNPIN_ONE_READ_EARLY=true
 
 .PHONY: all counterexamples clean $(CHECKS) $(COUNTEREXAMPLES)
 

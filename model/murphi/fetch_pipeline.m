@@ -14,6 +14,7 @@ const
   -- Rule choices. The Makefile's counterexample runs flip them.
   MERGE_PIN_UNPIN: true;
   RESIDENT_AFTER_LAST_WORD: true;
+  UNPIN_ONE_READ_EARLY: false;
 
   FULL: ROWS*BEATS*WORDS;
   NO_VECTOR: POSITIONS-WINDOW+1;
@@ -66,6 +67,12 @@ type
     index: read_index_t;
   end;
 
+  -- A read made in one cycle, sampled by the macros in the next
+  port_b_t: record
+    valid: boolean;
+    window: window_t;
+  end;
+
 var
   cache: array [entry_t] of entry_rec_t;
   ids: array [id_t] of id_rec_t;
@@ -74,6 +81,7 @@ var
   checked_count: count_t;
   checked: array [slot_t] of window_t;
   sequencer: sequencer_t;
+  port_b: port_b_t;
   ar: read_t;
   bus: array [id_t] of read_t;
   r_register: read_t;
@@ -176,6 +184,8 @@ begin
   sequencer.valid := false;
   undefine sequencer.window;
   undefine sequencer.index;
+  port_b.valid := false;
+  undefine port_b.window;
   ar.valid := false;
   undefine ar.id;
   undefine ar.tile;
@@ -202,6 +212,7 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
     reading: boolean;
     starting: boolean;
     last_read: boolean;
+    unpin_now: boolean;
     read_window: window_t;
     read_index: read_index_t;
     writing: boolean;
@@ -235,6 +246,11 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
       endif;
     endif;
     last_read := reading & read_index = READS-1;
+    if UNPIN_ONE_READ_EARLY then
+      unpin_now := reading & read_index = READS-2;
+    else
+      unpin_now := last_read;
+    endif;
 
     writing := r_register.valid;
     if writing then
@@ -252,12 +268,12 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
         "fill word out of order";
     endif;
 
-    -- Check port B reads
-    if reading then
+    -- Check the port B read that the macros sample in this cycle
+    if port_b.valid then
       for c: column_t do
-        e := entry_of(read_window + c);
+        e := entry_of(port_b.window + c);
         assert cache[e].state = resident "block reads a tile that is not resident";
-        assert cache[e].tile = read_window + c "block reads another tile's data";
+        assert cache[e].tile = port_b.window + c "block reads another tile's data";
         assert words_written(e) = FULL "block reads a word that is not written";
         assert !(writing & fill_entry = e) "port A and port B on one entry in one cycle";
       end;
@@ -266,11 +282,7 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
     -- Fill writer: one word to each macro of the frame a cycle
     if writing then
       cache[fill_entry].words[fill_row] := cache[fill_entry].words[fill_row] + 1;
-      if RESIDENT_AFTER_LAST_WORD then
-        if words_written(fill_entry) = FULL then
-          cache[fill_entry].state := resident;
-        endif;
-      elsif words_written(fill_entry) = FULL - WORDS + 1 then
+      if RESIDENT_AFTER_LAST_WORD & words_written(fill_entry) = FULL then
         cache[fill_entry].state := resident;
       endif;
       if last_word then
@@ -295,6 +307,9 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
 
     -- Interconnect: return one beat, then accept the AR stage
     if response != NO_BEAT then
+      if !RESIDENT_AFTER_LAST_WORD & words_written(ids[response].entry) = FULL - WORDS then
+        cache[ids[response].entry].state := resident;
+      endif;
       r_register := bus[response];
       r_register.id := response;
       if bus[response].beat = BEATS-1 then
@@ -336,7 +351,7 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
     -- Pin counts: the hit check's pins and the last read's unpins
     for x: entry_t do
       pin := hit & in_window(held, x);
-      unpin := last_read & in_window(read_window, x);
+      unpin := unpin_now & in_window(read_window, x);
       delta := 0;
       if pin then
         delta := delta + 1;
@@ -363,7 +378,13 @@ ruleset vector: 0..NO_VECTOR; request: 0..NO_REQUEST; accept: boolean; response:
       end;
     endif;
 
-    -- Read sequencer and checked queue
+    -- Read address register, read sequencer and checked queue
+    port_b.valid := reading;
+    if reading then
+      port_b.window := read_window;
+    else
+      undefine port_b.window;
+    endif;
     if last_read then
       sequencer.valid := false;
       undefine sequencer.window;
@@ -407,6 +428,11 @@ end;
 
 -- Ownership and pins
 
+function sequencer_pinned(): boolean;
+begin
+  return sequencer.valid & !(UNPIN_ONE_READ_EARLY & sequencer.index = READS-1);
+end;
+
 function pins_expected(e: entry_t): pin_t;
 var
   n: pin_t;
@@ -419,7 +445,7 @@ begin
       endif;
     endif;
   end;
-  if sequencer.valid then
+  if sequencer_pinned() then
     if in_window(sequencer.window, e) then
       n := n + 1;
     endif;
@@ -444,11 +470,11 @@ end;
 
 invariant "a waiting or issuing block's tiles stay in their entries"
   (forall s: slot_t do s < checked_count -> block_held(checked[s]) endforall)
-  & (sequencer.valid -> block_held(sequencer.window));
+  & (sequencer_pinned() -> block_held(sequencer.window));
 
 -- Deadlock freedom
 
 liveness "the pipeline can always drain"
-  !held_valid & checked_count = 0 & !sequencer.valid & !ar.valid & !r_register.valid
+  !held_valid & checked_count = 0 & !sequencer.valid & !port_b.valid & !ar.valid & !r_register.valid
   & forall e: entry_t do cache[e].state != filling endforall
   & forall i: id_t do !bus[i].valid endforall;

@@ -20,6 +20,10 @@ const
   STALE_COUNT_PER_ID: true;
   STALE_COUNT_HOLDS_AR_REGISTER: true;
   ABANDON_KEEPS_REQUESTS: true;
+  UNPIN_AT_ISSUE: false;
+
+  -- A block reads each row of each tile of its window in turn, top first.
+  READS: WINDOW*ROWS;
 
 type
   frame_t: 0..FRAMES-1;
@@ -33,6 +37,8 @@ type
   id_t: scalarset(IDS);
   slot_t: 0..LOOKAHEAD-1;
   count_t: 0..LOOKAHEAD;
+  pin_t: 0..LOOKAHEAD+1;
+  read_index_t: 0..READS-1;
   bus_count_t: 0..BUS_DEPTH;
 
   tile_t: record
@@ -46,7 +52,7 @@ type
     state: entry_state_t;
     valid: boolean;
     tile: tile_t;
-    pins: count_t;
+    pins: pin_t;
     written: 0..ROWS*BEATS-1;
     pending: array [row_t] of boolean;
   end;
@@ -92,6 +98,9 @@ var
   held: block_t;
   checked_count: count_t;
   checked: array [slot_t] of block_t;
+  reading: boolean;
+  reader: block_t;
+  read_index: read_index_t;
   ar_register_valid: boolean;
   ar_register: read_t;
   bus: array [id_t] of bus_queue_t;
@@ -190,6 +199,9 @@ begin
   undefine held;
   checked_count := 0;
   undefine checked;
+  reading := false;
+  undefine reader;
+  undefine read_index;
 end;
 
 procedure clear_fetch();
@@ -387,23 +399,30 @@ ruleset i: id_t do
   end;
 end;
 
--- Issue: read the windows, then unpin
+-- Issue and window reads: a block holds its pins until its last read
 
-rule "issue"
-  checked_count > 0 & ready(checked[0])
-==>
+procedure unpin(b: block_t);
 var
   t: tile_t;
-  e: entry_t;
 begin
   for f: frame_t do
     for c: column_t do
-      t := tile_of(checked[0], f, c);
-      e := entry_of(t);
-      assert same_tile(cache[f][e].tile, t) "block reads another tile's data";
-      cache[f][e].pins := cache[f][e].pins - 1;
+      t := tile_of(b, f, c);
+      cache[f][entry_of(t)].pins := cache[f][entry_of(t)].pins - 1;
     end;
   end;
+end;
+
+rule "issue"
+  checked_count > 0 & !reading & ready(checked[0])
+==>
+begin
+  reader := checked[0];
+  reading := true;
+  read_index := 0;
+  if UNPIN_AT_ISSUE then
+    unpin(reader);
+  endif;
   for s: 0..LOOKAHEAD-2 do
     checked[s] := checked[s+1];
   end;
@@ -411,6 +430,31 @@ begin
   checked_count := checked_count - 1;
   if checked_count = 0 then
     undefine checked;
+  endif;
+end;
+
+rule "read"
+  reading
+==>
+var
+  t: tile_t;
+  e: entry_t;
+begin
+  for f: frame_t do
+    t := tile_of(reader, f, read_index / ROWS);
+    e := entry_of(t);
+    assert cache[f][e].state = resident "block reads a tile that is not resident";
+    assert same_tile(cache[f][e].tile, t) "block reads another tile's data";
+  end;
+  if read_index = READS-1 then
+    if !UNPIN_AT_ISSUE then
+      unpin(reader);
+    endif;
+    reading := false;
+    undefine reader;
+    undefine read_index;
+  else
+    read_index := read_index + 1;
   endif;
 end;
 
@@ -530,16 +574,24 @@ begin
   return true;
 end;
 
-invariant "a checked block's tiles stay in their entries"
-  forall s: slot_t do
-    s < checked_count -> block_held(checked[s])
-  endforall;
+invariant "a checked or reading block's tiles stay in their entries"
+  (forall s: slot_t do
+     s < checked_count -> block_held(checked[s])
+   endforall)
+  & (reading & !UNPIN_AT_ISSUE -> block_held(reader));
 
-function pins_expected(f: frame_t; e: entry_t): count_t;
+function pins_expected(f: frame_t; e: entry_t): pin_t;
 var
-  n: count_t;
+  n: pin_t;
 begin
   n := 0;
+  if reading & !UNPIN_AT_ISSUE then
+    for c: column_t do
+      if entry_of(tile_of(reader, f, c)) = e then
+        n := n + 1;
+      endif;
+    end;
+  endif;
   for s: slot_t do
     if s < checked_count then
       for c: column_t do
@@ -552,7 +604,7 @@ begin
   return n;
 end;
 
-invariant "pin count is the number of checked blocks that hold the tile"
+invariant "pin count is the number of checked and reading blocks that hold the tile"
   forall f: frame_t do
     forall e: entry_t do
       cache[f][e].pins = pins_expected(f, e)
@@ -562,6 +614,6 @@ invariant "pin count is the number of checked blocks that hold the tile"
 -- Deadlock freedom
 
 liveness "the fetch engine can always drain"
-  !held_valid & checked_count = 0 & !ar_register_valid
+  !held_valid & checked_count = 0 & !reading & !ar_register_valid
   & forall f: frame_t do forall e: entry_t do cache[f][e].state != filling endforall endforall
   & forall i: id_t do bus[i].count = 0 endforall;
