@@ -725,10 +725,10 @@ def case_late_frame():
     case = small_case("late_frame", "AXI stalled until frames are late at the frame start event, each "
                       "followed by exact frames.", 1012, blocks=6, strips=8, raster=raster)
     case.statistics(80)
-    for number in range(8):
+    for number in range(7):
         case.frame(gain=256, blend_mode=number % 2, fields=1)
-    case.stall(2, 1, 59, late=True)
-    case.stall(5, 33, 29, late=True)
+    case.stall(1, 1, 59, late=True)
+    case.stall(4, 33, 29, late=True)
     case.settings.update(watchdog=800)
     return case
 
