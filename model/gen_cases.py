@@ -702,7 +702,7 @@ def case_underflow():
 
 def case_pins():
     # Every second block's window sits 10 rows above its left neighbour's in one of the caches, so
-    # its top tile takes the entry of that neighbour's bottom tile while the neighbour is read.
+    # its top tiles map to the entries of that neighbour's bottom tiles while the neighbour is read.
     raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
                   V_ACTIVE=32, V_TOTAL=44, V_SYNC_START=35, V_SYNC_END=38)
     case = small_case("pins", "Windows that take the entry of the bottom tile of the block being read, "
@@ -718,8 +718,8 @@ def case_pins():
 
 
 def case_late_frame():
-    # The first stall leaves vectors in the stream at the frame start event, the second leaves
-    # only blocks inside the block.
+    # At the first late frame's end some of its vectors are still in the stream. At the second
+    # the parser has taken them all, and only queued vectors and checked blocks are left.
     raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
                   V_ACTIVE=64, V_TOTAL=76, V_SYNC_START=67, V_SYNC_END=70)
     case = small_case("late_frame", "AXI stalled until frames are late at the frame start event, each "

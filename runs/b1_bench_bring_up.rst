@@ -64,3 +64,17 @@ machine and 49 s on a loaded one. The mutants check passed in 200 s: 26 of
 30 caught over all modules (86.7%, bar 85%) and 20 of 20 in control logic.
 The four survivors left, and why no test from the pins reaches them, are
 listed in ``tests/README.rst``.
+
+B5 and M3 (commit 8ffed5f) added the runs ``pins`` and ``late_frame`` for
+design review findings DR-17 and DR-18, and an assertion on port B reads
+in the fetch engine. The design was not changed. All twelve runs pass with
+the assertion on, and they took 46 s in all on a loaded machine, of which
+the two new runs took 2.5 s and 4.8 s. The mutants check passed in 529 s
+with the same four survivors as M2: 26 of 30 caught over all modules
+(86.7%, bar 85%) and 20 of 20 in control logic.
+
+::
+
+    PASS  bench        20 of 20 items passed, 70 s
+            note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 529 s

@@ -151,3 +151,13 @@ floorplan removes.
      - not run
      -
      - ``ct1_clock_tree.rst``
+   * - B5, M3
+     - 8ffed5f
+     - bench, 12 runs; mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_bring_up.rst``
