@@ -110,7 +110,9 @@
       "+test=underflow +seed=9",
       "+test=tall +seed=10",
       "+test=reset_edges +seed=11",
-      "+test=packet_resume +seed=12"
+      "+test=packet_resume +seed=12",
+      "+test=pins +seed=11",
+      "+test=late_frame +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

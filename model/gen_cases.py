@@ -301,7 +301,7 @@ class Case:
 
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
               truncate_after=None, extra_vectors=0, extra_writes=(), before=(), configure=True, lead=(),
-              omit=(), inside=None, disguise=()):
+              omit=(), inside=None, disguise=(), vectors=None):
         """Add a frame's packets. inside is (vector, malformed kind, fields, writes) placed among its vectors."""
         stream = self.stream
         first = len(stream.beats)
@@ -320,8 +320,10 @@ class Case:
         sof = stream.start()
 
         time = len(self.frames) // 5
-        vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
-                   for number in range(self.blocks * self.strips)]
+        if vectors is None:
+            vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
+                       for number in range(self.blocks * self.strips)]
+        model.check(len(vectors) == self.blocks * self.strips, "%s: frame needs its vectors" % self.name)
         headers = []
         for number, vector in enumerate(vectors):
             if truncate_after is not None and number == truncate_after:
@@ -336,7 +338,7 @@ class Case:
             stream.vector(*self.scene.vector(0, 0, time, self.random))
 
         self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
-                                headers=headers, static=static, registers=registers))
+                                headers=headers, static=static, registers=registers, late=False))
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
@@ -363,6 +365,12 @@ class Case:
 
     def region_after(self, frame, region):
         self.event(EVENT_REGION, self.frames[frame]["end"] - 1, region=region)
+
+    def stall(self, frame, line, lines, late=False):
+        """Stall AXI from the given line of the frame's display; a late frame must still be unfinished at its end."""
+        model.check(not late or line + lines < self.raster["V_ACTIVE"], "a late frame's stall ends before its last line")
+        self.frames[frame]["late"] = late
+        self.event(EVENT_STALL, frame, trigger=line, flags=lines | (int(late) << 16))
 
     def scan_pause(self, frame, length):
         """Raise scan_mode with scan_clk held low for length ns during the display of the given frame."""
@@ -456,6 +464,8 @@ def generate(case):
                         "frame %d vectors differ from the sent ones" % frame["index"])
         incomplete.append(not complete)
         expected.append(model.display_frame(memory, frame, record["vectors"], shuffle.next))
+        model.check(not record["late"] or not model.late_frame_may_show(expected[-1], expected[-1], raster),
+                    "%s: frame %d would not show that it is late" % (case.name, frame["index"]))
 
     # The testbench tells frames apart by their pixels only.
     for number in range(1, len(expected)):
@@ -547,7 +557,7 @@ def write_case(case):
         lines += ["%08x // frame %d first beat" % (record["first"], number),
                   "%08x // start-of-frame beat" % record["sof"],
                   "%08x // end beat" % record["end"],
-                  "%08x // flags: incomplete" % int(incomplete[number])]
+                  "%08x // flags: incomplete, late" % (int(incomplete[number]) | int(record["late"]) << 1)]
     write_words(os.path.join(directory, "frames.hex"), lines)
 
     lines = []
@@ -763,14 +773,47 @@ def case_underflow():
     case.statistics(80)
     for number in range(5):
         case.frame(gain=256, blend_mode=number % 2, fields=1)
-    case.event(EVENT_STALL, 2, flags=16)
+    case.stall(2, 1, 16)
     case.settings.update(watchdog=500)
+    return case
+
+
+def case_pins():
+    # Every second block's window sits 10 rows above its left neighbour's in one of the caches, so
+    # its top tiles map to the entries of that neighbour's bottom tiles while the neighbour is read.
+    raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
+                  V_ACTIVE=32, V_TOTAL=44, V_SYNC_START=35, V_SYNC_END=38)
+    case = small_case("pins", "Windows that take the entry of the bottom tile of the block being read, "
+                      "with reads answered at once.", 1011, blocks=6, strips=4, raster=raster)
+    case.statistics(80)
+    for number, phase in enumerate(model.PHASES[5]):
+        shift = -40 * 256 // (256 - phase) if phase < 128 else 40 * 256 // phase
+        vectors = [(case.random.between(-3, 3), shift if block % 2 else 0, case.random.between(0, 15))
+                   for block in range(case.blocks * case.strips)]
+        case.frame(gain=256, blend_mode=number % 2, fields=1, vectors=vectors)
+    case.settings.update(stream_gap=0, arready_low=0, read_idle=0, latency=0, jitter=0, watchdog=400)
+    return case
+
+
+def case_late_frame():
+    # At the first late frame's end some of its vectors are still in the stream. At the second
+    # the parser has taken them all, and only queued vectors and checked blocks are left.
+    raster = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
+                  V_ACTIVE=64, V_TOTAL=76, V_SYNC_START=67, V_SYNC_END=70)
+    case = small_case("late_frame", "AXI stalled until frames are late at the frame start event, each "
+                      "followed by exact frames.", 1012, blocks=6, strips=8, raster=raster)
+    case.statistics(80)
+    for number in range(7):
+        case.frame(gain=256, blend_mode=number % 2, fields=1)
+    case.stall(1, 1, 59, late=True)
+    case.stall(4, 33, 29, late=True)
+    case.settings.update(watchdog=800)
     return case
 
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
-         case_packet_resume)
+         case_packet_resume, case_pins, case_late_frame)
 
 
 def self_check():

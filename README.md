@@ -28,10 +28,10 @@ setup uncertainty, from the run named in the table. Runs are listed in
 | Cells, synthesized netlist | about 32,000 planned, ceiling 64,000 | 60,342 logic cells and 14,856 flip-flops, plus 65,559 ABC buffers that the floorplan removes | P5, 3532f38 |
 | proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.08 ns, TNS 0 | P6, 4a1b0ce |
 | Outline | 1.6:1, 52% starting utilization | die 2887.2 x 1814.4 um, core 2867.0 x 1791.7 um, 52.0% | P5, 3532f38 |
-| Bench runs | all pass, under 40 s | 12 of 12 pass, 42 to 48 s on a loaded machine (the ten earlier runs took 49 s there) | B5, 915d405 |
+| Bench runs | all pass, under 40 s | 12 of 12 pass, 46 s in all on a loaded machine (the longest run 8.8 s) | B5, 8ffed5f |
 | Coverage, lines and branches | 90% | passed (not yet part of CI) | C1, 3532f38 |
 | Global route overflow after placement | 0 before detailed routing | 0 | P6, 4a1b0ce |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M3, 915d405 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M3, 8ffed5f |
 | Insertion delay, proc / pix / fab, slow corner | 3.0 / 2.7 / 2.7 ns | 4.28 / 2.48 / 2.67 ns | CT1, 67a86f8 |
 | Skew, proc / pix / fab, slow corner | 0.6 / 0.5 / 0.5 ns | 1.77 / 0.84 / 1.01 ns | CT1, 67a86f8 |
 | Setup and hold after the tree, slow / fast | no violation | +0.245 / +0.046 ns | CT1, 67a86f8 |
@@ -50,7 +50,10 @@ through all eight chains.
 Open: a clock tree within its insertion and skew limits (the first one,
 run CT1, misses five of six entries), routing, GDS and a whole sign-off run in every
 mode, the insertion delay and skew measurement, coverage in CI (it passes,
-run C1) and RTL freeze. The design is not signed off. No whole sign-off
+run C1) and RTL freeze. The twelve bench runs took 46 s together on a
+loaded machine, more than the 40 s that keeps the gate-level simulation and
+the mutants check short, although each run is far below it. The design is
+not signed off. No whole sign-off
 run has been made yet, so `signoff/pending` does not list its misses yet.
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's ceiling; two thirds of the area is flip-flops
