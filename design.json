@@ -108,7 +108,8 @@
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=underflow +seed=9",
-      "+test=tall +seed=10"
+      "+test=tall +seed=10",
+      "+test=scattered +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -286,7 +286,7 @@ class Case:
         return 4 * self.fb_size
 
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
-              truncate_after=None, extra_vectors=0, extra_writes=(), before=()):
+              truncate_after=None, extra_vectors=0, extra_writes=(), before=(), scattered=False):
         stream = self.stream
         first = len(stream.beats)
         for kind in before:
@@ -300,8 +300,11 @@ class Case:
         sof = stream.start()
 
         time = len(self.frames) // 5
-        vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
-                   for number in range(self.blocks * self.strips)]
+        if scattered:
+            vectors = self.scattered_vectors()
+        else:
+            vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
+                       for number in range(self.blocks * self.strips)]
         headers = []
         for number, vector in enumerate(vectors):
             if truncate_after is not None and number == truncate_after:
@@ -312,6 +315,21 @@ class Case:
 
         self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
                                 headers=headers, static=static))
+
+    def scattered_vectors(self):
+        """Vectors of noisy content: each differs from its left and upper neighbours by 128 pixels or more."""
+        vectors = []
+        for number in range(self.blocks * self.strips):
+            neighbours = [vectors[number - 1]] if number % self.blocks else []
+            if number >= self.blocks:
+                neighbours.append(vectors[number - self.blocks])
+            while True:
+                mvx = self.random.between(-2048, 2047)
+                mvy = self.random.between(-2048, 2047)
+                if all(max(abs(mvx - x), abs(mvy - y)) >= 512 for x, y, _ in neighbours):
+                    break
+            vectors.append((mvx, mvy, self.random.between(0, 15)))
+        return vectors
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
@@ -680,6 +698,19 @@ def case_tall():
     return case
 
 
+def case_scattered():
+    # The production line and vertical blanking, so that each strip after the first has its eight line times.
+    raster = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
+                  V_ACTIVE=32, V_TOTAL=54, V_SYNC_START=36, V_SYNC_END=40)
+    case = Case("scattered", "Full-width frames of scattered vectors at 120 Hz, every block far from its neighbours.",
+                1011, 171, 4, raster, fb_base=0x30000000)
+    case.statistics(90)
+    case.frame(gain=256, blend_mode=0, scattered=True)
+    case.frame(gain=256, blend_mode=1, scattered=True, fb_base=case.fb_base + 2 * case.fb_size)
+    case.settings.update(stream_gap=0, arready_low=10, read_idle=5, jitter=20, watchdog=2400)
+    return case
+
+
 def case_underflow():
     case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
     case.statistics(80)
@@ -691,7 +722,7 @@ def case_underflow():
 
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
-         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall)
+         case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_scattered)
 
 
 def self_check():

@@ -247,6 +247,7 @@ module mcfi_tb;
   // Failure and finish
 
   int error_count = 0;
+  int underflow_pairs = 0;
   bit finished = 0;
 
   function automatic string now();
@@ -256,6 +257,7 @@ module mcfi_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1;
+    $display("%s underflow: %0d blank pairs in active video in all", now(), underflow_pairs);
     if (error_count == 0) begin
       $display("%s all checks passed", now());
       $display("BENCH PASS");
@@ -637,9 +639,21 @@ module mcfi_tb;
   function automatic void judge_period(input bit full);
     int found = -1;
     int blanks = 0;
+    int missing = 0;
     int last = 0;
     periods_judged++;
     if (received_count == 0 || want >= frame_count) return;
+
+    // Count underflow: blank pairs where the frame due has pixels
+    for (int index = 0; index < received_count; index++) begin
+      if (received[index] == BLANK_PAIR) blanks++;
+      if (received[index] == BLANK_PAIR && expected[want * frame_pairs + index] != BLANK_PAIR) missing++;
+    end
+    if (missing > 0 && !(blank_allowed && blanks == received_count)) begin
+      underflow_pairs += missing;
+      $display("%s underflow: %0d blank pairs in active video where frame %0d has pixels", now(), missing, want);
+    end
+    blanks = 0;
 
     if (full) begin
       for (int frame = want; frame < frame_count; frame++) begin
