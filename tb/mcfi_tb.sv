@@ -5,10 +5,10 @@ module mcfi_tb;
 
   localparam int STREAM_BEATS = 8192;
   localparam int MEMORY_WORDS = 32768;
-  localparam int EXPECTED_WORDS = 65536;
+  localparam int EXPECTED_WORDS = 131072;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_EVENTS = 32;
-  localparam int PERIOD_PAIRS = 32768;
+  localparam int PERIOD_PAIRS = 65536;
   localparam int READ_SLOTS = 64;
   localparam logic [31:0] BLANK_PAIR = 32'h80108010;
   localparam logic [127:0] POISON = {4{32'hDEADBEEF}};
