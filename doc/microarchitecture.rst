@@ -60,8 +60,8 @@ Units
    * - ``u_fetch``
      - ``mcfi_fetch``
      - proc
-     - vector queue, scaling, hit check, tile tags, fill requests, ID table,
-       fill writes, window read sequencer
+     - vector queue, scaling, fill budget, hit check, tile tags, fill
+       requests, ID table, fill writes, window read sequencer
    * - ``u_axi``
      - ``mcfi_axi_master``
      - fab, proc

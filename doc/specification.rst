@@ -113,7 +113,9 @@ pixels. Its top-left pixel is
 - ``wy = clamp(8 * by + (offy >> 2) - 1, 0, 8H - 11)``.
 
 Clamping moves the whole window and keeps the fraction, so that no pixel
-outside the frame is read. Window pixel ``(i, j)`` (column ``i``, row
+outside the frame is read. A block whose windows could overrun its strip's fill
+budget is fetched with the offsets of the vector (0, 0) (see Fill
+budget). Window pixel ``(i, j)`` (column ``i``, row
 ``j``, both 0 to 10) is frame pixel ``(wx + i, wy + j)``.
 
 Interpolation
@@ -247,6 +249,65 @@ entry becomes resident when its four beats are written. Beats of different
 IDs can interleave in any order. The read response is not checked, and
 each beat is written as received.
 
+Fill budget
+-----------
+
+Neighbouring blocks with similar vectors share most of their tiles, so a
+strip of smooth motion allocates about six tiles a block. In noisy content
+nearly every window misses, and a block can allocate 24 tiles. The fill
+writes (see Derived rates and sizes) then need about three strip times for
+one strip, and the strip buffer underflows. The hit check therefore holds
+every strip to a fixed budget of allocated tiles, counted over both
+frames.
+
+For the block in column ``bx`` of a strip, ``spent`` is the number of
+tiles allocated by the strip's earlier blocks, and ``F`` is the number of
+tiles that the block's own two windows cover (6 for a window of one tile
+column and 12 for two, as the hit check decodes them). The block is
+fetched with its own vector when
+
+``spent + F + 6 * (B - 1 - bx) <= 1120``
+
+and otherwise as if its vector were (0, 0). Both windows are then
+co-located (``wx = clamp(8 * bx - 1, 0, 8B - 11)``, ``wy`` alike, both
+fractions 0), and the block is interpolated and blended from them with its
+own ``vconf``, the frame's gain and its phase. The tiles that the chosen
+windows allocate, as the rules of the window cache decide, are added to
+``spent``, which restarts at 0 with every strip. The decision depends only
+on the frame's vectors and parameters, never on timing, so it is exact.
+
+The term ``6 * (B - 1 - bx)`` reserves for every later block of the strip
+its co-located cost, because co-located blocks allocate one new tile
+column of each frame every second block. A block fetched with its own
+vector never takes that reserve. Co-located blocks cost 12 and 0 tiles in
+turn, but the first of a run can cost 24 when the block before it used
+other tiles, so a strip of ``B = 171`` blocks allocates at most 1144
+tiles. The same strip fetched wholly co-located allocates 1032.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Strip time
+     - eight lines of 750 pixel pair slots, in proc_clk cycles
+     - 10,127 cycles at either rate
+   * - Fill capacity
+     - one beat in two cycles, four beats a tile
+     - 1,265 tiles a strip time
+   * - Budget
+     - at most 1,144 tiles allocated, 90% of the capacity
+     - 1,120 tiles a strip
+
+The margin covers the memory latency that blocks with scattered windows
+expose. Their tiles map onto entries that waiting blocks have pinned, so
+their hit checks wait for those blocks to issue and the lookahead is
+lost. Runs of ``+test=scattered`` with the budget set to other values
+(run B5) sent blank pairs at 1,200 and 1,176 tiles, and none at 1,152 and
+1,120, the latter also over a whole frame of 96 strips on the production
+raster.
+
 Strip buffer
 ------------
 
@@ -365,6 +426,9 @@ pixels a proc_clk cycle at either rate.
    * - AXI capacity
      - 16 bytes a fab_clk cycle
      - 1.6 GB/s, 49% used
+   * - Fill writes
+     - one 16-byte beat in two proc_clk cycles
+     - 0.96 GB/s at 120 MHz, 81% used
    * - Lookahead
      - four blocks of 33 cycles at 8.333 ns
      - 1.1 us, against a 200 ns read latency

@@ -331,6 +331,52 @@ def read_window(memory, base, stride, wx, wy):
              for column in range(11)] for row in range(11)]
 
 
+# Fill budget
+
+FILL_BUDGET = 1120
+FILL_RESERVE = 6
+
+
+def window_tiles(wx, wy):
+    """Tiles that the hit check compares for a window, as (tx, ty)."""
+    columns = (wx >> 4, (wx >> 4) + 1) if wx % 16 >= 6 else (wx >> 4,)
+    return [(tx, ty) for ty in range(wy >> 1, (wy >> 1) + 6) for tx in columns]
+
+
+def block_windows(frame, bx, by, vector):
+    """Top-left pixels of the previous and next windows of a block."""
+    mvx, mvy, _ = vector
+    previous_x, next_x = scale_component(mvx, frame["gain"], frame["phase"])
+    previous_y, next_y = scale_component(mvy, frame["gain"], frame["phase"])
+    return [(window_origin(bx, offset_x, 8 * frame["blocks"]), window_origin(by, offset_y, 8 * frame["strips"]))
+            for offset_x, offset_y in ((previous_x, previous_y), (next_x, next_y))]
+
+
+def fetched_vectors(frame, vectors):
+    """Vectors as the fetch engine uses them: a block that could overrun its strip's budget takes (0, 0)."""
+    blocks = frame["blocks"]
+    tags = {}
+    spent = 0
+    fetched = []
+    for number, vector in enumerate(vectors):
+        by, bx = divmod(number, blocks)
+        if bx == 0:
+            spent = 0
+        windows = block_windows(frame, bx, by, vector)
+        covered = sum(len(window_tiles(wx, wy)) for wx, wy in windows)
+        if spent + covered + FILL_RESERVE * (blocks - 1 - bx) > FILL_BUDGET:
+            vector = (0, 0, vector[2])
+            windows = block_windows(frame, bx, by, vector)
+        for which, (wx, wy) in enumerate(windows):
+            for tx, ty in window_tiles(wx, wy):
+                entry = (which, ty % 8, tx % 8)
+                if tags.get(entry) != (tx, ty):
+                    tags[entry] = (tx, ty)
+                    spent += 1
+        fetched.append(vector)
+    return fetched
+
+
 # Interpolators
 
 def interpolate_luma(window, x, y, fx, fy):
@@ -399,7 +445,7 @@ def render_frame(memory, frame, vectors):
     check(len(vectors) == blocks * strips, "frame needs %d vectors" % (blocks * strips))
     check(0 <= frame["gain"] <= 256, "gain %d beyond 1.0" % frame["gain"])
     picture = [[0] * (8 * blocks) for _ in range(8 * strips)]
-    for number, vector in enumerate(vectors):
+    for number, vector in enumerate(fetched_vectors(frame, vectors)):
         by, bx = divmod(number, blocks)
         block = render_block(memory, frame, bx, by, vector)
         for y in range(8):

@@ -99,6 +99,7 @@ module mcfi_fetch (
     .vec_mvy          (vec_mvy),
     .vec_conf         (vec_conf),
     .check_done       (check_done),
+    .check_allocate   (check_allocate),
     .check_valid      (check_valid),
     .check_x          (check_x),
     .check_y          (check_y),

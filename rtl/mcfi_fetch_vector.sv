@@ -17,6 +17,7 @@ module mcfi_fetch_vector (
   input  logic [11:0]          vec_mvy,
   input  logic [3:0]           vec_conf,
   input  logic                 check_done,
+  input  logic [1:0][11:0]     check_allocate,
   output logic                 check_valid,
   output logic [1:0][10:0]     check_x,
   output logic [1:0][9:0]      check_y,
@@ -110,6 +111,21 @@ module mcfi_fetch_vector (
   logic [1:0][7:0][5:0]    row_tag;
   logic [1:0][7:0][8:0]    row_tile;
 
+  logic [10:0]             home;
+  logic [1:0]              second_column;
+  logic                    fits;
+  logic                    colocate;
+  logic                    colocated_5;
+  logic                    colocated_now;
+  logic [1:0][10:0]        placed;
+  logic [1:0][1:0]         fraction;
+  logic                    settled;
+  logic [4:0]              allocated;
+  logic                    allocated_valid;
+  logic signed [11:0]      headroom;
+  logic signed [11:0]      headroom_start;
+  logic                    headroom_clk;
+
   // Clamp one window coordinate
   function automatic logic [10:0] clamp_window(input logic [10:0] block_origin,
                                                input logic signed [13:0] offset_quarter,
@@ -187,8 +203,11 @@ module mcfi_fetch_vector (
   end
 
   // Each vector passes as an x token and then a y token, which share the multipliers.
+  // An x token waits until the block before it has been checked and its tiles counted,
+  // because the fill budget decides its windows.
   assign load_check = ~check_valid;
-  assign load_5 = ~valid_5 | load_check;
+  assign settled = ~valid_5 & ~check_valid & ~allocated_valid;
+  assign load_5 = valid_4 & ~axis_4 ? settled : ~valid_5 | load_check;
   assign load_4 = ~valid_4 | load_5;
   assign load_3 = ~valid_3 | load_4;
   assign load_2 = ~valid_2 | load_3;
@@ -227,6 +246,8 @@ module mcfi_fetch_vector (
       end
       if (load_5) begin
         valid_5 <= valid_4 & axis_4;
+      end else if (load_check) begin
+        valid_5 <= 1'b0;
       end
       if (load_check) begin
         check_valid <= valid_5;
@@ -366,22 +387,92 @@ module mcfi_fetch_vector (
         window[frame] = clamp_window({block_x, 3'b000}, offset_4[frame], limit_x);
       end
     end
+    if (axis_4) begin
+      home = clamp_window({1'b0, block_y, 3'b000}, 14'sd0, limit_y);
+    end else begin
+      home = clamp_window({block_x, 3'b000}, 14'sd0, limit_x);
+    end
+  end
+
+  // Fetch the block co-located when its windows could overrun the strip's fill budget
+  assign second_column[0] = window[0][3:0] >= 4'd6;
+  assign second_column[1] = window[1][3:0] >= 4'd6;
+
+  always_comb begin
+    case (second_column)
+      2'b00: fits = headroom >= 12'sd6;
+      2'b11: fits = headroom >= 12'sd18;
+      default: fits = headroom >= 12'sd12;
+    endcase
+  end
+
+  assign colocate = ~fits;
+  assign colocated_now = axis_4 ? colocated_5 : colocate;
+
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      placed[frame] = colocated_now ? home : window[frame];
+      fraction[frame] = colocated_now ? 2'b00 : offset_4[frame][1:0];
+    end
   end
 
   always_ff @(posedge stage_x_clk) begin
-    x_5[0] <= window[0];
-    x_5[1] <= window[1];
-    fx_5[0] <= offset_4[0][1:0];
-    fx_5[1] <= offset_4[1][1:0];
+    x_5[0] <= placed[0];
+    x_5[1] <= placed[1];
+    fx_5[0] <= fraction[0];
+    fx_5[1] <= fraction[1];
+    colocated_5 <= colocate;
   end
 
   always_ff @(posedge stage_y_clk) begin
-    y_5[0] <= window[0][9:0];
-    y_5[1] <= window[1][9:0];
-    fy_5[0] <= offset_4[0][1:0];
-    fy_5[1] <= offset_4[1][1:0];
+    y_5[0] <= placed[0][9:0];
+    y_5[1] <= placed[1][9:0];
+    fy_5[0] <= fraction[0];
+    fy_5[1] <= fraction[1];
     conf_5 <= conf_4;
     tag_5 <= tag_4;
+  end
+
+  // Count the tiles each check allocates
+  function automatic logic [4:0] count_tiles(input logic [1:0][11:0] tiles);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int tile = 0; tile < 24; tile++) begin
+      total = total + {4'd0, tiles[tile / 12][tile % 12]};
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    allocated <= count_tiles(check_allocate);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated_valid <= 1'b0;
+    end else begin
+      allocated_valid <= check_done;
+    end
+  end
+
+  // Keep the headroom: the budget less the tiles spent and the reserve of the blocks left.
+  // The block counters already point past a counted block, so a count at column 0
+  // ends a strip and restarts the headroom.
+  assign headroom_start = 12'sd1120 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
+
+  mcfi_clock_gate u_headroom_gate (
+    .clk         (clk),
+    .enable      (allocated_valid | frame_start),
+    .test_enable (test_mode),
+    .gated_clk   (headroom_clk)
+  );
+
+  always_ff @(posedge headroom_clk) begin
+    if (frame_start || block_x == 8'd0) begin
+      headroom <= headroom_start;
+    end else begin
+      headroom <= headroom + 12'sd6 - $signed({7'd0, allocated});
+    end
   end
 
   // Decode tile columns and rows

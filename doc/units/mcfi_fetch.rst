@@ -15,8 +15,8 @@ into five submodules.
      - Contents
    * - ``u_vector``
      - ``mcfi_fetch_vector``
-     - vector queue, block counters, scaling, window placement, check
-       register
+     - vector queue, block counters, scaling, window placement, fill
+       budget, check register
    * - ``u_tags``
      - ``mcfi_fetch_tags``
      - 128 tile entries, hit check, pins, resident check
@@ -45,8 +45,11 @@ arrive only after its ``frame_start``, so neither action can drop a vector
 of the frame in progress.
 
 A vector leaves stage 0 as two tokens, first x and then y, so each
-multiplier serves both components. A vector therefore passes every two
-cycles, which is as fast as the hit check takes them.
+multiplier serves both components. The x token of a block enters stage 5
+only when stage 5 and the check register are empty and the tiles of the
+block before it have been counted, because the fill budget decides its
+windows there. A check therefore starts every six cycles, well within the
+33 cycles of a block's reads.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,8 @@ cycles, which is as fast as the hit check takes them.
    * - 4
      - ``dp``, ``off_prev = -dp`` and ``off_next = sv - dp``
    * - 5
-     - window position and fraction of both frames, x token first
+     - window position and fraction of both frames, x token first, or the
+       co-located position with fraction 0 when the fill budget says so
    * - check register
      - windows, fractions, ``vconf``, tag and the tile decode
 
@@ -81,6 +85,43 @@ counters of the new frame.
 
 ``8B - 11`` and ``8H - 11`` are registered from ``frame_blocks`` and
 ``frame_strips``. The clamp assumes ``B`` and ``H`` of at least 2.
+
+Fill budget
+-----------
+
+The fill budget of the specification is kept as a signed 12-bit
+``headroom``: the budget less the tiles spent in the strip and less the
+reserve of six tiles for each block from the current one to the end of the
+strip. It starts at ``1120 - 6B``, computed from ``frame_blocks`` with two
+shifted subtractions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+     - Work
+   * - decide
+     - the x token enters stage 5
+     - ``F - 6`` is 6, 12 or 18, from the second-column bits
+       (``wx mod 16 >= 6``) of both windows. The block is co-located when
+       ``headroom`` is below it, and the choice is kept for the y token.
+   * - place
+     - both tokens at stage 5
+     - a third clamp with offset 0 gives the co-located position of the
+       token's axis, selected with fractions of 0 for both frames
+   * - count
+     - the cycle of ``check_done``
+     - the ones in ``check_allocate`` are counted and registered
+   * - update
+     - the next cycle
+     - ``headroom + 6 - count``, or the start value when the block counter
+       is back at column 0 or a frame starts
+
+Every input of the decision is a register, and the decision itself is
+registered with the window in stage 5, ahead of the check register, so the
+two-cycle hit check and its compare path are unchanged. The count is
+taken from the same gathered allocation bits as the request masks.
 
 Tile entries and the hit check
 ------------------------------
@@ -286,6 +327,9 @@ Clock gates
    * - ``u_vector.u_check_gate``
      - check register
      - a vector enters the check
+   * - ``u_vector.u_headroom_gate``
+     - fill budget headroom
+     - a block's tiles are counted, or a frame starts
    * - ``u_tags.g_entry[e].u_gate``
      - tag of entry ``e``
      - the entry is allocated
