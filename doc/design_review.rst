@@ -127,6 +127,19 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - Macros paired pin edge to pin edge across 80 um channels, halo of
        10 um on pin edges, capture registers in the channel.
      - ``make check-floorplan``; placed read-path report in ``runs/``
+   * - DR-19
+     - Noisy content, every vector far from its neighbours: nearly every
+       window misses and a block allocates up to 24 tiles. The fill writes
+       take one beat in two proc_clk cycles, so such a strip needs about
+       32,800 cycles against a strip time of 10,127, and the panel shows
+       blank pairs. The fill writes, at 0.96 GB/s, limit this, not the
+       1.6 GB/s AXI port.
+     - serious
+     - Each strip is held to a fill budget of 1,120 tiles, with a reserve
+       of six tiles for every later block. A block whose windows could
+       overrun it is fetched co-located. The model applies the same rule.
+     - ``+test=scattered``: 75,868 blank pairs before the fix, none after
+       (run B5)
 
 Of these, the bench runs, the mutants check, the clock mux switch
 simulation and the floorplan check run in CI and pass (``runs/runs.rst``,
@@ -136,4 +149,6 @@ sinks of DR-11 has run on the first clock tree (``make check-clocks``,
 ``runs/ct1_clock_tree.rst``) and misses its limits, with the macro clock
 pins no longer the earliest sinks. The sign-off run in scan_shift (DR-09)
 needs the routed layout, which does not exist yet, so that finding is not
-yet covered by a run.
+yet covered by a run. DR-19 came from working a strip of scattered
+vectors through the plan's data flow and AXI budget, and its run passes in
+the bench (B5).

@@ -455,7 +455,7 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Keep the headroom: the budget less the tiles spent and the reserve of the blocks left.
+  // Keep the headroom, which is the budget less the tiles spent and the reserve of the blocks left.
   // The block counters already point past a counted block, so a count at column 0
   // ends a strip and restarts the headroom.
   assign headroom_start = 12'sd1120 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});

@@ -57,3 +57,38 @@ With the budget in the committed case, ``+test=scattered`` passes with no
 blank pair. The decision changes blocks in two other cases (whole_100,
 workload) whose frames run at phase 0, where the output shows only the
 previous frame, so their expected pixels are the same.
+
+On commit aea2a44 ``signoff run signoff/mcfi.toml --only
+lock,design,bench,mutants`` gave:
+
+::
+
+    PASS  bench        19 of 19 items passed, 76 s
+            note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 579 s
+    figures: bench_mpix_per_s=150
+
+All eleven runs pass, the scattered one in 19.9 s. The mutants check
+caught 26 of 30 over all modules and 20 of 20 in control logic, with the
+same four survivors as before (``tests/README.rst``). Its draw placed no
+mutant in the budget logic, so three changes were made by hand in a
+scratch copy and the scattered run was repeated on each. All three fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``mcfi_fetch_vector``
+     - Scattered run
+   * - the x token no longer waits for the count of the block before
+     - frame 1 line 0 pair 48 differs
+   * - ``F - 6`` of 18 taken as 12 for two two-column windows
+     - frame 1 line 16 pair 60 differs
+   * - a reserve of seven tiles a block in the headroom update
+     - 27,439 blank pairs in frame 0
+
+The budget logic adds 19 flip-flops, one clock gate and about 420 other
+cells to ``mcfi_fetch_vector``, 3,001 cells before and 3,438 after in a
+Yosys count mapped to the slow SG13G2 library, and ``mcfi_fetch`` goes
+from 13,777 to 14,187. That count is not the flow's synthesis. Timing
+of the new paths (the tile count from the gathered allocation bits, and
+the decision ahead of stage 5) has not been run.

@@ -151,3 +151,13 @@ floorplan removes.
      - not run
      -
      - ``ct1_clock_tree.rst``
+   * - B5
+     - aea2a44
+     - bench, 11 runs; mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b5_fill_budget.rst``

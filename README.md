@@ -24,14 +24,14 @@ setup uncertainty, from the run named in the table. Runs are listed in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 149.3 Mpixel/s | B3, 3532f38 |
+| Throughput, workload run | at least 130 Mpixel/s | 150.0 Mpixel/s | B5, aea2a44 |
 | Cells, synthesized netlist | about 32,000 planned, ceiling 64,000 | 60,342 logic cells and 14,856 flip-flops, plus 65,559 ABC buffers that the floorplan removes | P5, 3532f38 |
 | proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.08 ns, TNS 0 | P6, 4a1b0ce |
 | Outline | 1.6:1, 52% starting utilization | die 2887.2 x 1814.4 um, core 2867.0 x 1791.7 um, 52.0% | P5, 3532f38 |
-| Bench runs | all pass, under 40 s | 10 of 10 pass, 36.5 s on a quiet machine | B4, 467224b |
+| Bench runs | all pass, under 40 s | 11 of 11 pass, 58 s in all (the scattered run 19.9 s), over the 40 s | B5, aea2a44 |
 | Coverage, lines and branches | 90% | passed (not yet part of CI) | C1, 3532f38 |
 | Global route overflow after placement | 0 before detailed routing | 0 | P6, 4a1b0ce |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M2, 467224b |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | B5, aea2a44 |
 | Insertion delay, proc / pix / fab, slow corner | 3.0 / 2.7 / 2.7 ns | 4.28 / 2.48 / 2.67 ns | CT1, 67a86f8 |
 | Skew, proc / pix / fab, slow corner | 0.6 / 0.5 / 0.5 ns | 1.77 / 0.84 / 1.01 ns | CT1, 67a86f8 |
 | Setup and hold after the tree, slow / fast | no violation | +0.245 / +0.046 ns | CT1, 67a86f8 |
@@ -41,7 +41,7 @@ setup uncertainty, from the run named in the table. Runs are listed in
 
 Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, the self-checking
-testbench (ten runs), the Murphi models of the window cache, the clock
+testbench (eleven runs), the Murphi models of the window cache, the clock
 mux switch simulation, the four-state reset run, the constraints of all
 three modes, and the flow through detailed placement on the designed
 floorplan with scan chains stitched, and the scan shift simulation
