@@ -112,7 +112,8 @@
       "+test=reset_edges +seed=11",
       "+test=packet_resume +seed=12",
       "+test=pins +seed=11",
-      "+test=late_frame +seed=12"
+      "+test=late_frame +seed=12",
+      "+test=scattered +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

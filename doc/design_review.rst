@@ -189,6 +189,19 @@ flow run that covers the finding. The runs are listed by their plusargs.
        a late frame shows.
      - ``+test=late_frame`` (one late frame abandoned, one drained with all
        vectors taken, exact frames after each), passing
+   * - DR-19
+     - Noisy content, every vector far from its neighbours: nearly every
+       window misses and a block allocates up to 24 tiles. The fill writes
+       take one beat in two proc_clk cycles, so such a strip needs about
+       32,800 cycles against a strip time of 10,127, and the panel shows
+       blank pairs. The fill writes, at 0.96 GB/s, limit this, not the
+       1.6 GB/s AXI port.
+     - serious
+     - Each strip is held to a fill budget of 1,120 tiles, with a reserve
+       of six tiles for every later block. A block whose windows could
+       overrun it is fetched co-located. The model applies the same rule.
+     - ``+test=scattered``: 75,868 blank pairs before the fix, none after
+       (run B7)
 
 Of these, the bench runs, the mutants check, the clock mux switch
 simulation, the reset domain check and the floorplan check run in CI and pass (``runs/runs.rst``,

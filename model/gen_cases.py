@@ -14,7 +14,7 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 POISON = 0xDEADBEEF_DEADBEEF_DEADBEEF_DEADBEEF
 STREAM_BEATS = 8192
 MEMORY_WORDS = 32768
-EXPECTED_WORDS = 65536
+EXPECTED_WORDS = 131072
 FRAME_WORDS = 4
 EVENT_WORDS = 4
 MAX_FRAMES = 64
@@ -301,7 +301,7 @@ class Case:
 
     def frame(self, gain=256, blend_mode=0, fields=1, broken_percent=0, fb_base=None, static=False,
               truncate_after=None, extra_vectors=0, extra_writes=(), before=(), configure=True, lead=(),
-              omit=(), inside=None, disguise=(), vectors=None):
+              omit=(), inside=None, disguise=(), vectors=None, scattered=False):
         """Add a frame's packets. inside is (vector, malformed kind, fields, writes) placed among its vectors."""
         stream = self.stream
         first = len(stream.beats)
@@ -320,7 +320,9 @@ class Case:
         sof = stream.start()
 
         time = len(self.frames) // 5
-        if vectors is None:
+        if scattered:
+            vectors = self.scattered_vectors()
+        elif vectors is None:
             vectors = [self.scene.vector(number % self.blocks, number // self.blocks, time, self.random)
                        for number in range(self.blocks * self.strips)]
         model.check(len(vectors) == self.blocks * self.strips, "%s: frame needs its vectors" % self.name)
@@ -339,6 +341,21 @@ class Case:
 
         self.frames.append(dict(first=first, sof=sof, end=len(stream.beats), vectors=vectors,
                                 headers=headers, static=static, registers=registers, late=False))
+
+    def scattered_vectors(self):
+        """Vectors of noisy content: each differs from its left and upper neighbours by 128 pixels or more."""
+        vectors = []
+        for number in range(self.blocks * self.strips):
+            neighbours = [vectors[number - 1]] if number % self.blocks else []
+            if number >= self.blocks:
+                neighbours.append(vectors[number - self.blocks])
+            while True:
+                mvx = self.random.between(-2048, 2047)
+                mvy = self.random.between(-2048, 2047)
+                if all(max(abs(mvx - x), abs(mvy - y)) >= 512 for x, y, _ in neighbours):
+                    break
+            vectors.append((mvx, mvy, self.random.between(0, 15)))
+        return vectors
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
@@ -768,6 +785,19 @@ def case_tall():
     return case
 
 
+def case_scattered():
+    # The production line and vertical blanking, so that each strip after the first has its eight line times.
+    raster = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
+                  V_ACTIVE=64, V_TOTAL=86, V_SYNC_START=68, V_SYNC_END=72)
+    case = Case("scattered", "Full-width frames of scattered vectors at 120 Hz, every block far from its neighbours.",
+                1011, 171, 8, raster, fb_base=0x30000000)
+    case.statistics(90)
+    case.frame(gain=256, blend_mode=0, scattered=True)
+    case.frame(gain=256, blend_mode=1, scattered=True, fb_base=case.fb_base)
+    case.settings.update(stream_gap=0, arready_low=10, read_idle=5, jitter=20, watchdog=3400)
+    return case
+
+
 def case_underflow():
     case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
     case.statistics(80)
@@ -813,7 +843,8 @@ def case_late_frame():
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
-         case_packet_resume, case_pins, case_late_frame)
+         case_packet_resume, case_pins, case_late_frame,
+         case_scattered)
 
 
 def self_check():

@@ -65,7 +65,7 @@ machine and 49 s on a loaded one. The mutants check passed in 200 s: 26 of
 The four survivors left, and why no test from the pins reaches them, are
 listed in ``tests/README.rst``.
 
-B5 and M3 (commit 8ffed5f) added the runs ``pins`` and ``late_frame`` for
+B6 and M4 (commit 8ffed5f) added the runs ``pins`` and ``late_frame`` for
 design review findings DR-17 and DR-18, and an assertion on port B reads
 in the fetch engine. The design was not changed. All twelve runs pass with
 the assertion on, and they took 46 s in all on a loaded machine, of which

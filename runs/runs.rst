@@ -161,7 +161,7 @@ floorplan removes.
      - not run
      -
      - ``ct1_clock_tree.rst``
-   * - B5, M3
+   * - B6, M4
      - 8ffed5f
      - bench, 12 runs; mutants
      -
@@ -171,3 +171,13 @@ floorplan removes.
      -
      -
      - ``b1_bench_bring_up.rst``
+   * - B7, M5
+     - aea2a44
+     - bench, 11 runs; mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b7_fill_budget.rst``

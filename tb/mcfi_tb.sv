@@ -5,10 +5,10 @@ module mcfi_tb;
 
   localparam int STREAM_BEATS = 8192;
   localparam int MEMORY_WORDS = 32768;
-  localparam int EXPECTED_WORDS = 65536;
+  localparam int EXPECTED_WORDS = 131072;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_EVENTS = 32;
-  localparam int PERIOD_PAIRS = 32768;
+  localparam int PERIOD_PAIRS = 65536;
   localparam int READ_SLOTS = 64;
   localparam logic [31:0] BLANK_PAIR = 32'h80108010;
   localparam logic [127:0] POISON = {4{32'hDEADBEEF}};
@@ -248,6 +248,7 @@ module mcfi_tb;
   // Failure and finish
 
   int error_count = 0;
+  int underflow_pairs = 0;
   bit finished = 0;
 
   function automatic string now();
@@ -257,6 +258,7 @@ module mcfi_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1;
+    $display("%s underflow: %0d blank pairs in active video in all", now(), underflow_pairs);
     if (error_count == 0) begin
       $display("%s all checks passed", now());
       $display("BENCH PASS");
@@ -690,9 +692,21 @@ module mcfi_tb;
   function automatic void judge_period(input bit full);
     int found = -1;
     int blanks = 0;
+    int missing = 0;
     int last = 0;
     periods_judged++;
     if (received_count == 0 || want >= frame_count) return;
+
+    // Count underflow: blank pairs where the frame due has pixels
+    for (int index = 0; index < received_count; index++) begin
+      if (received[index] == BLANK_PAIR) blanks++;
+      if (received[index] == BLANK_PAIR && expected[want * frame_pairs + index] != BLANK_PAIR) missing++;
+    end
+    if (missing > 0 && !(blank_allowed && blanks == received_count)) begin
+      underflow_pairs += missing;
+      $display("%s underflow: %0d blank pairs in active video where frame %0d has pixels", now(), missing, want);
+    end
+    blanks = 0;
 
     if (full) begin
       for (int frame = want; frame < frame_count; frame++) begin

@@ -24,7 +24,7 @@ setup uncertainty, from the run named in the table. Runs are listed in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 149.3 Mpixel/s | B3, 3532f38 |
+| Throughput, workload run | at least 130 Mpixel/s | 150.0 Mpixel/s | B7, aea2a44 |
 | Cells, synthesized netlist | about 32,000 planned, ceiling 64,000 | 60,342 logic cells and 14,856 flip-flops, plus 65,559 ABC buffers that the floorplan removes | P5, 3532f38 |
 | proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.08 ns, TNS 0 | P6, 4a1b0ce |
 | Outline | 1.6:1, 52% starting utilization | die 2887.2 x 1814.4 um, core 2867.0 x 1791.7 um, 52.0% | P5, 3532f38 |
