@@ -514,3 +514,13 @@ capture register at the macro. The stream and AXI ports have 5.0 ns
 inside the block less 0.3 ns of uncertainty, so each goes straight to or
 from a register. The pixel bus has 65% of the pix_clk period inside the
 block.
+
+The clock trees are measured from the block pin, mux included, to every
+flip-flop and macro clock pin of the tree, at the slow and fast corners.
+Insertion delay is the latest of these arrivals (3.0 ns on proc, 2.7 ns on
+pix and fab) and skew is the latest less the earliest (0.6 ns on proc,
+0.5 ns on pix and fab). A clock gate is a cell of the tree, not a sink,
+because its registers are the sinks and its enable is timed by the clock
+gating check. The flow clones each gate so that no copy drives more than
+eight registers, the fanout limit of the kit's cells, and places each copy
+among its registers.

@@ -10,8 +10,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 # Route with a fixed seed, so that a run repeats at one thread count
 file mkdir $build_dir/reports
 set start [clock seconds]
-set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -or_seed 1 -verbose 1 -output_drc $build_dir/reports/route_drc.rpt]
+set route_args [list -or_seed 1 -verbose 1 -output_drc $build_dir/reports/route_drc.rpt]
 detailed_route {*}$route_args
 puts "Detailed routing took [expr {[clock seconds] - $start}] s"
 
