@@ -788,13 +788,13 @@ def case_tall():
 def case_scattered():
     # The production line and vertical blanking, so that each strip after the first has its eight line times.
     raster = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
-                  V_ACTIVE=64, V_TOTAL=86, V_SYNC_START=68, V_SYNC_END=72)
+                  V_ACTIVE=32, V_TOTAL=54, V_SYNC_START=36, V_SYNC_END=40)
     case = Case("scattered", "Full-width frames of scattered vectors at 120 Hz, every block far from its neighbours.",
-                1011, 171, 8, raster, fb_base=0x30000000)
+                1011, 171, 4, raster, fb_base=0x30000000)
     case.statistics(90)
     case.frame(gain=256, blend_mode=0, scattered=True)
-    case.frame(gain=256, blend_mode=1, scattered=True, fb_base=case.fb_base)
-    case.settings.update(stream_gap=0, arready_low=10, read_idle=5, jitter=20, watchdog=3400)
+    case.frame(gain=256, blend_mode=1, scattered=True, fb_base=case.fb_base + 2 * case.fb_size)
+    case.settings.update(stream_gap=0, arready_low=10, read_idle=5, jitter=20, watchdog=2400)
     return case
 
 
