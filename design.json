@@ -101,18 +101,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=whole_100 +seed=2",
-      "+test=basic_120 +seed=3",
-      "+test=basic_100 +seed=4",
-      "+test=region_switch +seed=5",
-      "+test=malformed +seed=6",
-      "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8",
-      "+test=underflow +seed=9",
-      "+test=tall +seed=10",
-      "+test=reset_edges +seed=11",
-      "+test=packet_resume +seed=12",
-      "+test=pins +seed=11",
-      "+test=late_frame +seed=12",
+      "+test=basic_100,basic_120,region_switch,malformed +seed=4,3,5,6",
+      "+test=underflow,tall,pins,late_frame +seed=9,10,11,12",
+      "+test=resets,reset_sweep +seed=7,8",
+      "+test=reset_edges,packet_resume +seed=11,12",
       "+test=scattered +seed=11"
     ],
     "timescale": "1ns/1ps"

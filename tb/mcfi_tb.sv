@@ -10,6 +10,7 @@ module mcfi_tb;
   localparam int MAX_EVENTS = 32;
   localparam int PERIOD_PAIRS = 65536;
   localparam int READ_SLOTS = 64;
+  localparam int MAX_CASES = 8;
   localparam logic [31:0] BLANK_PAIR = 32'h80108010;
   localparam logic [127:0] POISON = {4{32'hDEADBEEF}};
 
@@ -150,13 +151,38 @@ module mcfi_tb;
     return 32'((state * 64'h2545F4914F6CDD1D) >> 32) % limit;
   endfunction
 
-  function automatic logic [63:0] seed_state(input int unsigned stream);
-    int unsigned seed;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  function automatic logic [63:0] seed_state(input int unsigned seed, input int unsigned stream);
     return 64'(seed) * 64'h9E3779B97F4A7C15 + 64'(stream) * 64'hD1B54A32D192ED03 + 64'h1;
   endfunction
 
-  // Clocks: own periods, random phases from the seed
+  // Comma-separated plusarg lists
+
+  function automatic int list_count(input string text);
+    int count = 1;
+    for (int index = 0; index < text.len(); index++) if (text[index] == ",") count++;
+    return count;
+  endfunction
+
+  function automatic string list_field(input string text, input int number);
+    int field = 0;
+    int start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (field == number) return text.substr(start, index - 1);
+        field++;
+        start = index + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic int unsigned first_seed();
+    string text;
+    if (!$value$plusargs("seed=%s", text)) return 1;
+    return list_field(text, 0).atoi();
+  endfunction
+
+  // Clocks: own periods, random phases from the first case's seed
 
   localparam real PROC_120_PERIOD = 8.333;
   localparam real PROC_100_PERIOD = 10.0;
@@ -166,7 +192,7 @@ module mcfi_tb;
   localparam real SCAN_PERIOD = 20.0;
 
   function automatic real clock_phase(input int unsigned index, input real period);
-    logic [63:0] state = seed_state(100 + index);
+    logic [63:0] state = seed_state(first_seed(), 100 + index);
     return period * real'(random_below(state, 1000)) / 1000.0;
   endfunction
 
@@ -212,6 +238,11 @@ module mcfi_tb;
 
   string test_name = "basic_120";
   string case_dir = "";
+  string case_names [MAX_CASES];
+  int unsigned case_seeds [MAX_CASES];
+  int case_total = 0;
+  int case_number = 0;
+  int unsigned case_seed = 1;
   logic [31:0] setup [0:63];
   logic [67:0] stream [0:STREAM_BEATS-1];
   logic [127:0] memory [0:MEMORY_WORDS-1];
@@ -248,7 +279,9 @@ module mcfi_tb;
   // Failure and finish
 
   int error_count = 0;
+  int case_errors = 0;
   int underflow_pairs = 0;
+  int underflow_total = 0;
   bit finished = 0;
 
   function automatic string now();
@@ -258,9 +291,9 @@ module mcfi_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1;
-    $display("%s underflow: %0d blank pairs in active video in all", now(), underflow_pairs);
+    $display("%s underflow: %0d blank pairs in active video in all", now(), underflow_total + underflow_pairs);
     if (error_count == 0) begin
-      $display("%s all checks passed", now());
+      $display("%s all checks of %0d cases passed", now(), case_total);
       $display("BENCH PASS");
     end else begin
       $display("%s BENCH FAIL %0d errors", now(), error_count);
@@ -298,8 +331,24 @@ module mcfi_tb;
 
   // Loading
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "basic_120";
+  // Take the cases and their seeds: one seed for every case, or a single seed that all of them share.
+  function automatic bit read_case_list();
+    string names;
+    string seeds;
+    int seed_total = 1;
+    if (!$value$plusargs("test=%s", names)) names = "basic_120";
+    if (!$value$plusargs("seed=%s", seeds)) seeds = "1";
+    case_total = list_count(names);
+    seed_total = list_count(seeds);
+    if (case_total > MAX_CASES || (seed_total != 1 && seed_total != case_total)) return 0;
+    for (int number = 0; number < case_total; number++) begin
+      case_names[number] = list_field(names, number);
+      case_seeds[number] = list_field(seeds, seed_total == 1 ? 0 : number).atoi();
+    end
+    return 1;
+  endfunction
+
+  function automatic bit load_case();
     case_dir = {"tests/cases/", test_name};
     for (int index = 0; index < 64; index++) setup[index] = 0;
     for (int index = 0; index < MEMORY_WORDS; index++) memory[index] = POISON;
@@ -343,19 +392,18 @@ module mcfi_tb;
     if (frame_count == 0 || frame_count > MAX_FRAMES || frame_pairs != h_active * v_active
         || frame_pairs > PERIOD_PAIRS || frame_count * frame_pairs > EXPECTED_WORDS
         || segment_length == 0 || segment_length % 4096 != 0 || segment_spacing < segment_length
-        || int'(setup[SETUP_RASTER_AFTER]) != h_active || int'(setup[SETUP_RASTER_AFTER + 4]) != v_active) begin
-      $display("BENCH FAIL case %s is missing or malformed", test_name);
-      $finish;
-    end
-    $display("%s case %s: %0d frames, %0d stream beats, %0d events, raster %0dx%0d of %0dx%0d, %s",
-             now(), test_name, frame_count, beat_count, event_total, h_active, v_active, h_total,
-             v_total, region_sel ? "100 Hz" : "120 Hz");
+        || int'(setup[SETUP_RASTER_AFTER]) != h_active || int'(setup[SETUP_RASTER_AFTER + 4]) != v_active)
+      return 0;
+    $display("%s case %s (%0d of %0d, seed %0d): %0d frames, %0d stream beats, %0d events, raster %0dx%0d of %0dx%0d, %s",
+             now(), test_name, case_number + 1, case_total, case_seed, frame_count, beat_count, event_total,
+             h_active, v_active, h_total, v_total, region_sel ? "100 Hz" : "120 Hz");
     loaded = 1;
-  end
+    return 1;
+  endfunction
 
   // Stream source
 
-  logic [63:0] source_random = seed_state(1);
+  logic [63:0] source_random = 0;
   int source_beat = 0;
   int source_stop_beat = -1;
   bit source_stopped = 0;
@@ -439,7 +487,7 @@ module mcfi_tb;
 
   // AXI read slave
 
-  logic [63:0] axi_random = seed_state(2);
+  logic [63:0] axi_random = 0;
   bit read_live [READ_SLOTS];
   logic [3:0] read_id [READ_SLOTS];
   int read_index [READ_SLOTS];
@@ -904,7 +952,7 @@ module mcfi_tb;
     if (position > 9.0 || position < 0.5) #2.0;
   endtask
 
-  logic [63:0] director_random = seed_state(3);
+  logic [63:0] director_random = 0;
 
   function automatic string reset_names(input int mask);
     string names = "";
@@ -1227,8 +1275,7 @@ module mcfi_tb;
     source_stopped = 0;
   endtask
 
-  initial begin
-    wait (loaded);
+  task automatic run_case();
     pix_sample_select = region_sel;
     gate_beat = frame_start_beat(0);
     set_next_stop(0);
@@ -1259,16 +1306,151 @@ module mcfi_tb;
         $display("FIGURE mpix_per_s %0.1f", 64.0 * workload_blocks / (workload_span / 1000.0));
       end
     end
-    finish_run();
-  end
+  endtask
 
-  // Watchdog
+  // Case state
+
+  task automatic clear_state();
+    loaded = 0;
+    want = 0;
+    blank_allowed = 1;
+    periods_judged = 0;
+    frames_matched = 0;
+    underflow_pairs = 0;
+
+    source_random = seed_state(case_seed, 1);
+    source_beat = 0;
+    source_stop_beat = -1;
+    source_stopped = 0;
+    source_accepted = 0;
+    source_in_reset = 0;
+    source_presenting = 0;
+    gate_beat = -1;
+    gate_event_base = 0;
+    beats_accepted = 0;
+    last_beat_accepted = -1;
+    workload_first_time = 0;
+    workload_last_time = 0;
+    workload_blocks = 0.0;
+    workload_span = 0.0;
+    event_count = 0;
+    last_event_time = 0;
+    s_data = 0;
+    s_last = 0;
+
+    axi_random = seed_state(case_seed, 2);
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      read_live[slot] = 0;
+      read_id[slot] = 0;
+      read_index[slot] = 0;
+      read_beat[slot] = 0;
+      read_ready_time[slot] = 0;
+      read_stale[slot] = 0;
+      read_order[slot] = 0;
+    end
+    read_sequence = 0;
+    read_presented = -1;
+    read_accepted = 0;
+    ar_stale_pending = 0;
+    ar_waiting = 0;
+    ar_payload = 0;
+    axi_stall = 0;
+    hold_arready = 0;
+    hold_read_data = 0;
+    fab_first_cycle = 0;
+    proc_reset_seen = 0;
+    first_after_proc_reset = 0;
+    reads_issued = 0;
+    stale_reads = 0;
+    beats_returned = 0;
+    read_handshakes = 0;
+    last_read_mid_burst = 0;
+
+    pix_sample_select = 0;
+    raster_enabled = 0;
+    raster_locked = 0;
+    raster_skip = 0;
+    raster_skip_line = 0;
+    raster_h = 0;
+    raster_v = 0;
+    unlocked_cycles = 0;
+    raster_frames = 0;
+    period_open = 0;
+    received_count = 0;
+    line_end_count = 0;
+    line_end_line = 0;
+    raster_change_pending = 0;
+    raster_change_time = 0;
+
+    director_random = seed_state(case_seed, 3);
+    reset_before_edge = 0;
+    scan_clock_held = 0;
+    clocks_frozen = 0;
+    raster_paused = 0;
+  endtask
+
+  // Hold all three resets between cases; power_up keeps them asserted for at least 200 ns more.
+  task automatic separate_cases();
+    avoid_fab_edge();
+    proc_rst_n = 0;
+    fab_rst_n = 0;
+    pix_rst_n = 0;
+    $display("%s case %s done, all resets asserted for the next case", now(), test_name);
+  endtask
+
+  // Watchdog, armed again for every case
+
+  bit watchdog_armed = 0;
+  realtime watchdog_deadline = 0;
 
   initial begin
-    wait (loaded);
-    #(real'(setup[SETUP_WATCHDOG]) * 1000.0);
-    error($sformatf("watchdog: frame %0d of %0d not displayed after %0d us", want, frame_count,
-                    setup[SETUP_WATCHDOG]));
+    forever begin
+      wait (watchdog_armed);
+      if ($realtime < watchdog_deadline) begin
+        #(watchdog_deadline - $realtime);
+      end else begin
+        error($sformatf("watchdog: case %s, frame %0d of %0d not displayed after %0d us", test_name, want,
+                        frame_count, setup[SETUP_WATCHDOG]));
+        watchdog_armed = 0;
+        finish_run();
+      end
+    end
+  end
+
+  // Cases in sequence
+
+  initial begin
+    if (!read_case_list()) begin
+      $display("BENCH FAIL +test and +seed must list up to %0d cases and one seed or one for each", MAX_CASES);
+      $finish;
+    end
+    for (int number = 0; number < case_total && !finished; number++) begin
+      if (number > 0) separate_cases();
+      case_number = number;
+      test_name = case_names[number];
+      case_seed = case_seeds[number];
+      case_errors = error_count;
+      clear_state();
+      if (!load_case()) begin
+        $display("BENCH FAIL case %s is missing or malformed", test_name);
+        finished = 1;
+        $finish;
+        break;
+      end
+      watchdog_deadline = $realtime + real'(setup[SETUP_WATCHDOG]) * 1000.0;
+      watchdog_armed = 1;
+      run_case();
+      watchdog_armed = 0;
+      if (finished) break;
+      if (error_count > case_errors) begin
+        $display("%s case %s failed with %0d errors", now(), test_name, error_count - case_errors);
+        finish_run();
+        break;
+      end
+      $display("%s case %s passed, %0d blank pairs in active video", now(), test_name, underflow_pairs);
+      underflow_total += underflow_pairs;
+      underflow_pairs = 0;
+    end
     finish_run();
   end
 
