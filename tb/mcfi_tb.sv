@@ -331,7 +331,7 @@ module mcfi_tb;
 
   // Loading
 
-  // Take the cases and their seeds: one seed for every case, or a single seed that all of them share.
+  // Read the case list, with one seed for each case or a single seed for all
   function automatic bit read_case_list();
     string names;
     string seeds;
@@ -1308,7 +1308,7 @@ module mcfi_tb;
     end
   endtask
 
-  // Case state
+  // Clear the case state
 
   task automatic clear_state();
     loaded = 0;
@@ -1389,7 +1389,7 @@ module mcfi_tb;
     raster_paused = 0;
   endtask
 
-  // Hold all three resets between cases; power_up keeps them asserted for at least 200 ns more.
+  // Assert all three resets between cases, and power_up holds them for at least 200 ns more.
   task automatic separate_cases();
     avoid_fab_edge();
     proc_rst_n = 0;
@@ -1417,7 +1417,7 @@ module mcfi_tb;
     end
   end
 
-  // Cases in sequence
+  // Run the cases in sequence
 
   initial begin
     if (!read_case_list()) begin
