@@ -181,3 +181,13 @@ floorplan removes.
      -
      -
      - ``b7_fill_budget.rst``
+   * - B8, M6, C2
+     - 198437a
+     - bench, 7 runs; mutants; coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b8_bench_grouping.rst``
