@@ -136,7 +136,7 @@ clean-flow:
 # Function: sign-off of the sources, own simulations and models
 
 SIGNOFF_OUT := build/signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function
 function:
@@ -192,13 +192,17 @@ check-clocks: $(BUILD_DIR)/cts.odb
 
 $(eval $(call stage,grt,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
 $(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
-$(eval $(call stage,final,$(BUILD_DIR)/route.odb))
+$(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS)))
+$(eval $(call stage,final,$(BUILD_DIR)/eco.odb))
 
 FINAL_DIR := $(BUILD_DIR)/final
 GDS := $(FINAL_DIR)/6_final.gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The SRAM LEFs also describe bit-cell kit cells that have no GDS of their own
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: gds
 gds: $(GDS)
@@ -208,7 +212,7 @@ $(GDS): $(BUILD_DIR)/final.odb
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 			$(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef) \
 		--reference-dir $(abspath $(FINAL_DIR)) --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd design_name=mcfi -rd in_def=$(FINAL_DIR)/6_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=mcfi -rd in_def=$(FINAL_DIR)/6_final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
@@ -217,8 +221,8 @@ $(GDS): $(BUILD_DIR)/final.odb
 # Picture of the routed layout
 .PHONY: picture
 picture: $(BUILD_DIR)/final.odb
-	STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
-		flow/report_place.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_final.log
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
+		flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/logs/picture.log
 
 # ---------------------------------------------------------------------------
 # Sign-off: the layout from a clean build, the command in all three modes

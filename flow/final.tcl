@@ -1,12 +1,20 @@
 # Fill and final views
 
 source flow/common.tcl
-load_stage route
+load_stage eco
 
 # Fill with filler cells only, because the kit's decap cells break M1.b
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 check_supplies
+
+# Stop on a net that shares an instance's name
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "net [$net getName] shares its name with an instance"
+  }
+}
 
 # Write the database, DEF and netlist ahead of extraction
 set final_dir $build_dir/final

@@ -53,6 +53,11 @@ set clock_min_layer Metal2
 set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Routing keeps more of Metal3 and Metal5, whose horizontals overflowed by
+# one track at the west edge of the strip buffer stacks with the placement
+# figures above
+set route_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
+
 # Clock tree
 set gate_fanout 8
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
@@ -61,3 +66,4 @@ set buffer_distance 400
 
 # Repair
 set hold_margin 0.05
+set eco_hold_margin 0.1

@@ -1,0 +1,27 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 693682e, the merge of the strip fill budget.
+No file in ``rtl/`` has changed after it, and every layout run from CT3
+on is built from it. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message,
+and the layout is then rebuilt from synthesis.
+
+The function checks on the frozen RTL, runs B8, M6 and C2
+(``b8_bench_grouping.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 15 cases in 7 runs, all pass, 55.6 s in all against the 40 s aim
+   * - Throughput, workload run
+     - 151.3 Mpixel/s (bar 130)
+   * - Mutants
+     - 26 of 30 over all modules, 20 of 20 in control logic
+   * - Coverage
+     - 99.6% of lines, 99.3% of branches (bar 90%)
+
+CI runs the coverage check from the freeze on (``make function``).
