@@ -16,8 +16,11 @@ sources enabled for part of a cycle.
 
 Insertion delay is budgeted from the block pin, mux included, at 3.0 ns
 for proc_clk and 2.7 ns for pix_clk and fab_clk, so that the top can
-balance the block against its neighbours. These figures are targets of
-the clock tree, which is not built yet.
+balance the block against its neighbours. The built trees reach about
+3.2 ns on proc_clk, 2.3 ns on pix_clk and 2.5 ns on fab_clk at the slow
+corner, and about 1.7, 1.3 and 1.4 ns at the fast corner (run CT3, with
+placement parasitics). The proc figure is over its budget, so balance the
+top against the measured value in ``runs/`` rather than the budget.
 
 Resets
 ------

@@ -36,14 +36,15 @@ proc read_extracted {name} {
 read_extracted eco_before
 report_stage_slack "before the change"
 
-# Record every net's pins and places, so that changed nets can be rerouted
+# Record every net's pins, places and orientations, so that changed nets
+# can be rerouted
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[$inst getOrient]@[[$inst getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }

@@ -18,5 +18,5 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 1400 $build_dir/reports/final.png
+save_image -area $area -width 700 $build_dir/reports/final.png
 puts "Saved $build_dir/reports/final.png"
