@@ -434,11 +434,11 @@ module mcfi_fetch_vector (
   end
 
   // Count the tiles each check allocates
-  function automatic logic [4:0] count_tiles(input logic [1:0][11:0] tiles);
+  function automatic logic [4:0] count_tiles(input logic [23:0] tiles);
     logic [4:0] total;
     total = 5'd0;
     for (int tile = 0; tile < 24; tile++) begin
-      total = total + {4'd0, tiles[tile / 12][tile % 12]};
+      total = total + {4'd0, tiles[tile]};
     end
     return total;
   endfunction
