@@ -132,7 +132,22 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "Rerouting $changed changed nets"
+# The router cannot resume its own off-grid pin access on macro pins and
+# block pins (DRT-1010), so reroute every net that touches one
+set pin_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set touches [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set touches 1 }
+  }
+  if {$touches} {
+    odb::dbWire_destroy $wire
+    incr pin_nets
+  }
+}
+puts "Rerouting $changed changed nets and $pin_nets more on macro and block pins"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 set route_args [list -or_seed 1 -verbose 1 -output_drc $build_dir/reports/eco_drc.rpt]
 detailed_route {*}$route_args

@@ -10,11 +10,13 @@ set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 
-# Read extracted parasitics where given, else estimate them from placement
-if {[info exists ::env(SPEF_DIR)]} {
-  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    set spef $::env(SPEF_DIR)/$name.spef
-    if {![file exists $spef]} { error "no parasitics $spef" }
+# Read the routed wires' parasitics that the ECO stage extracted, for the
+# routed database, else estimate them from placement
+set routed [expr {[file tail $stage_db] in {final.odb eco.odb}}]
+if {$routed} {
+  foreach corner {slow fast} {
+    set spef $build_dir/eco_after_$corner.spef
+    if {![file exists $spef]} { error "no parasitics $spef for the routed database" }
     read_spef -corner $corner $spef
     puts "Read $spef for corner $corner"
   }
