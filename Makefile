@@ -192,8 +192,10 @@ check-clocks: $(BUILD_DIR)/cts.odb
 
 $(eval $(call stage,grt,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
 $(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
+$(eval $(call stage,final,$(BUILD_DIR)/route.odb))
+
+# Engineering change on the routed design, outside the sign-off chain
 $(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS)))
-$(eval $(call stage,final,$(BUILD_DIR)/eco.odb))
 
 FINAL_DIR := $(BUILD_DIR)/final
 GDS := $(FINAL_DIR)/6_final.gds

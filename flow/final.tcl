@@ -1,20 +1,25 @@
 # Fill and final views
 
 source flow/common.tcl
-load_stage eco
+load_stage route
+set block [ord::get_db_block]
+
+# Rename nets that share a name with an instance, which insert_buffer
+# gives the tree roots, because Verilog and SPEF readers refuse them
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared an instance name"
 
 # Fill with filler cells only, because the kit's decap cells break M1.b
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 check_supplies
-
-# Stop on a net that shares an instance's name
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    error "net [$net getName] shares its name with an instance"
-  }
-}
 
 # Write the database, DEF and netlist ahead of extraction
 set final_dir $build_dir/final

@@ -10,20 +10,9 @@ set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 
-# Read the routed wires' parasitics that the ECO stage extracted, for the
-# routed database, else estimate them from placement
-set routed [expr {[file tail $stage_db] in {final.odb eco.odb}}]
-if {$routed} {
-  foreach corner {slow fast} {
-    set spef $build_dir/eco_after_$corner.spef
-    if {![file exists $spef]} { error "no parasitics $spef for the routed database" }
-    read_spef -corner $corner $spef
-    puts "Read $spef for corner $corner"
-  }
-} else {
-  estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
-}
+# Estimate the wires from placement, also on a routed database
+estimate_parasitics -placement
+puts "Parasitics estimated from placement"
 
 # Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
 # CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
