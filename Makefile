@@ -236,13 +236,15 @@ SIGNOFF_LOG := $(SIGNOFF_OUT)/own_checks.log
 signoff: $(GDS)
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_LOG)
+	signoff run signoff/mcfi.toml --out $(SIGNOFF_OUT)/mcfi > $(SIGNOFF_OUT)/mcfi.log 2>&1 & \
+	signoff_pid=$$!; \
 	status=0; \
 	for check in own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux; do \
 		if $(MAKE) $$check; then echo "$$check PASS" >> $(SIGNOFF_LOG); \
 		else echo "$$check FAIL" >> $(SIGNOFF_LOG); status=1; fi; \
 	done; \
-	signoff run signoff/mcfi.toml --out $(SIGNOFF_OUT)/mcfi || status=1; \
-	cat $(SIGNOFF_LOG); exit $$status
+	wait $$signoff_pid || status=1; \
+	tail -n 40 $(SIGNOFF_OUT)/mcfi.log; cat $(SIGNOFF_LOG); exit $$status
 
 .PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux
 own-clocks: $(BUILD_DIR)/final.odb
