@@ -192,13 +192,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Scan chains, traced back from each output gate through repair buffers
+# and hold delay cells
 proc upstream {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} break
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_dly* $master] && ![string match sg13g2_inv* $master]} break
     set net [[$inst findITerm A] getNet]
   }
   return $net

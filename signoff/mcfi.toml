@@ -72,12 +72,15 @@ from = ["region_sel"]
 gated_by = ["u_clocks.u_proc_mux.enable_b", "u_clocks.u_proc_mux.disable_a", "u_clocks.u_pix_mux.enable_b", "u_clocks.u_pix_mux.disable_a"]
 reason = "an outside pin, synchronized in two stages into each clock that reads it"
 
-# Clock mux enables passed between the two sources of each mux
+# Clock mux enables passed between the two sources of each mux. Only the
+# 120 Hz side's disable reaches the other source as a crossing; the
+# constraints time the reverse direction with set_max_delay.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocks.u_proc_mux.enable_b", "u_clocks.u_proc_mux.disable_a", "u_clocks.u_pix_mux.enable_b", "u_clocks.u_pix_mux.disable_a"]
+from = ["u_clocks.u_proc_mux.disable_a", "u_clocks.u_pix_mux.disable_a"]
 gated_by = ["region_sel"]
 reason = "each source's enable reaches the other source through a two-stage synchronizer, combined only with the mux select"
+
 
 # Asynchronous FIFOs (stream, AXI requests, AXI read data, pixels)
 [[crossing]]
@@ -85,9 +88,15 @@ scheme = "synchroniser"
 from = ["*.wr_gray", "*.rd_gray"]
 reason = "Gray pointers, one bit changing at a time, each into a two-stage synchronizer"
 
+# Synthesis merges each pointer's top Gray bit with the binary count's
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.rd_binary[2]", "u_axi.u_ar_fifo.wr_binary[2]", "u_axi.u_r_fifo.rd_binary[3]", "u_axi.u_r_fifo.wr_binary[3]", "u_pixfifo.rd_binary[3]", "u_pixfifo.wr_binary[3]", "u_stream.u_fifo.rd_binary[3]", "u_stream.u_fifo.wr_binary[3]"]
+reason = "the top bit of a Gray pointer, which equals the binary count's top bit and is kept as one flip-flop, into a two-stage synchronizer"
+
 [[crossing]]
 scheme = "qualified"
-from = ["*.words*"]
+from = ["*.g_word*"]
 reason = "FIFO words, written before the Gray write pointer that makes them readable"
 
 # Pulse and handshake synchronizers (frame start event, raster registers)
@@ -96,7 +105,26 @@ scheme = "synchroniser"
 from = ["*.src_toggle", "*.request", "*.request_seen"]
 reason = "toggles and handshake requests, each into a two-stage synchronizer"
 
+# Raster state read by the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_video.raster_waiting"]
+reason = "a level of the video output, read in proc_clk through a two-stage synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["*.hold"]
 reason = "raster registers held stable while their request is in flight and loaded after the synchronized request"
+
+# Fixed fields of the AXI read address channel: every read is two beats of
+# 16 bytes at a 32-byte boundary, cacheable and unprivileged
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "each tile row is read as one INCR burst of two 16-byte beats from a 32-byte aligned address, with fixed cache and protection attributes"
+
+# The read response is not checked
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp"]
+reason = "the specification writes each read beat as received and does not check the response"
