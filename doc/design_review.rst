@@ -203,14 +203,15 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - ``+test=scattered``: 75,868 blank pairs before the fix, none after
        (run B7)
 
-Of these, the bench runs, the mutants check, the clock mux switch
-simulation, the reset domain check and the floorplan check run in CI and pass (``runs/runs.rst``,
-B4, M2 and P5). DR-17 and DR-18 were found in a later reading of the plan. Both
-cases were already handled by the design, and the runs and model checks
-named above were written to show it. The read-path slack of DR-14 is in ``runs/p5_placement.rst``
-(0.85 ns at the cache, at placement). The skew measurement over all
-sinks of DR-11 has run on the first clock tree (``make check-clocks``,
-``runs/ct1_clock_tree.rst``) and misses its limits, with the macro clock
-pins no longer the earliest sinks. The sign-off run in scan_shift (DR-09)
-needs the routed layout, which does not exist yet, so that finding is not
-yet covered by a run.
+Of these, the bench runs, the mutants check, coverage, the clock mux
+switch simulation, the reset domain check and the floorplan check run in
+CI and pass (``runs/runs.rst``, B8, M6, C2). DR-15 to DR-19 were found in a
+later reading of the plan. DR-17 and DR-18 were already handled by the
+design, and the runs and model checks named above were written to show
+it. The read-path slack of DR-14 is in ``runs/p5_placement.rst`` (0.85 ns
+at the cache, at placement). The skew measurement over all sinks of DR-11
+ran on the routed layout (run R2): the macro clock pins are no longer the
+earliest sinks, but the proc tree misses its limits by 0.009 ns of skew
+and 0.193 ns of insertion delay. The sign-off run in scan_shift of DR-09
+ran in R2: recovery passes there, crossings are not searched in that
+mode, and hold on crossings and outputs misses (``signoff/pending``).

@@ -191,3 +191,43 @@ floorplan removes.
      -
      -
      - ``b8_bench_grouping.rst``
+   * - CT2
+     - 67a86f8 with flow of 99dd915
+     - clock tree only, variants
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - ``ct2_gate_cloning.rst``
+   * - R1
+     - 99dd915 (RTL of 3532f38)
+     - detailed route, fill, GDS; trial sign-off
+     - -0.038
+     -
+     - -0.030 (fast)
+     - 0
+     - not finished
+     -
+     - ``r1_first_route.rst``
+   * - CT3
+     - 582ea90 (RTL of 693682e)
+     - clock tree
+     - -0.009
+     - -0.009
+     - +0.023 (fast)
+     -
+     - not run
+     -
+     - ``r2_signoff.rst``
+   * - R2
+     - a06b040 (netlist of 693682e)
+     - GDS; whole sign-off, three modes
+     - -0.811
+     -
+     - -0.125 (func), -0.517 (scan_shift)
+     - 0
+     - running
+     -
+     - ``r2_signoff.rst``

@@ -8,13 +8,18 @@ interpolates both predictions at quarter-pel with eight CSD filters,
 blends them and sends the frame in raster order through a strip buffer of
 six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 (proc, pix, fab) sit behind glitch-free muxes. The design is flat: one
-level, so there is no timing across levels to check.
+level, so there is no flat-timing script across levels, and sign-off
+times the whole layout at once.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture shows placement run P6 (`runs/p6_channel_blockages.rst`):
+The picture shows the routed layout of run R2 (`runs/r2_signoff.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
-east side, logic between them.
+east side, logic between them, and the clock muxes at the clock pins in
+the middle of the south edge.
+
+**The design is not signed off.** The first whole sign-off run (R2) ended
+with the misses listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -24,39 +29,67 @@ setup uncertainty, from the run named in the table. Runs are listed in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 150.0 Mpixel/s | B7, aea2a44 |
-| Cells, synthesized netlist | about 32,000 planned, ceiling 64,000 | 60,342 logic cells and 14,856 flip-flops, plus 65,559 ABC buffers that the floorplan removes | P5, 3532f38 |
-| proc_clk_120 setup slack after placement | no worse than -0.42 ns | +0.08 ns, TNS 0 | P6, 4a1b0ce |
-| Outline | 1.6:1, 52% starting utilization | die 2887.2 x 1814.4 um, core 2867.0 x 1791.7 um, 52.0% | P5, 3532f38 |
-| Bench runs | all pass, under 40 s | 12 of 12 pass, 46 s in all on a loaded machine (the longest run 8.8 s) | B5, 8ffed5f |
-| Coverage, lines and branches | 90% | passed (not yet part of CI) | C1, 3532f38 |
-| Global route overflow after placement | 0 before detailed routing | 0 | P6, 4a1b0ce |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | M3, 8ffed5f |
-| Insertion delay, proc / pix / fab, slow corner | 3.0 / 2.7 / 2.7 ns | 4.28 / 2.48 / 2.67 ns | CT1, 67a86f8 |
-| Skew, proc / pix / fab, slow corner | 0.6 / 0.5 / 0.5 ns | 1.77 / 0.84 / 1.01 ns | CT1, 67a86f8 |
-| Setup and hold after the tree, slow / fast | no violation | +0.245 / +0.046 ns | CT1, 67a86f8 |
-| IR drop, DRC, LVS | see limits | not run yet | |
+| Throughput, workload run | at least 130 Mpixel/s | 151.3 Mpixel/s | B8, 198437a |
+| Cells, synthesized netlist | about 32,000 planned, 64,000 in the specification's limits | passes signoff's size check | R2, a06b040 |
+| Outline | 1.6:1, 52% starting utilization | core 2873.3 x 1795.5 um, 51.9% | R2, a06b040 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass; 53 to 62 s in all | B8, R2 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | C2, 198437a |
+| Mutants caught | 85% over all modules | 26 of 30, 20 of 20 in control logic | M6, R2 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R2, a06b040 |
+| Gate-level bench on the routed netlist | all pass | pass | R2, a06b040 |
+| Setup, func_120 and func_100, slow | no miss | -0.81 ns on 75 endpoints | R2, a06b040 |
+| Hold, func modes | no miss | -0.13 ns on up to 5 macro inputs | R2, a06b040 |
+| Hold, scan_shift | no miss | -0.52 ns on up to 21 endpoints, outputs -0.32 ns | R2, a06b040 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 1,366 slew, 162 capacitance and 4 fanout misses | R2, a06b040 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.193 / 2.253 / 2.491 ns | CT3, R2 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.609 / 0.092 / 0.184 ns | CT3, R2 |
+| Port skew in scan_shift | 0.6 ns | 0.82 ns | R2, a06b040 |
+| Global route overflow | 0 | 0 | R2, a06b040 |
+| Routing, antennas, LVS | clean | clean | R2, a06b040 |
+| Static IR drop | 3% of 1.2 V | passes | R2, a06b040 |
+| DRC (kit deck, main and extra rules) | no marker | still running when this was written | R2, a06b040 |
+| Crossings, structure | every crossing listed | pass after the configuration was completed (`--only crossings,structure`) | R2, 9dfe401 |
+
+The throughput is bound by the fill writes into the window cache, not by
+the AXI port. Scattered vectors are held to a fill budget per strip, so
+that the panel is never blanked (`runs/b7_fill_budget.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model,
-the RTL of every unit at full size with `LANES = 2`, the self-checking
-testbench (twelve runs), the Murphi models of the window cache, the clock
-mux switch simulation, the four-state reset run, the reset domain check, the constraints of all
-three modes, and the flow through detailed placement on the designed
-floorplan with scan chains stitched, and the scan shift simulation
-through all eight chains.
+the RTL of every unit at full size with `LANES = 2`, frozen at commit
+693682e (`runs/rtl_freeze.rst`); the self-checking testbench, fifteen
+cases in seven runs; the Murphi models of the window cache; the clock mux
+switch simulation, the four-state reset run and the reset domain check;
+the constraints of all three modes; and the flow from synthesis to GDS
+with scan chains, cloned clock gates in the trees, routing, antenna
+repair and fill. `make signoff` has run once to GDS and a whole verdict
+in all three modes (R2).
 
-Open: a clock tree within its insertion and skew limits (the first one,
-run CT1, misses five of six entries), routing, GDS and a whole sign-off run in every
-mode, the insertion delay and skew measurement, coverage in CI (it passes,
-run C1) and RTL freeze. The twelve bench runs took 46 s together on a
-loaded machine, more than the 40 s that keeps the gate-level simulation and
-the mutants check short, although each run is far below it. The design is
-not signed off. No whole sign-off
-run has been made yet, so `signoff/pending` does not list its misses yet.
+Open, each in `signoff/pending` with its figure and cause:
+
+- Setup (-0.81 ns) and hold (-0.13 ns) in the functional modes, slew on
+  the cloned clock gates' test enables, capacitance, clock fanout and the
+  clock tree check (R2). `flow/eco.tcl` repairs all of these on the
+  routed database (setup +0.006 ns, hold +0.100 ns on extracted wires),
+  but its reroute of 8,462 nets did not converge and was stopped, so the
+  signed database has no ECO. Making the ECO reroute only what it must is
+  the next work.
+- Hold and port skew in scan_shift, where the three trees meet only at
+  scan_clk and hold is repaired in func_120 alone.
+- proc insertion delay (3.193 ns against 3.0) and skew (0.609 ns against
+  0.6). Three tree designs were tried (CT1, CT2 with its variants, CT3).
+  The mux and root buffer take 0.73 ns and the wire from the south edge
+  to the tree centre 0.41 ns (`runs/ct2_gate_cloning.rst`).
+- The four-state check on the routed netlist cannot show its bad input
+  failing there.
+- The bench takes 53 to 62 s in all against the 40 s that keeps gate-level
+  simulation and mutants short. `basic_100` fails its scan pause on four
+  other seeds, before and after the reset changes, for a cause not yet
+  found (`runs/b5_reset_sequencing.rst`).
+
 The synthesized size is about twice the plan's estimate of 32,000 cells,
-within the specification's ceiling; two thirds of the area is flip-flops
+within the specification's limit; two thirds of the area is flip-flops
 (`runs/s1_first_synthesis.rst`).
 
 ## Using the repository
@@ -64,31 +97,43 @@ within the specification's ceiling; two thirds of the area is flip-flops
 The project needs these tools on the PATH: `signoff` (the sign-off
 command of this workplace, which judges the design and is not part of the
 repository), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, Icarus Verilog and Python 3. The IHP SG13G2 kit
-is read from `$PDK_ROOT`. `rumur` (Debian package) is needed for
-`make model` only.
+`read_slang`, KLayout, Verilator, Icarus Verilog and Python 3. The IHP
+SG13G2 kit is read from `$PDK_ROOT`. `rumur` (Debian package) is needed
+for `make model` only.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/mcfi.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/mcfi.toml --only lock,design,bench,mutants,coverage`,
 the clock mux switch simulation, the four-state run, the reset domain
-check, the flow through
-global placement and scan stitching with its constraint, floorplan and
-`signoff --early` checks, the scan shift simulation on the stitched
-database, and the floorplan check's own failure test. It takes about 15
-minutes on 15 cores.
+check, the flow through global placement and scan stitching with its
+constraint, floorplan and `signoff --early` checks, the scan shift
+simulation on the stitched database, and the floorplan check's own
+failure test. It takes about 20 minutes on 15 cores.
 
-Other targets: `make scan-shift`, `make cts`, `make check-clocks`, `make synth`, `make place` (through detailed placement),
-`make report-place` (timing, congestion and a picture), `make model`
-(Murphi models), `make function` (sign-off of the sources).
+`make signoff` builds the layout from synthesis to GDS (stages floorplan,
+macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
+grt, route, final, then the GDS merge), and runs `signoff run
+signoff/mcfi.toml` beside the own checks: clock insertion and skew,
+utilization and pin sides, the scan shift simulation, and the four-state
+run and the clock mux switch simulation on the routed netlist. It takes
+about three hours from a clean checkout on 15 cores, most of it in
+detailed routing and DRC. Each stage saves `build/mcfi/STAGE.odb` and
+can be made alone (`make cts`, `make route`); `make eco` runs the
+engineering change on the routed database, outside the chain;
+`make picture` draws the routed layout.
+
+Other targets: `make check-clocks`, `make report-place` (timing,
+congestion and a picture of a stage), `make model` (Murphi models),
+`make function` (sign-off of the sources).
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with derived rates and sizes.
 - `doc/interface.rst`: ports, packets, registers, resets and ordering.
 - `doc/microarchitecture.rst`: units, instance names and interfaces.
+- `doc/integration.rst`: what the SoC top provides and can rely on.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `doc/window_cache_models.rst`: the Murphi models and what they decided.
 - `doc/units/`: notes on each unit.
