@@ -118,7 +118,7 @@ grt, route, final, then the GDS merge), and runs `signoff run
 signoff/mcfi.toml` beside the own checks: clock insertion and skew,
 utilization and pin sides, the scan shift simulation, and the four-state
 run and the clock mux switch simulation on the routed netlist. It takes
-about three hours from a clean checkout on 15 cores, most of it in
+about three and a half hours from a clean checkout on 15 cores, most of it in
 detailed routing and DRC. Each stage saves `build/mcfi/STAGE.odb` and
 can be made alone (`make cts`, `make route`); `make eco` runs the
 engineering change on the routed database, outside the chain;
