@@ -228,6 +228,6 @@ floorplan removes.
      -
      - -0.125 (func), -0.517 (scan_shift)
      - 0
-     - running
+     - not finished (4 of 6 extra-rule parts clean)
      -
      - ``r2_signoff.rst``

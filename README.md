@@ -47,7 +47,7 @@ setup uncertainty, from the run named in the table. Runs are listed in
 | Global route overflow | 0 | 0 | R2, a06b040 |
 | Routing, antennas, LVS | clean | clean | R2, a06b040 |
 | Static IR drop | 3% of 1.2 V | passes | R2, a06b040 |
-| DRC (kit deck, main and extra rules) | no marker | still running when this was written | R2, a06b040 |
+| DRC (kit deck, main and extra rules) | no marker | not finished: four of six extra-rule parts 0 errors, main rules still running (R1's main rules were clean) | R2, a06b040 |
 | Crossings, structure | every crossing listed | pass after the configuration was completed (`--only crossings,structure`) | R2, 9dfe401 |
 
 The throughput is bound by the fill writes into the window cache, not by
