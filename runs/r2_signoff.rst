@@ -125,3 +125,9 @@ the test enables buffered and the clock fanout mended), but its reroute
 of 8,462 nets opened with 552,827 violations after the first pass and
 was stopped. The scan_shift hold and port skew come from the three trees
 meeting only at scan_clk.
+
+DRC was still running when this record was written, 45 minutes into the
+run: the extra-rule parts 1, 2, 3 and 5 had ended with ``Number of DRC
+errors for maximum rule set: 0``, and parts 0 and 4 and the main rules
+(front, back, wells) had not. So the run has no verdict line yet, and
+``signoff/pending`` lists drc as not finished.
