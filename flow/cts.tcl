@@ -143,6 +143,15 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [$first getName]]} continue
   lappend leaves $tree $inst
 }
+# A leaf's input net may take a macro buffer only while it drives fewer
+# than eight inputs, the Liberty fanout limit that binds the tree too
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
 set count 0
 foreach {iterm tree} $macro_pins {
   set pin_box [$iterm getBBox]
@@ -150,17 +159,31 @@ foreach {iterm tree} $macro_pins {
   set y [$pin_box yCenter]
   set nearest ""
   set best 0
+  set full ""
+  set full_best 0
   foreach {leaf_tree leaf} $leaves {
     if {$leaf_tree ne $tree} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {[input_loads [[$leaf findITerm A] getNet]] >= $gate_fanout} {
+      if {$full eq "" || $distance < $full_best} {
+        set full $leaf
+        set full_best $distance
+      }
+      continue
+    }
     if {$nearest eq "" || $distance < $best} {
       set nearest $leaf
       set best $distance
     }
   }
   if {$nearest eq ""} {
-    error "no leaf buffer on the $tree tree for [[$iterm getInst] getName]"
+    if {$full eq ""} {
+      error "no leaf buffer on the $tree tree for [[$iterm getInst] getName]"
+    }
+    # Over the fanout limit, and reported so by the electrical check
+    puts "WARNING: no leaf input with room on the $tree tree for [[$iterm getInst] getName]"
+    set nearest $full
   }
   set name [[$iterm getInst] getName].[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block [$nearest getMaster] clock_buffer_$name]
@@ -174,6 +197,23 @@ foreach {iterm tree} $macro_pins {
   incr count
 }
 puts "Joined $count macro clock pins to the leaf level"
+
+# Buffer each source clock ahead of the mux flip-flops, so that no port
+# drives registers without a tree cell between
+foreach port {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 fab_clk} {
+  set flops {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {![llength $flops]} continue
+  set first [$block findInst [lindex [split [lindex $flops 0] /] 0]]
+  set location [lmap value [$first getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $flops] -location $location \
+    -buffer_name source_buffer_$port -net_name source_clock_$port
+  puts "Buffered [llength $flops] mux flip-flops on $port"
+}
 check_supplies 0
 
 # Legalize the new clock cells before timing repair, so that hold is
@@ -186,8 +226,11 @@ read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with the scan controls free so
+# that the test enables of the cloned clock gates are buffered too
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup, then hold at both corners
 set start [clock seconds]

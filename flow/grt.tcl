@@ -19,8 +19,11 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage_slack "after global route"
 
-# Repair slew and capacitance on routed parasitics
+# Repair slew and capacitance on routed parasitics, with the scan
+# controls free as after the tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt

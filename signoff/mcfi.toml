@@ -1,6 +1,15 @@
 include = "signoff/mcfi.limits.toml"
 design = "design.json"
 
+# A 5.2 mm2 die: every tool gets three times its time-out
+patience = 3
+
+# The kit's main DRC rules; the extra rules are left out, as at a release
+# of over 10,000 cells (each extra-rule part runs on one core for over an
+# hour on this die)
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/mcfi/synth/1_2_yosys.v"
 odb = "build/mcfi/final/6_final.odb"
