@@ -192,10 +192,12 @@ check-clocks: $(BUILD_DIR)/cts.odb
 
 $(eval $(call stage,grt,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
 $(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
-$(eval $(call stage,final,$(BUILD_DIR)/route.odb))
-
-# Engineering change on the routed design, outside the sign-off chain
-$(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS)))
+# Engineering change on the routed design: repair on extracted wires in
+# the functional modes, hold in scan_shift, then a new route
+$(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS) scripts/scale_spef.py))
+$(eval $(call stage,eco_scan,$(BUILD_DIR)/eco.odb $(CONSTRAINTS)))
+$(eval $(call stage,eco_route,$(BUILD_DIR)/eco_scan.odb scripts/scale_spef.py))
+$(eval $(call stage,final,$(BUILD_DIR)/eco_route.odb))
 
 FINAL_DIR := $(BUILD_DIR)/final
 GDS := $(FINAL_DIR)/6_final.gds

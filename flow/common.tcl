@@ -151,3 +151,65 @@ proc report_stage_slack {label} {
     }
   }
 }
+
+# Rename nets that share a name with an instance, which insert_buffer
+# gives the tree roots, because Verilog and SPEF readers refuse them
+proc rename_instance_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "Renamed $renamed nets that shared an instance name"
+}
+
+# Extract the routed wires and read them at each corner, scaled to the
+# corner's RC as sign-off scales them
+proc read_extracted {name} {
+  global build_dir platform_dir
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 scripts/scale_spef.py $build_dir/$name.spef $build_dir/${name}_$corner.spef $factor
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+}
+
+# Each instance's master and place, so that an engineering change can
+# tell the cells that it added, resized or moved from those it left
+proc placement_signatures {} {
+  set signatures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set signatures [$inst getName] "[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
+  }
+  return $signatures
+}
+
+# Legalize only the cells that an engineering change added or resized:
+# the others are locked around detailed placement, so that their wires
+# and the parasitics that the repair read stay where they were
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne "[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "Legalizing with [llength $locked] unchanged cells locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
