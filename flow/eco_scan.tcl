@@ -13,8 +13,64 @@ file mkdir $build_dir/reports
 
 estimate_parasitics -placement
 report_stage_slack "scan_shift before the change"
-report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_scan_before_hold.txt
 set before [placement_signatures]
+
+# Late rising arrival of scan_clk at a pin, slow corner, in ns
+proc scan_arrival {pin} {
+  tee -variable text -quiet [list report_arrival -scene slow -digits 4 [get_pins $pin]]
+  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of scan_clk at $pin"
+  }
+  return $late
+}
+
+# Sample every tenth register of each tree
+set block [ord::get_db_block]
+set samples {}
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  if {[incr count] % 10} continue
+  set iterm [$inst findITerm CLK]
+  if {[catch {clock_tree [$iterm getNet]} tree]} continue
+  dict lappend samples $tree [$inst getName]/CLK
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [scan_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The three trees differ in depth, and in shift they run from one clock.
+# Delay scan_clk ahead of the earlier trees' muxes by buffers, so that the
+# trees meet in the mean: cross-tree shift paths then need no hold delay
+# and the port registers arrive together. The buffers sit on the scan
+# branch alone, which the functional modes never select.
+set means {}
+foreach tree {proc pix fab} {
+  dict set means $tree [mean_arrival [dict get $samples $tree]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach tree {proc pix fab} {
+  set mux u_clocks.u_${tree}_mux.u_test
+  set needed [expr {$target - [dict get $means $tree]}]
+  set start [scan_arrival $mux/A1]
+  set location [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }]
+  set buffers 0
+  while {[scan_arrival $mux/A1] - $start < $needed - 0.05} {
+    incr buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux/A1] -location $location \
+      -buffer_name scan_delay_${tree}_$buffers -net_name scan_delay_${tree}_$buffers
+    [[[$block findInst $mux] findITerm A1] getNet] setSigType CLOCK
+    if {$buffers > 40} { error "scan_clk delay for the $tree tree does not converge" }
+  }
+  set mean [mean_arrival [dict get $samples $tree]]
+  puts [format "Scan clock to the %s tree: %d buffers, mean arrival %.3f ns for %.3f, target %.3f" \
+    $tree $buffers $mean [dict get $means $tree] $target]
+}
+report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_scan_before_hold.txt
 repair_timing -hold -hold_margin $hold_margin
 report_stage_slack "scan_shift after repair"
 
