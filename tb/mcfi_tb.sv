@@ -1190,8 +1190,11 @@ module mcfi_tb;
     return position > 5.5 && position < 9.5;
   endfunction
 
-  function automatic bit sources_low();
-    return fab_low_phase() && !pix_clk_120 && !pix_clk_100 && !proc_clk_120 && !proc_clk_100;
+  // The mux flip-flops are held reset in scan mode, so the proc and pix trees restart on their 120 Hz sources.
+  // The 100 Hz sources are not waited for, because proc_clk_100 keeps a fixed phase to fab_clk and with some
+  // seeds is never low inside the fab_clk low phase.
+  function automatic bit restart_sources_low();
+    return fab_low_phase() && !pix_clk_120 && !proc_clk_120;
   endfunction
 
   task automatic scan_event(input int number);
@@ -1223,14 +1226,17 @@ module mcfi_tb;
              line, frame);
     #(length);
 
-    // Restart where no clock source and no fab_clk edge is near, so that the first edges are whole.
+    // Restart where every tree source is low and no fab_clk edge is near, so that the first edges are whole.
+    // A tree whose source is high would rise in the instant that the clock gates lose their test enable,
+    // and every gate would pass that edge whatever its own enable.
     for (int step = 0; step < 20000 && !clean; step++) begin
       #0.1;
-      if (sources_low()) begin
+      if (restart_sources_low()) begin
         #0.05;
-        clean = sources_low();
+        clean = restart_sources_low();
       end
     end
+    if (!clean) error($sformatf("event %0d: no instant with the restart sources low within 2 us", number));
     scan_mode = 0;
     clocks_frozen = 0;
     resume_time = $realtime;
