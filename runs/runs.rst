@@ -191,6 +191,16 @@ floorplan removes.
      -
      -
      - ``b8_bench_grouping.rst``
+   * - B9
+     - e6cf3ff
+     - bench, 7 runs; basic_100 with seeds 1 to 100
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b9_scan_pause_restart.rst``
    * - CT2
      - 67a86f8 with flow of 99dd915
      - clock tree only, variants
