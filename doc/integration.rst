@@ -68,6 +68,17 @@ flip-flops in reset. There are eight chains:
 ``scan_out`` is low outside ``scan_mode``. The mux flip-flops inside the
 clock muxes are not scanned.
 
+Lower ``scan_mode`` only while ``proc_clk_120``, ``pix_clk_120`` and
+``fab_clk`` are low. The trees restart on those sources, because the mux
+flip-flops are held in reset during scan, and a tree whose source is high
+rises in the instant that the clock gates lose their test enable. Every
+gate then passes that edge whatever its own enable, and the gated
+registers (configuration, fetch and raster state among them) load
+whatever is at their inputs. If the test controller cannot order the
+edges so, it must assert all three resets after ``scan_mode`` falls. The
+testbench restarts in this way after its scan pauses
+(``runs/b9_scan_pause_restart.rst``).
+
 Hand-off
 --------
 

@@ -114,15 +114,21 @@ failure test. It takes about 20 minutes on 15 cores.
 
 `make signoff` builds the layout from synthesis to GDS (stages floorplan,
 macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
-grt, route, final, then the GDS merge), and runs `signoff run
-signoff/mcfi.toml` beside the own checks: clock insertion and skew,
-utilization and pin sides, the scan shift simulation, and the four-state
-run and the clock mux switch simulation on the routed netlist. It takes
-about three and a half hours from a clean checkout on 15 cores, most of it in
-detailed routing and DRC. Each stage saves `build/mcfi/STAGE.odb` and
-can be made alone (`make cts`, `make route`); `make eco` runs the
-engineering change on the routed database, outside the chain;
-`make picture` draws the routed layout.
+grt, route, eco, eco_scan, eco_route, final, then the GDS merge), and
+runs `signoff run signoff/mcfi.toml` beside the own checks: clock
+insertion and skew, utilization and pin sides, the scan shift simulation,
+and the four-state run and the clock mux switch simulation on the routed
+netlist. Each stage saves `build/mcfi/STAGE.odb` and can be made alone
+(`make cts`, `make route`). The engineering change is part of the chain:
+`eco` repairs the routed design on its extracted wires in func_120,
+`eco_scan` balances the three trees on scan_clk and repairs hold in
+scan_shift, and `eco_route` routes the whole design again. `make picture`
+draws the routed layout.
+
+The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
+in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
+does, because each part of the extra rules runs on one core for over an
+hour on this die.
 
 Other targets: `make check-clocks`, `make report-place` (timing,
 congestion and a picture of a stage), `make model` (Murphi models),
