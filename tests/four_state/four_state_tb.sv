@@ -20,9 +20,9 @@ module four_state_tb;
   logic         pix_clk_100 = 0;
   logic         fab_clk = 0;
   logic         scan_clk = 0;
-  logic         proc_rst_n = 0;
-  logic         pix_rst_n = 0;
-  logic         fab_rst_n = 0;
+  logic         proc_rst_n;
+  logic         pix_rst_n;
+  logic         fab_rst_n;
   logic         region_sel = 0;
   logic         s_valid = 0;
   logic [63:0]  s_data = 'x;
@@ -170,6 +170,9 @@ module four_state_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("never_reset=%s", never_reset));
+    if (never_reset != "" && never_reset != "proc" && never_reset != "pix" && never_reset != "fab") begin
+      $fatal(1, "unknown never_reset %0s, use proc, pix or fab", never_reset);
+    end
     first_seed = seed;
     region_sel = seed % 2;
     void'($value$plusargs("region_sel=%d", region_sel));
@@ -177,10 +180,12 @@ module four_state_tb;
     $display("seed %0d, region_sel %0d%0s", first_seed, region_sel,
       never_reset == "" ? "" : $sformatf(", bad input: %0s_rst_n never asserted", never_reset));
 
-    // A reset left released for the bad input
-    if (never_reset == "proc") proc_rst_n = 1;
-    if (never_reset == "pix") pix_rst_n = 1;
-    if (never_reset == "fab") fab_rst_n = 1;
+    // Assert the resets from time 0, except one left released for the bad input.
+    // The resets are declared without a value, because the cell primitives of a gate
+    // netlist take a declared 0 that is overwritten at time 0 as a reset.
+    proc_rst_n = never_reset == "proc";
+    pix_rst_n = never_reset == "pix";
+    fab_rst_n = never_reset == "fab";
 
     // All resets for their minimum length
     #(RESET_LENGTH);
@@ -195,12 +200,17 @@ module four_state_tb;
     configure(8'h05, 32'd128);
     configure(8'h06, 32'd1);
     configure(8'h10, 32'd683);
-    $display("%0t ps: three configuration packets sent, %0d errors", $time, errors);
+
+    // Write V_SYNC_END to start the raster
+    configure(8'h17, 32'd776);
+    $display("%0t ps: four configuration packets sent, %0d errors", $time, errors);
 
     #(RUN_LENGTH - $time);
     $display("%0t ps: %0d samples, %0d with an unknown control output, s_ready rose %0d times, pix_hs %0d times",
       $time, samples, errors, s_ready_rises, pix_hs_rises);
-    if (errors == 0 && samples > 0) begin
+
+    // Pass only if the raster ran, so that the pixel outputs were seen to move
+    if (errors == 0 && samples > 0 && pix_hs_rises > 0) begin
       $display("PASS four-state simulation, seed %0d", first_seed);
       $finish;
     end

@@ -36,6 +36,10 @@ if [ $status -ne 0 ]; then
 fi
 
 # One run a seed, each from random clock phases and region_sel
+if [ -z "${seeds// /}" ]; then
+  echo "FAIL four-state simulation: no seeds"
+  exit 1
+fi
 failed=0
 for seed in $seeds; do
   echo "four-state: seed $seed"
@@ -51,11 +55,14 @@ done
 # The check must catch a reset that is never asserted
 echo "four-state: bad input with pix_rst_n never asserted, must fail"
 vvp -n "$build/four_state" +seed=1 +never_reset=pix > "$build/bad_input.log" 2>&1
-if grep -q "^PASS" "$build/bad_input.log"; then
-  echo "four-state: the bad input passed"
+
+# Count it as caught only when the testbench saw an unknown output, not on a crash
+if grep -q "^PASS" "$build/bad_input.log" || ! grep -q "ERROR unknown control output" "$build/bad_input.log"; then
+  echo "four-state: the bad input was not caught, log in $build/bad_input.log"
   failed=$((failed + 1))
 else
   grep -m 2 "ERROR" "$build/bad_input.log"
+  grep "samples" "$build/bad_input.log"
   echo "four-state: the bad input failed as expected"
 fi
 
