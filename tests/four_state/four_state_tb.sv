@@ -195,17 +195,22 @@ module four_state_tb;
     checking = 1;
     $display("%0t ps: resets released, checking control outputs", $time);
 
-    // A few configuration packets, payloads unknown between beats
-    #(pick(100000, 300000));
-    configure(8'h05, 32'd128);
-    configure(8'h06, 32'd1);
-    configure(8'h10, 32'd683);
+    // Send the packets in a process of their own, so that the run ends on time even if s_ready never rises
+    fork
+      begin
+        // A few configuration packets, payloads unknown between beats
+        #(pick(100000, 300000));
+        configure(8'h05, 32'd128);
+        configure(8'h06, 32'd1);
+        configure(8'h10, 32'd683);
 
-    // Write V_SYNC_END to start the raster
-    configure(8'h17, 32'd776);
-    $display("%0t ps: four configuration packets sent, %0d errors", $time, errors);
+        // Write V_SYNC_END to start the raster
+        configure(8'h17, 32'd776);
+        $display("%0t ps: four configuration packets sent, %0d errors", $time, errors);
+      end
+    join_none
 
-    #(RUN_LENGTH - $time);
+    #(RUN_LENGTH - RESET_LENGTH);
     $display("%0t ps: %0d samples, %0d with an unknown control output, s_ready rose %0d times, pix_hs %0d times",
       $time, samples, errors, s_ready_rises, pix_hs_rises);
 
