@@ -193,23 +193,18 @@ proc placement_signatures {} {
   return $signatures
 }
 
-# Legalize only the cells that an engineering change added or resized:
-# the others are locked around detailed placement, so that their wires
-# and the parasitics that the repair read stay where they were
+# Legalize after an engineering change. Locking the unchanged cells left
+# upsized flip-flops overlapping locked neighbours (DPL-0033), so every
+# cell may move, and the new route covers the moved ones.
 proc legalize_changed {before} {
-  set locked {}
+  set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne "[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $before $name] || [dict get $before $name] ne "[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"} {
+      incr changed
+    }
   }
-  puts "Legalizing with [llength $locked] unchanged cells locked"
+  puts "Legalizing after $changed cells were added, resized or moved"
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
 }
