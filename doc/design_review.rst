@@ -210,8 +210,10 @@ later reading of the plan. DR-17 and DR-18 were already handled by the
 design, and the runs and model checks named above were written to show
 it. The read-path slack of DR-14 is in ``runs/p5_placement.rst`` (0.85 ns
 at the cache, at placement). The skew measurement over all sinks of DR-11
-ran on the routed layout (run R2): the macro clock pins are no longer the
-earliest sinks, but the proc tree misses its limits by 0.009 ns of skew
-and 0.193 ns of insertion delay. The sign-off run in scan_shift of DR-09
-ran in R2: recovery passes there, crossings are not searched in that
-mode, and hold on crossings and outputs misses (``signoff/pending``).
+ran on the routed layouts (runs R2 and R3). In R3 the macro clock pins
+are the latest proc sinks, and the proc tree misses its limits by 0.025
+ns of skew and 0.200 ns of insertion delay; macro input hold is met in
+every mode at both corners. The sign-off run in scan_shift of DR-09 ran
+in R2 and R3: recovery passes there, crossings are not searched in that
+mode, and in R3 hold on crossings and outputs passes after the three
+trees were balanced on scan_clk (``runs/r3_signoff.rst``).

@@ -241,3 +241,13 @@ floorplan removes.
      - not finished (4 of 6 extra-rule parts clean)
      -
      - ``r2_signoff.rst``
+   * - R3
+     - 370f7f3 (RTL of 693682e)
+     - GDS with the ECO stages; whole sign-off, three modes: SIGNOFF FAIL
+     - -3.547
+     - -16.54
+     - met (func and scan_shift)
+     - 0
+     - 2 (M2.b, main rules); routing check 19,306 markers
+     -
+     - ``r3_signoff.rst``

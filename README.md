@@ -13,13 +13,13 @@ times the whole layout at once.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of run R2 (`runs/r2_signoff.rst`):
+The picture shows the routed layout of run R3 (`runs/r3_signoff.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
 the middle of the south edge.
 
-**The design is not signed off.** The first whole sign-off run (R2) ended
-with the misses listed in `signoff/pending` and below.
+**The design is not signed off.** The whole sign-off run R3 ended with
+`SIGNOFF FAIL`, with the misses listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -29,26 +29,26 @@ setup uncertainty, from the run named in the table. Runs are listed in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 151.3 Mpixel/s | B8, 198437a |
-| Cells, synthesized netlist | about 32,000 planned, 64,000 in the specification's limits | passes signoff's size check | R2, a06b040 |
-| Outline | 1.6:1, 52% starting utilization | core 2873.3 x 1795.5 um, 51.9% | R2, a06b040 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass; 53 to 62 s in all | B8, R2 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | C2, 198437a |
-| Mutants caught | 85% over all modules | 26 of 30, 20 of 20 in control logic | M6, R2 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R2, a06b040 |
-| Gate-level bench on the routed netlist | all pass | pass | R2, a06b040 |
-| Setup, func_120 and func_100, slow | no miss | -0.81 ns on 75 endpoints | R2, a06b040 |
-| Hold, func modes | no miss | -0.13 ns on up to 5 macro inputs | R2, a06b040 |
-| Hold, scan_shift | no miss | -0.52 ns on up to 21 endpoints, outputs -0.32 ns | R2, a06b040 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1,366 slew, 162 capacitance and 4 fanout misses | R2, a06b040 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.193 / 2.253 / 2.491 ns | CT3, R2 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.609 / 0.092 / 0.184 ns | CT3, R2 |
-| Port skew in scan_shift | 0.6 ns | 0.82 ns | R2, a06b040 |
-| Global route overflow | 0 | 0 | R2, a06b040 |
-| Routing, antennas, LVS | clean | clean | R2, a06b040 |
-| Static IR drop | 3% of 1.2 V | passes | R2, a06b040 |
-| DRC (kit deck, main and extra rules) | no marker | not finished: four of six extra-rule parts 0 errors, main rules still running (R1's main rules were clean) | R2, a06b040 |
-| Crossings, structure | every crossing listed | pass after the configuration was completed (`--only crossings,structure`) | R2, 9dfe401 |
+| Throughput, workload run | at least 130 Mpixel/s | 151.3 Mpixel/s | B8, R3 |
+| Cells, synthesized netlist | about 32,000 planned, 64,000 in the specification's limits | passes signoff's size check | R3, 370f7f3 |
+| Outline | 1.6:1, 52% starting utilization | core 2873.3 x 1795.5 um, 51.9% | R3, 370f7f3 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass; 67 to 75 s in all on a loaded machine | B9, R3 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | C2, R3 |
+| Mutants caught | 85% over all modules | 26 of 30, 20 of 20 in control logic | M6, R3 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R3, 370f7f3 |
+| Gate-level bench on the routed netlist | all pass | pass | R3, 370f7f3 |
+| Setup, func_120 and func_100, slow | no miss | -3.55 ns on 19 endpoints (func_120), -1.93 ns on 4 (func_100) | R3, 370f7f3 |
+| Hold, every mode | no miss | met | R3, 370f7f3 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 112 slew, 90 capacitance and 1 fanout misses | R3, 370f7f3 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.200 / 2.244 / 2.482 ns | R3, 370f7f3 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.625 / 0.092 / 0.184 ns | R3, 370f7f3 |
+| Port skew, every mode | 0.6 ns | met | R3, 370f7f3 |
+| Global route overflow | 0 | 0 | R3, 370f7f3 |
+| Antennas, LVS | clean | clean | R3, 370f7f3 |
+| Routing check | clean | 19,306 markers on the ECO route (Min_Area on Metal2 to Metal4, 4 Metal2 spacing) | R3, 370f7f3 |
+| Static IR drop | 3% of 1.2 V | passes | R3, 370f7f3 |
+| DRC (kit deck, main rules) | no marker | 2 (M2.b) | R3, 370f7f3 |
+| Crossings, structure | every crossing listed | pass | R3, 370f7f3 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -63,30 +63,31 @@ cases in seven runs; the Murphi models of the window cache; the clock mux
 switch simulation, the four-state reset run and the reset domain check;
 the constraints of all three modes; and the flow from synthesis to GDS
 with scan chains, cloned clock gates in the trees, routing, antenna
-repair and fill. `make signoff` has run once to GDS and a whole verdict
-in all three modes (R2).
+repair, an engineering change on the extracted wires and fill. `make
+signoff` has run to GDS and a whole verdict in all three modes (R3), and
+hold, port skew and the tree check pass in every mode there.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup (-0.81 ns) and hold (-0.13 ns) in the functional modes, slew on
-  the cloned clock gates' test enables, capacitance, clock fanout and the
-  clock tree check (R2). `flow/eco.tcl` repairs all of these on the
-  routed database (setup +0.006 ns, hold +0.100 ns on extracted wires),
-  but its reroute of 8,462 nets did not converge and was stopped, so the
-  signed database has no ECO. Making the ECO reroute only what it must is
-  the next work.
-- Hold and port skew in scan_shift, where the three trees meet only at
-  scan_clk and hold is repaired in func_120 alone.
-- proc insertion delay (3.193 ns against 3.0) and skew (0.609 ns against
-  0.6). Three tree designs were tried (CT1, CT2 with its variants, CT3).
-  The mux and root buffer take 0.73 ns and the wire from the south edge
-  to the tree centre 0.41 ns (`runs/ct2_gate_cloning.rst`).
-- The four-state check on the routed netlist cannot show its bad input
-  failing there.
-- The bench takes 53 to 62 s in all against the 40 s that keeps gate-level
-  simulation and mutants short. `basic_100` fails its scan pause on four
-  other seeds, before and after the reset changes, for a cause not yet
-  found (`runs/b5_reset_sequencing.rst`).
+- Setup (-3.55 ns), slew and capacitance on the strip buffer's write
+  address and data into the east macros (R3). The ECO's `repair_design`
+  read no wire on the nets that it made and drove long wires with the
+  smallest buffer; a second repair on placement parasitics sees them.
+- The routing check and DRC on the ECO route: shorts and unpatched via
+  pads that the router's last pass did not report. The ECO stage ran
+  global and detailed routing in one session and saved its database
+  after extraction.
+- The fab register tree's root drives 32 buffers, because the tree
+  builder buffers no H-tree level shorter than the buffer distance of
+  400 um.
+- One register clock pin at 251 ps of slew against 150 ps at the typical
+  corner.
+- proc insertion delay (3.200 ns against 3.0) and skew (0.625 ns against
+  0.6). Three tree designs were tried (CT1, CT2 with its variants, CT3),
+  and two ways of joining the macro clock pins (R3). The registers alone
+  reach 3.184 ns, so the miss is the tree's depth.
+- The bench takes 67 to 75 s in all (R3 and CI, on a loaded machine)
+  against the 40 s that keeps gate-level simulation and mutants short.
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's limit; two thirds of the area is flip-flops
@@ -123,7 +124,9 @@ netlist. Each stage saves `build/mcfi/STAGE.odb` and can be made alone
 `eco` repairs the routed design on its extracted wires in func_120,
 `eco_scan` balances the three trees on scan_clk and repairs hold in
 scan_shift, and `eco_route` routes the whole design again. `make picture`
-draws the routed layout.
+draws the routed layout. `make signoff` took about four hours from a
+clean checkout at eight threads (R3), most of it in the two detailed
+routes.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
