@@ -196,7 +196,8 @@ $(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
 # the functional modes, hold in scan_shift, then a new route
 $(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS) scripts/scale_spef.py))
 $(eval $(call stage,eco_scan,$(BUILD_DIR)/eco.odb $(CONSTRAINTS)))
-$(eval $(call stage,eco_route,$(BUILD_DIR)/eco_scan.odb scripts/scale_spef.py))
+$(eval $(call stage,eco_grt,$(BUILD_DIR)/eco_scan.odb))
+$(eval $(call stage,eco_route,$(BUILD_DIR)/eco_grt.odb scripts/scale_spef.py))
 $(eval $(call stage,final,$(BUILD_DIR)/eco_route.odb))
 
 FINAL_DIR := $(BUILD_DIR)/final

@@ -208,3 +208,24 @@ proc legalize_changed {before} {
   detailed_placement
   check_placement -verbose
 }
+
+# Route in detail with a fixed seed, so that a run repeats at one thread
+# count, then mend antennas left by the detailed routes, a few rounds at
+# most
+proc route_in_detail {name} {
+  global build_dir
+  file mkdir $build_dir/reports
+  set start [clock seconds]
+  set route_args [list -or_seed 1 -verbose 1 -output_drc $build_dir/reports/${name}_drc.rpt]
+  detailed_route {*}$route_args
+  puts "Detailed routing took [expr {[clock seconds] - $start}] s"
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    check_supplies 0
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $build_dir/reports/${name}_antennas.rpt
+  if {![design_is_routed]} {
+    error "design has unrouted nets"
+  }
+}
