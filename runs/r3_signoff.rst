@@ -151,7 +151,7 @@ it made, so a small buffer appeared to drive no wire. After the new route
 ``wire36239`` takes 1.75 ns. Two delay cells from the tree stage's hold
 repair (0.90 and 0.69 ns) sit on the same path. A second repair on
 placement parasitics after the first one sees the problem: it read
--0.494 ns there and repaired to +0.013 ns (run below).
+-0.494 ns there and repaired to +0.013 ns (trial R4, ``r4_eco_sessions.rst``).
 
 The routing check and DRC fail on the ECO route. ``drt::check_drc`` on
 the saved ``eco_route.odb`` finds 392 markers (215 shorts, 142 Min Area)
@@ -160,7 +160,7 @@ reported 0 violations. ``route.odb`` of the same run shows none in that
 window, and extracting ``route.odb`` added none in another window. The
 ECO route differs from the main route in two ways: global routing,
 antenna repair and detailed routing ran in one session, and the database
-was saved after extraction. Both are changed in the trial below.
+was saved after extraction. Both are changed in trial R4.
 
 Macro clock pins and the proc tree
 ----------------------------------

@@ -251,3 +251,13 @@ floorplan removes.
      - 2 (M2.b, main rules); routing check 19,306 markers
      -
      - ``r3_signoff.rst``
+   * - R4
+     - d61e80c, on R3's routed database
+     - ECO trial to the ECO route; no sign-off run
+     - -2.040
+     - -14.894
+     - +0.085, +0.004 (fast)
+     - 0
+     - 0 markers in six ``drt::check_drc`` windows (R3: 392 to 4,033)
+     -
+     - ``r4_eco_sessions.rst``

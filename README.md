@@ -20,6 +20,8 @@ the middle of the south edge.
 
 **The design is not signed off.** The whole sign-off run R3 ended with
 `SIGNOFF FAIL`, with the misses listed in `signoff/pending` and below.
+The flow has changed since R3 in its ECO stages (trial R4), and no
+sign-off has run on that flow yet.
 
 ## Targets and results
 
@@ -72,11 +74,16 @@ Open, each in `signoff/pending` with its figure and cause:
 - Setup (-3.55 ns), slew and capacitance on the strip buffer's write
   address and data into the east macros (R3). The ECO's `repair_design`
   read no wire on the nets that it made and drove long wires with the
-  smallest buffer; a second repair on placement parasitics sees them.
-- The routing check and DRC on the ECO route: shorts and unpatched via
-  pads that the router's last pass did not report. The ECO stage ran
-  global and detailed routing in one session and saved its database
-  after extraction.
+  smallest buffer, behind delay cells from the tree stage's hold repair.
+  A second repair on placement parasitics took the miss to -2.04 ns on
+  extracted wires in the trial R4 (`runs/r4_eco_sessions.rst`), which
+  the committed flow now runs; sign-off has not been run on it.
+- The routing check and DRC on R3's ECO route: shorts and unpatched via
+  pads that the router's last pass did not report. R3's ECO ran global
+  and detailed routing in one session and saved after extraction. In R4,
+  with the ECO route in sessions of their own and saved before
+  extraction, six windows at R3's markers are clean; the whole die has
+  not been checked there.
 - The fab register tree's root drives 32 buffers, because the tree
   builder buffers no H-tree level shorter than the buffer distance of
   400 um.
@@ -115,7 +122,8 @@ failure test. It takes about 20 minutes on 15 cores.
 
 `make signoff` builds the layout from synthesis to GDS (stages floorplan,
 macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
-grt, route, eco, eco_scan, eco_route, final, then the GDS merge), and
+grt, route, eco, eco_scan, eco_grt, eco_route, final, then the GDS
+merge), and
 runs `signoff run signoff/mcfi.toml` beside the own checks: clock
 insertion and skew, utilization and pin sides, the scan shift simulation,
 and the four-state run and the clock mux switch simulation on the routed
@@ -123,7 +131,8 @@ netlist. Each stage saves `build/mcfi/STAGE.odb` and can be made alone
 (`make cts`, `make route`). The engineering change is part of the chain:
 `eco` repairs the routed design on its extracted wires in func_120,
 `eco_scan` balances the three trees on scan_clk and repairs hold in
-scan_shift, and `eco_route` routes the whole design again. `make picture`
+scan_shift, and `eco_grt` and `eco_route` route the whole design again,
+each in a session of its own. `make picture`
 draws the routed layout. `make signoff` took about four hours from a
 clean checkout at eight threads (R3), most of it in the two detailed
 routes.
