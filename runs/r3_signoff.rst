@@ -150,8 +150,9 @@ extracted parasitics for the nets that existed and none for the nets that
 it made, so a small buffer appeared to drive no wire. After the new route
 ``wire36239`` takes 1.75 ns. Two delay cells from the tree stage's hold
 repair (0.90 and 0.69 ns) sit on the same path. A second repair on
-placement parasitics after the first one sees the problem: it read
--0.494 ns there and repaired to +0.013 ns (trial R4, ``r4_eco_sessions.rst``).
+placement parasitics after the first one sees part of the problem: it
+read -0.494 ns and repaired to +0.013 ns, but after the new route the
+miss was still -2.040 ns (trial R4, ``r4_eco_sessions.rst``).
 
 The routing check and DRC fail on the ECO route. ``drt::check_drc`` on
 the saved ``eco_route.odb`` finds 392 markers (215 shorts, 142 Min Area)
