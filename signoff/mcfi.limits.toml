@@ -88,3 +88,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 130
+
+# The outline, frozen at RTL freeze: a 1.6:1 core at 52% starting
+# utilization of the frozen netlist's synthesized cells and the ten
+# macros (core 2873.3 x 1795.5 um inside a 10 um margin, die 5.2608 mm2).
+# The die may not grow to ease closure.
+[[goal]]
+figure = "die_area_um2"
+min = 5200000
+max = 5270000
