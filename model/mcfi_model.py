@@ -353,6 +353,18 @@ def block_windows(frame, bx, by, vector):
             for offset_x, offset_y in ((previous_x, previous_y), (next_x, next_y))]
 
 
+def allocate_tiles(tags, windows):
+    """Allocate the tiles of a block's windows that miss in the entries; return their number."""
+    allocated = 0
+    for which, (wx, wy) in enumerate(windows):
+        for tx, ty in window_tiles(wx, wy):
+            entry = (which, ty % 8, tx % 8)
+            if tags.get(entry) != (tx, ty):
+                tags[entry] = (tx, ty)
+                allocated += 1
+    return allocated
+
+
 def fetched_vectors(frame, vectors):
     """Vectors as the fetch engine uses them: a block that could overrun its strip's budget takes (0, 0)."""
     blocks = frame["blocks"]
@@ -368,12 +380,7 @@ def fetched_vectors(frame, vectors):
         if spent + covered + FILL_RESERVE * (blocks - 1 - bx) > FILL_BUDGET:
             vector = (0, 0, vector[2])
             windows = block_windows(frame, bx, by, vector)
-        for which, (wx, wy) in enumerate(windows):
-            for tx, ty in window_tiles(wx, wy):
-                entry = (which, ty % 8, tx % 8)
-                if tags.get(entry) != (tx, ty):
-                    tags[entry] = (tx, ty)
-                    spent += 1
+        spent += allocate_tiles(tags, windows)
         fetched.append(vector)
     return fetched
 
