@@ -60,7 +60,7 @@ def rows():
                 continue
             vectors = [tuple(vector) for vector in record["vectors"]]
             smooth_blocks = sum(smooth(vector) for vector in vectors)
-            for phase in (frame["phase"],) + PHASES:
+            for phase in sorted({frame["phase"]} | set(PHASES)):
                 trial = dict(frame, phase=phase)
                 counts = measure(memory, trial, vectors)
                 tiles = strip_tiles(trial, vectors)

@@ -623,10 +623,12 @@ def case_workload():
 
 
 def case_whole_100():
-    case = Case("whole_100", "Full-width whole frame at 100 Hz.", 1002, 171, 3, WIDE_RASTER,
-                region=1, fb_base=0x08000000)
+    # The second frame at phase 64 shows each block that the fill budget fetches co-located.
+    case = Case("whole_100", "Full-width whole frames at 100 Hz, the second at phase 64.", 1002, 171, 3,
+                WIDE_RASTER, region=1, fb_base=0x08000000)
     case.statistics(40)
     case.frame(gain=200, blend_mode=1)
+    case.frame(gain=256, blend_mode=0)
     case.settings.update(stream_gap=5, arready_low=10, read_idle=5, watchdog=2500)
     return case
 

@@ -336,6 +336,8 @@ def read_window(memory, base, stride, wx, wy):
 
 FILL_BUDGET = 1120
 FILL_RESERVE = 6
+FILL_EXPENSIVE = 16
+FILL_EXPENSIVE_RESERVE = 7
 
 
 def window_tiles(wx, wy):
@@ -366,7 +368,7 @@ def allocate_tiles(tags, windows):
 
 
 def fetched_vectors(frame, vectors):
-    """Vectors as the fetch engine uses them: a block that could overrun its strip's budget takes (0, 0)."""
+    """Vectors as the fetch engine uses them: a block whose misses would overrun its strip's budget takes (0, 0)."""
     blocks = frame["blocks"]
     tags = {}
     spent = 0
@@ -375,12 +377,17 @@ def fetched_vectors(frame, vectors):
         by, bx = divmod(number, blocks)
         if bx == 0:
             spent = 0
-        windows = block_windows(frame, bx, by, vector)
-        covered = sum(len(window_tiles(wx, wy)) for wx, wy in windows)
-        if spent + covered + FILL_RESERVE * (blocks - 1 - bx) > FILL_BUDGET:
+        left = blocks - 1 - bx
+        trial = dict(tags)
+        misses = allocate_tiles(trial, block_windows(frame, bx, by, vector))
+        over = spent + misses + FILL_RESERVE * left > FILL_BUDGET
+        expensive_over = misses > FILL_EXPENSIVE and spent + misses + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
+        if over or expensive_over:
             vector = (0, 0, vector[2])
-            windows = block_windows(frame, bx, by, vector)
-        spent += allocate_tiles(tags, windows)
+            trial = dict(tags)
+            misses = allocate_tiles(trial, block_windows(frame, bx, by, vector))
+        tags = trial
+        spent += misses
         fetched.append(vector)
     return fetched
 

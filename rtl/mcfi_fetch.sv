@@ -47,6 +47,8 @@ module mcfi_fetch (
 );
 
   logic                 check_valid;
+  logic                 check_budgeted;
+  logic                 check_compared;
   logic                 check_done;
   logic [1:0][10:0]     check_x;
   logic [1:0][9:0]      check_y;
@@ -98,9 +100,11 @@ module mcfi_fetch (
     .vec_mvx          (vec_mvx),
     .vec_mvy          (vec_mvy),
     .vec_conf         (vec_conf),
+    .check_compared   (check_compared),
     .check_done       (check_done),
     .check_allocate   (check_allocate),
     .check_valid      (check_valid),
+    .check_budgeted   (check_budgeted),
     .check_x          (check_x),
     .check_y          (check_y),
     .check_fx         (check_fx),
@@ -119,6 +123,7 @@ module mcfi_fetch (
     .test_mode        (test_mode),
     .frame_start      (frame_start),
     .check_valid      (check_valid),
+    .check_budgeted   (check_budgeted),
     .queue_full       (queue_full),
     .check_x          (check_x),
     .check_y          (check_y),
@@ -126,6 +131,7 @@ module mcfi_fetch (
     .check_column_tag (check_column_tag),
     .check_row_hit    (check_row_hit),
     .check_row_tag    (check_row_tag),
+    .check_compared   (check_compared),
     .check_done       (check_done),
     .check_allocate   (check_allocate),
     .head_valid       (head_valid),

@@ -6,6 +6,7 @@ module mcfi_fetch_tags (
   input  logic                 test_mode,
   input  logic                 frame_start,
   input  logic                 check_valid,
+  input  logic                 check_budgeted,
   input  logic                 queue_full,
   input  logic [1:0][10:0]     check_x,
   input  logic [1:0][9:0]      check_y,
@@ -13,6 +14,7 @@ module mcfi_fetch_tags (
   input  logic [1:0][7:0][3:0] check_column_tag,
   input  logic [1:0][7:0]      check_row_hit,
   input  logic [1:0][7:0][5:0] check_row_tag,
+  output logic                 check_compared,
   output logic                 check_done,
   output logic [1:0][11:0]     check_allocate,
   input  logic                 head_valid,
@@ -140,7 +142,11 @@ module mcfi_fetch_tags (
     allocate_decided <= allocate;
   end
 
-  assign check_done = decided & ~(|blocked_decided);
+  // Commit only a window that the fill budget has accepted. The allocation
+  // bits of every decided cycle come from the compare of the cycle before,
+  // so they always describe the window then in the check register.
+  assign check_compared = decided;
+  assign check_done = decided & check_budgeted & ~(|blocked_decided);
 
   // Gather allocations in tile order
   for (genvar frame = 0; frame < 2; frame++) begin : g_gather

@@ -16,9 +16,11 @@ module mcfi_fetch_vector (
   input  logic [11:0]          vec_mvx,
   input  logic [11:0]          vec_mvy,
   input  logic [3:0]           vec_conf,
+  input  logic                 check_compared,
   input  logic                 check_done,
   input  logic [1:0][11:0]     check_allocate,
   output logic                 check_valid,
+  output logic                 check_budgeted,
   output logic [1:0][10:0]     check_x,
   output logic [1:0][9:0]      check_y,
   output logic [1:0][1:0]      check_fx,
@@ -93,6 +95,8 @@ module mcfi_fetch_vector (
   logic [1:0][9:0]         y_5;
   logic [1:0][1:0]         fx_5;
   logic [1:0][1:0]         fy_5;
+  logic [10:0]             home_x_5;
+  logic [9:0]              home_y_5;
   logic [3:0]              conf_5;
   logic                    tag_5;
 
@@ -102,6 +106,10 @@ module mcfi_fetch_vector (
   logic signed [11:0]      limit_x;
   logic signed [11:0]      limit_y;
   logic [1:0][10:0]        window;
+  logic [1:0][10:0]        source_x;
+  logic [1:0][9:0]         source_y;
+  logic [1:0][1:0]         source_fx;
+  logic [1:0][1:0]         source_fy;
   logic [1:0][6:0]         tile_x;
   logic [1:0][6:0]         tile_x_right;
   logic [1:0][8:0]         tile_y;
@@ -112,18 +120,17 @@ module mcfi_fetch_vector (
   logic [1:0][7:0][8:0]    row_tile;
 
   logic [10:0]             home;
-  logic [1:0]              second_column;
-  logic                    fits;
-  logic                    colocate;
-  logic                    colocated_5;
-  logic                    colocated_now;
-  logic [1:0][10:0]        placed;
-  logic [1:0][1:0]         fraction;
   logic                    settled;
   logic [4:0]              allocated;
   logic                    allocated_valid;
+  logic                    counted;
+  logic                    check_home;
+  logic                    fits;
+  logic                    fallback;
   logic signed [11:0]      headroom;
+  logic signed [11:0]      headroom_expensive;
   logic signed [11:0]      headroom_start;
+  logic signed [11:0]      headroom_expensive_start;
   logic                    headroom_clk;
 
   // Clamp one window coordinate
@@ -204,7 +211,7 @@ module mcfi_fetch_vector (
 
   // Each vector passes as an x token and then a y token, which share the multipliers.
   // An x token waits until the block before it has been checked and its tiles counted,
-  // because the fill budget decides its windows.
+  // so that the headroom update still sees the block counter at the token's block.
   assign load_check = ~check_valid;
   assign settled = ~valid_5 & ~check_valid & ~allocated_valid;
   assign load_5 = valid_4 & ~axis_4 ? settled : ~valid_5 | load_check;
@@ -309,7 +316,7 @@ module mcfi_fetch_vector (
 
   mcfi_clock_gate u_check_gate (
     .clk         (clk),
-    .enable      (load_check & valid_5),
+    .enable      (load_check & valid_5 | fallback),
     .test_enable (test_mode),
     .gated_clk   (check_clk)
   );
@@ -394,41 +401,20 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Fetch the block co-located when its windows could overrun the strip's fill budget
-  assign second_column[0] = window[0][3:0] >= 4'd6;
-  assign second_column[1] = window[1][3:0] >= 4'd6;
-
-  always_comb begin
-    case (second_column)
-      2'b00: fits = headroom >= 12'sd6;
-      2'b11: fits = headroom >= 12'sd18;
-      default: fits = headroom >= 12'sd12;
-    endcase
-  end
-
-  assign colocate = ~fits;
-  assign colocated_now = axis_4 ? colocated_5 : colocate;
-
-  always_comb begin
-    for (int frame = 0; frame < 2; frame++) begin
-      placed[frame] = colocated_now ? home : window[frame];
-      fraction[frame] = colocated_now ? 2'b00 : offset_4[frame][1:0];
-    end
-  end
-
   always_ff @(posedge stage_x_clk) begin
-    x_5[0] <= placed[0];
-    x_5[1] <= placed[1];
-    fx_5[0] <= fraction[0];
-    fx_5[1] <= fraction[1];
-    colocated_5 <= colocate;
+    x_5[0] <= window[0];
+    x_5[1] <= window[1];
+    fx_5[0] <= offset_4[0][1:0];
+    fx_5[1] <= offset_4[1][1:0];
+    home_x_5 <= home;
   end
 
   always_ff @(posedge stage_y_clk) begin
-    y_5[0] <= placed[0][9:0];
-    y_5[1] <= placed[1][9:0];
-    fy_5[0] <= fraction[0];
-    fy_5[1] <= fraction[1];
+    y_5[0] <= window[0][9:0];
+    y_5[1] <= window[1][9:0];
+    fy_5[0] <= offset_4[0][1:0];
+    fy_5[1] <= offset_4[1][1:0];
+    home_y_5 <= home[9:0];
     conf_5 <= conf_4;
     tag_5 <= tag_4;
   end
@@ -455,10 +441,13 @@ module mcfi_fetch_vector (
     end
   end
 
-  // Keep the headroom, which is the budget less the tiles spent and the reserve of the blocks left.
+  // Keep the headroom, which is the number of tiles that the next block may allocate:
+  // the budget less the tiles spent and the reserve of every later block. The second
+  // headroom keeps a larger reserve and limits only blocks of more than 16 misses.
   // The block counters already point past a counted block, so a count at column 0
-  // ends a strip and restarts the headroom.
-  assign headroom_start = 12'sd1120 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
+  // ends a strip and restarts both.
+  assign headroom_start = 12'sd1126 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
+  assign headroom_expensive_start = 12'sd1127 - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
 
   mcfi_clock_gate u_headroom_gate (
     .clk         (clk),
@@ -470,20 +459,62 @@ module mcfi_fetch_vector (
   always_ff @(posedge headroom_clk) begin
     if (frame_start || block_x == 8'd0) begin
       headroom <= headroom_start;
+      headroom_expensive <= headroom_expensive_start;
     end else begin
       headroom <= headroom + 12'sd6 - $signed({7'd0, allocated});
+      headroom_expensive <= headroom_expensive + 12'sd7 - $signed({7'd0, allocated});
+    end
+  end
+
+  // Decide on the misses of the block's own windows. The count of their first
+  // compare is registered, and the decision after it either accepts the windows
+  // or loads the co-located ones in the next cycle. Those are compared again
+  // before they may allocate, so the budget allows them one cycle after the load.
+  assign fits = headroom >= $signed({7'd0, allocated}) && (allocated <= 5'd16 || headroom_expensive >= $signed({7'd0, allocated}));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+      fallback <= 1'b0;
+      check_budgeted <= 1'b0;
+      check_home <= 1'b0;
+    end else begin
+      counted <= check_compared & check_valid & ~check_budgeted & ~fallback & ~check_home;
+      if (load_check) begin
+        fallback <= 1'b0;
+        check_budgeted <= 1'b0;
+        check_home <= 1'b0;
+      end else if (counted) begin
+        fallback <= ~fits;
+        check_budgeted <= fits;
+      end else if (fallback) begin
+        fallback <= 1'b0;
+        check_home <= 1'b1;
+      end else if (check_home) begin
+        check_budgeted <= 1'b1;
+      end
+    end
+  end
+
+  // Select the co-located windows with fraction 0 on a fallback
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      source_x[frame] = fallback ? home_x_5 : x_5[frame];
+      source_y[frame] = fallback ? home_y_5 : y_5[frame];
+      source_fx[frame] = fallback ? 2'b00 : fx_5[frame];
+      source_fy[frame] = fallback ? 2'b00 : fy_5[frame];
     end
   end
 
   // Decode tile columns and rows
   for (genvar frame = 0; frame < 2; frame++) begin : g_decode
-    assign tile_x[frame] = x_5[frame][10:4];
+    assign tile_x[frame] = source_x[frame][10:4];
     assign tile_x_right[frame] = tile_x[frame] + 7'd1;
-    assign tile_y[frame] = y_5[frame][9:1];
+    assign tile_y[frame] = source_y[frame][9:1];
 
     for (genvar line = 0; line < 8; line++) begin : g_line
       // a read of pixels wx & ~1 to that plus 11 reaches the next tile only from column 6 of a tile
-      assign column_hit[frame][line] = tile_x[frame][2:0] == 3'(line) || (x_5[frame][3:0] >= 4'd6 && tile_x_right[frame][2:0] == 3'(line));
+      assign column_hit[frame][line] = tile_x[frame][2:0] == 3'(line) || (source_x[frame][3:0] >= 4'd6 && tile_x_right[frame][2:0] == 3'(line));
       assign column_tag[frame][line] = tile_x[frame][2:0] == 3'(line) ? tile_x[frame][6:3] : tile_x_right[frame][6:3];
       assign row_hit[frame][line] = 3'(3'(line) - tile_y[frame][2:0]) <= 3'd5;
       assign row_tile[frame][line] = tile_y[frame] + {6'd0, 3'(3'(line) - tile_y[frame][2:0])};
@@ -492,10 +523,10 @@ module mcfi_fetch_vector (
   end
 
   always_ff @(posedge check_clk) begin
-    check_x <= x_5;
-    check_y <= y_5;
-    check_fx <= fx_5;
-    check_fy <= fy_5;
+    check_x <= source_x;
+    check_y <= source_y;
+    check_fx <= source_fx;
+    check_fy <= source_fy;
     check_conf <= conf_5;
     check_tag <= tag_5;
     check_column_hit <= column_hit;
