@@ -202,6 +202,22 @@ flow run that covers the finding. The runs are listed by their plusargs.
        overrun it is fetched co-located. The model applies the same rule.
      - ``+test=scattered``: 75,868 blank pairs before the fix, none after
        (run B7)
+   * - RF-1
+     - Smooth blocks at the end of a strip fall back to co-located windows
+       once the budget is spent, because each block is charged the tiles
+       that its check compares (12 to 24), not the six or so that it
+       allocates. At phases 64 to 192 the model fetches 121 to 262 of the
+       513 smooth blocks of the workload and whole_100 frames co-located,
+       up to 17,152 pixels off. The bench frames run at phase 0, which
+       shows only the co-located previous window, so no run showed it.
+     - serious
+     - A block decides on the tiles that its check would allocate, and a
+       block of more than 16 such tiles also keeps seven tiles for every
+       later block. The model applies the same rule. At those phases 0 to 3
+       smooth blocks of those frames still fall back (2 to 16 in the
+       second whole_100 frame), where the fill writes limit the strip.
+     - ``+test=whole_100``, second frame at phase 64, passing, and failing
+       on the design before the fix (run B10)
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in

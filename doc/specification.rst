@@ -265,20 +265,24 @@ every strip to a fixed budget of allocated tiles, counted over both
 frames.
 
 For the block in column ``bx`` of a strip, ``spent`` is the number of
-tiles allocated by the strip's earlier blocks, and ``F`` is the number of
-tiles that the block's own two windows cover (6 for a window of one tile
-column and 12 for two, as the hit check decodes them). The block is
-fetched with its own vector when
+tiles allocated by the strip's earlier blocks, and ``M`` is the number of
+tiles that the block's own two windows would allocate, as the rules of
+the window cache decide from the entries left by the blocks before it. The
+block is fetched with its own vector when
 
-``spent + F + 6 * (B - 1 - bx) <= 1120``
+``spent + M + 6 * (B - 1 - bx) <= 1120``
 
-and otherwise as if its vector were (0, 0). Both windows are then
-co-located (``wx = clamp(8 * bx - 1, 0, 8B - 11)``, ``wy`` alike, both
+and, for a block with ``M`` greater than 16, also
+
+``spent + M + 7 * (B - 1 - bx) <= 1120``
+
+Otherwise it is fetched as if its vector were (0, 0). Both windows are
+then co-located (``wx = clamp(8 * bx - 1, 0, 8B - 11)``, ``wy`` alike, both
 fractions 0), and the block is interpolated and blended from them with its
 own ``vconf``, the frame's gain and its phase. The tiles that the chosen
-windows allocate, as the rules of the window cache decide, are added to
-``spent``, which restarts at 0 with every strip. The decision depends only
-on the frame's vectors and parameters, never on timing, so it is exact.
+windows allocate are added to ``spent``, which restarts at 0 with every
+strip. The decision depends only on the frame's vectors and parameters,
+never on timing, so it is exact.
 
 The term ``6 * (B - 1 - bx)`` reserves for every later block of the strip
 its co-located cost, because co-located blocks allocate one new tile
@@ -287,6 +291,18 @@ vector never takes that reserve. Co-located blocks cost 12 and 0 tiles in
 turn, but the first of a run can cost 24 when the block before it used
 other tiles, so a strip of ``B = 171`` blocks allocates at most 1144
 tiles. The same strip fetched wholly co-located allocates 1032.
+
+The second condition keeps a reserve of seven tiles a block against
+expensive blocks, most of which carry wrong vectors. They fall back while
+the strip still has room, and the blocks of smooth motion at the end of
+the strip, which allocate six or seven tiles each, keep their own vectors.
+Smooth content fetched co-located shows a visible defect at every phase
+other than 0. Measured with the model (run B10) on the first frames of
+``workload`` and ``whole_100`` at phases 64, 128 and 192, the first
+condition alone leaves 45 to 144 smooth blocks of 513 co-located, and both
+together leave 0 to 3. The second frame of ``whole_100``, whose strips
+need up to 1,202 tiles with every block on its own vector, still loses 2
+to 16 smooth blocks. That is the limit of the fill writes.
 
 .. list-table::
    :header-rows: 1

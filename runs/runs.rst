@@ -261,3 +261,13 @@ floorplan removes.
      - 0 markers in six ``drt::check_drc`` windows (R3: 392 to 4,033)
      -
      - ``r4_eco_sessions.rst``
+   * - B10
+     - b198e1e
+     - bench, 7 runs (whole_100 with a frame at phase 64)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b10_fill_budget_phase.rst``

@@ -47,8 +47,9 @@ of the frame in progress.
 A vector leaves stage 0 as two tokens, first x and then y, so each
 multiplier serves both components. The x token of a block enters stage 5
 only when stage 5 and the check register are empty and the tiles of the
-block before it have been counted, because the fill budget decides its
-windows there. A check therefore starts every six cycles, well within the
+block before it have been counted, so that the headroom update still sees
+the block counter at the token's block. A check therefore starts every
+eight cycles, or every ten after a block that fell back, well within the
 33 cycles of a block's reads.
 
 .. list-table::
@@ -68,10 +69,11 @@ windows there. A check therefore starts every six cycles, well within the
    * - 4
      - ``dp``, ``off_prev = -dp`` and ``off_next = sv - dp``
    * - 5
-     - window position and fraction of both frames, x token first, or the
-       co-located position with fraction 0 when the fill budget says so
+     - window position and fraction of both frames, x token first, and
+       the co-located position of the token's axis
    * - check register
-     - windows, fractions, ``vconf``, tag and the tile decode
+     - windows, fractions, ``vconf``, tag and the tile decode, loaded
+       again with the co-located windows when the fill budget says so
 
 Adding 128 and shifting right by 8 gives the same result as taking bits
 20:8 and adding bit 7, and the second form needs no wide adder. All
@@ -89,11 +91,16 @@ counters of the new frame.
 Fill budget
 -----------
 
-The fill budget of the specification is kept as a signed 12-bit
-``headroom``: the budget less the tiles spent in the strip and less the
-reserve of six tiles for each block from the current one to the end of the
-strip. It starts at ``1120 - 6B``, computed from ``frame_blocks`` with two
-shifted subtractions.
+The fill budget of the specification is kept in two signed 12-bit
+registers. ``headroom`` is the number of tiles that the next block may
+allocate: the budget less the tiles spent in the strip and less the
+reserve of six tiles for each later block. It starts at ``1126 - 6B``.
+``headroom_expensive`` keeps a reserve of seven tiles a block and starts
+at ``1127 - 7B``. Both start values are computed from ``frame_blocks``
+with shifted additions.
+
+The block is first checked with its own windows, and the budget decides
+on the tiles that this check would allocate.
 
 .. list-table::
    :header-rows: 1
@@ -101,27 +108,43 @@ shifted subtractions.
    * - Step
      - When
      - Work
-   * - decide
-     - the x token enters stage 5
-     - ``F - 6`` is 6, 12 or 18, from the second-column bits
-       (``wx mod 16 >= 6``) of both windows. The block is co-located when
-       ``headroom`` is below it, and the choice is kept for the y token.
-   * - place
-     - both tokens at stage 5
-     - a third clamp with offset 0 gives the co-located position of the
-       token's axis, selected with fractions of 0 for both frames
+   * - compare
+     - the check register holds the own windows
+     - ``u_tags`` compares them, registers the allocation bits and raises
+       ``check_compared``, but ``check_done`` waits for
+       ``check_budgeted``
    * - count
-     - the cycle of ``check_done``
+     - the cycle of ``check_compared``
      - the ones in ``check_allocate`` are counted and registered
+       (``allocated``), and ``counted`` is set for the next cycle
+   * - decide
+     - the cycle of ``counted``
+     - the windows fit when ``allocated <= headroom`` and, for more than
+       16 tiles, also ``allocated <= headroom_expensive``. Windows that
+       fit set ``check_budgeted``, others set ``fallback``.
+   * - fall back
+     - the cycle of ``fallback``
+     - the check register is loaded with the co-located windows from
+       stage 5, fractions 0, and ``check_budgeted`` is set one cycle later
+   * - commit
+     - ``check_done``
+     - the tags are loaded and the tiles of the chosen windows are counted
+       again
    * - update
      - the next cycle
-     - ``headroom + 6 - count``, or the start value when the block counter
-       is back at column 0 or a frame starts
+     - ``headroom + 6 - count`` and ``headroom_expensive + 7 - count``,
+       or the start values when the block counter is back at column 0 or
+       a frame starts
 
-Every input of the decision is a register, and the decision itself is
-registered with the window in stage 5, ahead of the check register, so the
-two-cycle hit check and its compare path are unchanged. The count is
-taken from the same gathered allocation bits as the request masks.
+The tile compare, the count, the decision and the tag update each take a
+cycle of their own, with a register between each pair, so the path from
+the tags through the count into the tag update is never one cycle long.
+``check_done`` needs a cycle in which ``u_tags`` has decided, which comes
+only after a compare. The first such cycle after the fallback load
+therefore holds the allocation bits of the co-located windows, and
+``check_budgeted`` is not set before it. A block that fits takes two
+cycles more than a check without a budget, and a block that falls back
+takes four.
 
 Tile entries and the hit check
 ------------------------------
@@ -170,8 +193,8 @@ In one cycle the check compares all 128 entries:
 
 - ``blocked`` is an entry in the window that holds another tile and is
   pinned. Any blocked entry holds the check, and nothing changes.
-- Otherwise, if the queue of checked blocks has room, ``check_done`` is
-  1. Every window entry that holds another tile or none is allocated, its
+- Otherwise, if the queue of checked blocks has room and the fill budget
+  has accepted the window (``check_budgeted``), ``check_done`` is 1. Every window entry that holds another tile or none is allocated, its
   tag is loaded, and the block enters the queue with the allocated tiles
   in its request masks.
 
@@ -332,7 +355,7 @@ Clock gates
      - an x or y token arrives
    * - ``u_vector.u_check_gate``
      - check register
-     - a vector enters the check
+     - a vector enters the check, or a block falls back
    * - ``u_vector.u_headroom_gate``
      - fill budget headroom
      - a block's tiles are counted, or a frame starts
