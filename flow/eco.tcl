@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 file mkdir $build_dir/reports
 
 rename_instance_nets

@@ -8,7 +8,7 @@ load_stage eco
 set ::clock_tree_built 1
 read_constraints constraints/mcfi_scan_shift.sdc
 set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 file mkdir $build_dir/reports
 
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ read_constraints $main_constraints
 # Drop the buffers that synthesis left between gates
 remove_buffers
 
-# Size the core from the synthesized cell and macro area
+# Count the synthesized cell and macro area
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,21 +24,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 
-# Round the core to whole sites and rows
-foreach library [[ord::get_db] getLibs] {
-  if {[set site_object [$library findSite $site]] ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site_object getWidth]]
-set row_height [ord::dbu_to_microns [$site_object getHeight]]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+# Keep the outline frozen with the RTL, whole sites and rows inside the margin
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,30 +8,41 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 
 # Place each macro's read capture registers under their data pins, in the
-# two rows just outside the halo, and fix them there. The read data leaves
-# the macro about 6.9 ns into the 8.3 ns cycle at the slow corner, so the
-# wire to the register must stay short.
+# two rows just outside the halo, and its input registers in the three
+# rows beyond, and fix them there. The read data leaves the macro about 6.9 ns
+# into the 8.3 ns cycle at the slow corner, so the wire to the capture
+# register must stay short. The input registers take the long wires from
+# the arbiter, so that only a short wire and the hold delay of the macro
+# inputs lie between them and the pins.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $macro_halo]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
 foreach macro $macros {
   set box [$macro getBBox]
-  set registers {}
+  set captures {}
+  set inputs {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pin [$iterm getBBox]
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
-        lappend registers [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$load getInst]]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+      set name [[$other getMTerm] getName]
+      if {[$iterm getIoType] eq "OUTPUT" && $name eq "D"} {
+        lappend captures [list $pin_x $inst]
+      } elseif {[$iterm getIoType] eq "INPUT" && $name eq "Q" && [llength [$net getITerms]] == 2 && ![info exists input_placed($inst)]} {
+        set input_placed($inst) 1
+        lappend inputs [list $pin_x $inst]
       }
     }
   }
-  if {![llength $registers]} continue
+  if {![llength $captures] && ![llength $inputs]} continue
 
-  # Take the two rows nearest the pin edge beyond the halo
+  # Take the five rows nearest the pin edge beyond the halo
   set pins_on_top [expr {[$macro getOrient] in {MX R180}}]
   set candidates {}
   foreach row [$block getRows] {
@@ -43,26 +54,34 @@ foreach macro $macros {
       lappend candidates [list [expr {[$box yMin] - [$row_box yMax]}] $row]
     }
   }
-  set rows [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 1] { lindex $entry 1 }]
+  set near_rows [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 4] { lindex $entry 1 }]
 
-  # Fill the rows alternately, each register as near its pin as it fits
-  set index 0
-  foreach row $rows { set cursor($row) [$box xMin] }
-  foreach entry [lsort -integer -index 0 $registers] {
-    lassign $entry pin_x register
-    set row [lindex $rows [expr {$index % 2}]]
-    set row_box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set width [[$register getMaster] getWidth]
-    set x [expr {max($pin_x - $width / 2, $cursor($row))}]
-    set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site - 1) / $site * $site}]
-    $register setOrient [$row getOrient]
-    $register setLocation $x [$row_box yMin]
-    $register setPlacementStatus FIRM
-    set cursor($row) [expr {$x + $width}]
-    incr index
+  # Fill the rows of each kind in turn, each register as near its pin as it fits
+  foreach {registers rows} [list $captures [lrange $near_rows 0 1] $inputs [lrange $near_rows 2 4]] {
+    set index 0
+    foreach row $rows { set cursor($row) [$box xMin] }
+    foreach entry [lsort -integer -index 0 $registers] {
+      lassign $entry pin_x register
+      set row [lindex $rows [expr {$index % [llength $rows]}]]
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set width [[$register getMaster] getWidth]
+      set x [expr {max($pin_x - $width / 2, $cursor($row))}]
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site - 1) / $site * $site}]
+      if {$x + $width > [$box xMax]} {
+        set x [expr {[$row_box xMin] + ([$box xMax] - $width - [$row_box xMin]) / $site * $site}]
+      }
+      if {$x < $cursor($row)} {
+        error "no room for [$register getName] under the pins of [$macro getName]"
+      }
+      $register setOrient [$row getOrient]
+      $register setLocation $x [$row_box yMin]
+      $register setPlacementStatus FIRM
+      set cursor($row) [expr {$x + $width}]
+      incr index
+    }
   }
-  puts "Placed [llength $registers] capture registers under the pins of [$macro getName]"
+  puts "Placed [llength $captures] capture and [llength $inputs] input registers at the pins of [$macro getName]"
 }
 
 # Keep logic out of the middle of each pin channel. The channel's nets can

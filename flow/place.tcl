@@ -4,7 +4,7 @@ source flow/common.tcl
 load_stage scan_stitch
 read_constraints $main_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 
 # Give each tie load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO

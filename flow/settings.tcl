@@ -13,7 +13,13 @@ set main_constraints constraints/mcfi_func_120.sdc
 # Floorplan
 set start_utilization 0.52
 set aspect_ratio 1.6
-set core_margin 10.0
+# The outline, frozen with the RTL: 52% starting utilization of the netlist
+# of run R3 at 1.6:1, rounded to whole sites and rows, inside a margin of
+# one row and about 10 um. The die does not grow after RTL freeze.
+set core_width 2873.28
+set core_height 1795.50
+set margin_x 10.08
+set margin_y 11.34
 set site CoreSite
 set track_pitch {0.48 0.42}
 
@@ -64,6 +70,8 @@ set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cluster_diameter 100
 set buffer_distance 400
 
-# Repair
+# Repair. The weakest buffer is kept out, because repair on placement
+# estimates gave it wires that routed far longer.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set hold_margin 0.05
 set eco_hold_margin 0.1

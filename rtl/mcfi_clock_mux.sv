@@ -80,7 +80,7 @@ module mcfi_clock_mux (
     .X (functional_clk)
   );
 
-  sg13g2_mux2_1 u_test (
+  sg13g2_mux2_2 u_test (
     .A0 (functional_clk),
     .A1 (scan_clk),
     .S  (scan_mode),

@@ -127,6 +127,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_0_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .addr       (bank_addr[0]),
@@ -136,6 +138,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_0_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .addr       (bank_addr[0]),
@@ -145,6 +149,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_1_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .addr       (bank_addr[1]),
@@ -154,6 +160,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_1_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .addr       (bank_addr[1]),
@@ -163,6 +171,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_2_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .addr       (bank_addr[2]),
@@ -172,6 +182,8 @@ module mcfi_strip_buffer (
 
   mcfi_sram_1p_512x64 u_bank_2_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .addr       (bank_addr[2]),
@@ -180,7 +192,9 @@ module mcfi_strip_buffer (
   );
 
   // Capture each macro's read data straight from its pins, because the
-  // macro's clock-to-output leaves no time for logic in front.
+  // macro's clock-to-output leaves no time for logic in front. The macro
+  // inputs are registered in the wrapper, so data arrive two cycles after
+  // the grant.
   for (genvar macro = 0; macro < 6; macro++) begin : g_capture
     logic        capture_clk;
     logic [63:0] captured;

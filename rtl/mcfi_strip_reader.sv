@@ -28,6 +28,7 @@ module mcfi_strip_reader (
   logic [1:0]   doublings;
   logic         parity;
   logic         issued;
+  logic         sampled;
   logic         allowed;
   logic         output_free;
   logic         issue;
@@ -67,9 +68,9 @@ module mcfi_strip_reader (
   // wait for write element 8k mod (N - 1), which is column * 8 + row
   assign allowed = ~write_busy | (write_strip != strip) | (write_index > {column, row});
 
-  // issue only when the word register is free two cycles later
+  // issue only when no read is in flight and the word register is free
   assign output_free = ~pixel_valid | pixel_ready;
-  assign read_request = running & (doublings == 2'd0) & allowed & ~issued & output_free;
+  assign read_request = running & (doublings == 2'd0) & allowed & ~issued & ~sampled & output_free;
   assign issue = read_request & read_grant;
 
   // find the line, strip and frame ends
@@ -166,6 +167,7 @@ module mcfi_strip_reader (
       doublings <= '0;
       parity <= 1'b0;
       issued <= 1'b0;
+      sampled <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
       if (frame_event) begin
@@ -189,10 +191,12 @@ module mcfi_strip_reader (
       end
       if (flush) begin
         issued <= 1'b0;
+        sampled <= 1'b0;
         pixel_valid <= 1'b0;
       end else begin
         issued <= issue;
-        pixel_valid <= issued | (pixel_valid & ~pixel_ready);
+        sampled <= issued;
+        pixel_valid <= sampled | (pixel_valid & ~pixel_ready);
       end
     end
   end
@@ -217,10 +221,10 @@ module mcfi_strip_reader (
     end
   end
 
-  // capture the read bank one cycle after the issue
-  assign capture_enable[0] = issued & (word_bank == 2'd0);
-  assign capture_enable[1] = issued & (word_bank == 2'd1);
-  assign capture_enable[2] = issued & (word_bank == 2'd2);
+  // capture the read bank two cycles after the issue, once the macro has sampled its registered inputs
+  assign capture_enable[0] = sampled & (word_bank == 2'd0);
+  assign capture_enable[1] = sampled & (word_bank == 2'd1);
+  assign capture_enable[2] = sampled & (word_bank == 2'd2);
 
   // select the captured bank
   always_comb begin
