@@ -225,6 +225,31 @@ module clock_mux_tb;
     join
   endtask
 
+  // Overlap all three resets for less than one proc_clk_100 cycle, so that
+  // the mux reset can end between two edges of each 100 Hz source. Each
+  // reset still lasts the minimum length.
+  task automatic overlap_resets();
+    longint overlap;
+
+    overlap = pick(100, PROC_B - 100);
+    $display("%0t ps overlap of all three resets, %0d ps, region_sel %0d", $time, overlap, region_sel);
+    fork
+      begin
+        proc_rst_n = 0;
+        #(RESET_LENGTH);
+        proc_rst_n = 1;
+      end
+      begin
+        #(RESET_LENGTH - overlap);
+        pix_rst_n = 0;
+        fab_rst_n = 0;
+        #(RESET_LENGTH);
+        pix_rst_n = 1;
+        fab_rst_n = 1;
+      end
+    join
+  endtask
+
   // The select is held for eight cycles of the slower pixel source after each change and after resets and scan.
   // A shorter hold (+select_hold=PS) lets a change reverse a switch in flight, which the mux does not survive.
   longint select_hold = 8 * PIX_B;
@@ -300,7 +325,7 @@ module clock_mux_tb;
           end
         join
         wait_cycles(9, 12);
-      end else if (kind < 95) begin
+      end else if (kind < 92) begin
         // All three resets, the mux returns to the 120 Hz sources
         fork
           pulse_resets(1, 1, 1);
@@ -309,6 +334,10 @@ module clock_mux_tb;
             toggle_region();
           end
         join
+        wait_cycles(9, 12);
+      end else if (kind < 95) begin
+        // All three resets overlapping briefly
+        overlap_resets();
         wait_cycles(9, 12);
       end else begin
         // Scan mode and back

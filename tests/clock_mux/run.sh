@@ -70,6 +70,33 @@ if [ -z "$netlist" ]; then
   fi
 fi
 
+# The check must also catch the proc mux's enable_b_1 left out of the mux reset
+if [ -z "$netlist" ]; then
+  echo "clock mux: bad input with enable_b_1 of the proc mux never reset, must fail"
+  sed -e 's/^module mcfi_clock_mux (/module mcfi_clock_mux_no_reset (/' \
+    -e '/enable_b_1 <= /d' \
+    -e 's/^endmodule$/  always_ff @(posedge clk_b) begin\n    enable_b_1 <= select_b \& disable_a;\n  end\n\nendmodule/' \
+    "$root/rtl/mcfi_clock_mux.sv" > "$build/mcfi_clock_mux_no_reset.sv"
+  sed -e 's/^  mcfi_clock_mux u_proc_mux (/  mcfi_clock_mux_no_reset u_proc_mux (/' \
+    "$root/rtl/mcfi_clocks.sv" > "$build/mcfi_clocks_no_reset.sv"
+  if [ "$(grep -c 'enable_b_1 <=' "$build/mcfi_clock_mux_no_reset.sv")" != 1 ] ||
+     ! grep -q 'mcfi_clock_mux_no_reset u_proc_mux' "$build/mcfi_clocks_no_reset.sv"; then
+    echo "FAIL clock mux: the bad input was not formed"
+    exit 1
+  fi
+  sources=("$build/mcfi_clocks_no_reset.sv" "$root/rtl/mcfi_clock_mux.sv" "$build/mcfi_clock_mux_no_reset.sv"
+    "$root/rtl/mcfi_clock_test_mux.sv" "$root/rtl/mcfi_reset_sync.sv" "$root/rtl/mcfi_sync2.sv")
+  compile "$build/clock_mux_no_reset" || { echo "FAIL clock mux: compile"; exit 1; }
+  vvp -n "$build/clock_mux_no_reset" +seed=1 +actions=${NO_RESET_ACTIONS:-1000} > "$build/no_reset_input.log" 2>&1
+  if grep -q "^PASS" "$build/no_reset_input.log"; then
+    echo "clock mux: the bad input passed"
+    failed=$((failed + 1))
+  else
+    grep -m 3 "ERROR" "$build/no_reset_input.log"
+    echo "clock mux: the bad input failed as expected"
+  fi
+fi
+
 if [ $failed -ne 0 ]; then
   echo "FAIL clock mux switch simulation: $failed runs failed"
   exit 1
