@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
-	@echo "function clock-mux four-state reset-domains scan-shift model"
+	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -154,6 +154,10 @@ four-state:
 reset-domains:
 	bash tests/reset_domains/run.sh
 
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/mutant_proofs/run.sh
+
 # Scan shift through every chain
 SCAN_STAGE ?= place
 .PHONY: scan-shift
@@ -174,6 +178,7 @@ ci:
 	$(MAKE) clock-mux
 	$(MAKE) four-state
 	$(MAKE) reset-domains
+	$(MAKE) mutant-proofs
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift SCAN_STAGE=scan_stitch
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch
