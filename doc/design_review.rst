@@ -202,6 +202,19 @@ flow run that covers the finding. The runs are listed by their plusargs.
        overrun it is fetched co-located. The model applies the same rule.
      - ``+test=scattered``: 75,868 blank pairs before the fix, none after
        (run B7)
+   * - RF-6
+     - Four mutants survive the mutant check (26 of 30 caught): the proc
+       mux's ``enable_b_1`` and the fill writer's ``row_filled`` never
+       reset, ``A_REN`` held high on a strip buffer macro, and
+       ``scan_mode`` inverted at a scan-out gate. No run of the testbench
+       sees them, because none changes the ports in a zero-delay run.
+     - minor
+     - No design change. ``enable_b_1`` shows only after all three resets
+       overlap for less than one ``proc_clk_100`` cycle, and then only at
+       the mux output. ``row_filled`` and the scan-out gate are proved
+       equivalent at the RTL ports. ``A_REN`` is not proved.
+     - Clock mux switch simulation with brief reset overlaps (fails on the
+       mutant, 8 of 8 seeds), ``make mutant-proofs``; ``A_REN`` open
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
