@@ -6,7 +6,8 @@ module clock_mux_monitor #(
   parameter string   NAME = "mux",
   parameter longint  MIN_PULSE = 0,
   parameter longint  SLOW_PERIOD = 0,
-  parameter longint  EDGE_WINDOW = 500
+  parameter longint  LATENCY = 0,
+  parameter longint  EDGE_WINDOW = 500 + LATENCY
 ) (
   input logic source_a,
   input logic source_b,
@@ -27,11 +28,20 @@ module clock_mux_monitor #(
   longint deadline = 0;
   longint last_foreign = -1;
   longint shortest = 0;
+  longint shortest_high = 0;
+  longint shortest_low = 0;
   longint longest_switch = 0;
   bit     target_b = 0;
   bit     pending = 0;
   bit     tracking = 0;
+  bit     released = 0;
+  bit     seen_select = 0;
+  bit     counted = 0;
   int     switches = 0;
+  int     switches_to_a = 0;
+  int     switches_to_b = 0;
+  int     switches_after_release = 0;
+  int     changes_in_flight = 0;
   int     pulses = 0;
   int     errors = 0;
 
@@ -60,13 +70,19 @@ module clock_mux_monitor #(
 
   always @(select_b or negedge excluded) begin
     if (!excluded) begin
+      if (pending && tracking) begin
+        changes_in_flight++;
+      end
       target_b = select_b;
+      released = select_b == seen_select;
       switch_start = $time;
       deadline = $time + 8 * SLOW_PERIOD;
       last_foreign = -1;
       pending = 1;
       tracking = 1;
+      counted = 0;
     end
+    seen_select = select_b;
   end
 
   // Check every output edge
@@ -79,10 +95,16 @@ module clock_mux_monitor #(
     now = $time;
 
     // Pulse length, outside resets and scan and not across their ends
-    if (last_edge >= 0 && !excluded && excluded_end < last_edge) begin
+    if (last_edge >= 0 && !excluded && excluded_end + LATENCY < last_edge) begin
       pulses++;
       if (shortest == 0 || now - last_edge < shortest) begin
         shortest = now - last_edge;
+      end
+      if (!clk_out && (shortest_high == 0 || now - last_edge < shortest_high)) begin
+        shortest_high = now - last_edge;
+      end
+      if (clk_out && (shortest_low == 0 || now - last_edge < shortest_low)) begin
+        shortest_low = now - last_edge;
       end
       if (now - last_edge < MIN_PULSE) begin
         fail($sformatf("%0s pulse of %0d ps, shorter than %0d ps", clk_out ? "low " : "high", now - last_edge, MIN_PULSE));
@@ -107,16 +129,34 @@ module clock_mux_monitor #(
         pending = 1;
       end
 
-      // The switch is done at the first new-source rising edge after the last old-source edge
+      // The switch is done at the first new-source rising edge after the last old-source edge.
+      // An old-source edge after that reopens it, so a switch is counted once but timed to its last end.
       if (clk_out && !foreign && pending && tracking && (target_b ? from_b : from_a)) begin
         pending = 0;
-        switches++;
+        if (!counted) begin
+          counted = 1;
+          switches++;
+          if (released) begin
+            switches_after_release++;
+          end else if (target_b) begin
+            switches_to_b++;
+          end else begin
+            switches_to_a++;
+          end
+        end
         if (now - switch_start > longest_switch) begin
           longest_switch = now - switch_start;
         end
       end
     end
   end
+
+  // Print the machine-readable summary
+  function automatic void summary(input string label, input int seed);
+    $display("SUMMARY mux=%0s seed=%0d switches=%0d to_a=%0d to_b=%0d after_release=%0d changes_in_flight=%0d pulses=%0d shortest_high_ps=%0d shortest_low_ps=%0d min_pulse_ps=%0d longest_switch_ps=%0d slow_period_ps=%0d latency_ps=%0d errors=%0d",
+      label, seed, switches, switches_to_a, switches_to_b, switches_after_release, changes_in_flight, pulses, shortest_high, shortest_low,
+      MIN_PULSE, longest_switch, SLOW_PERIOD, LATENCY, errors);
+  endfunction
 
   // Switch deadline
   always #1000 begin

@@ -13,6 +13,12 @@ module clock_mux_tb;
   localparam longint SCAN = 20000;
   localparam longint RESET_LENGTH = 150000;
 
+  // Delay from a port to a mux output, zero for the RTL
+`ifndef OUTPUT_LATENCY
+`define OUTPUT_LATENCY 0
+`endif
+  localparam longint LATENCY = `OUTPUT_LATENCY;
+
   logic proc_clk_120 = 0;
   logic proc_clk_100 = 0;
   logic pix_clk_120 = 0;
@@ -29,6 +35,7 @@ module clock_mux_tb;
   wire  pix_clk;
 
   int seed = 1;
+  int start_seed;
   int actions = 200;
   bit seeded = 0;
 
@@ -92,6 +99,14 @@ module clock_mux_tb;
 
   assign proc_clk = `PROC_CLK_NET;
   assign pix_clk = `PIX_CLK_NET;
+
+  // Layout delays
+`ifdef SDF_FILE
+  initial begin
+    $sdf_annotate(`SDF_FILE, dut);
+    $display("annotated %0s", `SDF_FILE);
+  end
+`endif
 `else
   wire unused_fab_clk;
   wire [6:0] unused_resets;
@@ -143,7 +158,8 @@ module clock_mux_tb;
   clock_mux_monitor #(
     .NAME        ("proc mux"),
     .MIN_PULSE   (PROC_A / 2),
-    .SLOW_PERIOD (PROC_B)
+    .SLOW_PERIOD (PROC_B),
+    .LATENCY     (LATENCY)
   ) u_proc_monitor (
     .source_a  (proc_clk_120),
     .source_b  (proc_clk_100),
@@ -157,7 +173,8 @@ module clock_mux_tb;
   clock_mux_monitor #(
     .NAME        ("pix mux"),
     .MIN_PULSE   (PIX_A / 2),
-    .SLOW_PERIOD (PIX_B)
+    .SLOW_PERIOD (PIX_B),
+    .LATENCY     (LATENCY)
   ) u_pix_monitor (
     .source_a  (pix_clk_120),
     .source_b  (pix_clk_100),
@@ -201,23 +218,52 @@ module clock_mux_tb;
     #(pick(low * PIX_B, high * PIX_B));
   endtask
 
+  // Counts of each kind of action
+  int changes = 0;
+  int changes_at_hold = 0;
+  int changes_in_domain_reset = 0;
+  int changes_in_all_resets = 0;
+  int changes_in_scan = 0;
+  int domain_resets_one = 0;
+  int domain_resets_two = 0;
+  int all_resets = 0;
+  int resets_in_flight = 0;
+  int resets_proc = 0;
+  int resets_pix = 0;
+  int resets_fab = 0;
+  int scan_entries = 0;
+  int scan_exits = 0;
+
+  // Count a reset that lands on a switch still in flight
+  task automatic note_reset();
+    if (u_proc_monitor.pending || u_pix_monitor.pending) begin
+      resets_in_flight++;
+    end
+  endtask
+
   // Assert a set of resets for the minimum length or longer, each edge at its own time
   task automatic pulse_resets(input bit proc, input bit pix, input bit fab);
     fork
       if (proc) begin
         #(pick(0, 20000));
+        note_reset();
+        resets_proc++;
         proc_rst_n = 0;
         #(pick(RESET_LENGTH, 2 * RESET_LENGTH));
         proc_rst_n = 1;
       end
       if (pix) begin
         #(pick(0, 20000));
+        note_reset();
+        resets_pix++;
         pix_rst_n = 0;
         #(pick(RESET_LENGTH, 2 * RESET_LENGTH));
         pix_rst_n = 1;
       end
       if (fab) begin
         #(pick(0, 20000));
+        note_reset();
+        resets_fab++;
         fab_rst_n = 0;
         #(pick(RESET_LENGTH, 2 * RESET_LENGTH));
         fab_rst_n = 1;
@@ -235,8 +281,17 @@ module clock_mux_tb;
   task automatic toggle_region();
     if (!excluded && $time < settled) begin
       #(settled - $time);
+      changes_at_hold++;
     end
     region_sel = ~region_sel;
+    changes++;
+    if (scan_mode) begin
+      changes_in_scan++;
+    end else if (!proc_rst_n && !pix_rst_n && !fab_rst_n) begin
+      changes_in_all_resets++;
+    end else if (!proc_rst_n || !pix_rst_n || !fab_rst_n) begin
+      changes_in_domain_reset++;
+    end
     settled = $time + select_hold;
   endtask
 
@@ -258,6 +313,7 @@ module clock_mux_tb;
     bit  fab;
 
     void'($value$plusargs("seed=%d", seed));
+    start_seed = seed;
     void'($value$plusargs("actions=%d", actions));
     void'($value$plusargs("select_hold=%d", select_hold));
     seeded = 1;
@@ -292,6 +348,11 @@ module clock_mux_tb;
           pix = pick(0, 1);
           fab = pick(0, 1);
         end while ((proc & pix & fab) || !(proc | pix | fab));
+        if (proc + pix + fab == 1) begin
+          domain_resets_one++;
+        end else begin
+          domain_resets_two++;
+        end
         fork
           pulse_resets(proc, pix, fab);
           if (pick(0, 1)) begin
@@ -302,6 +363,7 @@ module clock_mux_tb;
         wait_cycles(9, 12);
       end else if (kind < 95) begin
         // All three resets, the mux returns to the 120 Hz sources
+        all_resets++;
         fork
           pulse_resets(1, 1, 1);
           if (pick(0, 1)) begin
@@ -314,12 +376,14 @@ module clock_mux_tb;
         // Scan mode and back
         wait_cycles(0, 2);
         scan_mode = 1;
+        scan_entries++;
         wait_cycles(4, 20);
         if (pick(0, 1)) begin
           toggle_region();
         end
         wait_cycles(4, 20);
         scan_mode = 0;
+        scan_exits++;
         wait_cycles(9, 12);
       end
 
@@ -334,12 +398,18 @@ module clock_mux_tb;
       u_proc_monitor.fail("a switch is still open at the end");
     end
     report("end");
+    u_proc_monitor.summary("proc", start_seed);
+    u_pix_monitor.summary("pix", start_seed);
+    $display("SUMMARY actions seed=%0d actions=%0d select_hold_ps=%0d changes=%0d changes_at_hold=%0d changes_in_domain_reset=%0d changes_in_all_resets=%0d changes_in_scan=%0d domain_resets_one=%0d domain_resets_two=%0d all_resets=%0d resets_in_flight=%0d resets_proc=%0d resets_pix=%0d resets_fab=%0d scan_entries=%0d scan_exits=%0d",
+      start_seed, actions, select_hold, changes, changes_at_hold, changes_in_domain_reset, changes_in_all_resets, changes_in_scan,
+      domain_resets_one, domain_resets_two, all_resets, resets_in_flight, resets_proc, resets_pix, resets_fab,
+      scan_entries, scan_exits);
 
     if (u_proc_monitor.errors + u_pix_monitor.errors == 0 && u_proc_monitor.switches > 0 && u_pix_monitor.switches > 0) begin
-      $display("PASS clock mux switch simulation, seed %0d", seed);
+      $display("PASS clock mux switch simulation, seed %0d", start_seed);
       $finish;
     end
-    $display("FAIL clock mux switch simulation, seed %0d", seed);
+    $display("FAIL clock mux switch simulation, seed %0d", start_seed);
     $fatal(1);
   end
 

@@ -7,6 +7,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/clock_mux}
 netlist=${SIM_NETLIST:-}
+sdf=${SIM_SDF:-}
+latency=${OUTPUT_LATENCY:-0}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 actions=${ACTIONS:-1000}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -17,7 +19,7 @@ mkdir -p "$build"
 compile() {
   local output=$1
   shift
-  iverilog -g2012 -o "$output" "$@" \
+  iverilog -g2012 "${timing[@]}" -o "$output" "$@" \
     "$here/clock_mux_tb.sv" "$here/clock_mux_monitor.sv" \
     "${sources[@]}" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     > "$output.log" 2>&1
@@ -26,14 +28,24 @@ compile() {
   return $status
 }
 
+timing=()
 if [ -n "$netlist" ]; then
   echo "clock mux: netlist $netlist"
-  sources=("$netlist"
-    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+  [ -f "$netlist" ] || { echo "FAIL clock mux: no netlist $netlist"; exit 1; }
+  sources=("$netlist")
+  if grep -q "^ RM_IHPSG13" "$netlist"; then
+    sources+=("$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+      "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+  fi
   netlist_defines=(-DNETLIST
     "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .X}"
     "-DPIX_CLK_NET=${PIX_CLK_NET:-dut.\\u_clocks.u_pix_mux.u_test .X}")
+  if [ -n "$sdf" ]; then
+    echo "clock mux: layout delays from $sdf, $latency ps allowed from a port to a mux output"
+    [ -f "$sdf" ] || { echo "FAIL clock mux: no SDF $sdf"; exit 1; }
+    timing=(-gspecify)
+    netlist_defines+=("-DSDF_FILE=\"$sdf\"" "-DOUTPUT_LATENCY=$latency")
+  fi
 else
   echo "clock mux: RTL"
   sources=("$root/rtl/mcfi_clocks.sv" "$root/rtl/mcfi_clock_mux.sv" "$root/rtl/mcfi_clock_test_mux.sv"
@@ -49,7 +61,8 @@ for seed in $seeds; do
   echo "clock mux: seed $seed, $actions actions"
   vvp -n "$build/clock_mux" +seed=$seed +actions=$actions > "$build/seed_$seed.log" 2>&1
   status=$?
-  grep -E "ERROR|action|power-up|end:" "$build/seed_$seed.log" | head -20
+  grep -E "ERROR|action|power-up|end:|SDF|sdf" "$build/seed_$seed.log" | head -20
+  grep "^SUMMARY" "$build/seed_$seed.log"
   if [ $status -ne 0 ] || ! grep -q "^PASS" "$build/seed_$seed.log"; then
     echo "clock mux: seed $seed failed, log in $build/seed_$seed.log"
     failed=$((failed + 1))
