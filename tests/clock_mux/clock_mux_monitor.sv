@@ -6,8 +6,9 @@ module clock_mux_monitor #(
   parameter string   NAME = "mux",
   parameter longint  MIN_PULSE = 0,
   parameter longint  SLOW_PERIOD = 0,
-  parameter longint  LATENCY = 0,
-  parameter longint  EDGE_WINDOW = 500 + LATENCY
+  parameter longint  SOURCE_LATENCY = 0,
+  parameter longint  CONTROL_LATENCY = 0,
+  parameter longint  EDGE_WINDOW = 500 + SOURCE_LATENCY
 ) (
   input logic source_a,
   input logic source_b,
@@ -24,12 +25,16 @@ module clock_mux_monitor #(
   longint fall_b = -1;
   longint last_edge = -1;
   longint excluded_end = 0;
+  longint scan_start = 0;
   longint switch_start = 0;
   longint deadline = 0;
   longint last_foreign = -1;
   longint shortest = 0;
   longint shortest_high = 0;
   longint shortest_low = 0;
+  longint steady_high = 0;
+  longint steady_low = 0;
+  bit     open_at_last_edge = 0;
   longint longest_switch = 0;
   bit     target_b = 0;
   bit     pending = 0;
@@ -63,6 +68,10 @@ module clock_mux_monitor #(
     excluded_end = $time;
   end
 
+  always @(posedge scan_mode) begin
+    scan_start = $time;
+  end
+
   always @(posedge excluded) begin
     pending = 0;
     tracking = 0;
@@ -94,8 +103,8 @@ module clock_mux_monitor #(
 
     now = $time;
 
-    // Pulse length, outside resets and scan and not across their ends
-    if (last_edge >= 0 && !excluded && excluded_end + LATENCY < last_edge) begin
+    // Pulse length, outside resets and scan and not across their ends, which reach the output late in a netlist
+    if (last_edge >= 0 && !excluded && excluded_end + CONTROL_LATENCY < last_edge) begin
       pulses++;
       if (shortest == 0 || now - last_edge < shortest) begin
         shortest = now - last_edge;
@@ -106,14 +115,25 @@ module clock_mux_monitor #(
       if (clk_out && (shortest_low == 0 || now - last_edge < shortest_low)) begin
         shortest_low = now - last_edge;
       end
+
+      // Track pulses outside switches, which show the path's own duty-cycle distortion
+      if (!pending && !open_at_last_edge) begin
+        if (!clk_out && (steady_high == 0 || now - last_edge < steady_high)) begin
+          steady_high = now - last_edge;
+        end
+        if (clk_out && (steady_low == 0 || now - last_edge < steady_low)) begin
+          steady_low = now - last_edge;
+        end
+      end
       if (now - last_edge < MIN_PULSE) begin
         fail($sformatf("%0s pulse of %0d ps, shorter than %0d ps", clk_out ? "low " : "high", now - last_edge, MIN_PULSE));
       end
     end
     last_edge = now;
+    open_at_last_edge = pending;
 
     // Attribute the edge to a source, except the step of the test mux as scan_mode ends
-    if (!excluded && now - excluded_end > EDGE_WINDOW) begin
+    if (!excluded && now - excluded_end > EDGE_WINDOW + CONTROL_LATENCY) begin
       from_a = clk_out ? (rise_a >= 0 && now - rise_a <= EDGE_WINDOW) : (fall_a >= 0 && now - fall_a <= EDGE_WINDOW);
       from_b = clk_out ? (rise_b >= 0 && now - rise_b <= EDGE_WINDOW) : (fall_b >= 0 && now - fall_b <= EDGE_WINDOW);
       if (!from_a && !from_b) begin
@@ -153,9 +173,9 @@ module clock_mux_monitor #(
 
   // Print the machine-readable summary
   function automatic void summary(input string label, input int seed);
-    $display("SUMMARY mux=%0s seed=%0d switches=%0d to_a=%0d to_b=%0d after_release=%0d changes_in_flight=%0d pulses=%0d shortest_high_ps=%0d shortest_low_ps=%0d min_pulse_ps=%0d longest_switch_ps=%0d slow_period_ps=%0d latency_ps=%0d errors=%0d",
+    $display("SUMMARY mux=%0s seed=%0d switches=%0d to_a=%0d to_b=%0d after_release=%0d changes_in_flight=%0d pulses=%0d shortest_high_ps=%0d shortest_low_ps=%0d steady_high_ps=%0d steady_low_ps=%0d min_pulse_ps=%0d longest_switch_ps=%0d slow_period_ps=%0d source_latency_ps=%0d control_latency_ps=%0d errors=%0d",
       label, seed, switches, switches_to_a, switches_to_b, switches_after_release, changes_in_flight, pulses, shortest_high, shortest_low,
-      MIN_PULSE, longest_switch, SLOW_PERIOD, LATENCY, errors);
+      steady_high, steady_low, MIN_PULSE, longest_switch, SLOW_PERIOD, SOURCE_LATENCY, CONTROL_LATENCY, errors);
   endfunction
 
   // Switch deadline
@@ -172,7 +192,7 @@ module clock_mux_monitor #(
 
     in_scan = scan_mode;
     #(EDGE_WINDOW);
-    if (in_scan && scan_mode && clk_out !== scan_clk) begin
+    if (in_scan && scan_mode && $time > scan_start + CONTROL_LATENCY && clk_out !== scan_clk) begin
       fail("output does not follow scan_clk in scan_mode");
     end
   end

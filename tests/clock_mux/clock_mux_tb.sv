@@ -13,11 +13,13 @@ module clock_mux_tb;
   localparam longint SCAN = 20000;
   localparam longint RESET_LENGTH = 150000;
 
-  // Delay from a port to a mux output, zero for the RTL
-`ifndef OUTPUT_LATENCY
-`define OUTPUT_LATENCY 0
+  // Longest delays from the source clocks and from scan_mode and the resets to a mux output, zero for the RTL
+`ifndef SOURCE_LATENCY
+`define SOURCE_LATENCY 0
 `endif
-  localparam longint LATENCY = `OUTPUT_LATENCY;
+`ifndef CONTROL_LATENCY
+`define CONTROL_LATENCY 0
+`endif
 
   logic proc_clk_120 = 0;
   logic proc_clk_100 = 0;
@@ -156,10 +158,11 @@ module clock_mux_tb;
 
   // Sources toggle on whole picoseconds, so the faster source's own high time is its rounded-down half period.
   clock_mux_monitor #(
-    .NAME        ("proc mux"),
-    .MIN_PULSE   (PROC_A / 2),
-    .SLOW_PERIOD (PROC_B),
-    .LATENCY     (LATENCY)
+    .NAME            ("proc mux"),
+    .MIN_PULSE       (PROC_A / 2),
+    .SLOW_PERIOD     (PROC_B),
+    .SOURCE_LATENCY  (`SOURCE_LATENCY),
+    .CONTROL_LATENCY (`CONTROL_LATENCY)
   ) u_proc_monitor (
     .source_a  (proc_clk_120),
     .source_b  (proc_clk_100),
@@ -171,10 +174,11 @@ module clock_mux_tb;
   );
 
   clock_mux_monitor #(
-    .NAME        ("pix mux"),
-    .MIN_PULSE   (PIX_A / 2),
-    .SLOW_PERIOD (PIX_B),
-    .LATENCY     (LATENCY)
+    .NAME            ("pix mux"),
+    .MIN_PULSE       (PIX_A / 2),
+    .SLOW_PERIOD     (PIX_B),
+    .SOURCE_LATENCY  (`SOURCE_LATENCY),
+    .CONTROL_LATENCY (`CONTROL_LATENCY)
   ) u_pix_monitor (
     .source_a  (pix_clk_120),
     .source_b  (pix_clk_100),

@@ -12,6 +12,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--cells", required=True, help="the kit's cell models, for the output pins")
 parser.add_argument("--output", required=True)
 parser.add_argument("--sdf", nargs=2, action="append", default=[], metavar=("FULL", "CUT"))
+parser.add_argument("--invert-clock", metavar="FLOP", help="a bad input: clock this falling-edge flip-flop on the rising edge")
 arguments = parser.parse_args()
 
 
@@ -105,6 +106,21 @@ while queue:
         if driver and driver not in cut:
             queue.append(driver)
 
+# Make the bad input: take the clock from before the flip-flop's clock inverter
+bypassed = None
+if arguments.invert_clock:
+    matches = [name for name in cut if name == arguments.invert_clock or name.startswith(arguments.invert_clock + "$")]
+    if len(matches) != 1:
+        fail(f"{arguments.invert_clock} names {len(matches)} flip-flops of the cut")
+    flop = matches[0]
+    clock = instances[flop][2]["CLK"]
+    inverter = drivers.get(plain(clock))
+    if not inverter or not instances[inverter][0].startswith("sg13g2_inv_"):
+        fail(f"the clock of {flop} does not come from an inverter")
+    instances[flop][2]["CLK"] = instances[inverter][2]["A"]
+    bypassed = flop
+    print(f"cut_clocks: bad input, {flop} clocked from {instances[inverter][2]['A']} ahead of {inverter}")
+
 masters = {}
 for name in cut:
     masters[instances[name][0]] = masters.get(instances[name][0], 0) + 1
@@ -113,6 +129,14 @@ for master in sorted(masters):
     print(f"cut_clocks:   {masters[master]:4d} {master}")
 if any(master.startswith("RM_") for master in masters):
     fail("the cone reaches an SRAM macro")
+
+# Give every cut cell a plain name, because Icarus reads an escaped dot in an SDF path as a level
+renamed = {name: re.sub(r"\W", "_", name) for name in cut}
+if len(set(renamed.values())) != len(renamed):
+    fail("two cut cells get the same plain name")
+with open(arguments.output + ".names", "w") as names:
+    for name in sorted(cut):
+        names.write(f"{name} {renamed[name]}\n")
 
 # Write the cut netlist with the full port list
 nets = set()
@@ -132,10 +156,10 @@ with open(arguments.output, "w") as output:
         else:
             output.write(f" wire {net};\n")
     for name in sorted(cut):
-        master, written, connections = instances[name]
+        master, _, connections = instances[name]
         pins = ",\n    ".join(f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})"
                                for pin, net in connections.items())
-        output.write(f" {master} {written} ({pins});\n")
+        output.write(f" {master} {renamed[name]} ({pins});\n")
     output.write("endmodule\n")
 print(f"cut_clocks: wrote {arguments.output}")
 
@@ -143,13 +167,42 @@ print(f"cut_clocks: wrote {arguments.output}")
 def instance_of(pin_path):
     pin_path = pin_path.replace("\\.", "\0").replace("\\", "")
     if "." not in pin_path:
-        return None
-    return pin_path.rsplit(".", 1)[0].replace("\0", ".")
+        return None, None
+    instance, pin = pin_path.rsplit(".", 1)
+    return instance.replace("\0", "."), pin
+
+
+def simulated(block):
+    # Drop timing checks and conditional paths, which Icarus cannot read. Every
+    # conditional path (the test mux select) also has an unconditional entry.
+    lines = []
+    skip = 0
+    dropped = 0
+    for entry in block:
+        if entry.strip().startswith("(TIMINGCHECK"):
+            skip = entry.count("(") - entry.count(")")
+            dropped += 1
+            continue
+        if entry.strip().startswith("(COND"):
+            skip = entry.count("(") - entry.count(")")
+            dropped += 1
+            continue
+        if skip > 0:
+            skip += entry.count("(") - entry.count(")")
+            continue
+        lines.append(entry)
+    return lines, dropped
+
+
+def header_line(line):
+    # Give the operating conditions a typical value, which Icarus asks for
+    return re.sub(r"([-\d.]+)::([-\d.]+)", r"\1:\2:\2", line)
 
 
 for full, cut_sdf in arguments.sdf:
     kept_cells = 0
     kept_wires = 0
+    dropped_entries = 0
     with open(full) as source, open(cut_sdf, "w") as target:
         block = []
         depth = 0
@@ -164,7 +217,7 @@ for full, cut_sdf in arguments.sdf:
                     depth = 1
                 continue
             if depth == 1:
-                target.write(line)
+                target.write(header_line(line))
                 continue
             block.append(line)
             if line.startswith(" )"):
@@ -176,17 +229,26 @@ for full, cut_sdf in arguments.sdf:
                 if name == "":
                     lines = []
                     for entry in block:
-                        wire = re.match(r"\s*\(INTERCONNECT\s+(\S+)\s+(\S+)", entry)
+                        wire = re.match(r"(\s*\(INTERCONNECT\s+)(\S+)\s+(\S+)(.*)", entry, re.S)
                         if wire:
-                            if instance_of(wire.group(2)) in cut:
-                                lines.append(entry)
+                            load, load_pin = instance_of(wire.group(3))
+                            if load in cut and not (load == bypassed and load_pin == "CLK"):
+                                driver, driver_pin = instance_of(wire.group(2))
+                                source = f"{renamed[driver]}.{driver_pin}" if driver else wire.group(2)
+                                if driver and driver not in cut:
+                                    fail(f"{full}: the wire into {load} comes from {driver}, outside the cut")
+                                lines.append(f"{wire.group(1)}{source} {renamed[load]}.{load_pin}{wire.group(4)}")
                                 kept_wires += 1
                         else:
                             lines.append(entry)
                     target.writelines(lines)
                 elif name in cut:
+                    block = [re.sub(r"\(INSTANCE\s*[^)]*\)", f"(INSTANCE {renamed[name]})", entry) for entry in block]
+                    block, dropped = simulated(block)
+                    dropped_entries += dropped
                     target.writelines(block)
                     kept_cells += 1
-    print(f"cut_clocks: {cut_sdf}: {kept_cells} cells and {kept_wires} wires of {full}")
+    print(f"cut_clocks: {cut_sdf}: {kept_cells} cells and {kept_wires} wires of {full}, "
+          f"{dropped_entries} timing checks and conditional paths left out")
     if kept_cells != len(cut):
         fail(f"{full} has delays for {kept_cells} of the {len(cut)} cut cells")

@@ -8,7 +8,6 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD:-$root/build/clock_mux}
 netlist=${SIM_NETLIST:-}
 sdf=${SIM_SDF:-}
-latency=${OUTPUT_LATENCY:-0}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 actions=${ACTIONS:-1000}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -24,7 +23,7 @@ compile() {
     "${sources[@]}" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     > "$output.log" 2>&1
   local status=$?
-  grep -v "sorry: ifnone with an edge-sensitive path\|sorry: constant selects in always_\* processes" "$output.log"
+  grep -v "sorry: ifnone with an edge-sensitive path\|sorry: constant selects in always_\* processes\|warning: Timing checks are not supported" "$output.log"
   return $status
 }
 
@@ -41,10 +40,13 @@ if [ -n "$netlist" ]; then
     "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .X}"
     "-DPIX_CLK_NET=${PIX_CLK_NET:-dut.\\u_clocks.u_pix_mux.u_test .X}")
   if [ -n "$sdf" ]; then
-    echo "clock mux: layout delays from $sdf, $latency ps allowed from a port to a mux output"
-    [ -f "$sdf" ] || { echo "FAIL clock mux: no SDF $sdf"; exit 1; }
-    timing=(-gspecify)
-    netlist_defines+=("-DSDF_FILE=\"$sdf\"" "-DOUTPUT_LATENCY=$latency")
+    [ -f "$sdf" ] && [ -f "$sdf.latency" ] || { echo "FAIL clock mux: no SDF $sdf or no $sdf.latency"; exit 1; }
+    source_latency=$(sed -n 's/.*source_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")
+    control_latency=$(sed -n 's/.*control_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")
+    [ -n "$source_latency" ] && [ -n "$control_latency" ] || { echo "FAIL clock mux: unreadable $sdf.latency"; exit 1; }
+    echo "clock mux: layout delays from $sdf, up to $source_latency ps from a source and $control_latency ps from scan_mode or a reset"
+    timing=(-gspecify -ginterconnect)
+    netlist_defines+=("-DSDF_FILE=\"$sdf\"" "-DSOURCE_LATENCY=$source_latency" "-DCONTROL_LATENCY=$control_latency")
   fi
 else
   echo "clock mux: RTL"
@@ -63,7 +65,12 @@ for seed in $seeds; do
   status=$?
   grep -E "ERROR|action|power-up|end:|SDF|sdf" "$build/seed_$seed.log" | head -20
   grep "^SUMMARY" "$build/seed_$seed.log"
-  if [ $status -ne 0 ] || ! grep -q "^PASS" "$build/seed_$seed.log"; then
+  # An SDF entry that finds no cell or wire leaves a delay out
+  if [ -n "$sdf" ] && grep -q "SDF ERROR\|SDF WARNING\|Could not find\|NULL handle" "$build/seed_$seed.log"; then
+    grep -m 5 "SDF ERROR\|SDF WARNING\|Could not find\|NULL handle" "$build/seed_$seed.log"
+    echo "clock mux: seed $seed did not take every delay of $sdf"
+    failed=$((failed + 1))
+  elif [ $status -ne 0 ] || ! grep -q "^PASS" "$build/seed_$seed.log"; then
     echo "clock mux: seed $seed failed, log in $build/seed_$seed.log"
     failed=$((failed + 1))
   fi

@@ -20,6 +20,30 @@ if {[info exists ::env(DB)] && $::env(DB) ne ""} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Bound the paths into both mux outputs, so that their delays can be read.
+# STA warns that the outputs are no endpoints but reports the paths to them.
+set mux_outputs [get_pins {u_clocks.u_proc_mux.u_test/X u_clocks.u_pix_mux.u_test/X}]
+set sources [get_ports {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 scan_clk}]
+set controls [get_ports {scan_mode proc_rst_n pix_rst_n fab_rst_n}]
+set_max_delay 100 -from [concat $sources $controls] -to $mux_outputs
+
+# Longest delay from a set of ports to a mux output, in ps
+proc longest_delay {from corner} {
+  set longest 0
+  foreach output {u_clocks.u_proc_mux.u_test/X u_clocks.u_pix_mux.u_test/X} {
+    foreach path_end [find_timing_paths -from $from -to [get_pins $output] -path_delay max -corner $corner] {
+      set delay [expr {round([sta::time_sta_ui [[$path_end path] arrival]] * 1000)}]
+      if {$delay > $longest} {
+        set longest $delay
+      }
+    }
+  }
+  if {$longest == 0} {
+    error "no path into the mux outputs at corner $corner"
+  }
+  return $longest
+}
+
 # Read each corner's parasitics and write its SDF
 foreach corner $corners {
   set spef $::env(SPEF_[string toupper $corner])
@@ -34,4 +58,12 @@ foreach corner $corners {
   }
   write_sdf -scene [sta::find_scene $corner] -divider . -digits 4 -include_typ -no_timestamp $sdf
   puts "write_sdf: wrote $sdf"
+
+  # Write the latencies that the simulation allows for
+  set source_latency [longest_delay $sources $corner]
+  set control_latency [longest_delay $controls $corner]
+  set file [open $sdf.latency w]
+  puts $file "source_latency_ps=$source_latency control_latency_ps=$control_latency"
+  close $file
+  puts "write_sdf: corner $corner, longest delay to a mux output $source_latency ps from a source clock, $control_latency ps from scan_mode or a reset"
 }
