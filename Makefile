@@ -146,6 +146,17 @@ function:
 clock-mux:
 	bash tests/clock_mux/run.sh
 
+# Switch simulation on the RTL and the routed netlist with its layout delays
+SWITCH_NETLIST ?= $(FINAL_DIR)/6_final.v
+SWITCH_DB ?=
+SWITCH_SPEF_SLOW ?= $(BUILD_DIR)/eco_after_slow.spef
+SWITCH_SPEF_FAST ?= $(BUILD_DIR)/eco_after_fast.spef
+.PHONY: clock-switch
+clock-switch:
+	NETLIST=$(abspath $(SWITCH_NETLIST)) DB=$(if $(SWITCH_DB),$(abspath $(SWITCH_DB))) \
+		SPEF_SLOW=$(abspath $(SWITCH_SPEF_SLOW)) SPEF_FAST=$(abspath $(SWITCH_SPEF_FAST)) \
+		bash tests/clock_mux/clock_switch.sh
+
 .PHONY: four-state
 four-state:
 	bash tests/four_state/run.sh
