@@ -229,6 +229,29 @@ picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit \
 		flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/logs/picture.log
 
+# Pictures of one run in runs/: placement by unit, clock trees, global
+# route congestion and the final route
+PICTURE_RUN ?= r4
+PICTURE_DIR := $(BUILD_DIR)/pictures
+PLACE_DB ?= $(BUILD_DIR)/place.odb
+GRT_DB ?= $(BUILD_DIR)/grt.odb
+FINAL_DB ?= $(BUILD_DIR)/final.odb
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: $(PLACE_DB) $(GRT_DB) $(FINAL_DB)
+	mkdir -p $(PICTURE_DIR) $(BUILD_DIR)/logs
+	PLACE_DB=$(PLACE_DB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) flow/picture_place.tcl 2>&1 \
+		| tee $(BUILD_DIR)/logs/picture_place.log
+	GRT_DB=$(GRT_DB) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) flow/picture_congestion.tcl 2>&1 \
+		| tee $(BUILD_DIR)/logs/picture_congestion.log
+	FINAL_DB=$(FINAL_DB) PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/picture_route.tcl 2>&1 \
+		| tee $(BUILD_DIR)/logs/picture_route.log
+	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(PYTHON_EXE) scripts/draw_pictures.py \
+		--data $(PICTURE_DIR) --prefix runs/$(PICTURE_RUN) --run $(PICTURE_RUN) 2>&1 \
+		| tee $(BUILD_DIR)/logs/draw_pictures.log
+
 # ---------------------------------------------------------------------------
 # Sign-off: the layout from a clean build, the command in all three modes
 # and the project's own scripts on the routed design
