@@ -80,3 +80,64 @@ The stage scripts were made tidier after this run (a shared
 ``route_in_detail`` procedure and a ``repair_all`` procedure in
 ``flow/eco.tcl``) with the same commands in the same order; that text
 was not run again.
+
+Pictures
+--------
+
+The four pictures below were drawn from R4's databases with
+``make pictures`` (``flow/picture_place.tcl``,
+``flow/picture_congestion.tcl``, ``flow/picture_route.tcl`` and
+``scripts/draw_pictures.py``). They are generated files and are committed
+with their generator. R4 reran only the ECO stages, so its placement and
+global route are those of the build that it continued from R3. The
+command was::
+
+   make pictures THREADS=2 PLACE_DB=<build>/place.odb GRT_DB=<build>/grt.odb \
+       FINAL_DB=<final>/6_final.odb
+
+It took 24 s of wall time (23 s of CPU) at two threads, of which about
+8 s is the drawing and the rest is reading the three databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Database
+     - Size
+   * - ``r4_placement.png``, cells by unit
+     - ``place.odb``
+     - 1847 x 1004 px, 85,521 bytes
+   * - ``r4_clock_trees.png``, proc, pix and fab trees
+     - ``final/6_final.odb``
+     - 1847 x 1004 px, 130,131 bytes
+   * - ``r4_congestion.png``, global route usage per gcell
+     - ``grt.odb``
+     - 1847 x 1004 px, 50,085 bytes
+   * - ``r4_route.png``, final route
+     - ``final/6_final.odb``
+     - 1600 x 1067 px, 306,089 bytes
+
+.. figure:: r4_placement.png
+
+   R4 placement (``place.odb``), cells coloured by unit. Synthesis kept the
+   unit in the names of 30,882 of the 85,025 standard cells. The other
+   cells take the unit of most of their neighbours on nets of up to 40
+   pins, and 29 stay untraced.
+
+.. figure:: r4_clock_trees.png
+
+   R4 clock trees (``final/6_final.odb``), each net drawn from its driver
+   to every load. The proc tree has 7,098 buffers and clock gates over
+   12,487 sinks, fab 1,175 over 2,135 and pix 134 over 266.
+
+.. figure:: r4_congestion.png
+
+   R4 global route congestion (``grt.odb``), usage over capacity of
+   Metal2 to Metal5 per gcell of 7.2 um. No gcell is over capacity. The
+   router records the gcells inside the macros as full, so the macros are
+   drawn over them.
+
+.. figure:: r4_route.png
+
+   R4 final route (``final/6_final.odb``), as the OpenROAD GUI draws it,
+   without the power grid and fill, reduced to 48 colours.
