@@ -223,6 +223,30 @@ with other jobs. ``bench_mpix_per_s`` rises from 151.3 to 155.6. The
 workload frame now loses 1 smooth block at phase 0 instead of 63, but the
 cause of the change was not traced.
 
+The mutants check on the same commit (``--only lock,design,bench,mutants``,
+629 s) caught 26 of 30 over all modules and 20 of 20 in control logic,
+with the same four survivors as in B8. Its draw placed one mutant in
+``mcfi_fetch_vector``, in the tile decode behind the new select (caught by
+``resets,reset_sweep``), and none in the budget decision. Two changes were
+therefore made by hand in scratch copies of the RTL, and whole_100 was run
+on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``mcfi_fetch_vector``
+     - Result
+   * - the second condition (more than 16 misses, reserve of 7) removed
+     - whole_100 fails, frame 1 line 0 pair 76 differs
+   * - ``check_budgeted`` set in the cycle of the fallback load instead of
+       one cycle later
+     - whole_100 and scattered pass
+
+The second change survives. It commits stale allocation bits only when
+the queue of checked blocks is full in the cycle of the decision and has
+room in the next, and no case makes that happen. A directed case for it
+is still missing.
+
 A Yosys count of the changed modules, mapped to the slow SG13G2 library
 (not the flow's synthesis):
 
