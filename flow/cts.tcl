@@ -4,7 +4,7 @@ source flow/common.tcl
 load_stage place
 read_constraints $main_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # The builder gives clock gates and macros a shallow tree of their own,
@@ -97,8 +97,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
   -distance_between_buffers $buffer_distance -repair_clock_nets -dont_use_dummy_load
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
 
-# The builder also buffers the source ports ahead of the muxes, which
-# only adds insertion delay there. Take those buffers out again.
+# The builder also buffers the source ports ahead of the muxes, and it
+# delays the mux flip-flops by up to half a period to balance them with
+# the trees behind the mux, which lets the enables change after the next
+# source edge and cuts pulses at the mux output. Take those buffers and
+# delay buffers out again.
 set port_buffers {}
 foreach port {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 fab_clk scan_clk} {
   set nets [list [$block findNet $port]]
@@ -107,7 +110,7 @@ foreach port {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 fab_clk scan_clk
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+      if {![$iterm isInputSignal] || !([string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]])} continue
       lappend port_buffers [$inst getName]
       lappend nets [[$inst findITerm X] getNet]
     }
@@ -118,13 +121,39 @@ if {[llength $port_buffers]} {
   remove_buffers {*}$port_buffers
 }
 
-# A mux2_1 is too weak for the wire to the centre of its tree, so give
+# The mux is too weak for the wire to the centre of its tree, so give
 # each root a strong buffer beside the mux.
 foreach {root tree} {u_clocks.u_proc_mux.u_test proc u_clocks.u_pix_mux.u_test pix u_clocks.u_fab_mux.u_test fab} {
   set mux [$block findInst $root]
   set location [lmap value [$mux getLocation] { ord::dbu_to_microns $value }]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$mux findITerm X] getNet] getName] \
     -location $location -buffer_name clock_root_$tree -net_name clock_root_$tree
+}
+
+# The builder puts no buffer on an H-tree level shorter than the buffer
+# distance, so a root can drive more than the Liberty fanout limit. Split
+# such loads into groups of eight, each behind a buffer at its centre.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $gate_fanout} continue
+  set index 0
+  foreach group [split_sinks $sinks] {
+    set x [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+    set pins [lmap sink $group { set iterm [lindex $sink 0]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name split_[[$driver getInst] getName]_$index -net_name split_[$net getName]_$index
+    incr index
+  }
+  puts "Split [llength $sinks] loads of [$net getName] into $index groups"
 }
 
 # Drive each macro clock pin from its own buffer beside the nearest leaf
@@ -153,10 +182,31 @@ proc input_loads {net} {
   return $loads
 }
 set count 0
+set direct 0
 foreach {iterm tree} $macro_pins {
   set pin_box [$iterm getBBox]
   set x [$pin_box xCenter]
   set y [$pin_box yCenter]
+
+  # Join the pin to the nearest leaf with room within 150 um, which
+  # clocks the macro's own input and capture registers at the same time
+  set nearest ""
+  set best [ord::microns_to_dbu 150]
+  foreach {leaf_tree leaf} $leaves {
+    if {$leaf_tree ne $tree} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best && [input_loads [[$leaf findITerm X] getNet]] < $gate_fanout} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest ne ""} {
+    $iterm connect [[$nearest findITerm X] getNet]
+    incr direct
+    continue
+  }
+
   set nearest ""
   set best 0
   set full ""
@@ -196,7 +246,7 @@ foreach {iterm tree} $macro_pins {
   $buffer setPlacementStatus PLACED
   incr count
 }
-puts "Joined $count macro clock pins to the leaf level"
+puts "Joined $direct macro clock pins to leaf buffers and $count to buffers of their own beside a leaf"
 
 # Buffer each source clock ahead of the mux flip-flops, so that no port
 # drives registers without a tree cell between

@@ -271,3 +271,23 @@ floorplan removes.
      -
      -
      - ``b10_fill_budget_phase.rst``
+   * - T1
+     - a394d74 (strip input registers, before the fill budget change)
+     - trial, synthesis to global route, 4 threads
+     - -0.121
+     -
+     - +0.130 (slow), -0.261 (fast, one endpoint)
+     - 0
+     -
+     -
+     - ``t1_strip_registers.rst``
+   * - T2
+     - tree stage of this record, on T1's placement
+     - trial, tree stage only, 8 threads
+     - +0.114
+     - 0
+     - +0.088, +0.040 (fast)
+     -
+     -
+     -
+     - ``t1_strip_registers.rst``

@@ -20,8 +20,13 @@ the middle of the south edge.
 
 **The design is not signed off.** The whole sign-off run R3 ended with
 `SIGNOFF FAIL`, with the misses listed in `signoff/pending` and below.
-The flow has changed since R3 in its ECO stages (trial R4), and no
-sign-off has run on that flow yet.
+Since R3 the RTL has changed in three places: the fill budget decides on
+the tiles that a block allocates (`runs/b10_fill_budget_phase.rst`), every
+strip buffer macro input is registered at the macro's pins, and the clock
+muxes' output stage is `sg13g2_mux2_2`. The flow has changed in its tree
+and ECO stages (trials R4, T1 and T2 in `runs/runs.rst`). No sign-off has
+run on this RTL and flow, so the figures in the table are R3's unless a
+row says otherwise.
 
 ## Targets and results
 
@@ -32,7 +37,7 @@ setup uncertainty, from the run named in the table. Runs are listed in
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, workload run | at least 130 Mpixel/s | 151.3 Mpixel/s | B8, R3 |
-| Cells, synthesized netlist | about 32,000 planned, 64,000 in the specification's limits | passes signoff's size check | R3, 370f7f3 |
+| Cells, synthesized netlist | about 62,000 logic cells planned | 127,765 cells from synthesis with the ABC buffers, 61,569 logic cells after the floorplan removes 66,186 buffers, 15,324 flip-flops (strip input registers, before the fill budget change) | T1 |
 | Outline | 1.6:1, 52% starting utilization | core 2873.3 x 1795.5 um, 51.9% | R3, 370f7f3 |
 | Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass; 67 to 75 s in all on a loaded machine | B9, R3 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | C2, R3 |
@@ -70,6 +75,21 @@ signoff` has run to GDS and a whole verdict in all three modes (R3), and
 hold, port skew and the tree check pass in every mode there.
 
 Open, each in `signoff/pending` with its figure and cause:
+
+- Sign-off of the current RTL and flow: not run. Trial T1 (new strip
+  registers, placement to global route) reached -0.121 ns of setup
+  after the global-route repair, against R3's -1.81 ns before repair.
+- The fill budget still fetches 1 to 3 smooth blocks co-located in the
+  whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame,
+  where a strip needs more tiles than the fill writes can carry
+  (`runs/b10_fill_budget_phase.rst`).
+- The clock switch simulation on R4's routed netlist with its extracted
+  delays (`make clock-switch`) fails: the tree stage had put 40 delay
+  buffers between `proc_clk_120` and the proc mux flip-flops, about half
+  a period at the slow corner, which gave a 923 ps high pulse, and the
+  mux path's duty-cycle distortion leaves low pulses 30 to 60 ps under
+  the half period at both corners. The tree stage now removes those
+  delay buffers; no routed database has been built with that change.
 
 - Setup (-3.55 ns), slew and capacitance on the strip buffer's write
   address and data into the east macros (R3). The ECO's `repair_design`
