@@ -231,6 +231,21 @@ flow run that covers the finding. The runs are listed by their plusargs.
        equivalent at the RTL ports. ``A_REN`` is not proved.
      - Clock mux switch simulation with brief reset overlaps (fails on the
        mutant, 8 of 8 seeds), ``make mutant-proofs``; ``A_REN`` open
+   * - RF-2
+     - At 700 pixels the route picture cannot be read, and no picture
+       shows the units, the clock trees or the congestion.
+     - minor
+     - ``make pictures`` draws the placement coloured by unit, the three
+       clock trees, the global-route congestion and the final route, each
+       at least 1,600 pixels wide.
+     - ``runs/r4_*.png`` from the databases of R4 (``runs/r4_eco_sessions.rst``);
+       not yet drawn from a sign-off run
+   * - RF-3
+     - The README gave the cell count as passing, without figures.
+     - minor
+     - The README gives the synthesized cells with and without the ABC
+       buffers, the logic cells after buffer removal and the flip-flops.
+     - Trial T1 (``runs/t1_strip_registers.rst``)
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
