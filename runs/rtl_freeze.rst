@@ -32,3 +32,15 @@ One change followed the freeze. Commit ede6e57 rewrote the tile count of
 simulation (Icarus) could not elaborate the earlier text. The logic is
 the same: the bench gives the same figure and the four-state run passes.
 Run R2 is built from the netlist of the earlier text.
+
+Changes after the freeze
+------------------------
+
+Three RTL changes followed the first sign-off runs, each for a finding of
+those runs, and the flow is rebuilt from synthesis on them. The fill
+budget decides on the tiles that a block allocates (commit b198e1e, run
+B10). The strip buffer macros' inputs are registered at their pins, and
+the clock muxes' output stage is ``sg13g2_mux2_2`` (commit a394d74, trial
+T1). The outline stays the one frozen here, now given in the settings
+rather than derived from each synthesis; the merged RTL starts at 52.4%
+utilization in it (CI rehearsal on commit 1ca6481).

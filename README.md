@@ -64,8 +64,8 @@ that the panel is never blanked (`runs/b7_fill_budget.rst`).
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model,
-the RTL of every unit at full size with `LANES = 2`, frozen at commit
-693682e (`runs/rtl_freeze.rst`); the self-checking testbench, fifteen
+the RTL of every unit at full size with `LANES = 2`, frozen at commit 693682e and changed since
+in three places for the findings of R3 (`runs/rtl_freeze.rst`); the self-checking testbench, fifteen
 cases in seven runs; the Murphi models of the window cache; the clock mux
 switch simulation, the four-state reset run and the reset domain check;
 the constraints of all three modes; and the flow from synthesis to GDS
