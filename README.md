@@ -162,7 +162,10 @@ in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
 does, because each part of the extra rules runs on one core for over an
 hour on this die.
 
-Other targets: `make check-clocks`, `make report-place` (timing,
+Other targets: `make clock-switch` (the switch simulation on the RTL and on
+the routed netlist with its extracted delays at both corners), `make
+pictures` (placement by unit, clock trees, congestion and route of a
+run), `make mutant-proofs` (in CI), `make check-clocks`, `make report-place` (timing,
 congestion and a picture of a stage), `make model` (Murphi models),
 `make function` (sign-off of the sources).
 
