@@ -93,7 +93,7 @@ detailed_placement
 # Build the trees
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size $gate_fanout -sink_clustering_max_diameter $cluster_diameter \
+  -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance -repair_clock_nets -dont_use_dummy_load
 puts "Clock trees built in [expr {[clock seconds] - $start}] s"
 

@@ -66,6 +66,9 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
 
 # Clock tree
 set gate_fanout 8
+# Leaf clusters of seven leave each leaf room for one macro clock pin
+# beside the registers that it clocks, within the fanout limit of eight
+set leaf_cluster_size 7
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cluster_diameter 100
 set buffer_distance 400
