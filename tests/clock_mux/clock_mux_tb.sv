@@ -13,12 +13,15 @@ module clock_mux_tb;
   localparam longint SCAN = 20000;
   localparam longint RESET_LENGTH = 150000;
 
-  // Longest delays from the source clocks and from scan_mode and the resets to a mux output, zero for the RTL
+  // Longest delays to a mux output from the sources, the controls and the test mux select, zero for the RTL
 `ifndef SOURCE_LATENCY
 `define SOURCE_LATENCY 0
 `endif
 `ifndef CONTROL_LATENCY
 `define CONTROL_LATENCY 0
+`endif
+`ifndef SCAN_LATENCY
+`define SCAN_LATENCY 0
 `endif
 
   logic proc_clk_120 = 0;
@@ -33,6 +36,7 @@ module clock_mux_tb;
   logic region_sel = 0;
   logic scan_mode = 0;
   logic excluded;
+  logic domain_reset;
   wire  proc_clk;
   wire  pix_clk;
 
@@ -155,6 +159,7 @@ module clock_mux_tb;
 
   // Checks skip pulses while all three resets or scan_mode reset the mux flops
   assign excluded = scan_mode | (!proc_rst_n & !pix_rst_n & !fab_rst_n);
+  assign domain_reset = !excluded & (!proc_rst_n | !pix_rst_n | !fab_rst_n);
 
   // Sources toggle on whole picoseconds, so the faster source's own high time is its rounded-down half period.
   clock_mux_monitor #(
@@ -162,15 +167,17 @@ module clock_mux_tb;
     .MIN_PULSE       (PROC_A / 2),
     .SLOW_PERIOD     (PROC_B),
     .SOURCE_LATENCY  (`SOURCE_LATENCY),
-    .CONTROL_LATENCY (`CONTROL_LATENCY)
+    .CONTROL_LATENCY (`CONTROL_LATENCY),
+    .SCAN_LATENCY    (`SCAN_LATENCY)
   ) u_proc_monitor (
-    .source_a  (proc_clk_120),
-    .source_b  (proc_clk_100),
-    .scan_clk  (scan_clk),
-    .clk_out   (proc_clk),
-    .select_b  (region_sel),
-    .scan_mode (scan_mode),
-    .excluded  (excluded)
+    .source_a     (proc_clk_120),
+    .source_b     (proc_clk_100),
+    .scan_clk     (scan_clk),
+    .clk_out      (proc_clk),
+    .select_b     (region_sel),
+    .scan_mode    (scan_mode),
+    .excluded     (excluded),
+    .domain_reset (domain_reset)
   );
 
   clock_mux_monitor #(
@@ -178,15 +185,17 @@ module clock_mux_tb;
     .MIN_PULSE       (PIX_A / 2),
     .SLOW_PERIOD     (PIX_B),
     .SOURCE_LATENCY  (`SOURCE_LATENCY),
-    .CONTROL_LATENCY (`CONTROL_LATENCY)
+    .CONTROL_LATENCY (`CONTROL_LATENCY),
+    .SCAN_LATENCY    (`SCAN_LATENCY)
   ) u_pix_monitor (
-    .source_a  (pix_clk_120),
-    .source_b  (pix_clk_100),
-    .scan_clk  (scan_clk),
-    .clk_out   (pix_clk),
-    .select_b  (region_sel),
-    .scan_mode (scan_mode),
-    .excluded  (excluded)
+    .source_a     (pix_clk_120),
+    .source_b     (pix_clk_100),
+    .scan_clk     (scan_clk),
+    .clk_out      (pix_clk),
+    .select_b     (region_sel),
+    .scan_mode    (scan_mode),
+    .excluded     (excluded),
+    .domain_reset (domain_reset)
   );
 
   // Random numbers from the seed
@@ -231,6 +240,7 @@ module clock_mux_tb;
   int domain_resets_one = 0;
   int domain_resets_two = 0;
   int all_resets = 0;
+  int overlaps = 0;
   int resets_in_flight = 0;
   int resets_proc = 0;
   int resets_pix = 0;
@@ -403,6 +413,7 @@ module clock_mux_tb;
         wait_cycles(9, 12);
       end else if (kind < 95) begin
         // All three resets overlapping briefly
+        overlaps++;
         overlap_resets();
         wait_cycles(9, 12);
       end else begin
@@ -428,14 +439,15 @@ module clock_mux_tb;
     // Let the last switch finish
     wait_cycles(10, 10);
     if (u_proc_monitor.pending || u_pix_monitor.pending) begin
+      u_proc_monitor.switch_errors++;
       u_proc_monitor.fail("a switch is still open at the end");
     end
     report("end");
     u_proc_monitor.summary("proc", start_seed);
     u_pix_monitor.summary("pix", start_seed);
-    $display("SUMMARY actions seed=%0d actions=%0d select_hold_ps=%0d changes=%0d changes_at_hold=%0d changes_in_domain_reset=%0d changes_in_all_resets=%0d changes_in_scan=%0d domain_resets_one=%0d domain_resets_two=%0d all_resets=%0d resets_in_flight=%0d resets_proc=%0d resets_pix=%0d resets_fab=%0d scan_entries=%0d scan_exits=%0d",
+    $display("SUMMARY actions seed=%0d actions=%0d select_hold_ps=%0d changes=%0d changes_at_hold=%0d changes_in_domain_reset=%0d changes_in_all_resets=%0d changes_in_scan=%0d domain_resets_one=%0d domain_resets_two=%0d all_resets=%0d overlaps=%0d resets_in_flight=%0d resets_proc=%0d resets_pix=%0d resets_fab=%0d scan_entries=%0d scan_exits=%0d",
       start_seed, actions, select_hold, changes, changes_at_hold, changes_in_domain_reset, changes_in_all_resets, changes_in_scan,
-      domain_resets_one, domain_resets_two, all_resets, resets_in_flight, resets_proc, resets_pix, resets_fab,
+      domain_resets_one, domain_resets_two, all_resets, overlaps, resets_in_flight, resets_proc, resets_pix, resets_fab,
       scan_entries, scan_exits);
 
     if (u_proc_monitor.errors + u_pix_monitor.errors == 0 && u_proc_monitor.switches > 0 && u_pix_monitor.switches > 0) begin

@@ -21,11 +21,21 @@ echo "clock switch: RTL"
 BUILD=$build/rtl bash "$here/run.sh" > "$build/rtl.log" 2>&1 || failed=$((failed + 1))
 tail -n 1 "$build/rtl.log"
 
+# A hold of region_sel shorter than the longest switch lets a change reverse a switch in flight
+echo "clock switch: RTL with region_sel held 60 ns, must fail"
+SELECT_HOLD=60000 SEEDS="1 2" BUILD=$build/short_hold bash "$here/run.sh" > "$build/short_hold.log" 2>&1
+if ! grep -q "^FAIL clock mux switch simulation" "$build/short_hold.log" || ! grep -q "^SUMMARY mux=pix .*changes_in_flight=[1-9]" "$build/short_hold.log"; then
+  echo "clock switch: the short hold did not fail with changes in flight"
+  failed=$((failed + 1))
+else
+  echo "clock switch: the short hold failed as expected"
+fi
+
 # Write the SDF of each corner
 echo "clock switch: SDF from $spef_slow and $spef_fast"
 (cd "$root" && DB=$database SIM_NETLIST=$netlist SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
   SDF_SLOW=$build/mcfi_slow.sdf SDF_FAST=$build/mcfi_fast.sdf \
-  openroad -no_init -no_splash -threads 3 -exit tests/clock_mux/write_sdf.tcl) > "$build/write_sdf.log" 2>&1 \
+  openroad -no_init -no_splash -threads 2 -exit tests/clock_mux/write_sdf.tcl) > "$build/write_sdf.log" 2>&1 \
   || { tail -n 5 "$build/write_sdf.log"; echo "FAIL clock switch: SDF"; exit 1; }
 grep "longest delay" "$build/write_sdf.log"
 

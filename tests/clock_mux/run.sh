@@ -10,6 +10,7 @@ netlist=${SIM_NETLIST:-}
 sdf=${SIM_SDF:-}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 actions=${ACTIONS:-1000}
+select_hold=${SELECT_HOLD:+"+select_hold=$SELECT_HOLD"}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
@@ -43,10 +44,12 @@ if [ -n "$netlist" ]; then
     [ -f "$sdf" ] && [ -f "$sdf.latency" ] || { echo "FAIL clock mux: no SDF $sdf or no $sdf.latency"; exit 1; }
     source_latency=$(sed -n 's/.*source_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")
     control_latency=$(sed -n 's/.*control_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")
-    [ -n "$source_latency" ] && [ -n "$control_latency" ] || { echo "FAIL clock mux: unreadable $sdf.latency"; exit 1; }
+    scan_latency=$(sed -n 's/.*scan_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")
+    [ -n "$source_latency" ] && [ -n "$control_latency" ] && [ -n "$scan_latency" ] || { echo "FAIL clock mux: unreadable $sdf.latency"; exit 1; }
     echo "clock mux: layout delays from $sdf, up to $source_latency ps from a source and $control_latency ps from scan_mode or a reset"
+    echo "clock mux: latencies $(head -n 1 "$sdf.latency")"
     timing=(-gspecify -ginterconnect)
-    netlist_defines+=("-DSDF_FILE=\"$sdf\"" "-DSOURCE_LATENCY=$source_latency" "-DCONTROL_LATENCY=$control_latency")
+    netlist_defines+=("-DSDF_FILE=\"$sdf\"" "-DSOURCE_LATENCY=$source_latency" "-DCONTROL_LATENCY=$control_latency" "-DSCAN_LATENCY=$scan_latency")
   fi
 else
   echo "clock mux: RTL"
@@ -60,10 +63,10 @@ compile "$build/clock_mux" "${netlist_defines[@]}" || { echo "FAIL clock mux: co
 # Random phases and switch times, one seed a run
 failed=0
 for seed in $seeds; do
-  echo "clock mux: seed $seed, $actions actions"
-  vvp -n "$build/clock_mux" +seed=$seed +actions=$actions > "$build/seed_$seed.log" 2>&1
+  echo "clock mux: seed $seed, $actions actions${SELECT_HOLD:+, region_sel held $SELECT_HOLD ps}"
+  vvp -n "$build/clock_mux" +seed=$seed +actions=$actions $select_hold > "$build/seed_$seed.log" 2>&1
   status=$?
-  grep -E "ERROR|action|power-up|end:|SDF|sdf" "$build/seed_$seed.log" | head -20
+  grep -E "ERROR|action|power-up|end:|SDF|sdf" "$build/seed_$seed.log" | grep -v "^SUMMARY" | head -20
   grep "^SUMMARY" "$build/seed_$seed.log"
   # An SDF entry that finds no cell or wire leaves a delay out
   if [ -n "$sdf" ] && grep -q "SDF ERROR\|SDF WARNING\|Could not find\|NULL handle" "$build/seed_$seed.log"; then

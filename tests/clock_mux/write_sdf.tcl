@@ -18,6 +18,10 @@ if {[info exists ::env(DB)] && $::env(DB) ne ""} {
 # No clocks or case analysis are read, so that every arc of both muxes is
 # timed, the enables included.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Time the reset-to-Q arcs of the mux flip-flops, which STA leaves out by default.
+# Without them the SDF gives those arcs zero delay and no reset path reaches a mux output.
+set sta_preset_clear_arcs_enabled 1
 set_load 0.020 [all_outputs]
 
 # Bound the paths into both mux outputs, so that their delays can be read.
@@ -28,10 +32,14 @@ set controls [get_ports {scan_mode proc_rst_n pix_rst_n fab_rst_n}]
 set_max_delay 100 -from [concat $sources $controls] -to $mux_outputs
 
 # Longest delay from a set of ports to a mux output, in ps
-proc longest_delay {from corner} {
+proc longest_delay {from corner {through {}}} {
   set longest 0
   foreach output {u_clocks.u_proc_mux.u_test/X u_clocks.u_pix_mux.u_test/X} {
-    foreach path_end [find_timing_paths -from $from -to [get_pins $output] -path_delay max -corner $corner] {
+    set options [list -from $from -to [get_pins $output] -path_delay max -corner $corner]
+    if {$through ne ""} {
+      lappend options -through $through
+    }
+    foreach path_end [find_timing_paths {*}$options] {
       set delay [expr {round([sta::time_sta_ui [[$path_end path] arrival]] * 1000)}]
       if {$delay > $longest} {
         set longest $delay
@@ -62,8 +70,11 @@ foreach corner $corners {
   # Write the latencies that the simulation allows for
   set source_latency [longest_delay $sources $corner]
   set control_latency [longest_delay $controls $corner]
+  set scan_latency [longest_delay [get_ports scan_mode] $corner [get_pins {u_clocks.u_proc_mux.u_test/S u_clocks.u_pix_mux.u_test/S}]]
+  set reset_latency [longest_delay [get_ports {proc_rst_n pix_rst_n fab_rst_n}] $corner]
   set file [open $sdf.latency w]
-  puts $file "source_latency_ps=$source_latency control_latency_ps=$control_latency"
+  puts $file "source_latency_ps=$source_latency control_latency_ps=$control_latency scan_latency_ps=$scan_latency reset_latency_ps=$reset_latency"
   close $file
   puts "write_sdf: corner $corner, longest delay to a mux output $source_latency ps from a source clock, $control_latency ps from scan_mode or a reset"
+  puts "write_sdf: corner $corner, $scan_latency ps from scan_mode to the test mux select, $reset_latency ps from a reset"
 }
