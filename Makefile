@@ -151,11 +151,20 @@ SWITCH_NETLIST ?= $(FINAL_DIR)/6_final.v
 SWITCH_DB ?=
 SWITCH_SPEF_SLOW ?= $(BUILD_DIR)/eco_after_slow.spef
 SWITCH_SPEF_FAST ?= $(BUILD_DIR)/eco_after_fast.spef
+SWITCH_BUILD ?= build/clock_switch
 .PHONY: clock-switch
 clock-switch:
-	NETLIST=$(abspath $(SWITCH_NETLIST)) DB=$(if $(SWITCH_DB),$(abspath $(SWITCH_DB))) \
+	BUILD=$(abspath $(SWITCH_BUILD)) NETLIST=$(abspath $(SWITCH_NETLIST)) DB=$(if $(SWITCH_DB),$(abspath $(SWITCH_DB))) \
 		SPEF_SLOW=$(abspath $(SWITCH_SPEF_SLOW)) SPEF_FAST=$(abspath $(SWITCH_SPEF_FAST)) \
 		bash tests/clock_mux/clock_switch.sh
+
+# Result tables of doc/clock_switch.rst from the logs of clock-switch
+.PHONY: clock-switch-report
+clock-switch-report:
+	python3 tests/clock_mux/switch_report.py --run "$(RUN)" --document doc/clock_switch.rst \
+		--rtl $(SWITCH_BUILD)/rtl.log --slow $(SWITCH_BUILD)/slow.log --fast $(SWITCH_BUILD)/fast.log \
+		--short-hold $(SWITCH_BUILD)/short_hold.log --bad $(SWITCH_BUILD)/bad.log \
+		--command "make clock-switch-report RUN=$(RUN)$(if $(filter-out build/clock_switch,$(SWITCH_BUILD)), SWITCH_BUILD=$(SWITCH_BUILD))"
 
 .PHONY: four-state
 four-state:
