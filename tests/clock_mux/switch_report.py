@@ -327,10 +327,10 @@ def generated(arguments, forms, short_hold, bad_netlist):
         if run["latency"]:
             latency = run["latency"]
             rows.append([form, ns(latency["source_latency_ps"]), ns(latency["scan_latency_ps"]),
-                         ns(latency["reset_latency_ps"])])
+                         ns(latency["reset_latency_ps"]), ns(latency["control_latency_ps"])])
     if rows:
         lines += table(["Form", "From a source clock (ns)", "From scan_mode to the test mux select (ns)",
-                        "From a reset (ns)"], rows)
+                        "From a reset (ns)", "From scan_mode or a reset, any path (ns)"], rows)
         lines += ["These are the longest delays into the mux outputs that ``write_sdf.tcl`` reported for the",
                   "simulated SDF.", ""]
 
