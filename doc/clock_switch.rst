@@ -572,7 +572,7 @@ simulated SDF.
      - proc mux: high pulse of 0 ps, shorter than 4166 ps
      - failed as expected
    * - RTL, with enable_b_1 of the proc mux never reset
-     - proc mux: low  pulse of 3084 ps, shorter than 4166 ps
+     - proc mux: low pulse of 3084 ps, shorter than 4166 ps
      - failed as expected
    * - RTL, region_sel held 60.000 ns
      - pix low pulse of 0.100 ns after 614 reversals in flight

@@ -338,7 +338,7 @@ def generated(arguments, forms, short_hold, bad_netlist):
     rows = []
     rtl = dict(forms)["RTL"]
     for bad in rtl["bad_inputs"]:
-        evidence = bad["errors"][0] if bad["errors"] else "no error"
+        evidence = " ".join(bad["errors"][0].split()) if bad["errors"] else "no error"
         rows.append([f"RTL, {bad['name']}", evidence, "failed as expected" if bad["outcome"] == "failed as expected"
                      else "PASSED, a miss"])
     pix = short_hold["folded"]["pix"]
