@@ -16,7 +16,8 @@ if ! grep -q "\.chain_end (8'd0)" "$root/rtl/mcfi.sv"; then
 fi
 
 # Run each task; sby compares the result with the task's expected status
-for job in "scan_out tied" "scan_out stitched" "row_filled functional" "row_filled scan_bypass"; do
+for job in "scan_out tied" "scan_out stitched" "row_filled functional" "row_filled scan_bypass" \
+  "strip_read scan" "strip_read scan_mutant"; do
   set -- $job
   echo "mutant proofs: $1 $2"
   if (cd "$here" && sby -f -d "$build/$1_$2" "$1.sby" "$2") > "$build/$1_$2.log" 2>&1; then
