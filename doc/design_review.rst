@@ -217,7 +217,6 @@ flow run that covers the finding. The runs are listed by their plusargs.
        second whole_100 frame), where the fill writes limit the strip.
      - ``+test=whole_100``, second frame at phase 64, passing, and failing
        on the design before the fix (run B10)
-=======
    * - RF-6
      - Four mutants survive the mutant check (26 of 30 caught): the proc
        mux's ``enable_b_1`` and the fill writer's ``row_filled`` never
@@ -228,9 +227,16 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - No design change. ``enable_b_1`` shows only after all three resets
        overlap for less than one ``proc_clk_100`` cycle, and then only at
        the mux output. ``row_filled`` and the scan-out gate are proved
-       equivalent at the RTL ports. ``A_REN`` is not proved.
+       equivalent at the RTL ports. ``A_REN`` shows only in scan mode with
+       the clock running, where every capture gate is open, so a write's
+       word reaches the capture register one edge later.
      - Clock mux switch simulation with brief reset overlaps (fails on the
-       mutant, 8 of 8 seeds), ``make mutant-proofs``; ``A_REN`` open
+       mutant, 8 of 8 seeds); ``make mutant-proofs``, whose ``strip_read``
+       proof holds on the design and fails on the ``A_REN`` mutant. The
+       mutant check's current draw no longer holds ``A_REN``, since the
+       wrapper drives it from ``pin_write``: 27 of 30 caught and one more
+       proved equivalent by the check itself. That ``A_REN`` changes
+       nothing with ``scan_mode`` at 0 is argued, not proved.
    * - RF-2
      - At 700 pixels the route picture cannot be read, and no picture
        shows the units, the clock trees or the congestion.
