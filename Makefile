@@ -299,3 +299,64 @@ own-four-state: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/four_state/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_four_state.log
 own-clock-mux: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/clock_mux/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_clock_mux.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views from the signed-off database, one openroad session for
+# each mode and corner (make -j runs them side by side)
+
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(FINAL_DIR)/6_final.odb
+VIEWS_DEF ?= $(FINAL_DIR)/6_final.def
+VIEWS_GDS ?= $(GDS)
+VIEWS_SPEF_slow ?= $(BUILD_DIR)/eco_after_slow.spef
+VIEWS_SPEF_typical ?= $(BUILD_DIR)/eco_after.spef
+VIEWS_SPEF_fast ?= $(BUILD_DIR)/eco_after_fast.spef
+VIEW_CORNERS := slow typical fast
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)
+
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/mcfi_$(mode).sdc)
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/mcfi.lef $(VIEWS_DIR)/mcfi.gds.gz $(VIEWS_DIR)/mcfi.def.gz \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mcfi_$(corner).spef.gz) $(VIEW_SDCS) $(VIEW_LIBS)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@echo "Views of $(VIEWS_DB) in $(VIEWS_DIR)"
+
+# Abstract, netlists, pins by side and the scan chains
+$(VIEWS_DIR)/mcfi.lef: $(VIEWS_DB) flow/views_physical.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views_physical.tcl 2>&1 \
+		| tee $(VIEWS_DIR)/logs/physical.log
+	gzip -n -f $(VIEWS_DIR)/mcfi.v $(VIEWS_DIR)/mcfi_supplies.v
+
+$(VIEWS_DIR)/mcfi.gds.gz: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $< > $@
+
+$(VIEWS_DIR)/mcfi.def.gz: $(VIEWS_DEF)
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $< > $@
+
+define spef_view
+$(VIEWS_DIR)/mcfi_$(1).spef.gz: $(VIEWS_SPEF_$(1))
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $$< > $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_view,$(corner))))
+
+# Constraints of each mode as signed off, port delays resolved
+$(VIEWS_DIR)/sdc/mcfi_%.sdc: constraints/mcfi_%.sdc $(CONSTRAINTS) $(VIEWS_DB) flow/views_sdc.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	MODE=$* OUTPUT=$@ VIEWS_DB=$(VIEWS_DB) SPEF_SLOW=$(VIEWS_SPEF_slow) SPEF_FAST=$(VIEWS_SPEF_fast) \
+		$(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log
+
+# Timing model of one mode at one corner
+define timing_view
+$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_timing.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	MODE=$(1) CORNER=$(2) OUTPUT=$$@ MODE_SDC=$$< VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
