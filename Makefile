@@ -360,3 +360,53 @@ $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1).sdc $(VIEWS_DB) 
 		$(VIEWS_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_$(1)_$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# Read the abstract and each timing model back into a wrapper and compare
+# its port timing with the flat routed design at the same corner
+VIEWS_CHECK := $(VIEWS_DIR)/check
+
+define view_check
+$(VIEWS_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_DIR)/sdc/mcfi_$(1).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) scripts/check_views.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_CHECK)
+	SIDE=flat MODE=$(1) CORNER=$(2) VIEW_SDC=$$< OUTPUT=$$@ VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_flat.log
+
+.PHONY: check-views-$(1)-$(2)
+check-views-$(1)-$(2): $(VIEWS_CHECK)/$(1)_$(2)_flat.txt $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib $(VIEWS_DIR)/mcfi.lef
+	SIDE=top MODE=$(1) CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_$(1).sdc OUTPUT=$(VIEWS_CHECK)/$(1)_$(2)_top.txt \
+		FLAT=$(VIEWS_CHECK)/$(1)_$(2)_flat.txt LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_top.log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
+
+.PHONY: check-views
+check-views: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
+	@echo "PASS: every timing view matches the flat design"
+
+# Scale the clock-to-output of one pixel bus pin by a fifth; the check
+# must catch it
+SELFTEST_LIB := $(VIEWS_CHECK)/selftest_func_120_slow.lib
+.PHONY: check-views-selftest
+check-views-selftest: $(VIEWS_CHECK)/func_120_slow_flat.txt $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib $(VIEWS_DIR)/mcfi.lef
+	@echo "Making a bad timing model from $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib"
+	printf '%s\n' \
+		'set handle [open $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib]' \
+		'set text [read $$handle]' \
+		'close $$handle' \
+		'set start [string first "pin(\"pix_de\")" $$text]' \
+		'set start [string first "cell_rise" $$text $$start]' \
+		'regexp -indices -start $$start {values\("([^"]+)"\)} $$text -> span' \
+		'set values [lmap value [split [string range $$text {*}$$span] ,] { format %.5f [expr {1.2 * $$value}] }]' \
+		'set text [string replace $$text {*}$$span [join $$values ,]]' \
+		'set handle [open $(SELFTEST_LIB) w]' \
+		'puts -nonewline $$handle $$text' \
+		'close $$handle' > $(VIEWS_CHECK)/selftest.tcl
+	tclsh $(VIEWS_CHECK)/selftest.tcl
+	@echo "Running the view check on it, which must fail"
+	if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120.sdc \
+		OUTPUT=$(VIEWS_CHECK)/selftest_top.txt FLAT=$(VIEWS_CHECK)/func_120_slow_flat.txt \
+		LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(SELFTEST_LIB) \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
+		echo "FAIL: the check passed a scaled arc"; exit 1; fi
+	grep "MISS pix_de " $(VIEWS_CHECK)/selftest.log
+	@echo "PASS: the check failed on the scaled clock-to-output of pix_de"
