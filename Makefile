@@ -315,7 +315,7 @@ VIEW_CORNERS := slow typical fast
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)
 
-VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/mcfi_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/mcfi_$(mode)_$(corner).sdc))
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEWS_DIR)/mcfi.lef $(VIEWS_DIR)/mcfi.gds.gz $(VIEWS_DIR)/mcfi.def.gz \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mcfi_$(corner).spef.gz) $(VIEW_SDCS) $(VIEW_LIBS)
@@ -346,15 +346,15 @@ $(VIEWS_DIR)/mcfi_$(1).spef.gz: $(VIEWS_SPEF_$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_view,$(corner))))
 
-# Constraints of each mode as signed off, port delays resolved
-$(VIEWS_DIR)/sdc/mcfi_%.sdc: constraints/mcfi_%.sdc $(CONSTRAINTS) $(VIEWS_DB) flow/views_sdc.tcl $(VIEWS_COMMON)
-	mkdir -p $(VIEWS_DIR)/logs
-	MODE=$* OUTPUT=$@ VIEWS_DB=$(VIEWS_DB) SPEF_SLOW=$(VIEWS_SPEF_slow) SPEF_FAST=$(VIEWS_SPEF_fast) \
-		$(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log
-
-# Timing model of one mode at one corner
+# Constraints of one mode at one corner as signed off, port delays
+# resolved, and the timing model written from them
 define timing_view
-$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_timing.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc: $(CONSTRAINTS) $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_sdc.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	MODE=$(1) CORNER=$(2) OUTPUT=$$@ VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$(1)_$(2).log
+
+$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_timing.tcl $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_DIR)/logs
 	MODE=$(1) CORNER=$(2) OUTPUT=$$@ MODE_SDC=$$< VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
 		$(VIEWS_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_$(1)_$(2).log
@@ -366,14 +366,14 @@ $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_vi
 VIEWS_CHECK := $(VIEWS_DIR)/check
 
 define view_check
-$(VIEWS_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_DIR)/sdc/mcfi_$(1).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) scripts/check_views.tcl $(VIEWS_COMMON)
+$(VIEWS_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) scripts/check_views.tcl $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_CHECK)
 	SIDE=flat MODE=$(1) CORNER=$(2) VIEW_SDC=$$< OUTPUT=$$@ VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
 		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_flat.log
 
 .PHONY: check-views-$(1)-$(2)
 check-views-$(1)-$(2): $(VIEWS_CHECK)/$(1)_$(2)_flat.txt $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib $(VIEWS_DIR)/mcfi.lef
-	SIDE=top MODE=$(1) CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_$(1).sdc OUTPUT=$(VIEWS_CHECK)/$(1)_$(2)_top.txt \
+	SIDE=top MODE=$(1) CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc OUTPUT=$(VIEWS_CHECK)/$(1)_$(2)_top.txt \
 		FLAT=$(VIEWS_CHECK)/$(1)_$(2)_flat.txt LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib \
 		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_top.log
 endef
@@ -403,7 +403,7 @@ check-views-selftest: $(VIEWS_CHECK)/func_120_slow_flat.txt $(VIEWS_DIR)/lib/mcf
 		'close $$handle' > $(VIEWS_CHECK)/selftest.tcl
 	tclsh $(VIEWS_CHECK)/selftest.tcl
 	@echo "Running the view check on it, which must fail"
-	if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120.sdc \
+	if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120_slow.sdc \
 		OUTPUT=$(VIEWS_CHECK)/selftest_top.txt FLAT=$(VIEWS_CHECK)/func_120_slow_flat.txt \
 		LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(SELFTEST_LIB) \
 		$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \

@@ -135,11 +135,11 @@ under ``views/``, whose README describes each file for the integrator.
      - The extraction after the ECO route, scaled by 1.12 for slow and
        0.88 for fast, and unscaled for typical
    * - Constraints
-     - ``sdc/mcfi_MODE.sdc``
-     - func_120, func_100, scan_shift
-     - The mode's SDC read on the routed design at the slow and fast
-       corners and written with ``write_sdc``, so that each port delay
-       names its reference register
+     - ``sdc/mcfi_MODE_CORNER.sdc``
+     - each mode at slow, typical and fast
+     - The mode's SDC read on the routed design at that corner alone, as
+       sign-off reads it, and written with ``write_sdc``, so that each
+       port delay names the reference register chosen at that corner
    * - Timing models
      - ``lib/mcfi_MODE_CORNER.lib``
      - each mode at slow, typical and fast
@@ -162,7 +162,7 @@ stays on one clock tree and ends at its own ``scan_out``.
 Each timing model is written in a session with only its corner's
 Liberty and parasitics loaded, because with several corners loaded the
 fast model takes the slow corner's clock-to-output and hides hold misses
-at the top. The session reads the mode's written SDC without
+at the top. The session reads the written SDC of its mode and corner without
 ``set_driving_cell``, port delays and clock uncertainty, since
 ``write_timing_model`` counts the clock port's driving cell into every
 arc and the top adds its own uncertainty. ``write_timing_model`` leaves
@@ -202,7 +202,7 @@ while for outputs it covers the model's own arcs.
 ``pix_de`` in the func_120 slow model by 1.2, and passes only if the
 check then fails on ``pix_de``.
 
-On the routed database of trial run R4, ``make -j3 views check-views``
+On the routed database of trial run R4, ``make -k -j3 views check-views``
 gave the results below. Every figure is the views' value less the flat
 design's. The one miss is the earliest clock-to-output of ``scan_out[7]``
 (4.078 ns from the views, 4.057 ns flat). The last flip-flop of that
@@ -244,3 +244,11 @@ each edge. It stands in ``signoff/pending``.
 failed on a copy of the same database with ``s_valid`` moved inside the
 die and a ``VDD`` shape added on TopMetal1. The views of the signed-off
 run have not been built yet.
+
+Sign-off reads each mode's SDC in one session for each corner, and the
+register that sets a port delay's reference is the one nearest the mean
+clock arrival at that corner. On R4's database the fabric ports and
+the proc scan ports of func_120 took a different register at each of
+the three corners, and yet another when the slow and fast corners were
+loaded together. The constraints are
+therefore written for each corner.
