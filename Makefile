@@ -312,6 +312,11 @@ VIEWS_SPEF_slow ?= $(BUILD_DIR)/eco_after_slow.spef
 VIEWS_SPEF_typical ?= $(BUILD_DIR)/eco_after.spef
 VIEWS_SPEF_fast ?= $(BUILD_DIR)/eco_after_fast.spef
 VIEW_CORNERS := slow typical fast
+
+# Reach the final database and the extracted wires through their stages
+$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def: | $(BUILD_DIR)/final.odb ;
+$(BUILD_DIR)/eco_after.spef $(BUILD_DIR)/eco_after_slow.spef $(BUILD_DIR)/eco_after_fast.spef: | $(BUILD_DIR)/eco_route.odb ;
+
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)
 
