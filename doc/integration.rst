@@ -194,7 +194,11 @@ setup, hold, recovery and removal requirement and each output's latest
 and earliest clock-to-output time. A figure passes when the two agree
 within 10 ps or 0.5%, whichever is larger. The check fails on any pin
 that the abstract and the model do not share, and on a figure that only
-one side has. Because the input requirements are the flat design's by
+one side has, and it lists the ports with no timed path. These are 35
+in the functional modes (the fixed fields of the AXI read address,
+``m_axi_rresp`` and the scan outputs, which are held low) and 29 in scan
+shift (the same AXI fields, ``m_axi_rresp``, ``scan_en`` and
+``scan_mode``). Because the input requirements are the flat design's by
 construction, the check covers the writing and reading of those values,
 while for outputs it covers the model's own arcs.
 

@@ -92,6 +92,15 @@ foreach key [lsort -dictionary [dict keys $measured]] {
 }
 close $handle
 puts "Wrote [dict size $measured] figures to $output"
+set timed {}
+foreach key [dict keys $measured] {
+  dict set timed [lindex $key 0] 1
+}
+set untimed [lmap port [dict keys $port_clocks] { if {[dict exists $timed $port]} continue; set port }]
+puts "Ports with no timed path: [llength $untimed] ([join [lsort -dictionary $untimed] { }])"
+if {![dict size $measured]} {
+  error "no port of $mode is timed"
+}
 if {$side eq "flat"} {
   exit
 }
@@ -108,6 +117,9 @@ foreach line [split [read -nonewline $handle] \n] {
   dict set flat [list $port $clock $kind] $figure
 }
 close $handle
+if {![dict size $flat]} {
+  error "$::env(FLAT) holds no figures"
+}
 set misses 0
 set worst 0.0
 foreach key [lsort -dictionary [dict keys $flat]] {
