@@ -159,11 +159,18 @@ on the six layers. The same script counts the flip-flops of each chain
 and stops unless the chains hold every scan flip-flop once, each chain
 stays on one clock tree and ends at its own ``scan_out``.
 
+Sign-off reads each mode's SDC in one session for each corner, and the
+register that sets a port delay's reference is the one nearest the mean
+clock arrival at that corner. On R4's database the fabric ports and the
+proc scan ports of func_120 took a different register at each of the
+three corners, and yet another when the slow and fast corners were
+loaded together. The constraints are therefore written for each corner.
+
 Each timing model is written in a session with only its corner's
 Liberty and parasitics loaded, because with several corners loaded the
 fast model takes the slow corner's clock-to-output and hides hold misses
-at the top. The session reads the written SDC of its mode and corner without
-``set_driving_cell``, port delays and clock uncertainty, since
+at the top. The session reads the written SDC of its mode and corner
+without ``set_driving_cell``, port delays and clock uncertainty, since
 ``write_timing_model`` counts the clock port's driving cell into every
 arc and the top adds its own uncertainty. ``write_timing_model`` leaves
 the timing derates out of the model. The clock-to-output arcs stay
@@ -177,7 +184,7 @@ of the resets, which scan shift times through the synchronizer bypass,
 so these are added from the flat design. The setup values of the
 asynchronous inputs (resets and ``region_sel``) in the functional
 modes, which their constraints bound by ``set_max_delay`` alone, are
-kept as written. The typical models use the unscaled extraction, since
+kept as written and so lack the derates. The typical models use the unscaled extraction, since
 no SPEF is extracted at the typical corner.
 
 Readback check
@@ -235,7 +242,7 @@ each edge. It stands in ``signoff/pending``.
    * - scan_shift
      - slow
      - 586
-     - +0.0206 (20.3 allowed)
+     - +0.0206 (0.0203 allowed)
      - miss
    * - scan_shift
      - typical, fast
@@ -248,11 +255,3 @@ each edge. It stands in ``signoff/pending``.
 failed on a copy of the same database with ``s_valid`` moved inside the
 die and a ``VDD`` shape added on TopMetal1. The views of the signed-off
 run have not been built yet.
-
-Sign-off reads each mode's SDC in one session for each corner, and the
-register that sets a port delay's reference is the one nearest the mean
-clock arrival at that corner. On R4's database the fabric ports and
-the proc scan ports of func_120 took a different register at each of
-the three corners, and yet another when the slow and fast corners were
-loaded together. The constraints are
-therefore written for each corner.
