@@ -308,3 +308,119 @@ own-four-state: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/four_state/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_four_state.log
 own-clock-mux: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/clock_mux/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_clock_mux.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views from the signed-off database, one openroad session for
+# each mode and corner (make -j runs them side by side)
+
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(FINAL_DIR)/6_final.odb
+VIEWS_DEF ?= $(FINAL_DIR)/6_final.def
+VIEWS_GDS ?= $(GDS)
+VIEWS_SPEF_slow ?= $(BUILD_DIR)/eco_after_slow.spef
+VIEWS_SPEF_typical ?= $(BUILD_DIR)/eco_after.spef
+VIEWS_SPEF_fast ?= $(BUILD_DIR)/eco_after_fast.spef
+VIEW_CORNERS := slow typical fast
+
+# Reach the final database and the extracted wires through their stages
+$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def: | $(BUILD_DIR)/final.odb ;
+$(BUILD_DIR)/eco_after.spef $(BUILD_DIR)/eco_after_slow.spef $(BUILD_DIR)/eco_after_fast.spef: | $(BUILD_DIR)/eco_route.odb ;
+
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)
+
+VIEW_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/mcfi_$(mode)_$(corner).sdc))
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/mcfi.lef $(VIEWS_DIR)/mcfi.gds.gz $(VIEWS_DIR)/mcfi.def.gz \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mcfi_$(corner).spef.gz) $(VIEW_SDCS) $(VIEW_LIBS)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@echo "Views of $(VIEWS_DB) in $(VIEWS_DIR)"
+
+# Abstract, netlists, pins by side and the scan chains
+$(VIEWS_DIR)/mcfi.lef: $(VIEWS_DB) flow/views_physical.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views_physical.tcl 2>&1 \
+		| tee $(VIEWS_DIR)/logs/physical.log
+	gzip -n -f $(VIEWS_DIR)/mcfi.v $(VIEWS_DIR)/mcfi_supplies.v
+
+$(VIEWS_DIR)/mcfi.gds.gz: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $< > $@
+
+$(VIEWS_DIR)/mcfi.def.gz: $(VIEWS_DEF)
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $< > $@
+
+define spef_view
+$(VIEWS_DIR)/mcfi_$(1).spef.gz: $(VIEWS_SPEF_$(1))
+	mkdir -p $(VIEWS_DIR)
+	gzip -n -c $$< > $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_view,$(corner))))
+
+# Constraints of one mode at one corner as signed off, port delays
+# resolved, and the timing model written from them
+define timing_view
+$(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc: $(CONSTRAINTS) $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_sdc.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	MODE=$(1) CORNER=$(2) OUTPUT=$$@ VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$(1)_$(2).log
+
+$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) flow/views_timing.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_DIR)/logs
+	MODE=$(1) CORNER=$(2) OUTPUT=$$@ MODE_SDC=$$< VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# Read the abstract and each timing model back into a wrapper and compare
+# its port timing with the flat routed design at the same corner
+VIEWS_CHECK := $(VIEWS_DIR)/check
+
+define view_check
+$(VIEWS_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS_DB) $(VIEWS_SPEF_$(2)) scripts/check_views.tcl $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_CHECK)
+	SIDE=flat MODE=$(1) CORNER=$(2) VIEW_SDC=$$< OUTPUT=$$@ VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_flat.log
+
+.PHONY: check-views-$(1)-$(2)
+check-views-$(1)-$(2): $(VIEWS_CHECK)/$(1)_$(2)_flat.txt $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib $(VIEWS_DIR)/mcfi.lef
+	SIDE=top MODE=$(1) CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc OUTPUT=$(VIEWS_CHECK)/$(1)_$(2)_top.txt \
+		FLAT=$(VIEWS_CHECK)/$(1)_$(2)_flat.txt LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_top.log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
+
+.PHONY: check-views
+check-views: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
+	@echo "PASS: every timing view matches the flat design"
+
+# Scale the clock-to-output of one pixel bus pin by a fifth; the check
+# must catch it
+SELFTEST_LIB := $(VIEWS_CHECK)/selftest_func_120_slow.lib
+.PHONY: check-views-selftest
+check-views-selftest: $(VIEWS_CHECK)/func_120_slow_flat.txt $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib $(VIEWS_DIR)/mcfi.lef
+	@echo "Making a bad timing model from $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib"
+	printf '%s\n' \
+		'set handle [open $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib]' \
+		'set text [read $$handle]' \
+		'close $$handle' \
+		'set start [string first "pin(\"pix_de\")" $$text]' \
+		'set start [string first "cell_rise" $$text $$start]' \
+		'regexp -indices -start $$start {values\("([^"]+)"\)} $$text -> span' \
+		'set values [lmap value [split [string range $$text {*}$$span] ,] { format %.5f [expr {1.2 * $$value}] }]' \
+		'set text [string replace $$text {*}$$span [join $$values ,]]' \
+		'set handle [open $(SELFTEST_LIB) w]' \
+		'puts -nonewline $$handle $$text' \
+		'close $$handle' > $(VIEWS_CHECK)/selftest.tcl
+	tclsh $(VIEWS_CHECK)/selftest.tcl
+	@echo "Running the view check on it, which must fail"
+	if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120_slow.sdc \
+		OUTPUT=$(VIEWS_CHECK)/selftest_top.txt FLAT=$(VIEWS_CHECK)/func_120_slow_flat.txt \
+		LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(SELFTEST_LIB) \
+		$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
+		echo "FAIL: the check passed a scaled arc"; exit 1; fi
+	grep "MISS pix_de " $(VIEWS_CHECK)/selftest.log
+	@echo "PASS: the check failed on the scaled clock-to-output of pix_de"
