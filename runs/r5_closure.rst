@@ -1,0 +1,78 @@
+R5: trials of the tree and the ECO route, and the sign-off run
+===============================================================
+
+Tree trials T3 and T4
+---------------------
+
+Both start from T1's placed database (``place.odb`` of commit a394d74) and
+run the tree stage alone at three or eight threads, with the tree report
+(``scripts/clock_tree_report.tcl``) on placement parasitics at the slow
+corner. T2 is the same stage before either change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Macro clock pins joined to a leaf
+     - proc insertion (ns)
+     - proc skew (ns)
+     - Setup, hold after the tree (ns)
+   * - T2
+     - leaf clusters of eight
+     - 4 of 14
+     - 2.516 to 3.451
+     - 0.935
+     - +0.114, +0.088
+   * - T3
+     - leaf clusters of seven
+     - 12 of 14
+     - 2.598 to 3.405
+     - 0.806
+     - +0.089, +0.063
+   * - T4
+     - T3, and leaves over 300 um from their driver moved to the nearest
+       last-level buffer with room
+     - 12 of 14
+     - 2.598 to 3.405
+     - 0.806
+     - +0.089, +0.073
+
+In T3 the latest sinks are the two ungated pin registers of each strip
+macro (``pin_enable`` and ``pin_write``) and the macro clock pins on the
+same leaf, at 3.34 to 3.40 ns. The H-tree of the ungated registers has no
+last-level buffer near the strip macros' channels, so the builder hangs
+those leaves on a buffer 1.3 mm away (``clkbuf_5_29__f_proc_clk_regs`` at
+(1560, 654) um for a leaf at (2492, 287) um), and the wire costs 0.45 ns.
+T4 moved 14 leaves, but none of these, because no last-level buffer of
+the same tree lies within half the distance. The rest of the tree did not
+improve (99th percentile 3.031 ns against 3.027 ns), so the change of T4
+was not kept. Leaf clusters of seven were kept.
+
+ECO route trials E1 and E2
+--------------------------
+
+Both take R4's databases (``route.odb`` and ``eco_scan.odb`` of commit
+d61e80c) and run ``eco_grt`` and ``eco_route`` at three threads with the
+ECO global route rewritten to reroute only the nets that the repairs
+changed. The changed nets are found by comparing each net's pins, with
+their cells' masters and places, in ``eco_scan.odb`` against
+``route.odb``: 4,863 of 96,583 nets.
+
+* The global router reads no route from the database. After
+  ``global_route -start_incremental`` and a reconnection of one pin of
+  each changed net, ``-end_incremental`` routed 0 nets. A plain
+  ``global_route`` routes only the nets without wires: 4,861 in E1, in
+  under a minute.
+* In E1 the detailed router then stopped on reading the database with 75
+  ``DRT-1010`` errors ("Unsupported non-orthogonal wire") on nets that the
+  repairs had not touched, such as ``s_ready`` and ``m_axi_araddr[8]`` at
+  the west pins and ``net15476`` at (2834, 1516) um. Decoding those wires
+  with ``odb::dbWireDecoder`` shows only orthogonal segments. Each ends
+  with a turn on one layer followed by a point with an extension, where
+  the router reached an off-grid pin. The error names a segment from the
+  extended point to the point before the corner, so the router's reader
+  drops the corner point. This is the cause of the ``DRT-1010`` stop that
+  R3's ECO trial met.
+* E2 also takes the wires off every net with a corner before an extended
+  point: 2,175 nets, a superset of the 75. 6,871 nets were routed again.
