@@ -203,6 +203,22 @@ $(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS)))
 check-clocks: $(BUILD_DIR)/cts.odb
 	DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
 
+# Pin, supply and clock tables of the integration notes, from one database
+# (the routed one by default) and named after its run, e.g. TABLE_RUN=R5
+TABLE_DB ?= $(BUILD_DIR)/final.odb
+TABLE_RUN ?= unnamed
+.PHONY: integration-tables
+integration-tables: $(TABLE_DB)
+	mkdir -p $(BUILD_DIR)/logs
+	DB=$(TABLE_DB) RUN=$(TABLE_RUN) $(OPENROAD) scripts/pin_table.tcl
+	for mode in func_120 func_100 scan_shift; do \
+		echo "Measuring the clock trees in $$mode"; \
+		DB=$(TABLE_DB) MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_$$mode.log 2>&1; \
+		grep -A14 "^Tree" $(BUILD_DIR)/logs/clock_tree_$$mode.log; \
+	done
+	python3 scripts/clock_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_clocks.inc \
+		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/clock_tree_$(mode).log)
+
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS
 

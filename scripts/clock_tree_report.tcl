@@ -7,7 +7,10 @@ read_db $stage_db
 read_timing_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
-read_constraints $main_constraints
+
+# Read one mode, the main one unless MODE names another
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func_120"}]
+read_constraints [expr {$mode eq "func_120" ? $main_constraints : "constraints/mcfi_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Estimate the wires from placement, also on a routed database
@@ -17,11 +20,16 @@ puts "Parasitics estimated from placement"
 # Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
 # CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
 # tree, so that CLOCK_SKEW_LIMIT=0.01 shows that the check can fail.
-set trees {
-  proc proc_clk_120 3.0 0.6
-  pix pix_clk_120 2.7 0.5
-  fab fab_clk 2.7 0.5
-}
+# In scan_shift every tree carries scan_clk.
+set tree_clocks [dict get {
+  func_120 {proc_clk_120 pix_clk_120 fab_clk}
+  func_100 {proc_clk_100 pix_clk_100 fab_clk}
+  scan_shift {scan_clk scan_clk scan_clk}
+} $mode]
+set trees [list \
+  proc [lindex $tree_clocks 0] 3.0 0.6 \
+  pix [lindex $tree_clocks 1] 2.7 0.5 \
+  fab [lindex $tree_clocks 2] 2.7 0.5]
 
 # Collect the sinks of each tree. A clock gate is a cell of the tree, not a
 # sink: its enable is timed by the gating check, and its registers count.
@@ -73,8 +81,9 @@ foreach {tree clock insertion_limit skew_limit} $trees {
       if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $pin] }
     }
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    set result PASS
-    if {[lindex $latest 0] > $insertion_limit || $skew > $skew_limit} {
+    # The limits are set for the functional clocks, so scan_clk is only measured
+    set result [expr {$mode eq "scan_shift" ? "measured" : "PASS"}]
+    if {$mode ne "scan_shift" && ([lindex $latest 0] > $insertion_limit || $skew > $skew_limit)} {
       set result FAIL
       incr failures
     }
@@ -89,4 +98,8 @@ if {$failures} {
   puts "FAIL: $failures tree and corner checks over their limits"
   exit 1
 }
-puts "PASS: every tree within its insertion delay and skew limits"
+if {$mode eq "scan_shift"} {
+  puts "Measured every tree on scan_clk"
+} else {
+  puts "PASS: every tree within its insertion delay and skew limits"
+}
