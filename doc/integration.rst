@@ -1,88 +1,567 @@
 Integration notes
 =================
 
-This page lists what the SoC top must provide around ``mcfi`` and what it
-can rely on. Port behaviour is in :doc:`interface`.
+``mcfi`` is handed to the SoC top as one flat hard block with ten SRAM
+macros inside. It takes vectors and configuration on a 64-bit stream and
+film frames over a 128-bit AXI4 read port, both on fab_clk, and drives the
+panel back end with pixel pairs on pix_clk. This page gives what you need
+to place, power, clock, time, reset and test the block in the top. What
+the block does at its ports is specified in :doc:`interface`, and the
+design itself in :doc:`specification`.
+
+Figures name the run that made them. R5 is the sign-off run of the
+current flow. Its clock tree database (``cts.odb``) was the latest that
+existed when this page was written, so the generated tables below come
+from it. Figures from a routed database still come from R4, the trial on
+R3's routed database (``runs/r4_eco_sessions.rst``).
+
+Outline and pins
+----------------
+
+The die is a rectangle about 1.6 times as wide as it is tall, with the
+core inset by about 10 um on every side. Data flows from west to east.
+The stream and AXI pins sit on the west edge, in the gap between the two
+window cache macro stacks, and the pixel bus sits on the east edge,
+between the two strip buffer stacks. On the south edge the six clock
+inputs share a span of 120 um at the middle of the die, where the clock
+mux cells are placed. The resets and ``region_sel`` lie west of them and
+the test ports east of them. No pin is on the north edge. Pins on the
+west and east edges are on Metal3, and pins on the south edge are on
+Metal2.
+
+The edges and spans are fixed by the flow (``flow/pin_regions.tcl``), but
+the order of the pins inside each span is chosen by the pin placer after
+global placement, so it changes with every build. Take pin positions only
+from the table of the run that you integrate. The table below is written
+by ``scripts/pin_table.tcl`` from the database named in its first line,
+and it groups each bus into one row with the span of its bits. No stage
+after global placement moves a pin, so the table of a run's clock tree
+database holds for its routed database too.
+
+.. include:: integration_pins.inc
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. The
+macros' array supply is joined to ``VDD`` inside the block. The supply
+pins are horizontal TopMetal2 straps that run across the whole die width
+and end on the west and east edges, with ``VDD`` and ``VSS`` alternating.
+The table below is written by the same script as the pin table.
+
+.. include:: integration_supplies.inc
+
+Inside the block the grid has these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Extent
+   * - TopMetal2
+     - horizontal straps, 2.2 um wide, 75.6 um pitch per net, the
+       supply pins
+     - whole die width
+   * - TopMetal1
+     - vertical straps, 2.2 um wide, 75.6 um pitch per net, 13.6 um from
+       the core edge
+     - core
+   * - Metal5
+     - horizontal straps, 2.0 um wide, 48 um pitch, crossing the macros'
+       Metal4 supply pins
+     - over each macro
+   * - Metal1
+     - cell rails, 0.44 um wide
+     - standard cell rows
+
+Join the top's grid to the TopMetal2 straps, either by overlapping them
+with straps of its own on the same tracks or by continuing them past the
+west and east edges. TopMetal2 is the top layer of the kit, so nothing can
+cross over the block to reach them from above. The block's static IR-drop
+limit of 3% per rail is counted from its TopMetal2 pins. The drop in the
+top's grid up to those pins adds to it, so it must come out of the chip's
+own allowance.
+
+Blockages
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+     - Top
+   * - Metal1
+     - cell rails and cell wiring
+     - no routing over the die
+   * - Metal2 to Metal5
+     - signal and clock routing over the whole core, pins on Metal2 and
+       Metal3 at the die edge, Metal5 supply straps over the macros
+     - no routing over the die, pins reached from outside the edge
+   * - TopMetal1
+     - supply straps over the whole core
+     - no routing over the die
+   * - TopMetal2
+     - supply straps and pins over the whole die width
+     - supply connection only
+
+Treat Metal1 to Metal5 as fully obstructed over the core, and keep top
+signals off the block's area on every layer. Between the die edge and the
+core there are only the pins and the ends of the TopMetal2 straps.
 
 Clocks
 ------
 
-Drive all six clock ports in every mode. The two rate sources of each mux
-keep running while the other is selected. ``region_sel`` comes from the
-SoC clock controller and must stay stable for at least 135 ns (eight
-cycles of pix_clk_100) after each change, after the resets end and after
-``scan_mode`` falls. A change reversed faster than that can leave both
-sources enabled for part of a cycle.
+Every clock is created on its own port. Drive all six in every mode.
+The two sources of each region mux must keep running while the other one
+is selected, because each source clocks its own half of the mux, and a
+switch cannot complete while either source is stopped.
 
-Insertion delay is budgeted from the block pin, mux included, at 3.0 ns
-for proc_clk and 2.7 ns for pix_clk and fab_clk, so that the top can
-balance the block against its neighbours. The built trees reach about
-3.2 ns on proc_clk, 2.3 ns on pix_clk and 2.5 ns on fab_clk at the slow
-corner, and about 1.7, 1.3 and 1.4 ns at the fast corner (run CT3, with
-placement parasitics). The proc figure is over its budget, so balance the
-top against the measured value in ``runs/`` rather than the budget.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - Port
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Path into the block
+   * - ``proc_clk_120``
+     - 8.333
+     - 0.25
+     - region mux ``u_clocks.u_proc_mux``, source for ``region_sel`` 0
+   * - ``proc_clk_100``
+     - 10.0
+     - 0.30
+     - region mux ``u_clocks.u_proc_mux``, source for ``region_sel`` 1
+   * - ``pix_clk_120``
+     - 14.064
+     - 0.422
+     - region mux ``u_clocks.u_pix_mux``, source for ``region_sel`` 0
+   * - ``pix_clk_100``
+     - 16.877
+     - 0.507
+     - region mux ``u_clocks.u_pix_mux``, source for ``region_sel`` 1
+   * - ``fab_clk``
+     - 10.0
+     - 0.30
+     - test mux ``u_clocks.u_fab_mux``
+   * - ``scan_clk``
+     - 20.0
+     - 0.60
+     - test input of all three muxes
 
-Each reset is active low, asynchronous on assertion, and must be held for
-at least 150 ns. fab_rst_n must be the reset of the interconnect behind
-the AXI port and of the stream source, because the block clears its count
-of outstanding reads on it. The clock mux flip-flops return to the 120 Hz
-sources only while all three resets are asserted together.
+Each region mux is a glitch-free mux of its two sources followed by a
+test mux (``sg13g2_mux2_2``) that selects ``scan_clk`` while ``scan_mode``
+is 1. The proc, pix and fab trees are each rooted at the output of their
+mux. Hold uncertainty is 0.05 ns on every clock, and the constraints
+apply 5% on-chip variation to cells and wires. The three functional
+domains are asynchronous to each other, and the two sources of each mux
+come from separate PLLs.
+
+Insertion delay is measured from the block's clock pin, mux included, to
+every flip-flop and macro clock pin of the tree. Clock gates are not
+counted as sinks, because their registers are. The minimum is the
+earliest sink and the maximum the latest. Balance each clock of the top
+against these figures. The budgets are 3.0 ns on proc and 2.7 ns on pix
+and fab at the slow corner, and the proc tree is over its budget, so use
+the measured maximum rather than the budget. The table is written by
+``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl`` run in
+each mode, with wires estimated from placement. In scan_shift all three
+trees carry ``scan_clk``.
+
+.. include:: integration_clocks.inc
+
+**These are R5's figures after the clock tree stage, before routing and
+the ECO stages, which add hold buffers and balance the trees on
+scan_clk. Replace them with those of R5's routed database
+(``make integration-tables TABLE_DB=path/to/final.odb TABLE_RUN=R5``)
+once it exists.** The same script on R4's routed database gave a
+slow-corner maximum of 3.200 ns on proc, 2.244 ns on pix and 2.482 ns on
+fab.
+
+The mux itself is part of these figures. On R4's routed netlist with
+extracted wires, a source clock reaches its mux output at most 1.13 ns
+later at the slow corner and 0.46 ns at the fast corner (``make
+clock-switch``, SDF step).
 
 Port timing
 -----------
 
-The constraints assume 5.0 ns of outside delay on every stream and AXI
-port against fab_clk, 35% of the pix_clk period on the pixel bus, an
-``sg13g2_buf_4`` driving each input and 20 fF on each port. In scan shift
-every port has 5.0 ns against scan_clk. The SDC of each mode is in
-``constraints/``: ``mcfi_func_120.sdc``, ``mcfi_func_100.sdc`` and
-``mcfi_scan_shift.sdc``, which source the shared clock, functional and
-mux-crossing files.
+The constraints of each mode are in ``constraints/``:
+``mcfi_func_120.sdc``, ``mcfi_func_100.sdc`` and ``mcfi_scan_shift.sdc``.
+Each reads the clocks from ``mcfi_clocks.sdc`` and the mux crossings from
+``mcfi_mux_crossings.sdc``, and the functional modes read their
+interfaces from ``mcfi_functional.sdc``. The figures below are the delay outside the block, as maximum and minimum in
+ns against the clock named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func_120
+     - func_100
+     - scan_shift
+   * - Stream and AXI inputs (``s_valid``, ``s_data``, ``s_last``,
+       ``m_axi_arready``, ``m_axi_r*`` except ``rready``)
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, scan_clk
+   * - Stream and AXI outputs (``s_ready``, ``m_axi_ar*`` except
+       ``arready``, ``m_axi_rready``)
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, scan_clk
+   * - Pixel bus (``pix_data``, ``pix_de``, ``pix_hs``, ``pix_vs``)
+     - 4.923 / 0.0, pix_clk_120
+     - 5.907 / 0.0, pix_clk_100
+     - 5.0 / 0.0, scan_clk
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - 5.0 / 0.0, proc_clk_120
+     - 5.0 / 0.0, proc_clk_100
+     - 5.0 / 0.0, scan_clk
+   * - ``scan_in[6:5]``, ``scan_out[6:5]``
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, fab_clk
+     - 5.0 / 0.0, scan_clk
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 5.0 / 0.0, pix_clk_120
+     - 5.0 / 0.0, pix_clk_100
+     - 5.0 / 0.0, scan_clk
+   * - ``proc_rst_n``, ``pix_rst_n``, ``fab_rst_n``
+     - 8.0 ns wire to the first synchronizer, no hold check
+     - as func_120
+     - 5.0 / 0.0, scan_clk
+   * - ``region_sel``
+     - 8.0 ns wire to the first synchronizer, no hold check
+     - as func_120
+     - 5.0 / 0.0, scan_clk, and 12.0 ns to the mux synchronizers on the
+       source clocks, no hold check
+   * - ``scan_mode``, ``scan_en``
+     - constant 0
+     - constant 0
+     - constant 1
+
+The pixel bus gets 35% of its clock period outside the block. In every
+mode each input is driven by an ``sg13g2_buf_4`` and each output carries
+20 fF. Every data and valid port goes straight into or out of a register
+next to its pin, except ``m_axi_arready``, which also drives the load
+enable of the AR register and so has about 3.5 ns inside the block.
+
+Port delays are not counted from the clock pin. They are referenced to
+the clock as it arrives at the block's own registers, at the register
+nearest the mean arrival of the tree (``at_mean_arrival`` of the sign-off
+command). The 5.0 ns outside therefore holds when the top's register at
+the other end of the wire is clocked with the same insertion as the
+block's mean, which is the reason for balancing against the clock table.
+
+Resets
+------
+
+The three resets are active low. Each is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. Hold each
+one asserted for at least 150 ns, which is eight cycles of the slowest
+clock (pix_clk_100) and covers the synchronizers of every domain that
+must see it. The clocks must run during the reset. Another domain sees a
+reset four of its own cycles after the assertion and leaves it four
+cycles after the release. While the logic behind a port is in reset, the
+port accepts nothing: ``s_ready`` and ``m_axi_rready`` are 0, and the AR
+register takes no new request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Shared with
+   * - ``proc_rst_n``
+     - the proc domain, the registers among it
+     -
+   * - ``pix_rst_n``
+     - the raster, the video output and the pix side of the pixel FIFO
+     -
+   * - ``fab_rst_n``
+     - the stream input, the AXI master and the fab sides of their FIFOs
+     - the AXI interconnect that serves the block, and the stream source
+
+``fab_rst_n`` must be the fabric's own reset, asserted and released with
+the interconnect behind the AXI port and with the stream source. The
+block clears its count of outstanding reads on it, so a read issued
+before the reset must not return a beat after it, and the stream must
+start again on a packet boundary.
+
+At power-up, assert all three resets together for at least 150 ns with
+every clock running, and release them in any order. Then send
+configuration packets, with ``V_SYNC_END`` as the last raster register,
+and a start-of-frame packet. The raster waits at line 0 with ``pix_de``,
+``pix_hs`` and ``pix_vs`` low until it has a complete set of raster
+registers. What a reset of one domain alone does to the others is given
+in :doc:`interface` (Resets).
+
+A reset of one or two domains leaves the clock muxes alone, so a switch
+in progress completes and no clock is cut. The mux flip-flops are reset
+only while all three resets are low at once, however briefly they
+overlap.
+
+Region switch
+-------------
+
+``region_sel`` comes from the SoC clock controller. 0 selects the 120 Hz
+sources and 1 the 100 Hz sources, for both the proc and the pix mux. It
+is asynchronous and is synchronized in two stages into each source that
+reads it. The switch runs as follows:
+
+#. Change ``region_sel`` at any time while the four rate sources run.
+#. In each mux the old source's enable falls on that source's falling
+   edge, and then the new source's enable rises on its own falling edge.
+   A switch takes at most three cycles of each source and is done within
+   eight cycles of the slower one.
+#. Hold ``region_sel`` for at least 135 ns (eight cycles of pix_clk_100)
+   after each change. Hold it as long after the resets end and after
+   ``scan_mode`` falls.
+#. Data in flight is kept. The scheduler's rate changes at the next frame
+   start, and the cadence detector starts its lock again.
+
+A change that reverses a switch still in progress, faster than 135 ns,
+can leave both sources enabled for part of a cycle. The switch
+simulation on the RTL (``tests/clock_mux/README.rst``) gave low pulses of
+3.3 ns on the pix mux with a hold of 60 ns and of 0.9 ns with a hold of
+20 ns.
+
+While all three resets are low, the mux flip-flops return both muxes to
+the 120 Hz sources at once. If the 100 Hz sources were selected, the mux
+outputs can show one short pulse then, which only reaches logic that is
+held in reset. If ``region_sel`` is still 1 when the first reset is
+released, the muxes switch back to the 100 Hz sources as in the steps
+above. ``scan_mode`` holds the mux flip-flops in reset in the same way,
+so after scan the trees restart on the 120 Hz sources and fab_clk, and
+the muxes then follow ``region_sel``. A change of ``scan_mode`` or of the
+resets reaches the mux outputs up to 6.6 ns later at the slow corner and
+2.2 ns later at the fast corner (R4's routed netlist with extracted wires,
+``make clock-switch``, SDF step).
+
+Stream and AXI ports
+--------------------
+
+The block is a stream sink and an AXI4 read master. A beat moves on
+either port in each cycle in which its valid and ready are both 1 at a
+rising edge of fab_clk. Both ports must be driven by logic on the same
+fab_clk and reset by the same ``fab_rst_n``.
+
+The stream source must meet these rules:
+
+- Packets have the types and lengths given in :doc:`interface`
+  (Packets). Each begins with a header beat and has ``s_last`` on its
+  last beat and on no other.
+- After a reset of proc_clk, which returns the registers to their reset
+  values, the configuration is sent again.
+- After any reset a start-of-frame packet comes before the vectors, and
+  each start-of-frame packet is followed by ``B * H`` vector packets.
+- ``s_ready`` can stay low for up to one frame time, because a
+  start-of-frame packet waits in the block for the end of the frame on
+  the panel.
+
+The block accepts at most 24 vector packets ahead of the block that it is
+working on. A malformed packet is dropped up to the next ``s_last``, and
+vector packets are then dropped up to the next start-of-frame packet.
+
+The AXI interconnect must serve reads of this form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Burst
+     - two beats of 16 bytes (``arlen`` 1, ``arsize`` 4, ``arburst``
+       INCR) from a 32-byte aligned address, never across a 4 KB boundary
+   * - ``arcache``, ``arprot``
+     - 0011, 000
+   * - ``arid``
+     - 0 to 15, unique among the reads in flight, so up to 16 reads (32
+       beats) are outstanding
+   * - Ordering
+     - Beats of different IDs may return interleaved and in any order.
+       The two beats of one ID return in order, with ``rlast`` on the
+       second.
+   * - ``m_axi_rready``
+     - can be low for any number of cycles while the block's read
+       buffers are full, and is 0 in reset
+   * - ``rresp``
+     - not checked (see Known limitations)
+
+``m_axi_arvalid`` stays high with a stable payload until
+``m_axi_arready``, and each cycle with both high transfers exactly one
+read. The block only reads, so it has no write channels. The frame
+buffers are addressed by the registers ``FB_BASE``, ``FB_SIZE`` and
+``FB_STRIDE``. Fetching co-located windows at the line rate takes about
+0.78 GB/s of the port's 1.6 GB/s, and the fill writes into the window
+cache cap it at 0.96 GB/s at 120 MHz. The throughput target was measured
+with a read latency of 200 ns in the testbench's AXI model, and the
+four-block lookahead covers about 1.1 us.
 
 Test
 ----
 
-``scan_mode`` selects scan_clk on all three trees, bypasses the reset
-synchronizers, enables every clock gate and holds the clock mux
-flip-flops in reset. There are eight chains:
+``scan_mode`` selects ``scan_clk`` on all three trees, bypasses the reset
+synchronizers so that the resets act directly, enables every clock gate
+through its test input and holds the clock mux flip-flops in reset.
+``scan_en`` selects the shift path of the scan flip-flops. ``scan_out`` is
+0 while ``scan_mode`` is 0. The mux flip-flops are not scanned. Every
+scan flip-flop is an ``sg13g2_sdfrbp``, and each chain stays on one clock
+tree, so no chain needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_mode``
+     - test mode, static during a test
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``scan_clk``
+     - shift clock, 50 MHz, on all three trees
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock tree
-     - Length (run P5)
-   * - ``scan_in[4:0]`` to ``scan_out[4:0]``
+     - Flip-flops each (R5, scan stitching)
+   * - 0 to 4
      - proc
-     - 2,489 to 2,490
-   * - ``scan_in[6:5]`` to ``scan_out[6:5]``
+     - 2,589
+   * - 5 and 6
      - fab
-     - 1,066 to 1,067
-   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 1,067 and 1,068
+   * - 7
      - pix
-     - 264
+     - 266
 
-``scan_out`` is low outside ``scan_mode``. The mux flip-flops inside the
-clock muxes are not scanned.
+Only shift is constrained (mode scan_shift, ``scan_en`` 1). Capture
+cycles are timed by none of the three modes, and with ``scan_clk`` on all
+three trees a capture also crosses between them. Mask captures at the
+crossings (the FIFO pointers, synchronizers and handshakes listed in
+``signoff/mcfi.toml``). In scan_shift the resets are timed against
+``scan_clk`` like any other input.
 
+Raise ``scan_mode`` with ``scan_clk`` low. While ``scan_mode`` is 1 and
+``scan_clk`` stays low, no tree toggles and the block keeps its state.
 Lower ``scan_mode`` only while ``proc_clk_120``, ``pix_clk_120`` and
-``fab_clk`` are low. The trees restart on those sources, because the mux
-flip-flops are held in reset during scan, and a tree whose source is high
-rises in the instant that the clock gates lose their test enable. Every
-gate then passes that edge whatever its own enable, and the gated
-registers (configuration, fetch and raster state among them) load
-whatever is at their inputs. If the test controller cannot order the
-edges so, it must assert all three resets after ``scan_mode`` falls. The
-testbench restarts in this way after its scan pauses
+``fab_clk`` are low where they reach the muxes, because the trees restart
+on those sources. A tree whose source is high rises in the instant that
+the clock gates lose their test enable, every gate passes that edge
+whatever its own enable, and the gated registers (configuration, fetch
+and raster state among them) load whatever is at their inputs. The mux
+outputs follow ``scan_mode`` up to 6.6 ns later at the slow corner, more
+than half a ``proc_clk_120`` period, so the low phase cannot be hit from
+the pin by timing alone. Stop the three sources low across the exit, or
+assert all three resets for 150 ns after ``scan_mode`` falls. The
+testbench restarts in the first way after its scan pauses
 (``runs/b9_scan_pause_restart.rst``).
+
+Known limitations
+-----------------
+
+Two findings of the design review (:doc:`design_review`) are accepted as
+limitations of this version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Limitation
+     - Where
+     - What the top must do
+   * - RF-4
+     - The AXI read response is not checked. A beat with SLVERR or DECERR
+       is written into the window cache as pixels like any other, and no
+       error is reported.
+     - In ``rtl/mcfi_axi_master.sv`` the input ``m_axi_rresp`` is read by
+       no logic, and the pin register takes only ``m_axi_rid``,
+       ``m_axi_rlast`` and ``m_axi_rdata``. ``signoff/mcfi.toml`` allows
+       it as an unread input.
+     - Map the whole frame buffer area to memory that always answers
+       OKAY, and watch ``rresp`` in the interconnect if errors must be
+       seen.
+   * - RF-5
+     - The SRAM BIST inputs are tied to their idle values, so the ten
+       macros have no memory test. Scan covers the logic around them,
+       not the arrays.
+     - In ``rtl/mcfi_sram_2p_512x32.sv`` and ``rtl/mcfi_sram_1p_512x64.sv``
+       every BIST input of ``u_mem`` (``A_BIST_*``, and ``B_BIST_*`` on
+       the two-port macro) is tied to 0 in the wrapper
+     - Plan the chip's memory test without these macros.
+
+Open items
+----------
+
+The block is not signed off. Each miss stands in ``signoff/pending``
+under its item name. The figures there come from R3 and R4 and will be
+refreshed from R5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pending item
+     - Miss
+     - What it means for the top
+   * - ``mcfi:slack:setup/func_*/slow_1p08V_125C``
+     - setup on the strip buffer's write address and data into the east
+       macros
+     - Internal paths only, so the port budgets are unchanged. The block
+       is not yet shown to run at full rate at the slow corner.
+   * - ``mcfi:electrical:slew/*``
+     - slew on the same macro input wires
+     - Internal, no port is listed.
+   * - ``mcfi:electrical:capacitance/*``
+     - capacitance on the strip capture registers that drive the east
+       macros
+     - Internal, no port is listed.
+   * - ``mcfi:electrical:fanout/*``
+     - the root buffer of the fab register tree drives 32 loads
+     - The fix splits the root, which moves the fab insertion delay, so
+       balance fab_clk against the routed figures of the run that you
+       integrate.
+   * - ``mcfi:clocks:slew/*``
+     - one register clock pin over the clock slew limit
+     - Internal.
+   * - ``mcfi:routing:rules/*``
+     - routing rule markers on Metal2 to Metal4
+     - They lie inside the block, and the chip's checks will find them
+       until the row is cleared.
+   * - ``mcfi:drc``
+     - two Metal2 spacing markers
+     - As above, in the chip's DRC.
+   * - ``clock_insertion``
+     - proc insertion delay over 3.0 ns at the slow corner
+     - Balance ``proc_clk_120`` and ``proc_clk_100`` against the measured
+       maximum in the clock table.
+   * - ``clock_skew``
+     - proc skew over 0.6 ns at the slow corner
+     - The spread widens the proc column of the clock table. Only the
+       proc scan ports are timed against proc, so the functional ports
+       are not affected.
+   * - ``fill_budget``
+     - a few blocks of smooth motion are fetched co-located in frames
+       that need more tiles than the fill writes carry
+     - A property of the design. More AXI bandwidth or a shorter latency
+       does not remove it.
+   * - ``clock_switch``
+     - on R4's routed netlist, a short high pulse at the proc mux output
+       from delay buffers now removed, and low pulses 30 to 60 ps under
+       the half period from the mux path's duty-cycle distortion
+     - Until the switch simulation passes on a routed database, switch
+       regions only while ``proc_rst_n`` and ``pix_rst_n`` are asserted,
+       so that a short pulse reaches only logic in reset, and configure
+       the block again afterwards. The low pulses are present in steady
+       running too, and the top cannot change them.
 
 Hand-off
 --------
 
-The block is flat. The hand-off views (GDS, LEF, Liberty, netlist, SPEF)
-come from the routed database, which does not exist yet; only the
-constraints above and the synthesized and placed netlists can be handed
-over now.
+The block is flat, so you receive it as one hard macro with the
+constraints of its three modes from ``constraints/``. The views that are
+built from the routed database are listed in the next section.
