@@ -106,9 +106,9 @@ Blockages
      - supply straps and pins over the whole die width
      - supply connection only
 
-Treat Metal1 to Metal5 as fully obstructed over the core, and keep top
-signals off the block's area on every layer. Between the die edge and the
-core there are only the pins and the ends of the TopMetal2 straps.
+Treat Metal1 to Metal5 as fully obstructed over the whole die, the margin
+outside the core included, because the wires from the pins cross it. Keep
+top signals off the block's area on every layer.
 
 Clocks
 ------
@@ -177,7 +177,8 @@ scan_clk. Replace them with those of R5's routed database
 (``make integration-tables TABLE_DB=path/to/final.odb TABLE_RUN=R5``)
 once it exists.** The same script on R4's routed database gave a
 slow-corner maximum of 3.200 ns on proc, 2.244 ns on pix and 2.482 ns on
-fab.
+fab. At R5's clock tree stage the fab sinks spread over 0.569 ns at the
+slow corner, against a skew limit of 0.5 ns.
 
 The mux itself is part of these figures. On R4's routed netlist with
 extracted wires, a source clock reaches its mux output at most 1.13 ns
@@ -191,8 +192,8 @@ The constraints of each mode are in ``constraints/``:
 ``mcfi_func_120.sdc``, ``mcfi_func_100.sdc`` and ``mcfi_scan_shift.sdc``.
 Each reads the clocks from ``mcfi_clocks.sdc`` and the mux crossings from
 ``mcfi_mux_crossings.sdc``, and the functional modes read their
-interfaces from ``mcfi_functional.sdc``. The figures below are the delay outside the block, as maximum and minimum in
-ns against the clock named.
+interfaces from ``mcfi_functional.sdc``. The figures below are the delay
+outside the block, as maximum and minimum in ns against the clock named.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,8 @@ simulation on the RTL (``tests/clock_mux/README.rst``) gave low pulses of
 
 While all three resets are low, the mux flip-flops return both muxes to
 the 120 Hz sources at once. If the 100 Hz sources were selected, the mux
-outputs can show one short pulse then, which only reaches logic that is
-held in reset. If ``region_sel`` is still 1 when the first reset is
+outputs can show one short pulse then, which only reaches domains that
+are in reset. If ``region_sel`` is still 1 when the first reset is
 released, the muxes switch back to the 100 Hz sources as in the steps
 above. ``scan_mode`` holds the mux flip-flops in reset in the same way,
 so after scan the trees restart on the 120 Hz sources and fab_clk, and
@@ -459,7 +460,8 @@ outputs follow ``scan_mode`` up to 6.6 ns later at the slow corner, more
 than half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
-testbench restarts in the first way after its scan pauses
+testbench runs the RTL without wire delays, so it simply lowers
+``scan_mode`` while the sources are low after its scan pauses
 (``runs/b9_scan_pause_restart.rst``).
 
 Known limitations
@@ -541,7 +543,7 @@ refreshed from R5.
        maximum in the clock table.
    * - ``clock_skew``
      - proc skew over 0.6 ns at the slow corner
-     - The spread widens the proc column of the clock table. Only the
+     - The spread shows in the proc rows of the clock table. Only the
        proc scan ports are timed against proc, so the functional ports
        are not affected.
    * - ``fill_budget``
