@@ -10,10 +10,10 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. R5 is the sign-off run of the
-current flow. Its clock tree database (``cts.odb``) was the latest that
-existed when this page was written, so the generated tables below come
-from it. Figures from a routed database still come from R4, the trial on
-R3's routed database (``runs/r4_eco_sessions.rst``).
+current flow. Its routed database did not exist yet when this page was
+written, so the generated tables below come from its clock tree database
+(``cts.odb``). Figures from a routed database still come from R4, the
+trial on R3's routed database (``runs/r4_eco_sessions.rst``).
 
 Outline and pins
 ----------------
