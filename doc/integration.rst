@@ -182,8 +182,8 @@ slow corner, against a skew limit of 0.5 ns.
 
 The mux itself is part of these figures. On R4's routed netlist with
 extracted wires, a source clock reaches its mux output at most 1.13 ns
-later at the slow corner and 0.46 ns at the fast corner (``make
-clock-switch``, SDF step).
+later at the slow corner and 0.46 ns at the fast corner
+(:doc:`clock_switch`).
 
 Port timing
 -----------
@@ -300,8 +300,10 @@ in :doc:`interface` (Resets).
 
 A reset of one or two domains leaves the clock muxes alone, so a switch
 in progress completes and no clock is cut. The mux flip-flops are reset
-only while all three resets are low at once, however briefly they
-overlap.
+only while all three resets are low at once. Hold all three together for
+at least 150 ns whenever the muxes must return to the 120 Hz sources,
+because a brief overlap may not reach every mux flip-flop (one of 181 ps
+did not at the slow corner of R4, see :doc:`clock_switch`).
 
 Region switch
 -------------
@@ -323,22 +325,24 @@ reads it. The switch runs as follows:
    start, and the cadence detector starts its lock again.
 
 A change that reverses a switch still in progress, faster than 135 ns,
-can leave both sources enabled for part of a cycle. The switch
-simulation on the RTL (``tests/clock_mux/README.rst``) gave low pulses of
-3.3 ns on the pix mux with a hold of 60 ns and of 0.9 ns with a hold of
-20 ns.
+can leave both sources enabled for part of a cycle. In the switch
+simulation on the RTL (:doc:`clock_switch`) a hold of 60 ns gave low
+pulses down to 0.1 ns on the pix mux, where the longest switch took
+85.4 ns.
 
-While all three resets are low, the mux flip-flops return both muxes to
-the 120 Hz sources at once. If the 100 Hz sources were selected, the mux
-outputs can show one short pulse then, which only reaches domains that
-are in reset. If ``region_sel`` is still 1 when the first reset is
-released, the muxes switch back to the 100 Hz sources as in the steps
-above. ``scan_mode`` holds the mux flip-flops in reset in the same way,
-so after scan the trees restart on the 120 Hz sources and fab_clk, and
-the muxes then follow ``region_sel``. A change of ``scan_mode`` or of the
-resets reaches the mux outputs up to 6.6 ns later at the slow corner and
-2.2 ns later at the fast corner (R4's routed netlist with extracted wires,
-``make clock-switch``, SDF step).
+As soon as all three resets are low, the mux flip-flops return both
+muxes to the 120 Hz sources without waiting for a source edge. The mux
+outputs can show a pulse of a few picoseconds at that moment (11 ps on
+the RTL), which only reaches domains that are being reset. No short
+pulse follows the end of the resets. If ``region_sel`` is still 1 when
+the first reset is released, the muxes switch back to the 100 Hz sources
+as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
+the same way, so after scan the trees restart on the 120 Hz sources and
+fab_clk, and the muxes then follow ``region_sel``. On R4's routed netlist
+with extracted wires (``make clock-switch``), the mux outputs follow
+``scan_mode`` up to 6.62 ns later at the slow corner and 2.18 ns at the
+fast corner, and a reset reaches them up to 2.79 ns and 1.03 ns later.
+:doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
 --------------------
@@ -448,16 +452,19 @@ crossings (the FIFO pointers, synchronizers and handshakes listed in
 ``signoff/mcfi.toml``). In scan_shift the resets are timed against
 ``scan_clk`` like any other input.
 
-Raise ``scan_mode`` with ``scan_clk`` low. While ``scan_mode`` is 1 and
-``scan_clk`` stays low, no tree toggles and the block keeps its state.
+The test muxes switch without waiting for a source edge, so a tree can
+give a short pulse as ``scan_mode`` rises (down to 2 ps on the RTL). Raise
+``scan_mode`` with ``scan_clk`` low, and with the functional sources low
+as well if the block must keep its state. While ``scan_mode`` is 1 and
+``scan_clk`` stays low, no tree toggles.
 Lower ``scan_mode`` only while ``proc_clk_120``, ``pix_clk_120`` and
 ``fab_clk`` are low where they reach the muxes, because the trees restart
 on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 6.6 ns later at the slow corner, more
-than half a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 6.62 ns later at the slow corner of
+R4, more than half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -552,9 +559,10 @@ refreshed from R5.
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - on R4's routed netlist, a short high pulse at the proc mux output
-       from delay buffers now removed, and low pulses 30 to 60 ps under
-       the half period from the mux path's duty-cycle distortion
+     - on R4's routed netlist, high pulses of 0.923 ns at the proc mux
+       output from delay buffers that the tree stage no longer places,
+       and low pulses 30 to 60 ps under the half period from the mux
+       path's duty-cycle distortion
      - Until the switch simulation passes on a routed database, switch
        regions only while ``proc_rst_n`` and ``pix_rst_n`` are asserted,
        so that a short pulse reaches only logic in reset, and configure
