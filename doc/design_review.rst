@@ -1,5 +1,5 @@
 Design review
-======
+=============
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 was shown with a failing case, and the plan was corrected for all of them.
@@ -252,6 +252,25 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - The README gives the synthesized cells with and without the ABC
        buffers, the logic cells after buffer removal and the flip-flops.
      - Trial T1 (``runs/t1_strip_registers.rst``)
+   * - RF-4
+     - The AXI read response is not checked, so a SLVERR or DECERR beat
+       is written into the window cache as pixels.
+     - minor
+     - No design change. ``m_axi_rresp`` is read by nothing in
+       ``rtl/mcfi_axi_master.sv``, and the integration notes state the
+       limitation and ask the SoC for an interconnect that returns data
+       on every read.
+     - ``doc/integration.rst``, Known limitations; the sign-off
+       configuration lists ``m_axi_rresp`` as an unread input with this
+       reason
+   * - RF-5
+     - The SRAM BIST inputs are tied to their idle values, so the ten
+       macros have no memory test.
+     - minor
+     - No design change. The wrappers tie ``A_BIST_*`` and ``B_BIST_*``
+       low (``rtl/mcfi_sram_1p_512x64.sv`` and ``rtl/mcfi_sram_2p_512x32.sv``), and
+       the integration notes state the limitation.
+     - ``doc/integration.rst``, Known limitations
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
