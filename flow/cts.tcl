@@ -276,6 +276,55 @@ read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The builder balances the fab registers behind clock gates against the
+# free ones before the splits above, which give the gated branch a stage
+# more, and in run R5 the free registers came 0.57 ns early. Delay the
+# free branch below its root by buffers until the tree's spread is under
+# 0.40 ns or the earliest sink is a gated one.
+proc tree_sinks {tree} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL" || [catch {clock_tree [$iterm getNet]} found] || $found ne $tree} continue
+    lappend pins [list [$inst getName]/CLK [[$iterm getNet] getName]]
+  }
+  return $pins
+}
+proc arrival_spread {pins clock} {
+  set earliest ""
+  set latest ""
+  foreach sink $pins {
+    lassign $sink pin net
+    tee -variable text -quiet [list report_arrival -scene slow -digits 4 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no arrival of $clock at $pin"
+    }
+    if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late $pin $net] }
+    if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $pin $net] }
+  }
+  return [list $earliest $latest]
+}
+set fab_pins [tree_sinks fab]
+set free_root [lindex [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] clkbuf_regs_*_fab_clk] 0]
+if {$free_root eq ""} {
+  error "no root buffer of the free fab registers"
+}
+set location [lmap value [[$block findInst $free_root] getLocation] { ord::dbu_to_microns $value }]
+for {set buffers 0} {1} {incr buffers} {
+  lassign [arrival_spread $fab_pins fab_clk] earliest latest
+  puts [format "fab tree with %d balance buffers: %.3f ns at %s to %.3f ns at %s" $buffers \
+    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+  if {[lindex $latest 0] - [lindex $earliest 0] < 0.40 || ![string match *fab_clk_tree_regs [lindex $earliest 2]]} break
+  if {$buffers >= 8} {
+    error "the fab tree does not balance"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $free_root/A] -location $location \
+    -buffer_name fab_balance_$buffers -net_name fab_balance_$buffers
+  [[[$block findInst $free_root] findITerm A] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+
 # Repair slew, capacitance and fanout, with the scan controls free so
 # that the test enables of the cloned clock gates are buffered too
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -49,6 +49,29 @@ the same tree lies within half the distance. The rest of the tree did not
 improve (99th percentile 3.031 ns against 3.027 ns), so the change of T4
 was not kept. Leaf clusters of seven were kept.
 
+Tree trial T5
+-------------
+
+R5's tree stage (a6916fa) measured fab at 2.083 to 2.652 ns, a skew of
+0.569 ns against 0.5, where T2 and T3 had 0.32 ns on T1's placement. The
+builder balances the fab registers behind clock gates against the free
+ones before the tree stage splits the roots that drive more than eight
+loads. In R5 the gated root ``clknet_0_fab_clk_tree`` drives ten, and its
+split adds a stage to every gated branch. T5 runs the tree stage on R5's
+placed database at four threads:
+
+* Each over-loaded root driven by copies of itself instead of a buffer
+  stage: fab 2.030 to 2.720 ns (skew 0.689 ns, insertion over 2.7 ns),
+  because the copies load the net above them. Not kept.
+* The free fab registers delayed below their root
+  (``clkbuf_regs_*_fab_clk``) by ``sg13g2_buf_16`` until the spread is
+  under 0.40 ns or the earliest sink is gated: one buffer, fab 2.147 to
+  2.652 ns, skew 0.505 ns. The earliest sink is then the stream FIFO's
+  gated words, so the rest of the spread lies between gated branches.
+  Kept. proc and pix are unchanged (proc 2.554 to 3.136 ns, pix 1.943 to
+  2.037 ns), and so is slack after the tree (+0.126 ns setup, +0.061 ns
+  hold at the slow corner).
+
 ECO route trials E1 and E2
 --------------------------
 
@@ -76,3 +99,20 @@ their cells' masters and places, in ``eco_scan.odb`` against
   R3's ECO trial met.
 * E2 also takes the wires off every net with a corner before an extended
   point: 2,175 nets, a superset of the 75. 6,871 nets were routed again.
+  The router then read the database without an error, but its first pass
+  reported 206,418 violations at 30% of the die and 400,771 at 60%, and
+  the trial was stopped.
+* E3 also drops the old guides of the 89,710 nets that keep their wires,
+  so that only the 6,869 rerouted nets have guides. The first pass
+  reported the same 206,418 violations at 30%, 400,771 at 60% and 592,731
+  at 80%, and the trial was stopped. The guides are not the cause.
+
+Within the session that routed the design, a later detailed route is
+incremental: the antenna rounds of R5's main route started their first
+pass at 1,855 violations or fewer. From wires read back from the database
+the router starts near 600,000, so an ECO that reroutes only the changed
+nets would have to run inside the route's own session. That was not
+tried. The ECO stages of the flow still take every wire off and route the
+whole design again, and the trial script is kept as
+``flow/trials/eco_grt_changed_nets.tcl``. The violation types of the
+first pass were not read.

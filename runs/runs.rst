@@ -291,3 +291,43 @@ floorplan removes.
      -
      -
      - ``t1_strip_registers.rst``
+   * - T3
+     - a6916fa, tree stage on T1's placement
+     - trial, tree stage only, 8 threads
+     - +0.089
+     - 0
+     - +0.063, +0.038 (fast)
+     -
+     -
+     -
+     - ``r5_closure.rst``
+   * - T4
+     - T3 with far leaves moved (not kept)
+     - trial, tree stage only, 3 threads
+     - +0.089
+     - 0
+     - +0.073, +0.038 (fast)
+     -
+     -
+     -
+     - ``r5_closure.rst``
+   * - E1 to E3
+     - ECO route of the changed nets on R4's databases (not kept)
+     - trial, ECO global and detailed route, 3 threads; stopped
+     -
+     -
+     -
+     -
+     - DRT-1010 (E1); 206,418 to 592,731 violations in the first pass (E2, E3)
+     -
+     - ``r5_closure.rst``
+   * - T5
+     - tree stage with the fab balance buffer, on R5's placement
+     - trial, tree stage only, 4 threads
+     - +0.126
+     - 0
+     - +0.061, +0.044 (fast)
+     -
+     -
+     -
+     - ``r5_closure.rst``
