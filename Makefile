@@ -16,6 +16,8 @@ help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
 	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
+	@echo "cts grt route eco eco_scan eco_grt eco_route final gds signoff check-clocks pictures"
+	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)

@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 
 # Repair setup, then hold with scan_en free and held, as after the tree
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -77,4 +77,8 @@ set buffer_distance 400
 # estimates gave it wires that routed far longer.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set hold_margin 0.05
+# Setup margin of the global-route repair: the gap between the global-route
+# estimate after repair (+0.023 ns) and the extracted slack after detailed
+# routing (-0.666 ns) in run R5
+set grt_setup_margin 0.69
 set eco_hold_margin 0.1

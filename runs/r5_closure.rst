@@ -116,3 +116,22 @@ tried. The ECO stages of the flow still take every wire off and route the
 whole design again, and the trial script is kept as
 ``flow/trials/eco_grt_changed_nets.tcl``. The violation types of the
 first pass were not read.
+
+Global-route margin, trial T6
+-----------------------------
+
+In R5 the global-route repair ended at +0.023 ns of setup at the slow
+corner on global-route parasitics, and the same design read -0.666 ns on
+the extracted wires of the detailed route (the ECO's "before the change"
+figure), a gap of 0.689 ns. The worst extracted path runs from
+``u_strip.u_writer.write_index[1]`` to the enable of
+``u_strip.u_bank_2_hi.u_data_gate``, where an ``sg13g2_nor3_1`` and three
+``sg13g2_buf_2`` drive long wires (1.58, 1.21 and 0.93 ns).
+
+T6 runs the global-route stage on T5's tree with a setup margin of 0.69 ns
+in the repair (``grt_setup_margin``), at five threads. Setup after repair
+is +0.369 ns at the slow corner (R5: +0.023 ns), hold +0.121 ns and
++0.026 ns at the fast corner, for 17 more buffers and 14 resized cells.
+283 endpoints stay inside the margin, the worst the strip capture
+register ``u_strip.g_capture[4].captured[34]``, whose path starts at the
+macro's 6.8 ns read. The margin was kept; no detailed route has run on it.

@@ -331,3 +331,13 @@ floorplan removes.
      -
      -
      - ``r5_closure.rst``
+   * - T6
+     - global-route stage with a 0.69 ns setup margin, on T5's tree
+     - trial, global route and repair, 5 threads
+     - +0.369
+     - 0
+     - +0.121, +0.026 (fast)
+     - 0
+     -
+     -
+     - ``r5_closure.rst``
