@@ -9,11 +9,9 @@ to place, power, clock, time, reset and test the block in the top. What
 the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
-Figures name the run that made them. R5 is the sign-off run of the
-current flow. Its routed database did not exist yet when this page was
-written, so the generated tables below come from its clock tree database
-(``cts.odb``). Figures from a routed database still come from R4, the
-trial on R3's routed database (``runs/r4_eco_sessions.rst``).
+Figures name the run that made them. The generated tables below come
+from the routed database of run R5 (``runs/r5_closure.rst``), the
+sign-off run of commit a6916fa.
 
 Outline and pins
 ----------------
@@ -171,18 +169,14 @@ trees carry ``scan_clk``.
 
 .. include:: integration_clocks.inc
 
-**These are R5's figures after the clock tree stage, before routing and
-the ECO stages, which add hold buffers and balance the trees on
-scan_clk. Replace them with those of R5's routed database
-(``make integration-tables TABLE_DB=path/to/final.odb TABLE_RUN=R5``)
-once it exists.** The same script on R4's routed database gave a
-slow-corner maximum of 3.200 ns on proc, 2.244 ns on pix and 2.482 ns on
-fab. At R5's clock tree stage the fab sinks spread over 0.569 ns at the
-slow corner, against a skew limit of 0.5 ns.
+The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
+TABLE_RUN=R5``. In R5 the fab sinks spread over 0.568 ns at the slow
+corner, against a skew limit of 0.5 ns, and the proc tree reaches
+3.143 ns against its budget of 3.0 ns.
 
-The mux itself is part of these figures. On R4's routed netlist with
-extracted wires, a source clock reaches its mux output at most 1.13 ns
-later at the slow corner and 0.46 ns at the fast corner
+The mux itself is part of these figures. On R5's routed netlist with
+extracted wires, a source clock reaches its mux output at most 1.21 ns
+later at the slow corner and 0.51 ns at the fast corner
 (:doc:`clock_switch`).
 
 Port timing
@@ -303,7 +297,7 @@ in progress completes and no clock is cut. The mux flip-flops are reset
 only while all three resets are low at once. Hold all three together for
 at least 150 ns whenever the muxes must return to the 120 Hz sources,
 because a brief overlap may not reach every mux flip-flop (one of 181 ps
-did not at the slow corner of R4, see :doc:`clock_switch`).
+did not at the slow corner of trial R4, see :doc:`clock_switch`).
 
 Region switch
 -------------
@@ -338,10 +332,10 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R4's routed netlist
-with extracted wires (``make clock-switch``), the mux outputs follow
-``scan_mode`` up to 6.62 ns later at the slow corner and 2.18 ns at the
-fast corner, and a reset reaches them up to 2.79 ns and 1.03 ns later.
+fab_clk, and the muxes then follow ``region_sel``. On R5's routed netlist
+with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
+reaches the mux outputs up to 4.20 ns later at the slow corner and
+1.50 ns at the fast corner.
 :doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
@@ -463,8 +457,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 6.62 ns later at the slow corner of
-R4, more than half a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 4.20 ns later at the slow corner of
+R5, about half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -559,15 +553,13 @@ refreshed from R5.
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - on R4's routed netlist, high pulses of 0.923 ns at the proc mux
-       output from delay buffers that the tree stage no longer places,
-       and low pulses 30 to 60 ps under the half period from the mux
-       path's duty-cycle distortion
-     - Until the switch simulation passes on a routed database, switch
-       regions only while ``proc_rst_n`` and ``pix_rst_n`` are asserted,
-       so that a short pulse reaches only logic in reset, and configure
-       the block again afterwards. The low pulses are present in steady
-       running too, and the top cannot change them.
+     - on R5's routed netlist, low pulses 29 to 79 ps under the half
+       period from the mux path's duty-cycle distortion, at both corners
+       and in steady running
+     - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
+       up to 79 ps shorter than the source's in steady running as well
+       as in switches. The top cannot change it. Every switch kept its
+       order and length on R5's netlist.
 
 Hand-off
 --------

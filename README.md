@@ -11,7 +11,7 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/route.png)
+![Routed layout](runs/r5_route.png)
 
 The picture shows the routed layout of run R3 (`runs/r3_signoff.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
@@ -162,19 +162,36 @@ in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
 does, because each part of the extra rules runs on one core for over an
 hour on this die.
 
-Other targets: `make clock-switch` (the switch simulation on the RTL and on
-the routed netlist with its extracted delays at both corners), `make
-pictures` (placement by unit, clock trees, congestion and route of a
-run), `make mutant-proofs` (in CI), `make check-clocks`, `make report-place` (timing,
-congestion and a picture of a stage), `make model` (Murphi models),
-`make function` (sign-off of the sources).
+Other targets:
+
+- `make clock-switch` runs the switch simulation on the RTL and on the
+  routed netlist with its extracted delays at both corners, and `make
+  clock-switch-report RUN=R5` writes its result tables into
+  `doc/clock_switch.rst`.
+- `make views` writes the hand-off views of the routed database into
+  `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
+  Liberty model of each mode and corner, the scan chains), and `make
+  check-views` reads the LEF and Liberty back into a wrapper and compares
+  every port's timing with the routed design; `views/README.rst`
+  describes them.
+- `make integration-tables` writes the pin, supply and clock tables of
+  `doc/integration.rst` from a routed database.
+- `make pictures` draws the placement by unit, the clock trees, the
+  congestion and the route of a run.
+- `make mutant-proofs` (in CI), `make check-clocks`, `make report-place`
+  (timing, congestion and a picture of a stage), `make model` (Murphi
+  models) and `make function` (sign-off of the sources).
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with derived rates and sizes.
 - `doc/interface.rst`: ports, packets, registers, resets and ordering.
 - `doc/microarchitecture.rst`: units, instance names and interfaces.
-- `doc/integration.rst`: what the SoC top provides and can rely on.
+- `doc/integration.rst`: what the SoC top provides and can rely on, with
+  pins, supplies, insertion delays, port budgets and known limitations.
+- `doc/clock_switch.rst`: the clock mux switch simulation, its results
+  and the rules that the SoC must keep.
+- `views/README.rst`: the hand-off views and how they are checked.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `doc/window_cache_models.rst`: the Murphi models and what they decided.
 - `doc/units/`: notes on each unit.
