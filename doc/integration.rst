@@ -501,65 +501,61 @@ limitations of this version.
 Open items
 ----------
 
-The block is not signed off. Each miss stands in ``signoff/pending``
-under its item name. The figures there come from R3 and R4 and will be
-refreshed from R5.
+The block is not signed off. Run R5 ended ``SIGNOFF FAIL``. Each miss
+below stands in ``signoff/pending`` under its item name with its figure
+and cause, except the last two, which are not listed there.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pending item
-     - Miss
+   * - Item
+     - Miss in R5
      - What it means for the top
    * - ``mcfi:slack:setup/func_*/slow_1p08V_125C``
-     - setup on the strip buffer's write address and data into the east
-       macros
-     - Internal paths only, so the port budgets are unchanged. The block
-       is not yet shown to run at full rate at the slow corner.
-   * - ``mcfi:electrical:slew/*``
-     - slew on the same macro input wires
-     - Internal, no port is listed.
-   * - ``mcfi:electrical:capacitance/*``
-     - capacitance on the strip capture registers that drive the east
-       macros
-     - Internal, no port is listed.
-   * - ``mcfi:electrical:fanout/*``
-     - the root buffer of the fab register tree drives 32 loads
-     - The fix splits the root, which moves the fab insertion delay, so
-       balance fab_clk against the routed figures of the run that you
-       integrate.
+     - -0.507 ns on 8 endpoints in func_120 at the slow corner, the
+       enables of the strip macros' data gates
+     - proc_clk_120 at 8.333 ns is not met at the slow corner. func_100
+       passes.
+   * - ``mcfi:electrical:slew/*``, ``mcfi:electrical:capacitance/*``
+     - 153 slew and 133 capacitance misses at the slow corner on the
+       strip writer's data to the pin registers of the strip macros
+     - None at the ports. The slow transitions lie inside the block and
+       are part of the setup figures above.
    * - ``mcfi:clocks:slew/*``
-     - one register clock pin over the clock slew limit
-     - Internal.
-   * - ``mcfi:routing:rules/*``
-     - routing rule markers on Metal2 to Metal4
-     - They lie inside the block, and the chip's checks will find them
-       until the row is cleared.
-   * - ``mcfi:drc``
-     - two Metal2 spacing markers
-     - As above, in the chip's DRC.
+     - 10 register clock pins at up to 181.6 ps against 150 ps at the
+       typical corner
+     - None at the ports.
    * - ``clock_insertion``
-     - proc insertion delay over 3.0 ns at the slow corner
-     - Balance ``proc_clk_120`` and ``proc_clk_100`` against the measured
-       maximum in the clock table.
+     - proc tree 3.143 ns against the 3.0 ns budget at the slow corner
+     - Balance the top's proc sinks against the measured 2.555 to
+       3.143 ns, not the budget.
    * - ``clock_skew``
-     - proc skew over 0.6 ns at the slow corner
-     - The spread shows in the proc rows of the clock table. Only the
-       proc scan ports are timed against proc, so the functional ports
-       are not affected.
+     - fab tree 0.569 ns against 0.5 ns at the slow corner
+     - None at the ports. The fab port registers are timed with the
+       built tree.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - on R5's routed netlist, low pulses 29 to 79 ps under the half
-       period from the mux path's duty-cycle distortion, at both corners
-       and in steady running
+     - low pulses 29 to 79 ps under the half period from the mux path's
+       duty-cycle distortion, at both corners and in steady running
      - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
-       up to 79 ps shorter than the source's in steady running as well
-       as in switches. The top cannot change it. Every switch kept its
-       order and length on R5's netlist.
+       up to 79 ps shorter than the source's. The top cannot change it.
+       Every switch kept its order and length on R5's netlist.
+   * - ``eco_route``
+     - the ECO routes the whole design again
+     - None. It is a flow item.
+   * - hold, scan_shift, fast corner
+     - -0.003 ns on one endpoint, ``u_axi.u_ar_fifo.rd_gray[0]`` into
+       its synchronizer
+     - None in the functional modes. Shift at the fast corner may fail
+       on that bit of the chain.
+   * - antenna
+     - one net, ``net11811`` on Metal3 into
+       ``u_strip.u_bank_0_lo.pin_data[29]``, ratio 296.6 against 200
+     - None at the ports.
 
 Hand-off
 --------
@@ -694,13 +690,14 @@ while for outputs it covers the model's own arcs.
 ``pix_de`` in the func_120 slow model by 1.2, and passes only if the
 check then fails on ``pix_de``.
 
-On the routed database of trial run R4, ``make -k -j3 views check-views``
-gave the results below. Every figure is the views' value less the flat
-design's. The one miss is the earliest clock-to-output of ``scan_out[7]``
-(4.078 ns from the views, 4.057 ns flat). The last flip-flop of that
-chain drives the output gate with a slew of 1.62 ns, so the early and
-late paths see different slews, and the model holds only one delay for
-each edge. It stands in ``signoff/pending``.
+On the routed database of run R5, ``make -k -j3 views check-views`` with
+the ``VIEWS_*`` variables pointing at that run gave the results below.
+Every figure is the views' value less the flat design's, and every one
+passes. On trial run R4 the earliest clock-to-output of ``scan_out[7]``
+missed by 0.3 ps over its allowance (4.078 ns from the views, 4.057 ns
+flat), because the last flip-flop of that chain drove the output gate
+with a slew of 1.62 ns. On R5 the largest difference in scan_shift at
+the slow corner is 15.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -713,26 +710,23 @@ each edge. It stands in ``signoff/pending``.
    * - func_120
      - slow, typical, fast
      - 556 each
-     - +0.0038, +0.0026, -0.0021
+     - +0.0047, +0.0024, +0.0011
      - pass
    * - func_100
      - slow, typical, fast
      - 556 each
-     - +0.0037, +0.0026, -0.0021
+     - +0.0049, +0.0025, +0.0011
      - pass
    * - scan_shift
-     - slow
-     - 586
-     - +0.0206 (0.0203 allowed)
-     - miss
-   * - scan_shift
-     - typical, fast
+     - slow, typical, fast
      - 586 each
-     - +0.0103, +0.0041
+     - +0.0154, +0.0072, +0.0030
      - pass
 
 ``make check-views-selftest`` failed the scaled model on ``pix_de`` by
 0.490 ns, as it must. The abstract check in ``flow/views_physical.tcl``
 failed on a copy of the same database with ``s_valid`` moved inside the
-die and a ``VDD`` shape added on TopMetal1. The views of the signed-off
-run have not been built yet.
+die and a ``VDD`` shape added on TopMetal1. Both were run on R4's
+database. R5 is not signed off, so its views are built but not
+committed; they are committed with the release, and the ``[[rebuilt]]``
+entries of ``signoff/mcfi.toml`` are switched on then.
