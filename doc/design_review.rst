@@ -244,14 +244,14 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - ``make pictures`` draws the placement coloured by unit, the three
        clock trees, the global-route congestion and the final route, each
        at least 1,600 pixels wide.
-     - ``runs/r4_*.png`` from the databases of R4 (``runs/r4_eco_sessions.rst``);
-       not yet drawn from a sign-off run
+     - ``runs/r5_*.png`` from the databases of the sign-off run R5
+       (``runs/r5_closure.rst``), and ``runs/r4_*.png`` of trial R4
    * - RF-3
      - The README gave the cell count as passing, without figures.
      - minor
      - The README gives the synthesized cells with and without the ABC
        buffers, the logic cells after buffer removal and the flip-flops.
-     - Trial T1 (``runs/t1_strip_registers.rst``)
+     - Run R5 (``runs/r5_closure.rst``), and trial T1 before it
    * - RF-4
      - The AXI read response is not checked, so a SLVERR or DECERR beat
        is written into the window cache as pixels.

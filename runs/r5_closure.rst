@@ -135,3 +135,90 @@ is +0.369 ns at the slow corner (R5: +0.023 ns), hold +0.121 ns and
 283 endpoints stay inside the margin, the worst the strip capture
 register ``u_strip.g_capture[4].captured[34]``, whose path starts at the
 macro's 6.8 ns read. The margin was kept; no detailed route has run on it.
+
+Sign-off run R5
+---------------
+
+R5 is ``make signoff THREADS=8`` from a clean clone of commit a6916fa
+with an empty build folder and an empty HOME. It started at 15:33 and
+ended at 19:58. The tree stage, global-route margin and fab balance of
+T5 and T6 came after it and are not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (ns)
+     - Hold, slow and fast (ns)
+     - Other
+   * - ``place``
+     - +0.84
+     -
+     - 60% utilization after placement
+   * - ``cts``
+     - +0.126
+     - +0.061, +0.044
+     - proc 2.554 to 3.136 ns; 13 of 14 macro clock pins joined to a
+       leaf
+   * - ``grt``, before and after repair
+     - -0.488, +0.023
+     - +0.121, +0.031 after repair
+     - overflow 0
+   * - ``route``
+     -
+     -
+     - 2,351 s, then three antenna rounds (31, 10, 2 violations)
+   * - ``eco``, extracted before the change
+     - -0.666 (TNS -8.809)
+     - +0.120, +0.025
+     - 1,052 cells added, resized or moved
+   * - ``eco``, after repair (extracted, then placement estimates)
+     - +0.021, +0.031
+     - +0.130, +0.100
+     -
+   * - ``eco_scan``
+     - scan_shift +3.333
+     - +0.130, +0.051
+     -
+   * - ``eco_route``, extracted
+     - -0.506 (TNS -2.480)
+     - +0.150, +0.055
+     - whole new route, 2,330 s, then three antenna rounds (16, 3, 1)
+   * - sign-off
+     - -0.507 in func_120 (8 endpoints), func_100 met
+     - -0.003 in scan_shift at the fast corner (1 endpoint)
+     - ``SIGNOFF FAIL``
+
+The sign-off command's checks (``build/signoff/mcfi/report.json``):
+
+* Pass: lock, design, size, bench (155.6 Mpixel/s), structure,
+  placement, equiv, crossings, coverage, grid, parasitics, corners,
+  macros, mutants (27 of 30, one more proved equivalent), gatesim, rtl,
+  power (76.0 mW), exceptions, constrained, sdc, lvs, ir (0.13%), goals,
+  routing (0 violations, 0 shorts, 0 opens) and drc (no marker).
+* Fail: slack (setup func_120 slow, hold scan_shift fast), electrical
+  (slew 153 and capacitance 133 pins at the slow corner, one slew pin at
+  the typical and fast corners), antenna (one net, ratio 296.6 on
+  Metal3 into ``u_strip.u_bank_0_lo.pin_data[29]``) and record (figures
+  moved since R3; renewed with ``--record`` from this run's database).
+* Open: clocks (10 register clock pins at up to 181.6 ps against 150 ps
+  at the typical corner).
+* The pending rows of routing, DRC and fanout were reported as passing
+  and have been removed.
+
+The own checks of ``make signoff``: own-clocks FAIL (proc 2.555 to
+3.143 ns, skew 0.588 ns; pix 1.943 to 2.037 ns; fab 2.084 to 2.652 ns,
+skew 0.569 ns), own-floorplan, own-scan-shift (8 chains), own-four-state
+and own-clock-mux PASS.
+
+After the run, from its databases: ``make clock-switch`` fails on the
+netlist at both corners on low pulses alone (``doc/clock_switch.rst``),
+``make views check-views`` passes in every mode and corner (largest
+difference 15.4 ps, ``doc/integration.rst``), and ``make pictures``
+drew ``runs/r5_*.png``.
+
+The worst setup path after the ECO route runs from
+``u_strip.u_reader.row[2]`` to the enable of
+``u_strip.u_bank_1_hi.u_data_gate.u_cell_clone1``, through the strip
+arbitration and four ``sg13g2_buf_2`` fanout buffers of 0.43 to 0.64 ns
+each. Before the ECO's new route the same cone was repaired to +0.021 ns.

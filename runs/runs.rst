@@ -341,3 +341,13 @@ floorplan removes.
      -
      -
      - ``r5_closure.rst``
+   * - R5
+     - a6916fa
+     - GDS with the ECO stages; whole sign-off, three modes: SIGNOFF FAIL
+     - -0.507
+     - -2.485
+     - -0.003 (scan_shift, fast), met elsewhere
+     - 0
+     - 0 (main rules); routing check clean
+     - 2,031,300 (cell area at sign-off)
+     - ``r5_closure.rst``

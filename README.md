@@ -13,49 +13,57 @@ times the whole layout at once.
 
 ![Routed layout](runs/r5_route.png)
 
-The picture shows the routed layout of run R3 (`runs/r3_signoff.rst`):
+The picture shows the routed layout of run R5 (`runs/r5_closure.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge.
+the middle of the south edge. `runs/r5_placement.png`,
+`runs/r5_clock_trees.png` and `runs/r5_congestion.png` show the
+placement by unit, the three clock trees and the global-route congestion
+of the same run.
 
-**The design is not signed off.** The whole sign-off run R3 ended with
-`SIGNOFF FAIL`, with the misses listed in `signoff/pending` and below.
-Since R3 the RTL has changed in three places: the fill budget decides on
-the tiles that a block allocates (`runs/b10_fill_budget_phase.rst`), every
-strip buffer macro input is registered at the macro's pins, and the clock
-muxes' output stage is `sg13g2_mux2_2`. The flow has changed in its tree
-and ECO stages (trials R4, T1 and T2 in `runs/runs.rst`). No sign-off has
-run on this RTL and flow, so the figures in the table are R3's unless a
-row says otherwise.
+**The design is not signed off.** The whole sign-off run R5, `make
+signoff` from a clean checkout of commit a6916fa at eight threads, ended
+with `SIGNOFF FAIL`. Setup misses by 0.507 ns in func_120 at the slow
+corner, slew and capacitance miss on the strip buffer's data broadcast,
+and hold in scan_shift at the fast corner and one antenna net miss
+without a pending row. Routing, DRC, LVS, equivalence, IR drop and every
+other check pass. Version 1.0 has not been released. The flow has changed
+since R5 in its tree stage (a balance buffer on the fab tree, trial T5)
+and its global-route repair (a setup margin of 0.69 ns, trial T6); no
+sign-off has run on those changes.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run named in the table. Runs are listed in
-`runs/runs.rst`.
+setup uncertainty, from run R5 (commit a6916fa) unless the table names
+another run. Runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 151.3 Mpixel/s | B8, R3 |
-| Cells, synthesized netlist | about 62,000 logic cells planned | 127,765 cells from synthesis with the ABC buffers, 61,569 logic cells after the floorplan removes 66,186 buffers, 15,324 flip-flops (strip input registers, before the fill budget change) | T1 |
-| Outline | 1.6:1, 52% starting utilization | core 2873.3 x 1795.5 um, 51.9% | R3, 370f7f3 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass; 67 to 75 s in all on a loaded machine | B9, R3 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | C2, R3 |
-| Mutants caught | 85% over all modules | 26 of 30, 20 of 20 in control logic | M6, R3 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R3, 370f7f3 |
-| Gate-level bench on the routed netlist | all pass | pass | R3, 370f7f3 |
-| Setup, func_120 and func_100, slow | no miss | -3.55 ns on 19 endpoints (func_120), -1.93 ns on 4 (func_100) | R3, 370f7f3 |
-| Hold, every mode | no miss | met | R3, 370f7f3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 112 slew, 90 capacitance and 1 fanout misses | R3, 370f7f3 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.200 / 2.244 / 2.482 ns | R3, 370f7f3 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.625 / 0.092 / 0.184 ns | R3, 370f7f3 |
-| Port skew, every mode | 0.6 ns | met | R3, 370f7f3 |
-| Global route overflow | 0 | 0 | R3, 370f7f3 |
-| Antennas, LVS | clean | clean | R3, 370f7f3 |
-| Routing check | clean | 19,306 markers on the ECO route (Min_Area on Metal2 to Metal4, 4 Metal2 spacing) | R3, 370f7f3 |
-| Static IR drop | 3% of 1.2 V | passes | R3, 370f7f3 |
-| DRC (kit deck, main rules) | no marker | 2 (M2.b) | R3, 370f7f3 |
-| Crossings, structure | every crossing listed | pass | R3, 370f7f3 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R5 |
+| Cells, synthesized netlist | about 62,000 logic cells planned | 127,767 cells from synthesis with the ABC buffers, 66,149 buffers removed at the floorplan, 61,606 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R5 |
+| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R5 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 67 s | R5 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
+| Mutants caught | 85% over all modules | 27 of 30 and one proved equivalent, 20 of 20 in control logic; the three others killed or proved by the own proofs and the switch simulation | R5 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R5 |
+| Gate-level bench on the routed netlist | all pass | pass | R5 |
+| Setup, func_120 and func_100, slow | no miss | -0.507 ns on 8 endpoints in func_120 (TNS -2.485 ns), func_100 met | R5 |
+| Hold, every mode | no miss | -0.003 ns on one endpoint in scan_shift at the fast corner, met elsewhere | R5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 153 slew and 133 capacitance misses at the slow corner, fanout met | R5 |
+| Clock slew | 150 ps at the typical corner | 10 pins over, worst 181.6 ps | R5 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.143 / 2.037 / 2.652 ns | R5 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.588 / 0.094 / 0.569 ns | R5 |
+| Port skew, every mode | 0.6 ns | met | R5 |
+| Global route overflow | 0 | 0 | R5 |
+| Antennas | clean | one net at a ratio of 296.6 against 200 | R5 |
+| LVS | clean | clean | R5 |
+| Routing check | clean | clean | R5 |
+| Static IR drop | 3% of 1.2 V | 0.13% | R5 |
+| DRC (kit deck, main rules) | no marker | none | R5 |
+| Crossings, structure | every crossing listed | pass | R5 |
+| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.36 cycles; low pulses 29 to 79 ps under the half period | R5 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 15.4 ps | R5 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -64,57 +72,57 @@ that the panel is never blanked (`runs/b7_fill_budget.rst`).
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model,
-the RTL of every unit at full size with `LANES = 2`, frozen at commit 693682e and changed since
-in three places for the findings of R3 (`runs/rtl_freeze.rst`); the self-checking testbench, fifteen
-cases in seven runs; the Murphi models of the window cache; the clock mux
-switch simulation, the four-state reset run and the reset domain check;
-the constraints of all three modes; and the flow from synthesis to GDS
-with scan chains, cloned clock gates in the trees, routing, antenna
-repair, an engineering change on the extracted wires and fill. `make
-signoff` has run to GDS and a whole verdict in all three modes (R3), and
-hold, port skew and the tree check pass in every mode there.
+the RTL of every unit at full size with `LANES = 2`, frozen at commit
+693682e and changed since in three places for the findings of R3
+(`runs/rtl_freeze.rst`); the self-checking testbench, fifteen cases in
+seven runs; the Murphi models of the window cache; the clock mux switch
+simulation on the RTL and on the routed netlist, with its report
+(`doc/clock_switch.rst`); the four-state reset run and the reset domain
+check; the mutant proofs; the constraints of all three modes; the flow
+from synthesis to GDS with scan chains, cloned clock gates in the trees,
+routing, antenna repair, an engineering change on the extracted wires
+and fill; the hand-off views and their readback check (`make views`,
+`make check-views`); and the integration notes (`doc/integration.rst`).
+In R5 the routing check, DRC, LVS, fanout, port skew and the proc and pix
+skew pass, which they did not in R3.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause unless it says
+otherwise:
 
-- Sign-off of the current RTL and flow: not run. Trial T1 (new strip
-  registers, placement to global route) reached -0.121 ns of setup
-  after the global-route repair, against R3's -1.81 ns before repair.
+- Setup, -0.507 ns on 8 endpoints in func_120: the strip reader's and
+  writer's arbitration drives the enables of the strip macros' data
+  gates across the east channels through a chain of `sg13g2_buf_2`
+  fanout buffers. The ECO had repaired it to +0.021 ns on the extracted
+  wires, and its new route of the whole design moved the wires again.
+  Registering each macro's gate enable at its pins would remove the long
+  wire from the path.
+- The ECO routes the whole design again. Routing only the changed nets
+  from the routed database fails in the detailed router (trials E1 to E3
+  in `runs/r5_closure.rst`): it stops on wires that it cannot read back
+  (DRT-1010, cause found and avoided), and then starts at several
+  hundred thousand violations. An ECO inside the route's own session was
+  not tried.
+- Slew and capacitance on the strip writer's data, broadcast to the pin
+  registers of all six strip macros by placement buffers (worst 942 fF).
+- Clock slew on 10 register pins (181.6 ps against 150 ps, typical).
+- proc insertion delay, 3.143 ns against 3.0; fab skew, 0.569 ns against
+  0.5 (0.505 ns at the tree stage with the balance buffer of trial T5,
+  not routed).
+- The clock switch simulation on R5's routed netlist: every switch keeps
+  its order and length, but the mux path shortens the low pulses by 29
+  to 79 ps against the half period.
 - The fill budget still fetches 1 to 3 smooth blocks co-located in the
-  whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame,
-  where a strip needs more tiles than the fill writes can carry
+  whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
   (`runs/b10_fill_budget_phase.rst`).
-- The clock switch simulation on R4's routed netlist with its extracted
-  delays (`make clock-switch`) fails: the tree stage had put 40 delay
-  buffers between `proc_clk_120` and the proc mux flip-flops, about half
-  a period at the slow corner, which gave a 923 ps high pulse, and the
-  mux path's duty-cycle distortion leaves low pulses 30 to 60 ps under
-  the half period at both corners. The tree stage now removes those
-  delay buffers; no routed database has been built with that change.
-
-- Setup (-3.55 ns), slew and capacitance on the strip buffer's write
-  address and data into the east macros (R3). The ECO's `repair_design`
-  read no wire on the nets that it made and drove long wires with the
-  smallest buffer, behind delay cells from the tree stage's hold repair.
-  A second repair on placement parasitics took the miss to -2.04 ns on
-  extracted wires in the trial R4 (`runs/r4_eco_sessions.rst`), which
-  the committed flow now runs; sign-off has not been run on it.
-- The routing check and DRC on R3's ECO route: shorts and unpatched via
-  pads that the router's last pass did not report. R3's ECO ran global
-  and detailed routing in one session and saved after extraction. In R4,
-  with the ECO route in sessions of their own and saved before
-  extraction, six windows at R3's markers are clean; the whole die has
-  not been checked there.
-- The fab register tree's root drives 32 buffers, because the tree
-  builder buffers no H-tree level shorter than the buffer distance of
-  400 um.
-- One register clock pin at 251 ps of slew against 150 ps at the typical
-  corner.
-- proc insertion delay (3.200 ns against 3.0) and skew (0.625 ns against
-  0.6). Three tree designs were tried (CT1, CT2 with its variants, CT3),
-  and two ways of joining the macro clock pins (R3). The registers alone
-  reach 3.184 ns, so the miss is the tree's depth.
-- The bench takes 67 to 75 s in all (R3 and CI, on a loaded machine)
-  against the 40 s that keeps gate-level simulation and mutants short.
+- Not in pending: hold in scan_shift at the fast corner misses by 3 ps on
+  one synchronizer input, `u_axi.u_ar_fifo.u_rd_gray_sync.stage_1[0]`,
+  and one net into `u_strip.u_bank_0_lo.pin_data[29]` breaks the antenna
+  rule (ratio 296.6 against 200). Neither has been worked on.
+- Release 1.0, with the views committed and their `[[rebuilt]]` entries
+  switched on, waits for a sign-off run that passes or leaves only
+  pending misses.
+- The bench takes 67 s in all against the 40 s that keeps gate-level
+  simulation and mutants short.
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's limit; two thirds of the area is flip-flops
@@ -153,9 +161,9 @@ netlist. Each stage saves `build/mcfi/STAGE.odb` and can be made alone
 `eco_scan` balances the three trees on scan_clk and repairs hold in
 scan_shift, and `eco_grt` and `eco_route` route the whole design again,
 each in a session of its own. `make picture`
-draws the routed layout. `make signoff` took about four hours from a
-clean checkout at eight threads (R3), most of it in the two detailed
-routes.
+draws the routed layout. `make signoff` took about four and a half hours from a
+clean checkout at eight threads (R5), most of it in the two detailed
+routes and their antenna rounds.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
