@@ -349,5 +349,5 @@ floorplan removes.
      - -0.003 (scan_shift, fast), met elsewhere
      - 0
      - 0 (main rules); routing check clean
-     - 2,031,300 (cell area at sign-off)
+     - 1,198,353
      - ``r5_closure.rst``
