@@ -413,7 +413,8 @@ sources), synchronized into each source in two stages. ``region_sel``
 must be held for at least eight cycles of the slower source (135 ns for
 pix_clk) after each change and after the resets or ``scan_mode`` end. A
 change reversed within a switch sets both enables for part of a cycle, and
-the switch simulation showed pulses of 0.9 ns on the pix mux. Each source's
+with a hold of 60 ns the switch simulation showed pulses down to 0.1 ns on
+the pix mux (:doc:`clock_switch`). Each source's
 enable changes on that source's falling edge, and only after the other
 source's enable has fallen, so a switch takes at most three cycles of
 each source. The mux flip-flops are reset to the 120 Hz sources only while
