@@ -222,3 +222,9 @@ The worst setup path after the ECO route runs from
 ``u_strip.u_bank_1_hi.u_data_gate.u_cell_clone1``, through the strip
 arbitration and four ``sg13g2_buf_2`` fanout buffers of 0.43 to 0.64 ns
 each. Before the ECO's new route the same cone was repaired to +0.021 ns.
+
+``signoff run signoff/mcfi.toml --record`` ran once more on R5's build
+folder and wrote ``runs/signoff.csv`` (setup -0.507 ns, hold -0.003 ns,
+155.6 Mpixel/s, 76.0 mW). Its verdict items were the same as the first
+run's, with the routing and DRC checks failing only on the pending rows
+that this record removes.
