@@ -209,6 +209,66 @@ proc legalize_changed {before} {
   check_placement -verbose
 }
 
+# Repair slew and capacitance on global-route parasitics, with the
+# scan controls free so that the test enables are repaired too, route the
+# nets that the repair made, and repeat while misses remain: the placement
+# estimate of a new buffer's net ignores the detour round the strip macro
+# column, which made 4,914 um of wire out of a 1,377 um net in run R5.
+proc repair_design_on_global_routes {stage {rounds 4}} {
+  global build_dir
+  for {set round 1} {1} {incr round} {
+    estimate_parasitics -global_routing
+    # The fanout count crashes OpenSTA (CheckFanouts::check) in this flow
+    set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "Design repair at %s, round %d: %d slew and %d capacitance misses" \
+      $stage $round {*}$misses]
+    if {[tcl::mathop::+ {*}$misses] == 0} return
+    if {$round > $rounds} {
+      puts "Design repair at $stage leaves [tcl::mathop::+ {*}$misses] misses after $rounds rounds"
+      return
+    }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion_repair_$round.rpt
+  }
+}
+
+# Engineering change on extracted or estimated wires. Repair slew,
+# capacitance and fanout with the scan controls free, so that the test
+# enables of the clock gates are buffered too. Then repair setup, and hold
+# with a margin for the wires that the reroute changes.
+# The scan flops' hold arcs depend on the scan enable, so hold is
+# repaired with it free and then held.
+proc repair_all {} {
+  global eco_hold_margin
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Repair setup with the calibrated margin, then hold with scan_en free and
+# held, on global-route parasitics, and route the changed nets
+proc repair_timing_on_global_routes {stage} {
+  global build_dir grt_setup_margin hold_margin
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion_timing.rpt
+}
+
 # Route in detail with a fixed seed, so that a run repeats at one thread
 # count, then mend antennas left by the detailed routes, a few rounds at
 # most
@@ -219,7 +279,7 @@ proc route_in_detail {name} {
   set route_args [list -or_seed 1 -verbose 1 -output_drc $build_dir/reports/${name}_drc.rpt]
   detailed_route {*}$route_args
   puts "Detailed routing took [expr {[clock seconds] - $start}] s"
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  for {set round 1} {$round <= $::antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     check_supplies 0
     detailed_route {*}$route_args

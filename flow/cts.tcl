@@ -311,18 +311,83 @@ if {$free_root eq ""} {
   error "no root buffer of the free fab registers"
 }
 set location [lmap value [[$block findInst $free_root] getLocation] { ord::dbu_to_microns $value }]
-for {set buffers 0} {1} {incr buffers} {
-  lassign [arrival_spread $fab_pins fab_clk] earliest latest
-  puts [format "fab tree with %d balance buffers: %.3f ns at %s to %.3f ns at %s" $buffers \
-    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
-  if {[lindex $latest 0] - [lindex $earliest 0] < 0.40 || ![string match *fab_clk_tree_regs [lindex $earliest 2]]} break
-  if {$buffers >= 8} {
-    error "the fab tree does not balance"
+set ::fab_balance_buffers 0
+proc balance_free_root {} {
+  global fab_pins free_root location block
+  while {1} {
+    lassign [arrival_spread $fab_pins fab_clk] earliest latest
+    puts [format "fab tree with %d balance buffers: %.3f ns at %s to %.3f ns at %s" $::fab_balance_buffers \
+      [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+    if {[lindex $latest 0] - [lindex $earliest 0] < 0.40 || ![string match *fab_clk_tree_regs [lindex $earliest 2]]} break
+    if {$::fab_balance_buffers >= 8} {
+      puts "The fab free root has 8 balance buffers, the most it takes"
+      break
+    }
+    set name fab_balance_[incr ::fab_balance_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $free_root/A] -location $location \
+      -buffer_name $name -net_name $name
+    [[[$block findInst $free_root] findITerm A] getNet] setSigType CLOCK
+    estimate_parasitics -placement
   }
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $free_root/A] -location $location \
-    -buffer_name fab_balance_$buffers -net_name fab_balance_$buffers
-  [[[$block findInst $free_root] findITerm A] getNet] setSigType CLOCK
-  estimate_parasitics -placement
+}
+
+# The spread left after that lies between gated branches: in trial T5 the
+# stream FIFO's word gates clocked 0.51 ns before the AXI read FIFO's. Delay
+# each gate whose registers come more than 0.40 ns before the latest fab
+# sink by a buffer ahead of its clock pin, and measure again.
+proc gate_of_sink {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} { return $inst }
+    if {![string match sg13g2_buf* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc balance_gates {} {
+  global fab_pins block
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set arrivals {}
+    foreach sink $fab_pins {
+      lassign $sink pin net
+      tee -variable text -quiet [list report_arrival -scene slow -digits 4 [get_pins $pin]]
+      if {![regexp {\(fab_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of fab_clk at $pin"
+      }
+      lappend arrivals [list $late $net]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 0 }]]
+    set early_gates {}
+    foreach item $arrivals {
+      lassign $item late net
+      if {$late >= $latest - 0.40} continue
+      set gate [gate_of_sink [$block findNet $net]]
+      if {$gate ne ""} { dict set early_gates [$gate getName] $gate }
+    }
+    puts [format "fab gate balance, pass %d: latest %.3f ns, %d gates more than 0.40 ns earlier" \
+      $pass $latest [dict size $early_gates]]
+    if {![dict size $early_gates]} break
+    dict for {name gate} $early_gates {
+      set location [lmap value [$gate getLocation] { ord::dbu_to_microns $value }]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -location $location \
+        -buffer_name fab_gate_delay_[incr ::fab_gate_delays] -net_name fab_gate_delay_$::fab_gate_delays
+      [[$gate findITerm CLK] getNet] setSigType CLOCK
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Balance the free root and the gates in turn until the spread is under
+# 0.40 ns or neither moves it
+for {set round 1} {$round <= 3} {incr round} {
+  balance_free_root
+  balance_gates
+  lassign [arrival_spread $fab_pins fab_clk] earliest latest
+  puts [format "fab tree after balance round %d: %.3f ns at %s to %.3f ns at %s" $round \
+    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+  if {[lindex $latest 0] - [lindex $earliest 0] < 0.40} break
 }
 
 # Repair slew, capacitance and fanout, with the scan controls free so
@@ -350,6 +415,24 @@ puts "Hold repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 check_supplies
+
+# Long clock nets get wires of twice the width and spacing. In run R5
+# a leaf buffer of the fetch's address gate drove 1,425 um of wire to four
+# registers 700 um apart (181.6 ps of slew at the typical corner, against
+# 150 ps), and the leaves of the strip macros' ungated pin registers, the
+# latest sinks of the proc tree, ran up to 1.3 mm.
+create_ndr -name clock_wide \
+  -width [join [lmap layer $clock_wide_layers { list $layer 0.40 }]] \
+  -spacing [join [lmap layer $clock_wide_layers { list $layer 0.42 }]]
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $clock_wide_length} continue
+  assign_ndr -ndr clock_wide -net [$net getName]
+  incr wide
+}
+puts "Clock nets over $clock_wide_length um on the wide rule: $wide"
 
 # Report slack per corner
 estimate_parasitics -placement

@@ -18,22 +18,6 @@ report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > 
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_hold.txt
 set before [placement_signatures]
 
-# Repair slew, capacitance and fanout with the scan controls free, so
-# that the test enables of the clock gates are buffered too. Then repair
-# setup, and hold with a margin for the wires that the reroute changes.
-# The scan flops' hold arcs depend on the scan enable, so hold is
-# repaired with it free and then held.
-proc repair_all {} {
-  global eco_hold_margin
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
 repair_all
 report_stage_slack "after repair in func_120"
 

@@ -8,6 +8,7 @@ load_stage eco_scan
 set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
 file mkdir $build_dir/reports
 
@@ -27,6 +28,17 @@ foreach {layer adjustment} $route_layer_adjustments {
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_slack "after the new global route"
+
+# The new global route moves wires, so repair again on its parasitics as
+# the global-route stage does: in run R5 the ECO's +0.021 ns on the
+# extracted wires of the first route read -0.507 ns on the second
+repair_design_on_global_routes eco_grt
+repair_timing_on_global_routes eco_grt
+repair_design_on_global_routes eco_grt_after_timing
+estimate_parasitics -global_routing
+report_stage_slack "after repair on the new global route"
 repair_antennas -iterations 5 -ratio_margin 30
 check_supplies 0
 

@@ -71,7 +71,10 @@ foreach tree {proc pix fab} {
     $tree $buffers $mean [dict get $means $tree] $target]
 }
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_scan_before_hold.txt
-repair_timing -hold -hold_margin $hold_margin
+# The margin is the ECO's, since these wires are estimated from placement
+# and routed again: with the global-route margin of 0.05 ns one shift path
+# missed hold by 3 ps at the fast corner in run R5
+repair_timing -hold -hold_margin $eco_hold_margin
 report_stage_slack "scan_shift after repair"
 
 legalize_changed $before

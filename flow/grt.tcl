@@ -19,25 +19,11 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage_slack "after global route"
 
-# Repair slew and capacitance on routed parasitics, with the scan
-# controls free as after the tree
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
-
-# Repair setup, then hold with scan_en free and held, as after the tree
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
+# Repair on the global routes: slew and capacitance, then setup and hold,
+# then slew and capacitance again on the nets that the timing repair made
+repair_design_on_global_routes grt
+repair_timing_on_global_routes grt
+repair_design_on_global_routes grt_after_timing
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 30

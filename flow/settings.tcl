@@ -72,6 +72,10 @@ set leaf_cluster_size 7
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cluster_diameter 100
 set buffer_distance 400
+# Clock nets whose pins span this length or more, in um, route on a rule of
+# twice the width and spacing on these layers
+set clock_wide_length 300
+set clock_wide_layers {Metal3 Metal4 Metal5}
 
 # Repair. The weakest buffer is kept out, because repair on placement
 # estimates gave it wires that routed far longer.
@@ -82,3 +86,7 @@ set hold_margin 0.05
 # routing (-0.666 ns) in run R5
 set grt_setup_margin 0.69
 set eco_hold_margin 0.1
+# Rounds of antenna repair after a detailed route, each taken only while a
+# violation remains: in run R5 the ECO route's three rounds went from 16
+# nets to 3, 1 and 1, and left one net to sign-off
+set antenna_rounds 5
