@@ -209,6 +209,24 @@ proc legalize_changed {before} {
   check_placement -verbose
 }
 
+# Legalize and route the nets that a repair changed. The incremental route
+# has few congestion iterations, and after 123 repair buffers in trial T7 it
+# stopped on overflow (GRT-0116), so where it leaves overflow the whole
+# design is routed again with the congestion iterations of the first route.
+proc route_changed_nets {report} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  tee -variable text -quiet [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/$report.rpt]
+  puts $text
+  if {[regexp {GRT-011[56]|finished with (congestion|overflow)} $text]} {
+    puts "The incremental route left overflow: routing the whole design again"
+    global_route -congestion_iterations 100 -verbose \
+      -congestion_report_file $build_dir/reports/${report}_whole.rpt
+  }
+}
+
 # Repair slew and capacitance on global-route parasitics, with the
 # scan controls free so that the test enables are repaired too, route the
 # nets that the repair made, and repeat while misses remain: the placement
@@ -230,9 +248,7 @@ proc repair_design_on_global_routes {stage {rounds 4}} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion_repair_$round.rpt
+    route_changed_nets ${stage}_congestion_repair_$round
   }
 }
 
@@ -264,9 +280,7 @@ proc repair_timing_on_global_routes {stage} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion_timing.rpt
+  route_changed_nets ${stage}_congestion_timing
 }
 
 # Route in detail with a fixed seed, so that a run repeats at one thread
