@@ -9,22 +9,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
-# Each net's pins with their cells' masters and places
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+source flow/trials/net_signatures.tcl
 
 # Find the nets that the repairs made or changed, against the routed
 # database that they started from

@@ -17,22 +17,7 @@ route_in_detail route_trial
 rename_instance_nets
 save_stage route_trial
 
-# Each net's pins with their cells' masters and places
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+source flow/trials/net_signatures.tcl
 
 read_extracted eco_trial_before
 report_stage_slack "trial, before the change"
