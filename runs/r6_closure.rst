@@ -102,4 +102,92 @@ Trials
    * - T9
      - T7's ``grt.odb``; detailed route, then the ECO inside the same
        session (``flow/trials/route_session_eco.tcl``); 6 threads
-     - running
+     - Detailed route of T7's global route: 0 violations after 3,238 s,
+       then antenna rounds of 25, 5, 3 and 0 nets. Extracted: +0.128 ns
+       setup, +0.128 ns hold at the slow corner and +0.004 ns at the fast
+       corner, before any ECO. The ECO's repair on the extracted wires (31
+       resized cells, 27 buffers, 574 hold buffers at its 0.1 ns margin)
+       left +0.100 ns setup and +0.100 ns hold at the fast corner. The
+       wires were taken off only the 5,402 nets whose pins or cells changed
+       (of 97,586); a plain ``global_route`` routed those in 45 s, and the
+       detailed router, in the same session, started its first pass at
+       12,663 violations, where the same route from a saved database
+       started at 206,418 to 592,731 (E2, E3) and the whole new route of
+       R6 at 29,381. It reached 0 violations after 2,158 s, with the other
+       92,184 nets' wires in place. Antenna rounds then found 47, 12, 3
+       and 1 nets; the last round and the extraction after the change had
+       not finished when this record was written, so T9 has no slack
+       after its ECO route.
+
+Sign-off run R6
+---------------
+
+``make signoff`` from a clean checkout of commit 28b973e at eight threads,
+started with build/ empty. Stage figures at the slow corner in func_120
+(hold also at the fast corner), from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS (ns)
+     - Hold WNS, slow and fast (ns)
+     - Notes
+   * - tree
+     - placement
+     - +0.126
+     - +0.061, +0.044
+     - 139 clock nets on the wide rule; fab 2.275 to 2.660 ns (0.385 ns)
+       after 32 gate delays and the free-root buffers
+   * - global route, before repair
+     - global route
+     - -0.484
+     - -0.302, -0.237
+     -
+   * - global route, after repair
+     - global route
+     - +0.329
+     - +0.118, -0.002
+     - slew and capacitance misses 55 and 42, then 6 and 16, then none
+   * - detailed route
+     - extracted
+     - +0.250
+     - +0.092, +0.016
+     - 0 violations after 2,373 s; antenna rounds of 29, 10 and 0 nets
+   * - ECO, after repair
+     - extracted, then placement
+     - +0.250, +0.369
+     - +0.272, +0.100 (placement)
+     - 25 buffers for slew and capacitance; 556 and 459 hold buffers
+   * - ECO, scan_shift
+     - placement
+     - +3.343
+     - +0.272, +0.100
+     - scan_clk delayed by 9 buffers to the pix tree and 2 to the fab
+       tree; 149 hold buffers (before: -0.501, -0.226)
+   * - ECO, new global route
+     - global route
+     - +0.221
+     - +0.283, +0.052
+     - slew and capacitance misses 21 and 5, then 1 and 0, then none
+   * - ECO, detailed route
+     - extracted
+     - -0.187
+     - +0.268, +0.083
+     - 29,381 violations in the first pass, 0 after 2,769 s; antenna
+       rounds of 19, 9, 5, 1 and 0 nets
+
+The global-route stage gap of R5 (+0.023 ns at the global route, -0.666 ns
+extracted) is gone: +0.329 ns at the global route and +0.250 ns extracted.
+
+After the ECO's whole new route the worst setup path is no longer on the
+strip: ``u_fetch.u_fill.free[0]`` to ``u_fetch.u_request.masks[10]``, with
+a 0.67 ns ``sg13g2_dlygate4sd3_1`` (``hold37058``) right after the
+launching register and ``sg13g2_nor2_1`` and ``sg13g2_inv_1`` gates of
+0.6 to 1.06 ns each on long wires. The delay cell comes from the ECO's
+hold repair at its 0.1 ns margin, which judged the path's setup on
+placement estimates (+0.369 ns). The main route had closed setup with
++0.250 ns; the ECO's hold margin and its new route of every wire took
+0.437 ns from it. Trial T9 shows the alternative: the ECO inside the
+route's own session, rerouting only the changed nets.

@@ -351,3 +351,46 @@ floorplan removes.
      - 0 (main rules); routing check clean
      - 1,198,353
      - ``r5_closure.rst``
+   * - T7
+     - tree and global-route stages of f096814 and 28b973e, on R5's
+       placement
+     - trial, tree and global route with repair, 8 threads
+     - +0.285
+     - 0
+     - +0.086, -0.051 (fast)
+     - 0
+     -
+     -
+     - ``r6_closure.rst``
+   * - T8
+     - the ECO's new global route with repair (f096814), on R5's
+       ``eco_scan.odb``
+     - trial, ECO global route and repair, 4 threads
+     - +0.271
+     - 0
+     - +0.134, +0.052 (fast)
+     - 0
+     -
+     -
+     - ``r6_closure.rst``
+   * - T9
+     - T7's global route; detailed route, then the ECO in the same
+       session, rerouting only the changed nets
+     - trial, detailed route and ECO, 6 threads
+     - +0.128 extracted after the route (+0.100 after the ECO's repair); not measured after the ECO route
+     - 0
+     - +0.128, +0.004 (fast) after the route
+     - 0
+     - 0 violations after the ECO's detailed route
+     -
+     - ``r6_closure.rst``
+   * - R6
+     - 28b973e
+     - GDS with the ECO stages; sign-off not finished when recorded
+     - +0.250 after the route, -0.187 after the ECO route
+     - -1.291 after the ECO route
+     - +0.268, +0.083 (fast) after the ECO route
+     - 0
+     - 0 violations after each detailed route
+     -
+     - ``r6_closure.rst``

@@ -21,16 +21,34 @@ the middle of the south edge. `runs/r5_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The design is not signed off.** The whole sign-off run R5, `make
-signoff` from a clean checkout of commit a6916fa at eight threads, ended
-with `SIGNOFF FAIL`. Setup misses by 0.507 ns in func_120 at the slow
-corner, slew and capacitance miss on the strip buffer's data broadcast,
-and hold in scan_shift at the fast corner and one antenna net miss
-without a pending row. Routing, DRC, LVS, equivalence, IR drop and every
-other check pass. Version 1.0 has not been released. The flow has changed
-since R5 in its tree stage (a balance buffer on the fab tree, trial T5)
-and its global-route repair (a setup margin of 0.69 ns, trial T6); no
-sign-off has run on those changes.
+**The design is not signed off.** The last whole sign-off run, R5
+(`make signoff` from a clean checkout of commit a6916fa at eight
+threads), ended with `SIGNOFF FAIL`: setup missed by 0.507 ns in func_120
+at the slow corner, slew and capacitance missed on the strip buffer's
+data broadcast, and hold in scan_shift at the fast corner and one antenna
+net missed. Routing, DRC, LVS, equivalence, IR drop and every other check
+passed. Version 1.0 has not been released.
+
+The flow has changed since R5 at the causes read from R5's databases
+(`runs/r6_closure.rst`): the strip data broadcast routes round the east
+macro column (4,914 um of wire for a 1,377 um net), and the global-route
+repair had not repaired the nets of its own buffers; the repair now runs
+on global-route parasitics until no slew or capacitance miss is left,
+before and after the ECO's new global route, with the calibrated setup
+margin of 0.69 ns. Long clock nets take a wide rule, the fab tree's gates
+are balanced, and shift hold and antennas get more margin and rounds. Run
+R6, `make signoff` from a clean checkout of commit 28b973e at eight
+threads, closed setup and hold at the detailed route for the first time:
++0.250 ns setup and +0.016 ns hold on the extracted wires before the ECO,
+against -0.666 ns in R5. The ECO then repaired hold to its 0.1 ns margin
+on placement estimates and routed every wire again, which left -0.187 ns
+setup (hold +0.083 ns at the fast corner, antennas clean after five
+rounds), on a fetch path that now carries a 0.67 ns hold delay cell.
+R6's sign-off had not finished when this was written; the tables below
+still give R5. Trial T9 ran the ECO inside the detailed route's own
+session: only the 5,402 changed nets were routed again, and the router
+started at 12,663 violations and ended at none, with the other wires in
+place.
 
 ## Targets and results
 
@@ -89,35 +107,37 @@ skew pass, which they did not in R3.
 Open, each in `signoff/pending` with its figure and cause unless it says
 otherwise:
 
-- Setup, -0.507 ns on 8 endpoints in func_120: the strip reader's and
-  writer's arbitration drives the enables of the strip macros' data
-  gates across the east channels through a chain of `sg13g2_buf_2`
-  fanout buffers. The ECO had repaired it to +0.021 ns on the extracted
-  wires, and its new route of the whole design moved the wires again.
-  Registering each macro's gate enable at its pins would remove the long
-  wire from the path.
-- The ECO routes the whole design again. Routing only the changed nets
-  from the routed database fails in the detailed router (trials E1 to E3
-  in `runs/r5_closure.rst`): it stops on wires that it cannot read back
-  (DRT-1010, cause found and avoided), and then starts at several
-  hundred thousand violations. An ECO inside the route's own session was
-  not tried.
-- Slew and capacitance on the strip writer's data, broadcast to the pin
-  registers of all six strip macros by placement buffers (worst 942 fF).
-- Clock slew on 10 register pins (181.6 ps against 150 ps, typical).
-- proc insertion delay, 3.143 ns against 3.0; fab skew, 0.569 ns against
-  0.5 (0.505 ns at the tree stage with the balance buffer of trial T5,
-  not routed).
+- Setup, -0.507 ns on 8 endpoints in func_120 in R5: the strip
+  arbitration drives the enables of the strip macros' data gates round
+  the east macro column. In R6 the repair on global-route parasitics
+  with its margin gave +0.329 ns at the global route and +0.250 ns on the
+  extracted wires of the detailed route.
+- The ECO routes the whole design again (R6: 29,381 violations in the
+  first pass). Routing only the changed nets from a saved database fails
+  (trials E1 to E3 in `runs/r5_closure.rst`); inside the detailed route's
+  own session it works (trial T9 in `runs/r6_closure.rst`), and the flow
+  does not use it yet, because the scan_shift repair needs a session of
+  its own.
+- Slew and capacitance on the strip writer's data broadcast (R5: 153 and
+  133 pins, worst 942 fF): the cause is the detour round the macro
+  column, repaired in R6's flow on global-route parasitics.
+- Clock slew on 10 register pins (R5: 181.6 ps against 150 ps, typical),
+  from leaf nets up to 1,425 um long; clock nets over 300 um take a rule
+  of twice the width and spacing in R6.
+- proc insertion delay, 3.143 ns against 3.0 in R5; fab skew, 0.569 ns
+  against 0.5 in R5, 0.385 ns at R6's tree stage after the gate balance.
 - The clock switch simulation on R5's routed netlist: every switch keeps
   its order and length, but the mux path shortens the low pulses by 29
   to 79 ps against the half period.
 - The fill budget still fetches 1 to 3 smooth blocks co-located in the
   whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
   (`runs/b10_fill_budget_phase.rst`).
-- Not in pending: hold in scan_shift at the fast corner misses by 3 ps on
-  one synchronizer input, `u_axi.u_ar_fifo.u_rd_gray_sync.stage_1[0]`,
-  and one net into `u_strip.u_bank_0_lo.pin_data[29]` breaks the antenna
-  rule (ratio 296.6 against 200). Neither has been worked on.
+- Not in pending: in R5, hold in scan_shift at the fast corner missed by
+  3 ps on one synchronizer input,
+  `u_axi.u_ar_fifo.u_rd_gray_sync.stage_1[0]`, and one net into
+  `u_strip.u_bank_0_lo.pin_data[29]` broke the antenna rule (ratio 296.6
+  against 200). R6's flow repairs shift hold with the ECO's 0.1 ns margin
+  and takes up to five antenna rounds.
 - Release 1.0, with the views committed and their `[[rebuilt]]` entries
   switched on, waits for a sign-off run that passes or leaves only
   pending misses.
