@@ -191,3 +191,7 @@ placement estimates (+0.369 ns). The main route had closed setup with
 +0.250 ns; the ECO's hold margin and its new route of every wire took
 0.437 ns from it. Trial T9 shows the alternative: the ECO inside the
 route's own session, rerouting only the changed nets.
+
+Pictures of R6, drawn by ``make pictures`` from its placed, global-route
+and final databases: ``r6_placement.png``, ``r6_clock_trees.png``,
+``r6_congestion.png`` and ``r6_route.png``.
