@@ -124,8 +124,9 @@ otherwise:
 - Clock slew on 10 register pins (R5: 181.6 ps against 150 ps, typical),
   from leaf nets up to 1,425 um long; clock nets over 300 um take a rule
   of twice the width and spacing in R6.
-- proc insertion delay, 3.143 ns against 3.0 in R5; fab skew, 0.569 ns
-  against 0.5 in R5, 0.385 ns at R6's tree stage after the gate balance.
+- proc insertion delay, 3.143 ns against 3.0 in R5 and 3.135 ns in R6.
+  fab skew, 0.569 ns against 0.5 in R5, passes on R6's routed design
+  (0.385 ns slow, 0.294 ns fast, own check) after the gate balance.
 - The clock switch simulation on R5's routed netlist: every switch keeps
   its order and length, but the mux path shortens the low pulses by 29
   to 79 ps against the half period.
