@@ -195,3 +195,8 @@ route's own session, rerouting only the changed nets.
 Pictures of R6, drawn by ``make pictures`` from its placed, global-route
 and final databases: ``r6_placement.png``, ``r6_clock_trees.png``,
 ``r6_congestion.png`` and ``r6_route.png``.
+
+The own clock check on R6's routed design (``own_clocks.log`` of the
+run): proc 2.555 to 3.135 ns at the slow corner (skew 0.580 ns, insertion
+over its 3.0 ns limit), pix 1.943 to 2.037 ns, fab 2.268 to 2.652 ns
+(skew 0.385 ns, passing; 0.294 ns at the fast corner).
