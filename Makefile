@@ -16,7 +16,7 @@ help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
 	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
-	@echo "cts grt route eco eco_scan eco_grt eco_route final gds signoff check-clocks pictures"
+	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
 	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
 
 # ---------------------------------------------------------------------------
@@ -233,15 +233,13 @@ integration-tables: $(TABLE_DB)
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS
 
-$(eval $(call stage,grt,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
-$(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
-# Engineering change on the routed design: repair on extracted wires in
-# the functional modes, hold in scan_shift, then a new route
-$(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(CONSTRAINTS) scripts/scale_spef.py))
-$(eval $(call stage,eco_scan,$(BUILD_DIR)/eco.odb $(CONSTRAINTS)))
-$(eval $(call stage,eco_grt,$(BUILD_DIR)/eco_scan.odb))
-$(eval $(call stage,eco_route,$(BUILD_DIR)/eco_grt.odb scripts/scale_spef.py))
-$(eval $(call stage,final,$(BUILD_DIR)/eco_route.odb))
+# Scan shift balance and hold on the built trees, ahead of the routes
+$(eval $(call stage,scan_hold,$(BUILD_DIR)/cts.odb $(CONSTRAINTS)))
+$(eval $(call stage,grt,$(BUILD_DIR)/scan_hold.odb $(CONSTRAINTS)))
+# Detailed route with the engineering change in its own session: repair on
+# the extracted wires, and a route of only the changed nets
+$(eval $(call stage,route,$(BUILD_DIR)/grt.odb $(CONSTRAINTS) scripts/scale_spef.py))
+$(eval $(call stage,final,$(BUILD_DIR)/route.odb))
 
 FINAL_DIR := $(BUILD_DIR)/final
 GDS := $(FINAL_DIR)/6_final.gds
@@ -342,7 +340,7 @@ VIEW_CORNERS := slow typical fast
 
 # Reach the final database and the extracted wires through their stages
 $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def: | $(BUILD_DIR)/final.odb ;
-$(BUILD_DIR)/eco_after.spef $(BUILD_DIR)/eco_after_slow.spef $(BUILD_DIR)/eco_after_fast.spef: | $(BUILD_DIR)/eco_route.odb ;
+$(BUILD_DIR)/eco_after.spef $(BUILD_DIR)/eco_after_slow.spef $(BUILD_DIR)/eco_after_fast.spef: | $(BUILD_DIR)/route.odb ;
 
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)

@@ -193,6 +193,43 @@ proc placement_signatures {} {
   return $signatures
 }
 
+# Each net's pins with their cells' masters and places, so that an
+# engineering change can tell the nets that it changed
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Misses on the present parasitics: slew and capacitance pins, and each
+# corner and check with negative slack
+proc count_misses {label} {
+  global corners
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "Misses %s: %d slew and %d capacitance" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      if {[sta::worst_slack_scene $scene $side] < 0} {
+        puts "Misses $label: $side slack negative at the $corner corner"
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
 # Legalize after an engineering change. Locking the unchanged cells left
 # upsized flip-flops overlapping locked neighbours (DPL-0033), so every
 # cell may move, and the new route covers the moved ones.

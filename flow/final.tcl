@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/common.tcl
-load_stage eco_route
+load_stage route
 rename_instance_nets
 
 # Fill with filler cells only, because the kit's decap cells break M1.b

@@ -1,7 +1,7 @@
 # Global routing
 
 source flow/common.tcl
-load_stage cts
+load_stage scan_hold
 set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]

@@ -1,4 +1,11 @@
-# Detailed routing
+# Detailed routing, and the engineering change in the same session.
+# The ECO repairs on the extracted wires of the detailed route, takes the
+# wires off only the nets that the repair changed, and routes those again
+# with the other wires in place. It runs in this session because the
+# router cannot resume its own off-grid pin access on macro and block pins
+# from a saved database (DRT-1010, or 206,418 to 592,731 violations once
+# that stop is avoided, trials E2 and E3); in this session trial T9 routed
+# the 5,402 changed nets from 12,663 violations to none.
 
 source flow/common.tcl
 load_stage grt
@@ -6,10 +13,67 @@ set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
 
 route_in_detail route
+rename_instance_nets
+# The routed design before any change, for trials
+write_db $build_dir/route_before_eco.odb
 
-estimate_parasitics -placement
+# Each round saves the database ahead of its extraction, so the last save
+# is the routed design that the last extraction timed
+for {set round 1} {1} {incr round} {
+  save_stage route
+  read_extracted eco_before_$round
+  report_stage_slack "ECO round $round, before the change"
+  report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_setup.txt
+  report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_hold.txt
+  if {[count_misses "before ECO round $round"] == 0} {
+    puts "No miss on the extracted wires: ECO round $round not needed"
+    break
+  }
+  if {$round > $eco_rounds} {
+    puts "Misses remain after $eco_rounds ECO rounds"
+    break
+  }
+  set nets_before [net_signatures $block]
+  set before [placement_signatures]
+  repair_all
+  report_stage_slack "ECO round $round, after repair on extracted wires"
+  legalize_changed $before
+  check_supplies 0
+
+  # Take the wires off the nets that the repair made or changed, and route
+  # only those, globally and in detail
+  set changed 0
+  dict for {name pins} [net_signatures $block] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "ECO round $round: routing $changed changed nets of [dict size $nets_before] again"
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/reports/eco_${round}_congestion.rpt
+  route_in_detail eco_$round
+  check_placement -verbose
+  check_supplies
+  rename_instance_nets
+}
+
+# The last round's extracted wires are those of the routed design, read
+# by the views and the switch simulation as eco_after
+foreach suffix {"" _slow _fast} {
+  file copy -force $build_dir/eco_before_$round$suffix.spef $build_dir/eco_after$suffix.spef
+}
+report_stage_slack "after the change"
+report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_after_setup.txt
+report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_after_hold.txt
 report_design_area
-
-save_stage route

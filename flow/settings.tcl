@@ -85,7 +85,20 @@ set hold_margin 0.05
 # estimate after repair (+0.023 ns) and the extracted slack after detailed
 # routing (-0.666 ns) in run R5
 set grt_setup_margin 0.69
-set eco_hold_margin 0.1
+# Hold margin of the scan_shift repair on placement estimates, ahead of
+# the routes: 0.05 ns left one shift path 3 ps short at the fast corner in
+# run R5
+set scan_hold_margin 0.1
+# Hold margin of the ECO, judged on the extracted wires of the detailed
+# route in its own session, where only the changed nets are routed again.
+# In run R6 a 0.1 ns margin on placement estimates added 1,015 hold
+# buffers to a design whose hold already passed (+0.016 ns at the fast
+# corner), and one of them, 0.67 ns, sat on the worst setup path after the
+# new route.
+set eco_hold_margin 0.02
+# Rounds of the ECO in the detailed route's session, each taken only while
+# a miss remains on the extracted wires
+set eco_rounds 2
 # Rounds of antenna repair after a detailed route, each taken only while a
 # violation remains: in run R5 the ECO route's three rounds went from 16
 # nets to 3, 1 and 1, and left one net to sign-off

@@ -1,4 +1,6 @@
-# Trial: global route of the changed nets only, with the other wires kept
+# Trial: global route of the changed nets only, with the other wires kept.
+# It ran on the chain of runs R3 to R6, whose ECO stages (eco, eco_scan)
+# followed the detailed route; that chain is gone.
 
 source flow/common.tcl
 load_stage eco_scan
@@ -8,8 +10,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
-
-source flow/trials/net_signatures.tcl
 
 # Find the nets that the repairs made or changed, against the routed
 # database that they started from

@@ -1,10 +1,12 @@
-# Engineering change, scan_shift: hold on the paths that run between the
-# three trees when scan_clk drives them all. OpenSTA cannot read this
-# mode's port delays over the functional ones, so it has a session of its
-# own, on wires estimated from placement.
+# Scan shift on the built trees, ahead of the global route: balance the
+# three trees on scan_clk and repair hold on the paths that run between
+# them when scan_clk drives them all. OpenSTA cannot read this mode's port
+# delays over the functional ones, so it has a session of its own, on wires
+# estimated from placement. The global and detailed routes then route the
+# new cells with the rest, so no second route is needed for this mode.
 
 source flow/common.tcl
-load_stage eco
+load_stage cts
 set ::clock_tree_built 1
 read_constraints constraints/mcfi_scan_shift.sdc
 set_propagated_clock [all_clocks]
@@ -70,14 +72,14 @@ foreach tree {proc pix fab} {
   puts [format "Scan clock to the %s tree: %d buffers, mean arrival %.3f ns for %.3f, target %.3f" \
     $tree $buffers $mean [dict get $means $tree] $target]
 }
-report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_scan_before_hold.txt
-# The margin is the ECO's, since these wires are estimated from placement
-# and routed again: with the global-route margin of 0.05 ns one shift path
-# missed hold by 3 ps at the fast corner in run R5
-repair_timing -hold -hold_margin $eco_hold_margin
+report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/scan_hold_before.txt
+# The margin covers the wires that the routes give these estimates: with a
+# margin of 0.05 ns one shift path missed hold by 3 ps at the fast corner
+# in run R5
+repair_timing -hold -hold_margin $scan_hold_margin
 report_stage_slack "scan_shift after repair"
 
 legalize_changed $before
 check_supplies
 report_design_area
-save_stage eco_scan
+save_stage scan_hold
