@@ -11,75 +11,69 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r5_route.png)
+![Routed layout](runs/r6_route.png)
 
-The picture shows the routed layout of run R5 (`runs/r5_closure.rst`):
+The picture shows the routed layout of run R5 (`runs/r6_closure.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r5_placement.png`,
-`runs/r5_clock_trees.png` and `runs/r5_congestion.png` show the
+the middle of the south edge. `runs/r6_placement.png`,
+`runs/r6_clock_trees.png` and `runs/r6_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The design is not signed off.** The last whole sign-off run, R5
-(`make signoff` from a clean checkout of commit a6916fa at eight
-threads), ended with `SIGNOFF FAIL`: setup missed by 0.507 ns in func_120
-at the slow corner, slew and capacitance missed on the strip buffer's
-data broadcast, and hold in scan_shift at the fast corner and one antenna
-net missed. Routing, DRC, LVS, equivalence, IR drop and every other check
-passed. Version 1.0 has not been released.
+**The design is not signed off.** The last whole sign-off run, R6
+(`make signoff` from a clean checkout of commit 28b973e at eight
+threads), ended with `SIGNOFF FAIL`: setup missed by 0.183 ns in func_120
+at the slow corner (12 endpoints), and slew (89 pins) and capacitance
+(107 pins) missed on the strip writer's data broadcast, all three in
+`signoff/pending`; the clocks check failed only on a pending row for
+clock slew that no longer fails (removed since), and the record check on
+figures that moved since R5. Hold in every mode, antennas, routing, DRC,
+LVS, equivalence, IR drop and every other check passed. Of the own
+checks, the proc insertion delay (3.135 ns against 3.0) failed and the
+others passed. Version 1.0 has not been released.
 
-The flow has changed since R5 at the causes read from R5's databases
-(`runs/r6_closure.rst`): the strip data broadcast routes round the east
-macro column (4,914 um of wire for a 1,377 um net), and the global-route
-repair had not repaired the nets of its own buffers; the repair now runs
-on global-route parasitics until no slew or capacitance miss is left,
-before and after the ECO's new global route, with the calibrated setup
-margin of 0.69 ns. Long clock nets take a wide rule, the fab tree's gates
-are balanced, and shift hold and antennas get more margin and rounds. Run
-R6, `make signoff` from a clean checkout of commit 28b973e at eight
-threads, closed setup and hold at the detailed route for the first time:
-+0.250 ns setup and +0.016 ns hold on the extracted wires before the ECO,
-against -0.666 ns in R5. The ECO then repaired hold to its 0.1 ns margin
-on placement estimates and routed every wire again, which left -0.187 ns
-setup (hold +0.083 ns at the fast corner, antennas clean after five
-rounds), on a fetch path that now carries a 0.67 ns hold delay cell.
-R6's sign-off had not finished when this was written; the tables below
-still give R5. Trial T9 ran the ECO inside the detailed route's own
-session: only the 5,402 changed nets were routed again, and the router
-started at 12,663 violations and ended at none, with the other wires in
-place.
+R6 closed setup and hold at the detailed route for the first time
+(+0.250 ns setup and +0.016 ns hold on the extracted wires, against
+-0.666 ns in R5), from the repair on global-route parasitics with its
+calibrated margin (`runs/r6_closure.rst`). Its ECO then repaired hold to
+a 0.1 ns margin on placement estimates and routed every wire again: the
+new wires brought back the setup miss (through a 0.67 ns hold delay cell)
+and the slew and capacitance misses that the repair on the extracted
+wires had removed. The flow now runs the ECO inside the detailed route's
+own session and routes only the changed nets again (commit 60de982, as
+trial T9 did), with scan_shift hold repaired ahead of the routes.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from run R5 (commit a6916fa) unless the table names
-another run. Runs are listed in `runs/runs.rst`.
+setup uncertainty, from the run that the table names: R6 (commit
+28b973e) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R5 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R6 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,767 cells from synthesis with the ABC buffers, 66,149 buffers removed at the floorplan, 61,606 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R5 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R5 |
 | Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 67 s | R5 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
 | Mutants caught | 85% over all modules | 27 of 30 and one proved equivalent, 20 of 20 in control logic; the three others killed or proved by the own proofs and the switch simulation | R5 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R5 |
-| Gate-level bench on the routed netlist | all pass | pass | R5 |
-| Setup, func_120 and func_100, slow | no miss | -0.507 ns on 8 endpoints in func_120 (TNS -2.485 ns), func_100 met | R5 |
-| Hold, every mode | no miss | -0.003 ns on one endpoint in scan_shift at the fast corner, met elsewhere | R5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 153 slew and 133 capacitance misses at the slow corner, fanout met | R5 |
-| Clock slew | 150 ps at the typical corner | 10 pins over, worst 181.6 ps | R5 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.143 / 2.037 / 2.652 ns | R5 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.588 / 0.094 / 0.569 ns | R5 |
-| Port skew, every mode | 0.6 ns | met | R5 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R6 |
+| Gate-level bench on the routed netlist | all pass | pass | R6 |
+| Setup, func_120 and func_100, slow | no miss | -0.183 ns on 12 endpoints in func_120 (TNS -1.279 ns), func_100 +1.434 ns | R6 |
+| Hold, every mode | no miss | met; worst +0.062 ns in scan_shift and +0.084 ns in func_120, fast corner | R6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 89 slew and 107 capacitance misses at the slow corner (2 and 63 at the typical), fanout met | R6 |
+| Clock slew | 150 ps at the typical corner | met, worst 133.4 ps | R6 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.135 / 2.037 / 2.652 ns (own check) | R6 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.580 / 0.094 / 0.385 ns (own check) | R6 |
+| Port skew, every mode | 0.6 ns | met, worst 0.256 ns in scan_shift | R6 |
 | Global route overflow | 0 | 0 | R5 |
-| Antennas | clean | one net at a ratio of 296.6 against 200 | R5 |
-| LVS | clean | clean | R5 |
-| Routing check | clean | clean | R5 |
-| Static IR drop | 3% of 1.2 V | 0.13% | R5 |
-| DRC (kit deck, main rules) | no marker | none | R5 |
-| Crossings, structure | every crossing listed | pass | R5 |
+| Antennas | clean | clean | R6 |
+| LVS | clean | clean | R6 |
+| Routing check | clean | clean | R6 |
+| Static IR drop | 3% of 1.2 V | 0.13% | R6 |
+| DRC (kit deck, main rules) | no marker | none | R6 |
+| Crossings, structure | every crossing listed | pass | R6 |
 | Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.36 cycles; low pulses 29 to 79 ps under the half period | R5 |
 | Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 15.4 ps | R5 |
 
@@ -107,38 +101,32 @@ skew pass, which they did not in R3.
 Open, each in `signoff/pending` with its figure and cause unless it says
 otherwise:
 
-- Setup, -0.507 ns on 8 endpoints in func_120 in R5: the strip
-  arbitration drives the enables of the strip macros' data gates round
-  the east macro column. In R6 the repair on global-route parasitics
-  with its margin gave +0.329 ns at the global route and +0.250 ns on the
-  extracted wires of the detailed route.
-- The ECO routes the whole design again (R6: 29,381 violations in the
-  first pass). Routing only the changed nets from a saved database fails
-  (trials E1 to E3 in `runs/r5_closure.rst`); inside the detailed route's
-  own session it works (trial T9 in `runs/r6_closure.rst`), and the flow
-  does not use it yet, because the scan_shift repair needs a session of
-  its own.
-- Slew and capacitance on the strip writer's data broadcast (R5: 153 and
-  133 pins, worst 942 fF): the cause is the detour round the macro
-  column, repaired in R6's flow on global-route parasitics.
-- Clock slew on 10 register pins (R5: 181.6 ps against 150 ps, typical),
-  from leaf nets up to 1,425 um long; clock nets over 300 um take a rule
-  of twice the width and spacing in R6.
-- proc insertion delay, 3.143 ns against 3.0 in R5 and 3.135 ns in R6.
-  fab skew, 0.569 ns against 0.5 in R5, passes on R6's routed design
-  (0.385 ns slow, 0.294 ns fast, own check) after the gate balance.
+- Setup, -0.183 ns on 12 endpoints in func_120 in R6, on
+  u_fetch.u_fill.free[0] to u_fetch.u_request.masks[10] through a
+  0.67 ns hold delay cell that R6's ECO added before routing every wire
+  again; +0.250 ns on the extracted wires before that ECO.
+- Slew and capacitance on the strip writer's data broadcast (R6: 89 and
+  107 pins at the slow corner, worst 884 fF; R5: 153 and 133), left by
+  R6's whole new route after the repair on the extracted wires; two
+  window cache data pins over the macros' slew limit at the typical and
+  fast corners.
+- The ECO routed the whole design again up to R6 (29,381 violations in
+  the first pass). The flow now routes only the changed nets inside the
+  detailed route's own session (commit 60de982, as in trial T9 in
+  `runs/r6_closure.rst`); no sign-off run has finished on it when this
+  was written.
+- proc insertion delay, 3.143 ns against 3.0 in R5 and 3.135 ns in R6
+  (own check), from the strip macros' pin registers and clock pins at
+  the end of leaves without an H-tree branch near the east channels.
 - The clock switch simulation on R5's routed netlist: every switch keeps
   its order and length, but the mux path shortens the low pulses by 29
   to 79 ps against the half period.
 - The fill budget still fetches 1 to 3 smooth blocks co-located in the
   whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
   (`runs/b10_fill_budget_phase.rst`).
-- Not in pending: in R5, hold in scan_shift at the fast corner missed by
-  3 ps on one synchronizer input,
-  `u_axi.u_ar_fifo.u_rd_gray_sync.stage_1[0]`, and one net into
-  `u_strip.u_bank_0_lo.pin_data[29]` broke the antenna rule (ratio 296.6
-  against 200). R6's flow repairs shift hold with the ECO's 0.1 ns margin
-  and takes up to five antenna rounds.
+- Closed in R6 and out of pending: clock slew (worst 133.4 ps against
+  150 ps, typical), fab skew (0.385 ns, own check), hold in scan_shift
+  (+0.062 ns at the fast corner) and antennas (none).
 - Release 1.0, with the views committed and their `[[rebuilt]]` entries
   switched on, waits for a sign-off run that passes or leaves only
   pending misses.
@@ -171,20 +159,19 @@ failure test. It takes about 20 minutes on 15 cores.
 
 `make signoff` builds the layout from synthesis to GDS (stages floorplan,
 macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
-grt, route, eco, eco_scan, eco_grt, eco_route, final, then the GDS
-merge), and
-runs `signoff run signoff/mcfi.toml` beside the own checks: clock
-insertion and skew, utilization and pin sides, the scan shift simulation,
-and the four-state run and the clock mux switch simulation on the routed
-netlist. Each stage saves `build/mcfi/STAGE.odb` and can be made alone
-(`make cts`, `make route`). The engineering change is part of the chain:
-`eco` repairs the routed design on its extracted wires in func_120,
-`eco_scan` balances the three trees on scan_clk and repairs hold in
-scan_shift, and `eco_grt` and `eco_route` route the whole design again,
-each in a session of its own. `make picture`
-draws the routed layout. `make signoff` took about four and a half hours from a
-clean checkout at eight threads (R5), most of it in the two detailed
-routes and their antenna rounds.
+scan_hold, grt, route, final, then the GDS merge), and runs `signoff run
+signoff/mcfi.toml` beside the own checks: clock insertion and skew,
+utilization and pin sides, the scan shift simulation, and the four-state
+run and the clock mux switch simulation on the routed netlist. Each stage
+saves `build/mcfi/STAGE.odb` and can be made alone (`make cts`, `make
+route`). `scan_hold` balances the three trees on scan_clk and repairs hold
+in scan_shift on the built trees, ahead of the routes. The engineering
+change runs inside the `route` stage's session: after the detailed route
+it repairs on the extracted wires in func_120, takes the wires off only
+the nets that the repair changed and routes those again, in up to two
+rounds while a miss remains (`flow/route.tcl`). `make picture` draws the
+routed layout. `make signoff` took about five hours from a clean checkout
+at eight threads in run R6, whose ECO still routed the whole design again.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
