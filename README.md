@@ -13,7 +13,7 @@ times the whole layout at once.
 
 ![Routed layout](runs/r6_route.png)
 
-The picture shows the routed layout of run R5 (`runs/r6_closure.rst`):
+The picture shows the routed layout of run R6 (`runs/r6_closure.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
 the middle of the south edge. `runs/r6_placement.png`,
