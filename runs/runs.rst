@@ -386,11 +386,16 @@ floorplan removes.
      - ``r6_closure.rst``
    * - R6
      - 28b973e
-     - GDS with the ECO stages; sign-off not finished when recorded
-     - +0.250 after the route, -0.187 after the ECO route
-     - -1.291 after the ECO route
-     - +0.268, +0.083 (fast) after the ECO route
+     - make signoff at 8 threads: SIGNOFF FAIL (setup, slew,
+       capacitance; clocks on a stale pending row; record); own checks
+       pass but proc insertion 3.135 ns
+     - +0.250 after the route, -0.187 after the ECO route, -0.183 at
+       sign-off
+     - -1.291 after the ECO route, -1.279 at sign-off (12 endpoints)
+     - +0.268, +0.083 (fast) after the ECO route; sign-off +0.084
+       (func_120), +0.062 (scan_shift), fast
      - 0
-     - 0 violations after each detailed route
+     - 0 violations after each detailed route; sign-off DRC, routing,
+       LVS and antenna clean; 89 slew and 107 capacitance misses
      -
      - ``r6_closure.rst``
