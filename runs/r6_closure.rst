@@ -200,3 +200,18 @@ The own clock check on R6's routed design (``own_clocks.log`` of the
 run): proc 2.555 to 3.135 ns at the slow corner (skew 0.580 ns, insertion
 over its 3.0 ns limit), pix 1.943 to 2.037 ns, fab 2.268 to 2.652 ns
 (skew 0.385 ns, passing; 0.294 ns at the fast corner).
+
+The sign-off of R6 (its ``make signoff`` was cut off during the own
+checks and run again on the kept build) ended ``SIGNOFF FAIL``, 26 checks
+passing. Setup -0.183 ns in func_120 (12 endpoints, TNS -1.279 ns),
+89 slew and 107 capacitance misses at the slow corner (the strip writer's
+data broadcast, ``place11834/X`` at 884.2 fF), two window cache data pins
+over the macro's slew limit at the typical and fast corners, the clocks
+check on the pending row for clock slew that no longer fails (worst
+133.4 ps), and the record check on figures that moved since R5. Hold
+passes in every mode (+0.062 ns in scan_shift and +0.084 ns in func_120
+at the fast corner), and so do antennas, routing, DRC, LVS and IR drop.
+The own checks pass except proc insertion (3.135 ns). On R6's final
+database, extracted again, the flow's own count finds 91 slew and 107
+capacitance misses, so the repair reads the same limits as sign-off: the
+misses came back with the whole new route.
