@@ -321,19 +321,26 @@ proc repair_timing_on_global_routes {stage} {
 }
 
 # Route in detail with a fixed seed, so that a run repeats at one thread
-# count, then mend antennas left by the detailed routes, a few rounds at
-# most
+# count
 proc route_in_detail {name} {
   global build_dir
   file mkdir $build_dir/reports
   set start [clock seconds]
-  set route_args [list -or_seed 1 -verbose 1 -output_drc $build_dir/reports/${name}_drc.rpt]
-  detailed_route {*}$route_args
+  detailed_route -or_seed 1 -verbose 1 -output_drc $build_dir/reports/${name}_drc.rpt
   puts "Detailed routing took [expr {[clock seconds] - $start}] s"
+  if {![design_is_routed]} {
+    error "design has unrouted nets"
+  }
+}
+
+# Mend the antennas left by the detailed routes, a few rounds at most
+proc repair_routed_antennas {name} {
+  global build_dir
   for {set round 1} {$round <= $::antenna_rounds && [check_antennas]} {incr round} {
+    puts "Antenna round $round after the $name route"
     repair_antennas -ratio_margin 30
     check_supplies 0
-    detailed_route {*}$route_args
+    detailed_route -or_seed 1 -verbose 1 -output_drc $build_dir/reports/${name}_antenna_${round}_drc.rpt
   }
   check_antennas -report_file $build_dir/reports/${name}_antennas.rpt
   if {![design_is_routed]} {

@@ -1,4 +1,5 @@
-# Detailed routing, and the engineering change in the same session.
+# Detailed routing and the engineering change
+#
 # The ECO repairs on the extracted wires of the detailed route, takes the
 # wires off only the nets that the repair changed, and routes those again
 # with the other wires in place. It runs in this session because the
@@ -17,26 +18,32 @@ set_dont_use $dont_use_cells
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
-route_in_detail route
+# Rename before the router reads the design: a net renamed later keeps its
+# old name inside the router, and the ECO route of run R7 stopped on
+# DRT-0206 at the two renamed tree nets that its repair had moved
 rename_instance_nets
+route_in_detail route
 # The routed design before any change, for trials
 write_db $build_dir/route_before_eco.odb
 
 # Each round saves the database ahead of its extraction, so the last save
-# is the routed design that the last extraction timed
+# is the routed design that the last extraction timed. Antennas are
+# repaired after the last detailed route only, because each round of them
+# is a detailed route of its own (four rounds took 52 minutes in R7).
+set antennas_repaired 0
 for {set round 1} {1} {incr round} {
   save_stage route
   read_extracted eco_before_$round
   report_stage_slack "ECO round $round, before the change"
   report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_setup.txt
   report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_hold.txt
-  if {[count_misses "before ECO round $round"] == 0} {
-    puts "No miss on the extracted wires: ECO round $round not needed"
-    break
-  }
-  if {$round > $eco_rounds} {
-    puts "Misses remain after $eco_rounds ECO rounds"
-    break
+  set misses [count_misses "before ECO round $round"]
+  if {$misses == 0 || $round > $eco_rounds} {
+    if {$antennas_repaired} break
+    puts "ECO round $round: antennas only, with $misses misses"
+    repair_routed_antennas eco_$round
+    set antennas_repaired 1
+    continue
   }
   set nets_before [net_signatures $block]
   set before [placement_signatures]
@@ -44,6 +51,7 @@ for {set round 1} {1} {incr round} {
   report_stage_slack "ECO round $round, after repair on extracted wires"
   legalize_changed $before
   check_supplies 0
+  rename_instance_nets
 
   # Take the wires off the nets that the repair made or changed, and route
   # only those, globally and in detail
@@ -63,9 +71,10 @@ for {set round 1} {1} {incr round} {
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/eco_${round}_congestion.rpt
   route_in_detail eco_$round
+  repair_routed_antennas eco_$round
+  set antennas_repaired 1
   check_placement -verbose
   check_supplies
-  rename_instance_nets
 }
 
 # The last round's extracted wires are those of the routed design, read
