@@ -501,38 +501,32 @@ limitations of this version.
 Open items
 ----------
 
-The block is not signed off. Run R5 ended ``SIGNOFF FAIL``. Each miss
-below stands in ``signoff/pending`` under its item name with its figure
-and cause, except the last two, which are not listed there.
+The block is not signed off. Run R6, the last whole sign-off, ended
+``SIGNOFF FAIL``. Each miss below stands in ``signoff/pending`` under its
+item name with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Miss in R5
+     - Miss in R6
      - What it means for the top
    * - ``mcfi:slack:setup/func_*/slow_1p08V_125C``
-     - -0.507 ns on 8 endpoints in func_120 at the slow corner, the
-       enables of the strip macros' data gates
+     - -0.183 ns on 12 endpoints in func_120 at the slow corner, in the
+       fetch's fill and request logic
      - proc_clk_120 at 8.333 ns is not met at the slow corner. func_100
-       passes.
+       passes with +1.434 ns.
    * - ``mcfi:electrical:slew/*``, ``mcfi:electrical:capacitance/*``
-     - 153 slew and 133 capacitance misses at the slow corner on the
-       strip writer's data to the pin registers of the strip macros
+     - 89 slew and 107 capacitance misses at the slow corner on the
+       strip writer's data to the pin registers of the strip macros, and
+       two window cache data pins over the macro's slew limit at the
+       typical and fast corners
      - None at the ports. The slow transitions lie inside the block and
        are part of the setup figures above.
-   * - ``mcfi:clocks:slew/*``
-     - 10 register clock pins at up to 181.6 ps against 150 ps at the
-       typical corner
-     - None at the ports.
    * - ``clock_insertion``
-     - proc tree 3.143 ns against the 3.0 ns budget at the slow corner
+     - proc tree 3.135 ns against the 3.0 ns budget at the slow corner
      - Balance the top's proc sinks against the measured 2.555 to
-       3.143 ns, not the budget.
-   * - ``clock_skew``
-     - fab tree 0.569 ns against 0.5 ns at the slow corner
-     - None at the ports. The fab port registers are timed with the
-       built tree.
+       3.135 ns, not the budget.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
@@ -540,22 +534,17 @@ and cause, except the last two, which are not listed there.
        does not remove it.
    * - ``clock_switch``
      - low pulses 29 to 79 ps under the half period from the mux path's
-       duty-cycle distortion, at both corners and in steady running
+       duty-cycle distortion, at both corners and in steady running (R5's
+       netlist)
      - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
        up to 79 ps shorter than the source's. The top cannot change it.
        Every switch kept its order and length on R5's netlist.
    * - ``eco_route``
-     - the ECO routes the whole design again
+     - up to R6 the ECO routed the whole design again
      - None. It is a flow item.
-   * - hold, scan_shift, fast corner
-     - -0.003 ns on one endpoint, ``u_axi.u_ar_fifo.rd_gray[0]`` into
-       its synchronizer
-     - None in the functional modes. Shift at the fast corner may fail
-       on that bit of the chain.
-   * - antenna
-     - one net, ``net11811`` on Metal3 into
-       ``u_strip.u_bank_0_lo.pin_data[29]``, ratio 296.6 against 200
-     - None at the ports.
+
+Hold in every mode, clock slew, the fab skew and antennas, which missed in
+R5, pass in R6.
 
 Hand-off
 --------
