@@ -399,3 +399,28 @@ floorplan removes.
        LVS and antenna clean; 89 slew and 107 capacitance misses
      -
      - ``r6_closure.rst``
+   * - R7
+     - 60de982
+     - make signoff at 8 threads; stopped in the ECO's detailed route
+       on DRT-0206 at two tree nets renamed after the main route
+     - -0.700 at the global route before repair, +0.259 after,
+       +0.255 extracted after the route
+     - 0
+     - +0.072, +0.027 (fast) extracted after the route
+     - 0
+     - 0 violations after the main route; 307 slew and 202 capacitance
+       misses on its extracted wires
+     -
+     - ``r7_closure.rst``
+   * - T10
+     - R7's ``grt.odb``; route stage of 75de04a with no antenna rounds
+       and one ECO round
+     - trial, detailed route and one ECO round, 8 threads
+     - +0.227 extracted after the route, +0.138 after the ECO route
+     - 0
+     - +0.064, +0.027 (fast) after the ECO route
+     - 0
+     - 0 violations after the ECO route (6,445 in its first pass);
+       63 slew and 118 capacitance misses left
+     -
+     - ``r7_closure.rst``
