@@ -41,8 +41,14 @@ a 0.1 ns margin on placement estimates and routed every wire again: the
 new wires brought back the setup miss (through a 0.67 ns hold delay cell)
 and the slew and capacitance misses that the repair on the extracted
 wires had removed. The flow now runs the ECO inside the detailed route's
-own session and routes only the changed nets again (commit 60de982, as
-trial T9 did), with scan_shift hold repaired ahead of the routes.
+own session and routes only the changed nets again, with scan_shift hold
+repaired ahead of the routes. Run R7 (commit 60de982) stopped in that ECO
+route on two tree nets renamed after the main route; with the renaming
+fixed (commit 75de04a), trial T10 on R7's global route kept setup and
+hold met through the ECO (+0.138 ns setup, +0.027 ns hold at the fast
+corner) and routed its 613 changed nets from 6,445 violations to none,
+but 63 slew and 118 capacitance misses on the strip data broadcast were
+left (`runs/r7_closure.rst`). No sign-off run has finished on this flow.
 
 ## Targets and results
 
@@ -112,9 +118,13 @@ otherwise:
   fast corners.
 - The ECO routed the whole design again up to R6 (29,381 violations in
   the first pass). The flow now routes only the changed nets inside the
-  detailed route's own session (commit 60de982, as in trial T9 in
-  `runs/r6_closure.rst`); no sign-off run has finished on it when this
-  was written.
+  detailed route's own session; trial T10 ran it through one ECO round
+  (`runs/r7_closure.rst`), and no sign-off run has finished on it.
+- In T10 the ECO's repair on the extracted wires left 63 slew and 118
+  capacitance misses, most of them on the strip data broadcast, whose
+  extracted wires detour round the macro column. The repair does not
+  see the detour when it plans buffers, so a further round of the same
+  repair is not expected to remove them.
 - proc insertion delay, 3.143 ns against 3.0 in R5 and 3.135 ns in R6
   (own check), from the strip macros' pin registers and clock pins at
   the end of leaves without an H-tree branch near the east channels.
