@@ -155,3 +155,16 @@ the detour round the macro column that the extracted wire takes; the
 global route had shown no miss after its repair. The T10
 databases were not signed off. The antenna rounds and a second ECO round
 were not run.
+
+Two short sessions on T10's routed database, with its extracted wires
+read, looked at why the repair left these nets. ``repair_design`` warns
+``EST-0027 no estimated parasitics. Using wire load models`` and resizes
+9 cells, with 109 capacitance misses left. ``net11795``, driven by
+``place11795`` (``sg13g2_buf_2``, 819 fF of wire), goes from (2654, 776)
+um to one ``pin_data[43]`` register in each of three strip banks at
+y = 229, 1087 and 1590 um. With ``repair_design -max_wire_length 600``,
+the same repair finds 701 long wires and inserts 939 buffers in 746 nets,
+and ``net11795`` then drives two buffers beside its driver. Neither
+session was routed or timed after its repair, so buffering by wire
+length in the ECO and at the global route is the next change to try,
+not a result.
