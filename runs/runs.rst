@@ -424,3 +424,15 @@ floorplan removes.
        63 slew and 118 capacitance misses left
      -
      - ``r7_closure.rst``
+   * - T11
+     - R7's ``scan_hold.odb``; global-route stage with
+       ``repair_design -max_wire_length 600``
+     - trial, stopped in the global-route repair after 20 minutes
+       (RSZ-0065, critical wire length 1,435 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r7_closure.rst``
