@@ -173,8 +173,8 @@ Trial T11 put ``-max_wire_length 600`` into every ``repair_design`` of
 the flow and ran the global-route stage on R7's ``scan_hold.odb`` at
 eight threads. The repair warned ``RSZ-0065 max wire length less than
 1435u increases wire delays`` and had not finished its first round on
-global-route parasitics after 20 minutes, so the trial was stopped. The
-kit's buffers have a critical wire length of 1,435 um, longer than the
-1,361 um span of ``net11795``, so a length limit that the repair accepts
-would not split that net. Splitting each broadcast net at its strip banks
+global-route parasitics after 20 minutes, so the trial was stopped. By the
+resizer's own figure, buffering a wire shorter than 1,435 um adds delay,
+and ``net11795`` spans 1,361 um, so a length limit that the repair
+accepts would not split that net. Splitting each broadcast net at its strip banks
 by script is the change that remains.
