@@ -269,22 +269,30 @@ proc route_changed_nets {report} {
 # nets that the repair made, and repeat while misses remain: the placement
 # estimate of a new buffer's net ignores the detour round the strip macro
 # column, which made 4,914 um of wire out of a 1,377 um net in run R5.
+# The margins cover the gap between the global-route estimate and the
+# extracted wires of the detailed route.
 proc repair_design_on_global_routes {stage {rounds 4}} {
-  global build_dir
+  global build_dir grt_slew_margin grt_cap_margin
   for {set round 1} {1} {incr round} {
     estimate_parasitics -global_routing
     # The fanout count crashes OpenSTA (CheckFanouts::check) in this flow
     set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     puts [format "Design repair at %s, round %d: %d slew and %d capacitance misses" \
       $stage $round {*}$misses]
-    if {[tcl::mathop::+ {*}$misses] == 0} return
+    # The first round repairs to the margins even where no limit is missed
+    if {$round > 1 && [tcl::mathop::+ {*}$misses] == 0} return
     if {$round > $rounds} {
       puts "Design repair at $stage leaves [tcl::mathop::+ {*}$misses] misses after $rounds rounds"
       return
     }
+    set before [placement_signatures]
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    if {$before eq [placement_signatures]} {
+      puts "Design repair at $stage, round $round changed no cell"
+      return
+    }
     route_changed_nets ${stage}_congestion_repair_$round
   }
 }

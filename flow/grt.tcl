@@ -25,8 +25,28 @@ repair_design_on_global_routes grt
 repair_timing_on_global_routes grt
 repair_design_on_global_routes grt_after_timing
 
-# Repair antennas on the global routes
-repair_antennas -iterations 5 -ratio_margin 30
+# Repair antennas on the global routes. In trial T12 the reroute of a
+# clock net on the wide routing rule stopped with GRT-0183 (heap underflow
+# in the maze route) after the diodes were placed. Such a net loses its
+# rule, the design is routed globally again, and the repair is repeated.
+proc repair_antennas_on_global_routes {{attempts 3}} {
+  global build_dir
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable text [list repair_antennas -iterations 5 -ratio_margin 30]} message]} return
+    if {$attempt >= $attempts || ![regexp {GRT-0183\] Net (\S+):} $text -> name]} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "GRT-0183 names net $name, which is not in the design" }
+    puts "GRT-0183 on [$net getName]: routing rule taken off, design routed globally again"
+    $net setNonDefaultRule NULL
+    global_route -congestion_iterations 100 -verbose \
+      -congestion_report_file $build_dir/reports/grt_congestion_antennas_$attempt.rpt
+  }
+}
+repair_antennas_on_global_routes
 check_placement -verbose
 check_supplies
 check_antennas -report_file $build_dir/reports/grt_antennas.rpt

@@ -89,6 +89,14 @@ set grt_setup_margin 0.69
 # the routes: 0.05 ns left one shift path 3 ps short at the fast corner in
 # run R5
 set scan_hold_margin 0.1
+# Slew and capacitance margins, in percent, of the design repair on
+# global-route parasitics. On the nets of trial T10 (R7's global route),
+# the extracted wire capacitance of the detailed route was 1.12 times the
+# global-route estimate on nets of 100 to 200 fF and 1.15 to 1.82 times
+# (median 1.54) on the 74 nets over 600 fF, the strip data broadcast
+# among them. A 45% margin keeps a net at 1.82 times within its limit.
+set grt_slew_margin 45
+set grt_cap_margin 45
 # Hold margin of the ECO, judged on the extracted wires of the detailed
 # route in its own session, where only the changed nets are routed again.
 # In run R6 a 0.1 ns margin on placement estimates added 1,015 hold
