@@ -25,25 +25,26 @@ repair_design_on_global_routes grt
 repair_timing_on_global_routes grt
 repair_design_on_global_routes grt_after_timing
 
-# Repair antennas on the global routes. In trial T12 the reroute of a
-# clock net on the wide routing rule stopped with GRT-0183 (heap underflow
-# in the maze route) after the diodes were placed. Such a net loses its
-# rule, the design is routed globally again, and the repair is repeated.
-proc repair_antennas_on_global_routes {{attempts 3}} {
-  global build_dir
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable text [list repair_antennas -iterations 5 -ratio_margin 30]} message]} return
-    if {$attempt >= $attempts || ![regexp {GRT-0183\] Net (\S+):} $text -> name]} {
-      error $message
+# Repair antennas on the global routes. In trial T12 the reroute of the
+# clock net clknet_0_u_strip.g_capture[5].capture_clk on the wide routing
+# rule stopped with GRT-0183 (heap underflow in its maze route) after the
+# diodes were placed, and a new global route in that session then stopped
+# on GRT-0172. The rule is therefore taken off every net while the antenna
+# repair reroutes, and put back for the detailed route, which routes the
+# clock nets at the rule's width along their guides.
+proc repair_antennas_on_global_routes {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
     }
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} { error "GRT-0183 names net $name, which is not in the design" }
-    puts "GRT-0183 on [$net getName]: routing rule taken off, design routed globally again"
-    $net setNonDefaultRule NULL
-    global_route -congestion_iterations 100 -verbose \
-      -congestion_report_file $build_dir/reports/grt_congestion_antennas_$attempt.rpt
+  }
+  puts "Antenna repair with the routing rule of [expr {[llength $rules] / 2}] nets taken off"
+  repair_antennas -iterations 5 -ratio_margin 30
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
   }
 }
 repair_antennas_on_global_routes
