@@ -436,3 +436,17 @@ floorplan removes.
      -
      -
      - ``r7_closure.rst``
+   * - T12
+     - R7's ``scan_hold.odb``; global-route stage of 552e180 (repair to
+       45% slew and capacitance margins)
+     - trial, 8 and 6 threads; the repair inserted 275 buffers in 260
+       nets and resized 241 cells, then the antenna repair stopped on
+       GRT-0183 at a wide-rule clock net, and a new global route in that
+       session on GRT-0172
+     - -0.700 at the global route before repair
+     -
+     - -0.061, -0.097 (fast) before repair
+     - 0
+     -
+     -
+     - ``r8_closure.rst``
