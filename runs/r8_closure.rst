@@ -71,3 +71,90 @@ the failing net and routed again, at six.
   index), so the router's state after the error cannot be used.
 * Commit 13cf46f therefore takes the rule off every net while the antenna
   repair reroutes, and puts it back before the stage is saved.
+
+Run R8
+------
+
+``make signoff`` at eight threads from a clean clone of commit 552e180,
+started with build/ empty. Its global-route stage would have stopped as
+T12 did, so it was stopped there, the clone was brought to commit
+13cf46f, which changes only ``flow/grt.tcl``, and ``make signoff`` went
+on from the global-route stage with the earlier stages' databases, whose
+inputs are the same in both commits. Stage figures at the slow corner in
+func_120 (hold also at the fast corner), from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS (ns)
+     - Hold WNS, slow and fast (ns)
+     - Notes
+   * - tree
+     - placement
+     - +0.126
+     - +0.061, +0.044
+     - as R7
+   * - scan_hold
+     - placement
+     - +3.339 (scan_shift)
+     - +0.111 (scan_shift)
+     - 967 hold buffers, as R7
+   * - global route, before repair
+     - global route
+     - -0.700
+     - -0.061, -0.097
+     - as R7
+   * - global route, after repair
+     - global route
+     - +0.259
+     - +0.162, +0.039
+     - 275 buffers and 241 cells resized by the repair to the margins;
+       antennas: 119 jumpers and 175 diodes with the wide rule of 3,940
+       nets taken off; design area 3,537,549 um2, 69% utilization
+   * - detailed route
+     - extracted
+     - +0.174
+     - +0.107, +0.014
+     - 29,899 violations in the first pass, 0 after 2,322 s;
+       0 slew and 3 capacitance misses (R7: 307 and 202)
+   * - ECO round 1, after repair
+     - extracted
+     - +0.133
+     - +0.107, +0.022
+     - 17 buffers in 16 nets (13 of them fanout misses), 2 hold
+       buffers; 126 changed nets routed again in 955 s, then four
+       antenna rounds (29, 8, 6 and 4 nets)
+   * - ECO round 2, before repair
+     - extracted
+     - -0.338 (TNS -1.748, 8 endpoints)
+     - +0.098, +0.021
+     - 0 slew and 2 capacitance misses
+   * - ECO round 2, after repair
+     - extracted
+     - +0.067
+     - +0.098, +0.021
+     - 13 buffers in 11 nets (9 fanout misses), 2 cells resized; 95
+       changed nets routed again in 1,117 s, then antenna rounds
+
+The repair to the margins removed the class that R7 and T10 left: the
+detailed route's extracted wires had 0 slew and 3 capacitance misses,
+where R7's had 307 and 202.
+
+The setup miss at the start of ECO round 2 was read with
+``report_checks`` on the round's saved ``route.odb`` and its slow SPEF.
+Its worst path runs from ``u_strip.u_writer.write_index[1]`` through the
+strip arbitration to the enables of bank 1's data clock gates
+(``u_strip.u_bank_1_hi.u_data_gate.u_cell_clone1/GATE``, -0.338 ns), and
+its last stage is ``fanout37279`` (``sg13g2_buf_2``), a buffer that
+ECO round 1 inserted for a fanout miss. Its net was timed with no wire
+when it was inserted (the repair on extracted wires warns ``EST-0027``
+and uses wire load models for new nets), and routed it carries 211 fF
+at 0.673 ns of slew. The fanout misses themselves are antenna diodes:
+``flow/trials/fanout_diodes.tcl`` finds 13 nets over eight loads on the
+detailed route's database, and each of them has 1 to 6 diodes among its
+loads; on round 2's database the 9 such nets all have diodes too. So the
+antenna repair of the global route and of each ECO route makes fanout
+misses, the next ECO buffers them blind, and the antenna rounds after
+that ECO route add diodes again.
