@@ -297,18 +297,59 @@ proc repair_design_on_global_routes {stage {rounds 4}} {
   }
 }
 
-# Engineering change on extracted or estimated wires. Repair slew,
-# capacitance and fanout with the scan controls free, so that the test
-# enables of the clock gates are buffered too. Then repair setup, and hold
-# with a margin for the wires that the reroute changes.
-# The scan flops' hold arcs depend on the scan enable, so hold is
-# repaired with it free and then held.
-proc repair_all {} {
+# Nets over the fanout limit only because antenna diodes are among their
+# loads. In run R8 every net over eight loads after a detailed route had
+# diodes among its loads (13 nets after the main route, 9 after ECO round
+# 1). The ECO buffered them, and a buffer that it timed without wires
+# carried the worst setup path after the next route (-0.338 ns).
+proc diode_fanout_nets {} {
+  global fanout_limit
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr diodes
+      }
+    }
+    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+      lappend names [$net getName]
+    }
+  }
+  set nets [get_nets -quiet $names]
+  if {[llength $nets] != [llength $names]} {
+    error "diode fanout nets: [llength $names] found in the database, [llength $nets] in the timing graph"
+  }
+  return $nets
+}
+
+# Engineering change on extracted wires. Repair slew, capacitance and
+# fanout with the scan controls free, so that the test enables of the
+# clock gates are buffered too, leaving the nets that only their diodes
+# take over the fanout limit. Then repair setup, and hold with a margin
+# for the wires that the reroute changes. The scan flops' hold arcs depend
+# on the scan enable, so hold is repaired with it free and then held.
+# The last round sizes cells only for setup and inserts no buffer for it,
+# because the repair times a new net with no wire (EST-0027) and the next
+# extraction is sign-off's.
+proc repair_all {{last 0}} {
   global eco_hold_margin
+  set diode_nets [diode_fanout_nets]
+  puts "ECO repair: [llength $diode_nets] nets over the fanout limit only by their diodes left untouched"
+  if {[llength $diode_nets]} { set_dont_touch $diode_nets }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -repair_tns 100
+  if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
+  if {$last} {
+    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  } else {
+    repair_timing -setup -repair_tns 100
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
