@@ -10,8 +10,8 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
-from the routed database of run R5 (``runs/r5_closure.rst``), the
-sign-off run of commit a6916fa.
+from the routed database of run R8 (``runs/r8_closure.rst``), the
+sign-off run of commits 552e180 and 13cf46f.
 
 Outline and pins
 ----------------
@@ -170,13 +170,12 @@ trees carry ``scan_clk``.
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R5``. In R5 the fab sinks spread over 0.568 ns at the slow
-corner, against a skew limit of 0.5 ns, and the proc tree reaches
-3.143 ns against its budget of 3.0 ns.
+TABLE_RUN=R8``. In R8 the proc tree reaches 3.135 ns against its budget
+of 3.0 ns at the slow corner, and every tree's skew is within its limit.
 
-The mux itself is part of these figures. On R5's routed netlist with
-extracted wires, a source clock reaches its mux output at most 1.21 ns
-later at the slow corner and 0.51 ns at the fast corner
+The mux itself is part of these figures. On R8's routed netlist with
+extracted wires, a source clock reaches its mux output at most 1.25 ns
+later at the slow corner and 0.52 ns at the fast corner
 (:doc:`clock_switch`).
 
 Port timing
@@ -332,10 +331,10 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R5's routed netlist
+fab_clk, and the muxes then follow ``region_sel``. On R8's routed netlist
 with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
-reaches the mux outputs up to 4.20 ns later at the slow corner and
-1.50 ns at the fast corner.
+reaches the mux outputs up to 3.61 ns later at the slow corner and
+1.32 ns at the fast corner (R5: 4.20 and 1.50 ns).
 :doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
@@ -457,8 +456,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 4.20 ns later at the slow corner of
-R5, about half a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 3.61 ns later at the slow corner of
+R8 (4.20 ns in R5), about half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -501,7 +500,7 @@ limitations of this version.
 Open items
 ----------
 
-The block is not signed off. Run R6, the last whole sign-off, ended
+The block is not signed off. Run R8, the last whole sign-off, ended
 ``SIGNOFF FAIL``. Each miss below stands in ``signoff/pending`` under its
 item name with its figure and cause.
 
@@ -509,20 +508,22 @@ item name with its figure and cause.
    :header-rows: 1
 
    * - Item
-     - Miss in R6
+     - Miss in R8
      - What it means for the top
    * - ``mcfi:slack:setup/func_*/slow_1p08V_125C``
-     - -0.183 ns on 12 endpoints in func_120 at the slow corner, in the
-       fetch's fill and request logic
+     - -0.310 ns on 8 endpoints in func_120 at the slow corner, into the
+       enables of clock gates in the aligner and the strip banks
      - proc_clk_120 at 8.333 ns is not met at the slow corner. func_100
-       passes with +1.434 ns.
-   * - ``mcfi:electrical:slew/*``, ``mcfi:electrical:capacitance/*``
-     - 89 slew and 107 capacitance misses at the slow corner on the
-       strip writer's data to the pin registers of the strip macros, and
-       two window cache data pins over the macro's slew limit at the
-       typical and fast corners
-     - None at the ports. The slow transitions lie inside the block and
-       are part of the setup figures above.
+       passes with +1.307 ns.
+   * - ``mcfi:electrical:capacitance/*``
+     - 2 pins over their cells' 300 fF at the slow corner (326.8 and
+       317.9 fF)
+     - None at the ports. The loads lie inside the block and are part of
+       the setup figures above.
+   * - ``mcfi:clocks:slew/*``
+     - 2 register clock pins at 169.95 ps against 150 ps at the typical
+       corner, in the fetch's issue stage
+     - None at the ports; the timing figures include these slews.
    * - ``clock_insertion``
      - proc tree 3.135 ns against the 3.0 ns budget at the slow corner
      - Balance the top's proc sinks against the measured 2.555 to
@@ -533,18 +534,15 @@ item name with its figure and cause.
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - low pulses 29 to 79 ps under the half period from the mux path's
-       duty-cycle distortion, at both corners and in steady running (R5's
+     - low pulses 29 to 80 ps under the half period from the mux path's
+       duty-cycle distortion, at both corners and in steady running (R8's
        netlist)
      - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
-       up to 79 ps shorter than the source's. The top cannot change it.
-       Every switch kept its order and length on R5's netlist.
-   * - ``eco_route``
-     - up to R6 the ECO routed the whole design again
-     - None. It is a flow item.
+       up to 80 ps shorter than the source's. The top cannot change it.
+       Every switch kept its order and length on R8's netlist.
 
-Hold in every mode, clock slew, the fab skew and antennas, which missed in
-R5, pass in R6.
+Slew and the strip data broadcast's capacitance, which missed in R6,
+pass in R8, and the ECO no longer routes the whole design again.
 
 Hand-off
 --------
@@ -679,14 +677,14 @@ while for outputs it covers the model's own arcs.
 ``pix_de`` in the func_120 slow model by 1.2, and passes only if the
 check then fails on ``pix_de``.
 
-On the routed database of run R5, ``make -k -j3 views check-views`` with
+On the routed database of run R8, ``make -k -j3 views check-views`` with
 the ``VIEWS_*`` variables pointing at that run gave the results below.
 Every figure is the views' value less the flat design's, and every one
 passes. On trial run R4 the earliest clock-to-output of ``scan_out[7]``
 missed by 0.3 ps over its allowance (4.078 ns from the views, 4.057 ns
 flat), because the last flip-flop of that chain drove the output gate
-with a slew of 1.62 ns. On R5 the largest difference in scan_shift at
-the slow corner is 15.4 ps.
+with a slew of 1.62 ns. On R8 the largest difference in scan_shift at
+the slow corner is 10.3 ps (15.4 ps on R5).
 
 .. list-table::
    :header-rows: 1
@@ -699,23 +697,23 @@ the slow corner is 15.4 ps.
    * - func_120
      - slow, typical, fast
      - 556 each
-     - +0.0047, +0.0024, +0.0011
+     - +0.0037, +0.0019, -0.0010
      - pass
    * - func_100
      - slow, typical, fast
      - 556 each
-     - +0.0049, +0.0025, +0.0011
+     - +0.0040, +0.0022, +0.0010
      - pass
    * - scan_shift
      - slow, typical, fast
      - 586 each
-     - +0.0154, +0.0072, +0.0030
+     - +0.0103, +0.0050, +0.0020
      - pass
 
 ``make check-views-selftest`` failed the scaled model on ``pix_de`` by
 0.490 ns, as it must. The abstract check in ``flow/views_physical.tcl``
 failed on a copy of the same database with ``s_valid`` moved inside the
 die and a ``VDD`` shape added on TopMetal1. Both were run on R4's
-database. R5 is not signed off, so its views are built but not
+database. R8 is not signed off, so its views are built but not
 committed; they are committed with the release, and the ``[[rebuilt]]``
 entries of ``signoff/mcfi.toml`` are switched on then.

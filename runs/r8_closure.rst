@@ -137,6 +137,13 @@ func_120 (hold also at the fast corner), from the stage logs:
      - +0.098, +0.021
      - 13 buffers in 11 nets (9 fanout misses), 2 cells resized; 95
        changed nets routed again in 1,117 s, then antenna rounds
+   * - after the ECO
+     - extracted
+     - -0.296 (TNS -2.166)
+     - +0.098, +0.021
+     - 0 slew and 2 capacitance misses (``_145305_/Y`` 0.33 pF and
+       ``u_strip.g_capture[5].captured[14]/Q`` 0.32 pF against the
+       cells' 0.30 pF)
 
 The repair to the margins removed the class that R7 and T10 left: the
 detailed route's extracted wires had 0 slew and 3 capacitance misses,
@@ -158,3 +165,84 @@ loads; on round 2's database the 9 such nets all have diodes too. So the
 antenna repair of the global route and of each ECO route makes fanout
 misses, the next ECO buffers them blind, and the antenna rounds after
 that ECO route add diodes again.
+
+After the ECO, the worst path (read in the same way on the last saved
+``route.odb`` and ``eco_after_slow.spef``) runs from
+``u_datapath.u_blend.hold`` to the enables of the aligner's clock gates
+``u_datapath.u_align.g_slot[4].g_span[0].u_next_gate`` (-0.296 ns). Its
+last three stages are fanout buffers: ``fanout33347`` from the global
+route, ``fanout37281`` from ECO round 1 and ``fanout37298``
+(``sg13g2_buf_2``) from ECO round 2, which drives 263 fF at 0.835 ns of
+slew into eight clock gates and four diodes. The second round repeated
+the first round's fault on a net that the first round's antenna repair
+had taken over eight loads.
+
+Changes after R8
+----------------
+
+Commit 89a5bd9, not yet run in a whole sign-off:
+
+* The ECO's design repair leaves nets that only their antenna diodes
+  take over eight loads (``set_dont_touch`` while it runs).
+* The ECO may take three rounds, and the last one sizes cells only for
+  setup (``repair_timing -skip_buffering -skip_gate_cloning
+  -skip_buffer_removal``), so that no buffer timed without wires reaches
+  the last extraction.
+
+Sign-off of R8
+--------------
+
+``make signoff`` ended with the verdict below (from
+``build/signoff/mcfi.log``; notes left out):
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 29 items passed
+         fail pending/slew/*: nothing fails under the pending row
+              mcfi:electrical:slew/*: remove the row
+         fail capacitance/{func_120,func_100,scan_shift}/slow_1p08V_125C:
+              2 pins over; worst _145305_/Y 326.8 fF (at most 300),
+              u_strip.g_capture[5].captured[14]$_DFF_P_/Q 317.9 fF (at most 300)
+   OPEN  slack        62 of 63 items passed
+         fail setup/func_120/slow_1p08V_125C: -0.30963 ns (at least 0),
+              u_datapath.u_blend.hold$_DFF_PN0_/Q to
+              u_datapath.u_align.g_slot[4].g_span[0].u_next_gate.u_cell/GATE;
+              8 of 33281 endpoints miss, by 2.248 ns in all
+   FAIL  clocks       24 of 27 items passed
+         fail slew/{func_120,func_100,scan_shift}/typ_1p20V_25C: 169.95 ps
+              (at most 150), u_fetch.u_issue.read_addr[21]$_DFF_P_/CLK;
+              2 of 15358 pins over
+   SIGNOFF FAIL mcfi (not signed off): 27 passed; failed: clocks,
+   electrical; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed: lock, design, size, structure, bench
+(155.6 Mpixel/s, 73 s), placement, equiv, crossings, coverage, grid,
+antenna, mutants, power (75.9 mW), macros, parasitics, corners, rtl,
+gatesim, IR (0.13%), DRC, LVS, constrained, exceptions, sdc, routing,
+goals and record. Hold passes in every mode, worst +0.022 ns at the fast
+corner; func_100 has +1.307 ns of setup and scan_shift +3.356 ns. The
+fanout check passed with ``net37298`` at 12 loads, 4 of them diodes, so
+sign-off does not count the diodes that made the ECO's fanout misses.
+
+The project's own checks on R8's routed design: floorplan, scan shift on
+all eight chains, the four-state run and the clock mux run pass; the
+clock tree check fails on proc insertion only (3.135 ns against 3.0 ns,
+skew 0.581 ns; pix 2.037 ns and 0.094 ns, fab 2.652 ns and 0.385 ns).
+
+The slew row of ``signoff/pending`` is removed, since no slew miss is
+left, and so is the ``eco_route`` row: R8 ran the ECO that routes only
+the changed nets to the end, and its routing, DRC, LVS and antenna checks
+pass. The clock slew miss is new in R8 and was not worked on; its leaf
+net (``clknet_1_0__leaf_u_fetch.u_issue.address_clk_clone1``) joins four
+registers in two pairs about 440 um apart, and carries 12 antenna diodes.
+
+After R8, the switch simulation (``make clock-switch``), the views and
+their readback check (``make views check-views``, all three modes at
+three corners, largest difference 10.3 ps), the integration tables and
+the pictures (``runs/r8_*.png``) were made from its databases.
+
+Trial T13
+---------
+
+T13 runs the route stage of commit 89a5bd9 on R8's ``grt.odb`` at six
+threads. It had not finished when this record was written.

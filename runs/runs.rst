@@ -450,3 +450,19 @@ floorplan removes.
      -
      -
      - ``r8_closure.rst``
+   * - R8
+     - 552e180, then 13cf46f from the global route
+     - make signoff at 8 threads: SIGNOFF FAIL (clocks: slew;
+       electrical: capacitance and a stale pending row; slack open on
+       pending); 27 checks pass; own checks pass but proc insertion
+       3.135 ns
+     - -0.700 at the global route before repair, +0.259 after,
+       +0.174 extracted after the route, -0.296 after the ECO,
+       -0.310 at sign-off
+     - -2.166 after the ECO, -2.248 at sign-off (8 endpoints)
+     - sign-off +0.095 slow, +0.022 fast (func_120 and scan_shift)
+     - 0
+     - sign-off DRC, routing, LVS and antenna clean; 2 capacitance
+       misses, 0 slew; 2 clock pins at 169.95 ps (typical)
+     - 2,035,263 (placed cells, sign-off)
+     - ``r8_closure.rst``

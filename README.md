@@ -11,77 +11,79 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r6_route.png)
+![Routed layout](runs/r8_route.png)
 
-The picture shows the routed layout of run R6 (`runs/r6_closure.rst`):
+The picture shows the routed layout of run R8 (`runs/r8_closure.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r6_placement.png`,
-`runs/r6_clock_trees.png` and `runs/r6_congestion.png` show the
+the middle of the south edge. `runs/r8_placement.png`,
+`runs/r8_clock_trees.png` and `runs/r8_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The design is not signed off.** The last whole sign-off run, R6
-(`make signoff` from a clean checkout of commit 28b973e at eight
-threads), ended with `SIGNOFF FAIL`: setup missed by 0.183 ns in func_120
-at the slow corner (12 endpoints), and slew (89 pins) and capacitance
-(107 pins) missed on the strip writer's data broadcast, all three in
-`signoff/pending`; the clocks check failed only on a pending row for
-clock slew that no longer fails (removed since), and the record check on
-figures that moved since R5. Hold in every mode, antennas, routing, DRC,
-LVS, equivalence, IR drop and every other check passed. Of the own
-checks, the proc insertion delay (3.135 ns against 3.0) failed and the
-others passed. Version 1.0 has not been released.
+**The design is not signed off.** The last whole sign-off run, R8
+(`make signoff` at eight threads from a clean checkout of commit
+552e180, brought to commit 13cf46f at its global-route stage, which that
+commit alone changes), ended with `SIGNOFF FAIL` and 27 checks passing.
+Three misses remain, each in `signoff/pending`: setup by 0.310 ns in
+func_120 at the slow corner (8 endpoints), two pins over their cells'
+300 fF capacitance limit, and two register clock pins at 169.95 ps
+against the 150 ps clock slew limit at the typical corner. The
+electrical check also failed on the slew row of `signoff/pending`, since
+no slew miss is left (the row is removed since). Hold in every mode,
+slew, fanout, antennas, routing, DRC, LVS, equivalence, IR drop, the
+record and every other check passed. Of the own checks, the proc
+insertion delay (3.135 ns against 3.0) failed and the others passed.
+Version 1.0 has not been released.
 
-R6 closed setup and hold at the detailed route for the first time
-(+0.250 ns setup and +0.016 ns hold on the extracted wires, against
--0.666 ns in R5), from the repair on global-route parasitics with its
-calibrated margin (`runs/r6_closure.rst`). Its ECO then repaired hold to
-a 0.1 ns margin on placement estimates and routed every wire again: the
-new wires brought back the setup miss (through a 0.67 ns hold delay cell)
-and the slew and capacitance misses that the repair on the extracted
-wires had removed. The flow now runs the ECO inside the detailed route's
-own session and routes only the changed nets again, with scan_shift hold
-repaired ahead of the routes. Run R7 (commit 60de982) stopped in that ECO
-route on two tree nets renamed after the main route; with the renaming
-fixed (commit 75de04a), trial T10 on R7's global route kept setup and
-hold met through the ECO (+0.138 ns setup, +0.027 ns hold at the fast
-corner) and routed its 613 changed nets from 6,445 violations to none,
-but 63 slew and 118 capacitance misses on the strip data broadcast were
-left (`runs/r7_closure.rst`). No sign-off run has finished on this flow.
+R8 removed the slew and capacitance misses of the strip data broadcast
+(R6: 89 and 107 pins). The global-route repair now works to 45% slew
+and capacitance margins, measured from the gap between the global-route
+estimate and the extracted wires (up to 1.82 times on long nets), and the
+detailed route's extracted wires had 0 slew and 3 capacitance misses
+(R7: 307 and 202). Its ECO ran inside the detailed route's session and
+routed only the changed nets (126 and 95 in two rounds), which R3 to R6
+could not. Setup was +0.174 ns on the extracted wires before the ECO;
+the ECO's buffers then made the miss. It buffered nets that only their
+antenna diodes took over eight loads (sign-off does not count the
+diodes), and timed each new buffer without wires, so the last one,
+`fanout37298` (`sg13g2_buf_2`), drives 263 fF on the worst path. The
+flow now leaves those nets alone and sizes cells only in the ECO's last
+round (commit 89a5bd9); no sign-off run has finished on it (trial T13
+was running when this was written).
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run that the table names: R6 (commit
-28b973e) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
+setup uncertainty, from the run that the table names: R8 (commit
+13cf46f from the global route) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R6 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R8 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,767 cells from synthesis with the ABC buffers, 66,149 buffers removed at the floorplan, 61,606 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R5 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R5 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 67 s | R5 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 73 s | R8 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
 | Mutants caught | 85% over all modules | 27 of 30 and one proved equivalent, 20 of 20 in control logic; the three others killed or proved by the own proofs and the switch simulation | R5 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R6 |
-| Gate-level bench on the routed netlist | all pass | pass | R6 |
-| Setup, func_120 and func_100, slow | no miss | -0.183 ns on 12 endpoints in func_120 (TNS -1.279 ns), func_100 +1.434 ns | R6 |
-| Hold, every mode | no miss | met; worst +0.062 ns in scan_shift and +0.084 ns in func_120, fast corner | R6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 89 slew and 107 capacitance misses at the slow corner (2 and 63 at the typical), fanout met | R6 |
-| Clock slew | 150 ps at the typical corner | met, worst 133.4 ps | R6 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.135 / 2.037 / 2.652 ns (own check) | R6 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.580 / 0.094 / 0.385 ns (own check) | R6 |
-| Port skew, every mode | 0.6 ns | met, worst 0.256 ns in scan_shift | R6 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R8 |
+| Gate-level bench on the routed netlist | all pass | pass | R8 |
+| Setup, func_120 and func_100, slow | no miss | -0.310 ns on 8 endpoints in func_120 (TNS -2.248 ns), func_100 +1.307 ns | R8 |
+| Hold, every mode | no miss | met; worst +0.022 ns in func_120 and scan_shift at the fast corner, +0.095 ns at the slow corner | R8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 2 capacitance misses at the slow corner, 326.8 and 317.9 fF against the cells' 300 fF | R8 |
+| Clock slew | 150 ps at the typical corner | 2 pins over, worst 169.95 ps | R8 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.135 / 2.037 / 2.652 ns (own check) | R8 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.581 / 0.094 / 0.385 ns (own check) | R8 |
+| Port skew, every mode | 0.6 ns | met, worst 0.240 ns | R8 |
 | Global route overflow | 0 | 0 | R5 |
-| Antennas | clean | clean | R6 |
-| LVS | clean | clean | R6 |
-| Routing check | clean | clean | R6 |
-| Static IR drop | 3% of 1.2 V | 0.13% | R6 |
-| DRC (kit deck, main rules) | no marker | none | R6 |
-| Crossings, structure | every crossing listed | pass | R6 |
-| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.36 cycles; low pulses 29 to 79 ps under the half period | R5 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 15.4 ps | R5 |
+| Antennas | clean | clean | R8 |
+| LVS | clean | clean | R8 |
+| Routing check | clean | clean | R8 |
+| Static IR drop | 3% of 1.2 V | 0.13% | R8 |
+| DRC (kit deck, main rules) | no marker | none | R8 |
+| Crossings, structure | every crossing listed | pass | R8 |
+| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.31 cycles; low pulses 29 to 80 ps under the half period | R8 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 10.3 ps | R8 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -107,41 +109,37 @@ skew pass, which they did not in R3.
 Open, each in `signoff/pending` with its figure and cause unless it says
 otherwise:
 
-- Setup, -0.183 ns on 12 endpoints in func_120 in R6, on
-  u_fetch.u_fill.free[0] to u_fetch.u_request.masks[10] through a
-  0.67 ns hold delay cell that R6's ECO added before routing every wire
-  again; +0.250 ns on the extracted wires before that ECO.
-- Slew and capacitance on the strip writer's data broadcast (R6: 89 and
-  107 pins at the slow corner, worst 884 fF; R5: 153 and 133), left by
-  R6's whole new route after the repair on the extracted wires; two
-  window cache data pins over the macros' slew limit at the typical and
-  fast corners.
-- The ECO routed the whole design again up to R6 (29,381 violations in
-  the first pass). The flow now routes only the changed nets inside the
-  detailed route's own session; trial T10 ran it through one ECO round
-  (`runs/r7_closure.rst`), and no sign-off run has finished on it.
-- In T10 the ECO's repair on the extracted wires left 63 slew and 118
-  capacitance misses, most of them on the strip data broadcast, whose
-  extracted wires detour round the macro column. The repair does not
-  see the detour when it plans buffers, so a further round of the same
-  repair is not expected to remove them.
-- proc insertion delay, 3.143 ns against 3.0 in R5 and 3.135 ns in R6
-  (own check), from the strip macros' pin registers and clock pins at
-  the end of leaves without an H-tree branch near the east channels.
-- The clock switch simulation on R5's routed netlist: every switch keeps
+- Setup, -0.310 ns on 8 endpoints in func_120 in R8, into the enables of
+  the aligner's and strip banks' clock gates, behind fanout buffers that
+  the ECO inserted for fanout misses made only by antenna diodes and timed
+  without wires; +0.174 ns on the extracted wires before that ECO. The
+  flow's change for it (commit 89a5bd9) has not finished a sign-off run.
+- Capacitance, 2 pins over their cells' 300 fF limit in R8 (326.8 and
+  317.9 fF), left after the ECO's last round.
+- Clock slew, 2 register clock pins at 169.95 ps against 150 ps at the
+  typical corner in R8, on a leaf of the fetch issue's address clock that
+  joins registers about 440 um apart and carries 12 antenna diodes; not
+  worked on.
+- proc insertion delay, 3.135 ns against 3.0 in R6 and R8 (own check),
+  from the strip macros' pin registers and clock pins at the end of
+  leaves without an H-tree branch near the east channels.
+- The clock switch simulation on R8's routed netlist: every switch keeps
   its order and length, but the mux path shortens the low pulses by 29
-  to 79 ps against the half period.
+  to 80 ps against the half period. The sources toggle on whole
+  picoseconds, so a netlist passes this check only if its mux path's rise
+  and fall delays differ by at most 1 ps at both corners.
 - The fill budget still fetches 1 to 3 smooth blocks co-located in the
   whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
   (`runs/b10_fill_budget_phase.rst`).
-- Closed in R6 and out of pending: clock slew (worst 133.4 ps against
-  150 ps, typical), fab skew (0.385 ns, own check), hold in scan_shift
-  (+0.062 ns at the fast corner) and antennas (none).
+- Closed in R8 and out of pending: slew (89 pins in R6, none in R8),
+  the strip broadcast's capacitance misses (107 pins in R6) and the ECO's
+  whole new route (R8 routed only the changed nets and passed routing,
+  DRC, LVS and antennas).
 - Release 1.0, with the views committed and their `[[rebuilt]]` entries
   switched on, waits for a sign-off run that passes or leaves only
-  pending misses.
-- The bench takes 67 s in all against the 40 s that keeps gate-level
-  simulation and mutants short.
+  pending misses with three attempts each.
+- The bench takes 73 s in all against the 40 s that keeps gate-level
+  simulation and mutants short (sign-off notes it; not worked on).
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's limit; two thirds of the area is flip-flops
@@ -178,10 +176,12 @@ route`). `scan_hold` balances the three trees on scan_clk and repairs hold
 in scan_shift on the built trees, ahead of the routes. The engineering
 change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
-the nets that the repair changed and routes those again, in up to two
-rounds while a miss remains (`flow/route.tcl`). `make picture` draws the
-routed layout. `make signoff` took about five hours from a clean checkout
-at eight threads in run R6, whose ECO still routed the whole design again.
+the nets that the repair changed and routes those again, in up to three
+rounds while a miss remains, the last of which sizes cells only for
+setup (`flow/route.tcl`). `make picture` draws the routed layout. `make
+signoff` took about four and a half hours at eight threads in run R8,
+of which its two ECO rounds took about 45 minutes each (the route of the
+changed nets and up to four antenna rounds).
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
@@ -192,7 +192,7 @@ Other targets:
 
 - `make clock-switch` runs the switch simulation on the RTL and on the
   routed netlist with its extracted delays at both corners, and `make
-  clock-switch-report RUN=R5` writes its result tables into
+  clock-switch-report RUN=R8` writes its result tables into
   `doc/clock_switch.rst`.
 - `make views` writes the hand-off views of the routed database into
   `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
