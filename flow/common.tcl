@@ -297,6 +297,20 @@ proc repair_design_on_global_routes {stage {rounds 4}} {
   }
 }
 
+# A net's load pins, and how many of them are antenna diodes
+proc net_loads {net} {
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr diodes
+    }
+  }
+  return [list $loads $diodes]
+}
+
 # Nets over the fanout limit only because antenna diodes are among their
 # loads. In run R8 every net over eight loads after a detailed route had
 # diodes among its loads (13 nets after the main route, 9 after ECO round
@@ -307,15 +321,7 @@ proc diode_fanout_nets {} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set loads 0
-    set diodes 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      incr loads
-      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        incr diodes
-      }
-    }
+    lassign [net_loads $net] loads diodes
     if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
       lappend names [$net getName]
     }
