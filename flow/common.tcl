@@ -297,6 +297,66 @@ proc repair_design_on_global_routes {stage {rounds 4}} {
   }
 }
 
+# The nets of the pins over a slew or capacitance limit, as a dictionary
+# of names. Stops on a violator line that it cannot read.
+proc electrical_miss_nets {} {
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "electrical misses: cannot read '$line'"
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "electrical misses: pin $name not found"
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  return $nets
+}
+
+# Size up, one drive strength, each cell whose output is over its
+# capacitance limit. On extracted wires the design repair plans on wire
+# load models (EST-0027): it left R8's two capacitance misses unchanged
+# through two rounds, and in trial T13 it counted three such nets as
+# repaired without changing a cell.
+proc size_up_overloaded_drivers {} {
+  global dont_use_cells
+  tee -variable text -quiet {report_check_types -max_capacitance -violators}
+  set sized {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "capacitance misses: pin $name not found"
+    }
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $sized $inst_name]} continue
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} continue
+    set stronger {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+      set cell_name [get_name $cell]
+      if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $cell_name -> size] && $size > $drive
+          && $cell_name ni $dont_use_cells} {
+        lappend stronger [list $size $cell_name]
+      }
+    }
+    if {![llength $stronger]} {
+      puts "Capacitance miss on $name: no stronger cell than $master"
+      continue
+    }
+    set next [lindex [lsort -integer -index 0 -unique $stronger] 0 1]
+    replace_cell $inst_name $next
+    dict set sized $inst_name "$master $next"
+    puts "Capacitance miss on $name: $inst_name from $master to $next"
+  }
+  return [dict size $sized]
+}
+
 # A net's load pins, and how many of them are antenna diodes
 proc net_loads {net} {
   set loads 0
@@ -316,11 +376,15 @@ proc net_loads {net} {
 # diodes among its loads (13 nets after the main route, 9 after ECO round
 # 1). The ECO buffered them, and a buffer that it timed without wires
 # carried the worst setup path after the next route (-0.338 ns).
+# A net that also misses a slew or capacitance limit stays in the repair:
+# in trial T13 the three capacitance misses after the main route were on
+# such nets.
 proc diode_fanout_nets {} {
   global fanout_limit
+  set missing [electrical_miss_nets]
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $missing [$net getName]]} continue
     lassign [net_loads $net] loads diodes
     if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
       lappend names [$net getName]
@@ -351,6 +415,7 @@ proc repair_all {{last 0}} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
+  size_up_overloaded_drivers
   if {$last} {
     repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   } else {

@@ -180,14 +180,21 @@ had taken over eight loads.
 Changes after R8
 ----------------
 
-Commit 89a5bd9, not yet run in a whole sign-off:
+Commits 89a5bd9 and after, not yet run in a whole sign-off:
 
 * The ECO's design repair leaves nets that only their antenna diodes
-  take over eight loads (``set_dont_touch`` while it runs).
+  take over eight loads (``set_dont_touch`` while it runs), unless such
+  a net also misses a slew or capacitance limit.
 * The ECO may take three rounds, and the last one sizes cells only for
   setup (``repair_timing -skip_buffering -skip_gate_cloning
   -skip_buffer_removal``), so that no buffer timed without wires reaches
   the last extraction.
+* After the design repair, the ECO sizes up by one drive strength each
+  cell whose output is over its capacitance limit. In a session on R8's
+  ``route_before_eco.odb`` with its extracted wires this took the three
+  misses there (``_145305_``, ``sg13g2_inv_1`` to ``sg13g2_inv_2``, and
+  two ``u_strip.g_capture[5]`` registers, ``sg13g2_sdfrbpq_1`` to
+  ``sg13g2_sdfrbpq_2``) to none; it was not timed or routed after.
 
 Sign-off of R8
 --------------
@@ -245,4 +252,12 @@ Trial T13
 ---------
 
 T13 runs the route stage of commit 89a5bd9 on R8's ``grt.odb`` at six
-threads. It had not finished when this record was written.
+threads. Its detailed route gave the same extracted figures as R8's
+(+0.174 ns setup, +0.014 ns hold at the fast corner, 0 slew and 3
+capacitance misses). In its first ECO round the 13 diode-only fanout
+nets were left alone, no setup miss was found, 2 hold buffers were
+inserted and 25 changed nets were routed again (R8: 17 buffers and 126
+nets). Its design repair reported the 3 capacitance misses as repaired
+without changing a cell (``EST-0027``), which is why the ECO now sizes
+their drivers up itself. T13 had not finished when this record was
+written.

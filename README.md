@@ -48,9 +48,10 @@ the ECO's buffers then made the miss. It buffered nets that only their
 antenna diodes took over eight loads (sign-off does not count the
 diodes), and timed each new buffer without wires, so the last one,
 `fanout37298` (`sg13g2_buf_2`), drives 263 fF on the worst path. The
-flow now leaves those nets alone and sizes cells only in the ECO's last
-round (commit 89a5bd9); no sign-off run has finished on it (trial T13
-was running when this was written).
+flow now leaves those nets alone, sizes up the drivers of capacitance
+misses, which the ECO's design repair left unchanged, and sizes cells
+only in the ECO's last round (commit 89a5bd9 and after); no sign-off run
+has finished on it (trial T13 was running when this was written).
 
 ## Targets and results
 
