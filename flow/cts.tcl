@@ -27,21 +27,43 @@ puts "Detached [expr {[llength $macro_pins] / 2}] macro clock pins"
 # sits a gate delay and several buffer stages below the free registers.
 # Clone each gate so that every copy drives at most eight registers that
 # lie together, and the builder balances the copies with the registers.
-proc split_sinks {sinks} {
+# With a span limit, a group of eight or fewer whose pins span more is cut at
+# its widest gap: in run R8 one copy of the fetch's address gate kept two
+# registers 440 um from its other six, and the builder's leaf that joined
+# them (with the twelve antenna diodes the route gave its wire) had
+# 169.95 ps of slew at the typical corner, against 150 ps.
+proc split_sinks {sinks {limit ""}} {
   global gate_fanout
-  if {[llength $sinks] <= $gate_fanout} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [ord::dbu_to_microns [expr {$width + $height}]]
+  if {[llength $sinks] <= $gate_fanout && ($limit eq "" || $span <= $limit)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
-  set groups [expr {([llength $sinks] + $gate_fanout - 1) / $gate_fanout}]
-  set cut [expr {(($groups + 1) / 2) * $gate_fanout}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] \
-                 [split_sinks [lrange $sorted $cut end]]]
+  if {[llength $sinks] <= $gate_fanout} {
+    # Cut at the widest gap along the longer side
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+  } else {
+    set groups [expr {([llength $sinks] + $gate_fanout - 1) / $gate_fanout}]
+    set cut [expr {(($groups + 1) / 2) * $gate_fanout}]
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $cut end] $limit]]
 }
 
 set gates {}
@@ -59,7 +81,7 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  set groups [split_sinks $sinks]
+  set groups [split_sinks $sinks $gate_span]
   set index 0
   foreach group $groups {
     set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / [llength $group])}]
