@@ -67,8 +67,8 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1}
 # Clock tree
 set gate_fanout 8
 # The registers of one clock gate copy lie within this span (width plus
-# height of their box, in um), twice the builder's leaf cluster diameter
-set gate_span 200
+# height of their box, in um), the builder's buffer distance
+set gate_span 400
 # Leaf clusters of seven leave each leaf room for one macro clock pin
 # beside the registers that it clocks, within the fanout limit of eight
 set leaf_cluster_size 7
