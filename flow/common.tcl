@@ -382,17 +382,20 @@ proc net_loads {net} {
 proc diode_fanout_nets {} {
   global fanout_limit
   set missing [electrical_miss_nets]
-  set names {}
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $missing [$net getName]]} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
     lassign [net_loads $net] loads diodes
-    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
-      lappend names [$net getName]
+    if {$loads <= $fanout_limit || $loads - $diodes > $fanout_limit} continue
+
+    # Look up each name alone, because get_nets given a list of names
+    # drops those with brackets (u_fetch.u_issue.address[9] in run R9)
+    set found [get_nets -quiet [$net getName]]
+    if {[llength $found] != 1} {
+      error "diode fanout nets: [$net getName] is not in the timing graph"
     }
-  }
-  set nets [get_nets -quiet $names]
-  if {[llength $nets] != [llength $names]} {
-    error "diode fanout nets: [llength $names] found in the database, [llength $nets] in the timing graph"
+    if {[dict exists $missing [get_full_name $found]]} continue
+    lappend nets $found
   }
   return $nets
 }
