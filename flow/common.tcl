@@ -316,22 +316,30 @@ proc electrical_miss_nets {} {
   return $nets
 }
 
-# Size up, one drive strength, each cell whose output is over its
+# Size up, one drive strength, the driver of each pin over its slew or
 # capacitance limit. On extracted wires the design repair plans on wire
 # load models (EST-0027): it left R8's two capacitance misses unchanged
-# through two rounds, and in trial T13 it counted three such nets as
-# repaired without changing a cell.
+# through two rounds, in trial T13 it counted three such nets as repaired
+# without changing a cell, and before R9's first ECO round it left a slew
+# miss of 2.54 ns at the far end of a strip data broadcast net
+# (place11776, sg13g2_buf_4, 1.02 pF of wire).
 proc size_up_overloaded_drivers {} {
   global dont_use_cells
-  tee -variable text -quiet {report_check_types -max_capacitance -violators}
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
   set sized {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
-      error "capacitance misses: pin $name not found"
+      error "electrical misses: pin $name not found"
     }
-    if {[get_property $pin direction] ne "output"} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $pin] != 1} {
+        puts "Electrical miss on $name: no single driver cell"
+        continue
+      }
+    }
     set inst [get_cells -of_objects $pin]
     set inst_name [get_full_name $inst]
     if {[dict exists $sized $inst_name]} continue
@@ -346,13 +354,13 @@ proc size_up_overloaded_drivers {} {
       }
     }
     if {![llength $stronger]} {
-      puts "Capacitance miss on $name: no stronger cell than $master"
+      puts "Electrical miss on $name: no stronger cell than $master"
       continue
     }
     set next [lindex [lsort -integer -index 0 -unique $stronger] 0 1]
     replace_cell $inst_name $next
     dict set sized $inst_name "$master $next"
-    puts "Capacitance miss on $name: $inst_name from $master to $next"
+    puts "Electrical miss on $name: $inst_name from $master to $next"
   }
   return [dict size $sized]
 }
