@@ -426,7 +426,6 @@ proc repair_all {{last 0}} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
-  size_up_overloaded_drivers
   if {$last} {
     repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   } else {
@@ -436,6 +435,12 @@ proc repair_all {{last 0}} {
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Size last. In R9 a hold repair after replace_cell stopped the session
+  # with a segmentation fault in the router's pin access update, as it did
+  # in a session on R9's routed database, where sizing after the hold
+  # repair went on through legalization and the global route.
+  size_up_overloaded_drivers
 }
 
 # Repair setup with the calibrated margin, then hold with scan_en free and
