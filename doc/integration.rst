@@ -10,8 +10,8 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
-from the routed database of run R8 (``runs/r8_closure.rst``), the
-sign-off run of commits 552e180 and 13cf46f.
+from the routed database of run R9 (``runs/r9_closure.rst``), the
+sign-off run of commits 3daa51f and b6fe8d9.
 
 Outline and pins
 ----------------
@@ -170,10 +170,10 @@ trees carry ``scan_clk``.
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R8``. In R8 the proc tree reaches 3.135 ns against its budget
+TABLE_RUN=R9``. In R9 the proc tree reaches 3.143 ns against its budget
 of 3.0 ns at the slow corner, and every tree's skew is within its limit.
 
-The mux itself is part of these figures. On R8's routed netlist with
+The mux itself is part of these figures. On R9's routed netlist with
 extracted wires, a source clock reaches its mux output at most 1.25 ns
 later at the slow corner and 0.52 ns at the fast corner
 (:doc:`clock_switch`).
@@ -331,9 +331,9 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R8's routed netlist
+fab_clk, and the muxes then follow ``region_sel``. On R9's routed netlist
 with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
-reaches the mux outputs up to 3.61 ns later at the slow corner and
+reaches the mux outputs up to 3.58 ns later at the slow corner and
 1.32 ns at the fast corner (R5: 4.20 and 1.50 ns).
 :doc:`clock_switch` gives the rules above as they were checked.
 
@@ -456,8 +456,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 3.61 ns later at the slow corner of
-R8 (4.20 ns in R5), about half a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 3.58 ns later at the slow corner of
+R9 (4.20 ns in R5), about half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -500,49 +500,36 @@ limitations of this version.
 Open items
 ----------
 
-The block is not signed off. Run R8, the last whole sign-off, ended
-``SIGNOFF FAIL``. Each miss below stands in ``signoff/pending`` under its
-item name with its figure and cause.
+The block is not signed off. In run R9, the last whole sign-off, every
+check of ``signoff`` on the design passed, while two targets of the
+project's own checks are missed. Each stands in ``signoff/pending`` under
+its item name with its figure and cause, with a third item of the
+design's function.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Miss in R8
+     - Miss in R9
      - What it means for the top
-   * - ``mcfi:slack:setup/func_*/slow_1p08V_125C``
-     - -0.310 ns on 8 endpoints in func_120 at the slow corner, into the
-       enables of clock gates in the aligner and the strip banks
-     - proc_clk_120 at 8.333 ns is not met at the slow corner. func_100
-       passes with +1.307 ns.
-   * - ``mcfi:electrical:capacitance/*``
-     - 2 pins over their cells' 300 fF at the slow corner (326.8 and
-       317.9 fF)
-     - None at the ports. The loads lie inside the block and are part of
-       the setup figures above.
-   * - ``mcfi:clocks:slew/*``
-     - 2 register clock pins at 169.95 ps against 150 ps at the typical
-       corner, in the fetch's issue stage
-     - None at the ports; the timing figures include these slews.
    * - ``clock_insertion``
-     - proc tree 3.135 ns against the 3.0 ns budget at the slow corner
-     - Balance the top's proc sinks against the measured 2.555 to
-       3.135 ns, not the budget.
+     - proc tree 3.143 ns against the 3.0 ns budget at the slow corner
+     - Balance the top's proc sinks against the measured 2.554 to
+       3.143 ns, not the budget.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - low pulses 29 to 80 ps under the half period from the mux path's
-       duty-cycle distortion, at both corners and in steady running (R8's
+     - low pulses 29 to 70 ps under the half period from the mux path's
+       duty-cycle distortion, at both corners and in steady running (R9's
        netlist)
      - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
-       up to 80 ps shorter than the source's. The top cannot change it.
-       Every switch kept its order and length on R8's netlist.
+       up to 70 ps shorter than the source's. The top cannot change it.
+       Every switch kept its order and length on R9's netlist.
 
-Slew and the strip data broadcast's capacitance, which missed in R6,
-pass in R8, and the ECO no longer routes the whole design again.
+Setup, capacitance and clock slew, which missed in R8, pass in R9.
 
 Hand-off
 --------
@@ -677,14 +664,14 @@ while for outputs it covers the model's own arcs.
 ``pix_de`` in the func_120 slow model by 1.2, and passes only if the
 check then fails on ``pix_de``.
 
-On the routed database of run R8, ``make -k -j3 views check-views`` with
+On the routed database of run R9, ``make -k -j3 views check-views`` with
 the ``VIEWS_*`` variables pointing at that run gave the results below.
 Every figure is the views' value less the flat design's, and every one
 passes. On trial run R4 the earliest clock-to-output of ``scan_out[7]``
 missed by 0.3 ps over its allowance (4.078 ns from the views, 4.057 ns
 flat), because the last flip-flop of that chain drove the output gate
-with a slew of 1.62 ns. On R8 the largest difference in scan_shift at
-the slow corner is 10.3 ps (15.4 ps on R5).
+with a slew of 1.62 ns. On R9 the largest difference in scan_shift at
+the slow corner is 10.7 ps (10.3 ps on R8, 15.4 ps on R5).
 
 .. list-table::
    :header-rows: 1
@@ -697,23 +684,23 @@ the slow corner is 10.3 ps (15.4 ps on R5).
    * - func_120
      - slow, typical, fast
      - 556 each
-     - +0.0037, +0.0019, -0.0010
+     - +0.0041, +0.0020, +0.0009
      - pass
    * - func_100
      - slow, typical, fast
      - 556 each
-     - +0.0040, +0.0022, +0.0010
+     - +0.0043, +0.0023, +0.0010
      - pass
    * - scan_shift
      - slow, typical, fast
      - 586 each
-     - +0.0103, +0.0050, +0.0020
+     - +0.0107, +0.0052, +0.0022
      - pass
 
 ``make check-views-selftest`` failed the scaled model on ``pix_de`` by
 0.490 ns, as it must. The abstract check in ``flow/views_physical.tcl``
 failed on a copy of the same database with ``s_valid`` moved inside the
 die and a ``VDD`` shape added on TopMetal1. Both were run on R4's
-database. R8 is not signed off, so its views are built but not
+database. R9 is not signed off, so its views are built but not
 committed; they are committed with the release, and the ``[[rebuilt]]``
 entries of ``signoff/mcfi.toml`` are switched on then.

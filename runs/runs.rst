@@ -466,3 +466,55 @@ floorplan removes.
        misses, 0 slew; 2 clock pins at 169.95 ps (typical)
      - 2,035,263 (placed cells, sign-off)
      - ``r8_closure.rst``
+   * - T13
+     - R8's ``grt.odb``; route stage of 89a5bd9
+     - trial, 6 threads; detailed route as R8; ECO round 1 left the 13
+       diode-only fanout nets alone, found no setup miss, added 2 hold
+       buffers and routed 25 changed nets again; the session ended in
+       the first antenna round after that route
+     - +0.174 extracted after the route
+     -
+     - +0.107, +0.022 (fast) after the ECO repair
+     -
+     - 0 slew, 3 capacitance misses after the route
+     -
+     - ``r8_closure.rst``
+   * - T14
+     - R8's ``place.odb``; tree stage of add50d3 (gate copies within
+       200 um)
+     - trial, 4 threads, tree stage; fab insertion 2.701 ns and proc
+       skew 0.606 ns at this stage
+     - +0.057 after the tree
+     -
+     - +0.086, +0.017 (fast)
+     -
+     -
+     -
+     - ``r9_closure.rst``
+   * - T15
+     - R8's ``place.odb``; tree stage of 3daa51f (within 400 um)
+     - trial, 4 threads, tree stage; proc 3.136 / 0.582 ns, fab
+       2.540 / 0.369 ns
+     - +0.107 after the tree
+     -
+     - +0.056, +0.041 (fast)
+     -
+     -
+     -
+     - ``r9_closure.rst``
+   * - R9
+     - 3daa51f, then b6fe8d9 from the route stage (14 threads)
+     - make signoff at 8 threads: every design check passes; SIGNOFF
+       FAIL on three stale pending rows and the record, rerun with
+       ``--record`` after they were removed; own checks pass but proc
+       insertion 3.143 ns
+     - -0.298 at the global route before repair, +0.282 after,
+       +0.176 extracted after the route, +0.175 after the ECO,
+       +0.180 at sign-off
+     - 0 at sign-off
+     - sign-off +0.183 slow, +0.028 fast (every mode)
+     - 0
+     - sign-off DRC, routing, LVS and antenna clean; 0 slew,
+       capacitance and fanout misses; clock slew 103.9 ps (typical)
+     - 2,038,100 (placed cells, sign-off)
+     - ``r9_closure.rst``

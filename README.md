@@ -11,80 +11,76 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r8_route.png)
+![Routed layout](runs/r9_route.png)
 
-The picture shows the routed layout of run R8 (`runs/r8_closure.rst`):
+The picture shows the routed layout of run R9 (`runs/r9_closure.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r8_placement.png`,
-`runs/r8_clock_trees.png` and `runs/r8_congestion.png` show the
+the middle of the south edge. `runs/r9_placement.png`,
+`runs/r9_clock_trees.png` and `runs/r9_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The design is not signed off.** The last whole sign-off run, R8
-(`make signoff` at eight threads from a clean checkout of commit
-552e180, brought to commit 13cf46f at its global-route stage, which that
-commit alone changes), ended with `SIGNOFF FAIL` and 27 checks passing.
-Three misses remain, each in `signoff/pending`: setup by 0.310 ns in
-func_120 at the slow corner (8 endpoints), two pins over their cells'
-300 fF capacitance limit, and two register clock pins at 169.95 ps
-against the 150 ps clock slew limit at the typical corner. The
-electrical check also failed on the slew row of `signoff/pending`, since
-no slew miss is left (the row is removed since). Hold in every mode,
-slew, fanout, antennas, routing, DRC, LVS, equivalence, IR drop, the
-record and every other check passed. Of the own checks, the proc
-insertion delay (3.135 ns against 3.0) failed and the others passed.
-Version 1.0 has not been released.
+**The design is not signed off.** In the last whole sign-off run, R9
+(`make signoff` from a clean checkout of commit 3daa51f at eight threads,
+brought to commit b6fe8d9 at its route stage, which runs from there at
+14 threads), every check of the design passed: setup (+0.180 ns), hold,
+slew, capacitance, fanout, clock slew, port skew, antennas, routing, DRC,
+LVS, equivalence, the gate-level bench, IR drop and the rest. Its verdict
+was `SIGNOFF FAIL` only because three rows of `signoff/pending` (setup,
+capacitance and clock slew) had nothing left under them, and because the
+record's setup slack and excepted endpoints had moved. Those rows are
+removed, and sign-off ran again on R9's build with `--record` (see
+`runs/r9_closure.rst` for its verdict). Of the own checks, the proc
+insertion delay (3.143 ns against 3.0) fails and the others pass. The
+switch simulation on the routed netlist shows low pulses 29 to 70 ps
+under the half period, from the mux path's duty-cycle distortion. Both
+stay in `signoff/pending`. Version 1.0 has not been released.
 
-R8 removed the slew and capacitance misses of the strip data broadcast
-(R6: 89 and 107 pins). The global-route repair now works to 45% slew
-and capacitance margins, measured from the gap between the global-route
-estimate and the extracted wires (up to 1.82 times on long nets), and the
-detailed route's extracted wires had 0 slew and 3 capacitance misses
-(R7: 307 and 202). Its ECO ran inside the detailed route's session and
-routed only the changed nets (126 and 95 in two rounds), which R3 to R6
-could not. Setup was +0.174 ns on the extracted wires before the ECO;
-the ECO's buffers then made the miss. It buffered nets that only their
-antenna diodes took over eight loads (sign-off does not count the
-diodes), and timed each new buffer without wires, so the last one,
-`fanout37298` (`sg13g2_buf_2`), drives 263 fF on the worst path. The
-flow now leaves those nets alone, sizes up the drivers of capacitance
-misses, which the ECO's design repair left unchanged, and sizes cells
-only in the ECO's last round (commit 89a5bd9 and after); no sign-off run
-has finished on it (trial T13 was running when this was written).
+R9 closed the three classes that R8 had left. The clock gate copies now
+drive registers within 400 um of each other, which removed the leaf that
+joined registers 440 um apart (169.95 ps in R8, 103.9 ps worst in R9).
+The ECO leaves the nets that only antenna diodes take over eight loads,
+so it no longer inserts buffers that it times without wires (R8's setup
+miss), and it sizes up, after its hold repair, the drivers of the slew
+and capacitance misses that its design repair cannot see on extracted
+wires. Setup was +0.176 ns on the extracted wires before the ECO and
++0.175 ns after its one round.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run that the table names: R8 (commit
-13cf46f from the global route) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
+setup uncertainty, from the run that the table names: R9 (commit 3daa51f,
+b6fe8d9 from the route stage) or R5 (commit a6916fa). Runs are listed in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R8 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R9 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,767 cells from synthesis with the ABC buffers, 66,149 buffers removed at the floorplan, 61,606 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R5 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R5 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 73 s | R8 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 63 s | R9 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
 | Mutants caught | 85% over all modules | 27 of 30 and one proved equivalent, 20 of 20 in control logic; the three others killed or proved by the own proofs and the switch simulation | R5 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R8 |
-| Gate-level bench on the routed netlist | all pass | pass | R8 |
-| Setup, func_120 and func_100, slow | no miss | -0.310 ns on 8 endpoints in func_120 (TNS -2.248 ns), func_100 +1.307 ns | R8 |
-| Hold, every mode | no miss | met; worst +0.022 ns in func_120 and scan_shift at the fast corner, +0.095 ns at the slow corner | R8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 2 capacitance misses at the slow corner, 326.8 and 317.9 fF against the cells' 300 fF | R8 |
-| Clock slew | 150 ps at the typical corner | 2 pins over, worst 169.95 ps | R8 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.135 / 2.037 / 2.652 ns (own check) | R8 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.581 / 0.094 / 0.385 ns (own check) | R8 |
-| Port skew, every mode | 0.6 ns | met, worst 0.240 ns | R8 |
-| Global route overflow | 0 | 0 | R5 |
-| Antennas | clean | clean | R8 |
-| LVS | clean | clean | R8 |
-| Routing check | clean | clean | R8 |
-| Static IR drop | 3% of 1.2 V | 0.13% | R8 |
-| DRC (kit deck, main rules) | no marker | none | R8 |
-| Crossings, structure | every crossing listed | pass | R8 |
-| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.31 cycles; low pulses 29 to 80 ps under the half period | R8 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 10.3 ps | R8 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R9 |
+| Gate-level bench on the routed netlist | all pass | pass | R9 |
+| Setup, func_120 and func_100, slow | no miss | +0.180 ns in func_120, +1.092 ns in func_100 | R9 |
+| Hold, every mode | no miss | met; worst +0.028 ns in every mode at the fast corner, +0.183 ns at the slow corner | R9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 291.9 fF against 300 fF | R9 |
+| Clock slew | 150 ps at the typical corner | met, worst 103.9 ps | R9 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.143 / 2.038 / 2.540 ns (own check) | R9 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.588 / 0.095 / 0.369 ns (own check) | R9 |
+| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.381 ns (scan_clk) | R9 |
+| Global route overflow | 0 | 0 | R9 |
+| Antennas | clean | clean | R9 |
+| LVS | clean | clean | R9 |
+| Routing check | clean | clean | R9 |
+| Static IR drop | 3% of 1.2 V | 0.14% | R9 |
+| DRC (kit deck, main rules) | no marker | none | R9 |
+| Crossings, structure | every crossing listed | pass | R9 |
+| Power, workload run at the typical corner | | 76.5 mW | R9 |
+| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.32 cycles; low pulses 29 to 70 ps under the half period | R9 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 10.7 ps | R9 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -104,42 +100,27 @@ from synthesis to GDS with scan chains, cloned clock gates in the trees,
 routing, antenna repair, an engineering change on the extracted wires
 and fill; the hand-off views and their readback check (`make views`,
 `make check-views`); and the integration notes (`doc/integration.rst`).
-In R5 the routing check, DRC, LVS, fanout, port skew and the proc and pix
-skew pass, which they did not in R3.
+Every check of `signoff` on the design passes in R9.
 
-Open, each in `signoff/pending` with its figure and cause unless it says
-otherwise:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Setup, -0.310 ns on 8 endpoints in func_120 in R8, into the enables of
-  the aligner's and strip banks' clock gates, behind fanout buffers that
-  the ECO inserted for fanout misses made only by antenna diodes and timed
-  without wires; +0.174 ns on the extracted wires before that ECO. The
-  flow's change for it (commit 89a5bd9) has not finished a sign-off run.
-- Capacitance, 2 pins over their cells' 300 fF limit in R8 (326.8 and
-  317.9 fF), left after the ECO's last round.
-- Clock slew, 2 register clock pins at 169.95 ps against 150 ps at the
-  typical corner in R8, on a leaf of the fetch issue's address clock that
-  joins registers about 440 um apart and carries 12 antenna diodes; not
-  worked on.
-- proc insertion delay, 3.135 ns against 3.0 in R6 and R8 (own check),
-  from the strip macros' pin registers and clock pins at the end of
-  leaves without an H-tree branch near the east channels.
-- The clock switch simulation on R8's routed netlist: every switch keeps
+- proc insertion delay, 3.143 ns against 3.0 in R9 (own check; 3.135 ns
+  in R6 and R8), from the strip macros' pin registers and clock pins at
+  the end of leaves without an H-tree branch near the east channels.
+- The clock switch simulation on R9's routed netlist: every switch keeps
   its order and length, but the mux path shortens the low pulses by 29
-  to 80 ps against the half period. The sources toggle on whole
-  picoseconds, so a netlist passes this check only if its mux path's rise
-  and fall delays differ by at most 1 ps at both corners.
+  to 70 ps against the half period. Its OR gate and test mux fall 49 and
+  46 ps slower than they rise at the slow corner. The sources toggle on
+  whole picoseconds, so a netlist passes this check only if its mux
+  path's rise and fall delays differ by at most 1 ps at both corners. A
+  mux of paired inverting stages would cancel most of the distortion, but
+  needs an RTL change.
 - The fill budget still fetches 1 to 3 smooth blocks co-located in the
   whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
   (`runs/b10_fill_budget_phase.rst`).
-- Closed in R8 and out of pending: slew (89 pins in R6, none in R8),
-  the strip broadcast's capacitance misses (107 pins in R6) and the ECO's
-  whole new route (R8 routed only the changed nets and passed routing,
-  DRC, LVS and antennas).
 - Release 1.0, with the views committed and their `[[rebuilt]]` entries
-  switched on, waits for a sign-off run that passes or leaves only
-  pending misses with three attempts each.
-- The bench takes 73 s in all against the 40 s that keeps gate-level
+  switched on, has not been made.
+- The bench takes 63 s in all against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
@@ -179,10 +160,12 @@ change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
 the nets that the repair changed and routes those again, in up to three
 rounds while a miss remains, the last of which sizes cells only for
-setup (`flow/route.tcl`). `make picture` draws the routed layout. `make
-signoff` took about four and a half hours at eight threads in run R8,
-of which its two ECO rounds took about 45 minutes each (the route of the
-changed nets and up to four antenna rounds).
+setup (`flow/route.tcl`). `make picture` draws the routed layout. In run
+R9, `make signoff` took about 25 minutes to the global route at eight
+threads, and from the route stage at 14 threads 24 minutes of detailed
+routing, 36 minutes for its one ECO round (8 minutes of routing and three
+antenna rounds), a few minutes for the final stage and GDS, and 26 minutes
+of sign-off.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
@@ -193,7 +176,7 @@ Other targets:
 
 - `make clock-switch` runs the switch simulation on the RTL and on the
   routed netlist with its extracted delays at both corners, and `make
-  clock-switch-report RUN=R8` writes its result tables into
+  clock-switch-report RUN=R9` writes its result tables into
   `doc/clock_switch.rst`.
 - `make views` writes the hand-off views of the routed database into
   `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
