@@ -173,8 +173,23 @@ The four failures are the project's own records: the three pending rows
 whose misses R9 removed, and ``runs/signoff.csv``, which held R6's
 setup slack and excepted endpoints. The rows are removed from
 ``signoff/pending`` (commit c84bb43), and ``signoff run signoff/mcfi.toml
---record`` ran again on R9's build at that commit, which renews
-``runs/signoff.csv``.
+--record`` ran again on R9's build at that commit, in 21 minutes. It
+renewed ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_mpix_per_s=155.6 synth_cells=1.2776e+05 die_area_um2=5.2608e+06
+   core_area_um2=5.159e+06 cell_area_um2=2.0381e+06 wire_length_um=5.8354e+06
+   power_mw=76.513 period_ns=8.333 setup_slack_ns=0.1797 hold_slack_ns=0.028077
+   timed_endpoints=1.0475e+05 exceptions=29 excepted_endpoints=1844 max_delays_ns=20
+   SIGNOFF PASS mcfi: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+R9 was not one uninterrupted run: it went on three times from its route
+stage after a fix, and its sign-off verdict comes from the second
+sign-off run. An uninterrupted ``make signoff`` on commit b6fe8d9's flow
+has not run.
 
 The project's own checks on R9's routed design: floorplan, scan shift on
 all eight chains, the four-state run and the clock mux run pass; the

@@ -505,9 +505,9 @@ floorplan removes.
    * - R9
      - 3daa51f, then b6fe8d9 from the route stage (14 threads)
      - make signoff at 8 threads: every design check passes; SIGNOFF
-       FAIL on three stale pending rows and the record, rerun with
-       ``--record`` after they were removed; own checks pass but proc
-       insertion 3.143 ns
+       FAIL on three stale pending rows and the record; SIGNOFF PASS
+       (29 checks) with ``--record`` after they were removed; own checks
+       pass but proc insertion 3.143 ns
      - -0.298 at the global route before repair, +0.282 after,
        +0.176 extracted after the route, +0.175 after the ECO,
        +0.180 at sign-off

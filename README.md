@@ -21,21 +21,23 @@ the middle of the south edge. `runs/r9_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The design is not signed off.** In the last whole sign-off run, R9
-(`make signoff` from a clean checkout of commit 3daa51f at eight threads,
-brought to commit b6fe8d9 at its route stage, which runs from there at
-14 threads), every check of the design passed: setup (+0.180 ns), hold,
-slew, capacitance, fanout, clock slew, port skew, antennas, routing, DRC,
-LVS, equivalence, the gate-level bench, IR drop and the rest. Its verdict
-was `SIGNOFF FAIL` only because three rows of `signoff/pending` (setup,
-capacitance and clock slew) had nothing left under them, and because the
-record's setup slack and excepted endpoints had moved. Those rows are
-removed, and sign-off ran again on R9's build with `--record` (see
-`runs/r9_closure.rst` for its verdict). Of the own checks, the proc
-insertion delay (3.143 ns against 3.0) fails and the others pass. The
-switch simulation on the routed netlist shows low pulses 29 to 70 ps
-under the half period, from the mux path's duty-cycle distortion. Both
-stay in `signoff/pending`. Version 1.0 has not been released.
+**`signoff` passes; two of the project's own targets are still
+missed.** Run R9 (`make signoff` from a clean checkout of commit 3daa51f
+at eight threads, brought to commit b6fe8d9 at its route stage, which ran
+from there at 14 threads) passed every check of the design: setup
+(+0.180 ns), hold, slew, capacitance, fanout, clock slew, port skew,
+antennas, routing, DRC, LVS, equivalence, the gate-level bench, IR drop
+and the rest. Its first verdict was `SIGNOFF FAIL` only because three
+rows of `signoff/pending` (setup, capacitance and clock slew) had nothing
+left under them, and the record held R6's figures. With those rows
+removed (commit c84bb43), `signoff run signoff/mcfi.toml --record` on
+R9's build ended `SIGNOFF PASS mcfi: 29 passed`, and `runs/signoff.csv`
+holds its figures. Of the own checks, the proc insertion delay (3.143 ns
+against 3.0) fails and the others pass. The switch simulation on the
+routed netlist shows low pulses 29 to 70 ps under the half period, from
+the mux path's duty-cycle distortion. Both stay in `signoff/pending`, so
+the block is not signed off as a whole. Version 1.0 has not been
+released, and no uninterrupted `make signoff` has run on the final flow.
 
 R9 closed the three classes that R8 had left. The clock gate copies now
 drive registers within 400 um of each other, which removed the leaf that
