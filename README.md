@@ -162,7 +162,10 @@ change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
 the nets that the repair changed and routes those again, in up to three
 rounds while a miss remains, the last of which sizes cells only for
-setup (`flow/route.tcl`). `make picture` draws the routed layout. In run
+setup. Each round leaves the nets that only antenna diodes take over
+eight loads, and sizes up the drivers of the slew and capacitance misses
+that its design repair leaves on the extracted wires (`flow/route.tcl`,
+`flow/common.tcl`). `make picture` draws the routed layout. In run
 R9, `make signoff` took about 25 minutes to the global route at eight
 threads, and from the route stage at 14 threads 24 minutes of detailed
 routing, 36 minutes for its one ECO round (8 minutes of routing and three
