@@ -570,7 +570,8 @@ under ``views/``, whose README describes each file for the integrator.
      - ``mcfi.lef``
      - all
      - ``write_abstract_lef``, with its obstructions replaced by one
-       rectangle over the outline on Metal1 to Metal5 and TopMetal1
+       rectangle over the outline on Metal1 to Metal5 and TopMetal1,
+       and antenna figures added to each signal pin
    * - Pins by side
      - ``mcfi_pins.txt``
      - all
@@ -609,6 +610,30 @@ the die edge on Metal2 to Metal5, and the obstructions cover the outline
 on the six layers. The same script counts the flip-flops of each chain
 and stops unless the chains hold every scan flip-flop once, each chain
 stays on one clock tree and ends at its own ``scan_out``.
+
+``write_abstract_lef`` gives a pin no antenna figures, so a top routed
+to the bare abstract sees no gate behind an input and can break the
+antenna rule in its GDS while its own antenna check passes. The script
+therefore adds to each signal pin, in the form that the kit's SRAM
+abstracts use:
+
+- ``ANTENNAGATEAREA`` (model ``OXIDE1``): the gate area of the cell pins
+  on the pin's net inside the block, from the cells' LEF;
+- ``ANTENNADIFFAREA``: the diffusion area of the drivers and antenna
+  diodes on that net, for every output and for inputs with a diode;
+- ``ANTENNAPARTIALMETALAREA`` for each layer: the block's own wiring of
+  that net, taken as the drawn segments (their overlaps at bends counted
+  twice, vias left out).
+
+The gate and diffusion areas are given on the pin's layer. The two
+``m_axi_rresp`` inputs drive nothing inside the block and have no gate
+area (see RF-4). A top should still run its antenna repair with these
+figures loaded; the block gives its diodes only to its own nets. The
+script reads the figures back from the written abstract, stops unless
+they agree with the database's nets to 0.1%, every input with a load
+has a gate area and every output a diffusion area, and at each run
+checks a copy with one gate area removed, which must give exactly one
+fault.
 
 Sign-off reads each mode's SDC in one session for each corner, and the
 register that sets a port delay's reference is the one nearest the mean

@@ -35,12 +35,115 @@ foreach layer $obstructed {
   append obstruction "    LAYER $layer ;\n      RECT $outline ;\n"
 }
 append obstruction "  END"
+set text [string range $text 0 [expr {$start - 1}]]$obstruction[string range $text $end end]
+
+# Antenna figures of each signal pin. write_abstract_lef gives none, so a
+# top that routes to the abstract would see no gate behind an input and
+# could break the antenna rule in the GDS while its own check passes.
+# Each pin gets the gate and diffusion areas of the cell pins on its net,
+# from the cells' LEF, and the block's own wiring of that net by layer
+# (segments as drawn, vias left out).
+# A dictionary's value, or a default where the key is absent
+proc dict_value {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
+proc lef_antenna_areas {files} {
+  set areas {}
+  foreach file $files {
+    set handle [open $file]
+    set macro ""
+    set pin ""
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} { set pin ""; continue }
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+      if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
+      if {$pin eq ""} continue
+      if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+        set key [list $macro $pin]
+        set kind [string tolower $kind]
+        dict set areas $key $kind [expr {[dict_value [dict_value $areas $key {}] $kind 0.0] + $value}]
+      }
+    }
+    close $handle
+  }
+  return $areas
+}
+
+proc net_antenna_figures {net cell_areas} {
+  set figures [dict create gate 0.0 diff 0.0 metal {}]
+  foreach iterm [$net getITerms] {
+    set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    if {![dict exists $cell_areas $key]} continue
+    foreach kind {gate diff} {
+      dict set figures $kind [expr {[dict get $figures $kind] + [dict_value [dict get $cell_areas $key] $kind 0.0]}]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set metal {}
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} continue
+        dict incr metal [[$shape getTechLayer] getName] [expr {[$shape getDX] * [$shape getDY]}]
+      }
+    }
+    dict set figures metal $metal
+  }
+  return $figures
+}
+
+proc antenna_lines {figures pin_layer dbu} {
+  set lines {}
+  foreach layer [lsort [dict keys [dict get $figures metal]]] {
+    lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" [expr {[dict get $figures metal $layer] / double($dbu * $dbu)}] $layer]
+  }
+  if {[dict get $figures diff] > 0} {
+    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $figures diff] $pin_layer]
+  }
+  if {[dict get $figures gate] > 0} {
+    lappend lines "    ANTENNAMODEL OXIDE1 ;"
+    lappend lines [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $figures gate] $pin_layer]
+  }
+  return $lines
+}
+
+set cell_files [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+  lappend cell_files $sram_dir/lef/$master.lef
+}
+set cell_areas [lef_antenna_areas $cell_files]
+set dbu [$tech getDbUnitsPerMicron]
+set pin_antennas {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  dict set pin_antennas [$bterm getName] [net_antenna_figures [$bterm getNet] $cell_areas]
+  set lines [antenna_lines [dict get $pin_antennas [$bterm getName]] $layer $dbu]
+  set marker "\n  PIN [$bterm getName]\n"
+  set at [string first $marker $text]
+  set use [string first "    USE SIGNAL ;\n" $text $at]
+  if {$at < 0 || $use < 0} {
+    error "no signal pin [$bterm getName] in the abstract"
+  }
+  set after [expr {$use + [string length "    USE SIGNAL ;\n"]}]
+  if {[llength $lines]} {
+    set text [string range $text 0 [expr {$after - 1}]][join $lines \n]\n[string range $text $after end]
+  }
+}
+
 set handle [open $views_dir/mcfi.lef w]
 puts $handle "# Abstract of mcfi, written by flow/views_physical.tcl from the routed database"
-puts -nonewline $handle [string range $text 0 [expr {$start - 1}]]$obstruction[string range $text $end end]
+puts -nonewline $handle $text
 close $handle
 file delete $views_dir/mcfi_abstract.lef
-puts "Wrote $views_dir/mcfi.lef, obstructions on [join $obstructed {, }] over $outline"
+puts "Wrote $views_dir/mcfi.lef, obstructions on [join $obstructed {, }] over $outline, antenna figures on [dict size $pin_antennas] signal pins"
 
 # Read the abstract back and hold it to the database's pins
 set library [odb::read_lef [ord::get_db] $views_dir/mcfi.lef]
@@ -104,6 +207,75 @@ foreach mterm [$master getMTerms] {
   if {[$block findBTerm [$mterm getName]] eq "NULL"} {
     fail "abstract pin [$mterm getName] is not a pin of the database"
   }
+}
+
+# Check the antenna figures that the abstract gives against the database:
+# every input with gates behind it carries their area, every output its
+# driver's diffusion, and each figure agrees with the net to 0.1%
+proc antenna_faults {lef_file pin_antennas dbu} {
+  set written [lef_antenna_areas [list $lef_file]]
+  set partial {}
+  set handle [open $lef_file]
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.]+)\s+LAYER\s+(\S+)} $line -> value layer]} {
+      dict set partial $pin $layer $value
+    }
+  }
+  close $handle
+  set faults {}
+  dict for {name figures} $pin_antennas {
+    set found [dict_value $written [list mcfi $name] {}]
+    foreach kind {gate diff} {
+      set wanted [dict get $figures $kind]
+      set given [dict_value $found $kind 0.0]
+      if {abs($given - $wanted) > 0.001 * $wanted + 0.0001} {
+        lappend faults "pin $name gives $kind area $given, its net has $wanted"
+      }
+    }
+    dict for {layer area} [dict get $figures metal] {
+      set wanted [expr {$area / double($dbu * $dbu)}]
+      set given [dict_value [dict_value $partial $name {}] $layer 0.0]
+      if {abs($given - $wanted) > 0.001 * $wanted + 0.0001} {
+        lappend faults "pin $name gives $given um2 of $layer, its net has $wanted"
+      }
+    }
+  }
+  return $faults
+}
+
+foreach fault [antenna_faults $views_dir/mcfi.lef $pin_antennas $dbu] {
+  fail $fault
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set mterm [$master findMTerm $name]
+  set figures [dict get $pin_antennas $name]
+  if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] && (![$mterm hasDefaultAntennaModel] || [dict get $figures gate] <= 0)} {
+    fail "input $name has no gate area in the abstract"
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && [dict get $figures diff] <= 0} {
+    fail "output $name has no diffusion area in the abstract"
+  }
+}
+
+# The antenna check must fail on an abstract that lost one gate area
+set handle [open $views_dir/mcfi.lef]
+set good [read $handle]
+close $handle
+set at [string first "ANTENNAGATEAREA" $good]
+set bad_file $views_dir/antenna_selftest.lef
+set handle [open $bad_file w]
+puts -nonewline $handle [string range $good 0 [expr {$at - 1}]][string range $good [expr {[string first \n $good $at] + 1}] end]
+close $handle
+set bad_faults [antenna_faults $bad_file $pin_antennas $dbu]
+file delete $bad_file
+if {[llength $bad_faults] != 1} {
+  fail "the antenna check found [llength $bad_faults] faults in an abstract with one gate area removed, not 1"
+} else {
+  puts "Antenna check self test: [lindex $bad_faults 0]"
 }
 
 # Check the obstructions, one outline on each layer
