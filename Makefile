@@ -299,8 +299,13 @@ pictures: $(PLACE_DB) $(GRT_DB) $(FINAL_DB)
 
 SIGNOFF_LOG := $(SIGNOFF_OUT)/own_checks.log
 
+# The views are built first, since sign-off compares them with the
+# committed ones ([[rebuilt]] in signoff/mcfi.toml)
+VIEWS_JOBS ?= 4
+
 .PHONY: signoff
 signoff: $(GDS)
+	$(MAKE) -j$(VIEWS_JOBS) views
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_LOG)
 	signoff run signoff/mcfi.toml --out $(SIGNOFF_OUT)/mcfi > $(SIGNOFF_OUT)/mcfi.log 2>&1 & \
@@ -361,9 +366,13 @@ $(VIEWS_DIR)/mcfi.lef: $(VIEWS_DB) flow/views_physical.tcl $(VIEWS_COMMON)
 		| tee $(VIEWS_DIR)/logs/physical.log
 	gzip -n -f $(VIEWS_DIR)/mcfi.v $(VIEWS_DIR)/mcfi_supplies.v
 
-$(VIEWS_DIR)/mcfi.gds.gz: $(VIEWS_GDS)
+# The GDS and SPEF writers stamp the time of writing; the views carry
+# zeros and an empty date instead, so that a rebuild equals the committed
+# views byte for byte
+$(VIEWS_DIR)/mcfi.gds.gz: $(VIEWS_GDS) scripts/gds_no_dates.py
 	mkdir -p $(VIEWS_DIR)
-	gzip -n -c $< > $@
+	python3 scripts/gds_no_dates.py $< | gzip -n > $@.partial
+	mv $@.partial $@
 
 $(VIEWS_DIR)/mcfi.def.gz: $(VIEWS_DEF)
 	mkdir -p $(VIEWS_DIR)
@@ -372,7 +381,9 @@ $(VIEWS_DIR)/mcfi.def.gz: $(VIEWS_DEF)
 define spef_view
 $(VIEWS_DIR)/mcfi_$(1).spef.gz: $(VIEWS_SPEF_$(1))
 	mkdir -p $(VIEWS_DIR)
-	gzip -n -c $$< > $$@
+	grep -q '^\*DATE ' $$<
+	sed -e 's/^\*DATE .*/*DATE ""/' $$< | gzip -n > $$@.partial
+	mv $$@.partial $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_view,$(corner))))
 
