@@ -148,7 +148,7 @@ if {[llength $port_buffers]} {
 foreach {root tree} {u_clocks.u_proc_mux.u_test proc u_clocks.u_pix_mux.u_test pix u_clocks.u_fab_mux.u_test fab} {
   set mux [$block findInst $root]
   set location [lmap value [$mux getLocation] { ord::dbu_to_microns $value }]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$mux findITerm X] getNet] getName] \
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$mux findITerm Y] getNet] getName] \
     -location $location -buffer_name clock_root_$tree -net_name clock_root_$tree
 }
 

@@ -123,7 +123,7 @@ foreach {group sources} {
   foreach source $sources {
     set x [expr {$x + [[[$block findBTerm $source] getBBox] xCenter] / [llength $sources]}]
   }
-  set cells [lmap name {u_gate_a u_gate_b u_or u_test} { $block findInst $group.$name }]
+  set cells [lmap name {u_gate_a u_gate_b u_or u_test_f u_test_s u_test} { $block findInst $group.$name }]
   set cells [lsearch -all -inline -not $cells NULL]
   set width 0
   foreach cell $cells { incr width [[$cell getMaster] getWidth] }

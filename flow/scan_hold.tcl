@@ -56,16 +56,16 @@ foreach tree {proc pix fab} {
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 foreach tree {proc pix fab} {
-  set mux u_clocks.u_${tree}_mux.u_test
+  set mux u_clocks.u_${tree}_mux.u_test_s
   set needed [expr {$target - [dict get $means $tree]}]
-  set start [scan_arrival $mux/A1]
+  set start [scan_arrival $mux/A]
   set location [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }]
   set buffers 0
-  while {[scan_arrival $mux/A1] - $start < $needed - 0.05} {
+  while {[scan_arrival $mux/A] - $start < $needed - 0.05} {
     incr buffers
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux/A1] -location $location \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux/A] -location $location \
       -buffer_name scan_delay_${tree}_$buffers -net_name scan_delay_${tree}_$buffers
-    [[[$block findInst $mux] findITerm A1] getNet] setSigType CLOCK
+    [[[$block findInst $mux] findITerm A] getNet] setSigType CLOCK
     if {$buffers > 40} { error "scan_clk delay for the $tree tree does not converge" }
   }
   set mean [mean_arrival [dict get $samples $tree]]

@@ -17,9 +17,11 @@ module mcfi_clock_mux (
   logic enable_b_2;
   logic enable_b;
   logic enable_a;
-  logic gated_a;
-  logic gated_b;
+  logic gated_a_n;
+  logic gated_b_n;
   logic functional_clk;
+  logic functional_n;
+  logic scan_n;
 
   // source a side, stored inverted so that reset selects source a
   always_ff @(posedge clk_a or negedge mux_rst_n) begin
@@ -61,30 +63,47 @@ module mcfi_clock_mux (
 
   assign enable_a = ~disable_a;
 
-  // gating cells, kept as cells so that each enable stays on its own AND
-  sg13g2_and2_1 u_gate_a (
+  // Gating, OR and test mux as pairs of NAND2 stages, kept as cells so
+  // that each enable stays on its own gate. Each output edge passes one
+  // rising and one falling NAND output in every pair, so the cells' rise
+  // and fall delays nearly cancel and the mux keeps the source's duty
+  // cycle. AND, OR and mux2 cells shortened every low pulse by about
+  // 70 ps at the slow corner (runs/t16_clock_mux_distortion.rst).
+  sg13g2_nand2_1 u_gate_a (
     .A (clk_a),
     .B (enable_a),
-    .X (gated_a)
+    .Y (gated_a_n)
   );
 
-  sg13g2_and2_1 u_gate_b (
+  sg13g2_nand2_1 u_gate_b (
     .A (clk_b),
     .B (enable_b),
-    .X (gated_b)
+    .Y (gated_b_n)
   );
 
-  sg13g2_or2_1 u_or (
-    .A (gated_a),
-    .B (gated_b),
-    .X (functional_clk)
+  sg13g2_nand2_1 u_or (
+    .A (gated_a_n),
+    .B (gated_b_n),
+    .Y (functional_clk)
   );
 
-  sg13g2_mux2_2 u_test (
-    .A0 (functional_clk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (clk_out)
+  // Test mux: scan_clk while scan_mode is 1
+  sg13g2_nand2b_1 u_test_f (
+    .A_N (scan_mode),
+    .B   (functional_clk),
+    .Y   (functional_n)
+  );
+
+  sg13g2_nand2_1 u_test_s (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (scan_n)
+  );
+
+  sg13g2_nand2_2 u_test (
+    .A (functional_n),
+    .B (scan_n),
+    .Y (clk_out)
   );
 
 endmodule

@@ -11,8 +11,8 @@ spef_slow=${SPEF_SLOW:?SPEF_SLOW must name the slow-corner parasitics}
 spef_fast=${SPEF_FAST:?SPEF_FAST must name the fast-corner parasitics}
 database=${DB:-}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-export PROC_CLK_NET=dut.u_clocks_u_proc_mux_u_test.X
-export PIX_CLK_NET=dut.u_clocks_u_pix_mux_u_test.X
+export PROC_CLK_NET=dut.u_clocks_u_proc_mux_u_test.Y
+export PIX_CLK_NET=dut.u_clocks_u_pix_mux_u_test.Y
 mkdir -p "$build"
 failed=0
 

@@ -38,8 +38,8 @@ if [ -n "$netlist" ]; then
       "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
   fi
   netlist_defines=(-DNETLIST
-    "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .X}"
-    "-DPIX_CLK_NET=${PIX_CLK_NET:-dut.\\u_clocks.u_pix_mux.u_test .X}")
+    "-DPROC_CLK_NET=${PROC_CLK_NET:-dut.\\u_clocks.u_proc_mux.u_test .Y}"
+    "-DPIX_CLK_NET=${PIX_CLK_NET:-dut.\\u_clocks.u_pix_mux.u_test .Y}")
   if [ -n "$sdf" ]; then
     [ -f "$sdf" ] && [ -f "$sdf.latency" ] || { echo "FAIL clock mux: no SDF $sdf or no $sdf.latency"; exit 1; }
     source_latency=$(sed -n 's/.*source_latency_ps=\([0-9]*\).*/\1/p' "$sdf.latency")

@@ -26,7 +26,7 @@ set_load 0.020 [all_outputs]
 
 # Bound the paths into both mux outputs, so that their delays can be read.
 # STA warns that the outputs are no endpoints but reports the paths to them.
-set mux_outputs [get_pins {u_clocks.u_proc_mux.u_test/X u_clocks.u_pix_mux.u_test/X}]
+set mux_outputs [get_pins {u_clocks.u_proc_mux.u_test/Y u_clocks.u_pix_mux.u_test/Y}]
 set sources [get_ports {proc_clk_120 proc_clk_100 pix_clk_120 pix_clk_100 scan_clk}]
 set controls [get_ports {scan_mode proc_rst_n pix_rst_n fab_rst_n}]
 set_max_delay 100 -from [concat $sources $controls] -to $mux_outputs
@@ -34,7 +34,7 @@ set_max_delay 100 -from [concat $sources $controls] -to $mux_outputs
 # Longest delay from a set of ports to a mux output, in ps
 proc longest_delay {from corner {through {}}} {
   set longest 0
-  foreach output {u_clocks.u_proc_mux.u_test/X u_clocks.u_pix_mux.u_test/X} {
+  foreach output {u_clocks.u_proc_mux.u_test/Y u_clocks.u_pix_mux.u_test/Y} {
     set options [list -from $from -to [get_pins $output] -path_delay max -corner $corner]
     if {$through ne ""} {
       lappend options -through $through
@@ -70,7 +70,7 @@ foreach corner $corners {
   # Write the latencies that the simulation allows for
   set source_latency [longest_delay $sources $corner]
   set control_latency [longest_delay $controls $corner]
-  set scan_latency [longest_delay [get_ports scan_mode] $corner [get_pins {u_clocks.u_proc_mux.u_test/S u_clocks.u_pix_mux.u_test/S}]]
+  set scan_latency [longest_delay [get_ports scan_mode] $corner [get_pins {u_clocks.u_proc_mux.u_test_f/A_N u_clocks.u_proc_mux.u_test_s/B u_clocks.u_pix_mux.u_test_f/A_N u_clocks.u_pix_mux.u_test_s/B}]]
   set reset_latency [longest_delay [get_ports {proc_rst_n pix_rst_n fab_rst_n}] $corner]
   set file [open $sdf.latency w]
   puts $file "source_latency_ps=$source_latency control_latency_ps=$control_latency scan_latency_ps=$scan_latency reset_latency_ps=$reset_latency"
