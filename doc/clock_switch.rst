@@ -38,8 +38,9 @@ Both muxes are instances of ``mcfi_clock_mux`` inside ``u_clocks``
 
 Each side of a mux has its own enable, which passes through two
 flip-flops on the rising edge of its own source and a third on the
-falling edge. The third flip-flop drives an ``sg13g2_and2_1`` gate on that
-source, and an ``sg13g2_or2_1`` joins the two gated sources. Side a keeps
+falling edge. The third flip-flop drives an ``sg13g2_nand2_1`` gate on
+that source, and a third ``sg13g2_nand2_1`` joins the two gated sources,
+which makes the OR of the two gated sources. Side a keeps
 its enable inverted (``disable_a``), so that a reset selects source a.
 Side a is disabled when ``region_sel`` or the enable of side b is 1, and
 side b is enabled only when ``region_sel`` is 1 and side a is already
@@ -47,8 +48,15 @@ disabled. One gate therefore closes, while its source is low, before the
 other opens, again while its own source is low. A switch takes at most
 three cycles of the old source and three of the new one.
 
-An ``sg13g2_mux2_2`` after the OR gate passes ``scan_clk`` while
-``scan_mode`` is 1. The mux flip-flops are reset only while all three raw
+The test mux after it is built from NAND2 stages as well: an
+``sg13g2_nand2b_1`` passes the functional clock while ``scan_mode`` is 0,
+an ``sg13g2_nand2_1`` passes ``scan_clk`` while it is 1, and an
+``sg13g2_nand2_2`` joins them and drives the tree. Every output edge thus
+passes one rising and one falling NAND output in each pair of stages, so
+that the cells' rise and fall delays nearly cancel (trial T16,
+``runs/t16_clock_mux_distortion.rst``). Until commit 8913991 the path was
+an ``sg13g2_and2_1``, an ``sg13g2_or2_1`` and an ``sg13g2_mux2_2``, which
+shortened every low pulse by about 70 ps at the slow corner. The mux flip-flops are reset only while all three raw
 resets (``proc_rst_n``, ``pix_rst_n`` and ``fab_rst_n``) are asserted
 together, and are held in reset while ``scan_mode`` is 1. A reset of one
 or two domains leaves them running.

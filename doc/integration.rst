@@ -149,8 +149,9 @@ switch cannot complete while either source is stopped.
      - test input of all three muxes
 
 Each region mux is a glitch-free mux of its two sources followed by a
-test mux (``sg13g2_mux2_2``) that selects ``scan_clk`` while ``scan_mode``
-is 1. The proc, pix and fab trees are each rooted at the output of their
+test mux that selects ``scan_clk`` while ``scan_mode`` is 1, both built
+from NAND2 stages so that the mux keeps the source's duty cycle
+(``doc/clock_switch.rst``). The fab tree has the test mux alone. The proc, pix and fab trees are each rooted at the output of their
 mux. Hold uncertainty is 0.05 ns on every clock, and the constraints
 apply 5% on-chip variation to cells and wires. The three functional
 domains are asynchronous to each other, and the two sources of each mux

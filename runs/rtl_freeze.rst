@@ -44,3 +44,11 @@ the clock muxes' output stage is ``sg13g2_mux2_2`` (commit a394d74, trial
 T1). The outline stays the one frozen here, now given in the settings
 rather than derived from each synthesis; the merged RTL starts at 52.4%
 utilization in it (CI rehearsal on commit 1ca6481).
+
+A fourth change followed the switch simulation on R9's routed netlist,
+which shortened every low pulse at the mux outputs by 69 to 70 ps at the
+slow corner. The gating, OR and test mux cells of the clock muxes are now
+pairs of NAND2 stages, and the fab test mux takes the same test stages
+(commit 8913991, trial T16, ``t16_clock_mux_distortion.rst``). The logic
+of every mux is unchanged; the RTL switch simulation and the four-state
+run pass on it, and the flow is rebuilt from synthesis (run R10).

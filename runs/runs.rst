@@ -502,6 +502,21 @@ floorplan removes.
      -
      -
      - ``r9_closure.rst``
+   * - T16
+     - R9's ``6_final.odb``; flow/trials/clock_mux_distortion.tcl
+       (commit 8913991)
+     - trial, one session of one thread for each form and corner: the
+       clock mux path's low-pulse loss on placement estimates, 73 to 76
+       ps (slow) as routed, 59 to 61 ps by sizing, 29 to 34 ps with NAND
+       gating, -3.3 to +3.7 ps with every stage a NAND2 (taken into the
+       RTL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t16_clock_mux_distortion.rst``
    * - R9
      - 3daa51f, then b6fe8d9 from the route stage (14 threads)
      - make signoff at 8 threads: every design check passes; SIGNOFF
