@@ -127,5 +127,7 @@ pull the output low for a moment. The integration notes already ask for
 ``scan_mode`` to rise with ``scan_clk`` low and to fall with the sources
 low, and in both cases one of the two is low.
 
-Run on R9's ``6_final.odb`` at commit 8913991 of this script, one
-OpenROAD session of one thread for each form and corner.
+Run on R9's ``6_final.odb`` with the script of commit 8913991, one
+OpenROAD session of one thread for each form and corner. The script's
+later form (one procedure fewer) gave the same figures for the form taken
+at the fast corner.

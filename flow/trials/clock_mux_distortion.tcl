@@ -49,15 +49,10 @@ proc rebuild {name new_master pin_map} {
   }
   set location [$inst getLocation]
   odb::dbInst_destroy $inst
-  set made [odb::dbInst_create $::block [master $new_master] $name]
-  $made setLocation {*}$location
-  $made setPlacementStatus PLACED
-  dict for {pin net} $nets {
-    [$made findITerm $pin] connect $net
-  }
-  return $made
+  return [add_cell $name $new_master $location $nets]
 }
 
+# A new placed cell with its pins joined to the given nets (pin -> net)
 proc add_cell {name new_master location pins} {
   set made [odb::dbInst_create $::block [master $new_master] $name]
   $made setLocation {*}$location
