@@ -18,6 +18,7 @@ help:
 	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
 	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
 	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
+	@echo "antenna-strict antenna-strict-selftest"
 
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -329,6 +330,16 @@ own-four-state: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/four_state/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_four_state.log
 own-clock-mux: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/clock_mux/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_clock_mux.log
+
+# Antennas in the GDS by a stricter copy of the kit's deck, which credits a
+# diffusion to a layer only where the layers up to it join it to the gate
+# (about 20 minutes on one core), and its failure on a bad input
+ANTENNA_GDS ?= $(GDS)
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(ANTENNA_GDS)
+	$(PYTHON_EXE) scripts/antenna_strict.py check $(ANTENNA_GDS) mcfi $(BUILD_DIR)/antenna_strict
+antenna-strict-selftest:
+	$(PYTHON_EXE) scripts/antenna_strict.py selftest $(BUILD_DIR)/antenna_strict_selftest
 
 # ---------------------------------------------------------------------------
 # Hand-off views from the signed-off database, one openroad session for
