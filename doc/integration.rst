@@ -636,6 +636,17 @@ has a gate area and every output a diffusion area, and at each run
 checks a copy with one gate area removed, which must give exactly one
 fault.
 
+Inside the block, sign-off's antenna check passes. The kit's antenna
+deck decides once, with every layer joined, whether a gate's net has a
+diffusion, and then clears every ratio of that net, so a gate whose
+driver is joined only by a higher metal is cleared on the lower layers
+too. ``make antenna-strict`` runs a copy of the deck, written at run time
+by ``scripts/antenna_strict.py``, that credits a diffusion to a layer's
+ratio only where the layers up to that one join it to the gate, and
+passes only with no marker. ``make antenna-strict-selftest`` runs it on a
+gate under a 100 by 100 um Metal1 plate, where it must fail (7 markers).
+On R9's GDS the copy gave no marker in 21 minutes on one core.
+
 Sign-off reads each mode's SDC in one session for each corner, and the
 register that sets a port delay's reference is the one nearest the mean
 clock arrival at that corner. On R4's database the fabric ports and the
