@@ -414,10 +414,13 @@ proc diode_fanout_nets {} {
 # take over the fanout limit. Then repair setup, and hold with a margin
 # for the wires that the reroute changes. The scan flops' hold arcs depend
 # on the scan enable, so hold is repaired with it free and then held.
-# The last round sizes cells only for setup and inserts no buffer for it,
-# because the repair times a new net with no wire (EST-0027) and the next
-# extraction is sign-off's.
-proc repair_all {{last 0}} {
+# Setup is repaired by sizing only, in every round. A buffer that the
+# repair inserts is timed with no wire (EST-0027), and in run R10 its
+# buffer removal move stopped the session with a segmentation fault in
+# the global router (GlobalRouter::getPinGridPositions, called from
+# Resizer::makeBufferedNetGroute) on four strip address endpoints at
+# -0.101 ns, whose weak buffers on long wires sizing can mend.
+proc repair_all {} {
   global eco_hold_margin
   set diode_nets [diode_fanout_nets]
   puts "ECO repair: [llength $diode_nets] nets over the fanout limit only by their diodes left untouched"
@@ -426,11 +429,7 @@ proc repair_all {{last 0}} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
-  if {$last} {
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  } else {
-    repair_timing -setup -repair_tns 100
-  }
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]

@@ -47,7 +47,7 @@ for {set round 1} {1} {incr round} {
   }
   set nets_before [net_signatures $block]
   set before [placement_signatures]
-  repair_all [expr {$round == $eco_rounds}]
+  repair_all
   report_stage_slack "ECO round $round, after repair on extracted wires"
   legalize_changed $before
   check_supplies 0

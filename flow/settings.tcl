@@ -108,9 +108,9 @@ set grt_cap_margin 45
 # new route.
 set eco_hold_margin 0.02
 # Rounds of the ECO in the detailed route's session, each taken only while
-# a miss remains on the extracted wires; the last sizes cells only for
-# setup. In run R8 the second round's buffers, timed without wires, left
-# -0.296 ns after its route.
+# a miss remains on the extracted wires; each sizes cells only for setup.
+# In run R8 the second round's buffers, timed without wires, left -0.296 ns
+# after its route.
 set eco_rounds 3
 # Liberty's max_fanout of the kit's cells
 set fanout_limit 8
