@@ -533,3 +533,21 @@ floorplan removes.
        capacitance and fanout misses; clock slew 103.9 ps (typical)
      - 2,038,100 (placed cells, sign-off)
      - ``r9_closure.rst``
+   * - R10
+     - 8913991 (NAND2 clock muxes)
+     - make signoff at 14 threads from a clean clone; stopped in ECO
+       round 1 by a segmentation fault in the setup repair's buffer
+       removal move (GlobalRouter::getPinGridPositions from
+       Resizer::makeBufferedNetGroute); the ECO now sizes only (5742bda);
+       own clock check on its tree stage: proc 3.135 ns, skew 0.762 ns
+       (earliest sink of the main branch at 2.436 ns, T15's earliest at
+       2.554 ns; latest, a strip macro clock pin, at 3.135 ns as in T15)
+     - -0.785 at the global route before repair, +0.428 after,
+       -0.101 extracted after the route (4 strip address endpoints)
+     - -0.285 extracted
+     - +0.219 slow, -0.159 fast at the global route after repair;
+       +0.200 slow, +0.043 fast extracted
+     - 0
+     - 0 slew, 2 capacitance misses extracted
+     -
+     - this table
