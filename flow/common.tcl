@@ -411,15 +411,20 @@ proc diode_fanout_nets {} {
 # Engineering change on extracted wires. Repair slew, capacitance and
 # fanout with the scan controls free, so that the test enables of the
 # clock gates are buffered too, leaving the nets that only their diodes
-# take over the fanout limit. Then repair setup, and hold with a margin
-# for the wires that the reroute changes. The scan flops' hold arcs depend
+# take over the fanout limit. Then repair hold with a margin for the wires
+# that the reroute changes, and setup. The scan flops' hold arcs depend
 # on the scan enable, so hold is repaired with it free and then held.
-# Setup is repaired by sizing only, in every round. A buffer that the
-# repair inserts is timed with no wire (EST-0027), and in run R10 its
-# buffer removal move stopped the session with a segmentation fault in
-# the global router (GlobalRouter::getPinGridPositions, called from
+# Setup is repaired by sizing only, in every round, and after the hold
+# repair. A buffer that the repair inserts is timed with no wire
+# (EST-0027), and in run R10 its buffer removal move stopped the session
+# with a segmentation fault in the global router
+# (GlobalRouter::getPinGridPositions, called from
 # Resizer::makeBufferedNetGroute) on four strip address endpoints at
-# -0.101 ns, whose weak buffers on long wires sizing can mend.
+# -0.101 ns. On R10's routed database and extracted wires (trial T18) the
+# sizing-only repair ahead of the hold repair stopped the same way in
+# GlobalRouter::addDirtyNet, and after it took the four endpoints to
+# +0.049 ns by sizing two cells, as the sizing of R9's ECO went through
+# after its hold repair.
 proc repair_all {} {
   global eco_hold_margin
   set diode_nets [diode_fanout_nets]
@@ -429,11 +434,11 @@ proc repair_all {} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
-  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Size last. In R9 a hold repair after replace_cell stopped the session
   # with a segmentation fault in the router's pin access update, as it did
