@@ -551,3 +551,17 @@ floorplan removes.
      - 0 slew, 2 capacitance misses extracted
      -
      - this table
+   * - T18
+     - R10's ``route_before_eco.odb`` and round 1 wires;
+       flow/trials/eco_sizing_order.tcl
+     - trial, one thread: the ECO's sizing-only setup repair stopped
+       with a segmentation fault (GlobalRouter::addDirtyNet) ahead of
+       the hold repair, and after it sized two cells; the ECO now sizes
+       after its hold repair (6ca0188)
+     - -0.101 before, +0.049 after sizing (no route)
+     - -0.285 before, 0 after
+     - +0.043 fast, unchanged
+     -
+     - 2 capacitance misses, left to the driver sizing
+     -
+     - this table
