@@ -297,7 +297,8 @@ in progress completes and no clock is cut. The mux flip-flops are reset
 only while all three resets are low at once. Hold all three together for
 at least 150 ns whenever the muxes must return to the 120 Hz sources,
 because a brief overlap may not reach every mux flip-flop (one of 181 ps
-did not at the slow corner of trial R4, see :doc:`clock_switch`).
+did not at the slow corner of trial R4, and one of 235 ps did not at the
+slow corner of R11, see :doc:`clock_switch`).
 
 Region switch
 -------------

@@ -139,24 +139,24 @@ names = ["m_axi_rresp"]
 reason = "the specification writes each read beat as received and does not check the response"
 
 # Hand-off views, each compared with the one that make views builds from
-# this run's database. Commented out because views/ holds no views until
-# they are committed from the signed-off run.
-# [[rebuilt]]
-# committed = "views/*.lef"
-# built = "build/views/*.lef"
-#
-# [[rebuilt]]
-# committed = "views/*.txt"
-# built = "build/views/*.txt"
-#
-# [[rebuilt]]
-# committed = "views/*.gz"
-# built = "build/views/*.gz"
-#
-# [[rebuilt]]
-# committed = "views/sdc/*.sdc"
-# built = "build/views/sdc/*.sdc"
-#
-# [[rebuilt]]
-# committed = "views/lib/*.lib"
-# built = "build/views/lib/*.lib"
+# this run's database (make signoff builds them first). The committed ones
+# are those of the release run.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/views/*.txt"
+
+[[rebuilt]]
+committed = "views/*.gz"
+built = "build/views/*.gz"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"

@@ -71,9 +71,12 @@ module clock_mux_monitor #(
   int     switch_errors = 0;
   int     scan_errors = 0;
 
-  function automatic void fail(input string message);
+  // Print the first ten errors, and every error that is not a short
+  // pulse, since a netlist with a distorted duty cycle gives one short
+  // pulse each cycle and would hide the rarer kinds
+  function automatic void fail(input string message, input bit always_print = 1);
     errors++;
-    if (errors <= 10) begin
+    if (errors <= 10 || always_print) begin
       $display("%0t ps %s: ERROR %s", $time, NAME, message);
     end
   endfunction
@@ -171,7 +174,7 @@ module clock_mux_monitor #(
       end
       if (now - last_edge < MIN_PULSE) begin
         pulse_errors++;
-        fail($sformatf("%0s pulse of %0d ps, shorter than %0d ps", clk_out ? "low " : "high", now - last_edge, MIN_PULSE));
+        fail($sformatf("%0s pulse of %0d ps, shorter than %0d ps", clk_out ? "low " : "high", now - last_edge, MIN_PULSE), 0);
       end
     end else if (last_edge >= 0) begin
       // Keep the shortest unchecked pulse at the start and at the end of each kind of window.

@@ -252,7 +252,7 @@ def generated(arguments, forms, short_hold, bad_netlist):
                          total["errors"], "PASS" if total["pass"] else "FAIL"])
     lines += table(["Form", "Mux", "Shortest high (ns)", "Shortest low (ns)", "Limit (ns)", "Pulse check",
                     "Longest switch (cycles)", "Limit (cycles)", "Switch check", "Errors", "Result"], rows)
-    lines += ["Pulses are measured at the mux outputs (the ``X`` pin of each test mux in the netlist), switch",
+    lines += ["Pulses are measured at the mux outputs (the output pin of each test mux ``u_test`` in the netlist), switch",
               "times in cycles of the 100 Hz source (10.0 ns proc, 16.877 ns pix). The errors column counts",
               "every failed check of the monitor, which the next table sorts by kind.", ""]
 
