@@ -244,10 +244,10 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - ``make pictures`` draws the placement coloured by unit, the three
        clock trees, the global-route congestion and the final route, each
        at least 1,600 pixels wide.
-     - ``runs/r9_*.png`` from the databases of the sign-off run R9
-       (``runs/r9_closure.rst``), ``runs/r8_*.png``, ``runs/r6_*.png``
-       and ``runs/r5_*.png`` of the sign-off runs R8, R6 and R5, and
-       ``runs/r4_*.png`` of trial R4
+     - ``runs/r11_*.png`` from the databases of the release run R11
+       (``runs/r11_release.rst``), ``runs/r9_*.png``, ``runs/r8_*.png``,
+       ``runs/r6_*.png`` and ``runs/r5_*.png`` of the sign-off runs R9,
+       R8, R6 and R5, and ``runs/r4_*.png`` of trial R4
    * - RF-3
      - The README gave the cell count as passing, without figures.
      - minor

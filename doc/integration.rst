@@ -10,8 +10,8 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
-from the routed database of run R9 (``runs/r9_closure.rst``), the
-sign-off run of commits 3daa51f and b6fe8d9.
+from the routed database of run R11 (``runs/r11_release.rst``), the
+sign-off run of commit 6ca0188.
 
 Outline and pins
 ----------------
@@ -171,12 +171,13 @@ trees carry ``scan_clk``.
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R9``. In R9 the proc tree reaches 3.143 ns against its budget
-of 3.0 ns at the slow corner, and every tree's skew is within its limit.
+TABLE_RUN=R11``. In R11 the proc tree reaches 3.145 ns against its budget
+of 3.0 ns at the slow corner, and its skew is 0.769 ns against 0.6 ns;
+the pix and fab trees are within their limits.
 
-The mux itself is part of these figures. On R9's routed netlist with
-extracted wires, a source clock reaches its mux output at most 1.25 ns
-later at the slow corner and 0.52 ns at the fast corner
+The mux itself is part of these figures. On R11's routed netlist with
+extracted wires, a source clock reaches its mux output at most 1.07 ns
+later at the slow corner and 0.45 ns at the fast corner
 (:doc:`clock_switch`).
 
 Port timing
@@ -333,10 +334,10 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R9's routed netlist
+fab_clk, and the muxes then follow ``region_sel``. On R11's routed netlist
 with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
-reaches the mux outputs up to 3.58 ns later at the slow corner and
-1.32 ns at the fast corner (R5: 4.20 and 1.50 ns).
+reaches the mux outputs up to 3.11 ns later at the slow corner and
+1.15 ns at the fast corner (R9: 3.58 and 1.32 ns).
 :doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
@@ -458,8 +459,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 3.58 ns later at the slow corner of
-R9 (4.20 ns in R5), about half a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 3.11 ns later at the slow corner of
+R11 (3.58 ns in R9), over a third of a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -502,36 +503,40 @@ limitations of this version.
 Open items
 ----------
 
-The block is not signed off. In run R9, the last whole sign-off, every
-check of ``signoff`` on the design passed, while two targets of the
-project's own checks are missed. Each stands in ``signoff/pending`` under
-its item name with its figure and cause, with a third item of the
-design's function.
+In run R11, the release run, every check of ``signoff`` on the design
+passed, while three targets of the project's own checks are missed. Each
+stands in ``signoff/pending`` under its item name with its figure and
+cause, with a fourth item of the design's function.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Miss in R9
+     - Miss in R11
      - What it means for the top
    * - ``clock_insertion``
-     - proc tree 3.143 ns against the 3.0 ns budget at the slow corner
-     - Balance the top's proc sinks against the measured 2.554 to
-       3.143 ns, not the budget.
+     - proc tree 3.145 ns against the 3.0 ns budget and skew 0.769 ns
+       against 0.6 ns at the slow corner
+     - Balance the top's proc sinks against the measured 2.376 to
+       3.145 ns, not the budget.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
    * - ``clock_switch``
-     - low pulses 29 to 70 ps under the half period from the mux path's
-       duty-cycle distortion, at both corners and in steady running (R9's
-       netlist)
-     - The low phase of ``proc_clk`` and ``pix_clk`` inside the block is
-       up to 70 ps shorter than the source's. The top cannot change it.
-       Every switch kept its order and length on R9's netlist.
-
-Setup, capacitance and clock slew, which missed in R8, pass in R9.
+     - every high pulse 20 ps under the half period at the slow corner;
+       every pulse within it at the fast corner (R9: low pulses 29 to
+       70 ps short at both corners)
+     - The high phase of ``proc_clk`` and ``pix_clk`` inside the block is
+       up to 20 ps shorter than the source's at the slow corner. The top
+       cannot change it. Every switch kept its order and length.
+   * - ``views_check``
+     - the scan_shift model at the slow corner gives ``scan_out[7]`` an
+       earliest clock-to-output 18.5 ps later than the flat design,
+       against 17.2 ps allowed
+     - Time the scan outputs' hold at the top with 20 ps of margin, or
+       from the flat netlist and SPEF in ``views/``.
 
 Hand-off
 --------
@@ -646,7 +651,8 @@ by ``scripts/antenna_strict.py``, that credits a diffusion to a layer's
 ratio only where the layers up to that one join it to the gate, and
 passes only with no marker. ``make antenna-strict-selftest`` runs it on a
 gate under a 100 by 100 um Metal1 plate, where it must fail (7 markers).
-On R9's GDS the copy gave no marker in 21 minutes on one core.
+On the GDS of R9 and of R11 the copy gave no marker (23 minutes on one
+core for R11).
 
 Sign-off reads each mode's SDC in one session for each corner, and the
 register that sets a port delay's reference is the one nearest the mean
@@ -702,14 +708,17 @@ while for outputs it covers the model's own arcs.
 ``pix_de`` in the func_120 slow model by 1.2, and passes only if the
 check then fails on ``pix_de``.
 
-On the routed database of run R9, ``make -k -j3 views check-views`` with
-the ``VIEWS_*`` variables pointing at that run gave the results below.
-Every figure is the views' value less the flat design's, and every one
-passes. On trial run R4 the earliest clock-to-output of ``scan_out[7]``
-missed by 0.3 ps over its allowance (4.078 ns from the views, 4.057 ns
-flat), because the last flip-flop of that chain drove the output gate
-with a slew of 1.62 ns. On R9 the largest difference in scan_shift at
-the slow corner is 10.7 ps (10.3 ps on R8, 15.4 ps on R5).
+On the routed database of run R11, ``make -k -j3 check-views
+check-views-selftest`` on the views that R11's ``make signoff`` built
+gave the results below. Every figure is the views' value less the flat
+design's. Every mode and corner passes except scan_shift at the slow
+corner, where the earliest clock-to-output of ``scan_out[7]`` is 18.5 ps
+later from the views (3.4581 ns) than flat (3.4396 ns), against 17.2 ps
+allowed; its latest clock-to-output agrees within 0.6 ps. The earliest
+figures of the other scan outputs also run 9 to 10 ps late there. This
+miss stands in ``signoff/pending`` (``views_check``); its cause has not
+been read. On R9 the largest difference was 10.7 ps, on trial run R4
+0.3 ps over the allowance on the same output.
 
 .. list-table::
    :header-rows: 1
@@ -722,23 +731,22 @@ the slow corner is 10.7 ps (10.3 ps on R8, 15.4 ps on R5).
    * - func_120
      - slow, typical, fast
      - 556 each
-     - +0.0041, +0.0020, +0.0009
+     - +0.0069, +0.0043, -0.0030
      - pass
    * - func_100
      - slow, typical, fast
      - 556 each
-     - +0.0043, +0.0023, +0.0010
+     - +0.0084, +0.0053, -0.0031
      - pass
    * - scan_shift
      - slow, typical, fast
      - 586 each
-     - +0.0107, +0.0052, +0.0022
-     - pass
+     - +0.0185, +0.0103, +0.0050
+     - fail at slow (``scan_out[7]``), pass at typical and fast
 
-``make check-views-selftest`` failed the scaled model on ``pix_de`` by
-0.490 ns, as it must. The abstract check in ``flow/views_physical.tcl``
-failed on a copy of the same database with ``s_valid`` moved inside the
-die and a ``VDD`` shape added on TopMetal1. Both were run on R4's
-database. R9 is not signed off, so its views are built but not
-committed; they are committed with the release, and the ``[[rebuilt]]``
-entries of ``signoff/mcfi.toml`` are switched on then.
+``make check-views-selftest`` failed the scaled model on ``pix_de``, as
+it must, on R11's views. The abstract check in ``flow/views_physical.tcl``
+failed on a copy of R4's database with ``s_valid`` moved inside the die
+and a ``VDD`` shape added on TopMetal1. The views of R11 are committed in
+``views/``, and ``signoff/mcfi.toml`` compares them with the views that
+each ``make signoff`` builds (``[[rebuilt]]``).

@@ -565,3 +565,20 @@ floorplan removes.
      - 2 capacitance misses, left to the driver sizing
      -
      - this table
+   * - R11
+     - 6ca0188
+     - make signoff at 14 threads from a clean clone, uninterrupted:
+       every design check passes; SIGNOFF FAIL on the record alone
+       (setup moved from +0.180 ns); own checks pass but the proc tree
+       (3.145 ns, skew 0.769 ns); the same figures as R10 up to the
+       detailed route
+     - -0.785 at the global route before repair, +0.428 after,
+       -0.101 extracted after the route, +0.049 after the ECO's sizing,
+       +0.040 extracted after its route, +0.051 at sign-off
+     - 0 at sign-off
+     - sign-off +0.197 slow, +0.043 fast (every mode)
+     - 0
+     - sign-off DRC, routing, LVS and antenna clean; 0 slew,
+       capacitance and fanout misses; clock slew 83.3 ps (typical)
+     - 2,041,200 (placed cells, sign-off)
+     - ``r11_release.rst``

@@ -11,78 +11,72 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r9_route.png)
+![Routed layout](runs/r11_route.png)
 
-The picture shows the routed layout of run R9 (`runs/r9_closure.rst`):
+The picture shows the routed layout of run R11 (`runs/r11_release.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r9_placement.png`,
-`runs/r9_clock_trees.png` and `runs/r9_congestion.png` show the
+the middle of the south edge. `runs/r11_placement.png`,
+`runs/r11_clock_trees.png` and `runs/r11_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**`signoff` passes; two of the project's own targets are still
-missed.** Run R9 (`make signoff` from a clean checkout of commit 3daa51f
-at eight threads, brought to commit b6fe8d9 at its route stage, which ran
-from there at 14 threads) passed every check of the design: setup
-(+0.180 ns), hold, slew, capacitance, fanout, clock slew, port skew,
+**Version 1.0 candidate, commit da329e2 with the views of run R11; not
+released.** R11 is `make signoff THREADS=14` from a clean checkout of
+commit 6ca0188 with an empty `build/`, run once without a stop (about two
+hours). Every check of `signoff` on the design passed: setup (+0.051 ns),
+hold (+0.043 ns), slew, capacitance, fanout, clock slew, port skew,
 antennas, routing, DRC, LVS, equivalence, the gate-level bench, IR drop
-and the rest. Its first verdict was `SIGNOFF FAIL` only because three
-rows of `signoff/pending` (setup, capacitance and clock slew) had nothing
-left under them, and the record held R6's figures. With those rows
-removed (commit c84bb43), `signoff run signoff/mcfi.toml --record` on
-R9's build ended `SIGNOFF PASS mcfi: 29 passed`, and `runs/signoff.csv`
-holds its figures. Of the own checks, the proc insertion delay (3.143 ns
-against 3.0) fails and the others pass. The switch simulation on the
-routed netlist shows low pulses 29 to 70 ps under the half period, from
-the mux path's duty-cycle distortion. Both stay in `signoff/pending`, so
-the block is not signed off as a whole. Version 1.0 has not been
-released, and no uninterrupted `make signoff` has run on the final flow.
+and the rest. Its verdict was `SIGNOFF FAIL` on the record alone, since
+the setup slack moved from R9's +0.180 ns; the record and release runs
+that followed on R11's build are given below. Commit da329e2 adds R11's
+views and their `[[rebuilt]]` entries; the commits after it change
+documents only, apart from the switch monitor's printing and the
+generator text of the switch report. The release bars are not all met:
+four targets of the project's own checks stay open in `signoff/pending`
+(below), and one of them, the views check, has had no attempt.
 
-R9 closed the three classes that R8 had left. The clock gate copies now
-drive registers within 400 um of each other, which removed the leaf that
-joined registers 440 um apart (169.95 ps in R8, 103.9 ps worst in R9).
-The ECO leaves the nets that only antenna diodes take over eight loads,
-so it no longer inserts buffers that it times without wires (R8's setup
-miss), and it sizes up, after its hold repair, the drivers of the slew
-and capacitance misses that its design repair cannot see on extracted
-wires. Setup was +0.176 ns on the extracted wires before the ECO and
-+0.175 ns after its one round.
+Since R9 the clock muxes are built from NAND2 stages, which took the
+switch simulation's pulse error from 69 to 70 ps at the slow corner and
+29 to 30 ps at the fast corner to 20 ps and none (trial T16,
+`runs/t16_clock_mux_distortion.rst`). The ECO repairs setup by sizing,
+after its hold repair, since run R10 stopped in the setup repair's buffer
+removal move with a segmentation fault in the global router (trial T18).
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run that the table names: R9 (commit 3daa51f,
-b6fe8d9 from the route stage) or R5 (commit a6916fa). Runs are listed in
-`runs/runs.rst`.
+setup uncertainty, from the run that the table names: R11 (commit
+6ca0188) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R9 |
-| Cells, synthesized netlist | about 62,000 logic cells planned | 127,767 cells from synthesis with the ABC buffers, 66,149 buffers removed at the floorplan, 61,606 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R5 |
-| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R5 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 63 s | R9 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R11 |
+| Cells, synthesized netlist | about 62,000 logic cells planned | 127,889 cells from synthesis with the ABC buffers, 61,635 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R11 |
+| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R11 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 56 s | R11 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
-| Mutants caught | 85% over all modules | 27 of 30 and one proved equivalent, 20 of 20 in control logic; the three others killed or proved by the own proofs and the switch simulation | R5 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R9 |
-| Gate-level bench on the routed netlist | all pass | pass | R9 |
-| Setup, func_120 and func_100, slow | no miss | +0.180 ns in func_120, +1.092 ns in func_100 | R9 |
-| Hold, every mode | no miss | met; worst +0.028 ns in every mode at the fast corner, +0.183 ns at the slow corner | R9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 291.9 fF against 300 fF | R9 |
-| Clock slew | 150 ps at the typical corner | met, worst 103.9 ps | R9 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.143 / 2.038 / 2.540 ns (own check) | R9 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.588 / 0.095 / 0.369 ns (own check) | R9 |
-| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.381 ns (scan_clk) | R9 |
-| Global route overflow | 0 | 0 | R9 |
-| Antennas | clean | clean | R9 |
-| LVS | clean | clean | R9 |
-| Routing check | clean | clean | R9 |
-| Static IR drop | 3% of 1.2 V | 0.14% | R9 |
-| DRC (kit deck, main rules) | no marker | none | R9 |
-| Crossings, structure | every crossing listed | pass | R9 |
-| Power, workload run at the typical corner | | 76.5 mW | R9 |
-| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | switches within 5.32 cycles; low pulses 29 to 70 ps under the half period | R9 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | pass in all three modes at three corners, largest difference 10.7 ps | R9 |
+| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | R11 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R11 |
+| Gate-level bench on the routed netlist | all pass | pass | R11 |
+| Setup, func_120 and func_100, slow | no miss | +0.051 ns in func_120, +1.005 ns in func_100 | R11 |
+| Hold, every mode | no miss | met; worst +0.043 ns in every mode at the fast corner, +0.197 ns at the slow corner | R11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 599.1 fF against 600 fF (slow), 266.4 fF against 300 fF (typical) | R11 |
+| Clock slew | 150 ps at the typical corner | met, worst 83.3 ps | R11 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.145 / 1.982 / 2.685 ns (own check) | R11 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.769 / 0.135 / 0.400 ns (own check) | R11 |
+| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.379 ns (scan_clk) | R11 |
+| Global route overflow | 0 | 0 | R11 |
+| Antennas | clean | clean; also no marker with the stricter deck of `make antenna-strict` | R11 |
+| LVS | clean | clean | R11 |
+| Routing check | clean | clean | R11 |
+| Static IR drop | 3% of 1.2 V | 0.124% | R11 |
+| DRC (kit deck, main rules) | no marker | none | R11 |
+| Crossings, structure | every crossing listed | pass | R11 |
+| Power, workload run at the typical corner | | 76.5 mW | R11 |
+| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 20 ps short, one restart after a 235 ps reset overlap; switches within 5.26 cycles | R11 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | eight of nine modes and corners pass; scan_shift slow misses on `scan_out[7]` (+18.5 ps, 17.2 ps allowed) | R11 |
+| Committed views against a rebuild | equal | equal (`rebuilt`, 28 files) | R11 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -92,37 +86,46 @@ that the panel is never blanked (`runs/b7_fill_budget.rst`).
 
 Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, frozen at commit
-693682e and changed since in three places for the findings of R3
-(`runs/rtl_freeze.rst`); the self-checking testbench, fifteen cases in
-seven runs; the Murphi models of the window cache; the clock mux switch
-simulation on the RTL and on the routed netlist, with its report
-(`doc/clock_switch.rst`); the four-state reset run and the reset domain
-check; the mutant proofs; the constraints of all three modes; the flow
-from synthesis to GDS with scan chains, cloned clock gates in the trees,
-routing, antenna repair, an engineering change on the extracted wires
-and fill; the hand-off views and their readback check (`make views`,
-`make check-views`); and the integration notes (`doc/integration.rst`).
-Every check of `signoff` on the design passes in R9.
+693682e and changed since in four places for the findings of R3 and of
+the switch simulation (`runs/rtl_freeze.rst`); the self-checking
+testbench, fifteen cases in seven runs; the Murphi models of the window
+cache; the clock mux switch simulation on the RTL and on the routed
+netlist, with its report (`doc/clock_switch.rst`); the four-state reset
+run and the reset domain check; the mutant proofs; the constraints of all
+three modes; the flow from synthesis to GDS with scan chains, cloned
+clock gates in the trees, routing, antenna repair, an engineering change
+on the extracted wires and fill; the hand-off views, committed in
+`views/` from R11 and compared with each rebuild, and their readback
+check (`make views`, `make check-views`); and the integration notes
+(`doc/integration.rst`). Every check of `signoff` on the design passes in
+R11.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- proc insertion delay, 3.143 ns against 3.0 in R9 (own check; 3.135 ns
-  in R6 and R8), from the strip macros' pin registers and clock pins at
-  the end of leaves without an H-tree branch near the east channels.
-- The clock switch simulation on R9's routed netlist: every switch keeps
-  its order and length, but the mux path shortens the low pulses by 29
-  to 70 ps against the half period. Its OR gate and test mux fall 49 and
-  46 ps slower than they rise at the slow corner. The sources toggle on
-  whole picoseconds, so a netlist passes this check only if its mux
-  path's rise and fall delays differ by at most 1 ps at both corners. A
-  mux of paired inverting stages would cancel most of the distortion, but
-  needs an RTL change.
-- The fill budget still fetches 1 to 3 smooth blocks co-located in the
-  whole_100 frame at phases 64 to 192, and 2 to 16 in its second frame
-  (`runs/b10_fill_budget_phase.rst`).
-- Release 1.0, with the views committed and their `[[rebuilt]]` entries
-  switched on, has not been made.
-- The bench takes 63 s in all against the 40 s that keeps gate-level
+- `clock_insertion`: the proc tree reaches 3.145 ns against 3.0 and its
+  skew is 0.769 ns against 0.6 in R11 (own check; R9: 3.143 and
+  0.588 ns). The latest sinks are the strip macros' pin registers and
+  clock pins at the ends of leaves without an H-tree branch near the east
+  channels. The NAND2 mux reaches every sink 0.1 ns earlier, but those
+  leaves stayed at 3.145 ns while the earliest sinks came 0.18 ns
+  earlier, so the skew, which passed in R9, now misses too.
+- `clock_switch`: on R11's routed netlist every high pulse is 20 ps under
+  the half period at the slow corner, and one restart at the slow corner
+  stayed on `pix_clk_100` after an overlap of all three resets of only
+  235 ps (the integration rules ask for 150 ns). The fast corner passes,
+  and every switch keeps its order and length. The sources toggle on
+  whole picoseconds, so a netlist passes only if its mux path's rise and
+  fall delays differ by at most 1 ps at both corners; the NAND2 cells
+  differ by 11 ps over the path at the slow corner.
+- `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
+  co-located in the whole_100 frame at phases 64 to 192, and 2 to 16 in
+  its second frame (`runs/b10_fill_budget_phase.rst`).
+- `views_check`: the scan_shift timing model at the slow corner gives
+  `scan_out[7]` an earliest clock-to-output 18.5 ps later than the flat
+  design (17.2 ps allowed). Its cause has not been read, and no attempt
+  has been made, so this row does not meet the release bar of three
+  attempts.
+- The bench takes 56 s in all against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
@@ -151,8 +154,9 @@ failure test. It takes about 20 minutes on 15 cores.
 
 `make signoff` builds the layout from synthesis to GDS (stages floorplan,
 macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
-scan_hold, grt, route, final, then the GDS merge), and runs `signoff run
-signoff/mcfi.toml` beside the own checks: clock insertion and skew,
+scan_hold, grt, route, final, then the GDS merge), builds the views, and
+runs `signoff run signoff/mcfi.toml`, which compares the committed views
+with the rebuilt ones, beside the own checks: clock insertion and skew,
 utilization and pin sides, the scan shift simulation, and the four-state
 run and the clock mux switch simulation on the routed netlist. Each stage
 saves `build/mcfi/STAGE.odb` and can be made alone (`make cts`, `make
@@ -161,16 +165,17 @@ in scan_shift on the built trees, ahead of the routes. The engineering
 change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
 the nets that the repair changed and routes those again, in up to three
-rounds while a miss remains, the last of which sizes cells only for
-setup. Each round leaves the nets that only antenna diodes take over
+rounds while a miss remains. Each round repairs hold, then sizes cells
+only for setup, leaves the nets that only antenna diodes take over
 eight loads, and sizes up the drivers of the slew and capacitance misses
 that its design repair leaves on the extracted wires (`flow/route.tcl`,
 `flow/common.tcl`). `make picture` draws the routed layout. In run
-R9, `make signoff` took about 25 minutes to the global route at eight
-threads, and from the route stage at 14 threads 24 minutes of detailed
-routing, 36 minutes for its one ECO round (8 minutes of routing and three
-antenna rounds), a few minutes for the final stage and GDS, and 26 minutes
-of sign-off.
+R11, `make signoff THREADS=14` took 37 minutes to the global route, 22
+minutes of detailed routing, 29 minutes for its one ECO round (8 minutes
+of routing and two antenna rounds), 3 minutes for the final stage and
+GDS, 5 minutes for the views and 23 minutes of sign-off: about two hours.
+At a fixed thread count a run repeats: R10 and R11 gave the same figures
+up to the detailed route.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
@@ -181,14 +186,17 @@ Other targets:
 
 - `make clock-switch` runs the switch simulation on the RTL and on the
   routed netlist with its extracted delays at both corners, and `make
-  clock-switch-report RUN=R9` writes its result tables into
+  clock-switch-report RUN=R11` writes its result tables into
   `doc/clock_switch.rst`.
 - `make views` writes the hand-off views of the routed database into
   `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
   Liberty model of each mode and corner, the scan chains), and `make
   check-views` reads the LEF and Liberty back into a wrapper and compares
   every port's timing with the routed design; `views/README.rst`
-  describes them.
+  describes them. The views of R11 are committed in `views/`.
+- `make antenna-strict` runs a stricter copy of the kit's antenna deck
+  on the GDS (about 20 minutes on one core), and `make
+  antenna-strict-selftest` shows it failing on a bad layout.
 - `make integration-tables` writes the pin, supply and clock tables of
   `doc/integration.rst` from a routed database.
 - `make pictures` draws the placement by unit, the clock trees, the
