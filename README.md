@@ -30,9 +30,9 @@ antennas, routing, DRC, LVS, equivalence, the gate-level bench, IR drop
 and the rest. Its verdict was `SIGNOFF FAIL` on the record alone, since
 the setup slack moved from R9's +0.180 ns; the record and release runs
 that followed on R11's build are given below. Commit da329e2 adds R11's
-views and their `[[rebuilt]]` entries; the commits after it change
-documents only, apart from the switch monitor's printing and the
-generator text of the switch report. The release bars are not all met:
+views and their `[[rebuilt]]` entries, with the switch monitor's and
+report's changes; the commits after it change documents, the pending
+list and the record only. The release bars are not all met:
 four targets of the project's own checks stay open in `signoff/pending`
 (below), and one of them, the views check, has had no attempt.
 
