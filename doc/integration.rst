@@ -715,10 +715,16 @@ design's. Every mode and corner passes except scan_shift at the slow
 corner, where the earliest clock-to-output of ``scan_out[7]`` is 18.5 ps
 later from the views (3.4581 ns) than flat (3.4396 ns), against 17.2 ps
 allowed; its latest clock-to-output agrees within 0.6 ps. The earliest
-figures of the other scan outputs also run 9 to 10 ps late there. This
-miss stands in ``signoff/pending`` (``views_check``); its cause has not
-been read. On R9 the largest difference was 10.7 ps, on trial run R4
-0.3 ps over the allowance on the same output.
+figures of the other scan outputs also run 9 to 10 ps late there. The
+model holds one delay table for each edge, taken from the late analysis.
+The last flip-flop of chain 7 (``u_regs.u_raster_sync.dst_data[80]``)
+drives 268 fF of wire to its scan-out gate, with a slew of 0.71 ns in the
+early analysis and 0.86 ns in the late one. The likely cause, not shown
+yet, is that the gate's delay from that slew is about 19 ps longer in
+the model than in the flat design's early analysis. This miss stands in ``signoff/pending``
+(``views_check``). On R9 the largest difference was 10.7 ps, on trial
+run R4 0.3 ps over the allowance on the same output, where that slew was
+1.62 ns.
 
 .. list-table::
    :header-rows: 1

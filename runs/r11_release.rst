@@ -107,9 +107,13 @@ more than 2% of the period. Every check of the design passed:
 - power 76.5 mW on the workload run at the typical corner; bench
   155.6 Mpixel/s, 56 s of simulation; 127,889 synthesized cells.
 
-``signoff run signoff/mcfi.toml --record`` on R11's build at commit
-da329e2 renewed ``runs/signoff.csv``; ``signoff run signoff/mcfi.toml
---release`` followed. Their verdicts are in the README.
+On R11's build, ``signoff run signoff/mcfi.toml --record`` at commit
+da329e2 (R11's views committed, ``[[rebuilt]]`` on) ended ``SIGNOFF PASS
+mcfi: 30 passed`` (``rebuilt`` 28 of 28) and renewed ``runs/signoff.csv``
+(commit 412374b). ``signoff run signoff/mcfi.toml --release`` at 412374b
+ended ``SIGNOFF PASS mcfi: 31 passed``, the record among them. The
+project's own release bar, that each miss left in ``signoff/pending``
+has three attempts behind it, is not met: ``views_check`` has none.
 
 Own checks
 ----------
@@ -129,7 +133,9 @@ Own checks
   235 ps overlap of all three resets (``doc/clock_switch.rst``).
 - Views check (``make check-views``): eight of nine modes and corners
   pass; scan_shift at the slow corner fails on the earliest
-  clock-to-output of ``scan_out[7]`` (+18.5 ps, 17.2 ps allowed).
+  clock-to-output of ``scan_out[7]`` (+18.5 ps, 17.2 ps allowed). The
+  last flip-flop of chain 7 drives 268 fF of wire to its scan-out gate
+  with a slew of 0.71 ns (early) to 0.86 ns (late).
   ``make check-views-selftest`` failed the bad model, as it must.
 - Antennas with the stricter deck (``make antenna-strict``): no marker,
   23 minutes on one core.

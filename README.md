@@ -28,8 +28,12 @@ hours). Every check of `signoff` on the design passed: setup (+0.051 ns),
 hold (+0.043 ns), slew, capacitance, fanout, clock slew, port skew,
 antennas, routing, DRC, LVS, equivalence, the gate-level bench, IR drop
 and the rest. Its verdict was `SIGNOFF FAIL` on the record alone, since
-the setup slack moved from R9's +0.180 ns; the record and release runs
-that followed on R11's build are given below. Commit da329e2 adds R11's
+the setup slack moved from R9's +0.180 ns. On R11's build, `signoff run
+signoff/mcfi.toml --record` at commit da329e2 then ended `SIGNOFF PASS
+mcfi: 30 passed` and renewed `runs/signoff.csv` (commit 412374b), and
+`signoff run signoff/mcfi.toml --release` at 412374b ended `SIGNOFF PASS
+mcfi: 31 passed`, the committed views equal to the rebuilt ones among
+them. Commit da329e2 adds R11's
 views and their `[[rebuilt]]` entries, with the switch monitor's and
 report's changes; the commits after it change documents, the pending
 list and the record only. The release bars are not all met:
@@ -122,9 +126,12 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   its second frame (`runs/b10_fill_budget_phase.rst`).
 - `views_check`: the scan_shift timing model at the slow corner gives
   `scan_out[7]` an earliest clock-to-output 18.5 ps later than the flat
-  design (17.2 ps allowed). Its cause has not been read, and no attempt
-  has been made, so this row does not meet the release bar of three
-  attempts.
+  design (17.2 ps allowed). The last flip-flop of chain 7 drives 268 fF
+  of wire to its scan-out gate with a slew of 0.71 to 0.86 ns; the likely
+  cause, not shown yet, is that the model, which holds one table for each
+  edge from the late analysis, gives that gate about 19 ps more delay
+  than the flat design's early analysis. No attempt has been made, so this row does not meet the
+  release bar of three attempts.
 - The bench takes 56 s in all against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
 
