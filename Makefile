@@ -362,7 +362,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 VIEWS_COMMON := flow/views_common.tcl $(FLOW_COMMON)
 
 VIEW_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/mcfi_$(mode)_$(corner).sdc))
-VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner).lib))
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner).lib $(VIEWS_DIR)/lib/mcfi_$(mode)_$(corner)_min.lib))
 VIEW_FILES := $(VIEWS_DIR)/mcfi.lef $(VIEWS_DIR)/mcfi.gds.gz $(VIEWS_DIR)/mcfi.def.gz \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mcfi_$(corner).spef.gz) $(VIEW_SDCS) $(VIEW_LIBS)
 
@@ -410,6 +410,11 @@ $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS
 	mkdir -p $(VIEWS_DIR)/logs
 	MODE=$(1) CORNER=$(2) OUTPUT=$$@ MODE_SDC=$$< VIEWS_DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_$(2)) \
 		$(VIEWS_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_$(1)_$(2).log
+	test -s $(VIEWS_DIR)/lib/mcfi_$(1)_$(2)_min.lib
+
+# The model for the early analysis comes from the same session
+$(VIEWS_DIR)/lib/mcfi_$(1)_$(2)_min.lib: $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib
+	test -s $$@
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
@@ -424,9 +429,10 @@ $(VIEWS_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc $(VIEWS_D
 		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_flat.log
 
 .PHONY: check-views-$(1)-$(2)
-check-views-$(1)-$(2): $(VIEWS_CHECK)/$(1)_$(2)_flat.txt $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib $(VIEWS_DIR)/mcfi.lef
+check-views-$(1)-$(2): $(VIEWS_CHECK)/$(1)_$(2)_flat.txt $(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib $(VIEWS_DIR)/lib/mcfi_$(1)_$(2)_min.lib $(VIEWS_DIR)/mcfi.lef
 	SIDE=top MODE=$(1) CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_$(1)_$(2).sdc OUTPUT=$(VIEWS_CHECK)/$(1)_$(2)_top.txt \
 		FLAT=$(VIEWS_CHECK)/$(1)_$(2)_flat.txt LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(VIEWS_DIR)/lib/mcfi_$(1)_$(2).lib \
+		LIBERTY_MIN=$(VIEWS_DIR)/lib/mcfi_$(1)_$(2)_min.lib \
 		$(VIEWS_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/$(1)_$(2)_top.log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
@@ -435,30 +441,38 @@ $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_chec
 check-views: $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(mode)-$(corner)))
 	@echo "PASS: every timing view matches the flat design"
 
-# Scale the clock-to-output of one pixel bus pin by a fifth; the check
-# must catch it
-SELFTEST_LIB := $(VIEWS_CHECK)/selftest_func_120_slow.lib
+# Scale the clock-to-output tables of one pixel bus pin, rising and
+# falling, by a fifth, once in the model for the late analysis and once in
+# the model for the early one; the check must catch each
+SELFTEST_MODEL = $(VIEWS_DIR)/lib/mcfi_func_120_slow$(1).lib
+SELFTEST_BAD = $(VIEWS_CHECK)/selftest_func_120_slow$(1).lib
+define selftest_case
+@echo "Making a bad timing model from $(SELFTEST_MODEL)"
+printf '%s\n' \
+	'set handle [open $(SELFTEST_MODEL)]' \
+	'set text [read $$handle]' \
+	'close $$handle' \
+	'foreach table {cell_rise cell_fall} {' \
+	'  set start [string first "pin(\"pix_de\")" $$text]' \
+	'  set start [string first $$table $$text $$start]' \
+	'  regexp -indices -start $$start {values\("([^"]+)"\)} $$text -> span' \
+	'  set values [lmap value [split [string range $$text {*}$$span] ,] { format %.5f [expr {1.2 * $$value}] }]' \
+	'  set text [string replace $$text {*}$$span [join $$values ,]]' \
+	'}' \
+	'set handle [open $(SELFTEST_BAD) w]' \
+	'puts -nonewline $$handle $$text' \
+	'close $$handle' > $(VIEWS_CHECK)/selftest$(1).tcl
+tclsh $(VIEWS_CHECK)/selftest$(1).tcl
+@echo "Running the view check on it, which must fail"
+if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120_slow.sdc \
+	OUTPUT=$(VIEWS_CHECK)/selftest$(1)_top.txt FLAT=$(VIEWS_CHECK)/func_120_slow_flat.txt LEF=$(VIEWS_DIR)/mcfi.lef \
+	LIBERTY=$(if $(1),$(call SELFTEST_MODEL,),$(call SELFTEST_BAD,)) LIBERTY_MIN=$(if $(1),$(call SELFTEST_BAD,_min),$(call SELFTEST_MODEL,_min)) \
+	$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest$(1).log 2>&1; then \
+	echo "FAIL: the check passed a scaled arc"; exit 1; fi
+grep "MISS pix_de .*output_$(if $(1),min,max)" $(VIEWS_CHECK)/selftest$(1).log
+@echo "PASS: the check failed on the scaled clock-to-output of pix_de in $(SELFTEST_MODEL)"
+endef
 .PHONY: check-views-selftest
-check-views-selftest: $(VIEWS_CHECK)/func_120_slow_flat.txt $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib $(VIEWS_DIR)/mcfi.lef
-	@echo "Making a bad timing model from $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib"
-	printf '%s\n' \
-		'set handle [open $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib]' \
-		'set text [read $$handle]' \
-		'close $$handle' \
-		'set start [string first "pin(\"pix_de\")" $$text]' \
-		'set start [string first "cell_rise" $$text $$start]' \
-		'regexp -indices -start $$start {values\("([^"]+)"\)} $$text -> span' \
-		'set values [lmap value [split [string range $$text {*}$$span] ,] { format %.5f [expr {1.2 * $$value}] }]' \
-		'set text [string replace $$text {*}$$span [join $$values ,]]' \
-		'set handle [open $(SELFTEST_LIB) w]' \
-		'puts -nonewline $$handle $$text' \
-		'close $$handle' > $(VIEWS_CHECK)/selftest.tcl
-	tclsh $(VIEWS_CHECK)/selftest.tcl
-	@echo "Running the view check on it, which must fail"
-	if SIDE=top MODE=func_120 CORNER=slow VIEW_SDC=$(VIEWS_DIR)/sdc/mcfi_func_120_slow.sdc \
-		OUTPUT=$(VIEWS_CHECK)/selftest_top.txt FLAT=$(VIEWS_CHECK)/func_120_slow_flat.txt \
-		LEF=$(VIEWS_DIR)/mcfi.lef LIBERTY=$(SELFTEST_LIB) \
-		$(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
-		echo "FAIL: the check passed a scaled arc"; exit 1; fi
-	grep "MISS pix_de " $(VIEWS_CHECK)/selftest.log
-	@echo "PASS: the check failed on the scaled clock-to-output of pix_de"
+check-views-selftest: $(VIEWS_CHECK)/func_120_slow_flat.txt $(VIEWS_DIR)/lib/mcfi_func_120_slow.lib $(VIEWS_DIR)/lib/mcfi_func_120_slow_min.lib $(VIEWS_DIR)/mcfi.lef
+	$(call selftest_case,)
+	$(call selftest_case,_min)

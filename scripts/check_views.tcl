@@ -19,17 +19,26 @@ if {$side eq "flat"} {
   # Read the abstract and the timing model
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $::env(LEF)
-  read_liberty $::env(LIBERTY)
+  # The late model times the late analysis and the early model the early
+  read_liberty -max $::env(LIBERTY)
+  read_liberty -min $::env(LIBERTY_MIN)
   set master [[ord::get_db] findMaster mcfi]
   if {$master eq "NULL"} {
     error "$::env(LEF) holds no macro mcfi"
   }
 
-  # Hold the abstract's pins to the model's
-  set handle [open $::env(LIBERTY)]
-  set text [read $handle]
-  close $handle
-  set model_pins [lsort [lmap {entry kind name} [regexp -all -inline {\m(pin|pg_pin)\("([^"]+)"\)} $text] { list $kind $name }]]
+  # Hold the abstract's pins to each model's
+  set model_pins {}
+  foreach model [list $::env(LIBERTY) $::env(LIBERTY_MIN)] {
+    set handle [open $model]
+    set text [read $handle]
+    close $handle
+    set pins [lsort [lmap {entry kind name} [regexp -all -inline {\m(pin|pg_pin)\("([^"]+)"\)} $text] { list $kind $name }]]
+    if {[llength $model_pins] && $pins ne $model_pins} {
+      error "$::env(LIBERTY) and $model have different pins"
+    }
+    set model_pins $pins
+  }
   set abstract_pins [lsort [lmap mterm [$master getMTerms] {
     list [expr {[$mterm getSigType] in {POWER GROUND} ? "pg_pin" : "pin"}] [$mterm getName]
   }]]
