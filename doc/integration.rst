@@ -504,9 +504,9 @@ Open items
 ----------
 
 In run R11, the release run, every check of ``signoff`` on the design
-passed, while three targets of the project's own checks are missed. Each
+passed, while two targets of the project's own checks are missed. Each
 stands in ``signoff/pending`` under its item name with its figure and
-cause, with a fourth item of the design's function.
+cause, with a third item of the design's function.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +531,6 @@ cause, with a fourth item of the design's function.
      - The high phase of ``proc_clk`` and ``pix_clk`` inside the block is
        up to 20 ps shorter than the source's at the slow corner. The top
        cannot change it. Every switch kept its order and length.
-   * - ``views_check``
-     - the scan_shift model at the slow corner gives ``scan_out[7]`` an
-       earliest clock-to-output 18.5 ps later than the flat design,
-       against 17.2 ps allowed
-     - Time the scan outputs' hold at the top with 20 ps of margin, or
-       from the flat netlist and SPEF in ``views/``.
 
 Hand-off
 --------
@@ -600,10 +594,13 @@ under ``views/``, whose README describes each file for the integrator.
        sign-off reads it, and written with ``write_sdc``, so that each
        port delay names the reference register chosen at that corner
    * - Timing models
-     - ``lib/mcfi_MODE_CORNER.lib``
+     - ``lib/mcfi_MODE_CORNER.lib`` (late analysis),
+       ``lib/mcfi_MODE_CORNER_min.lib`` (early analysis)
      - each mode at slow, typical and fast
      - ``write_timing_model`` on the flat routed design, with derated
-       setup, hold, recovery and removal values
+       setup, hold, recovery and removal values; in the ``_min`` model
+       the clock-to-output tables come from the flat design's early
+       analysis
    * - Scan chains
      - ``mcfi_scan_chains.txt``
      - scan_shift
@@ -682,6 +679,24 @@ modes, which their constraints bound by ``set_max_delay`` alone, are
 kept as written and so lack the derates. The typical models use the unscaled extraction, since
 no SPEF is extracted at the typical corner.
 
+``write_timing_model`` writes one delay table for each arc, and that
+table comes from the late analysis: written again with the early derates
+in place of the late ones, the model was the same (trial T20a,
+``runs/t19_t20_views_check.rst``). Along the flat design's early
+analysis the slews are shorter, so each early delay is less than the
+late one times the ratio of the derates, most of all behind a slow edge.
+In R11 the last flip-flop of chain 7 drives 268 fF of wire to its
+scan-out gate with a slew of 0.86 ns late and 0.71 ns early, and a model
+read alone gave the earliest clock-to-output of ``scan_out[7]`` 18.5 ps
+late. The same session therefore writes a second model,
+``mcfi_MODE_CORNER_min.lib``, for the early analysis. In it, each
+clock-to-output table of an output timed against its clock holds the
+flat design's earliest arrival at that output with each of the table's
+seven loads on the port, divided by the early derate of the mode's SDC
+(0.95), so that a top that applies that derate gets the flat figure. The
+rest of the second model is the first's. A top reads the first with
+``read_liberty -max`` and the second with ``read_liberty -min``.
+
 Readback check
 ~~~~~~~~~~~~~~
 
@@ -689,42 +704,38 @@ Readback check
 sessions for each mode and corner. The first reads the routed database
 with its SPEF at that corner and the mode's constraints without port
 drivers, port delays and uncertainty. The second reads the abstract and
-the timing model into a wrapper module that takes each pin of ``mcfi``
+the two timing models (``read_liberty -max`` and ``-min``) into a wrapper
+module that takes each pin of ``mcfi``
 to a port of its own, with the mode's clocks, loads and derates. Both set
 every port delay to 0 against the port's clock and measure each input's
 setup, hold, recovery and removal requirement and each output's latest
 and earliest clock-to-output time. A figure passes when the two agree
 within 10 ps or 0.5%, whichever is larger. The check fails on any pin
-that the abstract and the model do not share, and on a figure that only
+that the abstract and the models do not share, and on a figure that only
 one side has, and it lists the ports with no timed path. These are 35
 in the functional modes (the fixed fields of the AXI read address,
 ``m_axi_rresp`` and the scan outputs, which are held low) and 29 in scan
 shift (the same AXI fields, ``m_axi_rresp``, ``scan_en`` and
 ``scan_mode``). Because the input requirements are the flat design's by
-construction, the check covers the writing and reading of those values,
-while for outputs it covers the model's own arcs.
+construction, the check covers the writing and reading of those values.
+For outputs it covers the first model's own arcs, and in the second
+model tables measured at the table's loads, which the check reads at
+the mode's load of 0.020 pF between the loads of 0.001 and 0.0468 pF.
 
-``make check-views-selftest`` scales the clock-to-output table of
-``pix_de`` in the func_120 slow model by 1.2, and passes only if the
-check then fails on ``pix_de``.
+``make check-views-selftest`` scales the rising and falling
+clock-to-output tables of ``pix_de`` by 1.2, first in the func_120 slow
+model for the late analysis and then in the one for the early analysis,
+and passes only if the check fails on ``pix_de`` each time (on its
+latest and on its earliest figure).
 
-On the routed database of run R11, ``make -k -j3 check-views
-check-views-selftest`` on the views that R11's ``make signoff`` built
-gave the results below. Every figure is the views' value less the flat
-design's. Every mode and corner passes except scan_shift at the slow
-corner, where the earliest clock-to-output of ``scan_out[7]`` is 18.5 ps
-later from the views (3.4581 ns) than flat (3.4396 ns), against 17.2 ps
-allowed; its latest clock-to-output agrees within 0.6 ps. The earliest
-figures of the other scan outputs also run 9 to 10 ps late there. The
-model holds one delay table for each edge, taken from the late analysis.
-The last flip-flop of chain 7 (``u_regs.u_raster_sync.dst_data[80]``)
-drives 268 fF of wire to its scan-out gate, with a slew of 0.71 ns in the
-early analysis and 0.86 ns in the late one. The likely cause, not shown
-yet, is that the gate's delay from that slew is about 19 ps longer in
-the model than in the flat design's early analysis. This miss stands in ``signoff/pending``
-(``views_check``). On R9 the largest difference was 10.7 ps, on trial
-run R4 0.3 ps over the allowance on the same output, where that slew was
-1.62 ns.
+On R11's views as its ``make signoff`` built them, with one model for
+each mode and corner, every mode and corner passed but scan_shift at the
+slow corner, where the earliest clock-to-output of ``scan_out[7]`` was
+18.5 ps later from the views (3.4581 ns) than flat (3.4396 ns), against
+17.2 ps allowed (R9: largest difference 10.7 ps). With the two models,
+built again from R11's database by ``make -j9 views`` at commit a08b847,
+``make -j9 -k check-views check-views-selftest`` gave the results below.
+Every figure is the views' value less the flat design's.
 
 .. list-table::
    :header-rows: 1
@@ -737,21 +748,28 @@ run R4 0.3 ps over the allowance on the same output, where that slew was
    * - func_120
      - slow, typical, fast
      - 556 each
-     - +0.0069, +0.0043, -0.0030
+     - -0.0120, +0.0043, -0.0036
      - pass
    * - func_100
      - slow, typical, fast
      - 556 each
-     - +0.0084, +0.0053, -0.0031
+     - -0.0121, +0.0043, -0.0036
      - pass
    * - scan_shift
      - slow, typical, fast
      - 586 each
-     - +0.0185, +0.0103, +0.0050
-     - fail at slow (``scan_out[7]``), pass at typical and fast
+     - -0.0120, +0.0043, -0.0036
+     - pass
 
-``make check-views-selftest`` failed the scaled model on ``pix_de``, as
-it must, on R11's views. The abstract check in ``flow/views_physical.tcl``
+The largest differences are the earliest clock-to-output of
+``pix_data[22]`` at the slow corner (2.5105 ns flat and 2.4985 ns from
+the views in func_120, 12.55 ps allowed), earlier from the views and so
+on the safe side for hold; the check reads the table at 0.020 pF as a
+straight line between its loads of 0.001 and 0.0468 pF, and the late
+model gives -4.1 ps at the same output. The earliest clock-to-output of
+``scan_out[7]`` in scan_shift at the slow corner now reads 3.4416 ns
+(+2.0 ps). ``make check-views-selftest`` failed each bad model on
+``pix_de``, as it must. The abstract check in ``flow/views_physical.tcl``
 failed on a copy of R4's database with ``s_valid`` moved inside the die
 and a ``VDD`` shape added on TopMetal1. The views of R11 are committed in
 ``views/``, and ``signoff/mcfi.toml`` compares them with the views that

@@ -131,12 +131,14 @@ Own checks
   fast corner PASS at both muxes; slow corner FAIL, every high pulse
   20 ps short (4.146 ns proc, 7.012 ns pix) and one restart after a
   235 ps overlap of all three resets (``doc/clock_switch.rst``).
-- Views check (``make check-views``): eight of nine modes and corners
-  pass; scan_shift at the slow corner fails on the earliest
-  clock-to-output of ``scan_out[7]`` (+18.5 ps, 17.2 ps allowed). The
-  last flip-flop of chain 7 drives 268 fF of wire to its scan-out gate
-  with a slew of 0.71 ns (early) to 0.86 ns (late).
-  ``make check-views-selftest`` failed the bad model, as it must.
+- Views check (``make check-views``) on the views that R11's ``make
+  signoff`` built: eight of nine modes and corners passed; scan_shift at
+  the slow corner failed on the earliest clock-to-output of
+  ``scan_out[7]`` (+18.5 ps, 17.2 ps allowed). The last flip-flop of
+  chain 7 drives 268 fF of wire to its scan-out gate with a slew of
+  0.71 ns (early) to 0.86 ns (late). ``make check-views-selftest`` failed
+  the bad model, as it must. With the models for the early analysis
+  (below), all nine pass.
 - Antennas with the stricter deck (``make antenna-strict``): no marker,
   23 minutes on one core.
 
@@ -146,3 +148,19 @@ Pictures
 ``r11_placement.png`` (cells by unit), ``r11_clock_trees.png``,
 ``r11_congestion.png`` (global route) and ``r11_route.png``, drawn by
 ``make pictures`` from R11's databases.
+
+Views with the models for the early analysis
+--------------------------------------------
+
+``write_timing_model`` writes one table for each arc, from the late
+analysis, and the early figures of a model read alone ran up to 18.5 ps
+late (trials T19 and T20, ``t19_t20_views_check.rst``). From commit
+a08b847 ``make views`` writes a second model for each mode and corner,
+``mcfi_MODE_CORNER_min.lib``, whose clock-to-output tables come from the
+flat design's early analysis. ``make -j9 views`` at a08b847 on R11's
+build rebuilt only the eighteen models (the nine earlier ones changed in
+their comment line alone), and ``make -j9 -k check-views`` and ``make
+check-views-selftest`` then passed: all nine modes and corners within
+the allowance (largest -12.1 ps, func_100 slow, earliest ``pix_data[22]``;
+``scan_out[7]`` +2.0 ps), and each bad model failed. The models are
+committed in ``views/lib/``.

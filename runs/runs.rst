@@ -582,3 +582,35 @@ floorplan removes.
        capacitance and fanout misses; clock slew 83.3 ps (typical)
      - 2,041,200 (placed cells, sign-off)
      - ``r11_release.rst``
+   * - T19
+     - R11's ``grt.odb``; flow/trials/chain_end_buffer.tcl (commit
+       a08b847)
+     - trial, 4 threads, global route with and without an
+       ``sg13g2_buf_8`` at the last flip-flop of chain 7, then ``make
+       check-views`` of scan_shift on global-route parasitics: the
+       buffer removed the miss on ``scan_out[7]`` (+25.6 ps to below the
+       allowance), while ``scan_out[6]`` (+20.7 ps) and two AXI address
+       outputs still missed; not taken into the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t19_t20_views_check.rst``
+   * - T20
+     - R11's ``6_final.odb`` and extracted wires; flow/views_timing.tcl
+       (a: early derates in place of late; b: commit a08b847)
+     - trial, one thread for each view: (a) a second model written with
+       the early derates equalled the first, and the miss stayed at
+       +18.5 ps; (b) a second model whose clock-to-output tables come
+       from the flat early analysis: ``make check-views`` passes all
+       nine modes and corners (largest -12.1 ps, ``scan_out[7]``
+       +2.0 ps); taken into the views
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t19_t20_views_check.rst``

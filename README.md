@@ -79,7 +79,7 @@ setup uncertainty, from the run that the table names: R11 (commit
 | Crossings, structure | every crossing listed | pass | R11 |
 | Power, workload run at the typical corner | | 76.5 mW | R11 |
 | Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 20 ps short, one restart after a 235 ps reset overlap; switches within 5.26 cycles | R11 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | eight of nine modes and corners pass; scan_shift slow misses on `scan_out[7]` (+18.5 ps, 17.2 ps allowed) | R11 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass with the models for late and early analysis; largest difference -12.1 ps (12.55 ps allowed, earliest `pix_data[22]`, slow) | R11 |
 | Committed views against a rebuild | equal | equal (`rebuilt`, 28 files) | R11 |
 
 The throughput is bound by the fill writes into the window cache, not by
@@ -108,10 +108,12 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
 
 - `clock_insertion`: the proc tree reaches 3.145 ns against 3.0 and its
   skew is 0.769 ns against 0.6 in R11 (own check; R9: 3.143 and
-  0.588 ns). The latest sinks are the strip macros' pin registers and
-  clock pins at the ends of leaves without an H-tree branch near the east
-  channels. The NAND2 mux reaches every sink 0.1 ns earlier, but those
-  leaves stayed at 3.145 ns while the earliest sinks came 0.18 ns
+  0.588 ns). Both ends limit it: the four latest sinks are the strip
+  bank 0 pair's clock pins and two of its pin registers on one leaf
+  behind a long-wire buffer, then 39 sinks at 2.98 to 3.02 ns, mostly
+  window cache registers at the west edge; 500 sinks arrive before
+  2.5 ns. The NAND2 mux reaches every sink 0.1 ns earlier, but the
+  latest leaves stayed at 3.145 ns while the earliest sinks came 0.18 ns
   earlier, so the skew, which passed in R9, now misses too.
 - `clock_switch`: on R11's routed netlist every high pulse is 20 ps under
   the half period at the slow corner, and one restart at the slow corner
@@ -124,14 +126,6 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
 - `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
   co-located in the whole_100 frame at phases 64 to 192, and 2 to 16 in
   its second frame (`runs/b10_fill_budget_phase.rst`).
-- `views_check`: the scan_shift timing model at the slow corner gives
-  `scan_out[7]` an earliest clock-to-output 18.5 ps later than the flat
-  design (17.2 ps allowed). The last flip-flop of chain 7 drives 268 fF
-  of wire to its scan-out gate with a slew of 0.71 to 0.86 ns; the likely
-  cause, not shown yet, is that the model, which holds one table for each
-  edge from the late analysis, gives that gate about 19 ps more delay
-  than the flat design's early analysis. No attempt has been made, so this row does not meet the
-  release bar of three attempts.
 - The bench takes 56 s in all against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
 
@@ -197,10 +191,11 @@ Other targets:
   `doc/clock_switch.rst`.
 - `make views` writes the hand-off views of the routed database into
   `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
-  Liberty model of each mode and corner, the scan chains), and `make
-  check-views` reads the LEF and Liberty back into a wrapper and compares
-  every port's timing with the routed design; `views/README.rst`
-  describes them. The views of R11 are committed in `views/`.
+  Liberty models of each mode and corner for late and early analysis,
+  the scan chains), and `make check-views` reads the LEF and Liberty back
+  into a wrapper and compares every port's timing with the routed design;
+  `views/README.rst` describes them. The views of R11 are committed in
+  `views/`.
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck
   on the GDS (about 20 minutes on one core), and `make
   antenna-strict-selftest` shows it failing on a bad layout.
