@@ -113,7 +113,8 @@ mcfi: 30 passed`` (``rebuilt`` 28 of 28) and renewed ``runs/signoff.csv``
 (commit 412374b). ``signoff run signoff/mcfi.toml --release`` at 412374b
 ended ``SIGNOFF PASS mcfi: 31 passed``, the record among them. The
 project's own release bar, that each miss left in ``signoff/pending``
-has three attempts behind it, is not met: ``views_check`` has none.
+has three attempts behind it, was not met then: ``views_check`` had none.
+It was met at commit ff76468 (below).
 
 Own checks
 ----------
@@ -164,3 +165,10 @@ check-views-selftest`` then passed: all nine modes and corners within
 the allowance (largest -12.1 ps, func_100 slow, earliest ``pix_data[22]``;
 ``scan_out[7]`` +2.0 ps), and each bad model failed. The models are
 committed in ``views/lib/``.
+
+``signoff run signoff/mcfi.toml --release`` on R11's build at commit
+ff76468, with these models committed, ended ``SIGNOFF PASS mcfi: 31
+passed`` (``rebuilt`` 37 of 37, ``record`` 16 of 16). The three misses
+left in ``signoff/pending`` (``clock_insertion``, ``clock_switch`` and
+``fill_budget``) each have three attempts behind them, so version 1.0 is
+released at ff76468.

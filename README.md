@@ -21,24 +21,26 @@ the middle of the south edge. `runs/r11_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**Version 1.0 candidate, commit da329e2 with the views of run R11; not
-released.** R11 is `make signoff THREADS=14` from a clean checkout of
-commit 6ca0188 with an empty `build/`, run once without a stop (about two
-hours). Every check of `signoff` on the design passed: setup (+0.051 ns),
-hold (+0.043 ns), slew, capacitance, fanout, clock slew, port skew,
-antennas, routing, DRC, LVS, equivalence, the gate-level bench, IR drop
-and the rest. Its verdict was `SIGNOFF FAIL` on the record alone, since
-the setup slack moved from R9's +0.180 ns. On R11's build, `signoff run
-signoff/mcfi.toml --record` at commit da329e2 then ended `SIGNOFF PASS
-mcfi: 30 passed` and renewed `runs/signoff.csv` (commit 412374b), and
-`signoff run signoff/mcfi.toml --release` at 412374b ended `SIGNOFF PASS
-mcfi: 31 passed`, the committed views equal to the rebuilt ones among
-them. Commit da329e2 adds R11's
-views and their `[[rebuilt]]` entries, with the switch monitor's and
-report's changes; the commits after it change documents, the pending
-list and the record only. The release bars are not all met:
-four targets of the project's own checks stay open in `signoff/pending`
-(below), and one of them, the views check, has had no attempt.
+**Version 1.0, released at commit ff76468 with the views of run R11.**
+R11 is `make signoff THREADS=14` from a clean checkout of commit 6ca0188
+with an empty `build/`, run once without a stop (about two hours). Every
+check of `signoff` on the design passed: setup (+0.051 ns), hold
+(+0.043 ns), slew, capacitance, fanout, clock slew, port skew, antennas,
+routing, DRC, LVS, equivalence, the gate-level bench, IR drop and the
+rest. Its verdict was `SIGNOFF FAIL` on the record alone, since the setup
+slack moved from R9's +0.180 ns; `signoff run signoff/mcfi.toml --record`
+on R11's build at commit da329e2 then ended `SIGNOFF PASS mcfi: 30
+passed` and renewed `runs/signoff.csv` (commit 412374b). Commit a08b847
+adds a second timing model for each mode and corner, for the early
+analysis, since the views check missed on one output with a single model
+(`runs/t19_t20_views_check.rst`), and commit ff76468 commits R11's models
+rebuilt by `make views` at a08b847. On R11's build, `signoff run
+signoff/mcfi.toml --release` at ff76468 ended `SIGNOFF PASS mcfi: 31
+passed`, the committed views equal to the rebuilt ones among them
+(`rebuilt`, 37 files). The release bars are met: each of the three
+targets of the project's own checks that stay open in `signoff/pending`
+(below) has three attempts behind it. The commits after ff76468 change
+documents and trial scripts only.
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
 switch simulation's pulse error from 69 to 70 ps at the slow corner and
@@ -80,7 +82,7 @@ setup uncertainty, from the run that the table names: R11 (commit
 | Power, workload run at the typical corner | | 76.5 mW | R11 |
 | Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 20 ps short, one restart after a 235 ps reset overlap; switches within 5.26 cycles | R11 |
 | Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass with the models for late and early analysis; largest difference -12.1 ps (12.55 ps allowed, earliest `pix_data[22]`, slow) | R11 |
-| Committed views against a rebuild | equal | equal (`rebuilt`, 28 files) | R11 |
+| Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at ff76468) | R11 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
