@@ -307,7 +307,16 @@ proc electrical_miss_nets {} {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       error "electrical misses: cannot read '$line'"
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # Brackets in an instance name are escaped; a bus bit of a macro pin,
+    # such as A_DIN[2], keeps its index (run R12 stopped here on
+    # u_wcache.u_prev_0.u_mem/A_DIN[2])
+    set slash [string last / $name]
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set terminal [string range $name [expr {$slash + 1}] end]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/$terminal]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {[llength $pin] != 1} {
       error "electrical misses: pin $name not found"
     }
@@ -329,7 +338,16 @@ proc size_up_overloaded_drivers {} {
   set sized {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # Brackets in an instance name are escaped; a bus bit of a macro pin,
+    # such as A_DIN[2], keeps its index (run R12 stopped here on
+    # u_wcache.u_prev_0.u_mem/A_DIN[2])
+    set slash [string last / $name]
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set terminal [string range $name [expr {$slash + 1}] end]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/$terminal]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {[llength $pin] != 1} {
       error "electrical misses: pin $name not found"
     }
