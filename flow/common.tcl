@@ -447,19 +447,15 @@ proc repair_all {} {
   global eco_hold_margin
   set diode_nets [diode_fanout_nets]
   puts "ECO repair: [llength $diode_nets] nets over the fanout limit only by their diodes left untouched"
-  # Hold first: in run R12 the design repair resized one cell for slew and
-  # the hold repair after it stopped the session with a segmentation fault
-  # in GlobalRouter::addDirtyNet, as sizing ahead of the hold repair did in
-  # trial T18
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
   if {[llength $diode_nets]} { set_dont_touch $diode_nets }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
   repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Size last. In R9 a hold repair after replace_cell stopped the session
