@@ -297,6 +297,24 @@ proc repair_design_on_global_routes {stage {rounds 4}} {
   }
 }
 
+# The pin of a violator line's name. Brackets in an instance name are
+# escaped; a bus bit of a macro pin, such as A_DIN[2], keeps its index
+# (run R12 stopped on u_wcache.u_prev_0.u_mem/A_DIN[2] when every bracket
+# was escaped).
+proc violator_pin {name} {
+  set slash [string last / $name]
+  set instance [string range $name 0 [expr {$slash - 1}]]
+  set terminal [string range $name [expr {$slash + 1}] end]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/$terminal]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "electrical misses: pin $name not found"
+  }
+  return $pin
+}
+
 # The nets of the pins over a slew or capacitance limit, as a dictionary
 # of names. Stops on a violator line that it cannot read.
 proc electrical_miss_nets {} {
@@ -307,19 +325,7 @@ proc electrical_miss_nets {} {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       error "electrical misses: cannot read '$line'"
     }
-    # Brackets in an instance name are escaped; a bus bit of a macro pin,
-    # such as A_DIN[2], keeps its index (run R12 stopped here on
-    # u_wcache.u_prev_0.u_mem/A_DIN[2])
-    set slash [string last / $name]
-    set instance [string range $name 0 [expr {$slash - 1}]]
-    set terminal [string range $name [expr {$slash + 1}] end]
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/$terminal]
-    if {[llength $pin] != 1} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {[llength $pin] != 1} {
-      error "electrical misses: pin $name not found"
-    }
+    set pin [violator_pin $name]
     dict set nets [get_full_name [get_nets -of_objects $pin]] 1
   }
   return $nets
@@ -338,19 +344,7 @@ proc size_up_overloaded_drivers {} {
   set sized {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    # Brackets in an instance name are escaped; a bus bit of a macro pin,
-    # such as A_DIN[2], keeps its index (run R12 stopped here on
-    # u_wcache.u_prev_0.u_mem/A_DIN[2])
-    set slash [string last / $name]
-    set instance [string range $name 0 [expr {$slash - 1}]]
-    set terminal [string range $name [expr {$slash + 1}] end]
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/$terminal]
-    if {[llength $pin] != 1} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {[llength $pin] != 1} {
-      error "electrical misses: pin $name not found"
-    }
+    set pin [violator_pin $name]
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {[llength $pin] != 1} {

@@ -5,7 +5,7 @@
 # buffer_mixed_registers; MOVE: 1 to run move_late_branches with MARGIN,
 # WINDOW and REACH.
 source flow/common.tcl
-source flow/clock_tail.tcl
+source flow/trials/clock_tail.tcl
 read_db $::env(DB)
 read_timing_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
