@@ -614,3 +614,40 @@ floorplan removes.
      -
      -
      - ``t19_t20_views_check.rst``
+   * - T21
+     - R11's ``6_final.odb`` and ``place.odb``;
+       flow/trials/proc_tree_tail.tcl and flow/clock_tail.tcl (commit
+       b7aa8bb)
+     - trial, two threads a session on the final database (placement
+       estimates, as the own clock check): halfway buffers on long tree
+       nets made the latest sinks later (3.309 ns); leaf buffers for
+       three registers on mixed tree nets, moving eleven late branches
+       to earlier ungated nets and one buffer into its loads' box gave
+       proc 2.438 to 2.973 ns (skew 0.535 ns); the tree stage of b7aa8bb
+       on R11's ``place.odb`` at 14 threads gave 2.436 to 2.971 ns
+       (0.535 ns), pix and fab unchanged
+     - +0.051 after the tree
+     -
+     - +0.058 slow, +0.043 fast after the tree
+     -
+     -
+     -
+     - ``t21_proc_tree_tail.rst``
+   * - R12
+     - b7aa8bb (T21's tree changes in the flow), resumed from the global
+       route at da675f6 and b59c6ce
+     - make signoff at 14 threads from a clean clone; stopped three times
+       in ECO round 1 (a macro bus pin the miss list could not find; a
+       segmentation fault in the hold repair after a design repair
+       resize; RSZ-0074 in the design repair after the hold repair); no
+       sign-off; own clock check at the tree stage: proc 2.971 ns, skew
+       0.535 ns
+     - -0.483 at the global route before repair, +0.324 after, -0.194
+       extracted after the route
+     - -0.385 extracted
+     - +0.058 slow, +0.043 fast after the tree; -0.085 fast at the
+       global route after repair; -0.000 fast extracted
+     - 0
+     - 5 slew misses extracted
+     -
+     - ``r12_proc_tree.rst``

@@ -39,8 +39,13 @@ signoff/mcfi.toml --release` at ff76468 ended `SIGNOFF PASS mcfi: 31
 passed`, the committed views equal to the rebuilt ones among them
 (`rebuilt`, 37 files). The release bars are met: each of the three
 targets of the project's own checks that stay open in `signoff/pending`
-(below) has three attempts behind it. The commits after ff76468 change
-documents and trial scripts only.
+(below) has three attempts behind it. After ff76468 the flow changed in
+one place, with the same result on R11: the ECO's lookup of a pin over a
+slew or capacitance limit now also finds a macro's bus pin, while R11's
+two misses were on inverter pins, which it finds as before. Run R12 took trial T21's proc tree changes into the
+flow and stopped in its ECO (`runs/r12_proc_tree.rst`); the flow keeps
+R11's tree stage, and the other commits change documents and trial
+scripts.
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
 switch simulation's pulse error from 69 to 70 ps at the slow corner and
@@ -113,10 +118,12 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   0.588 ns). Both ends limit it: the four latest sinks are the strip
   bank 0 pair's clock pins and two of its pin registers on one leaf
   behind a long-wire buffer, then 39 sinks at 2.98 to 3.02 ns, mostly
-  window cache registers at the west edge; 500 sinks arrive before
-  2.5 ns. The NAND2 mux reaches every sink 0.1 ns earlier, but the
-  latest leaves stayed at 3.145 ns while the earliest sinks came 0.18 ns
-  earlier, so the skew, which passed in R9, now misses too.
+  window cache registers at the west edge; the earliest sink hangs on a
+  level-5 tree buffer. Trial T21 (`runs/t21_proc_tree_tail.rst`) gave
+  those registers leaf buffers, moved the late branches to earlier tree
+  nets and one buffer into its loads' box, and met both targets at the
+  tree stage of run R12 (2.971 ns, skew 0.535 ns); R12 then stopped three
+  times in its ECO, on tool faults, so no signed-off layout carries it.
 - `clock_switch`: on R11's routed netlist every high pulse is 20 ps under
   the half period at the slow corner, and one restart at the slow corner
   stayed on `pix_clk_100` after an overlap of all three resets of only
