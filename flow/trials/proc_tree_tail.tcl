@@ -6,9 +6,8 @@
 # WINDOW and REACH.
 source flow/common.tcl
 source flow/trials/clock_tail.tcl
-read_db $::env(DB)
-read_timing_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set build_dir [file dirname $::env(DB)]
+load_stage [file rootname [file tail $::env(DB)]]
 set ::clock_tree_built 1
 read_constraints $main_constraints
 set_propagated_clock [all_clocks]
