@@ -173,7 +173,10 @@ trees carry ``scan_clk``.
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
 TABLE_RUN=R11``. In R11 the proc tree reaches 3.145 ns against its budget
 of 3.0 ns at the slow corner, and its skew is 0.769 ns against 0.6 ns;
-the pix and fab trees are within their limits.
+the pix and fab trees are within their limits. Trial T21 met both proc
+targets at the tree stage (2.971 ns, skew 0.535 ns) but has reached no
+signed-off layout (``runs/t21_proc_tree_tail.rst``), so the released
+block is R11's.
 
 The mux itself is part of these figures. On R11's routed netlist with
 extracted wires, a source clock reaches its mux output at most 1.07 ns
