@@ -209,7 +209,7 @@ ci:
 # ---------------------------------------------------------------------------
 # Clock tree
 
-$(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS)))
+$(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS) flow/clock_tail.tcl))
 
 .PHONY: check-clocks
 check-clocks: $(BUILD_DIR)/cts.odb

@@ -298,6 +298,18 @@ read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The ends of the proc tree (flow/clock_tail.tcl, trial T21): a register
+# that a tree net drives beside tree buffers gets a leaf buffer, and a
+# branch whose sinks arrive late moves to an earlier ungated net nearby.
+# In run R11 the proc tree reached 3.145 ns with a skew of 0.769 ns
+# against 3.0 and 0.6 ns.
+source flow/clock_tail.tcl
+puts "Proc tree: [buffer_mixed_registers proc $tail_leaf_buffer] registers given a leaf buffer"
+estimate_parasitics -placement
+puts "Proc tree: [move_late_branches proc proc_clk_120 $tail_margin $tail_window $tail_reach $gate_fanout] late branches moved"
+detailed_placement
+estimate_parasitics -placement
+
 # The builder balances the fab registers behind clock gates against the
 # free ones before the splits above, which give the gated branch a stage
 # more, and in run R5 the free registers came 0.57 ns early. Delay the

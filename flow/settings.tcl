@@ -78,6 +78,14 @@ set buffer_distance 400
 # Clock nets whose pins span this length or more, in um, route on a rule of
 # twice the width and spacing on these layers
 set clock_wide_length 300
+# Ends of the proc tree: branches whose sinks come more than tail_margin
+# ns after the median sink move to an ungated tree net within tail_reach
+# um whose output arrives at most tail_window ns before the time that
+# would bring them to the median plus the margin
+set tail_leaf_buffer sg13g2_buf_8
+set tail_margin 0.22
+set tail_window 0.25
+set tail_reach 400
 set clock_wide_layers {Metal3 Metal4 Metal5}
 
 # Repair. The weakest buffer is kept out, because repair on placement

@@ -25,14 +25,14 @@ module mcfi_strip_buffer (
   logic         write_grant;
   logic [10:0]  write_slot;
   logic [127:0] write_data;
-  logic         write_busy;
-  logic [6:0]   write_strip;
-  logic [10:0]  write_index;
+  logic         write_busy_ahead;
+  logic [6:0]   write_strip_ahead;
+  logic [10:0]  write_index_ahead;
   logic         read_request;
   logic         read_grant;
   logic [10:0]  read_slot;
-  logic [6:0]   read_strip;
-  logic [10:0]  read_index;
+  logic [6:0]   read_strip_ahead;
+  logic [10:0]  read_index_ahead;
   logic [2:0]   capture_enable;
   logic [383:0] captured_data;
   logic         conflict;
@@ -56,51 +56,51 @@ module mcfi_strip_buffer (
   assign last_slot = {last_column, 3'b111};
 
   mcfi_strip_writer u_writer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .frame_start   (frame_start),
-    .frame_tag     (frame_tag),
-    .frame_event   (frame_event),
-    .last_slot     (last_slot),
-    .last_strip    (last_strip),
-    .elem_valid    (elem_valid),
-    .elem_ready    (elem_ready),
-    .elem_data     (elem_data),
-    .elem_tag      (elem_tag),
-    .read_strip    (read_strip),
-    .read_index    (read_index),
-    .write_request (write_request),
-    .write_grant   (write_grant),
-    .write_slot    (write_slot),
-    .write_data    (write_data),
-    .write_busy    (write_busy),
-    .write_strip   (write_strip),
-    .write_index   (write_index)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .frame_start       (frame_start),
+    .frame_tag         (frame_tag),
+    .frame_event       (frame_event),
+    .last_slot         (last_slot),
+    .last_strip        (last_strip),
+    .elem_valid        (elem_valid),
+    .elem_ready        (elem_ready),
+    .elem_data         (elem_data),
+    .elem_tag          (elem_tag),
+    .read_strip_ahead  (read_strip_ahead),
+    .read_index_ahead  (read_index_ahead),
+    .write_request     (write_request),
+    .write_grant       (write_grant),
+    .write_slot        (write_slot),
+    .write_data        (write_data),
+    .write_busy_ahead  (write_busy_ahead),
+    .write_strip_ahead (write_strip_ahead),
+    .write_index_ahead (write_index_ahead)
   );
 
   mcfi_strip_reader u_reader (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .frame_start    (frame_start),
-    .frame_event    (frame_event),
-    .last_column    (last_column),
-    .last_slot      (last_slot),
-    .last_strip     (last_strip),
-    .write_busy     (write_busy),
-    .write_strip    (write_strip),
-    .write_index    (write_index),
-    .read_request   (read_request),
-    .read_grant     (read_grant),
-    .read_slot      (read_slot),
-    .read_strip     (read_strip),
-    .read_index     (read_index),
-    .capture_enable (capture_enable),
-    .captured_data  (captured_data),
-    .pixel_valid    (pixel_valid),
-    .pixel_ready    (pixel_ready),
-    .pixel_word     (pixel_word)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .frame_start       (frame_start),
+    .frame_event       (frame_event),
+    .last_column       (last_column),
+    .last_slot         (last_slot),
+    .last_strip        (last_strip),
+    .write_busy_ahead  (write_busy_ahead),
+    .write_strip_ahead (write_strip_ahead),
+    .write_index_ahead (write_index_ahead),
+    .read_request      (read_request),
+    .read_grant        (read_grant),
+    .read_slot         (read_slot),
+    .read_strip_ahead  (read_strip_ahead),
+    .read_index_ahead  (read_index_ahead),
+    .capture_enable    (capture_enable),
+    .captured_data     (captured_data),
+    .pixel_valid       (pixel_valid),
+    .pixel_ready       (pixel_ready),
+    .pixel_word        (pixel_word)
   );
 
   // alternate the bank between writer and reader on a conflict

@@ -9,14 +9,14 @@ module mcfi_strip_reader (
   input  logic [7:0]   last_column,
   input  logic [10:0]  last_slot,
   input  logic [6:0]   last_strip,
-  input  logic         write_busy,
-  input  logic [6:0]   write_strip,
-  input  logic [10:0]  write_index,
+  input  logic         write_busy_ahead,
+  input  logic [6:0]   write_strip_ahead,
+  input  logic [10:0]  write_index_ahead,
   output logic         read_request,
   input  logic         read_grant,
   output logic [10:0]  read_slot,
-  output logic [6:0]   read_strip,
-  output logic [10:0]  read_index,
+  output logic [6:0]   read_strip_ahead,
+  output logic [10:0]  read_index_ahead,
   output logic [2:0]   capture_enable,
   input  logic [383:0] captured_data,
   output logic         pixel_valid,
@@ -29,7 +29,13 @@ module mcfi_strip_reader (
   logic         parity;
   logic         issued;
   logic         sampled;
-  logic         allowed;
+  logic         request;
+  logic         running_ahead;
+  logic [1:0]   doublings_ahead;
+  logic         issued_ahead;
+  logic         sampled_ahead;
+  logic         allowed_ahead;
+  logic         request_ahead;
   logic         output_free;
   logic         issue;
   logic         last_element;
@@ -55,6 +61,10 @@ module mcfi_strip_reader (
   logic [10:0]  stride_next;
   logic [7:0]   column_next;
   logic [2:0]   row_next;
+  logic [6:0]   strip_ahead;
+  logic [10:0]  index_ahead;
+  logic [7:0]   column_ahead;
+  logic [2:0]   row_ahead;
   logic [10:0]  index_plus;
   logic [11:0]  sum;
   logic [10:0]  sum_reduced;
@@ -65,12 +75,18 @@ module mcfi_strip_reader (
   logic [1:0]   word_bank;
   logic [127:0] word_data;
 
-  // wait for write element 8k mod (N - 1), which is column * 8 + row
-  assign allowed = ~write_busy | (write_strip != strip) | (write_index > {column, row});
+  // Decide the request a cycle ahead, from the values that the position,
+  // frame and writer registers take at the next edge, so that the bank
+  // arbitration starts from a register. A read waits for write element
+  // 8k mod (N - 1), which is column * 8 + row, and for no read in flight.
+  assign allowed_ahead = ~write_busy_ahead | (write_strip_ahead != strip_ahead)
+                       | (write_index_ahead > {column_ahead, row_ahead});
+  assign request_ahead = running_ahead & (doublings_ahead == 2'd0) & allowed_ahead
+                       & ~issued_ahead & ~sampled_ahead;
 
-  // issue only when no read is in flight and the word register is free
+  // issue only when the word register is free
   assign output_free = ~pixel_valid | pixel_ready;
-  assign read_request = running & (doublings == 2'd0) & allowed & ~issued & ~sampled & output_free;
+  assign read_request = request & output_free;
   assign issue = read_request & read_grant;
 
   // find the line, strip and frame ends
@@ -113,6 +129,10 @@ module mcfi_strip_reader (
   end
 
   assign position_enable = frame_start | issue;
+  assign strip_ahead = position_enable ? strip_next : strip;
+  assign index_ahead = position_enable ? index_next : index;
+  assign column_ahead = position_enable ? column_next : column;
+  assign row_ahead = position_enable ? row_next : row;
 
   mcfi_clock_gate u_position_gate (
     .clk         (clk),
@@ -161,6 +181,30 @@ module mcfi_strip_reader (
   // modulus two cycles to settle after frame_start.
   assign flush = frame_start | frame_event;
 
+  always_comb begin
+    running_ahead = running;
+    doublings_ahead = doublings;
+    if (frame_start) begin
+      running_ahead = 1'b1;
+      doublings_ahead = 2'd3;
+    end else if (frame_event) begin
+      running_ahead = 1'b0;
+      doublings_ahead = '0;
+    end else begin
+      if (frame_done) begin
+        running_ahead = 1'b0;
+      end
+      if (strip_done && !frame_done) begin
+        doublings_ahead = 2'd3;
+      end else if (doublings != 2'd0) begin
+        doublings_ahead = doublings - 2'd1;
+      end
+    end
+  end
+
+  assign issued_ahead = ~flush & issue;
+  assign sampled_ahead = ~flush & issued;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -169,33 +213,19 @@ module mcfi_strip_reader (
       issued <= 1'b0;
       sampled <= 1'b0;
       pixel_valid <= 1'b0;
+      request <= 1'b0;
     end else begin
       if (frame_event) begin
         parity <= ~parity;
       end
-      if (frame_start) begin
-        running <= 1'b1;
-        doublings <= 2'd3;
-      end else if (frame_event) begin
-        running <= 1'b0;
-        doublings <= '0;
-      end else begin
-        if (frame_done) begin
-          running <= 1'b0;
-        end
-        if (strip_done && !frame_done) begin
-          doublings <= 2'd3;
-        end else if (doublings != 2'd0) begin
-          doublings <= doublings - 2'd1;
-        end
-      end
+      running <= running_ahead;
+      doublings <= doublings_ahead;
+      issued <= issued_ahead;
+      sampled <= sampled_ahead;
+      request <= request_ahead;
       if (flush) begin
-        issued <= 1'b0;
-        sampled <= 1'b0;
         pixel_valid <= 1'b0;
       end else begin
-        issued <= issue;
-        sampled <= issued;
         pixel_valid <= sampled | (pixel_valid & ~pixel_ready);
       end
     end
@@ -237,7 +267,7 @@ module mcfi_strip_reader (
 
   assign pixel_word = {parity, 1'b0, word_line, word_element, word_data};
   assign read_slot = accumulator;
-  assign read_strip = strip;
-  assign read_index = index;
+  assign read_strip_ahead = strip_ahead;
+  assign read_index_ahead = index_ahead;
 
 endmodule

@@ -13,23 +13,28 @@ module mcfi_strip_writer (
   output logic         elem_ready,
   input  logic [127:0] elem_data,
   input  logic         elem_tag,
-  input  logic [6:0]   read_strip,
-  input  logic [10:0]  read_index,
+  input  logic [6:0]   read_strip_ahead,
+  input  logic [10:0]  read_index_ahead,
   output logic         write_request,
   input  logic         write_grant,
   output logic [10:0]  write_slot,
   output logic [127:0] write_data,
-  output logic         write_busy,
-  output logic [6:0]   write_strip,
-  output logic [10:0]  write_index
+  output logic         write_busy_ahead,
+  output logic [6:0]   write_strip_ahead,
+  output logic [10:0]  write_index_ahead
 );
 
   logic         running;
   logic [1:0]   doublings;
   logic         holding;
+  logic         request;
+  logic         running_ahead;
+  logic [1:0]   doublings_ahead;
+  logic         holding_ahead;
+  logic         allowed_ahead;
+  logic         request_ahead;
   logic         discard;
   logic         load;
-  logic         allowed;
   logic         fire;
   logic         last_element;
   logic         next_is_last;
@@ -46,6 +51,8 @@ module mcfi_strip_writer (
   logic [10:0]  stride;
   logic [6:0]   strip_next;
   logic [10:0]  index_next;
+  logic [6:0]   strip_ahead;
+  logic [10:0]  index_ahead;
   logic [10:0]  accumulator_next;
   logic [10:0]  stride_next;
   logic [10:0]  index_plus;
@@ -59,10 +66,14 @@ module mcfi_strip_writer (
   assign elem_ready = ~frame_start & (discard | ~holding | fire);
   assign load = elem_valid & elem_ready & ~discard;
 
-  // wait for the reader in later strips
-  assign allowed = (strip == read_strip) | (read_index > index);
-  assign write_request = holding & running & (doublings == 2'd0) & allowed;
-  assign fire = write_request & write_grant;
+  // Decide the request a cycle ahead, from the values that the position,
+  // frame and reader registers take at the next edge, so that the bank
+  // arbitration starts from a register. A write waits for the reader in
+  // later strips.
+  assign fire = request & write_grant;
+  assign allowed_ahead = (strip_ahead == read_strip_ahead) | (read_index_ahead > index_ahead);
+  assign request_ahead = holding_ahead & running_ahead & (doublings_ahead == 2'd0) & allowed_ahead;
+  assign write_request = request;
 
   // find the strip and frame ends
   assign last_element = index == last_slot;
@@ -99,6 +110,8 @@ module mcfi_strip_writer (
   end
 
   assign position_enable = frame_start | fire;
+  assign strip_ahead = position_enable ? strip_next : strip;
+  assign index_ahead = position_enable ? index_next : index;
 
   mcfi_clock_gate u_position_gate (
     .clk         (clk),
@@ -139,35 +152,46 @@ module mcfi_strip_writer (
   end
 
   // track the frame and the held element
+  always_comb begin
+    running_ahead = running;
+    doublings_ahead = doublings;
+    holding_ahead = holding;
+    if (frame_start) begin
+      running_ahead = 1'b1;
+      doublings_ahead = '0;
+      holding_ahead = 1'b0;
+    end else if (frame_event) begin
+      running_ahead = 1'b0;
+      doublings_ahead = '0;
+      holding_ahead = 1'b0;
+    end else begin
+      if (frame_done) begin
+        running_ahead = 1'b0;
+      end
+      if (strip_done && !frame_done) begin
+        doublings_ahead = 2'd3;
+      end else if (doublings != 2'd0) begin
+        doublings_ahead = doublings - 2'd1;
+      end
+      if (load) begin
+        holding_ahead = 1'b1;
+      end else if (fire) begin
+        holding_ahead = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       doublings <= '0;
       holding <= 1'b0;
+      request <= 1'b0;
     end else begin
-      if (frame_start) begin
-        running <= 1'b1;
-        doublings <= '0;
-        holding <= 1'b0;
-      end else if (frame_event) begin
-        running <= 1'b0;
-        doublings <= '0;
-        holding <= 1'b0;
-      end else begin
-        if (frame_done) begin
-          running <= 1'b0;
-        end
-        if (strip_done && !frame_done) begin
-          doublings <= 2'd3;
-        end else if (doublings != 2'd0) begin
-          doublings <= doublings - 2'd1;
-        end
-        if (load) begin
-          holding <= 1'b1;
-        end else if (fire) begin
-          holding <= 1'b0;
-        end
-      end
+      running <= running_ahead;
+      doublings <= doublings_ahead;
+      holding <= holding_ahead;
+      request <= request_ahead;
     end
   end
 
@@ -184,8 +208,8 @@ module mcfi_strip_writer (
   end
 
   assign write_slot = accumulator;
-  assign write_busy = running;
-  assign write_strip = strip;
-  assign write_index = index;
+  assign write_busy_ahead = running_ahead;
+  assign write_strip_ahead = strip_ahead;
+  assign write_index_ahead = index_ahead;
 
 endmodule

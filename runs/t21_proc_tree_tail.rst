@@ -8,7 +8,7 @@ placement estimates of the final database) gave the proc tree 2.376 to
 at about 2.67 ns. ``flow/trials/proc_tree_tail.tcl`` reads a database,
 makes the changes that its settings ask for and reports the proc sinks'
 earliest and latest arrivals at both corners, before and after, as the
-own check measures them. It sources ``flow/trials/clock_tail.tcl``,
+own check measures them. It sources ``flow/clock_tail.tcl``,
 which commit b7aa8bb took into the tree stage for run R12, and which is
 a trial again since R12 stopped in its ECO (``r12_proc_tree.rst``).
 

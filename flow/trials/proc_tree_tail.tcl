@@ -5,7 +5,7 @@
 # buffer_mixed_registers; MOVE: 1 to run move_late_branches with MARGIN,
 # WINDOW and REACH.
 source flow/common.tcl
-source flow/trials/clock_tail.tcl
+source flow/clock_tail.tcl
 set build_dir [file dirname $::env(DB)]
 load_stage [file rootname [file tail $::env(DB)]]
 set ::clock_tree_built 1

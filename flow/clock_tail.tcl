@@ -1,7 +1,6 @@
 # The ends of a built clock tree: registers that a tree net drives beside
-# tree buffers, and branches whose sinks arrive late. Sourced by trial
-# T21 (flow/trials/proc_tree_tail.tcl); run R12 took it into the tree
-# stage (commit b7aa8bb) and stopped in its ECO.
+# tree buffers, and branches whose sinks arrive late. Sourced by the tree
+# stage and by trial T21 (flow/trials/proc_tree_tail.tcl).
 
 # Late rising arrival of a pin at the slow corner, in ns
 proc slow_arrival {pin clock} {
