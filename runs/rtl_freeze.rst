@@ -52,3 +52,19 @@ pairs of NAND2 stages, and the fab test mux takes the same test stages
 (commit 8913991, trial T16, ``t16_clock_mux_distortion.rst``). The logic
 of every mux is unchanged; the RTL switch simulation and the four-state
 run pass on it, and the flow is rebuilt from synthesis (run R10).
+
+A fifth change followed the setup paths of runs R9, R11 and R12, whose
+worst path was always the strip buffer's bank arbitration. In R12 it ran
+from ``u_strip.u_writer.write_index[0]`` through 3.4 ns of index compare
+and request logic, then through 3.3 ns of buffered wire to
+``u_strip.u_bank_2_lo.pin_addr[5]`` at the east edge, and missed by
+0.194 ns on the extracted wires. The strip writer and reader now load
+their requests into a register a cycle ahead (commit ae67da2). Each
+request is the same function as before, taken of the values that the
+position, frame and partner registers hold after the next edge, so the
+arbitration, the address select and the macro wrappers' clock gate
+enables start from registers. The compares now end in the request
+registers beside the writer and reader. The change adds two flip-flops
+and leaves the strip buffer's behaviour at its ports unchanged: the bench
+passes all 15 cases with the same 155.6 Mpixel/s in the workload run, the
+mutant proofs pass, and the flow is rebuilt from synthesis (run R13).
