@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
-	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
+	@echo "function clock-mux four-state reset-domains mutant-proofs strip-equivalence scan-shift model"
 	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
 	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
 	@echo "antenna-strict antenna-strict-selftest"
@@ -181,6 +181,10 @@ reset-domains:
 mutant-proofs:
 	bash tests/mutant_proofs/run.sh
 
+.PHONY: strip-equivalence
+strip-equivalence:
+	bash tests/strip_equivalence/run.sh
+
 # Scan shift through every chain
 SCAN_STAGE ?= place
 .PHONY: scan-shift
@@ -202,6 +206,7 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) reset-domains
 	$(MAKE) mutant-proofs
+	$(MAKE) strip-equivalence
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift SCAN_STAGE=scan_stitch
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch
