@@ -68,3 +68,10 @@ registers beside the writer and reader. The change adds two flip-flops
 and leaves the strip buffer's behaviour at its ports unchanged: the bench
 passes all 15 cases with the same 155.6 Mpixel/s in the workload run, the
 mutant proofs pass, and the flow is rebuilt from synthesis (run R13).
+``make strip-equivalence`` proves by k-induction, with ``test_mode`` at 0
+and from any input sequence after reset, that the strip buffer's outputs,
+the pins of its six macros and its capture enables are the same in every
+cycle as those of the strip buffer before the change (commit 2e4eb70). The
+check fails, as it should, on two variants of the writer that each take
+one next-edge value at its present value. The macros are cut, with both
+copies given the same read data, and scan mode is not covered.
