@@ -213,20 +213,25 @@ $(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS)))
 
 .PHONY: check-clocks
 check-clocks: $(BUILD_DIR)/cts.odb
-	DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
+	PARASITICS=placement DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
 
 # Pin, supply and clock tables of the integration notes, from one database
-# (the routed one by default) and named after its run, e.g. TABLE_RUN=R5
+# (the routed one by default) and named after its run, e.g. TABLE_RUN=R5.
+# The clock trees are timed on the extracted wires beside the database.
 TABLE_DB ?= $(BUILD_DIR)/final.odb
 TABLE_RUN ?= unnamed
+TABLE_PARASITICS ?= extracted
+TABLE_SPEF_SLOW ?= $(dir $(TABLE_DB))eco_after_slow.spef
+TABLE_SPEF_FAST ?= $(dir $(TABLE_DB))eco_after_fast.spef
 .PHONY: integration-tables
 integration-tables: $(TABLE_DB)
 	mkdir -p $(BUILD_DIR)/logs
 	DB=$(TABLE_DB) RUN=$(TABLE_RUN) $(OPENROAD) scripts/pin_table.tcl
 	for mode in func_120 func_100 scan_shift; do \
 		echo "Measuring the clock trees in $$mode"; \
-		DB=$(TABLE_DB) MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_$$mode.log 2>&1; \
-		grep -A14 "^Tree" $(BUILD_DIR)/logs/clock_tree_$$mode.log; \
+		PARASITICS=$(TABLE_PARASITICS) SPEF_SLOW=$(TABLE_SPEF_SLOW) SPEF_FAST=$(TABLE_SPEF_FAST) \
+			DB=$(TABLE_DB) MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_$$mode.log 2>&1; \
+		grep -A15 "^Parasitics:" $(BUILD_DIR)/logs/clock_tree_$$mode.log; \
 	done
 	python3 scripts/clock_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_clocks.inc \
 		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/clock_tree_$(mode).log)
@@ -321,7 +326,8 @@ signoff: $(GDS)
 
 .PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux
 own-clocks: $(BUILD_DIR)/final.odb
-	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
+	PARASITICS=extracted SPEF_SLOW=$(BUILD_DIR)/eco_after_slow.spef SPEF_FAST=$(BUILD_DIR)/eco_after_fast.spef \
+		DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
 own-floorplan: $(BUILD_DIR)/final.odb
 	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_floorplan.log
 own-scan-shift: $(BUILD_DIR)/final.odb

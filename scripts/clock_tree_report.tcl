@@ -13,9 +13,28 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func_120"}]
 read_constraints [expr {$mode eq "func_120" ? $main_constraints : "constraints/mcfi_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 
-# Estimate the wires from placement, also on a routed database
-estimate_parasitics -placement
-puts "Parasitics estimated from placement"
+# Choose the wires. PARASITICS=extracted reads the SPEF of each corner
+# (SPEF_SLOW, SPEF_FAST), as sign-off times a routed database, and
+# placement estimates them, as before the route. A routed database must
+# name its choice, so that placement estimates never stand in unannounced.
+source scripts/extracted_wires.tcl
+set root_net [[[[ord::get_db_block] findInst u_clocks.u_proc_mux.u_test] findITerm Y] getNet]
+set routed [expr {[$root_net getWire] ne "NULL"}]
+if {[info exists ::env(PARASITICS)]} {
+  set parasitics $::env(PARASITICS)
+} elseif {$routed} {
+  error "$stage_db is routed: set PARASITICS=extracted with SPEF_SLOW and SPEF_FAST, or PARASITICS=placement"
+} else {
+  set parasitics placement
+}
+if {$parasitics eq "extracted"} {
+  set source "extracted, files [join [read_corner_spef] {, }]"
+} elseif {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+  set source "placement estimates"
+} else {
+  error "PARASITICS must be placement or extracted, not $parasitics"
+}
 
 # Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
 # CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
@@ -63,6 +82,7 @@ proc arrival {pin clock corner} {
 
 # Measure each tree at both corners
 set failures 0
+puts "Parasitics: $source"
 puts [format "%-5s %-13s %-6s %6s %10s %10s %8s %10s %8s %s" \
   Tree Clock Corner Sinks "Min (ns)" "Max (ns)" Limit "Skew (ns)" Limit Result]
 foreach {tree clock insertion_limit skew_limit} $trees {
