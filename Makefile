@@ -17,7 +17,7 @@ help:
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
 	@echo "function clock-mux four-state reset-domains mutant-proofs scan-shift model"
 	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
-	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
+	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables mux-delays"
 	@echo "antenna-strict antenna-strict-selftest"
 
 # ---------------------------------------------------------------------------
@@ -223,8 +223,8 @@ TABLE_RUN ?= unnamed
 TABLE_PARASITICS ?= extracted
 TABLE_SPEF_SLOW ?= $(dir $(TABLE_DB))eco_after_slow.spef
 TABLE_SPEF_FAST ?= $(dir $(TABLE_DB))eco_after_fast.spef
-.PHONY: integration-tables
-integration-tables: $(TABLE_DB)
+.PHONY: integration-tables mux-delays
+integration-tables: $(TABLE_DB) mux-delays
 	mkdir -p $(BUILD_DIR)/logs
 	DB=$(TABLE_DB) RUN=$(TABLE_RUN) $(OPENROAD) scripts/pin_table.tcl
 	for mode in func_120 func_100 scan_shift; do \
@@ -235,6 +235,20 @@ integration-tables: $(TABLE_DB)
 	done
 	python3 scripts/clock_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_clocks.inc \
 		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/clock_tree_$(mode).log)
+
+# Delay of each clock source through its own mux, with each mode's clocks
+# and case analysis, on the extracted wires beside the database
+mux-delays: $(TABLE_DB)
+	mkdir -p $(BUILD_DIR)/logs
+	for mode in func_120 func_100 scan_shift; do \
+		echo "Timing the clock muxes in $$mode"; \
+		SPEF_SLOW=$(TABLE_SPEF_SLOW) SPEF_FAST=$(TABLE_SPEF_FAST) DB=$(TABLE_DB) MODE=$$mode \
+			$(OPENROAD) scripts/mux_delay_report.tcl > $(BUILD_DIR)/logs/mux_delay_$$mode.log 2>&1 \
+			|| { tail -n 5 $(BUILD_DIR)/logs/mux_delay_$$mode.log; exit 1; }; \
+		grep "^Delay" $(BUILD_DIR)/logs/mux_delay_$$mode.log; \
+	done
+	python3 scripts/mux_delay_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_mux_delays.inc \
+		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/mux_delay_$(mode).log)
 
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS

@@ -178,9 +178,26 @@ targets at the tree stage (2.971 ns, skew 0.535 ns) but has reached no
 signed-off layout (``runs/t21_proc_tree_tail.rst``), so the released
 block is R11's.
 
-The mux itself is part of these figures. On R11's routed netlist with
-extracted wires, a source clock reaches its mux output at most 1.07 ns
-later at the slow corner and 0.45 ns at the fast corner
+The mux itself is part of these figures. The table below gives the delay
+of each source from its port to the output of its own mux in run R11, on
+the routed database with the extracted wires of each corner, and with
+the clocks and case analysis of the mode named. Each figure is the late
+and the early arrival under the constraints' 5% derates. A rising source
+edge gives the rising output, and a falling edge the falling one. The
+table is written by ``scripts/mux_delay_table.py`` from
+``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R11``,
+which ``make integration-tables`` also runs).
+
+.. include:: integration_mux_delays.inc
+
+At the slow corner a functional source takes about 0.37 ns through its
+region mux and 0.21 ns through the fab test mux. ``scan_clk`` takes
+1.10 ns to the pix mux output, because the scan hold stage puts eight
+``sg13g2_buf_2`` buffers (``scan_delay_pix_*``) ahead of that mux's test
+input, so that the three trees reach their mean arrival together in scan
+shift. That scan path is also the longest arc from any source into a mux
+output when no clocks or case analysis are applied (1.07 ns slow, 0.45 ns
+fast), the figure that the switch simulation allows for
 (:doc:`clock_switch`).
 
 Port timing
