@@ -161,20 +161,27 @@ Insertion delay is measured from the block's clock pin, mux included, to
 every flip-flop and macro clock pin of the tree. Clock gates are not
 counted as sinks, because their registers are. The minimum is the
 earliest sink and the maximum the latest. Balance each clock of the top
-against these figures. The budgets are 3.0 ns on proc and 2.7 ns on pix
-and fab at the slow corner, and the proc tree is over its budget, so use
-the measured maximum rather than the budget. The table is written by
-``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl`` run in
-each mode, with wires estimated from placement. In scan_shift all three
-trees carry ``scan_clk``.
+against these measured figures rather than the budgets, which are 3.0 ns
+on proc and 2.7 ns on pix and fab at the slow corner. The table is
+written by ``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl``
+run in each mode on R11's routed database, with the extracted wires of
+each corner that sign-off and the hand-off views read, and its caption
+names the files. In scan_shift all three trees carry ``scan_clk``.
 
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R11``. In R11 the proc tree reaches 3.145 ns against its budget
-of 3.0 ns at the slow corner, and its skew is 0.769 ns against 0.6 ns;
-the pix and fab trees are within their limits. Trial T21 met both proc
-targets at the tree stage (2.971 ns, skew 0.535 ns) but has reached no
+TABLE_RUN=R11``, which reads ``eco_after_slow.spef`` and
+``eco_after_fast.spef`` from the folder of the database
+(``TABLE_SPEF_SLOW`` and ``TABLE_SPEF_FAST`` name other files). On these
+wires R11's proc tree reaches 2.874 ns at the slow corner, within its
+budget of 3.0 ns, but its skew of 0.713 ns is over the limit of 0.6 ns.
+The pix and fab trees are within both limits. Earlier tables, R11's
+included, were measured on wires estimated from placement, which gave
+every tree 0.2 to 0.45 ns more at the slow corner and the proc tree
+3.145 ns with a skew of 0.769 ns (``runs/r11_clock_trees_extracted.rst``
+compares the two). Trial T21 met both proc targets at the tree stage on
+placement estimates (2.971 ns, skew 0.535 ns) but has reached no
 signed-off layout (``runs/t21_proc_tree_tail.rst``), so the released
 block is R11's.
 
@@ -535,10 +542,11 @@ cause, with a third item of the design's function.
      - Miss in R11
      - What it means for the top
    * - ``clock_insertion``
-     - proc tree 3.145 ns against the 3.0 ns budget and skew 0.769 ns
-       against 0.6 ns at the slow corner
-     - Balance the top's proc sinks against the measured 2.376 to
-       3.145 ns, not the budget.
+     - proc tree skew 0.713 ns against 0.6 ns at the slow corner on the
+       extracted wires, with 2.161 to 2.874 ns inside the 3.0 ns budget
+       (on placement estimates 3.145 ns and 0.769 ns)
+     - Balance the top's proc sinks against the measured 2.161 to
+       2.874 ns, not the budget.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
