@@ -213,6 +213,12 @@ registers on ``clkbuf_leaf_246_proc_clk``. With the earliest sink at
 2.161 ns, the skew limit of 0.6 ns needs the latest at 2.761 ns or
 earlier, so bringing those 128 sinks forward by 0.113 ns would meet it.
 
+The fast corner shows the same shape. There the latest sink arrives at
+1.343 ns and ``u_regs.g_raster[0].value[3]`` at 0.935 ns (the earliest
+sink, ``u_fetch.u_tags.tag_valid[64]``, at 0.933 ns). Leaf 290's stage
+takes 0.462 ns, 0.307 ns of it wire, against 0.056 ns for the earliest
+sink's leaf, which is 0.406 of the 0.410 ns of skew.
+
 Time can therefore come from these places, largest first:
 
 - The four far leaves of ``clkbuf_6_42__f_proc_clk``: a level-6 buffer
@@ -332,6 +338,6 @@ the unused ``A_DOUT`` outputs of the four window cache macros and the two
 Not done
 --------
 
-The clock paths were broken down at the slow corner of func_120 only.
+The clock paths were broken down in func_120 only, at both corners.
 The tree stage of a new build is still checked on placement estimates
 (``make check-clocks`` on ``cts.odb``), as before the route.

@@ -41,20 +41,20 @@ proc walk {sink clock} {
     set name [$inst getName]/[[$iterm getMTerm] getName]
     set time [arrival [get_pins $name] $clock $transition]
     if {$time eq ""} { error "no $transition arrival of $clock at $name" }
-    set stages [linsert $stages 0 [list $name [[$inst getMaster] getName] $transition $time]]
+    set stages [linsert $stages 0 [list $name [[$inst getMaster] getName] $transition $time wire]]
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set port [lindex [$net getBTerms] 0]
       set time [arrival [get_ports [$port getName]] $clock $transition]
-      set stages [linsert $stages 0 [list [$port getName] port $transition $time]]
+      set stages [linsert $stages 0 [list [$port getName] port $transition $time port]]
       return $stages
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     set name [$inst getName]/[[$driver getMTerm] getName]
     set time [arrival [get_pins $name] $clock $transition]
-    set stages [linsert $stages 0 [list $name $master $transition $time]]
+    set stages [linsert $stages 0 [list $name $master $transition $time cell]]
     if {[regexp {^sg13g2_(inv|nand)} $master]} {
       set transition [expr {$transition eq "r" ? "f" : "r"}]
     }
@@ -93,7 +93,7 @@ proc part_of {inst master state} {
   if {$state in {gate gated}} { return gated }
   if {[string match delaybuf_* $inst] || [string match scan_delay_* $inst]} { return delay }
   if {[string match clkbuf_leaf_* $inst]} { return leaf }
-  if {$state in {mux root trunk delay} && ![regexp {^clkbuf_[1-9]} $inst]} { return trunk }
+  if {$state in {started mux root trunk delay} && ![regexp {^clkbuf_[1-9]} $inst]} { return trunk }
   return levels
 }
 
@@ -117,36 +117,36 @@ foreach item [split [string trim $::env(SINKS)]] {
   puts "\nSink $sink, clock $clock"
   puts [format "%-70s %-22s %s %9s %9s  %s" Pin Cell Edge "At (ns)" "Step (ns)" Part]
   set previous 0.0
-  set state port
+  set state ""
   set parts {}
   foreach stage [walk $sink $clock] {
-    lassign $stage pin master transition time
+    lassign $stage pin master transition time kind
     set step [expr {$time - $previous}]
     set previous $time
-    if {$master ne "port"} {
-      set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+
+    # Give the wire from the port to the first cell a part of its own
+    if {$kind eq "port"} {
+      set part ""
+    } elseif {$state eq ""} {
+      set part port
+      set state started
+    } else {
       if {$pin ne $sink} {
-        set state [part_of $inst $master $state]
+        set state [part_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $master $state]
       }
-      if {$state eq "port"} { set state mux }
-      set kind [expr {[string match */A $pin] || [string match */B $pin] || [string match */CLK $pin] || $pin eq $sink ? "wire" : "cell"}]
-      if {$state eq "mux" && ![dict exists $parts mux] && ![dict exists $parts port]} {
-        dict set parts port [list 0 $step 0]
-        set kind skip
-      }
-      if {$kind ne "skip"} {
-        lassign [expr {[dict exists $parts $state] ? [dict get $parts $state] : {0 0 0}}] cells wire cell
-        if {$kind eq "wire"} {
-          set wire [expr {$wire + $step}]
-        } else {
-          set cell [expr {$cell + $step}]
-          incr cells
-        }
-        dict set parts $state [list $cells $wire $cell]
-      }
+      set part $state
     }
-    puts [format "%-70s %-22s %s %9.4f %9.4f  %s" $pin $master $transition $time $step \
-      [expr {$master eq "port" ? "" : $state}]]
+    if {$part ne ""} {
+      lassign [expr {[dict exists $parts $part] ? [dict get $parts $part] : {0 0 0}}] cells wire cell
+      if {$kind eq "wire"} {
+        set wire [expr {$wire + $step}]
+      } else {
+        set cell [expr {$cell + $step}]
+        incr cells
+      }
+      dict set parts $part [list $cells $wire $cell]
+    }
+    puts [format "%-70s %-22s %s %9.4f %9.4f  %s" $pin $master $transition $time $step $part]
   }
 
   # Sum the parts
