@@ -17,7 +17,7 @@ help:
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
 	@echo "function clock-mux four-state reset-domains mutant-proofs strip-equivalence scan-shift model"
 	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
-	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables"
+	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables mux-delays"
 	@echo "antenna-strict antenna-strict-selftest"
 
 # ---------------------------------------------------------------------------
@@ -218,23 +218,42 @@ $(eval $(call stage,cts,$(BUILD_DIR)/place.odb $(CONSTRAINTS) flow/clock_tail.tc
 
 .PHONY: check-clocks
 check-clocks: $(BUILD_DIR)/cts.odb
-	DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
+	PARASITICS=placement DB=$(BUILD_DIR)/cts.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
 
 # Pin, supply and clock tables of the integration notes, from one database
-# (the routed one by default) and named after its run, e.g. TABLE_RUN=R5
+# (the routed one by default) and named after its run, e.g. TABLE_RUN=R5.
+# The clock trees are timed on the extracted wires beside the database.
 TABLE_DB ?= $(BUILD_DIR)/final.odb
 TABLE_RUN ?= unnamed
-.PHONY: integration-tables
-integration-tables: $(TABLE_DB)
+TABLE_PARASITICS ?= extracted
+TABLE_SPEF_SLOW ?= $(dir $(TABLE_DB))eco_after_slow.spef
+TABLE_SPEF_FAST ?= $(dir $(TABLE_DB))eco_after_fast.spef
+.PHONY: integration-tables mux-delays
+integration-tables: $(TABLE_DB) mux-delays
 	mkdir -p $(BUILD_DIR)/logs
 	DB=$(TABLE_DB) RUN=$(TABLE_RUN) $(OPENROAD) scripts/pin_table.tcl
 	for mode in func_120 func_100 scan_shift; do \
 		echo "Measuring the clock trees in $$mode"; \
-		DB=$(TABLE_DB) MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_$$mode.log 2>&1; \
-		grep -A14 "^Tree" $(BUILD_DIR)/logs/clock_tree_$$mode.log; \
+		PARASITICS=$(TABLE_PARASITICS) SPEF_SLOW=$(TABLE_SPEF_SLOW) SPEF_FAST=$(TABLE_SPEF_FAST) \
+			DB=$(TABLE_DB) MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_$$mode.log 2>&1; \
+		grep -A15 "^Parasitics:" $(BUILD_DIR)/logs/clock_tree_$$mode.log; \
 	done
 	python3 scripts/clock_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_clocks.inc \
 		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/clock_tree_$(mode).log)
+
+# Delay of each clock source through its own mux, with each mode's clocks
+# and case analysis, on the extracted wires beside the database
+mux-delays: $(TABLE_DB)
+	mkdir -p $(BUILD_DIR)/logs
+	for mode in func_120 func_100 scan_shift; do \
+		echo "Timing the clock muxes in $$mode"; \
+		SPEF_SLOW=$(TABLE_SPEF_SLOW) SPEF_FAST=$(TABLE_SPEF_FAST) DB=$(TABLE_DB) MODE=$$mode \
+			$(OPENROAD) scripts/mux_delay_report.tcl > $(BUILD_DIR)/logs/mux_delay_$$mode.log 2>&1 \
+			|| { tail -n 5 $(BUILD_DIR)/logs/mux_delay_$$mode.log; exit 1; }; \
+		grep "^Delay" $(BUILD_DIR)/logs/mux_delay_$$mode.log; \
+	done
+	python3 scripts/mux_delay_table.py --run $(TABLE_RUN) --database $(notdir $(TABLE_DB)) --output doc/integration_mux_delays.inc \
+		$(foreach mode,func_120 func_100 scan_shift,$(BUILD_DIR)/logs/mux_delay_$(mode).log)
 
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS
@@ -326,7 +345,8 @@ signoff: $(GDS)
 
 .PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux
 own-clocks: $(BUILD_DIR)/final.odb
-	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
+	PARASITICS=extracted SPEF_SLOW=$(BUILD_DIR)/eco_after_slow.spef SPEF_FAST=$(BUILD_DIR)/eco_after_fast.spef \
+		DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
 own-floorplan: $(BUILD_DIR)/final.odb
 	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_floorplan.log
 own-scan-shift: $(BUILD_DIR)/final.odb

@@ -161,26 +161,50 @@ Insertion delay is measured from the block's clock pin, mux included, to
 every flip-flop and macro clock pin of the tree. Clock gates are not
 counted as sinks, because their registers are. The minimum is the
 earliest sink and the maximum the latest. Balance each clock of the top
-against these figures. The budgets are 3.0 ns on proc and 2.7 ns on pix
-and fab at the slow corner, and the proc tree is over its budget, so use
-the measured maximum rather than the budget. The table is written by
-``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl`` run in
-each mode, with wires estimated from placement. In scan_shift all three
-trees carry ``scan_clk``.
+against these measured figures rather than the budgets, which are 3.0 ns
+on proc and 2.7 ns on pix and fab at the slow corner. The table is
+written by ``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl``
+run in each mode on R11's routed database, with the extracted wires of
+each corner that sign-off and the hand-off views read, and its caption
+names the files. In scan_shift all three trees carry ``scan_clk``.
 
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R11``. In R11 the proc tree reaches 3.145 ns against its budget
-of 3.0 ns at the slow corner, and its skew is 0.769 ns against 0.6 ns;
-the pix and fab trees are within their limits. Trial T21 met both proc
-targets at the tree stage (2.971 ns, skew 0.535 ns) but has reached no
+TABLE_RUN=R11``, which reads ``eco_after_slow.spef`` and
+``eco_after_fast.spef`` from the folder of the database
+(``TABLE_SPEF_SLOW`` and ``TABLE_SPEF_FAST`` name other files). On these
+wires R11's proc tree reaches 2.874 ns at the slow corner, within its
+budget of 3.0 ns, but its skew of 0.713 ns is over the limit of 0.6 ns.
+The pix and fab trees are within both limits. Earlier tables, R11's
+included, were measured on wires estimated from placement, which gave
+every tree 0.2 to 0.45 ns more at the slow corner and the proc tree
+3.145 ns with a skew of 0.769 ns (``runs/r11_clock_trees_extracted.rst``
+compares the two). Trial T21 met both proc targets at the tree stage on
+placement estimates (2.971 ns, skew 0.535 ns) but has reached no
 signed-off layout (``runs/t21_proc_tree_tail.rst``), so the released
 block is R11's.
 
-The mux itself is part of these figures. On R11's routed netlist with
-extracted wires, a source clock reaches its mux output at most 1.07 ns
-later at the slow corner and 0.45 ns at the fast corner
+The mux itself is part of these figures. The table below gives the delay
+of each source from its port to the output of its own mux in run R11, on
+the routed database with the extracted wires of each corner, and with
+the clocks and case analysis of the mode named. Each figure is the late
+and the early arrival under the constraints' 5% derates. A rising source
+edge gives the rising output, and a falling edge the falling one. The
+table is written by ``scripts/mux_delay_table.py`` from
+``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R11``,
+which ``make integration-tables`` also runs).
+
+.. include:: integration_mux_delays.inc
+
+At the slow corner a functional source takes about 0.37 ns through its
+region mux and 0.21 ns through the fab test mux. ``scan_clk`` takes
+1.10 ns to the pix mux output, because the scan hold stage puts eight
+``sg13g2_buf_2`` buffers (``scan_delay_pix_*``) ahead of that mux's test
+input, so that the three trees reach their mean arrival together in scan
+shift. That scan path is also the longest arc from any source into a mux
+output when no clocks or case analysis are applied (1.07 ns slow, 0.45 ns
+fast), the figure that the switch simulation allows for
 (:doc:`clock_switch`).
 
 Port timing
@@ -518,10 +542,11 @@ cause, with a third item of the design's function.
      - Miss in R11
      - What it means for the top
    * - ``clock_insertion``
-     - proc tree 3.145 ns against the 3.0 ns budget and skew 0.769 ns
-       against 0.6 ns at the slow corner
-     - Balance the top's proc sinks against the measured 2.376 to
-       3.145 ns, not the budget.
+     - proc tree skew 0.713 ns against 0.6 ns at the slow corner on the
+       extracted wires, with 2.161 to 2.874 ns inside the 3.0 ns budget
+       (on placement estimates 3.145 ns and 0.769 ns)
+     - Balance the top's proc sinks against the measured 2.161 to
+       2.874 ns, not the budget.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
