@@ -273,6 +273,36 @@ flow run that covers the finding. The runs are listed by their plusargs.
        low (``rtl/mcfi_sram_1p_512x64.sv`` and ``rtl/mcfi_sram_2p_512x32.sv``), and
        the integration notes state the limitation.
      - ``doc/integration.rst``, Known limitations
+   * - RF-7
+     - The own clock check estimated every wire from placement, also on
+       the routed database, so the insertion delays of the clock
+       insertion row and of the integration notes were not the routed
+       trees'. On R11's routed database the estimates put every tree 0.2
+       to 0.45 ns late at the slow corner.
+     - serious
+     - On a routed database the check reads the extracted wires of each
+       corner, as sign-off times them, and fails without them. The tree
+       stage keeps placement estimates, and each table names its
+       parasitics. On R11's extracted wires proc runs 2.161 to 2.874 ns
+       with 0.713 ns of skew against 0.6 ns, pix and fab stay within their
+       limits. 0.691 ns of the proc skew lies in one leaf stage, where a
+       level-6 buffer drives four leaf buffers 450 to 510 um away.
+     - ``runs/r11_clock_trees_extracted.rst`` (R11 both ways, clock paths
+       by part); ``make own-clocks`` fails with a skew limit of 0.01 ns, a
+       missing SPEF or a net without extracted wires
+   * - RF-8
+     - The integration notes gave 1.07 ns as the longest delay from a
+       source clock to its mux output. That is ``scan_clk`` through the
+       eight scan balance buffers into the pix mux, read with no clocks
+       or case analysis, not the delay of any functional source.
+     - minor
+     - The notes give the delay of each source through its own mux, rise
+       and fall, at both corners, with each mode's clocks and case
+       analysis, from the routed netlist on extracted wires. On R11 a
+       region mux takes 0.351 to 0.376 ns at the slow corner and 0.149 to
+       0.157 ns at the fast corner.
+     - ``make mux-delays``, which ``make integration-tables`` runs
+       (``doc/integration_mux_delays.inc``)
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
