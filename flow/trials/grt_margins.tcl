@@ -49,13 +49,18 @@ proc report_step {label} {
   }
 }
 
-# Count the cells added or changed since a signature
+# Count the cells added, and those resized or moved, since a signature
 proc count_changes {before} {
+  set added 0
   set changed 0
   dict for {name signature} [placement_signatures] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $signature} { incr changed }
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $signature} {
+      incr changed
+    }
   }
-  return $changed
+  return "$added added, $changed resized or moved"
 }
 
 report_step "at the stage's end"
@@ -64,7 +69,7 @@ foreach margin $::env(SLEW_MARGINS) {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  puts "Trial: design repair to $margin% added or changed [count_changes $before] cells"
+  puts "Trial: design repair to $margin%: [count_changes $before]"
   report_step "design repair to $margin%"
 }
 foreach margin $::env(HOLD_MARGINS) {
@@ -73,6 +78,6 @@ foreach margin $::env(HOLD_MARGINS) {
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $margin
-  puts "Trial: hold repair to $margin ns added or changed [count_changes $before] cells"
+  puts "Trial: hold repair to $margin ns: [count_changes $before]"
   report_step "hold repair to $margin ns"
 }

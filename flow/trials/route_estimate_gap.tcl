@@ -1,12 +1,14 @@
 # Global-route estimate against extracted wires
 #
 # Writes each signal net's wire and pin capacitance and its largest pin
-# slew at the slow corner, and each endpoint's setup slack at the slow
-# corner and hold slack at the fast corner, on the global routes of a
-# grt.odb (KIND=grt, timed as flow/grt.tcl times it) or on the extracted
-# wires of a route_before_eco.odb (KIND=extracted, SPEF=dir/eco_before_1).
+# slew at the slow corner, the pins over a slew or capacitance limit, and
+# each endpoint's setup slack at the slow corner and hold slack at the
+# fast corner. KIND=guides times the global routes that a grt.odb keeps as
+# the detailed router's guides, which repeats the stage's own figures;
+# KIND=grt routes its design again as flow/grt.tcl did; KIND=extracted
+# times a route_before_eco.odb on its extracted wires (SPEF=dir/eco_before_1).
 # Compare two outputs with flow/trials/compare_route_estimate.py.
-#   BUILD_DIR=dir DB=grt.odb KIND=grt OUT=grt.txt \
+#   BUILD_DIR=dir DB=grt.odb KIND=guides OUT=guides.txt \
 #     openroad -threads 4 -exit flow/trials/route_estimate_gap.tcl
 source flow/common.tcl
 set start [clock seconds]
