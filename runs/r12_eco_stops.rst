@@ -79,8 +79,9 @@ A reproduction was run from the worktree as, for example::
 
 where ``R12`` is R12's build folder. Each run was limited to 40 minutes
 with ``timeout``. None reached it. The sessions ran at two threads, two at
-a time, and ``eco_stop_pin_lookup.tcl`` at four. The thread count changes
-only the pin access time, since the repairs run on one thread.
+a time, and ``eco_stop_pin_lookup.tcl`` and stop (c) with
+``ACCESS=global`` at four. The repairs gave the
+same figures at every thread count used.
 
 Every session read R12's extracted wires to R12's own ECO figures:
 
@@ -116,7 +117,7 @@ The three stops
      - ``RSZ-0074`` at net ``_029496_``
      - reproduced, the same message, 137 s
      - reproduced, the same message, 1,131 s
-     - not run
+     - reproduced, the same message, 601 s
 
 **(a) The miss list.** Of the five slew violators, four lie on net
 ``_027720_`` and one is the window cache macro's bus pin. The lookup of
@@ -135,8 +136,8 @@ The lookup needs no router state, so the stop reproduces on any read-back
 database whose miss list holds a macro bus pin.
 
 **(b) The hold repair after a resize.** In every session the design
-repair resized ``_211942_`` (the driver of ``_027720_``) from
-``sg13g2_nor2_1`` to ``sg13g2_nor2_2``, as in R12. With pin access run in
+repair resized one cell, as R12's did: ``_211942_`` (the driver of
+``_027720_``), from ``sg13g2_nor2_1`` to ``sg13g2_nor2_2``. With pin access run in
 the session and no global route, the hold repair that followed stopped
 exactly as R12's did:
 
@@ -189,15 +190,17 @@ which the repair found a route to one load. Before any cell had changed,
 the same design repair timed on wire load models (``EST-0027``, stop
 (b)'s order) and built no such tree. The stop therefore needs no router
 state, only the saved guides and a repair that changed the netlist before
-the design repair. R12's record took the net for a neighbour of the hold
-buffers; it is not.
+the design repair. Commit ceaa38c described the net as one next to the
+two new hold buffers; it is not.
 
-With pin access run first (``ACCESS=pin``, 1,131 s), the hold repair
+With pin access run first (``ACCESS=pin``), and with pin access and a
+global route that routed no net (``ACCESS=global``), the hold repair
 inserted the same two buffers without the fault of (b), and the design
 repair stopped on the same ``RSZ-0074``. Of R12's session, then, pin
-access alone reproduces both (b) and (c): the fault needs a resized cell
-ahead of the hold repair, and ``RSZ-0074`` needs the hold repair ahead of
-the design repair.
+access alone reproduces both (b) and (c). In these sessions the fault
+came only with a resized cell ahead of the hold repair, not with the hold
+buffers, and ``RSZ-0074`` only with the hold repair ahead of the design
+repair.
 
 Estimate and extracted wires
 ----------------------------
@@ -417,7 +420,7 @@ had +0.946 and +0.948 ns on R12's estimate and -0.194 and -0.191 ns
 extracted (R11: +0.806 and +0.820 ns, then -0.101 and -0.079 ns), so the
 setup margin of the global-route repair (0.69 ns) would not have reached
 them. The largest setup shift was 1.847 ns (R12) and 1.253 ns (R11). The
-ECO's sizing for setup took R12's two endpoints to +0.011 ns in the
+ECO's sizing for setup, one cell, took R12's setup to +0.011 ns in the
 read-back sessions of stop (b). Setup is not part of the proposal below.
 
 Margins that cover the gap
@@ -583,8 +586,9 @@ Proposal
   It covers R12's four hold misses (+0.083 to +0.091 ns on the estimate)
   and the 1% point of the hold shift in both runs (0.093 and 0.076 ns),
   at 226 to 292 buffers. It cost R11 0.339 ns of setup on the estimate
-  (+0.428 to +0.089 ns), which the setup repair that follows in the stage
-  must win back. 0.18 ns would cover the largest shift measured
+  (+0.428 to +0.089 ns) and R12 none. The stage repairs hold after setup,
+  so such a loss would stand into the detailed route. 0.18 ns would cover
+  the largest shift measured
   (0.173 ns), at about 7,500 buffers, and is not proposed. The ECO keeps
   its own 0.02 ns for the rest.
 - Hold repaired last in the stage, after the antenna repair, or the
@@ -602,8 +606,10 @@ What was not run
   about 20 minutes at 14 threads, and a read-back database cannot be
   routed again in part (E1 to E3). Stop (b) was reproduced with the
   router's pin access alone.
-- Stop (a) with ``ACCESS=pin`` or ``ACCESS=global``, and stop (c) with
-  ``ACCESS=global``.
+- Stop (a) with ``ACCESS=pin`` or ``ACCESS=global``.
+- A ``global_route`` ahead of the repairs in a route session. In the
+  read-back session with pin access it kept the flow's present order
+  (stop (b)'s) from the fault, and left stop (c)'s order unchanged.
 - The margins above in the flow, through a detailed route.
 - Why the hold repair leaves ``u_strip.u_bank_2_hi.pin_data[24]`` SCD
   (+0.012 ns) and ``u_stream.skid_data[8]`` (+0.029 ns) under every
