@@ -24,6 +24,9 @@ puts "Trial: loaded $::env(DB) in [expr {[clock seconds] - $start}] s"
 # back has neither. ACCESS=pin runs pin access, ACCESS=global also a
 # global route, which routes only nets without wires.
 set access [expr {[info exists ::env(ACCESS)] ? $::env(ACCESS) : "none"}]
+if {$access ni {none pin global}} {
+  error "ACCESS must be none, pin or global, not $access"
+}
 if {$access in {pin global}} {
   pin_access
   puts "Trial: pin access done at [expr {[clock seconds] - $start}] s"
