@@ -133,7 +133,10 @@ current ``violator_pin`` does:
    Trial: diode_fanout_nets with violator_pin went through, 17 nets over the fanout limit only by their diodes
 
 The lookup needs no router state, so the stop reproduces on any read-back
-database whose miss list holds a macro bus pin.
+database whose miss list holds a macro bus pin. The trial fails when the
+old lookup finds every pin: on R11's database, whose two misses are cell
+outputs, it ended with ``the stop of run R12 did not reproduce as expected
+(0 old, 0 new failures)``.
 
 **(b) The hold repair after a resize.** In every session the design
 repair resized one cell, as R12's did: ``_211942_`` (the driver of
