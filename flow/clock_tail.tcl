@@ -256,3 +256,86 @@ proc path_length {gx gy x y xs ys} {
   }
   return [expr {abs($gx - $x) + abs($gy - $y) + $farthest}]
 }
+
+# A macro's clock pin that arrives after the registers capturing its read
+# data takes its read path's slack with it: in run R13 the strip bank 1
+# macros hung on a buffer beside a register leaf at 3.09 to 3.13 ns, and
+# at the global route their read path into u_strip.g_capture[2] missed by
+# 0.090 ns with the macro clocked 1.0 ns after its capture registers. For
+# each macro clock pin that a buffer of its own drives, and that arrives
+# more than late ns after the earliest register on its data outputs, move
+# that buffer's input to the ungated tree net within reach whose driver's
+# output brings the pin nearest that register's arrival, from early ns
+# before it to late ns after it, and place the buffer at the pin. A pin
+# much earlier than the registers would widen the skew.
+proc move_macro_clocks {tree clock early late reach fanout} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach net [tree_buffer_nets $tree] {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]] || [gated_net $net]} continue
+    lappend drivers [list [slow_arrival [$inst getName]/X $clock] $inst $net]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+      set pin [$inst findITerm ${port}_CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      if {[catch {clock_tree [$pin getNet]} found] || $found ne $tree} continue
+      set buffer [[[$pin getNet] getFirstOutput] getInst]
+      if {![string match clock_buffer_* [$buffer getName]]} continue
+
+      # Earliest register on the port's data outputs
+      set capture ""
+      foreach output [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal] || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} continue
+          set time [slow_arrival [[$load getInst] getName]/CLK $clock]
+          if {$capture eq "" || $time < $capture} { set capture $time }
+        }
+      }
+      set name [$inst getName]/${port}_CLK
+      set arrival [slow_arrival $name $clock]
+      if {$capture eq "" || $arrival <= $capture + $late} continue
+
+      # Tree net whose output brings the pin nearest the capture time
+      set input [slow_arrival [$buffer getName]/A $clock]
+      set wanted [expr {$input - ($arrival - $capture)}]
+      set box [$pin getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+      set best ""
+      foreach candidate $drivers {
+        lassign $candidate output driver net
+        if {$output > $wanted + $late || $output < $wanted - $early} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads >= $fanout} continue
+        lassign [$driver getLocation] cx cy
+        set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+        if {$distance > $reach} continue
+        if {$best eq "" || abs($output - $wanted) < abs([lindex $best 0] - $wanted)} {
+          set best [list $output $driver $net $distance]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "Macro clock %s (%.3f ns, capture at %.3f ns): no tree net at %.3f to %.3f ns within %.0f um" \
+          $name $arrival $capture [expr {$wanted - $early}] [expr {$wanted + $late}] $reach]
+        continue
+      }
+      lassign $best output driver net distance
+      set buffer_input [$buffer findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      $buffer setLocation $x $y
+      incr moved
+      puts [format "Macro clock %s (%.3f ns, capture at %.3f ns) moved to %s (output at %.3f ns, %.0f um away)" \
+        $name $arrival $capture [$driver getName] $output $distance]
+    }
+  }
+  return $moved
+}

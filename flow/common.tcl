@@ -28,7 +28,22 @@ proc load_stage {stage} {
   global build_dir
   read_db $build_dir/$stage.odb
   read_timing_libraries
+  read_wire_rc
+}
+
+# Wire resistance and capacitance for placement estimates. The platform's
+# clock wire is that of a narrow lower layer, while the long clock nets
+# route on the wide rule on Metal3 to Metal5, so estimates put the long
+# branches late: on run R13's routed tree the platform's values gave proc
+# sinks from 2.608 to 3.169 ns, and the extracted wires 2.255 to 3.096 ns.
+# The clock values below put each class of proc sink (gated, free, macro)
+# within 0.04 ns of the extracted figures at its minimum, tenth
+# percentile, median and largest, except one free branch 0.16 ns early,
+# and the tree builder balances its branches with them.
+proc read_wire_rc {} {
+  global clock_wire_resistance clock_wire_capacitance
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 }
 
 # Stop on any warning while the SDC is read, so that a name that matches
@@ -462,14 +477,21 @@ proc repair_all {} {
 # Repair setup with the calibrated margin, then hold with scan_en free and
 # held, on global-route parasitics, and route the changed nets
 proc repair_timing_on_global_routes {stage} {
-  global build_dir grt_setup_margin hold_margin
+  global build_dir grt_setup_margin grt_hold_margin
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_on_global_routes
   route_changed_nets ${stage}_congestion_timing
+}
+
+# Repair hold on global-route parasitics with scan_en free, then held
+proc repair_hold_on_global_routes {} {
+  global grt_hold_margin
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $grt_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $grt_hold_margin
 }
 
 # Route in detail with a fixed seed, so that a run repeats at one thread

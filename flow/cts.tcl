@@ -307,6 +307,8 @@ source flow/clock_tail.tcl
 puts "Proc tree: [buffer_mixed_registers proc $tail_leaf_buffer] registers given a leaf buffer"
 estimate_parasitics -placement
 puts "Proc tree: [move_late_branches proc proc_clk_120 $tail_margin $tail_window $tail_reach $gate_fanout] late branches moved"
+estimate_parasitics -placement
+puts "Proc tree: [move_macro_clocks proc proc_clk_120 $macro_clock_early $macro_clock_late $tail_reach $gate_fanout] macro clock pins moved"
 detailed_placement
 estimate_parasitics -placement
 

@@ -86,7 +86,17 @@ set tail_leaf_buffer sg13g2_buf_8
 set tail_margin 0.22
 set tail_window 0.25
 set tail_reach 400
+# A macro clock pin moves when it arrives over macro_clock_late ns after
+# its capture registers, and then comes from macro_clock_early ns before
+# them to macro_clock_late ns after them
+set macro_clock_early 0.03
+set macro_clock_late 0.10
 set clock_wide_layers {Metal3 Metal4 Metal5}
+
+# Clock wire resistance in kohm/um and capacitance in pF/um for placement
+# estimates (read_wire_rc in flow/common.tcl)
+set clock_wire_resistance 1.0e-3
+set clock_wire_capacitance 1.6e-4
 
 # Repair. The weakest buffer is kept out, because repair on placement
 # estimates gave it wires that routed far longer.
@@ -105,9 +115,16 @@ set scan_hold_margin 0.1
 # the extracted wire capacitance of the detailed route was 1.12 times the
 # global-route estimate on nets of 100 to 200 fF and 1.15 to 1.82 times
 # (median 1.54) on the 74 nets over 600 fF, the strip data broadcast
-# among them. A 45% margin keeps a net at 1.82 times within its limit.
-set grt_slew_margin 45
-set grt_cap_margin 45
+# among them. On the missed nets of runs R11 and R12 the extracted slew
+# and capacitance reached 2.86 times the estimate (runs/r12_eco_stops.rst),
+# and a 65% margin keeps a net at 2.86 times within its limit.
+set grt_slew_margin 65
+set grt_cap_margin 65
+# Hold margin of the global-route repair. From the global-route estimate
+# to the extracted wires, fast-corner hold fell by up to 0.093 ns at the
+# 1% point of the endpoints within 0.3 ns in R11 and R12, and R12's four
+# window cache macro pins fell from +0.083 ns to -0.000 ns.
+set grt_hold_margin 0.10
 # Hold margin of the ECO, judged on the extracted wires of the detailed
 # route in its own session, where only the changed nets are routed again.
 # In run R6 a 0.1 ns margin on placement estimates added 1,015 hold

@@ -5,7 +5,7 @@ set stage_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/cts.odb"}
 puts "Checking the clock trees of $stage_db"
 read_db $stage_db
 read_timing_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_wire_rc
 set ::clock_tree_built 1
 
 # Read one mode, the main one unless MODE names another
