@@ -651,3 +651,60 @@ floorplan removes.
      - 5 slew misses extracted
      -
      - ``r12_proc_tree.rst``
+   * - E4
+     - R12's ``route_before_eco.odb`` and ``grt.odb``, R11's
+       ``grt.odb`` and ``route_before_eco.odb``; flow/trials/eco_stop_*.tcl
+       and grt_margins.tcl
+     - trial, two to four threads a session: R12's three ECO stops
+       reproduced on its saved database (the bus pin lookup and RSZ-0074
+       as read back, the addDirtyNet fault with the router's pin access
+       loaded); extracted slew and capacitance up to 2.86 times the
+       global-route estimate, fast hold lower by up to 0.173 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r12_eco_stops.rst``
+   * - R13
+     - ae67da2 (strip requests registered, T21's tree ends), continued
+       at b35a74f
+     - make grt and make signoff at 10 threads from a clean clone,
+       stopped in the route stage's ECO; no sign-off; proc tree 2.255 to
+       3.096 ns, skew 0.842 ns on extracted wires
+     - -0.244 at the global route before repair, -0.090 after, -0.074
+       extracted (-0.05 on the strip arbitration), +0.111 after ECO
+       repair
+     - -0.155 extracted
+     - +0.051 fast after the tree; +0.043 fast at the global route
+       after repair; -0.003 fast extracted
+     - 0
+     - 1 slew and 2 capacitance misses extracted
+     - 3,540,289 at the global route
+     - ``r13_strip_requests.rst``
+   * - T22
+     - R13's ``place.odb``; tree stage with move_macro_clocks
+     - trial, two threads: bank 1's macro clock pins from 3.093 and
+       3.132 ns to 2.526 ns and later, ahead of their capture registers;
+       proc skew on estimates 0.643 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r13_strip_requests.rst``
+   * - T23
+     - R13's ``route_before_eco.odb`` and ``place.odb``; commit 245dd75
+     - trial: clock wire values for the estimates compared with R13's
+       extracted arrivals (1.0e-3 kohm/um and 1.6e-4 pF/um within 0.04
+       ns a class); tree stage of 245dd75 at four threads: proc 2.303 to
+       2.789 ns, skew 0.486 ns
+     - -0.017 after the tree
+     -
+     - +0.049 fast after the tree
+     -
+     -
+     -
+     - ``r13_strip_requests.rst``
