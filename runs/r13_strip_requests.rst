@@ -6,9 +6,10 @@ register their bank requests a cycle ahead (commit ae67da2,
 ``rtl_freeze.rst``), with trial T21's tree ends in the tree stage. It
 was built from a clean clone at ten threads, with ``make grt`` at ae67da2
 and then ``make signoff`` at b35a74f, which changes no flow, constraint
-or RTL file. It was stopped during the route stage's ECO, once its routed
-database and extracted wires were written, so that run R14 could have the
-cores. No sign-off ran on it.
+or RTL file. It was stopped in the third antenna round after the route
+of its first ECO round, so that run R14 could have the cores. Its routed
+database before the ECO and that database's extracted wires had been
+written. No sign-off ran on it.
 
 Trials T22 and T23 ran the tree stage again on R13's ``place.odb``, in
 build folders of their own, to find why R13's proc tree missed on the
