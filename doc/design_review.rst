@@ -303,6 +303,49 @@ flow run that covers the finding. The runs are listed by their plusargs.
        0.157 ns at the fast corner.
      - ``make mux-delays``, which ``make integration-tables`` runs
        (``doc/integration_mux_delays.inc``)
+   * - RF-9
+     - The worst setup path of R9, R11 and R12 was one class: the strip
+       writer's and reader's position compares fed the requests, the
+       conflict test and the grants, which then drove the enables,
+       write, address select and clock gates of three banks along the
+       east edge. In R12 it ran 3.4 ns of compare and request logic from
+       ``u_strip.u_writer.write_index[0]`` before 3.3 ns of wire to
+       ``u_strip.u_bank_2_lo.pin_addr[5]``, -0.194 ns on the extracted
+       wires.
+     - serious
+     - The writer and reader load their requests into a register a cycle
+       ahead, from the values that their registers take at the next edge
+       (commit ae67da2), so the arbitration starts from registers and the
+       compares end beside the writer and reader. The strip buffer is
+       proved cycle for cycle equivalent at its ports and macro pins to
+       the one before. No register is duplicated: the two request
+       registers stand in the synthesized netlist as
+       ``u_strip.u_writer.write_request`` and ``u_strip.u_reader.request``.
+       In R13 the arbitration path fell to -0.05 ns on the extracted wires
+       before the ECO, from the reader's slot register through the grant
+       and a 3.3 ns broadcast wire to bank 2.
+     - ``make strip-equivalence``; the bench, the mutants and the mutant
+       proofs on the changed RTL (``runs/rtl_freeze.rst``); runs R13
+       (``runs/r13_strip_requests.rst``) and R14
+   * - RF-10
+     - Run R12 stopped three times in its ECO: the miss list's lookup of
+       a macro bus pin, a segmentation fault in
+       ``GlobalRouter::addDirtyNet`` in the hold repair after a design
+       repair resize, and RSZ-0074 in the design repair. The ECO ran
+       because the detailed route left five slew misses and hold at
+       -0.000 ns at the fast corner.
+     - serious
+     - Each stop is reproduced by a short script on R12's saved database
+       (the bus pin lookup and RSZ-0074 as read back, the fault with the
+       router's pin access loaded); the lookup was fixed before. On R11
+       and R12 the extracted slew and capacitance reached 2.86 times the
+       global-route estimate, and fast hold fell by up to 0.173 ns. The
+       global-route repair now works to 65% slew and capacitance margins
+       and 0.10 ns of hold, and repairs again after the antenna repair,
+       leaving the nets that only their diodes take over the fanout
+       limit. The ECO stays in the route's session for what is left.
+     - ``flow/trials/eco_stop_*.tcl`` and ``runs/r12_eco_stops.rst``;
+       run R14
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
