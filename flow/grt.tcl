@@ -48,20 +48,8 @@ proc repair_antennas_on_global_routes {} {
   }
 }
 repair_antennas_on_global_routes
-
-# Repair again after the diodes, which load nets and take hold margin:
-# in R11 and R12 the stage ended with a fast hold miss that came after its
-# hold repair, and R12's net34297 (A_DIN[2]) was over its slew limit.
-# Nets that only their diodes take over the fanout limit stay as they
-# are, since buffering them cost 0.24 to 0.36 ns of setup in the trials of
-# runs/r12_eco_stops.rst.
-set diode_nets [diode_fanout_nets]
-puts "Global route: [llength $diode_nets] nets over the fanout limit only by their diodes left untouched"
-if {[llength $diode_nets]} { set_dont_touch $diode_nets }
-repair_design_on_global_routes grt_after_antennas
-repair_hold_on_global_routes
-if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
-route_changed_nets grt_after_antennas_congestion_timing
+# No repair follows the diodes: in run R14 a design repair here, after a
+# new estimate, stopped on EST-0104 (inconsistent parasitics state)
 check_placement -verbose
 check_supplies
 check_antennas -report_file $build_dir/reports/grt_antennas.rpt
