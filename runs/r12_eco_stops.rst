@@ -598,9 +598,16 @@ Proposal
   counts above repeated there, since both runs ended the stage with a
   hold miss on the estimate that came after their hold repair.
 
-These margins are derived from two runs of one floorplan. No detailed
-route has been run with them, so whether they leave the detailed route
-without a miss is not shown.
+These margins are derived from two runs of one floorplan. From commit
+245dd75 the flow's global-route repair works to 65% slew and capacitance
+margins and 0.10 ns of hold (``grt_slew_margin``, ``grt_cap_margin`` and
+``grt_hold_margin`` in ``flow/settings.tcl``). The repair after the
+antenna repair was taken too, and stopped run R14's first global route
+on ``EST-0104`` (inconsistent parasitics state) in its design repair,
+after a new estimate that counted no slew or capacitance miss. It was
+taken out again at commit b1e3d31, so the stage ends with the antenna
+repair as before. Run R14 shows what the detailed route leaves with these
+margins (``r14_release.rst``).
 
 What was not run
 ----------------
@@ -613,7 +620,8 @@ What was not run
 - A ``global_route`` ahead of the repairs in a route session. In the
   read-back session with pin access it kept the flow's present order
   (stop (b)'s) from the fault, and left stop (c)'s order unchanged.
-- The margins above in the flow, through a detailed route.
+- The margins above in the flow, through a detailed route, until run
+  R14.
 - Why the hold repair leaves ``u_strip.u_bank_2_hi.pin_data[24]`` SCD
   (+0.012 ns) and ``u_stream.skid_data[8]`` (+0.029 ns) under every
   margin was not read.
