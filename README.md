@@ -157,7 +157,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/mcfi.toml --only lock,design,bench,mutants,coverage`,
 the clock mux switch simulation, the four-state run, the reset domain
-check, the flow through global placement and scan stitching with its
+check, the mutant proofs, the strip buffer equivalence proof, the flow
+through global placement and scan stitching with its
 constraint, floorplan and `signoff --early` checks, the scan shift
 simulation on the stitched database, and the floorplan check's own
 failure test. It takes about 20 minutes on 15 cores.
@@ -208,11 +209,19 @@ Other targets:
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck
   on the GDS (about 20 minutes on one core), and `make
   antenna-strict-selftest` shows it failing on a bad layout.
-- `make integration-tables` writes the pin, supply and clock tables of
-  `doc/integration.rst` from a routed database.
+- `make integration-tables` writes the pin, supply, clock and mux delay
+  tables of `doc/integration.rst` from a routed database, the clock
+  trees on its extracted wires; `make mux-delays` writes the mux delay
+  table alone.
+- `make strip-equivalence` (in CI) proves that the strip buffer with
+  registered bank requests behaves at its ports and macro pins as the
+  strip buffer before that change.
 - `make pictures` draws the placement by unit, the clock trees, the
   congestion and the route of a run.
-- `make mutant-proofs` (in CI), `make check-clocks`, `make report-place`
+- `make own-clocks` measures the clock trees of the routed database on
+  its extracted wires, and `make check-clocks` those of the tree stage on
+  placement estimates.
+- `make mutant-proofs` (in CI), `make report-place`
   (timing, congestion and a picture of a stage), `make model` (Murphi
   models) and `make function` (sign-off of the sources).
 
