@@ -39,13 +39,22 @@ signoff/mcfi.toml --release` at ff76468 ended `SIGNOFF PASS mcfi: 31
 passed`, the committed views equal to the rebuilt ones among them
 (`rebuilt`, 37 files). The release bars are met: each of the three
 targets of the project's own checks that stay open in `signoff/pending`
-(below) has three attempts behind it. After ff76468 the flow changed in
-one place, with the same result on R11: the ECO's lookup of a pin over a
-slew or capacitance limit now also finds a macro's bus pin, while R11's
-two misses were on inverter pins, which it finds as before. Run R12 took trial T21's proc tree changes into the
-flow and stopped in its ECO (`runs/r12_proc_tree.rst`); the flow keeps
-R11's tree stage, and the other commits change documents and trial
-scripts.
+(below) has three attempts behind it. To rebuild release 1.0, check out
+ff76468 and run `make signoff THREADS=14` with an empty `build/`; that
+repeats R11.
+
+Since release 1.0 the strip writer and reader register their bank
+requests a cycle ahead (`runs/rtl_freeze.rst`, proved equivalent at the
+strip buffer's ports by `make strip-equivalence`), the own clock check
+reads the extracted wires of a routed database, the tree stage estimates
+clock wires as the routed wide-rule trees have them, and the global-route
+repair works to margins measured against the extracted wires. Run R14
+(`runs/r14_calibrated_tree.rst`) built this from a clean checkout: setup
++0.509 ns and hold +0.071 ns on the extracted wires of the detailed
+route, with no slew or capacitance miss, so its engineering change had
+nothing to repair. Its proc tree meets the 3.0 ns insertion delay on the
+extracted wires (2.928 ns) and misses the 0.6 ns skew (0.679 ns), so no
+release 1.1 is made from it, and the views in `views/` stay R11's.
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
 switch simulation's pulse error from 69 to 70 ps at the slow corner and
@@ -113,17 +122,17 @@ R11.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- `clock_insertion`: the proc tree reaches 3.145 ns against 3.0 and its
-  skew is 0.769 ns against 0.6 in R11 (own check; R9: 3.143 and
-  0.588 ns). Both ends limit it: the four latest sinks are the strip
-  bank 0 pair's clock pins and two of its pin registers on one leaf
-  behind a long-wire buffer, then 39 sinks at 2.98 to 3.02 ns, mostly
-  window cache registers at the west edge; the earliest sink hangs on a
-  level-5 tree buffer. Trial T21 (`runs/t21_proc_tree_tail.rst`) gave
-  those registers leaf buffers, moved the late branches to earlier tree
-  nets and one buffer into its loads' box, and met both targets at the
-  tree stage of run R12 (2.971 ns, skew 0.535 ns); R12 then stopped three
-  times in its ECO, on tool faults, so no signed-off layout carries it.
+- `clock_insertion`: on the extracted wires the proc tree's skew is
+  0.679 ns against 0.6 in R14 (2.248 to 2.928 ns, the 3.0 ns insertion
+  delay met), 0.842 ns in R13 and 0.713 ns in R11 (2.161 to 2.874 ns;
+  the 3.145 ns and 0.769 ns given for R11 before were placement
+  estimates, `runs/r11_clock_trees_extracted.rst`). Two branches set it
+  in R14: the bank 2 high half's capture registers at 2.928 ns, behind a
+  delay buffer that the tree builder placed on long wires, and bank 1's
+  macro clock pins, which the tree stage moved to come with their
+  capture registers and which arrive 0.30 ns before them. Both were
+  placed on estimates that the routed wires did not keep; the next
+  earliest sink is at 2.289 ns.
 - `clock_switch`: on R11's routed netlist every high pulse is 20 ps under
   the half period at the slow corner, and one restart at the slow corner
   stayed on `pix_clk_100` after an overlap of all three resets of only
