@@ -323,10 +323,15 @@ flow run that covers the finding. The runs are listed by their plusargs.
        ``u_strip.u_writer.write_request`` and ``u_strip.u_reader.request``.
        In R13 the arbitration path fell to -0.05 ns on the extracted wires
        before the ECO, from the reader's slot register through the grant
-       and a 3.3 ns broadcast wire to bank 2.
+       and a 3.3 ns broadcast wire to bank 2. In R14, with the global-route
+       margins of RF-10, setup on the extracted wires of the detailed
+       route was +0.509 ns, on the read path of a strip macro into its
+       capture registers, and the arbitration was no longer the worst
+       path.
      - ``make strip-equivalence``; the bench, the mutants and the mutant
        proofs on the changed RTL (``runs/rtl_freeze.rst``); runs R13
        (``runs/r13_strip_requests.rst``) and R14
+       (``runs/r14_calibrated_tree.rst``)
    * - RF-10
      - Run R12 stopped three times in its ECO: the miss list's lookup of
        a macro bus pin, a segmentation fault in
@@ -341,11 +346,13 @@ flow run that covers the finding. The runs are listed by their plusargs.
        and R12 the extracted slew and capacitance reached 2.86 times the
        global-route estimate, and fast hold fell by up to 0.173 ns. The
        global-route repair now works to 65% slew and capacitance margins
-       and 0.10 ns of hold, and repairs again after the antenna repair,
-       leaving the nets that only their diodes take over the fanout
-       limit. The ECO stays in the route's session for what is left.
+       and 0.10 ns of hold. A second repair after the antenna repair
+       stopped R14's first global route on EST-0104 and was taken out. In
+       R14 the detailed route left no slew or capacitance miss, setup
+       +0.509 ns and hold +0.071 ns at the fast corner, so the ECO, which
+       stays in the route's session, had nothing to repair.
      - ``flow/trials/eco_stop_*.tcl`` and ``runs/r12_eco_stops.rst``;
-       run R14
+       run R14 (``runs/r14_calibrated_tree.rst``)
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in
