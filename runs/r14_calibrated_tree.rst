@@ -66,3 +66,104 @@ enable free), setup at the slow corner and hold at the fast corner.
      - +0.071 extracted
      - 1,399 s; no slew or capacitance miss, so the ECO round made no
        repair and ran the antenna rounds only
+
+Trees
+-----
+
+The own clock check on R14's tree stage used placement estimates with
+the calibrated clock wires, and on ``route_before_eco.odb`` the extracted
+wires of the detailed route (``eco_before_1_slow.spef``,
+``eco_before_1_fast.spef``). The ECO round only repaired antennas after
+that. Earliest and latest sink and skew, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Corner
+     - Tree stage, calibrated estimates
+     - Routed, extracted wires
+     - Limits
+   * - proc
+     - slow
+     - 2.303 to 2.789 (0.486)
+     - 2.248 to 2.928 (0.679)
+     - 3.0, 0.6
+   * - proc
+     - fast
+     - 1.081 to 1.315 (0.234)
+     - 0.973 to 1.333 (0.360)
+     - 3.0, 0.6
+   * - pix
+     - slow
+     - 1.573 to 1.761 (0.188)
+     - 1.579 to 1.768 (0.188)
+     - 2.7, 0.5
+   * - pix
+     - fast
+     - 0.770 to 0.827 (0.056)
+     - 0.695 to 0.772 (0.076)
+     - 2.7, 0.5
+   * - fab
+     - slow
+     - 1.785 to 2.038 (0.253)
+     - 1.706 to 1.972 (0.265)
+     - 2.7, 0.5
+   * - fab
+     - fast
+     - 0.862 to 1.013 (0.150)
+     - 0.745 to 0.870 (0.124)
+     - 2.7, 0.5
+
+The proc tree meets its insertion delay on the extracted wires and
+misses its skew by 0.079 ns. Proc sinks by class at the slow corner, on
+the extracted wires (min, median, 90th percentile, max, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Sinks
+     - Extracted
+   * - gated, main trunk
+     - 11,706
+     - 2.289, 2.481, 2.558, 2.928
+   * - free, delay trunk
+     - 1,233
+     - 2.376, 2.432, 2.554, 2.761
+   * - macro, delay trunk
+     - 12
+     - 2.552, 2.694, 2.738, 2.756
+   * - macro, main trunk (bank 1, moved)
+     - 2
+     - 2.248, 2.311
+   * - gated, delay trunk
+     - 8
+     - 2.662 to 2.666
+
+The free registers' trunk now has three delay buffers where R13's had
+nine, and the spread of the 11,706 gated sinks up to their 90th
+percentile is 0.27 ns. Two branches set the skew:
+
+- The latest sinks are the 64 capture registers of
+  ``u_strip.u_bank_2_hi`` (``u_strip.g_capture[5]``, 2.922 to 2.928
+  ns). Their leaf hangs below ``delaybuf_68_proc_clk_120``, which
+  ``clkbuf_6_42__f_proc_clk`` drives from 470 um away over a 759 um net,
+  and which itself drives a 345 um net. Both nets are on the wide rule,
+  and their wires take 0.31 and 0.33 ns on the extracted wires, against
+  a median of 0.01 ns for a tree stage. The estimates, which follow the
+  pins' Steiner tree, do not see the route round the strip macro column
+  at the east edge. Capture registers of the other strip macros arrive
+  at 2.5 to 2.6 ns (``u_strip.g_capture[3]`` at 2.545 ns).
+- The earliest sink is ``u_strip.u_bank_1_hi.u_mem/A_CLK`` at 2.248 ns,
+  0.30 ns before its capture registers. The macro clock rule moved its
+  buffer to the macro pin, driven from ``delaybuf_72_proc_clk_120`` over
+  a 395 um wide-rule net, to bring it within 0.03 ns before to 0.10 ns
+  after its capture registers on the estimates; the routed wire is
+  faster. Without it the earliest sink is at 2.289 ns, and the skew
+  would be 0.639 ns.
+
+Both branches were placed on wire estimates that the routed trees did
+not keep. The next attempt would time the tree ends on global routes of
+the clock nets, which follow the macro column, and move a macro clock
+pin only where its read path needs it.
