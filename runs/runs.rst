@@ -708,3 +708,19 @@ floorplan removes.
      -
      -
      - ``r13_strip_requests.rst``
+   * - R14
+     - 245dd75 (calibrated clock wires, macro clock pins, global-route
+       margins), continued at b1e3d31 from the global route
+     - make signoff at 14 threads from a clean clone; first global route
+       stopped on EST-0104 after the antenna repair; detailed route with
+       no slew, capacitance or hold miss, so the ECO repaired antennas
+       only; proc tree 2.248 to 2.928 ns, skew 0.679 ns on extracted wires
+     - -0.211 at the global route before repair, +0.398 after, +0.509
+       extracted, +0.503 after the antenna rounds
+     - 0 extracted
+     - +0.049 fast after the tree; -0.056 fast at the global route after
+       repair; +0.071 fast extracted
+     - 0
+     - 0 slew and 0 capacitance misses extracted
+     - 3,550,662 at the global route
+     - ``r14_calibrated_tree.rst``
