@@ -115,8 +115,12 @@ that. Earliest and latest sink and skew, in ns:
      - 0.745 to 0.870 (0.124)
      - 2.7, 0.5
 
-The proc tree meets its insertion delay on the extracted wires and
-misses its skew by 0.079 ns. Proc sinks by class at the slow corner, on
+After the antenna rounds, the own check of ``make signoff`` on
+``final.odb`` with ``eco_after_slow.spef`` and ``eco_after_fast.spef``
+gave proc 2.248 to 2.932 ns (skew 0.684 ns) at the slow corner and 0.973
+to 1.335 ns at the fast corner, with pix and fab as above. The proc tree
+meets its insertion delay on the extracted wires and misses its skew by
+0.084 ns. Proc sinks by class at the slow corner, on
 the extracted wires (min, median, 90th percentile, max, in ns):
 
 .. list-table::

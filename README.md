@@ -53,7 +53,7 @@ repair works to margins measured against the extracted wires. Run R14
 +0.509 ns and hold +0.071 ns on the extracted wires of the detailed
 route, with no slew or capacitance miss, so its engineering change had
 nothing to repair. Its proc tree meets the 3.0 ns insertion delay on the
-extracted wires (2.928 ns) and misses the 0.6 ns skew (0.679 ns), so no
+extracted wires (2.932 ns) and misses the 0.6 ns skew (0.684 ns), so no
 release 1.1 is made from it, and the views in `views/` stay R11's.
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
@@ -123,11 +123,11 @@ R11.
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
 - `clock_insertion`: on the extracted wires the proc tree's skew is
-  0.679 ns against 0.6 in R14 (2.248 to 2.928 ns, the 3.0 ns insertion
+  0.684 ns against 0.6 in R14 (2.248 to 2.932 ns, the 3.0 ns insertion
   delay met), 0.842 ns in R13 and 0.713 ns in R11 (2.161 to 2.874 ns;
   the 3.145 ns and 0.769 ns given for R11 before were placement
   estimates, `runs/r11_clock_trees_extracted.rst`). Two branches set it
-  in R14: the bank 2 high half's capture registers at 2.928 ns, behind a
+  in R14: the bank 2 high half's capture registers at 2.932 ns, behind a
   delay buffer that the tree builder placed on long wires, and bank 1's
   macro clock pins, which the tree stage moved to come with their
   capture registers and which arrive 0.30 ns before them. Both were
