@@ -171,3 +171,25 @@ Both branches were placed on wire estimates that the routed trees did
 not keep. The next attempt would time the tree ends on global routes of
 the clock nets, which follow the macro column, and move a macro clock
 pin only where its read path needs it.
+
+Sign-off
+--------
+
+``signoff run signoff/mcfi.toml`` in ``make signoff`` ended ``SIGNOFF
+FAIL mcfi (not signed off): 29 passed; failed: rebuilt, record``. The
+committed views are R11's, so ``rebuilt`` failed on 36 of its 37 files,
+and the record failed because setup moved from R11's +0.051 ns to
++0.507 ns. Every check of the design passed, among them:
+
+- setup +0.507 ns and hold +0.048 ns (``slack``, 63 items, every mode and
+  corner), with 104,760 endpoints timed;
+- slew, capacitance and fanout (``electrical``), clocks, port timing and
+  constraints, antennas, routing, DRC, LVS, equivalence with the RTL and
+  the netlist, the gate-level bench, IR drop and the grid;
+- 155.6 Mpixel/s in the workload run, 127,970 synthesized cells, 76.2 mW.
+
+The own checks of ``make signoff``: floorplan, scan shift, four-state
+run and the clock mux switch simulation on the routed netlist passed;
+the clock trees failed on the proc skew (above). The views were built by
+the run and not committed, and ``--record`` and ``--release`` were not
+run, since the proc skew keeps the run from a release.
