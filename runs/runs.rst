@@ -714,8 +714,9 @@ floorplan removes.
      - make signoff at 14 threads from a clean clone; first global route
        stopped on EST-0104 after the antenna repair; detailed route with
        no slew, capacitance or hold miss, so the ECO repaired antennas
-       only; proc tree 2.248 to 2.932 ns, skew 0.684 ns on the final
-       database's extracted wires
+       only; sign-off failed only on rebuilt and record (setup +0.507
+       ns, hold +0.048 ns); proc tree 2.248 to 2.932 ns, skew 0.684 ns on
+       the final database's extracted wires
      - -0.211 at the global route before repair, +0.398 after, +0.509
        extracted, +0.503 after the antenna rounds
      - 0 extracted

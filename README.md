@@ -52,7 +52,10 @@ repair works to margins measured against the extracted wires. Run R14
 (`runs/r14_calibrated_tree.rst`) built this from a clean checkout: setup
 +0.509 ns and hold +0.071 ns on the extracted wires of the detailed
 route, with no slew or capacitance miss, so its engineering change had
-nothing to repair. Its proc tree meets the 3.0 ns insertion delay on the
+nothing to repair. Its sign-off failed only on `rebuilt` and `record`,
+since the committed views and `runs/signoff.csv` are R11's; every check
+of the design passed, with setup +0.507 ns and hold +0.048 ns. Its proc
+tree meets the 3.0 ns insertion delay on the
 extracted wires (2.932 ns) and misses the 0.6 ns skew (0.684 ns), so no
 release 1.1 is made from it, and the views in `views/` stay R11's.
 
