@@ -86,8 +86,8 @@ setup uncertainty, from the run that the table names: R11 (commit
 | Hold, every mode | no miss | met; worst +0.043 ns in every mode at the fast corner, +0.197 ns at the slow corner | R11 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 599.1 fF against 600 fF (slow), 266.4 fF against 300 fF (typical) | R11 |
 | Clock slew | 150 ps at the typical corner | met, worst 83.3 ps | R11 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 3.145 / 1.982 / 2.685 ns (own check) | R11 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.769 / 0.135 / 0.400 ns (own check) | R11 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.874 / 1.720 / 2.282 ns (own check, extracted wires; R14: 2.932 / 1.768 / 1.972 ns) | R11 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.713 / 0.185 / 0.421 ns (own check, extracted wires; R14: 0.684 / 0.188 / 0.265 ns) | R11 |
 | Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.379 ns (scan_clk) | R11 |
 | Global route overflow | 0 | 0 | R11 |
 | Antennas | clean | clean; also no marker with the stricter deck of `make antenna-strict` | R11 |
