@@ -193,3 +193,10 @@ run and the clock mux switch simulation on the routed netlist passed;
 the clock trees failed on the proc skew (above). The views were built by
 the run and not committed, and ``--record`` and ``--release`` were not
 run, since the proc skew keeps the run from a release.
+
+Pictures
+--------
+
+``r14_placement.png`` (cells by unit), ``r14_clock_trees.png``,
+``r14_congestion.png`` (global route) and ``r14_route.png``, drawn by
+``make pictures PICTURE_RUN=r14`` from R14's databases.
