@@ -336,14 +336,14 @@ signoff: $(GDS)
 	signoff run signoff/mcfi.toml --out $(SIGNOFF_OUT)/mcfi > $(SIGNOFF_OUT)/mcfi.log 2>&1 & \
 	signoff_pid=$$!; \
 	status=0; \
-	for check in own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux; do \
+	for check in own-clocks own-floorplan own-scan-shift own-four-state own-clock-switch; do \
 		if $(MAKE) $$check; then echo "$$check PASS" >> $(SIGNOFF_LOG); \
 		else echo "$$check FAIL" >> $(SIGNOFF_LOG); status=1; fi; \
 	done; \
 	wait $$signoff_pid || status=1; \
 	tail -n 40 $(SIGNOFF_OUT)/mcfi.log; cat $(SIGNOFF_LOG); exit $$status
 
-.PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-mux
+.PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-switch own-clock-mux-zero-delay
 own-clocks: $(BUILD_DIR)/final.odb
 	PARASITICS=extracted SPEF_SLOW=$(BUILD_DIR)/eco_after_slow.spef SPEF_FAST=$(BUILD_DIR)/eco_after_fast.spef \
 		DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
@@ -353,8 +353,16 @@ own-scan-shift: $(BUILD_DIR)/final.odb
 	DESIGN=$(BUILD_DIR)/final.odb bash tests/scan_shift/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_scan_shift.log
 own-four-state: $(BUILD_DIR)/final.odb
 	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/four_state/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_four_state.log
-own-clock-mux: $(BUILD_DIR)/final.odb
-	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) bash tests/clock_mux/run.sh 2>&1 | tee $(BUILD_DIR)/logs/own_clock_mux.log
+# The switch simulation that the requirements ask for: the routed netlist
+# with the extracted delays of both corners (make clock-switch), in a
+# folder of its own
+own-clock-switch: $(BUILD_DIR)/final.odb
+	$(MAKE) clock-switch SWITCH_BUILD=$(BUILD_DIR)/own_clock_switch 2>&1 | tee $(BUILD_DIR)/logs/own_clock_switch.log
+# The routed netlist without layout delays: only its logic, which a
+# pulse check cannot judge. Not part of make signoff.
+own-clock-mux-zero-delay: $(BUILD_DIR)/final.odb
+	SIM_NETLIST=$(abspath $(FINAL_DIR)/6_final.v) BUILD=$(BUILD_DIR)/clock_mux_zero_delay bash tests/clock_mux/run.sh 2>&1 \
+		| tee $(BUILD_DIR)/logs/own_clock_mux_zero_delay.log
 
 # Antennas in the GDS by a stricter copy of the kit's deck, which credits a
 # diffusion to a layer only where the layers up to it join it to the gate

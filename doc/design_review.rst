@@ -353,6 +353,80 @@ flow run that covers the finding. The runs are listed by their plusargs.
        stays in the route's session, had nothing to repair.
      - ``flow/trials/eco_stop_*.tcl`` and ``runs/r12_eco_stops.rst``;
        run R14 (``runs/r14_calibrated_tree.rst``)
+   * - RF-11
+     - The tree stage balanced the proc tree's ends on wires that the
+       route did not keep. In R14 the 64 capture registers of
+       ``u_strip.g_capture[5]`` arrived at 2.922 to 2.928 ns on the
+       extracted wires, 0.37 ns after the 90th percentile of the gated
+       sinks, below ``delaybuf_68_proc_clk_120`` and a level-6 buffer
+       whose net ran round the strip macro column; the calibrated
+       estimates put every class of sink within 0.04 ns and still read
+       2.303 to 2.789 ns where the extracted wires gave 2.248 to 2.928 ns.
+     - serious
+     - Trial T24 timed every sink of R13's and R14's tree stage on
+       placement estimates, on global routes of the clock nets alone and
+       on a global route of every net, with the platform's values and
+       with values fitted to the extracted clock nets (0.49 ohm/um on
+       every layer, 22.4 ohm a via), and compared them sink by sink with
+       the extracted arrivals. None put the bank 2 high capture registers
+       within 0.05 ns (0.18 to 0.39 ns early): that net's global route was
+       1,843 um against a 759 um box, its detailed route 2,025 um with 48
+       vias, and its wire 0.31 ns against 0.13 to 0.16 ns on any
+       estimate. The tree builder therefore keeps placement estimates,
+       and the tree stage now routes the clock nets alone and moves the
+       driver of each clock net whose global route is over twice its box
+       and over 1,000 um to the mouth of the macro channel that holds its
+       loads, where that takes a fifth off the sum of the squares of the
+       two routes.
+     - ``flow/trials/clock_sink_arrivals.tcl``,
+       ``compare_sink_arrivals.py``, ``clock_net_rc.py``,
+       ``fit_clock_rc.py``, ``clock_detours.tcl`` and
+       ``runs/t24_clock_routes.rst``; RUN_RECORDS_RF11
+   * - RF-12
+     - The macro clock rule moved bank 1's macro clock pins, on
+       estimates, ahead of every other sink: in R14
+       ``u_strip.u_bank_1_hi.u_mem/A_CLK`` arrived at 2.248 ns on the
+       extracted wires, 0.30 ns before its capture registers and 0.041
+       ns before the earliest register sink.
+     - serious
+     - A macro clock pin moves only where its read path has less than
+       0.55 ns of setup slack on the tree stage's placement estimates,
+       the most that a strip read path lost from the tree stage to the
+       global route in R13 (0.533 ns) and R14 (0.139 ns). The move is
+       timed on the clock nets' global routes with the fitted values,
+       where T24 put the bank 1 macro clock pin within 0.05 ns of its
+       extracted arrival in both runs, keeps the pin no earlier than the
+       tree's earliest register, and is measured on the new routes and
+       tried again up to three times. The run records give each strip
+       macro's read path slack at the global route and on the extracted
+       wires.
+     - ``runs/t24_clock_routes.rst`` (read paths of R13 and R14);
+       RUN_RECORDS_RF12
+   * - RF-13
+     - ``make signoff`` ran the clock mux switch simulation on the routed
+       netlist without layout delays, which passed, while ``make
+       clock-switch`` with the extracted delays failed at the slow corner
+       on R11's netlist; the README and R14's record called the
+       zero-delay run the switch simulation on the routed netlist.
+     - serious
+     - ``make signoff`` runs ``own-clock-switch``, which is ``make
+       clock-switch``: the RTL, its bad inputs and the routed netlist with
+       the extracted delays of both corners. The zero-delay run is kept as
+       ``make own-clock-mux-zero-delay``, outside ``make signoff``, and
+       named as such in the README and ``tests/clock_mux/README.rst``.
+     - ``make own-clock-switch``; RUN_RECORDS_RF13
+   * - RF-14
+     - The README listed the open own checks but never said that the
+       block is not signed off: the requirements sign the design off when
+       one ``make signoff`` run gives SIGNOFF PASS and the project's own
+       scripts pass, and in R11 and R14 the own clock check and the
+       switch simulation with layout delays fail.
+     - serious
+     - The README, the integration notes and the release record state
+       plainly that the block is not signed off while an own check
+       fails, and name the own checks that fail beside the ``signoff``
+       verdict.
+     - ``README.md``, ``doc/integration.rst``, RUN_RECORDS_RF14
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in

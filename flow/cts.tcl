@@ -307,8 +307,39 @@ source flow/clock_tail.tcl
 puts "Proc tree: [buffer_mixed_registers proc $tail_leaf_buffer] registers given a leaf buffer"
 estimate_parasitics -placement
 puts "Proc tree: [move_late_branches proc proc_clk_120 $tail_margin $tail_window $tail_reach $gate_fanout] late branches moved"
+
+# The macro read paths that may need their clock pin moved, on the tree
+# stage's placement estimates
 estimate_parasitics -placement
-puts "Proc tree: [move_macro_clocks proc proc_clk_120 $macro_clock_early $macro_clock_late $tail_reach $gate_fanout] macro clock pins moved"
+set read_candidates [macro_read_candidates proc $macro_read_margin]
+
+# Route the clock nets alone and time the trees on their routes (trial
+# T24, runs/t24_clock_routes.rst). Placement estimates follow each net's
+# Steiner tree and miss the routes round the strip macro column, which
+# set the proc tree's latest sinks in run R14. Give the loads of such
+# routes a driver on their side, then move the macro clock pins on the
+# routed clock wires.
+# wires. The router routes again only the nets that change, between
+# -start_incremental and -end_incremental; a second full route in the
+# session left routes missing (EST-0026).
+route_clock_nets
+estimate_clock_routes
+report_tree_spread "on the clock nets' global routes"
+global_route -start_incremental
+set moved_drivers [move_detour_drivers $clock_detour_ratio $clock_detour_length]
+global_route -end_incremental
+estimate_clock_routes
+if {$moved_drivers} {
+  report_tree_spread "on the clock nets' global routes, $moved_drivers drivers moved to a channel's mouth"
+}
+global_route -start_incremental
+puts "Proc tree: [move_macro_clocks proc proc_clk_120 $macro_clock_early $macro_clock_late $tail_reach $gate_fanout $read_candidates] macro clock pins moved"
+global_route -end_incremental
+estimate_clock_routes
+report_tree_spread "on the clock nets' global routes after the tree ends"
+# Legalize outside the incremental route: its end after a legalization
+# stopped the trial on a segmentation fault
+estimate_placement_again
 detailed_placement
 estimate_parasitics -placement
 

@@ -61,3 +61,9 @@ report_checks -path_delay max -format full_clock_expanded -group_path_count 5 > 
 report_checks -path_delay min -format full_clock_expanded -group_path_count 5 > $build_dir/reports/grt_hold.txt
 
 save_stage grt
+
+# The three trees on the global routes, with the clock wire values fitted
+# to extracted clock nets (flow/clock_tail.tcl), after the database is saved
+source flow/clock_tail.tcl
+estimate_clock_routes
+report_tree_spread "at the global route"

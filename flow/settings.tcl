@@ -91,6 +91,23 @@ set tail_reach 400
 # them to macro_clock_late ns after them
 set macro_clock_early 0.03
 set macro_clock_late 0.10
+# A macro clock pin moves only where its read path's setup slack at the
+# tree stage is under this margin, in ns: from the tree stage to the global
+# route the strip read paths lost up to 0.533 ns in run R13 and 0.139 ns
+# in run R14 (runs/t24_clock_routes.rst)
+set macro_read_margin 0.55
+# Clock nets whose global route is longer than clock_detour_ratio times
+# the box of their pins and longer than clock_detour_length um run round
+# the strip macro column; their driver moves to the mouth of the channel
+# that holds their loads (move_detour_drivers in flow/clock_tail.tcl)
+set clock_detour_ratio 2.0
+set clock_detour_length 1000
+# Clock wire values for estimates from global routes, per um and per via,
+# fitted to the extracted clock nets of runs R13 and R14: 0.49 ohm/um on
+# every layer and width, 22.4 ohm a via, and the capacitance per layer
+# (runs/t24_clock_routes.rst)
+set clock_route_layer_rc {Metal2 4.9e-4 1.25e-4 Metal3 4.9e-4 1.6e-4 Metal4 4.9e-4 1.45e-4 Metal5 4.9e-4 1.5e-4}
+set clock_route_via_resistance 2.24e-2
 set clock_wide_layers {Metal3 Metal4 Metal5}
 
 # Clock wire resistance in kohm/um and capacitance in pF/um for placement
