@@ -168,7 +168,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/mcfi.toml --only lock,design,bench,mutants,coverage`,
-the clock mux switch simulation, the four-state run, the reset domain
+the clock mux switch simulation on the RTL, the four-state run, the reset domain
 check, the mutant proofs, the strip buffer equivalence proof, the flow
 through global placement and scan stitching with its
 constraint, floorplan and `signoff --early` checks, the scan shift
@@ -179,9 +179,12 @@ failure test. It takes about 20 minutes on 15 cores.
 macros, pins, scan_replace, pdn, global_place, scan_stitch, place, cts,
 scan_hold, grt, route, final, then the GDS merge), builds the views, and
 runs `signoff run signoff/mcfi.toml`, which compares the committed views
-with the rebuilt ones, beside the own checks: clock insertion and skew,
-utilization and pin sides, the scan shift simulation, and the four-state
-run and the clock mux switch simulation on the routed netlist. Each stage
+with the rebuilt ones, beside the own checks: clock insertion and skew
+on the extracted wires (`own-clocks`), utilization and pin sides, the
+scan shift simulation, the four-state run on the routed netlist, and the
+clock mux switch simulation with the layout delays, which is `make
+clock-switch` (`own-clock-switch`: the RTL, its bad inputs and the routed
+netlist with the extracted delays of both corners). Each stage
 saves `build/mcfi/STAGE.odb` and can be made alone (`make cts`, `make
 route`). `scan_hold` balances the three trees on scan_clk and repairs hold
 in scan_shift on the built trees, ahead of the routes. The engineering
@@ -210,7 +213,9 @@ Other targets:
 - `make clock-switch` runs the switch simulation on the RTL and on the
   routed netlist with its extracted delays at both corners, and `make
   clock-switch-report RUN=R11` writes its result tables into
-  `doc/clock_switch.rst`.
+  `doc/clock_switch.rst`. `make own-clock-mux-zero-delay` runs the
+  testbench on the routed netlist without delays, which shows only its
+  logic and judges no pulse; it is not part of `make signoff`.
 - `make views` writes the hand-off views of the routed database into
   `build/views/` (GDS, DEF, abstract LEF, netlists, SPEF, the SDC and the
   Liberty models of each mode and corner for late and early analysis,
