@@ -149,9 +149,11 @@ function:
 clock-mux:
 	bash tests/clock_mux/run.sh
 
-# Switch simulation on the RTL and the routed netlist with its layout delays
+# Switch simulation on the RTL and the routed netlist with its layout delays,
+# the netlist timed from its database (SWITCH_DB empty: from the netlist
+# and the kit's LEF)
 SWITCH_NETLIST ?= $(FINAL_DIR)/6_final.v
-SWITCH_DB ?=
+SWITCH_DB ?= $(BUILD_DIR)/final.odb
 SWITCH_SPEF_SLOW ?= $(BUILD_DIR)/eco_after_slow.spef
 SWITCH_SPEF_FAST ?= $(BUILD_DIR)/eco_after_fast.spef
 SWITCH_BUILD ?= build/clock_switch

@@ -9,6 +9,7 @@ if {[info exists ::env(DB)] && $::env(DB) ne ""} {
   read_timing_libraries
 } else {
   puts "write_sdf: netlist $::env(SIM_NETLIST)"
+  read_physical_libraries
   read_timing_libraries
   read_verilog $::env(SIM_NETLIST)
   link_design mcfi
