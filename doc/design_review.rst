@@ -377,11 +377,17 @@ flow run that covers the finding. The runs are listed by their plusargs.
        driver of each clock net whose global route is over twice its box
        and over 1,000 um to the mouth of the macro channel that holds its
        loads, where that takes a fifth off the sum of the squares of the
-       two routes.
+       two routes. In R16 that moved ``clkbuf_6_42__f_proc_clk`` to the
+       bank 2 channel's mouth, and on its extracted wires the bank 2 high
+       capture registers arrive at up to 2.748 ns and the proc tree runs
+       2.280 to 2.838 ns with a skew of 0.558 ns (R14: 2.932 ns, 0.684
+       ns); its latest sinks are now ``u_strip.g_capture[1]``'s, below
+       the one detoured net whose driver stayed.
      - ``flow/trials/clock_sink_arrivals.tcl``,
        ``compare_sink_arrivals.py``, ``clock_net_rc.py``,
        ``fit_clock_rc.py``, ``clock_detours.tcl`` and
-       ``runs/t24_clock_routes.rst``; RUN_RECORDS_RF11
+       ``runs/t24_clock_routes.rst``; run R16
+       (``runs/r16_channel_driver.rst``)
    * - RF-12
      - The macro clock rule moved bank 1's macro clock pins, on
        estimates, ahead of every other sink: in R14
@@ -399,9 +405,12 @@ flow run that covers the finding. The runs are listed by their plusargs.
        tree's earliest register, and is measured on the new routes and
        tried again up to three times. The run records give each strip
        macro's read path slack at the global route and on the extracted
-       wires.
-     - ``runs/t24_clock_routes.rst`` (read paths of R13 and R14);
-       RUN_RECORDS_RF12
+       wires. In R16 bank 1's pins moved to 2.411 and 2.278 ns on the
+       clock routes, each on its second try, and arrive at 2.462 and 2.303
+       ns on the extracted wires, after the earliest register (2.280 ns);
+       the strip read paths keep 0.49 to 0.95 ns on the final database.
+     - ``runs/t24_clock_routes.rst`` (read paths of R13 and R14); run
+       R16 (``runs/r16_channel_driver.rst``)
    * - RF-13
      - ``make signoff`` ran the clock mux switch simulation on the routed
        netlist without layout delays, which passed, while ``make
@@ -414,7 +423,14 @@ flow run that covers the finding. The runs are listed by their plusargs.
        the extracted delays of both corners. The zero-delay run is kept as
        ``make own-clock-mux-zero-delay``, outside ``make signoff``, and
        named as such in the README and ``tests/clock_mux/README.rst``.
-     - ``make own-clock-switch``; RUN_RECORDS_RF13
+       On R15's netlist ``make clock-switch`` stopped at first on
+       ``ORD-2010``, since without a database it timed the netlist
+       without the kit's LEF; it now times the netlist from its database
+       by default, and the netlist alone with the LEF read. In R16 the
+       check ran in ``make signoff`` and failed at the slow corner (high
+       pulses 10 ps short), as ``signoff/pending`` says.
+     - ``make own-clock-switch``; runs R15 (``runs/r15_repeat.rst``) and
+       R16 (``runs/r16_channel_driver.rst``), ``doc/clock_switch.rst``
    * - RF-14
      - The README listed the open own checks but never said that the
        block is not signed off: the requirements sign the design off when
@@ -426,7 +442,8 @@ flow run that covers the finding. The runs are listed by their plusargs.
        plainly that the block is not signed off while an own check
        fails, and name the own checks that fail beside the ``signoff``
        verdict.
-     - ``README.md``, ``doc/integration.rst``, RUN_RECORDS_RF14
+     - ``README.md``, ``doc/integration.rst``, ``views/README.rst`` and
+       ``runs/r16_channel_driver.rst``
 
 Of these, the bench runs, the mutants check, coverage, the clock mux
 switch simulation, the reset domain check and the floorplan check run in

@@ -10,8 +10,17 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
-from the routed database of run R11 (``runs/r11_release.rst``), the
-sign-off run of commit 6ca0188.
+from the routed database of run R16 (``runs/r16_channel_driver.rst``),
+the run of release 1.1 (commit e800bbd).
+
+The block is not signed off. The requirements sign it off when one
+``make signoff`` run gives SIGNOFF PASS and the project's own scripts
+pass. In R16 every check of ``signoff`` on the design passed, and the
+own clock, floorplan, scan shift and four-state checks passed, but the
+clock mux switch simulation with the layout delays failed at the slow
+corner, where every high pulse at the mux outputs is 10 ps under the
+half period. It stands under Open items below with what it means for
+the top.
 
 Outline and pins
 ----------------
@@ -164,47 +173,44 @@ earliest sink and the maximum the latest. Balance each clock of the top
 against these measured figures rather than the budgets, which are 3.0 ns
 on proc and 2.7 ns on pix and fab at the slow corner. The table is
 written by ``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl``
-run in each mode on R11's routed database, with the extracted wires of
+run in each mode on R16's routed database, with the extracted wires of
 each corner that sign-off and the hand-off views read, and its caption
 names the files. In scan_shift all three trees carry ``scan_clk``.
 
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R11``, which reads ``eco_after_slow.spef`` and
+TABLE_RUN=R16``, which reads ``eco_after_slow.spef`` and
 ``eco_after_fast.spef`` from the folder of the database
 (``TABLE_SPEF_SLOW`` and ``TABLE_SPEF_FAST`` name other files). On these
-wires R11's proc tree reaches 2.874 ns at the slow corner, within its
-budget of 3.0 ns, but its skew of 0.713 ns is over the limit of 0.6 ns.
-The pix and fab trees are within both limits. Earlier tables, R11's
-included, were measured on wires estimated from placement, which gave
-every tree 0.2 to 0.45 ns more at the slow corner and the proc tree
-3.145 ns with a skew of 0.769 ns (``runs/r11_clock_trees_extracted.rst``
-compares the two). Trial T21 met both proc targets at the tree stage on
-placement estimates (2.971 ns, skew 0.535 ns) but has reached no
-signed-off layout (``runs/t21_proc_tree_tail.rst``), so the released
-block is R11's.
+wires R16's proc tree runs 2.280 to 2.838 ns at the slow corner, within
+its budget of 3.0 ns and its skew limit of 0.6 ns (0.558 ns), and the
+pix and fab trees are within both limits. Release 1.0 (run R11) had a
+proc skew of 0.713 ns on its extracted wires. Tables before R11's were
+measured on wires estimated from placement, which gave every tree 0.2 to
+0.45 ns more at the slow corner (``runs/r11_clock_trees_extracted.rst``
+compares the two).
 
 The mux itself is part of these figures. The table below gives the delay
-of each source from its port to the output of its own mux in run R11, on
+of each source from its port to the output of its own mux in run R16, on
 the routed database with the extracted wires of each corner, and with
 the clocks and case analysis of the mode named. Each figure is the late
 and the early arrival under the constraints' 5% derates. A rising source
 edge gives the rising output, and a falling edge the falling one. The
 table is written by ``scripts/mux_delay_table.py`` from
-``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R11``,
+``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R16``,
 which ``make integration-tables`` also runs).
 
 .. include:: integration_mux_delays.inc
 
-At the slow corner a functional source takes about 0.37 ns through its
-region mux and 0.21 ns through the fab test mux. ``scan_clk`` takes
-1.10 ns to the pix mux output, because the scan hold stage puts eight
+At the slow corner a functional source takes 0.35 to 0.37 ns through its
+region mux and 0.21 to 0.22 ns through the fab test mux. ``scan_clk``
+takes 1.13 to 1.15 ns to the pix mux output, because the scan hold stage puts eight
 ``sg13g2_buf_2`` buffers (``scan_delay_pix_*``) ahead of that mux's test
 input, so that the three trees reach their mean arrival together in scan
 shift. That scan path is also the longest arc from any source into a mux
-output when no clocks or case analysis are applied (1.07 ns slow, 0.45 ns
-fast), the figure that the switch simulation allows for
+output when no clocks or case analysis are applied (1.10 ns slow, 0.46 ns
+fast on R16), the figure that the switch simulation allows for
 (:doc:`clock_switch`).
 
 Port timing
@@ -325,8 +331,8 @@ in progress completes and no clock is cut. The mux flip-flops are reset
 only while all three resets are low at once. Hold all three together for
 at least 150 ns whenever the muxes must return to the 120 Hz sources,
 because a brief overlap may not reach every mux flip-flop (one of 181 ps
-did not at the slow corner of trial R4, and one of 235 ps did not at the
-slow corner of R11, see :doc:`clock_switch`).
+did not at the slow corner of trial R4, and overlaps of 181 and 235 ps
+did not at the slow corner of R16, see :doc:`clock_switch`).
 
 Region switch
 -------------
@@ -361,10 +367,10 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R11's routed netlist
+fab_clk, and the muxes then follow ``region_sel``. On R16's routed netlist
 with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
-reaches the mux outputs up to 3.11 ns later at the slow corner and
-1.15 ns at the fast corner (R9: 3.58 and 1.32 ns).
+reaches the mux outputs up to 3.46 ns later at the slow corner and
+1.25 ns at the fast corner (R11: 3.11 and 1.15 ns).
 :doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
@@ -486,8 +492,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 3.11 ns later at the slow corner of
-R11 (3.58 ns in R9), over a third of a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 3.46 ns later at the slow corner of
+R16 (3.11 ns in R11), over a third of a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -530,35 +536,33 @@ limitations of this version.
 Open items
 ----------
 
-In run R11, the release run, every check of ``signoff`` on the design
-passed, while two targets of the project's own checks are missed. Each
-stands in ``signoff/pending`` under its item name with its figure and
-cause, with a third item of the design's function.
+In run R16, the run of release 1.1, every check of ``signoff`` on the
+design passed, and the clock trees met their insertion delay and skew
+limits on the extracted wires. The switch simulation with the layout
+delays failed at the slow corner, so the block is not signed off. Each
+open item stands in
+``signoff/pending`` under its item name with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Miss in R11
+     - Miss in R16
      - What it means for the top
-   * - ``clock_insertion``
-     - proc tree skew 0.713 ns against 0.6 ns at the slow corner on the
-       extracted wires, with 2.161 to 2.874 ns inside the 3.0 ns budget
-       (on placement estimates 3.145 ns and 0.769 ns)
-     - Balance the top's proc sinks against the measured 2.161 to
-       2.874 ns, not the budget.
+   * - ``clock_switch``
+     - every high pulse 10 ps under the half period at the slow corner;
+       every pulse within it at the fast corner; at the slow corner both
+       muxes stayed on the 100 Hz sources after overlaps of all three
+       resets of 181 and 235 ps (R11: 20 ps, and the 235 ps overlap)
+     - The high phase of ``proc_clk`` and ``pix_clk`` inside the block is
+       up to 10 ps shorter than the source's at the slow corner. The top
+       cannot change it. Every switch kept its order and length. Hold all
+       three resets together for 150 ns, as the rules above ask.
    * - ``fill_budget``
      - a few blocks of smooth motion are fetched co-located in frames
        that need more tiles than the fill writes carry
      - A property of the design. More AXI bandwidth or a shorter latency
        does not remove it.
-   * - ``clock_switch``
-     - every high pulse 20 ps under the half period at the slow corner;
-       every pulse within it at the fast corner (R9: low pulses 29 to
-       70 ps short at both corners)
-     - The high phase of ``proc_clk`` and ``pix_clk`` inside the block is
-       up to 20 ps shorter than the source's at the slow corner. The top
-       cannot change it. Every switch kept its order and length.
 
 Hand-off
 --------
@@ -571,7 +575,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-signed-off database ``build/mcfi/final/6_final.odb``, its GDS and DEF and
+routed database ``build/mcfi/final/6_final.odb``, its GDS and DEF and
 the SPEF extracted after the ECO route. The make variables ``VIEWS_DB``,
 ``VIEWS_GDS``, ``VIEWS_DEF``, ``VIEWS_SPEF_slow``, ``VIEWS_SPEF_typical``
 and ``VIEWS_SPEF_fast`` point elsewhere when you need views of another
@@ -589,7 +593,7 @@ under ``views/``, whose README describes each file for the integrator.
    * - Layout
      - ``mcfi.gds.gz``
      - all
-     - The signed-off GDS with its filler cells and no metal fill,
+     - The routed GDS with its filler cells and no metal fill,
        compressed
    * - Placed and routed design
      - ``mcfi.def.gz``
@@ -799,6 +803,13 @@ model gives -4.1 ps at the same output. The earliest clock-to-output of
 (+2.0 ps). ``make check-views-selftest`` failed each bad model on
 ``pix_de``, as it must. The abstract check in ``flow/views_physical.tcl``
 failed on a copy of R4's database with ``s_valid`` moved inside the die
-and a ``VDD`` shape added on TopMetal1. The views of R11 are committed in
+and a ``VDD`` shape added on TopMetal1.
+
+On R16's views as its ``make signoff`` built them, ``make -j3 -k
+check-views`` passed in every mode and corner: 556 figures in each
+functional mode and 586 in scan_shift, with the largest differences
++0.0072 ns at the slow corner, +0.0041 to +0.0042 ns at the typical
+corner and +0.0026 ns at the fast corner, and the same 35 ports without
+a timed path in the functional modes. The views of R16 are committed in
 ``views/``, and ``signoff/mcfi.toml`` compares them with the views that
 each ``make signoff`` builds (``[[rebuilt]]``).

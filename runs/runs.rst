@@ -726,3 +726,52 @@ floorplan removes.
      - 0 slew and 0 capacitance misses extracted
      - 3,550,662 at the global route
      - ``r14_calibrated_tree.rst``
+   * - T24
+     - R13's and R14's tree-stage, global-route and routed databases;
+       commit 9eeadb0
+     - trial: every clock sink timed on placement estimates, on global
+       routes of the clock nets alone and of every net, against the
+       extracted arrivals; clock wire values fitted to the extracted clock
+       nets (0.49 ohm/um, 22.4 ohm a via); no way of timing put the bank
+       2 high capture registers within 0.05 ns (0.18 to 0.39 ns early);
+       three fixes for the detoured nets screened through the tree stage
+       on R14's placement
+     - -0.017 after the tree
+     -
+     - +0.049 fast after the tree
+     -
+     -
+     -
+     - ``t24_clock_routes.rst``
+   * - R15
+     - 9eeadb0
+     - make signoff at 14 threads from a clean clone, the repeat of R14:
+       the same figures at every stage and the same extracted clock
+       arrivals; sign-off failed only on rebuilt and record (setup +0.507
+       ns, hold +0.048 ns); proc 2.248 to 2.932 ns, skew 0.684 ns; switch
+       simulation with layout delays 10 ps short at the slow corner
+     - -0.211 at the global route before repair, +0.398 after, +0.509
+       extracted
+     - 0 extracted
+     - -0.056 fast at the global route after repair; +0.071 fast
+       extracted
+     - 0
+     - 0 slew and 0 capacitance misses extracted
+     - 3,550,662 at the global route
+     - ``r15_repeat.rst``
+   * - R16
+     - e800bbd (T24's tree stage), own checks at dcb7c45
+     - make signoff at 14 threads from a clean clone; detoured clock
+       driver moved to the bank 2 channel's mouth, bank 1 macro clock
+       pins in the window; ECO sized one scan input path; proc 2.280 to
+       2.838 ns, skew 0.558 ns on the final database's extracted wires;
+       SIGNOFF_R16_ROW
+     - -0.186 at the global route before repair, +0.452 after, -0.188
+       extracted, +0.322 after the ECO
+     - -0.188 extracted, 0 after the ECO
+     - -0.090 fast at the global route after repair; +0.060 fast
+       extracted
+     - 0
+     - 0 slew and 0 capacitance misses extracted
+     - 3,549,183 at the global route
+     - ``r16_channel_driver.rst``

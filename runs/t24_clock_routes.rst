@@ -273,3 +273,9 @@ of the clock nets in one session left routes missing (EST-0026), and
 ending an incremental route after a legalization stopped the session on
 a segmentation fault, so the tree stage legalizes only after the last
 incremental route has ended.
+
+Run R16 (``r16_channel_driver.rst``) built these rules from a clean
+checkout. On its final database's extracted wires the proc tree ran
+2.280 to 2.838 ns (skew 0.558 ns, R14: 0.684 ns), the bank 2 high
+capture registers at up to 2.748 ns (R14: 2.932 ns) and the bank 1 high
+macro clock pin at 2.462 ns, 0.18 ns after the earliest register.

@@ -11,53 +11,50 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r11_route.png)
+![Routed layout](runs/r16_route.png)
 
-The picture shows the routed layout of run R11 (`runs/r11_release.rst`):
+The picture shows the routed layout of run R16 (`runs/r16_channel_driver.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r11_placement.png`,
-`runs/r11_clock_trees.png` and `runs/r11_congestion.png` show the
+the middle of the south edge. `runs/r16_placement.png`,
+`runs/r16_clock_trees.png` and `runs/r16_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**Version 1.0, released at commit ff76468 with the views of run R11.**
-R11 is `make signoff THREADS=14` from a clean checkout of commit 6ca0188
-with an empty `build/`, run once without a stop (about two hours). Every
-check of `signoff` on the design passed: setup (+0.051 ns), hold
-(+0.043 ns), slew, capacitance, fanout, clock slew, port skew, antennas,
-routing, DRC, LVS, equivalence, the gate-level bench, IR drop and the
-rest. Its verdict was `SIGNOFF FAIL` on the record alone, since the setup
-slack moved from R9's +0.180 ns; `signoff run signoff/mcfi.toml --record`
-on R11's build at commit da329e2 then ended `SIGNOFF PASS mcfi: 30
-passed` and renewed `runs/signoff.csv` (commit 412374b). Commit a08b847
-adds a second timing model for each mode and corner, for the early
-analysis, since the views check missed on one output with a single model
-(`runs/t19_t20_views_check.rst`), and commit ff76468 commits R11's models
-rebuilt by `make views` at a08b847. On R11's build, `signoff run
-signoff/mcfi.toml --release` at ff76468 ended `SIGNOFF PASS mcfi: 31
-passed`, the committed views equal to the rebuilt ones among them
-(`rebuilt`, 37 files). The release bars are met: each of the three
-targets of the project's own checks that stay open in `signoff/pending`
-(below) has three attempts behind it. To rebuild release 1.0, check out
-ff76468 and run `make signoff THREADS=14` with an empty `build/`; that
-repeats R11.
+**Version 1.1, released at commit RELEASE_COMMIT with the views of run
+R16. The block is not signed off:** the requirements sign the design off
+when one `make signoff` run gives SIGNOFF PASS and the project's own
+scripts pass, and in R16 the clock mux switch simulation with the layout
+delays (`own-clock-switch`) fails at the slow corner, where every high
+pulse is 10 ps under the half period (item `clock_switch` below); the
+own clock, floorplan, scan shift and four-state checks pass. The `signoff` verdict of R16's
+`make signoff` was `SIGNOFF FAIL` on `rebuilt` and `record` alone, since
+the committed views and `runs/signoff.csv` were then R11's; every check
+of the design passed. `signoff run signoff/mcfi.toml --release` on R16's
+build at the commit that holds R16's views, this README and
+`runs/signoff.csv` renewed by `--record` gives the verdict of the
+release (`runs/r16_channel_driver.rst`).
 
-Since release 1.0 the strip writer and reader register their bank
-requests a cycle ahead (`runs/rtl_freeze.rst`, proved equivalent at the
-strip buffer's ports by `make strip-equivalence`), the own clock check
-reads the extracted wires of a routed database, the tree stage estimates
-clock wires as the routed wide-rule trees have them, and the global-route
-repair works to margins measured against the extracted wires. Run R14
-(`runs/r14_calibrated_tree.rst`) built this from a clean checkout: setup
-+0.509 ns and hold +0.071 ns on the extracted wires of the detailed
-route, with no slew or capacitance miss, so its engineering change had
-nothing to repair. Its sign-off failed only on `rebuilt` and `record`,
-since the committed views and `runs/signoff.csv` are R11's; every check
-of the design passed, with setup +0.507 ns and hold +0.048 ns. Its proc
-tree meets the 3.0 ns insertion delay on the
-extracted wires (2.932 ns) and misses the 0.6 ns skew (0.684 ns), so no
-release 1.1 is made from it, and the views in `views/` stay R11's.
+R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
+clean checkout of commit e800bbd with an empty `build/` (its clone was
+brought to dcb7c45, which changes only the switch simulation's SDF
+script and its Makefile default, before its own checks began). Over
+release 1.0 it has the strip writer's and reader's registered bank
+requests (`runs/rtl_freeze.rst`, proved equivalent at the strip
+buffer's ports by `make strip-equivalence`), clock wire estimates
+calibrated on routed trees, global-route repair margins measured against
+the extracted wires, and a tree stage that routes the clock nets alone,
+moves the driver of a clock net that runs round the strip macro column
+to the mouth of its channel, and moves a macro clock pin only where its
+read path needs it, no earlier than the tree's earliest register
+(trial T24, `runs/t24_clock_routes.rst`). Its figures are in the table
+below.
+
+To rebuild release 1.1, check out RELEASE_COMMIT and run `make signoff
+THREADS=14` with an empty `build/`; the stages repeat R16. To rebuild
+release 1.0, check out ff76468 and run `make signoff THREADS=14` with an
+empty `build/`; that repeats run R11 (`runs/r11_release.rst`), whose
+views were committed at ff76468.
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
 switch simulation's pulse error from 69 to 70 ps at the slow corner and
@@ -109,46 +106,46 @@ that the panel is never blanked (`runs/b7_fill_budget.rst`).
 
 Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, frozen at commit
-693682e and changed since in four places for the findings of R3 and of
-the switch simulation (`runs/rtl_freeze.rst`); the self-checking
-testbench, fifteen cases in seven runs; the Murphi models of the window
-cache; the clock mux switch simulation on the RTL and on the routed
-netlist, with its report (`doc/clock_switch.rst`); the four-state reset
-run and the reset domain check; the mutant proofs; the constraints of all
-three modes; the flow from synthesis to GDS with scan chains, cloned
-clock gates in the trees, routing, antenna repair, an engineering change
-on the extracted wires and fill; the hand-off views, committed in
-`views/` from R11 and compared with each rebuild, and their readback
-check (`make views`, `make check-views`); and the integration notes
-(`doc/integration.rst`). Every check of `signoff` on the design passes in
-R11.
+693682e and changed since in five places for the findings of R3, of the
+switch simulation and of the strip arbitration (`runs/rtl_freeze.rst`);
+the self-checking testbench, fifteen cases in seven runs; the Murphi
+models of the window cache; the clock mux switch simulation on the RTL
+and on the routed netlist with its layout delays, with its report
+(`doc/clock_switch.rst`); the four-state reset run and the reset domain
+check; the mutant proofs; the strip buffer equivalence proof; the
+constraints of all three modes; the flow from synthesis to GDS with scan
+chains, cloned clock gates in the trees, routing, antenna repair, an
+engineering change on the extracted wires and fill; the three clock
+trees within their insertion delay and skew limits on the extracted
+wires of R16; the hand-off views, committed in `views/` from R16 and
+compared with each rebuild, and their readback check (`make views`,
+`make check-views`); and the integration notes (`doc/integration.rst`).
+Every check of `signoff` on the design passes in R16.
 
-Open, each in `signoff/pending` with its figure, cause and attempts:
+Open, each in `signoff/pending` with its figure, cause and attempts; while
+the first is open the block is not signed off:
 
-- `clock_insertion`: on the extracted wires the proc tree's skew is
-  0.684 ns against 0.6 in R14 (2.248 to 2.932 ns, the 3.0 ns insertion
-  delay met), 0.842 ns in R13 and 0.713 ns in R11 (2.161 to 2.874 ns;
-  the 3.145 ns and 0.769 ns given for R11 before were placement
-  estimates, `runs/r11_clock_trees_extracted.rst`). Two branches set it
-  in R14: the bank 2 high half's capture registers at 2.932 ns, behind a
-  delay buffer that the tree builder placed on long wires, and bank 1's
-  macro clock pins, which the tree stage moved to come with their
-  capture registers and which arrive 0.30 ns before them. Both were
-  placed on estimates that the routed wires did not keep; the next
-  earliest sink is at 2.289 ns.
-- `clock_switch`: on R11's routed netlist every high pulse is 20 ps under
-  the half period at the slow corner, and one restart at the slow corner
-  stayed on `pix_clk_100` after an overlap of all three resets of only
-  235 ps (the integration rules ask for 150 ns). The fast corner passes,
-  and every switch keeps its order and length. The sources toggle on
-  whole picoseconds, so a netlist passes only if its mux path's rise and
-  fall delays differ by at most 1 ps at both corners; the NAND2 cells
-  differ by 11 ps over the path at the slow corner.
+- `clock_switch`: on R16's routed netlist every high pulse is 10 ps under
+  the half period at the slow corner (R11: 20 ps), and at the slow corner
+  both muxes restarted on the 100 Hz sources after overlaps of all three
+  resets of only 181 and 235 ps (the integration rules ask for 150 ns).
+  The fast corner passes, and every switch keeps its order and length.
+  The sources toggle on whole picoseconds, so a netlist passes only if
+  its mux path's rise and fall delays differ by at most 1 ps at both
+  corners; the NAND2 cells differ by 11 ps over the path at the slow
+  corner.
 - `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
   co-located in the whole_100 frame at phases 64 to 192, and 2 to 16 in
   its second frame (`runs/b10_fill_budget_phase.rst`).
 - The bench takes 56 s in all against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
+
+`clock_insertion` is closed: R16's proc tree runs 2.280 to 2.838 ns with
+0.558 ns of skew on its extracted wires, against 0.713 ns in release 1.0
+(R11) and 0.684 ns in R14 and its repeat R15 (`runs/r15_repeat.rst`).
+The bank 2 high capture registers, which had hung on a clock net routed
+round the strip macro column, arrive at 2.748 ns (2.932 ns in R14), and
+bank 1's macro clock pins arrive after the earliest register.
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's limit; two thirds of the area is flip-flops
