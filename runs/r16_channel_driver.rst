@@ -188,4 +188,37 @@ paths kept 0.49 ns on the final database (R14: 0.50 to 0.51 ns).
 Sign-off
 --------
 
-SIGNOFF_R16
+``make signoff`` built the views (``rebuilt`` then failed on 36 of 37
+files against R11's committed views, as it must) and ran the own checks:
+the clock trees (above), the floorplan, scan shift and the four-state
+run passed, and the switch simulation with the layout delays
+(``own-clock-switch``) failed at the slow corner: every high pulse of
+both muxes 10 ps under the half period (4.156 ns proc, 7.022 ns pix),
+and at seeds 3 and 8 both muxes restarted on the 100 Hz sources after
+overlaps of all three resets of 181 and 235 ps. The fast corner passed,
+and the RTL runs and the bad netlist behaved as they must
+(``doc/clock_switch.rst``, written by ``make clock-switch-report
+RUN=R16`` from a second ``make clock-switch`` on the same netlist, which
+gave the same figures).
+
+Its ``signoff run``, beside those checks, had passed lock, design, size,
+structure, bench, equiv, crossings, coverage, grid, placement,
+parasitics, electrical, slack, corners, mutants, macros and antenna
+when the kernel's memory killer stopped it (17.6 GB resident) at 18:18:
+``signoff run --record`` on the same build had been started beside it at
+18:15, after R16's views were committed (commit 8b3f670), and the two
+runs did not fit in 47 GB. ``make signoff`` then ended with ``own-clock-switch
+FAIL`` and no verdict of its own. The ``--record`` run went on alone and
+is R16's sign-off of the design. It ended ``SIGNOFF PASS mcfi: 30
+passed; not applicable: frozen, levels, faults, record`` (``rebuilt`` 37
+of 37 against the views of 8b3f670) and wrote ``runs/signoff.csv``:
+
+- setup +0.275 ns (func_120, slow) and +1.081 ns (func_100), hold
+  +0.036 ns (scan_shift, fast) and +0.061 ns in the functional modes,
+  104,760 timed endpoints;
+- clock slew 50.2 ps, port skew 0.261 ns at most (scan_clk), IR drop
+  0.121%, no antenna, routing, DRC or LVS violation;
+- 155.6 Mpixel/s, 127,971 synthesized cells, 76.2 mW.
+
+``make -j3 -k check-views`` on R16's views passed in all nine modes and
+corners (largest difference +7.2 ps at the slow corner).

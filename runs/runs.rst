@@ -765,7 +765,10 @@ floorplan removes.
        driver moved to the bank 2 channel's mouth, bank 1 macro clock
        pins in the window; ECO sized one scan input path; proc 2.280 to
        2.838 ns, skew 0.558 ns on the final database's extracted wires;
-       SIGNOFF_R16_ROW
+       own checks passed but the switch simulation with layout delays (10
+       ps at the slow corner); make signoff's sign-off run was stopped by
+       the memory killer beside the --record run, which passed (setup
+       +0.275 ns, hold +0.036 ns); release 1.1
      - -0.186 at the global route before repair, +0.452 after, -0.188
        extracted, +0.322 after the ECO
      - -0.188 extracted, 0 after the ECO

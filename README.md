@@ -66,37 +66,39 @@ removal move with a segmentation fault in the global router (trial T18).
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run that the table names: R11 (commit
-6ca0188) or R5 (commit a6916fa). Runs are listed in `runs/runs.rst`.
+setup uncertainty, from the run that the table names: R16 (commit
+e800bbd; its sign-off figures from `signoff run --record` on its build
+at commit 8b3f670), R11 (commit 6ca0188, release 1.0) or R5 (commit
+a6916fa). Runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R11 |
-| Cells, synthesized netlist | about 62,000 logic cells planned | 127,889 cells from synthesis with the ABC buffers, 61,635 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,358 registers | R11 |
-| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.4% starting utilization | R11 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 56 s | R11 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3%, in CI | R5 |
-| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | R11 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R11 |
-| Gate-level bench on the routed netlist | all pass | pass | R11 |
-| Setup, func_120 and func_100, slow | no miss | +0.051 ns in func_120, +1.005 ns in func_100 | R11 |
-| Hold, every mode | no miss | met; worst +0.043 ns in every mode at the fast corner, +0.197 ns at the slow corner | R11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst capacitance 599.1 fF against 600 fF (slow), 266.4 fF against 300 fF (typical) | R11 |
-| Clock slew | 150 ps at the typical corner | met, worst 83.3 ps | R11 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.874 / 1.720 / 2.282 ns (own check, extracted wires; R14: 2.932 / 1.768 / 1.972 ns) | R11 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.713 / 0.185 / 0.421 ns (own check, extracted wires; R14: 0.684 / 0.188 / 0.265 ns) | R11 |
-| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.379 ns (scan_clk) | R11 |
-| Global route overflow | 0 | 0 | R11 |
-| Antennas | clean | clean; also no marker with the stricter deck of `make antenna-strict` | R11 |
-| LVS | clean | clean | R11 |
-| Routing check | clean | clean | R11 |
-| Static IR drop | 3% of 1.2 V | 0.124% | R11 |
-| DRC (kit deck, main rules) | no marker | none | R11 |
-| Crossings, structure | every crossing listed | pass | R11 |
-| Power, workload run at the typical corner | | 76.5 mW | R11 |
-| Switch simulation, routed netlist | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 20 ps short, one restart after a 235 ps reset overlap; switches within 5.26 cycles | R11 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass with the models for late and early analysis; largest difference -12.1 ps (12.55 ps allowed, earliest `pix_data[22]`, slow) | R11 |
-| Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at ff76468) | R11 |
+| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R16 |
+| Cells, synthesized netlist | about 62,000 logic cells planned | 127,971 cells from synthesis with the ABC buffers, 61,674 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,360 registers | R16 |
+| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 68.8% utilization after routing | R16 |
+| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 58 to 63 s | R16 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | R16 |
+| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | R16 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R16 |
+| Gate-level bench on the routed netlist | all pass | pass | R16 |
+| Setup, func_120 and func_100, slow | no miss | +0.275 ns in func_120, +1.081 ns in func_100 | R16 |
+| Hold, every mode | no miss | met; worst +0.036 ns (scan_shift, fast), +0.061 ns in the functional modes at the fast corner | R16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (`electrical`, 28 items) | R16 |
+| Clock slew | 150 ps at the typical corner | met, worst 50.2 ps | R16 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.838 / 1.772 / 1.947 ns (own check, extracted wires; R11: 2.874 / 1.720 / 2.282 ns) | R16 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.558 / 0.193 / 0.241 ns (own check, extracted wires; R11: 0.713 / 0.185 / 0.421 ns) | R16 |
+| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.261 ns (scan_clk) | R16 |
+| Global route overflow | 0 | 0 | R16 |
+| Antennas | clean | clean (no stricter-deck run on R16; R11: no marker with `make antenna-strict`) | R16 |
+| LVS | clean | clean | R16 |
+| Routing check | clean | clean | R16 |
+| Static IR drop | 3% of 1.2 V | 0.121% | R16 |
+| DRC (kit deck, main rules) | no marker | none | R16 |
+| Crossings, structure | every crossing listed | pass | R16 |
+| Power, workload run at the typical corner | | 76.2 mW | R16 |
+| Switch simulation, routed netlist with layout delays | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 10 ps short, restarts on the 100 Hz sources after 181 and 235 ps reset overlaps; switches within 5.35 cycles | R16 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass; largest difference +7.2 ps (slow) | R16 |
+| Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at 8b3f670) | R16 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
