@@ -21,8 +21,8 @@ the middle of the south edge. `runs/r16_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**Version 1.1, released at commit RELEASE_COMMIT with the views of run
-R16. The block is not signed off:** the requirements sign the design off
+**Version 1.1, released with the views of run R16. The block is not
+signed off:** the requirements sign the design off
 when one `make signoff` run gives SIGNOFF PASS and the project's own
 scripts pass, and in R16 the clock mux switch simulation with the layout
 delays (`own-clock-switch`) fails at the slow corner, where every high
@@ -50,8 +50,8 @@ read path needs it, no earlier than the tree's earliest register
 (trial T24, `runs/t24_clock_routes.rst`). Its figures are in the table
 below.
 
-To rebuild release 1.1, check out RELEASE_COMMIT and run `make signoff
-THREADS=14` with an empty `build/`; the stages repeat R16. To rebuild
+To rebuild release 1.1, check out the release commit and run `make
+signoff THREADS=14` with an empty `build/`; the stages repeat R16. To rebuild
 release 1.0, check out ff76468 and run `make signoff THREADS=14` with an
 empty `build/`; that repeats run R11 (`runs/r11_release.rst`), whose
 views were committed at ff76468.
