@@ -23,27 +23,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set wires $::env(WIRES)
 
-# Global routes of the clock nets alone: every other net is made special
-# while the router runs, so that it leaves them out, and the parasitics of
-# the clock nets are then estimated from their routes.
-proc route_clock_nets {} {
-  global min_signal_layer max_signal_layer clock_min_layer route_layer_adjustments
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set hidden {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
-    $net setSpecial
-    lappend hidden $net
-  }
-  puts "Routing the clock nets alone, [llength $hidden] other nets left out"
-  global_route -congestion_iterations 100
-  foreach net $hidden {
-    $net clearSpecial
-  }
-}
+# Global routes of the clock nets alone: route_clock_nets of the tree
+# stage (flow/clock_tail.tcl), which makes every other net special while
+# the router runs
+source flow/clock_tail.tcl
 
 # R_SCALE and C_SCALE (default 1) scale the platform's layer resistance and
 # capacitance of Metal2 to Metal5 for an estimate from global routes
