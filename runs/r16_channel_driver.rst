@@ -222,3 +222,28 @@ of 37 against the views of 8b3f670) and wrote ``runs/signoff.csv``:
 
 ``make -j3 -k check-views`` on R16's views passed in all nine modes and
 corners (largest difference +7.2 ps at the slow corner).
+
+Release
+-------
+
+Release 1.1 followed release 1.0's order:
+
+1. ``make signoff`` (above): ``rebuilt`` failed against R11's views, and
+   the own check ``own-clock-switch`` failed as ``signoff/pending``
+   (``clock_switch``) gives; its own sign-off run was stopped by the
+   memory killer.
+2. ``make -j3 -k check-views`` (all nine pass), ``make clock-switch`` and
+   ``make clock-switch-report RUN=R16``, ``make integration-tables
+   TABLE_RUN=R16`` and ``make pictures PICTURE_RUN=r16`` on R16's build.
+   Commit 8b3f670 holds R16's views with ``signoff/pending``, the README,
+   the integration notes and the switch report.
+3. ``signoff run signoff/mcfi.toml --record`` at 8b3f670 on R16's build:
+   ``SIGNOFF PASS mcfi: 30 passed``; ``runs/signoff.csv`` committed at
+   71e3504, the README's targets at b540f73. ``signoff run
+   signoff/mcfi.toml --release`` at b540f73 on R16's build ended
+   ``SIGNOFF PASS mcfi: 31 passed; not applicable: frozen, levels,
+   faults``, with ``rebuilt`` 37 of 37 and ``record`` 16 of 16.
+
+Both runs read R16's ``build/`` from a clone at those commits whose
+``build`` is a link to R16's. The block is not signed off: the switch
+simulation with the layout delays fails at the slow corner.

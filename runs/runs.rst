@@ -768,7 +768,8 @@ floorplan removes.
        own checks passed but the switch simulation with layout delays (10
        ps at the slow corner); make signoff's sign-off run was stopped by
        the memory killer beside the --record run, which passed (setup
-       +0.275 ns, hold +0.036 ns); release 1.1
+       +0.275 ns, hold +0.036 ns); --release at b540f73 SIGNOFF PASS
+       (31 passed): release 1.1
      - -0.186 at the global route before repair, +0.452 after, -0.188
        extracted, +0.322 after the ECO
      - -0.188 extracted, 0 after the ECO

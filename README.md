@@ -21,8 +21,8 @@ the middle of the south edge. `runs/r16_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**Version 1.1, released with the views of run R16. The block is not
-signed off:** the requirements sign the design off
+**Version 1.1, released at commit b540f73 with the views of run R16.
+The block is not signed off:** the requirements sign the design off
 when one `make signoff` run gives SIGNOFF PASS and the project's own
 scripts pass, and in R16 the clock mux switch simulation with the layout
 delays (`own-clock-switch`) fails at the slow corner, where every high
@@ -31,9 +31,11 @@ own clock, floorplan, scan shift and four-state checks pass. The `signoff` verdi
 `make signoff` was `SIGNOFF FAIL` on `rebuilt` and `record` alone, since
 the committed views and `runs/signoff.csv` were then R11's; every check
 of the design passed. `signoff run signoff/mcfi.toml --release` on R16's
-build at the commit that holds R16's views, this README and
-`runs/signoff.csv` renewed by `--record` gives the verdict of the
-release (`runs/r16_channel_driver.rst`).
+build at b540f73, the commit that holds R16's views, `signoff/pending`,
+the integration notes, the switch report and `runs/signoff.csv` renewed
+by `--record` (at 8b3f670), ended `SIGNOFF PASS mcfi: 31 passed`, the
+committed views equal to the rebuilt ones (`rebuilt`, 37 files) and the
+record met (`runs/r16_channel_driver.rst`).
 
 R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
 clean checkout of commit e800bbd with an empty `build/` (its clone was
@@ -50,8 +52,9 @@ read path needs it, no earlier than the tree's earliest register
 (trial T24, `runs/t24_clock_routes.rst`). Its figures are in the table
 below.
 
-To rebuild release 1.1, check out the release commit and run `make
-signoff THREADS=14` with an empty `build/`; the stages repeat R16. To rebuild
+To rebuild release 1.1, check out b540f73 and run `make signoff
+THREADS=14` with an empty `build/`; the stages repeat R16's, whose flow
+files are those of e800bbd. To rebuild
 release 1.0, check out ff76468 and run `make signoff THREADS=14` with an
 empty `build/`; that repeats run R11 (`runs/r11_release.rst`), whose
 views were committed at ff76468.
