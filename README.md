@@ -27,10 +27,13 @@ when one `make signoff` run gives SIGNOFF PASS and the project's own
 scripts pass, and in R16 the clock mux switch simulation with the layout
 delays (`own-clock-switch`) fails at the slow corner, where every high
 pulse is 10 ps under the half period (item `clock_switch` below); the
-own clock, floorplan, scan shift and four-state checks pass. The `signoff` verdict of R16's
-`make signoff` was `SIGNOFF FAIL` on `rebuilt` and `record` alone, since
-the committed views and `runs/signoff.csv` were then R11's; every check
-of the design passed. `signoff run signoff/mcfi.toml --release` on R16's
+own clock, floorplan, scan shift and four-state checks pass. R16's own
+`signoff run` inside `make signoff` failed `rebuilt` (the committed views
+were then R11's) and passed every other check that it reached before the
+kernel's memory killer stopped it, when a `--record` run was started
+beside it on the same build; that `--record` run, at 8b3f670, then
+passed every check (`SIGNOFF PASS mcfi: 30 passed`). `signoff run
+signoff/mcfi.toml --release` on R16's
 build at b540f73, the commit that holds R16's views, `signoff/pending`,
 the integration notes, the switch report and `runs/signoff.csv` renewed
 by `--record` (at 8b3f670), ended `SIGNOFF PASS mcfi: 31 passed`, the
