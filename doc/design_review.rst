@@ -459,3 +459,104 @@ every mode at both corners. The sign-off run in scan_shift of DR-09 ran
 in R2 and R3: recovery passes there, crossings are not searched in that
 mode, and in R3 hold on crossings and outputs passes after the three
 trees were balanced on scan_clk (``runs/r3_signoff.rst``).
+
+AXI read error change
+---------------------
+
+The plan of the engineering change that adds ``axi_error``
+(``eco/README.rst``) was reviewed before its RTL was written, by a reviewer
+who had no part in it and was given the requirements, the plan, the
+frozen design's sources and release 1.1's routed database. Each finding
+below came with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The ``[frozen]`` table excepted the two new port buffers. The logic
+       comparison passes through buffers and the placement comparison
+       covers only start cells, so neither entry matches a change, and the
+       frozen check fails on an entry that matches nothing.
+     - serious
+     - The except list holds only ``axi_error``, the new register and the
+       next cell of fab chain 5.
+     - ``signoff run eco/mcfi_axi_error.toml``, item frozen
+   * - EC-2
+     - The bench did not connect ``axi_error``, so the planted SLVERR-only
+       fault passed every run and every mutant of the new register
+       survived. With one beat in eight given a random response, the flag
+       set about 16 beats after each fab reset and then held, so even a
+       checking bench would see the SLVERR-only fault only where the first
+       error after a reset was DECERR.
+     - serious
+     - The bench keeps its own copy of the flag from the pins and compares
+       the output at every ``fab_clk`` edge in every run, and directed
+       cases set each error code first, hold an error beat while
+       ``m_axi_rready`` is low, send stale error beats and reset each
+       domain alone with the flag set.
+     - the ``[[fault]]`` of ``eco/mcfi_axi_error.toml``, the bench and
+       mutants of the patched copy (``make eco-function``)
+   * - EC-3
+     - The change's ``[[rebuilt]]`` entries compare the committed views with
+       the change's, while the frozen configuration compares the same
+       committed views with release 1.1's, so one of the two fails
+       whichever set is committed.
+     - serious
+     - At release 1.2 the change's views are committed and the frozen
+       configuration's ``[[rebuilt]]`` entries are taken out. Release
+       1.1's views stay in the history at its release commit.
+     - release 1.2 (not yet run)
+   * - EC-4
+     - The plan joined the new register to the reset net and scan enable
+       net of ``u_axi.m_axi_rready``. In R16 each already drives eight
+       loads, so a ninth breaks the kit's fanout limit.
+     - minor
+     - A pin that would take a ninth load joins the copy of its net in the
+       same buffer tree that has room and lies nearest (``net13973`` and
+       ``net31083`` in R16).
+     - the ECO log (``make eco``); sign-off item electrical
+   * - EC-5
+     - The plan put the pin at 1107.54 um, while the script takes the free
+       slot nearest to ``m_axi_rready``, which is 1105.02 um.
+     - minor
+     - The plan gives 1105.02 um.
+     - the ECO log line of the port
+   * - EC-6
+     - The ECO times and repairs func_120 only. The new shift path from
+       ``axi_error`` to the next scan input was estimated at +0.07 ns of
+       hold at the fast corner, against +0.385 ns for the path that it
+       replaces.
+     - minor
+     - None in the ECO. Sign-off times every mode at both corners.
+     - ``signoff run eco/mcfi_axi_error.toml``, item slack
+   * - EC-7
+     - Only ``fab_rst_n`` clears the flag, and the interconnect and the
+       stream source share that reset, so a second error can only be
+       seen after a reset of the fabric.
+     - minor
+     - No design change: the function was given without a clear, because
+       a clear by a configuration packet needs a new crossing into
+       fab_clk. The integration notes state how firmware clears the flag.
+     - ``doc/integration.rst`` at release 1.2 (not yet written)
+   * - EC-8
+     - The integration notes still say that ``rresp`` is not checked, that
+       both ``m_axi_rresp`` inputs drive nothing, and count the ports with
+       no timed path from release 1.1.
+     - minor
+     - The integration notes and their tables are written from the
+       change's layout at release 1.2.
+     - ``make integration-tables`` and ``make eco-check-views`` at release
+       1.2 (not yet run)
+   * - EC-9
+     - The ``cells_added`` goal of 5 holds only for a two-gate mapping of
+       the next-state logic and no repair cell.
+     - minor
+     - The plan counts the five cells and says that another mapping or a
+       repair cell fails the goal and must be explained.
+     - ``signoff run eco/mcfi_axi_error.toml``, item goals
