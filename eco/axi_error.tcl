@@ -1,0 +1,407 @@
+# AXI read error ECO on the routed database
+
+source flow/common.tcl
+source $::env(PATCH_CONE)
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir $build_dir/reports
+read_db $::env(START_DB)
+read_timing_libraries
+read_wire_rc
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+set start_cells [llength [$block getInsts]]
+set start_nets [net_signatures $block]
+puts "ECO: loaded $::env(START_DB), $start_cells cells"
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "ECO: no cell $name in the libraries" }
+  return $master
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "ECO: no cell $name in the database" }
+  return $inst
+}
+
+proc net_on {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "ECO: [$inst getName]/$pin is not connected" }
+  return $net
+}
+
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { return NULL }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { return NULL }
+  return $inst
+}
+
+# Pins and ports that a net reaches through buffers
+proc through_buffers {net} {
+  set reached {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach bterm [$net getBTerms] { lappend reached $bterm }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend frontier [net_on $load X]
+      } else {
+        lappend reached $iterm
+      }
+    }
+  }
+  return $reached
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# A net with room for one more load under the fanout limit: the given one,
+# or the copy of it nearest to a cell among the nets of its buffer tree
+proc net_with_room {net near} {
+  global fanout_limit
+  if {[load_count $net] < $fanout_limit} { return $net }
+  set root $net
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+    set root [net_on [$driver getInst] A]
+  }
+  lassign [$near getLocation] x y
+  set best NULL
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set candidate [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set distance ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend frontier [net_on $load X]
+      }
+      lassign [$load getLocation] load_x load_y
+      set span [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance eq "" || $span < $distance} { set distance $span }
+    }
+    if {[load_count $candidate] < $fanout_limit && $distance ne "" && ($best eq "NULL" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { error "ECO: no copy of [$net getName] has room for another load" }
+  puts "ECO: [$net getName] has [load_count $net] loads, so its copy [$best getName] takes the new one"
+  return $best
+}
+
+# Port buffers copy the cells of the buffered AXI ports
+foreach bterm [$block getBTerms] {
+  if {![string match m_axi_* [$bterm getName]] || [set buffer [port_buffer $bterm]] eq "NULL"} continue
+  set port_buffer_master([$bterm getIoType]) [[$buffer getMaster] getName]
+}
+puts "ECO: port buffers $port_buffer_master(INPUT) (inputs) and $port_buffer_master(OUTPUT) (outputs)"
+
+# The net that an input port's buffer drives. A port that nothing read
+# until now gets its buffer here, placed at its pin.
+set new_cells {}
+proc buffered_input {port} {
+  global block port_buffer_master new_cells
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "ECO: no input port $port" }
+  set buffer [port_buffer $bterm]
+  if {$buffer ne "NULL"} { return [net_on $buffer X] }
+  if {[llength [[$bterm getNet] getITerms]]} { error "ECO: input port $port drives cells without a buffer" }
+  set name input_[string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [find_master $port_buffer_master(INPUT)] $name]
+  [$buffer findITerm A] connect [$bterm getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  lappend new_cells [list $buffer port $port]
+  puts "ECO: added $name on port $port"
+  return $net
+}
+
+# Net of each pin description of the patch
+proc patch_net {description} {
+  global block patch_nets
+  lassign $description kind name pin
+  switch $kind {
+    port { return [buffered_input $name] }
+    register - like { return [net_on [find_inst $name] $pin] }
+    net {
+      if {![info exists patch_nets($name)]} {
+        if {[$block findNet $name] ne "NULL"} { error "ECO: net $name exists already" }
+        set patch_nets($name) [odb::dbNet_create $block $name]
+      }
+      return $patch_nets($name)
+    }
+  }
+  error "ECO: unknown pin description $description"
+}
+
+# Add the patch's registers as scan flip-flops and its gates as they are
+set registers {}
+foreach entry $patch_cells {
+  lassign $entry name master register pins
+  if {[$block findInst $name] ne "NULL"} { error "ECO: cell $name exists already" }
+  if {$register} {
+    regsub {^sg13g2_} $master sg13g2_s master
+  }
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  foreach {pin description} $pins {
+    set net [patch_net $description]
+    if {[lindex $description 0] in {register like} && $pin ne "CLK"} {
+      set net [net_with_room $net [find_inst [lindex $description 1]]]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  if {$register} {
+    lappend registers [list $inst [find_inst [lindex [dict get $pins CLK] 1]]]
+    lappend new_cells [list $inst register [lindex [dict get $pins CLK] 1]]
+  } else {
+    lappend new_cells [list $inst gate [lindex $registers end 0]]
+  }
+  puts "ECO: added $name ($master)"
+}
+
+# Read the frozen design's scan chains
+set chain_report $::env(CHAIN_REPORT)
+set handle [open $chain_report]
+set chains [split [string trim [read $handle]] \n]
+close $handle
+
+# Stitch each new register into its partner's chain, right after the
+# partner, which shares its clock leaf. The leaf must stay under the
+# fanout limit, and the chain on one tree.
+foreach pair $registers {
+  lassign $pair inst partner
+  set leaf [net_on $inst CLK]
+  set sinks 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} { incr sinks }
+  }
+  if {$sinks > $fanout_limit} { error "ECO: clock leaf [$leaf getName] drives $sinks sinks" }
+  set tree [clock_tree $leaf]
+
+  # Follow the partner's output through buffers to the next scan input
+  set next {}
+  foreach reached [through_buffers [net_on $partner Q]] {
+    if {[string match *ITerm* $reached] && [[$reached getMTerm] getName] eq "SCD"} { lappend next [$reached getInst] }
+  }
+  if {[llength $next] != 1} { error "ECO: [llength $next] scan inputs follow [$partner getName]" }
+  set next [lindex $next 0]
+  if {[clock_tree [net_on $next CLK]] ne $tree} { error "ECO: [$next getName] is not on the $tree tree" }
+  set shift_net [net_on $next SCD]
+  [$inst findITerm SCE] connect [net_with_room [net_on $partner SCE] $partner]
+  [$inst findITerm SCD] connect $shift_net
+  [$next findITerm SCD] connect [net_on $inst Q]
+  puts "ECO: [$inst getName] on $tree leaf [$leaf getName] ($sinks sinks), in the chain between [$partner getName] and [$next getName]"
+
+  # Insert it into the chain report
+  set escaped [string map {[ \\[ ] \\]} [$inst getName]]
+  set partner_name [string map {[ \\[ ] \\]} [$partner getName]]
+  set found 0
+  set updated {}
+  foreach line $chains {
+    set words [regexp -all -inline {\S+} $line]
+    set members [lrange $words 4 end]
+    set index [lsearch -exact $members $partner_name]
+    if {$index >= 0} {
+      if {[lindex $words 2] ne $tree} { error "ECO: chain [lindex $words 1] is on [lindex $words 2], not $tree" }
+      set members [linsert $members [expr {$index + 1}] $escaped]
+      set line [join [concat [lrange $words 0 1] [list $tree [llength $members]] $members] " "]
+      incr found
+    }
+    lappend updated $line
+  }
+  if {$found != 1} { error "ECO: [$partner getName] is in $found chains of $chain_report" }
+  set chains $updated
+}
+set handle [open $build_dir/reports/scan_chains.txt w]
+puts $handle [join $chains \n]
+close $handle
+puts "ECO: wrote $build_dir/reports/scan_chains.txt"
+
+# Add each new output port with its buffer, in the free slot of the pin
+# grid nearest to the port of the register's partner, on its layer and size
+foreach entry $patch_outputs {
+  lassign $entry port description
+  set source [patch_net $description]
+  set net [odb::dbNet_create $block $port]
+  set bterm [odb::dbBTerm_create $net $port]
+  $bterm setIoType OUTPUT
+  $bterm setSigType SIGNAL
+  set buffer [odb::dbInst_create $block [find_master $port_buffer_master(OUTPUT)] output_$port]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  lappend new_cells [list $buffer port $port]
+
+  # Find the partner's port: the output that its register drives through a buffer
+  set partner [lindex $registers 0 1]
+  set neighbour {}
+  foreach reached [through_buffers [net_on $partner Q]] {
+    if {[string match *BTerm* $reached]} { lappend neighbour $reached }
+  }
+  if {[llength $neighbour] != 1} { error "ECO: [$partner getName] drives [llength $neighbour] ports" }
+  set neighbour [lindex $neighbour 0]
+  set neighbour_box [lindex [[lindex [$neighbour getBPins] 0] getBoxes] 0]
+  set layer [[$neighbour_box getTechLayer] getName]
+  set die [$block getDieArea]
+  if {[$neighbour_box xMin] != [$die xMin]} { error "ECO: [$neighbour getName] is not on the west edge" }
+
+  # Gather the pins on that edge and layer, and their pitch
+  set taken {}
+  foreach other [$block getBTerms] {
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] == [$die xMin] && [[$box getTechLayer] getName] eq $layer} {
+          lappend taken [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set taken [lsort -integer -unique $taken]
+  set pitch [expr {[lindex $taken end] - [lindex $taken 0]}]
+  foreach lower [lrange $taken 0 end-1] upper [lrange $taken 1 end] {
+    set pitch [expr {min($pitch, $upper - $lower)}]
+  }
+  set centre [expr {([$neighbour_box yMin] + [$neighbour_box yMax]) / 2}]
+  set slot ""
+  for {set step 1} {$slot eq "" && $step < 100} {incr step} {
+    foreach y [list [expr {$centre - $step * $pitch}] [expr {$centre + $step * $pitch}]] {
+      set free 1
+      foreach other $taken {
+        if {abs($other - $y) < $pitch} { set free 0; break }
+      }
+      if {$free} { set slot $y; break }
+    }
+  }
+  if {$slot eq ""} { error "ECO: no free pin slot near [$neighbour getName]" }
+  set height [expr {[$neighbour_box yMax] - [$neighbour_box yMin]}]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [$neighbour_box xMin] [expr {$slot - $height / 2}] \
+    [$neighbour_box xMax] [expr {$slot + $height / 2}]
+  $bpin setPlacementStatus PLACED
+  puts [format "ECO: port %s on %s at y %.2f um, pitch %.2f um, next to %s at %.2f um" $port $layer \
+    [ord::dbu_to_microns $slot] [ord::dbu_to_microns $pitch] [$neighbour getName] [ord::dbu_to_microns $centre]]
+}
+
+# Place the new cells beside their partners, port buffers at their pins,
+# with every start cell locked and only the fill taken out
+remove_fillers
+set statuses {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+foreach entry $new_cells {
+  lassign $entry inst kind target
+  switch $kind {
+    register { set location [[find_inst $target] getLocation] }
+    gate { set location [$target getLocation] }
+    port {
+      set box [[lindex [[$block findBTerm $target] getBPins] 0] getBBox]
+      set location [list [expr {[$box xMax] + [ord::microns_to_dbu 10]}] [$box yMin]]
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  dict unset statuses [$inst getName]
+}
+dict for {name status} $statuses {
+  if {$status in {PLACED FIRM}} { [$block findInst $name] setPlacementStatus LOCKED }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+check_supplies 0
+foreach entry $new_cells {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  puts [format "ECO: placed %s (%s) at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Time the patched design in the functional mode
+set ::clock_tree_built 1
+read_constraints $main_constraints
+read_constraints $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# Take the wires off every net whose pins changed, and route those nets
+set changed 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts "ECO: routing $name again"
+  incr changed
+}
+puts "ECO: $changed nets changed"
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# A database read back gives the global router no routes, so it routes
+# only the nets without wires (trial E1, runs/r5_closure.rst)
+global_route -congestion_iterations 100 -verbose -congestion_report_file $build_dir/reports/eco_congestion.rpt
+route_in_detail eco
+repair_routed_antennas eco
+check_placement -verbose
+
+# Time the extracted wires and repair what the change missed
+for {set round 1} {1} {incr round} {
+  read_extracted eco_$round
+  report_stage_slack "ECO round $round"
+  set misses [count_misses "ECO round $round"]
+  if {$misses == 0} break
+  if {$round > $eco_rounds} { error "ECO: $misses misses left after $eco_rounds rounds" }
+  set nets_before [net_signatures $block]
+  repair_all
+  dict for {name status} $statuses {
+    if {$status in {PLACED FIRM}} { [$block findInst $name] setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_supplies 0
+  dict for {name pins} [net_signatures $block] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -congestion_iterations 100 -verbose -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+  route_in_detail eco_repair_$round
+  repair_routed_antennas eco_repair_$round
+}
+report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_setup.txt
+report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_hold.txt
+report_checks -through [get_ports axi_error] -path_delay min_max -format full_clock_expanded > $build_dir/reports/eco_axi_error.txt
+
+# Fill the gaps again and write the layout
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+check_supplies
+puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start, fill included"
+write_db $layout_dir/mcfi.odb
+write_def $layout_dir/mcfi.def
+write_verilog $layout_dir/mcfi.v
+foreach suffix {"" _slow _fast} {
+  file copy -force $build_dir/eco_$round$suffix.spef $layout_dir/mcfi$suffix.spef
+}
+puts "ECO: wrote $layout_dir/mcfi.odb, .def, .v and the extracted wires"
