@@ -27,6 +27,8 @@ def main():
         bench[key] = [moved(path) for path in bench[key]]
     for key in ("spec", "model"):
         design[key] = moved(design[key])
+    # The bench reads its cases from the working folder, which is the project root
+    bench["plusargs"] = [f"{entry} +cases={moved('tests/cases')}" for entry in bench["plusargs"]]
     design["flow"]["config"] = moved(design["flow"]["config"])
     design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
     json.dump(design, sys.stdout, indent=2)
