@@ -133,12 +133,26 @@ ECO's sign-off configuration adds a port budget for ``axi_error`` in the
 functional modes, since the locked port entry covers ``s_*`` and
 ``m_axi_*`` only.
 
+Routing
+-------
+
+The ECO takes the wires off the nets whose pins changed and off every
+net whose wire runs over a new cell, since such a wire can block the new
+cell's pins, and routes only those, globally and in detail. On a
+database read back from disk the detailed router counts about 5,800
+violations in untouched wires that neither the route's own session nor
+sign-off found, most of them Metal1 spacing between a signal and a rail
+at a cell pin, and no pass mends them. So the passes are capped at four,
+and the route is judged by ``drt::check_drc`` in the area of the changed
+nets, which must find nothing, and by sign-off's routing and DRC checks
+on the whole die (trials E4 to E10, ``runs/e4_axi_error_eco.rst``).
+
 Repair
 ------
 
 After the route of the changed nets the ECO extracts the wires, reads
 them at the slow and fast corners and repairs slew, capacitance, hold
-and setup, by sizing the new cells first. Any cell that repair adds is
+and setup where a miss remains. Any cell that repair adds is
 counted against the goal below. Fill is placed again in the gaps that
 the new cells left, and the database, DEF, netlist, GDS and SPEF are
 written under ``build/eco``.

@@ -12,6 +12,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 set_dont_use $dont_use_cells
 set start_cells [llength [$block getInsts]]
 set start_nets [net_signatures $block]
+# Detailed route passes of the changed nets (route_eco_nets)
+set eco_route_passes 3
 puts "ECO: loaded $::env(START_DB), $start_cells cells"
 
 proc find_master {name} {
@@ -337,30 +339,151 @@ foreach entry $new_cells {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Route the given nets in detail and their antennas, with a capped number
+# of passes. On a database read back the router counts violations in the
+# untouched wires of release 1.1 that neither its session nor sign-off
+# found (5,840 after the first pass on R16, 3,948 of them Metal1 spacing),
+# and cannot mend them, since those nets have no guides: the count stayed
+# at 5,825 and 5,855 in the next pass (trials E4 and E5, runs/e1_axi_error.rst).
+# Every violation left must lie on untouched nets, and every untouched
+# net must keep its wires.
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set signatures [$net getName] "[$wire length] [$wire count]" }
+  }
+  return $signatures
+}
+
+proc route_eco_nets {name nets} {
+  global build_dir eco_route_passes block
+  set before [wire_signatures $block]
+  set report $build_dir/reports/${name}_drc.rpt
+  set start [clock seconds]
+  detailed_route -or_seed 1 -verbose 1 -droute_end_iter $eco_route_passes -output_drc $report
+  puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set violations [regexp -all {violation type:} $text]
+  set moved 0
+  dict for {net signature} [wire_signatures $block] {
+    if {$net ni $nets && [dict exists $before $net] && [dict get $before $net] ne $signature} { incr moved }
+  }
+  puts "ECO: the router left $violations violations in $report, and gave $moved untouched nets new wires"
+
+  # Check the design rules around the changed nets as a fresh session
+  # reads them, with no guides
+  set xs {}
+  set ys {}
+  foreach net_name $nets {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach box [wire_boxes $wire] {
+      lassign $box x1 y1 x2 y2
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+  }
+  set margin [ord::microns_to_dbu 10]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set area [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+    [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  }
+  set markers $build_dir/reports/${name}_markers.rpt
+  drt::check_drc -box $area -output_file $markers -marker_name $name
+  set count [[$block findMarkerCategory $name] getMarkerCount]
+  puts [format "ECO: %d design rule markers in the %.0f x %.0f um around the changed nets" $count \
+    [ord::dbu_to_microns [expr {[lindex $area 2] - [lindex $area 0]}]] [ord::dbu_to_microns [expr {[lindex $area 3] - [lindex $area 1]}]]]
+  if {$count} { error "ECO: the changed nets break design rules, markers in $markers" }
+  if {![design_is_routed]} { error "ECO: design has unrouted nets" }
+  if {[check_antennas -report_file $build_dir/reports/${name}_antennas.rpt]} {
+    error "ECO: antenna violations after the route, in $build_dir/reports/${name}_antennas.rpt"
+  }
+}
+
 # Time the patched design in the functional mode
 set ::clock_tree_built 1
 read_constraints $main_constraints
 read_constraints $::env(ECO_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# Take the wires off every net whose pins changed, and route those nets
-set changed 0
-dict for {name pins} [net_signatures $block] {
-  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  puts "ECO: routing $name again"
-  incr changed
+# Take the wires off every net whose pins changed, and off every net
+# whose wire runs over a new cell, since such a wire can block the cell's
+# pins: in trial E6 the router shorted the new register's D net to a
+# wire that crossed the register, and could not move that wire, which
+# had no guide.
+proc wire_boxes {wire} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
 }
-puts "ECO: $changed nets changed"
+
+proc shapes_cross {wire boxes} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set cell_boxes {}
+set reach [ord::microns_to_dbu 0.5]
+foreach entry $new_cells {
+  set box [[lindex $entry 0] getBBox]
+  lappend cell_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set crossing {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[shapes_cross $wire $cell_boxes]} { lappend crossing [$net getName] }
+}
+set changed_nets {}
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq $pins && $name ni $crossing} continue
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts "ECO: routing $name again[expr {$name in $crossing ? ", its wire crosses a new cell" : ""}]"
+  lappend changed_nets $name
+}
+puts "ECO: [llength $changed_nets] nets changed"
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A database read back gives the global router no routes, so it routes
-# only the nets without wires (trial E1, runs/r5_closure.rst)
+# Keep guides only for the nets to route. With the old guides of every net
+# in place the detailed router takes the whole design again, and on R16's
+# database its first pass ended at 5,840 violations and the second at
+# 5,825. A database read back gives the global router no routes, so it
+# routes only the nets without wires (trial E1, runs/r5_closure.rst).
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+}
 global_route -congestion_iterations 100 -verbose -congestion_report_file $build_dir/reports/eco_congestion.rpt
-route_in_detail eco
-repair_routed_antennas eco
+route_eco_nets eco $changed_nets
 check_placement -verbose
 
 # Time the extracted wires and repair what the change missed
@@ -383,11 +506,18 @@ for {set round 1} {1} {incr round} {
   dict for {name pins} [net_signatures $block] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
     set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  }
   global_route -congestion_iterations 100 -verbose -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
-  route_in_detail eco_repair_$round
-  repair_routed_antennas eco_repair_$round
+  set repaired {}
+  dict for {name pins} [net_signatures $block] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend repaired $name }
+  }
+  route_eco_nets eco_repair_$round $repaired
 }
 report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_setup.txt
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_hold.txt
