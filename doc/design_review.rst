@@ -486,7 +486,9 @@ below came with its failing case.
      - serious
      - The except list holds only ``axi_error``, the new register and the
        next cell of fab chain 5.
-     - ``signoff run eco/mcfi_axi_error.toml``, item frozen
+     - ``signoff run eco/mcfi_axi_error.toml`` on trial E10's layout: frozen
+       passed, each excepted name matching a change
+       (``runs/e4_axi_error_eco.rst``)
    * - EC-2
      - The bench did not connect ``axi_error``, so the planted SLVERR-only
        fault passed every run and every mutant of the new register
@@ -500,8 +502,12 @@ below came with its failing case.
        cases set each error code first, hold an error beat while
        ``m_axi_rready`` is low, send stale error beats and reset each
        domain alone with the flag set.
-     - the ``[[fault]]`` of ``eco/mcfi_axi_error.toml``, the bench and
-       mutants of the patched copy (``make eco-function``)
+     - ``+test=error_codes,okay_only,error_stale,error_hold,error_clear``
+       and the flag check in every run of the patched copy's bench, its
+       mutants (``make eco-function``: 28 of 30 and 20 of 20, the new
+       register not drawn) and the ``[[fault]]`` of
+       ``eco/mcfi_axi_error.toml``; three faulty flag registers were
+       caught by the bench (``tests/README.rst`` of the patched copy)
    * - EC-3
      - The change's ``[[rebuilt]]`` entries compare the committed views with
        the change's, while the frozen configuration compares the same
@@ -520,13 +526,15 @@ below came with its failing case.
      - A pin that would take a ninth load joins the copy of its net in the
        same buffer tree that has room and lies nearest (``net13973`` and
        ``net31083`` in R16).
-     - the ECO log (``make eco``); sign-off item electrical
+     - the ECO log of trial E10 (``runs/e4_axi_error_eco.rst``); sign-off
+       item electrical
    * - EC-5
      - The plan put the pin at 1107.54 um, while the script takes the free
        slot nearest to ``m_axi_rready``, which is 1105.02 um.
      - minor
      - The plan gives 1105.02 um.
-     - the ECO log line of the port
+     - the ECO log of trial E10: ``port axi_error on Metal3 at y 1105.02
+       um``
    * - EC-6
      - The ECO times and repairs func_120 only. The new shift path from
        ``axi_error`` to the next scan input was estimated at +0.07 ns of
@@ -534,7 +542,8 @@ below came with its failing case.
        replaces.
      - minor
      - None in the ECO. Sign-off times every mode at both corners.
-     - ``signoff run eco/mcfi_axi_error.toml``, item slack
+     - ``signoff run eco/mcfi_axi_error.toml`` on trial E10's layout: slack
+       passed in every mode and corner, hold +0.039 ns at worst
    * - EC-7
      - Only ``fab_rst_n`` clears the flag, and the interconnect and the
        stream source share that reset, so a second error can only be
@@ -559,4 +568,5 @@ below came with its failing case.
      - minor
      - The plan counts the five cells and says that another mapping or a
        repair cell fails the goal and must be explained.
-     - ``signoff run eco/mcfi_axi_error.toml``, item goals
+     - ``signoff run eco/mcfi_axi_error.toml`` on trial E10's layout: goals
+       passed with 5 cells added

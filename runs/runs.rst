@@ -779,3 +779,47 @@ floorplan removes.
      - 0 slew and 0 capacitance misses extracted
      - 3,549,183 at the global route
      - ``r16_channel_driver.rst``
+   * - R17
+     - 62cfd05
+     - make signoff at 14 threads from a clean clone, the repeat of R16
+       and the start of the AXI read error change: every stage log,
+       the final DEF, netlist, extracted wires and views equal to R16's;
+       sign-off SIGNOFF PASS (31 passed, rebuilt and record met); own
+       checks as R16, the switch simulation with layout delays 10 ps
+       short at the slow corner
+     - -0.186 at the global route before repair, +0.452 after, -0.188
+       extracted, +0.322 after the ECO
+     - -0.188 extracted, 0 after the ECO
+     - -0.090 fast at the global route after repair; +0.060 fast
+       extracted
+     - 0
+     - 0 slew and 0 capacitance misses extracted
+     - 3,549,183 at the global route
+     - ``r17_repeat.rst``
+   * - E4 to E9
+     - eco/axi_error.tcl drafts on R16's database (not kept)
+     - trials of the change's route on a database read back: the router
+       took the whole design with the old guides (E4), left 5,800
+       violations in untouched wires with or without them (E4 to E7),
+       shorted two changed nets to wires that crossed the new cells (E6),
+       and stopped on DRT-0300 with the other nets held as special wires
+       (E8, E9)
+     -
+     -
+     -
+     -
+     - 5,818 to 5,886 router violations, 3,951 of them signal to rail
+     -
+     - ``e4_axi_error_eco.rst``
+   * - E10
+     - 7b7f75c, on R16's database
+     - the AXI read error change: 5 cells added, 58 nets routed again
+       (11 changed, 47 crossing a new cell), no design rule marker
+       around them, no repair needed
+     - +0.319 extracted
+     - 0
+     - +0.061 fast extracted
+     -
+     - 0 slew and 0 capacitance misses extracted
+     -
+     - ``e4_axi_error_eco.rst``

@@ -40,6 +40,24 @@ by `--record` (at 8b3f670), ended `SIGNOFF PASS mcfi: 31 passed`, the
 committed views equal to the rebuilt ones (`rebuilt`, 37 files) and the
 record met (`runs/r16_channel_driver.rst`).
 
+**Version 1.2 is not released yet.** It adds the output `axi_error`,
+which reports a read beat answered with SLVERR or DECERR, as an
+engineering change on release 1.1's routed database (Engineering change
+below). R17 (`runs/r17_repeat.rst`), `make signoff THREADS=14` of commit
+62cfd05 from a clean checkout, rebuilt that database byte for byte, and
+its sign-off run ended `SIGNOFF PASS mcfi: 31 passed`. The change was made
+by trials E4 to E11 on R16's database (`runs/e4_axi_error_eco.rst`). In
+E10 every check of the change's configuration `eco/mcfi_axi_error.toml`
+passed (frozen with no change but the three excepted names, goals of 5
+cells added and none moved or removed, the bench fault caught, setup
++0.274 ns, hold +0.039 ns) except routing and DRC, which failed on
+untouched nets that the router had rewired, and `rebuilt` and `record`,
+which wait for the release's views and `runs/signoff.csv`. The script
+now reads every untouched net's wires back after the route (E11). The
+release still needs `make signoff` from a clean checkout with the
+change, its views and integration notes committed, and the `--record`
+and `--release` runs of `eco/mcfi_axi_error.toml`.
+
 R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
 clean checkout of commit e800bbd with an empty `build/` (its clone was
 brought to dcb7c45, which changes only the switch simulation's SDF
@@ -57,7 +75,8 @@ below.
 
 To rebuild release 1.1, check out b540f73 and run `make signoff
 THREADS=14` with an empty `build/`; the stages repeat R16's, whose flow
-files are those of e800bbd. To rebuild
+files are those of e800bbd, as R17 showed. At later commits `make
+signoff-frozen THREADS=14` builds and signs off the same layout. To rebuild
 release 1.0, check out ff76468 and run `make signoff THREADS=14` with an
 empty `build/`; that repeats run R11 (`runs/r11_release.rst`), whose
 views were committed at ff76468.
