@@ -437,7 +437,7 @@ $(ECO_NETLIST): $(ECO_DESIGN)
 # The change on release 1.1's routed database, rebuilt when missing
 eco: $(ECO_DB)
 $(ECO_DB) $(ECO_CHAINS) $(ECO_SPEF_slow) $(ECO_SPEF_typical) $(ECO_SPEF_fast) $(ECO_LAYOUT)/mcfi.def &: \
-		eco/axi_error.tcl eco/patch_cone.py $(FLOW_COMMON) $(ECO_NETLIST) $(BUILD_DIR)/final.odb
+		eco/axi_error.tcl eco/patch_cone.py eco/def_nets.py $(FLOW_COMMON) $(ECO_NETLIST) $(BUILD_DIR)/final.odb
 	mkdir -p $(ECO_DIR)/logs
 	python3 eco/patch_cone.py --frozen $(NETLIST) --patched $(ECO_NETLIST) --output $(ECO_DIR)/patch_cone.tcl
 	BUILD_DIR=$(ECO_DIR) PATCH_CONE=$(ECO_DIR)/patch_cone.tcl START_DB=$(FINAL_DIR)/6_final.odb \

@@ -359,6 +359,7 @@ proc wire_signatures {block} {
 proc route_eco_nets {name nets} {
   global build_dir eco_route_passes block
   set before [wire_signatures $block]
+  write_def $build_dir/${name}_before.def
   set report $build_dir/reports/${name}_drc.rpt
   set start [clock seconds]
   detailed_route -or_seed 1 -verbose 1 -droute_end_iter $eco_route_passes -output_drc $report
@@ -367,11 +368,37 @@ proc route_eco_nets {name nets} {
   set text [read $handle]
   close $handle
   set violations [regexp -all {violation type:} $text]
-  set moved 0
+  set moved {}
   dict for {net signature} [wire_signatures $block] {
-    if {$net ni $nets && [dict exists $before $net] && [dict get $before $net] ne $signature} { incr moved }
+    if {$net ni $nets && [dict exists $before $net] && [dict get $before $net] ne $signature} { lappend moved $net }
   }
-  puts "ECO: the router left $violations violations in $report, and gave $moved untouched nets new wires"
+  puts "ECO: the router left $violations violations in $report, and gave [llength $moved] untouched nets new wires"
+
+  # Give every untouched net its wires back, as the DEF before the route
+  # holds them. The router rewires untouched nets around its own false
+  # markers and drops their Metal2 patches for the minimum area: sign-off's
+  # routing check of trial E10 found 15,931 Metal2 minimum area misses and
+  # its DRC 4 Metal2 spacing markers far from the change, and counted
+  # 67,946 nets routed again.
+  set untouched {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getName] ni $nets && [dict exists $before [$net getName]]} {
+      lappend untouched [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set handle [open $build_dir/${name}_untouched.txt w]
+  puts $handle [join $untouched \n]
+  close $handle
+  exec python3 eco/def_nets.py --def $build_dir/${name}_before.def --nets $build_dir/${name}_untouched.txt \
+    --output $build_dir/${name}_restore.def
+  read_def -floorplan_initialize $build_dir/${name}_restore.def
+  set restored 0
+  dict for {net signature} $before {
+    if {[[$block findNet $net] getWire] ne "NULL"} { incr restored }
+  }
+  puts "ECO: [llength $moved] untouched nets were rewired; all [llength $untouched] read back from the DEF before the route, $restored with wires"
+  if {$restored != [dict size $before]} { error "ECO: [expr {[dict size $before] - $restored}] untouched nets have no wire after the read back" }
 
   # Check the design rules around the changed nets as a fresh session
   # reads them, with no guides
