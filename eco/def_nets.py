@@ -2,6 +2,7 @@
 """Routing of chosen nets from a DEF, as a DEF of its own."""
 
 import argparse
+import re
 import sys
 
 
@@ -63,7 +64,10 @@ def main():
                 fail(f"net {entry[0].split()[1]} has no routing in {arguments.source}")
             end = text.find(" + ", start + 8)
             routing = text[start:end] if end > 0 else text[start:].rstrip(" ;")
-            handle.write(f"- {entry[0].split()[1]} {routing.rstrip(' ;')} ;\n")
+            # Keep the net's rule, or its wires read back at the default width
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+            rule = f"+ NONDEFAULTRULE {rule.group(1)} " if rule else ""
+            handle.write(f"- {entry[0].split()[1]} {rule}{routing.rstrip(' ;')} ;\n")
         handle.write("END NETS\nEND DESIGN\n")
     print(f"def_nets: wrote {len(entries)} nets to {arguments.output}")
 
