@@ -460,17 +460,11 @@ proc wire_boxes {wire} {
 }
 
 proc shapes_cross {wire boxes} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} { return 1 }
-      }
+  foreach shape [wire_boxes $wire] {
+    lassign $shape left bottom right top
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$right > $x1 && $left < $x2 && $top > $y1 && $bottom < $y2} { return 1 }
     }
   }
   return 0

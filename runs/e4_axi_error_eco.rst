@@ -180,3 +180,37 @@ with the layout delays failed at the slow corner as in R16 (every high
 pulse 10 ps short, 4,156 and 7,022 ps). ``make eco-check-views`` passed
 in all nine modes and corners (largest difference +7.2 ps, func_120
 and func_100 slow).
+
+E11 and E12
+-----------
+
+E11 is ``eco/axi_error.tcl`` of commit 92422bb at 14 threads on R16's
+database. It routed the same 58 nets with the same result, then read
+every untouched net back from the DEF written before the route::
+
+   ECO: 3937 untouched nets were rewired; all 98694 read back from the DEF before the route, 98694 with wires
+   ECO: 0 design rule markers in the 319 x 961 um around the changed nets
+   Slack ECO round 1: corner slow setup WNS   0.321 ns TNS     0.000 ns
+   Slack ECO round 1: corner fast hold  WNS   0.062 ns TNS     0.000 ns
+
+The own clock check on E11's layout put the proc tree at 2.277 to 2.807
+ns, not R16's 2.280 to 2.838 ns, although no proc clock net had been
+routed again. The 3,937 nets that the router had rewritten are exactly
+the untouched nets with a non-default rule, the wide clock rule, and
+``eco/def_nets.py`` had kept only their ``ROUTED`` part, so they came
+back at the default width. The script now keeps each net's
+``NONDEFAULTRULE`` (commit bbbcfd8). Its sign-off run was stopped.
+
+E12 is E11's layout with those 3,937 nets read back again with their
+rule, in a session of its own (``flow/trials/eco_rule_readback.tcl``),
+which also extracted the wires again and wrote the layout as ``make eco``
+does. It then timed as R16 does, since outside the 58 nets of the change
+every wire is R16's::
+
+   Slack ECO with the rules read back: corner slow setup WNS   0.322 ns TNS     0.000 ns
+   Slack ECO with the rules read back: corner slow hold  WNS   0.137 ns TNS     0.000 ns
+   Slack ECO with the rules read back: corner fast setup WNS   2.091 ns TNS     0.000 ns
+   Slack ECO with the rules read back: corner fast hold  WNS   0.060 ns TNS     0.000 ns
+
+The script at bbbcfd8 does in one run what E11 and E12 did in two, but
+that run was not made, so the next ``make eco`` is its first test.

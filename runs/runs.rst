@@ -823,3 +823,26 @@ floorplan removes.
      - 0 slew and 0 capacitance misses extracted
      -
      - ``e4_axi_error_eco.rst``
+   * - E11
+     - 92422bb, on R16's database
+     - E10 with every untouched net read back from the DEF before the
+       route; the 3,937 nets with the wide clock rule came back at the
+       default width (proc 2.277 to 2.807 ns); its sign-off run stopped
+     - +0.321 extracted
+     - 0
+     - +0.062 fast extracted
+     -
+     - no design rule marker around the changed nets
+     -
+     - ``e4_axi_error_eco.rst``
+   * - E12
+     - bbbcfd8 (trial script on E11's layout)
+     - E11 with the ruled nets read back with their rule: every wire but
+       the 58 of the change is R16's
+     - +0.322 extracted
+     - 0
+     - +0.060 fast extracted
+     -
+     - 0 slew and 0 capacitance misses extracted
+     -
+     - ``e4_axi_error_eco.rst``
