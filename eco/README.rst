@@ -150,9 +150,13 @@ on the whole die (trials E4 to E10, ``runs/e4_axi_error_eco.rst``).
 Repair
 ------
 
-After the route of the changed nets the ECO extracts the wires, reads
-them at the slow and fast corners and repairs slew, capacitance, hold
-and setup where a miss remains. Any cell that repair adds is
+After the route of the changed nets the ECO gives every untouched net
+its wires back, with its non-default rule, from the DEF written before the
+route, since the router rewrites untouched nets too. It fills and writes
+the layout, and only then extracts the wires, because the extraction
+rewrites every wire and drops the Metal2 patches for the minimum area.
+It reads them at the slow and fast corners and repairs slew,
+capacitance, hold and setup where a miss remains. Any cell that repair adds is
 counted against the goal below. Fill is placed again in the gaps that
 the new cells left, and the database, DEF, netlist, GDS and SPEF are
 written under ``build/eco``.

@@ -507,14 +507,25 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $build_
 route_eco_nets eco $changed_nets
 check_placement -verbose
 
-# Time the extracted wires and repair what the change missed
+# Time the extracted wires and repair what the change missed. Each round
+# fills and writes the layout ahead of its extraction, because the
+# extraction rewrites every wire in path order and drops the Metal2
+# patches that give pin stubs their minimum area: trials E10 and E12,
+# written after it, lost 15,931 of them (runs/e4_axi_error_eco.rst).
 for {set round 1} {1} {incr round} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  check_supplies
+  write_db $layout_dir/mcfi.odb
+  write_def $layout_dir/mcfi.def
+  write_verilog $layout_dir/mcfi.v
   read_extracted eco_$round
   report_stage_slack "ECO round $round"
   set misses [count_misses "ECO round $round"]
   if {$misses == 0} break
   if {$round > $eco_rounds} { error "ECO: $misses misses left after $eco_rounds rounds" }
   set nets_before [net_signatures $block]
+  remove_fillers
   repair_all
   dict for {name status} $statuses {
     if {$status in {PLACED FIRM}} { [$block findInst $name] setPlacementStatus LOCKED }
@@ -544,14 +555,8 @@ report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > 
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_hold.txt
 report_checks -through [get_ports axi_error] -path_delay min_max -format full_clock_expanded > $build_dir/reports/eco_axi_error.txt
 
-# Fill the gaps again and write the layout
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-check_supplies
+# Keep the extracted wires of the layout written last
 puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start, fill included"
-write_db $layout_dir/mcfi.odb
-write_def $layout_dir/mcfi.def
-write_verilog $layout_dir/mcfi.v
 foreach suffix {"" _slow _fast} {
   file copy -force $build_dir/eco_$round$suffix.spef $layout_dir/mcfi$suffix.spef
 }

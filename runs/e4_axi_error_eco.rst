@@ -214,3 +214,34 @@ every wire is R16's::
 
 The script at bbbcfd8 does in one run what E11 and E12 did in two, but
 that run was not made, so the next ``make eco`` is its first test.
+
+Sign-off of E12's layout
+------------------------
+
+``signoff run eco/mcfi_axi_error.toml`` on E12's layout (views from
+``make eco-views``) ended ``SIGNOFF FAIL mcfi_axi_error: 29 passed;
+failed: routing, drc, rebuilt, record``. It passed everything that E10's
+passed, with R16's sign-off slack (setup +0.275 ns, hold +0.036 ns) and
+the clock trees now R16's (own clock check: proc 2.280 to 2.838 ns, fab
+1.706 to 1.948 ns over 2,136 sinks); frozen found no change but the three
+excepted names and counted 66,562 nets routed again. Routing and DRC
+failed with exactly E10's figures::
+
+   fail rules/Min_Area/Metal2: 15931 ... _000184_ at 129.120 1120.980 um, _000221_ at 1476.960 31.080 um ...
+   fail rule/M2.b: 4 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (313.34, 1007.31) ...
+
+So the lost patches did not come from the router. ``_000221_``, a net far
+from the change, still has its patch (``RECT ( -100 -570 100 0 )``) in
+the DEF written before the route, and a read back of that DEF keeps it
+(checked on R16's database), but E12's DEF holds the same net as one
+path with no patch. The ECO wrote its layout after ``read_extracted``,
+and ``extract_parasitics`` rewrites every wire in path order: on R16's
+database alone it left 331 of the DEF's 152,342 ``RECT`` patches. The
+flow's route stage has always saved its database ahead of each
+extraction. The four M2.b markers and nine Metal2 spacing misses came
+with the lost patches in both runs; that they share the cause was not
+shown. The ECO now fills and writes the layout before each
+extraction (commit below); the run of that script and its sign-off were
+not made. The own checks on E12's layout passed as on E10's, and the
+switch simulation failed at the slow corner as in R16 (4,156 and 7,022
+ps high pulses).

@@ -838,7 +838,10 @@ floorplan removes.
    * - E12
      - bbbcfd8 (trial script on E11's layout)
      - E11 with the ruled nets read back with their rule: every wire but
-       the 58 of the change is R16's
+       the 58 of the change is R16's, and the clock trees R16's; its
+       sign-off failed routing and DRC on the Metal2 patches that the
+       extraction ahead of the write dropped (15,931 minimum area
+       misses), and rebuilt and record before the release
      - +0.322 extracted
      - 0
      - +0.060 fast extracted

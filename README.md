@@ -46,17 +46,22 @@ engineering change on release 1.1's routed database (Engineering change
 below). R17 (`runs/r17_repeat.rst`), `make signoff THREADS=14` of commit
 62cfd05 from a clean checkout, rebuilt that database byte for byte, and
 its sign-off run ended `SIGNOFF PASS mcfi: 31 passed`. The change was made
-by trials E4 to E11 on R16's database (`runs/e4_axi_error_eco.rst`). In
+by trials E4 to E12 on R16's database (`runs/e4_axi_error_eco.rst`). In
 E10 every check of the change's configuration `eco/mcfi_axi_error.toml`
 passed (frozen with no change but the three excepted names, goals of 5
 cells added and none moved or removed, the bench fault caught, setup
 +0.274 ns, hold +0.039 ns) except routing and DRC, which failed on
-untouched nets that the router had rewired, and `rebuilt` and `record`,
-which wait for the release's views and `runs/signoff.csv`. The script
-now reads every untouched net's wires back after the route (E11). The
-release still needs `make signoff` from a clean checkout with the
-change, its views and integration notes committed, and the `--record`
-and `--release` runs of `eco/mcfi_axi_error.toml`.
+15,931 Metal2 minimum area misses, and `rebuilt` and `record`, which
+wait for the release's views and `runs/signoff.csv`. E12, with every
+wire but the change's equal to R16's, gave the same verdict with R16's
+slack and clock trees, which showed the cause: the ECO wrote its layout
+after the extraction, which rewrites every wire and drops the Metal2
+patches that give pin stubs their minimum area. The script now writes
+the layout ahead of the extraction, as the route stage does; that
+version has not been run. The release still needs `make signoff` from a
+clean checkout with the change, its views and integration notes
+committed, and the `--record` and `--release` runs of
+`eco/mcfi_axi_error.toml`.
 
 R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
 clean checkout of commit e800bbd with an empty `build/` (its clone was
