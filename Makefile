@@ -201,12 +201,9 @@ model:
 # ---------------------------------------------------------------------------
 # Continuous integration
 
-# The frozen design's RTL cannot change, so its mutants and coverage stay
-# out of CI; the patched copy's run them
 .PHONY: ci
 ci:
-	$(MAKE) function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) eco-function
+	$(MAKE) function
 	$(MAKE) clock-mux
 	$(MAKE) four-state
 	$(MAKE) reset-domains
@@ -330,34 +327,17 @@ pictures: $(PLACE_DB) $(GRT_DB) $(FINAL_DB)
 		| tee $(BUILD_DIR)/logs/draw_pictures.log
 
 # ---------------------------------------------------------------------------
-# Sign-off: the frozen design to GDS from a clean build, the engineering
-# change on its routed database, the command on the change's layout in all
-# three modes, and the project's own scripts on that layout
+# Sign-off: the design to GDS from a clean build, the command on its
+# layout in all three modes, and the project's own scripts on that layout
 
 SIGNOFF_LOG := $(SIGNOFF_OUT)/own_checks.log
-ECO_SIGNOFF_LOG := $(SIGNOFF_OUT)/eco_own_checks.log
 
 # The views are built first, since sign-off compares them with the
-# committed ones ([[rebuilt]] in each configuration)
+# committed ones ([[rebuilt]] in signoff/mcfi.toml)
 VIEWS_JOBS ?= 4
 
-.PHONY: signoff signoff-frozen
-signoff: $(ECO_GDS)
-	$(MAKE) eco-views
-	mkdir -p $(SIGNOFF_OUT)
-	: > $(ECO_SIGNOFF_LOG)
-	signoff run eco/mcfi_axi_error.toml --out $(SIGNOFF_OUT)/mcfi_axi_error > $(SIGNOFF_OUT)/mcfi_axi_error.log 2>&1 & \
-	signoff_pid=$$!; \
-	status=0; \
-	for check in eco-own-clocks eco-own-floorplan eco-own-scan-shift eco-own-four-state eco-own-clock-switch; do \
-		if $(MAKE) $$check; then echo "$$check PASS" >> $(ECO_SIGNOFF_LOG); \
-		else echo "$$check FAIL" >> $(ECO_SIGNOFF_LOG); status=1; fi; \
-	done; \
-	wait $$signoff_pid || status=1; \
-	tail -n 40 $(SIGNOFF_OUT)/mcfi_axi_error.log; cat $(ECO_SIGNOFF_LOG); exit $$status
-
-# The frozen design alone, as release 1.1 was signed off
-signoff-frozen: $(GDS)
+.PHONY: signoff
+signoff: $(GDS)
 	$(MAKE) -j$(VIEWS_JOBS) views
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_LOG)
@@ -401,98 +381,6 @@ antenna-strict: $(ANTENNA_GDS)
 	$(PYTHON_EXE) scripts/antenna_strict.py check $(ANTENNA_GDS) mcfi $(BUILD_DIR)/antenna_strict
 antenna-strict-selftest:
 	$(PYTHON_EXE) scripts/antenna_strict.py selftest $(BUILD_DIR)/antenna_strict_selftest
-
-# ---------------------------------------------------------------------------
-# Engineering change: AXI read errors at a new pin (eco/README.rst). The
-# patch applies to a copy of the sources, which is synthesized on its own;
-# the change is a script on the frozen design's routed database.
-
-ECO_DIR := build/eco
-ECO_COPY := $(ECO_DIR)/copy
-ECO_SOURCES := Makefile design.json rtl tb model doc constraints flow scripts tests
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_NETLIST := $(ECO_DIR)/synth/1_2_yosys.v
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_DB := $(ECO_LAYOUT)/mcfi.odb
-ECO_GDS := $(ECO_LAYOUT)/mcfi.gds
-ECO_SPEF_slow := $(ECO_LAYOUT)/mcfi_slow.spef
-ECO_SPEF_typical := $(ECO_LAYOUT)/mcfi.spef
-ECO_SPEF_fast := $(ECO_LAYOUT)/mcfi_fast.spef
-ECO_CHAINS := $(ECO_DIR)/reports/scan_chains.txt
-
-.PHONY: eco-copy eco-synth eco eco-gds
-eco-copy: $(ECO_DESIGN)
-$(ECO_DESIGN): eco/axi_error.patch eco/design_paths.py $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*')
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	cp -r $(ECO_SOURCES) $(ECO_COPY)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/axi_error.patch
-	python3 eco/design_paths.py $(ECO_COPY)/design.json $(ECO_COPY) > $@.partial
-	mv $@.partial $@
-
-eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_DESIGN)
-	$(MAKE) -C $(ECO_COPY) synth BUILD_DIR=$(abspath $(ECO_DIR)) THREADS=$(THREADS)
-
-# The change on release 1.1's routed database, rebuilt when missing
-eco: $(ECO_DB)
-$(ECO_DB) $(ECO_CHAINS) $(ECO_SPEF_slow) $(ECO_SPEF_typical) $(ECO_SPEF_fast) $(ECO_LAYOUT)/mcfi.def &: \
-		eco/axi_error.tcl eco/patch_cone.py eco/def_nets.py $(FLOW_COMMON) $(ECO_NETLIST) $(BUILD_DIR)/final.odb
-	mkdir -p $(ECO_DIR)/logs
-	python3 eco/patch_cone.py --frozen $(NETLIST) --patched $(ECO_NETLIST) --output $(ECO_DIR)/patch_cone.tcl
-	BUILD_DIR=$(ECO_DIR) PATCH_CONE=$(ECO_DIR)/patch_cone.tcl START_DB=$(FINAL_DIR)/6_final.odb \
-		LAYOUT_DIR=$(ECO_LAYOUT) CHAIN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt \
-		ECO_CONSTRAINTS=$(ECO_COPY)/constraints/mcfi_axi_error.sdc \
-		$(OPENROAD) eco/axi_error.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
-
-eco-gds: $(ECO_GDS)
-$(ECO_GDS): $(ECO_DB)
-	$(call stream_gds,$(ECO_LAYOUT)/mcfi.def)
-
-# Views, view check and pin, supply and clock tables of the change's
-# layout, made in the copy with its constraints
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_VIEW_SETTINGS = BUILD_DIR=$(abspath $(ECO_DIR)) VIEWS_DIR=$(abspath $(ECO_VIEWS)) VIEWS_DB=$(abspath $(ECO_DB)) \
-	VIEWS_DEF=$(abspath $(ECO_LAYOUT)/mcfi.def) VIEWS_GDS=$(abspath $(ECO_GDS)) \
-	$(foreach corner,$(VIEW_CORNERS),VIEWS_SPEF_$(corner)=$(abspath $(ECO_SPEF_$(corner))))
-.PHONY: eco-views eco-check-views
-eco-views: $(ECO_GDS)
-	$(MAKE) -C $(ECO_COPY) -j$(VIEWS_JOBS) views $(ECO_VIEW_SETTINGS)
-eco-check-views: eco-views
-	$(MAKE) -C $(ECO_COPY) -j$(VIEWS_JOBS) check-views $(ECO_VIEW_SETTINGS)
-
-# Own checks on the change's layout, each from the copy
-ECO_CHECKS := $(abspath $(ECO_DIR)/checks)
-.PHONY: eco-own-clocks eco-own-floorplan eco-own-scan-shift eco-own-four-state eco-own-clock-switch
-eco-own-clocks: $(ECO_DB)
-	mkdir -p $(ECO_CHECKS)
-	cd $(ECO_COPY) && BUILD_DIR=$(ECO_CHECKS) PARASITICS=extracted SPEF_SLOW=$(abspath $(ECO_SPEF_slow)) \
-		SPEF_FAST=$(abspath $(ECO_SPEF_fast)) DB=$(abspath $(ECO_DB)) \
-		$(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(ECO_CHECKS)/own_clocks.log
-# The floor plan's areas are the frozen design's, read from its build
-eco-own-floorplan: $(ECO_DB)
-	mkdir -p $(ECO_CHECKS)
-	cd $(ECO_COPY) && BUILD_DIR=$(abspath $(BUILD_DIR)) DB=$(abspath $(ECO_DB)) \
-		$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_CHECKS)/own_floorplan.log
-eco-own-scan-shift: $(ECO_DB)
-	mkdir -p $(ECO_CHECKS)
-	cd $(ECO_COPY) && DESIGN=$(abspath $(ECO_DB)) REPORT=$(abspath $(ECO_CHAINS)) BUILD=$(ECO_CHECKS)/scan_shift \
-		bash tests/scan_shift/run.sh 2>&1 | tee $(ECO_CHECKS)/own_scan_shift.log
-eco-own-four-state: $(ECO_DB)
-	mkdir -p $(ECO_CHECKS)
-	cd $(ECO_COPY) && SIM_NETLIST=$(abspath $(ECO_LAYOUT)/mcfi.v) BUILD=$(ECO_CHECKS)/four_state \
-		bash tests/four_state/run.sh 2>&1 | tee $(ECO_CHECKS)/own_four_state.log
-eco-own-clock-switch: $(ECO_DB)
-	mkdir -p $(ECO_CHECKS)
-	$(MAKE) -C $(ECO_COPY) clock-switch SWITCH_BUILD=$(ECO_CHECKS)/clock_switch SWITCH_NETLIST=$(abspath $(ECO_LAYOUT)/mcfi.v) \
-		SWITCH_DB=$(abspath $(ECO_DB)) SWITCH_SPEF_SLOW=$(abspath $(ECO_SPEF_slow)) SWITCH_SPEF_FAST=$(abspath $(ECO_SPEF_fast)) \
-		2>&1 | tee $(ECO_CHECKS)/own_clock_switch.log
-
-# Sign-off of the patched sources, as CI runs it
-ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-.PHONY: eco-function
-eco-function: $(ECO_DESIGN)
-	signoff run eco/mcfi_axi_error.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function
 
 # ---------------------------------------------------------------------------
 # Hand-off views from the signed-off database, one openroad session for

@@ -11,6 +11,11 @@ set_input_delay {*}$outside -min 0.0 $fabric_inputs
 set_output_delay {*}$outside -max 5.0 $fabric_outputs
 set_output_delay {*}$outside -min 0.0 $fabric_outputs
 
+# AXI read error flag, budgeted as the other AXI outputs against fab_clk.
+# In scan shift the mode's all_outputs times it against scan_clk.
+set_output_delay {*}$outside -max 5.0 [get_ports axi_error]
+set_output_delay {*}$outside -min 0.0 [get_ports axi_error]
+
 # Pixel bus, 35% of the pixel period
 set outside [at_mean_arrival $pix_clock]
 set pixel_outputs [get_ports {pix_data[*] pix_de pix_hs pix_vs}]

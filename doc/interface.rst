@@ -66,6 +66,12 @@ register next to its pin, and every output leaves from a register.
      - AXI4
      - fab_clk
      - read data channel, 128-bit data
+   * - ``axi_error``
+     - out
+     - 1
+     - fab_clk
+     - a read beat was answered with SLVERR or DECERR; held until
+       ``fab_rst_n``
    * - ``pix_data``, ``pix_de``, ``pix_hs``, ``pix_vs``
      - out
      - 32, 1, 1, 1
@@ -89,9 +95,16 @@ Every read is two beats of 16 bytes (``arlen`` 1, ``arsize`` 4,
 ``arburst`` INCR) from a 32-byte aligned address, so no burst crosses a
 4 KB boundary. ``arcache`` is 0011 and ``arprot`` is 000. ``arid`` takes
 values 0 to 15, and no two outstanding reads have the same ID. Beats of
-different IDs may arrive interleaved and in any order. ``rresp`` is not
-checked. ``arvalid`` stays high with a stable payload until ``arready``,
-and each cycle with both high transfers exactly one read.
+different IDs may arrive interleaved and in any order. ``arvalid`` stays
+high with a stable payload until ``arready``, and each cycle with both
+high transfers exactly one read.
+
+``axi_error`` rises after the first rising edge of ``fab_clk`` at which
+``rvalid`` and ``rready`` are high and ``rresp`` is SLVERR (10) or DECERR
+(11), and stays high until ``fab_rst_n`` is asserted, which clears it at
+once. OKAY (00) and EXOKAY (01) beats leave it as it is. A beat counts
+whether or not its data is kept, so a stale beat after a proc reset sets
+the flag too. The data of an error beat is used like any other.
 
 Packets
 -------
@@ -306,7 +319,8 @@ every domain that must see it.
        the frame parity is reset
    * - fab_rst_n
      - clears the stream input, AXI master and the fab side of their FIFOs;
-       ``s_ready``, ``m_axi_arvalid`` and ``m_axi_rready`` are 0
+       ``s_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``axi_error``
+       are 0
      - proc: the parser drops to the next start-of-frame, the fetch engine
        and cache tags are cleared and the frame is abandoned
    * - pix_rst_n
@@ -314,7 +328,8 @@ every domain that must see it.
        and the pix side of the pixel FIFO
      - proc: the frame is abandoned and the reader's parity is reset
 
-The registers are cleared only by proc_rst_n. The interconnect and the
+The registers are cleared only by proc_rst_n, and ``axi_error`` only by
+fab_rst_n. The interconnect and the
 stream source share fab_rst_n, so no beat of a read issued before a fab
 reset returns after it.
 

@@ -328,6 +328,19 @@ lost. Runs of ``+test=scattered`` with the budget set to other values
 1,120, the latter also over a whole frame of 96 strips on the production
 raster.
 
+Read errors
+-----------
+
+Every read beat that the block takes at its pins (``m_axi_rvalid`` and
+``m_axi_rready`` high at a rising edge of ``fab_clk``) with ``m_axi_rresp``
+SLVERR (10) or DECERR (11) sets the flag ``axi_error`` from the next edge
+on. OKAY (00) and EXOKAY (01) leave it alone, so only ``m_axi_rresp[1]`` is
+read. Stale beats, which arrive after a proc reset for reads issued before
+it, count like any other. The flag is cleared only by ``fab_rst_n`` and is
+kept through a proc or pix reset. The data of an error beat is written
+into the window cache as usual, so the frames that read it show whatever
+the slave returned.
+
 Strip buffer
 ------------
 

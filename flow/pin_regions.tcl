@@ -35,7 +35,7 @@ lassign [open_span bottom] south_low south_high
 set keepout $pin_corner_keepout
 
 # Stream and AXI on the west edge, between the cache stacks
-set west_pins [get_ports {s_* m_axi_*}]
+set west_pins [get_ports {s_* m_axi_* axi_error}]
 set_io_pin_constraint -region left:[expr {$west_low + $keepout}]-[expr {$west_high - $keepout}] -pin_names $west_pins
 
 # Pixel bus on the east edge, between the strip buffer stacks

@@ -28,6 +28,7 @@ EVENT_REGION = 2
 EVENT_STALL = 3
 EVENT_RASTER = 4
 EVENT_SCAN = 5
+EVENT_RESPONSE = 6
 TRIGGER_DELAY = 0
 TRIGGER_BEAT = 1
 TRIGGER_READ = 2
@@ -42,11 +43,25 @@ RESET_ALL = 7
 RESET_OVERLAP = 8
 HOLD_ARREADY = 16
 HOLD_READ_DATA = 32
+STALE_ERROR = 64
+FLAG_SET = 128
+ONE_BEAT = 0x10000
+ALL_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY, model.RESPONSE_SLVERR, model.RESPONSE_DECERR)
+GOOD_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY)
+ERROR_RESPONSES = (model.RESPONSE_SLVERR, model.RESPONSE_DECERR)
 
 SMALL_RASTER = dict(H_ACTIVE=24, H_TOTAL=56, H_SYNC_START=36, H_SYNC_END=44,
                     V_ACTIVE=24, V_TOTAL=36, V_SYNC_START=27, V_SYNC_END=30)
 WIDE_RASTER = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
                    V_ACTIVE=24, V_TOTAL=36, V_SYNC_START=27, V_SYNC_END=29)
+SHORT_RASTER = dict(H_ACTIVE=32, H_TOTAL=56, H_SYNC_START=40, H_SYNC_END=48,
+                    V_ACTIVE=16, V_TOTAL=28, V_SYNC_START=18, V_SYNC_END=21)
+
+
+def response_setting(codes, percent):
+    """Setting word of the testbench's read slave: a bit for each code, and the percent of beats that take one."""
+    model.check(0 <= percent <= 100 and codes, "a response setting needs codes and a percent")
+    return sum(1 << code for code in codes) | percent << 8
 
 
 class Random:
@@ -255,7 +270,7 @@ class Case:
         self.field = 0
         self.low_position = self.random.below(5)
         self.settings = dict(stream_gap=20, arready_low=20, read_idle=10, latency=200, jitter=20,
-                             workload=0, watchdog=1000)
+                             workload=0, watchdog=1000, responses=0)
         self.static_bases = set()
         self.register_beats = {}
         if sync:
@@ -393,6 +408,15 @@ class Case:
         """Raise scan_mode with scan_clk held low for length ns during the display of the given frame."""
         self.event(EVENT_SCAN, frame, flags=length)
 
+    def responses(self, codes, percent, after_frames=0):
+        """Answer read beats from now on with the given codes in percent of them, and OKAY otherwise."""
+        self.event(EVENT_RESPONSE, after_frames, flags=response_setting(codes, percent))
+
+    def response_beat(self, codes, most_beats, after_frames=0):
+        """Answer one read beat, up to most_beats beats later at random, with one of the codes."""
+        model.check(most_beats < 256, "a coded beat lies within 255 beats")
+        self.event(EVENT_RESPONSE, after_frames, trigger=most_beats, flags=ONE_BEAT | response_setting(codes, 100))
+
     def raster_after(self, frame, raster):
         """Write a new raster with the next frame's configuration, once the given frame is displayed."""
         model.check(not any(event["kind"] == EVENT_RASTER for event in self.events), "one raster change a case")
@@ -412,7 +436,19 @@ def next_packet(beats, beat):
     return beat + 1
 
 
+def check_response_events(case):
+    """A response event that waits for frames must not wait behind the next stop of the source."""
+    for number, event in enumerate(case.events):
+        if event["kind"] != EVENT_RESPONSE or event["beat"] == 0:
+            continue
+        later = [other["beat"] for other in case.events[number + 1:]
+                 if other["kind"] in (EVENT_RESET, EVENT_REGION, EVENT_RASTER)]
+        model.check(not later or case.frames[event["beat"] - 1]["end"] <= later[0],
+                    "%s: event %d waits for frames behind the next stop" % (case.name, number))
+
+
 def run_model(case):
+    check_response_events(case)
     block = model.Mcfi(case.region)
     beats = case.stream.beats
     stops = {event["beat"]: event for event in case.events if event["kind"] in (EVENT_RESET, EVENT_REGION)}
@@ -549,7 +585,9 @@ def write_case(case):
         (raster["V_ACTIVE"] * raster["H_ACTIVE"], "pairs a frame"),
         (spacing, "memory segment spacing bytes"),
         (length, "memory segment length bytes"),
-    ] + [(case.raster[name], name + " after the raster event") for name in model.RASTER_NAMES]
+    ] + [(case.raster[name], name + " after the raster event") for name in model.RASTER_NAMES] + [
+        (settings["responses"], "read responses"),
+    ]
     write_words(os.path.join(directory, "setup.hex"),
                 ["%08x // %02d %s" % (value, index, name) for index, (value, name) in enumerate(setup)])
 
@@ -843,10 +881,63 @@ def case_late_frame():
     return case
 
 
+def error_case(name, title, seed, frames):
+    """Short frames answered OKAY or EXOKAY, for the cases of the read error flag."""
+    case = small_case(name, title, seed, blocks=8, strips=2, raster=SHORT_RASTER)
+    case.statistics(40)
+    for number in range(frames):
+        case.frame(gain=256, blend_mode=number % 2, fields=8)
+    case.settings.update(stream_gap=10, arready_low=10, read_idle=10, watchdog=400,
+                         responses=response_setting(GOOD_RESPONSES, 25))
+    return case
+
+
+def case_error_codes():
+    case = error_case("error_codes", "SLVERR and DECERR at random beats, each after a fab reset, then all four "
+                      "codes at random.", 1013, 4)
+    case.response_beat((model.RESPONSE_SLVERR,), 40)
+    case.reset_in(0, 12, 0, trigger=TRIGGER_DELAY, delay=1000, flags=RESET_FAB | FLAG_SET)
+    case.response_beat((model.RESPONSE_DECERR,), 40)
+    case.reset_in(2, 13, 1, trigger=TRIGGER_DELAY, delay=1000, flags=RESET_FAB | FLAG_SET)
+    case.responses(ALL_RESPONSES, 12)
+    return case
+
+
+def case_okay_only():
+    return error_case("okay_only", "Read beats answered OKAY or EXOKAY only.", 1014, 2)
+
+
+def case_error_stale():
+    # Without held read data the rest of the burst comes during the proc reset, with it after.
+    case = error_case("error_stale", "Errors on beats of reads issued before a proc reset, during and after it.",
+                      1015, 6)
+    case.reset_in(0, 12, 0, trigger=TRIGGER_MID_BURST, flags=RESET_PROC | STALE_ERROR)
+    case.reset_in(2, 13, 1, trigger=TRIGGER_DELAY, delay=1000, flags=RESET_FAB | FLAG_SET)
+    case.reset_in(4, 14, 0, trigger=TRIGGER_MID_BURST, flags=RESET_PROC | HOLD_READ_DATA | STALE_ERROR)
+    return case
+
+
+def case_error_hold():
+    case = error_case("error_hold", "The error flag kept through a proc reset and a pix reset.", 1016, 4)
+    case.response_beat(ERROR_RESPONSES, 20)
+    case.reset_in(0, 12, 0, trigger=TRIGGER_DELAY, delay=1000, flags=RESET_PROC | FLAG_SET)
+    case.reset_in(2, 13, 1, trigger=TRIGGER_DELAY, delay=6000, flags=RESET_PIX | FLAG_SET)
+    return case
+
+
+def case_error_clear():
+    case = error_case("error_clear", "The error flag cleared by a fab reset, then set by the next error beat "
+                      "a frame later.", 1017, 4)
+    case.response_beat(ERROR_RESPONSES, 20)
+    case.reset_in(0, 12, 0, trigger=TRIGGER_DELAY, delay=1000, flags=RESET_FAB | FLAG_SET)
+    case.response_beat(ERROR_RESPONSES, 20, after_frames=2)
+    return case
+
+
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
          case_packet_resume, case_pins, case_late_frame,
-         case_scattered)
+         case_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 
 def self_check():

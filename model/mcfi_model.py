@@ -32,6 +32,12 @@ REGISTER_INDEX = {name: index for index, (name, _, _) in REGISTERS.items()}
 RASTER_NAMES = ("H_ACTIVE", "H_TOTAL", "H_SYNC_START", "H_SYNC_END",
                 "V_ACTIVE", "V_TOTAL", "V_SYNC_START", "V_SYNC_END")
 
+# AXI read responses; both error codes have bit 1 set
+RESPONSE_OKAY = 0
+RESPONSE_EXOKAY = 1
+RESPONSE_SLVERR = 2
+RESPONSE_DECERR = 3
+
 PHASES = {5: (0, 51, 102, 154, 205), 4: (0, 64, 128, 192)}
 
 LUMA_TAPS = ((0, 64, 0, 0),
@@ -230,6 +236,7 @@ class Mcfi:
         self.frames = []
         self.current = None
         self.threshold = self.registers["CADENCE_THRESHOLD"]
+        self.axi_error = 0
 
     def _abandon(self):
         self.current = None
@@ -246,6 +253,14 @@ class Mcfi:
     def fab_reset(self):
         self.parser.reset()
         self.current = None
+        self.axi_error = 0
+
+    def read_beat(self, response):
+        """A read beat taken at the pins, stale or not; its data is used as it is."""
+        check(response in (RESPONSE_OKAY, RESPONSE_EXOKAY, RESPONSE_SLVERR, RESPONSE_DECERR),
+              f"read response {response} is not a two-bit code")
+        if response in (RESPONSE_SLVERR, RESPONSE_DECERR):
+            self.axi_error = 1
 
     def pix_reset(self):
         self._abandon()

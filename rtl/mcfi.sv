@@ -32,6 +32,7 @@ module mcfi #(
   input  logic [1:0]   m_axi_rresp,
   input  logic         m_axi_rlast,
   input  logic [3:0]   m_axi_rid,
+  output logic         axi_error,
   output logic [31:0]  pix_data,
   output logic         pix_de,
   output logic         pix_hs,
@@ -375,7 +376,8 @@ module mcfi #(
     .m_axi_rdata       (m_axi_rdata),
     .m_axi_rresp       (m_axi_rresp),
     .m_axi_rlast       (m_axi_rlast),
-    .m_axi_rid         (m_axi_rid)
+    .m_axi_rid         (m_axi_rid),
+    .axi_error         (axi_error)
   );
 
   mcfi_window_cache u_wcache (

@@ -32,7 +32,8 @@ module mcfi_axi_master (
   input  logic [127:0] m_axi_rdata,
   input  logic [1:0]   m_axi_rresp,
   input  logic         m_axi_rlast,
-  input  logic [3:0]   m_axi_rid
+  input  logic [3:0]   m_axi_rid,
+  output logic         axi_error
 );
 
   logic         request_valid;
@@ -160,6 +161,15 @@ module mcfi_axi_master (
       pin_valid <= pin_valid_next;
       hold_valid <= hold_valid_next;
       m_axi_rready <= ~(pin_valid_next & hold_valid_next);
+    end
+  end
+
+  // Flag error responses at the pins, stale beats included, until a fab reset
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      axi_error <= 1'b0;
+    end else if (m_axi_rvalid && m_axi_rready && m_axi_rresp[1]) begin
+      axi_error <= 1'b1;
     end
   end
 

@@ -176,7 +176,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set side [side_of $bterm]
   switch -glob $name {
-    s_* - m_axi_* { set wanted west }
+    s_* - m_axi_* - axi_error { set wanted west }
     pix_data* - pix_de - pix_hs - pix_vs { set wanted east }
     default { set wanted south }
   }

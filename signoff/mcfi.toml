@@ -19,11 +19,24 @@ sdc = ["constraints/mcfi_func_100.sdc"]
 name = "scan_shift"
 sdc = ["constraints/mcfi_scan_shift.sdc"]
 
-# The read response is not checked
+# The locked port budgets name s_* and m_axi_*, so the AXI read error
+# output gets the same budget as the other AXI outputs
+[[timing.port]]
+name = ["axi_error"]
+modes = ["func_120", "func_100"]
+output_ns = [0.0, 5.0]
+
+# Only bit 1 of the read response is read: both error codes have it set
+# and neither good code has
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rresp"]
-reason = "the specification writes each read beat as received and does not check the response"
+names = ["m_axi_rresp[0]"]
+reason = "SLVERR and DECERR both have bit 1 set, and OKAY and EXOKAY both have it clear, so bit 0 decides nothing"
+
+# The bench must catch a read error flag that only SLVERR sets
+[[fault]]
+patch = "signoff/faults/slverr_only.patch"
+fails = "bench"
 
 # Hand-off views, each compared with the one that make views builds from
 # this run's database (make signoff builds them first). The committed ones

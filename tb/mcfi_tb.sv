@@ -33,6 +33,7 @@ module mcfi_tb;
   localparam int SETUP_SEGMENT_SPACING = 22;
   localparam int SETUP_SEGMENT_LENGTH = 23;
   localparam int SETUP_RASTER_AFTER = 24;
+  localparam int SETUP_RESPONSES = 32;
 
   // events
   localparam int EVENT_RESET = 1;
@@ -40,6 +41,7 @@ module mcfi_tb;
   localparam int EVENT_STALL = 3;
   localparam int EVENT_RASTER = 4;
   localparam int EVENT_SCAN = 5;
+  localparam int EVENT_RESPONSE = 6;
   localparam int TRIGGER_DELAY = 0;
   localparam int TRIGGER_BEAT = 1;
   localparam int TRIGGER_READ = 2;
@@ -53,6 +55,15 @@ module mcfi_tb;
   localparam int RESET_OVERLAP = 8;
   localparam int HOLD_ARREADY = 16;
   localparam int HOLD_READ_DATA = 32;
+  localparam int STALE_ERROR = 64;
+  localparam int FLAG_SET = 128;
+
+  // read responses
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_EXOKAY = 2'b01;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+  localparam logic [1:0] RESPONSE_DECERR = 2'b11;
+  localparam int ONE_BEAT = 65536;
 
   // workload: the vector queue holds 24, so timing starts at the 25th
   localparam int WORKLOAD_FIRST = 25;
@@ -90,6 +101,8 @@ module mcfi_tb;
   logic [1:0] m_axi_rresp = 0;
   logic m_axi_rlast = 0;
   logic [3:0] m_axi_rid = 0;
+
+  wire axi_error;
 
   wire [31:0] pix_data;
   wire pix_de;
@@ -131,6 +144,7 @@ module mcfi_tb;
     .m_axi_rresp(m_axi_rresp),
     .m_axi_rlast(m_axi_rlast),
     .m_axi_rid(m_axi_rid),
+    .axi_error(axi_error),
     .pix_data(pix_data),
     .pix_de(pix_de),
     .pix_hs(pix_hs),
@@ -348,8 +362,11 @@ module mcfi_tb;
     return 1;
   endfunction
 
+  // Read the cases from tests/cases, or from the folder that +cases names
   function automatic bit load_case();
-    case_dir = {"tests/cases/", test_name};
+    string case_root;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case_dir = {case_root, "/", test_name};
     for (int index = 0; index < 64; index++) setup[index] = 0;
     for (int index = 0; index < MEMORY_WORDS; index++) memory[index] = POISON;
     for (int index = 0; index < 4 * MAX_FRAMES; index++) frame_table[index] = 0;
@@ -513,6 +530,16 @@ module mcfi_tb;
   int read_handshakes = 0;
   bit last_read_mid_burst = 0;
 
+  // Response setting: codes in bits 3:0 (bit n for code n), percent of beats that take one in bits 15:8
+  logic [63:0] response_random = 0;
+  int response_setting = 0;
+  int response_codes = 0;
+  int single_mask = 0;
+  int single_countdown = 0;
+  bit stale_error_pending = 0;
+  bit read_coded = 0;
+  logic [1:0] usual_response = 0;
+
   initial begin
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
       read_live[slot] = 0;
@@ -618,6 +645,83 @@ module mcfi_tb;
     end
   end
 
+  // Read error flag, kept from the pins as the model's read_beat and fab_reset keep it
+
+  bit error_expected = 0;
+  int error_cycles = 0;
+  int error_low_cycles = 0;
+  int low_before_rise = 0;
+  int response_counts [4] = '{0, 0, 0, 0};
+  int stale_errors = 0;
+  int error_rises = 0;
+  int error_clears = 0;
+  realtime last_error_time = 0;
+  realtime fab_reset_time = -1.0;
+  logic error_after_fab_fall = 0;
+  int coded_beats = 0;
+  logic [1:0] coded_response = 0;
+  bit coded_stale = 0;
+  bit coded_in_reset = 0;
+  bit coded_found_clear = 0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      error_expected = 0;
+    end else if (!clocks_frozen && m_axi_rvalid && m_axi_rready) begin
+      response_counts[m_axi_rresp]++;
+      if (m_axi_rresp[1] && read_presented >= 0 && read_stale[read_presented]) stale_errors++;
+      if (read_coded) begin
+        coded_beats++;
+        coded_response = m_axi_rresp;
+        coded_stale = read_presented >= 0 && read_stale[read_presented];
+        coded_in_reset = !proc_rst_n;
+        coded_found_clear = !error_expected;
+        read_coded = 0;
+      end
+      if (m_axi_rresp[1]) begin
+        if (!error_expected) begin
+          error_rises++;
+          low_before_rise = error_low_cycles;
+        end
+        error_expected = 1;
+        last_error_time = $realtime;
+      end
+    end
+  end
+
+  always @(negedge fab_rst_n) begin
+    fab_reset_time = $realtime;
+    error_expected = 0;
+    error_low_cycles = 0;
+    #0.05;
+    error_after_fab_fall = axi_error;
+    if (ports_armed && !fab_rst_n && axi_error !== 1'b0)
+      error($sformatf("axi_error %b 0.05 ns after fab_rst_n fell", axi_error));
+  end
+
+  // Compare in every cycle, after the edge has loaded the flag. A fab reset that falls in the same instant
+  // clears the flag only after this compare may have run, so the check 0.05 ns later judges that cycle.
+  always @(negedge fab_clk) begin
+    if (ports_armed && !finished) begin
+      error_cycles++;
+      if (axi_error !== error_expected && $realtime != fab_reset_time)
+        error($sformatf("axi_error %b, expected %b%s%s", axi_error, error_expected,
+                        fab_rst_n ? string'("") : string'(" while fab_rst_n is asserted"),
+                        last_error_time > 0 ? $sformatf(", last SLVERR or DECERR beat at %0.3f us",
+                                                        last_error_time / 1000.0) : string'("")));
+      if (!error_expected && fab_rst_n) error_low_cycles++;
+    end
+  end
+
+  always @(axi_error) begin
+    if (ports_armed && !clocks_frozen) begin
+      if (axi_error === 1'b1 && !(fab_rst_n && $realtime == fab_rise_time))
+        error($sformatf("axi_error rose %0.3f ns after a fab_clk edge", $realtime - fab_rise_time));
+      if (axi_error !== 1'b1 && fab_rst_n)
+        error($sformatf("axi_error fell to %b while fab_rst_n is high", axi_error));
+    end
+  end
+
   function automatic int choose_read();
     int candidates [READ_SLOTS];
     int count = 0;
@@ -631,6 +735,46 @@ module mcfi_tb;
     end
     if (count == 0) return -1;
     return candidates[random_below(axi_random, count)];
+  endfunction
+
+  function automatic string code_names(input int mask);
+    string names = "";
+    string each [4] = '{"OKAY", "EXOKAY", "SLVERR", "DECERR"};
+    for (int code = 0; code < 4; code++) begin
+      if (((mask >> code) & 1) != 0) names = names == "" ? each[code] : {names, " or ", each[code]};
+    end
+    return names;
+  endfunction
+
+  function automatic logic [1:0] draw_code(input int mask);
+    int choices [4];
+    int count = 0;
+    for (int code = 0; code < 4; code++) if (((mask >> code) & 1) != 0) choices[count++] = code;
+    if (count == 0) return RESPONSE_OKAY;
+    return 2'(choices[random_below(response_random, count)]);
+  endfunction
+
+  // Answer a beat as the case's setting asks, or with the code that an event placed on it
+  function automatic logic [1:0] choose_response(input logic [1:0] usual, input bit stale);
+    logic [1:0] code = usual;
+    read_coded = 0;
+    if (response_setting != 0)
+      code = random_below(response_random, 100) < ((response_setting >> 8) & 255) ? draw_code(response_setting & 15)
+                                                                                  : RESPONSE_OKAY;
+    if (stale && stale_error_pending) begin
+      code = draw_code((1 << RESPONSE_SLVERR) | (1 << RESPONSE_DECERR));
+      stale_error_pending = 0;
+      read_coded = 1;
+    end else if (single_mask != 0) begin
+      if (single_countdown == 0) begin
+        code = draw_code(single_mask);
+        single_mask = 0;
+        read_coded = 1;
+      end else begin
+        single_countdown--;
+      end
+    end
+    return code;
   endfunction
 
   always @(negedge fab_clk) begin
@@ -668,7 +812,9 @@ module mcfi_tb;
           m_axi_rid <= read_id[read_presented];
           m_axi_rdata <= memory[read_index[read_presented] + read_beat[read_presented]];
           m_axi_rlast <= read_beat[read_presented] == 1;
-          m_axi_rresp <= random_below(axi_random, 8) == 0 ? 2'(random_below(axi_random, 4)) : 2'b00;
+          // Draw the usual response in every case, so that a response setting moves no other draw of the slave.
+          usual_response = random_below(axi_random, 8) == 0 ? 2'(random_below(axi_random, 4)) : 2'b00;
+          m_axi_rresp <= choose_response(usual_response, read_stale[read_presented]);
         end
       end
       m_axi_rvalid <= read_presented >= 0;
@@ -964,6 +1110,7 @@ module mcfi_tb;
 
   task automatic drive_reset(input int which, input bit level);
     if (which == RESET_PROC && !level) mark_reads_stale();
+    if (which == RESET_FAB && !level && error_expected) error_clears++;
     case (which)
       RESET_PROC: proc_rst_n = level;
       RESET_FAB: fab_rst_n = level;
@@ -1127,6 +1274,11 @@ module mcfi_tb;
       default: error($sformatf("event %0d: unknown trigger %0d", number, trigger & 15));
     endcase
 
+    if ((setting & FLAG_SET) != 0 && !(error_expected && axi_error === 1'b1))
+      error($sformatf("event %0d: axi_error is %b before the reset, so the reset shows nothing of the flag", number,
+                      axi_error));
+    count = coded_beats;
+    stale_error_pending = (setting & STALE_ERROR) != 0;
     apply_reset(mask, length, (setting & RESET_OVERLAP) != 0);
     if ((setting & HOLD_ARREADY) != 0) begin
       wait_fab_cycles(random_below(director_random, 8));
@@ -1137,6 +1289,70 @@ module mcfi_tb;
     gate_event_base = event_count;
     set_next_stop(number + 1);
     source_stopped = 0;
+    if ((setting & FLAG_SET) != 0) report_flag_after_reset(number, mask);
+    if ((setting & STALE_ERROR) != 0) report_stale_error(number, count, (setting & HOLD_READ_DATA) != 0);
+  endtask
+
+  task automatic report_flag_after_reset(input int number, input int mask);
+    @(negedge fab_clk);
+    #0.1;
+    if ((mask & RESET_FAB) != 0)
+      $display("%s event %0d: axi_error was 1 before the %sreset, %b 0.05 ns after fab_rst_n fell, and is %b after it",
+               now(), number, reset_names(mask), error_after_fab_fall, axi_error);
+    else
+      $display("%s event %0d: axi_error was 1 before the %sreset and is %b after it, having been compared in every cycle",
+               now(), number, reset_names(mask), axi_error);
+  endtask
+
+  // Wait for the coded beat of a read issued before the proc reset, and say when it came.
+  task automatic report_stale_error(input int number, input int count, input bit held);
+    for (int wait_cycle = 0; wait_cycle < 10000 && coded_beats == count; wait_cycle++) @(posedge fab_clk);
+    stale_error_pending = 0;
+    if (coded_beats == count) begin
+      error($sformatf("event %0d: no beat of a read issued before the proc reset within 100 us", number));
+      return;
+    end
+    @(negedge fab_clk);
+    #0.1;
+    if (!coded_stale) error($sformatf("event %0d: the coded beat was not of a read issued before the reset", number));
+    if (!coded_found_clear) error($sformatf("event %0d: axi_error was set before the stale beat", number));
+    if (!held && !coded_in_reset) error($sformatf("event %0d: the stale beat came after the reset, not during it", number));
+    $display("%s event %0d: a stale beat of a read issued before the proc reset answered %s %s the reset, axi_error %b",
+             now(), number, code_names(1 << coded_response), coded_in_reset ? string'("during") : string'("after"),
+             axi_error);
+  endtask
+
+  task automatic response_event(input int number);
+    int frames = event_word(number, 1);
+    int most = event_word(number, 2);
+    int setting = event_word(number, 3);
+    int count = coded_beats;
+
+    while (want < frames) @(negedge pix_sample_clock);
+    if ((setting & ONE_BEAT) == 0) begin
+      response_setting = setting;
+      if (((setting >> 8) & 255) != 0) response_codes |= setting & 15;
+      $display("%s event %0d: read responses from now %s in %0d%% of beats, OKAY otherwise", now(), number,
+               code_names(setting & 15), (setting >> 8) & 255);
+      return;
+    end
+
+    single_countdown = random_below(response_random, most + 1);
+    single_mask = setting & 15;
+    $display("%s event %0d: the read beat presented %0d beats from now answers %s", now(), number, single_countdown,
+             code_names(single_mask));
+    for (int wait_cycle = 0; wait_cycle < 10000 && coded_beats == count; wait_cycle++) @(posedge fab_clk);
+    if (coded_beats == count) begin
+      error($sformatf("event %0d: no coded read beat within 100 us", number));
+      single_mask = 0;
+      return;
+    end
+    @(negedge fab_clk);
+    #0.1;
+    if (coded_response[1] && !coded_found_clear)
+      error($sformatf("event %0d: axi_error was set before the %s beat", number, code_names(1 << coded_response)));
+    $display("%s event %0d: %s beat taken, axi_error %b, after %0d cycles at 0 since the last fab reset",
+             now(), number, code_names(1 << coded_response), axi_error, low_before_rise);
   endtask
 
   task automatic region_event(input int number);
@@ -1282,6 +1498,11 @@ module mcfi_tb;
   endtask
 
   task automatic run_case();
+    response_setting = int'(setup[SETUP_RESPONSES]);
+    if (((response_setting >> 8) & 255) != 0) response_codes = response_setting & 15;
+    if (response_setting != 0)
+      $display("%s read responses %s in %0d%% of beats, OKAY otherwise", now(), code_names(response_setting & 15),
+               (response_setting >> 8) & 255);
     pix_sample_select = region_sel;
     gate_beat = frame_start_beat(0);
     set_next_stop(0);
@@ -1293,6 +1514,7 @@ module mcfi_tb;
         EVENT_STALL: stall_event(number);
         EVENT_RASTER: raster_event(number);
         EVENT_SCAN: scan_event(number);
+        EVENT_RESPONSE: response_event(number);
         default: error($sformatf("event %0d: unknown kind %0d", number, event_word(number, 0)));
       endcase
     end
@@ -1301,6 +1523,7 @@ module mcfi_tb;
     $display("%s all %0d frames checked: %0d matched, %0d periods, %0d stream beats, %0d reads (%0d issued before a proc reset), %0d read beats",
              now(), frame_count, frames_matched, periods_judged, beats_accepted, reads_issued, stale_reads,
              beats_returned);
+    report_read_errors();
     if (setup[SETUP_WORKLOAD] != 0) begin
       workload_blocks = real'(int'(setup[SETUP_WORKLOAD]) - WORKLOAD_FIRST);
       workload_span = workload_last_time - workload_first_time;
@@ -1313,6 +1536,19 @@ module mcfi_tb;
       end
     end
   endtask
+
+  function automatic void report_read_errors();
+    $display("%s axi_error compared in %0d fab_clk cycles: read beats %0d OKAY, %0d EXOKAY, %0d SLVERR, %0d DECERR (%0d errors on stale beats), set %0d times, cleared by %0d fab resets",
+             now(), error_cycles, response_counts[0], response_counts[1], response_counts[2], response_counts[3],
+             stale_errors, error_rises, error_clears);
+    for (int code = 0; code < 4; code++) begin
+      if (((response_codes >> code) & 1) != 0 && response_counts[code] == 0)
+        error($sformatf("no %s beat was taken although the case asks for them", code_names(1 << code)));
+    end
+    if (response_setting != 0 && error_rises == 0 && response_counts[2] + response_counts[3] == 0)
+      $display("%s axi_error stayed 0 over %0d OKAY and %0d EXOKAY beats", now(), response_counts[0],
+               response_counts[1]);
+  endfunction
 
   // Clear the case state
 
@@ -1371,6 +1607,23 @@ module mcfi_tb;
     beats_returned = 0;
     read_handshakes = 0;
     last_read_mid_burst = 0;
+
+    response_random = seed_state(case_seed, 4);
+    response_setting = 0;
+    response_codes = 0;
+    single_mask = 0;
+    single_countdown = 0;
+    stale_error_pending = 0;
+    read_coded = 0;
+    error_cycles = 0;
+    error_low_cycles = 0;
+    low_before_rise = 0;
+    for (int code = 0; code < 4; code++) response_counts[code] = 0;
+    stale_errors = 0;
+    error_rises = 0;
+    error_clears = 0;
+    last_error_time = 0;
+    coded_beats = 0;
 
     pix_sample_select = 0;
     raster_enabled = 0;

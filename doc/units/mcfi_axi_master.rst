@@ -94,7 +94,12 @@ takes no request from the FIFO, so it never loads from a FIFO word or
 valid bit that is being cleared. A request that waits for ``arready`` is
 kept. On the proc side, ``r_valid`` and the R FIFO read are held while
 ``proc_fab_in_reset`` is 1. While ``fab_rst_n`` is asserted,
-``m_axi_arvalid`` and ``m_axi_rready`` are 0. ``m_axi_rresp`` is not used.
+``m_axi_arvalid``, ``m_axi_rready`` and ``axi_error`` are 0.
+
+``axi_error`` is set by a beat taken at the pins with ``m_axi_rresp[1]``
+high (SLVERR or DECERR) and is cleared only by ``fab_rst_n``. It reads the
+pins, not the pin register, so it needs no ID and no stale count, and a
+proc reset leaves it as it is. ``m_axi_rresp[0]`` is not used.
 
 Clock gates
 -----------

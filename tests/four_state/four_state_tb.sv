@@ -47,6 +47,7 @@ module four_state_tb;
   wire [3:0]    m_axi_arcache;
   wire [2:0]    m_axi_arprot;
   wire          m_axi_rready;
+  wire          axi_error;
   wire [31:0]   pix_data;
   wire          pix_de;
   wire          pix_hs;
@@ -91,6 +92,7 @@ module four_state_tb;
     .m_axi_rresp   (m_axi_rresp),
     .m_axi_rlast   (m_axi_rlast),
     .m_axi_rid     (m_axi_rid),
+    .axi_error     (axi_error),
     .pix_data      (pix_data),
     .pix_de        (pix_de),
     .pix_hs        (pix_hs),
@@ -129,11 +131,11 @@ module four_state_tb;
   always #100 begin
     if (checking) begin
       samples++;
-      if (^{s_ready, m_axi_arvalid, m_axi_rready, pix_de, pix_hs, pix_vs, scan_out} === 1'bx) begin
+      if (^{s_ready, m_axi_arvalid, m_axi_rready, axi_error, pix_de, pix_hs, pix_vs, scan_out} === 1'bx) begin
         errors++;
         if (errors <= 10) begin
-          $display("%0t ps: ERROR unknown control output: s_ready %b m_axi_arvalid %b m_axi_rready %b pix_de %b pix_hs %b pix_vs %b scan_out %b",
-            $time, s_ready, m_axi_arvalid, m_axi_rready, pix_de, pix_hs, pix_vs, scan_out);
+          $display("%0t ps: ERROR unknown control output: s_ready %b m_axi_arvalid %b m_axi_rready %b axi_error %b pix_de %b pix_hs %b pix_vs %b scan_out %b",
+            $time, s_ready, m_axi_arvalid, m_axi_rready, axi_error, pix_de, pix_hs, pix_vs, scan_out);
         end
       end
     end
