@@ -352,9 +352,17 @@ signoff: $(GDS)
 	tail -n 40 $(SIGNOFF_OUT)/mcfi.log; cat $(SIGNOFF_LOG); exit $$status
 
 .PHONY: own-clocks own-floorplan own-scan-shift own-four-state own-clock-switch own-clock-mux-zero-delay
+# Every tree in every mode: proc, pix and fab on the 120 Hz and 100 Hz
+# sources, and each tree on scan_clk
 own-clocks: $(BUILD_DIR)/final.odb
-	PARASITICS=extracted SPEF_SLOW=$(BUILD_DIR)/eco_after_slow.spef SPEF_FAST=$(BUILD_DIR)/eco_after_fast.spef \
-		DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_clocks.log
+	status=0; \
+	for mode in $(MODES); do \
+		echo "Checking the clock trees in $$mode"; \
+		PARASITICS=extracted SPEF_SLOW=$(BUILD_DIR)/eco_after_slow.spef SPEF_FAST=$(BUILD_DIR)/eco_after_fast.spef \
+			DB=$(BUILD_DIR)/final.odb MODE=$$mode $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
+			| tee $(BUILD_DIR)/logs/own_clocks_$$mode.log || status=1; \
+	done; \
+	exit $$status
 own-floorplan: $(BUILD_DIR)/final.odb
 	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/own_floorplan.log
 own-scan-shift: $(BUILD_DIR)/final.odb

@@ -39,7 +39,8 @@ if {$parasitics eq "extracted"} {
 # Limits in ns: tree, clock, insertion delay, skew. CLOCK_SKEW_LIMIT or
 # CLOCK_INSERTION_LIMIT in the environment replaces the limit of every
 # tree, so that CLOCK_SKEW_LIMIT=0.01 shows that the check can fail.
-# In scan_shift every tree carries scan_clk.
+# In scan_shift every tree carries scan_clk, held to that tree's limits,
+# since the macro pins, both rate paths and the scan path share each tree.
 set tree_clocks [dict get {
   func_120 {proc_clk_120 pix_clk_120 fab_clk}
   func_100 {proc_clk_100 pix_clk_100 fab_clk}
@@ -101,9 +102,8 @@ foreach {tree clock insertion_limit skew_limit} $trees {
       if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $pin] }
     }
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    # The limits are set for the functional clocks, so scan_clk is only measured
-    set result [expr {$mode eq "scan_shift" ? "measured" : "PASS"}]
-    if {$mode ne "scan_shift" && ([lindex $latest 0] > $insertion_limit || $skew > $skew_limit)} {
+    set result PASS
+    if {[lindex $latest 0] > $insertion_limit || $skew > $skew_limit} {
       set result FAIL
       incr failures
     }
@@ -118,8 +118,4 @@ if {$failures} {
   puts "FAIL: $failures tree and corner checks over their limits"
   exit 1
 }
-if {$mode eq "scan_shift"} {
-  puts "Measured every tree on scan_clk"
-} else {
-  puts "PASS: every tree within its insertion delay and skew limits"
-}
+puts "PASS: every tree of $mode within its insertion delay and skew limits"
