@@ -150,12 +150,12 @@ vector.
 A packet is malformed when its type is unknown, when ``s_last`` is set
 before its last beat, or when ``s_last`` is clear on its last beat. The
 parser then drops beats up to and including the next beat with ``s_last``
-set, and then drops vector packets until a start-of-frame packet.
-Configuration and statistics packets are taken in that state, so a frame's
-configuration can be sent ahead of its start-of-frame packet. The parser
-also drops vector packets until a start-of-frame packet after every reset
-and when a frame is abandoned. Vector packets beyond the ``B * H`` of a
-frame are dropped.
+set, which can be the malformed beat itself, and then drops vector packets
+until a start-of-frame packet. Configuration and statistics packets are
+taken in that state, so a frame's configuration can be sent ahead of its
+start-of-frame packet. The parser also drops vector packets until a
+start-of-frame packet after every reset and when a frame is abandoned.
+Vector packets beyond the ``B * H`` of a frame are dropped.
 
 After a reset the first beat accepted at ``s_data`` is taken as a header,
 so firmware can send configuration and then start-of-frame as the first
@@ -164,15 +164,16 @@ fab_rst_n alone. A reset of proc_clk alone can therefore cut a packet only
 at the pins: the beats of that packet accepted after the reset, up to and
 including its ``s_last`` beat, are discarded, and the next packet is
 taken. Packets that were inside the block when the reset was asserted are
-lost. After a fab_clk reset the stream source starts on a packet boundary,
-because it shares fab_rst_n.
+lost. A packet offered at the pins while the reset reaches fab_clk may be
+lost or taken after the reset. After a fab_clk reset the stream source
+starts on a packet boundary, because it shares fab_rst_n.
 
 A start-of-frame packet is held by the parser until a frame start event
 (see Pixel output) has occurred since the last frame started, or since
-the last reset of proc_clk. Packets
-behind it wait in the stream FIFO, so ``s_ready`` can stay low for up to
-a frame time. At most 24 vector packets are accepted at ``s_data`` ahead
-of the block that the hit check is working on.
+the last reset of proc_clk or pix_clk. Packets behind it wait in the
+stream FIFO, so ``s_ready`` can stay low for up to a frame time. At most
+24 vector packets are accepted at ``s_data`` ahead of the block in the hit
+check, also while it waits for room among the checked blocks.
 
 Register map
 ------------
@@ -312,11 +313,13 @@ every domain that must see it.
    * - proc_rst_n
      - clears the parser, cadence detector, scheduler, fetch engine, cache
        tags, datapath, strip writer and reader
-     - fab: ``s_ready`` falls at an edge, the stream FIFO and AR FIFO are
-       cleared, and the R beats of reads issued before the release are
-       discarded. The AR register, the outstanding beat counts and the
-       stream packet position are kept. pix: the pixel FIFO is cleared and
-       the frame parity is reset
+     - fab: ``s_ready`` is 0 and the AR register takes no new request,
+       but ``m_axi_rready`` is not held, so the R beats of reads issued
+       before the release are taken and discarded. The stream FIFO and AR
+       FIFO are cleared. The AR register, the outstanding beat counts and
+       the stream packet position are kept. pix: the pixel FIFO is cleared
+       and the frame parity is reset, so the rest of the element on display
+       and the rest of the frame are blank
    * - fab_rst_n
      - clears the stream input, AXI master and the fab side of their FIFOs;
        ``s_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``axi_error``
@@ -357,6 +360,9 @@ Where requests meet
      - A change of ``region_sel`` switches both rate clocks without a short
        pulse. Data in flight is kept, and the rate of the scheduler changes
        at the next frame start.
+   * - change of region against a statistics packet
+     - The order is free, so a packet taken in the cycles of the change may
+       count under either period.
    * - start-of-frame packet against a frame in progress
      - The packet waits for the frame start event.
 
