@@ -292,9 +292,10 @@ one asserted for at least 150 ns, which is eight cycles of the slowest
 clock (pix_clk_100) and covers the synchronizers of every domain that
 must see it. The clocks must run during the reset. Another domain sees a
 reset four of its own cycles after the assertion and leaves it four
-cycles after the release. While the logic behind a port is in reset, the
-port accepts nothing: ``s_ready`` and ``m_axi_rready`` are 0, and the AR
-register takes no new request.
+cycles after the release. In a fab reset ``s_ready``, ``m_axi_arvalid``
+and ``m_axi_rready`` are 0. In a reset of proc_clk alone ``s_ready`` is 0
+and the AR register takes no new request, but ``m_axi_rready`` is not
+held, so the beats of earlier reads are taken and discarded.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +347,7 @@ reads it. The switch runs as follows:
 #. In each mux the old source's enable falls on that source's falling
    edge, and then the new source's enable rises on its own falling edge.
    A switch takes at most three cycles of each source and is done within
-   eight cycles of the slower one.
+   eight cycles of the slower one after ``region_sel`` changes at the pin.
 #. Hold ``region_sel`` for at least 135 ns (eight cycles of pix_clk_100)
    after each change. Hold it as long after the resets end and after
    ``scan_mode`` falls.
@@ -394,9 +395,11 @@ The stream source must meet these rules:
   start-of-frame packet waits in the block for the end of the frame on
   the panel.
 
-The block accepts at most 24 vector packets ahead of the block that it is
-working on. A malformed packet is dropped up to the next ``s_last``, and
-vector packets are then dropped up to the next start-of-frame packet.
+At most 24 vector packets are accepted at ``s_data`` ahead of the block
+in the hit check, also while it waits for room among the checked blocks.
+A malformed packet is dropped up to and including the next beat with
+``s_last`` set, which can be the malformed beat itself, and vector packets
+are then dropped up to the next start-of-frame packet.
 
 The AXI interconnect must serve reads of this form:
 
@@ -419,7 +422,7 @@ The AXI interconnect must serve reads of this form:
        second.
    * - ``m_axi_rready``
      - can be low for any number of cycles while the block's read
-       buffers are full, and is 0 in reset
+       buffers are full, and is 0 in a fab reset
    * - ``rresp``
      - not checked (see Known limitations)
 
