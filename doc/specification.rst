@@ -27,6 +27,7 @@ byte address ``FB_BASE + (f mod 4) * FB_SIZE``. Pixel ``(x, y)`` of a
 frame buffer is the little-endian 16-bit word at byte offset
 ``y * FB_STRIDE + 2x``. ``FB_BASE`` and ``FB_SIZE`` are multiples of 4096
 and ``FB_STRIDE`` is a multiple of 32 of at least ``32 * ceil(8B / 16)``.
+The four frame buffers must end below 4 GB.
 
 Data flow
 ---------
@@ -427,12 +428,12 @@ must be held for at least eight cycles of the slower source (135 ns for
 pix_clk) after each change and after the resets or ``scan_mode`` end. A
 change reversed within a switch sets both enables for part of a cycle, and
 with a hold of 60 ns the switch simulation showed pulses down to 0.1 ns on
-the pix mux (:doc:`clock_switch`). Each source's
-enable changes on that source's falling edge, and only after the other
-source's enable has fallen, so a switch takes at most three cycles of
-each source. The mux flip-flops are reset to the 120 Hz sources only while
-all three resets are asserted, and are held reset while ``scan_mode`` is
-1.
+the pix mux (:doc:`clock_switch`). Each source's enable changes on that
+source's falling edge, and only after the other source's enable has
+fallen, so a switch takes at most three cycles of each source and is done
+within eight cycles of the slower one after ``region_sel`` changes at the
+pin. The mux flip-flops are reset to the 120 Hz sources only while all
+three resets are asserted, and are held reset while ``scan_mode`` is 1.
 
 Test
 ----
@@ -493,10 +494,14 @@ Its bar is 130 Mpixel/s, the line rate rounded up.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle sized from the synthesis at ``LANES =
-2``: 1.17 mm2 of cells and 1.50 mm2 of macros at 52% give a core of
-2867.0 x 1791.7 um in a die of 2887.2 x 1814.4 um (run P5). Data flows
-from west to east, and every macro has its signal pins on one long edge.
+The outline is a 1.6:1 rectangle sized from the synthesis of the frozen
+RTL at ``LANES = 2`` (run R3). Its 1.17 mm2 of cells and 1.50 mm2 of
+macros at 52%, rounded up to whole rows and sites, give a core of
+2873.28 x 1795.50 um. Margins of 10.08 um (21 sites) on the west and east
+and 11.34 um (three rows) on the north and south make a die of
+2893.44 x 1818.18 um (5.2608 mm2). The outline is frozen with the RTL.
+Data flows from west to east, and every macro has its signal pins on one
+long edge.
 
 .. list-table::
    :header-rows: 1
