@@ -258,13 +258,13 @@ flow run that covers the finding. The runs are listed by their plusargs.
      - The AXI read response is not checked, so a SLVERR or DECERR beat
        is written into the window cache as pixels.
      - minor
-     - No design change. ``m_axi_rresp`` is read by nothing in
-       ``rtl/mcfi_axi_master.sv``, and the integration notes state the
-       limitation and ask the SoC for an interconnect that returns data
-       on every read.
-     - ``doc/integration.rst``, Known limitations; the sign-off
-       configuration lists ``m_axi_rresp`` as an unread input with this
-       reason
+     - The output ``axi_error`` rises on a read beat taken with SLVERR or
+       DECERR and holds until a fab reset (interface, Ports). Bit 1 of
+       ``m_axi_rresp`` sets it; the sign-off configuration lists bit 0 as
+       an unread input with its reason.
+     - Bench cases error_codes, okay_only, error_stale, error_hold and
+       error_clear, and the ``[[fault]]`` of ``signoff/mcfi.toml`` that
+       sets the flag on SLVERR only, which the bench must catch
    * - RF-5
      - The SRAM BIST inputs are tied to their idle values, so the ten
        macros have no memory test.

@@ -424,7 +424,8 @@ The AXI interconnect must serve reads of this form:
      - can be low for any number of cycles while the block's read
        buffers are full, and is 0 in a fab reset
    * - ``rresp``
-     - not checked (see Known limitations)
+     - SLVERR and DECERR set ``axi_error``, which holds until a fab reset;
+       the beat's data is written into the window cache like any other
 
 ``m_axi_arvalid`` stays high with a stable payload until
 ``m_axi_arready``, and each cycle with both high transfers exactly one
@@ -506,8 +507,8 @@ testbench runs the RTL without wire delays, so it simply lowers
 Known limitations
 -----------------
 
-Two findings of the design review (:doc:`design_review`) are accepted as
-limitations of this version.
+One finding of the design review (:doc:`design_review`) is accepted as a
+limitation of this version.
 
 .. list-table::
    :header-rows: 1
@@ -516,17 +517,6 @@ limitations of this version.
      - Limitation
      - Where
      - What the top must do
-   * - RF-4
-     - The AXI read response is not checked. A beat with SLVERR or DECERR
-       is written into the window cache as pixels like any other, and no
-       error is reported.
-     - In ``rtl/mcfi_axi_master.sv`` the input ``m_axi_rresp`` is read by
-       no logic, and the pin register takes only ``m_axi_rid``,
-       ``m_axi_rlast`` and ``m_axi_rdata``. ``signoff/mcfi.toml`` allows
-       it as an unread input.
-     - Map the whole frame buffer area to memory that always answers
-       OKAY, and watch ``rresp`` in the interconnect if errors must be
-       seen.
    * - RF-5
      - The SRAM BIST inputs are tied to their idle values, so the ten
        macros have no memory test. Scan covers the logic around them,
@@ -664,9 +654,9 @@ abstracts use:
   that net, taken as the drawn segments (their overlaps at bends counted
   twice, vias left out).
 
-The gate and diffusion areas are given on the pin's layer. The two
-``m_axi_rresp`` inputs drive nothing inside the block and have no gate
-area (see RF-4). A top should still run its antenna repair with these
+The gate and diffusion areas are given on the pin's layer. The input
+``m_axi_rresp[0]`` drives nothing inside the block and has no gate area,
+because only bit 1 decides an error. A top should still run its antenna repair with these
 figures loaded; the block gives its diodes only to its own nets. The
 script reads the figures back from the written abstract, stops unless
 they agree with the database's nets to 0.1%, every input with a load
