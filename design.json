@@ -102,7 +102,7 @@
       "+test=workload +seed=1",
       "+test=whole_100 +seed=2",
       "+test=basic_100,basic_120,region_switch,malformed +seed=4,3,5,6",
-      "+test=underflow,tall,pins,late_frame +seed=9,10,11,12",
+      "+test=underflow,tall,pins,late_frame,late_scattered +seed=9,10,11,12,13",
       "+test=resets,reset_sweep +seed=7,8",
       "+test=reset_edges,packet_resume +seed=11,12",
       "+test=scattered +seed=11",

@@ -46,6 +46,8 @@ HOLD_READ_DATA = 32
 STALE_ERROR = 64
 FLAG_SET = 128
 ONE_BEAT = 0x10000
+STALL_LATE = 0x10000
+STALL_PAST_EVENT = 0x20000
 ALL_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY, model.RESPONSE_SLVERR, model.RESPONSE_DECERR)
 GOOD_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY)
 ERROR_RESPONSES = (model.RESPONSE_SLVERR, model.RESPONSE_DECERR)
@@ -402,7 +404,14 @@ class Case:
         """Stall AXI from the given line of the frame's display; a late frame must still be unfinished at its end."""
         model.check(not late or line + lines < self.raster["V_ACTIVE"], "a late frame's stall ends before its last line")
         self.frames[frame]["late"] = late
-        self.event(EVENT_STALL, frame, trigger=line, flags=lines | (int(late) << 16))
+        self.event(EVENT_STALL, frame, trigger=line, flags=lines | (STALL_LATE if late else 0))
+
+    def stall_past_event(self, frame, line, delay):
+        """Stall AXI from the given line of vertical blanking ahead of the frame's display until delay ns
+        after the frame start event that ends the frame, so that the frame is late."""
+        model.check(self.raster["V_ACTIVE"] <= line < self.raster["V_TOTAL"], "the stall starts in vertical blanking")
+        self.frames[frame]["late"] = True
+        self.event(EVENT_STALL, frame, trigger=line, delay=delay, flags=STALL_LATE | STALL_PAST_EVENT)
 
     def scan_pause(self, frame, length):
         """Raise scan_mode with scan_clk held low for length ns during the display of the given frame."""
@@ -881,6 +890,24 @@ def case_late_frame():
     return case
 
 
+def case_late_scattered():
+    # Scattered vectors fill the vector pipeline with blocks that wait for their tiles when the stall
+    # outlasts the frame, so blocks of the late frame are still in it when the next frame starts.
+    raster = dict(H_ACTIVE=683, H_TOTAL=750, H_SYNC_START=700, H_SYNC_END=720,
+                  V_ACTIVE=16, V_TOTAL=38, V_SYNC_START=20, V_SYNC_END=24)
+    case = Case("late_scattered", "Full-width frames of random vectors, the second late after an AXI stall "
+                "that ends just after its frame start event.", 1019, 171, 2, raster, fb_base=0x40000000)
+    case.statistics(90)
+    for number in range(3):
+        vectors = [(case.random.between(-2047, 2047), case.random.between(-2047, 2047), case.random.between(0, 15))
+                   for _ in range(case.blocks * case.strips)]
+        case.frame(gain=256, blend_mode=number % 2, vectors=vectors)
+    line = raster["V_ACTIVE"] + 1 + case.random.below(17)
+    case.stall_past_event(1, line, case.random.below(2001))
+    case.settings.update(stream_gap=0, arready_low=0, read_idle=0, latency=200, jitter=0, watchdog=1500)
+    return case
+
+
 def error_case(name, title, seed, frames):
     """Short frames answered OKAY or EXOKAY, for the cases of the read error flag."""
     case = small_case(name, title, seed, blocks=8, strips=2, raster=SHORT_RASTER)
@@ -936,7 +963,7 @@ def case_error_clear():
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
-         case_packet_resume, case_pins, case_late_frame,
+         case_packet_resume, case_pins, case_late_frame, case_late_scattered,
          case_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 

@@ -47,6 +47,7 @@ module mcfi_fetch (
 );
 
   logic                 check_valid;
+  logic                 check_current;
   logic                 check_budgeted;
   logic                 check_compared;
   logic                 check_done;
@@ -104,6 +105,7 @@ module mcfi_fetch (
     .check_done       (check_done),
     .check_allocate   (check_allocate),
     .check_valid      (check_valid),
+    .check_current    (check_current),
     .check_budgeted   (check_budgeted),
     .check_x          (check_x),
     .check_y          (check_y),
@@ -123,6 +125,7 @@ module mcfi_fetch (
     .test_mode        (test_mode),
     .frame_start      (frame_start),
     .check_valid      (check_valid),
+    .check_current    (check_current),
     .check_budgeted   (check_budgeted),
     .queue_full       (queue_full),
     .check_x          (check_x),

@@ -6,6 +6,7 @@ module mcfi_fetch_tags (
   input  logic                 test_mode,
   input  logic                 frame_start,
   input  logic                 check_valid,
+  input  logic                 check_current,
   input  logic                 check_budgeted,
   input  logic                 queue_full,
   input  logic [1:0][10:0]     check_x,
@@ -146,7 +147,7 @@ module mcfi_fetch_tags (
   // bits of every decided cycle come from the compare of the cycle before,
   // so they always describe the window then in the check register.
   assign check_compared = decided;
-  assign check_done = decided & check_budgeted & ~(|blocked_decided);
+  assign check_done = decided & check_budgeted & check_current & ~(|blocked_decided);
 
   // Gather allocations in tile order
   for (genvar frame = 0; frame < 2; frame++) begin : g_gather

@@ -20,6 +20,7 @@ module mcfi_fetch_vector (
   input  logic                 check_done,
   input  logic [1:0][11:0]     check_allocate,
   output logic                 check_valid,
+  output logic                 check_current,
   output logic                 check_budgeted,
   output logic [1:0][10:0]     check_x,
   output logic [1:0][9:0]      check_y,
@@ -257,8 +258,8 @@ module mcfi_fetch_vector (
         valid_5 <= 1'b0;
       end
       if (load_check) begin
-        check_valid <= valid_5;
-      end else if (check_done) begin
+        check_valid <= valid_5 & tag_5 == frame_tag;
+      end else if (check_done || !check_current) begin
         check_valid <= 1'b0;
       end
     end
@@ -534,5 +535,10 @@ module mcfi_fetch_vector (
     check_row_hit <= row_hit;
     check_row_tag <= row_tag;
   end
+
+  // Commit no block of an earlier frame
+  // A block still under check when the next frame starts is dropped, so that it
+  // neither allocates an entry nor spends the new frame's budget.
+  assign check_current = check_tag == frame_tag;
 
 endmodule

@@ -57,6 +57,7 @@ module mcfi_tb;
   localparam int HOLD_READ_DATA = 32;
   localparam int STALE_ERROR = 64;
   localparam int FLAG_SET = 128;
+  localparam int STALL_PAST_EVENT = 32'h20000;
 
   // read responses
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -1380,8 +1381,10 @@ module mcfi_tb;
 
   task automatic stall_event(input int number);
     int frame = event_word(number, 1);
-    int start = event_word(number, 2);
+    int start = event_word(number, 2) & 8'hff;
+    int past_event = event_word(number, 2) >> 16;
     int lines = event_word(number, 3) & 16'hffff;
+    bit until_event = (event_word(number, 3) & STALL_PAST_EVENT) != 0;
     int count = 0;
     real period = pix_sample_select ? PIX_100_PERIOD : PIX_120_PERIOD;
 
@@ -1393,9 +1396,18 @@ module mcfi_tb;
     end while (line_end_line != start);
     excuse(frame, frame, late[frame] ? "AXI stalled until the frame start event came first"
                                      : "AXI stalled for a strip during its display");
-    $display("%s event %0d: AXI stalled for %0d lines from line %0d of frame %0d", now(), number, lines, start, frame);
     axi_stall = 1;
-    #(real'(lines * h_total) * period);
+    if (until_event) begin
+      $display("%s event %0d: AXI stalled from line %0d of frame %0d until %0d ns after its frame start event", now(),
+               number, start, frame, past_event);
+      count = event_count;
+      while (event_count == count) @(negedge pix_sample_clock);
+      #(real'(past_event));
+    end else begin
+      $display("%s event %0d: AXI stalled for %0d lines from line %0d of frame %0d", now(), number, lines, start,
+               frame);
+      #(real'(lines * h_total) * period);
+    end
     axi_stall = 0;
     $display("%s AXI stall released", now());
   endtask
