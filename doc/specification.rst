@@ -225,14 +225,19 @@ start every entry's tag is marked invalid. An entry that is still filling
 or pinned keeps its state until its blocks have issued, and no block of
 the new frame matches it.
 
-A frame that is abandoned drops the vectors still queued. Blocks already
-checked still issue, with their pins, and their elements are dropped by the
-strip writer. A fill is never cancelled: every requested row is written,
-so no entry stays filling. An entry becomes resident at the end of the
-cycle that writes the last word of its fourth beat. The pin count of an
-entry is the number of waiting or issuing blocks whose windows cover it,
-at most five, so a pin and an unpin in one cycle both count. These rules
-were settled by the Murphi models (:doc:`window_cache_models`).
+A frame that is abandoned drops the vectors still queued. When the next
+frame starts, every block of the earlier frame that has not been checked
+is dropped, including a block whose check is in progress, so it allocates
+no entry and spends none of the new frame's fill budget. Blocks already
+checked still issue, with their pins, and their elements are dropped by
+the strip writer. A tile row whose read address is formed after the next
+frame has started is read from that frame's buffers. A fill is never
+cancelled: every requested row is written, so no entry stays filling. An
+entry becomes resident at the end of the cycle that writes the last word
+of its fourth beat. The pin count of an entry is the number of waiting or
+issuing blocks whose windows cover it, at most five, so a pin and an unpin
+in one cycle both count. These rules were settled by the Murphi models
+(:doc:`window_cache_models`).
 
 A block issues when every tile of both windows is resident. Issue reads
 the windows, 11 rows of three reads for each frame, both frames at once.
@@ -405,16 +410,16 @@ strip reader and writer. The next frame starts when a start-of-frame
 packet has been taken after the event, and restarts both at strip 0.
 Strip 0 is then written while the raster is in vertical blanking.
 
-A frame that is not finished at the frame start event, for example after
-a long AXI stall, is late. It is abandoned if the parser has not yet taken
-all its vectors. Otherwise its vectors still in the vector queue are
-dropped when the next frame starts, because they carry the earlier frame
-tag. In both cases its checked blocks still issue, and the strip writer
-drops all of its elements that come after the event, so none is written
-into the next frame. On the pixel bus a late frame shows each element
-either whole or as four blank pairs, and every element that was not read
-before the event stays blank, its last element among them. The frame
-after a late frame is shown exactly.
+A frame that is not finished at the frame start event, for example after a
+long AXI stall, is late. It is abandoned if the parser has not yet taken
+all its vectors. Otherwise its blocks that have not been checked are
+dropped when the next frame starts (see Window cache). In both cases its
+checked blocks still issue, and the strip writer drops all of its elements
+that come after the event, so none is written into the next frame. On the
+pixel bus a late frame shows each element either whole or as four blank
+pairs, and every element that was not read before the event stays blank,
+its last element among them. The frame after a late frame is shown
+exactly.
 
 Clocks
 ------

@@ -40,9 +40,11 @@ The vector queue holds eight vectors in flip-flops. Each entry also keeps
 the ``frame_tag`` that was current when the vector was accepted.
 ``vec_ready`` is a registered not-full, so it is 0 during reset. A vector
 whose tag differs from the current ``frame_tag`` is dropped at the queue
-head, and ``frame_abandon`` empties the queue. The vectors of a new frame
-arrive only after its ``frame_start``, so neither action can drop a vector
-of the frame in progress.
+head, and ``frame_abandon`` empties the queue. A token of an earlier frame
+that is already past the queue is dropped at the check register (see Tile
+entries and the hit check). The vectors of a new frame arrive only after
+its ``frame_start``, so none of these actions can drop a vector of the
+frame in progress.
 
 A vector leaves stage 0 as two tokens, first x and then y, so each
 multiplier serves both components. The x token of a block enters stage 5
@@ -82,7 +84,7 @@ arithmetic is exact for any register value (``g`` up to 511, ``ph`` up to
 
 The block counters sit at stage 5. They are cleared by ``frame_start``
 and advance with each y token of the current frame. A token of an
-abandoned frame that is still in the pipeline therefore does not move the
+earlier frame that is still in the pipeline therefore does not move the
 counters of the new frame.
 
 ``8B - 11`` and ``8H - 11`` are registered from ``frame_blocks`` and
@@ -193,10 +195,12 @@ In one cycle the check compares all 128 entries:
 
 - ``blocked`` is an entry in the window that holds another tile and is
   pinned. Any blocked entry holds the check, and nothing changes.
-- Otherwise, if the queue of checked blocks has room and the fill budget
-  has accepted the window (``check_budgeted``), ``check_done`` is 1. Every window entry that holds another tile or none is allocated, its
-  tag is loaded, and the block enters the queue with the allocated tiles
-  in its request masks.
+- Otherwise, if the queue of checked blocks has room, the fill budget
+  has accepted the window (``check_budgeted``) and the block belongs to
+  the current frame (``check_current``), ``check_done`` is 1. Every
+  window entry that holds another tile or none is allocated, its tag is
+  loaded, and the block enters the queue with the allocated tiles in
+  its request masks.
 
 The check register is loaded only when empty, so that ``check_done`` does
 not reach the stage enables of the vector pipeline. A check therefore
@@ -208,6 +212,18 @@ would otherwise match. The cache holds 128 by 16 pixels of each frame, and
 a new frame starts at its top left, so the flush costs no fetches in
 practice. A block that is still pinned keeps its tiles, because the flush
 changes neither ``resident`` nor the pins.
+
+A block of an earlier frame is never committed after the flush. The check
+register loads only a block whose tag equals ``frame_tag``, and it is
+emptied when ``check_tag`` differs from ``frame_tag``, which drops a block
+whose check was in progress at ``frame_start``. ``check_current``
+(``check_tag == frame_tag``) also gates ``check_done``, because the
+decided cycle of that block can follow the start. Its allocation would
+otherwise set ``tag_valid`` after the flush, its tiles would be read with
+the new frame's base, and the new frame's blocks would match them and
+spend a different share of the fill budget. The ``load_check`` after the
+drop clears ``fallback``, ``check_home`` and ``check_budgeted``, and no
+``allocated_valid`` follows, so the headroom starts clean.
 
 Checked blocks and the read sequencer
 -------------------------------------
@@ -279,9 +295,9 @@ frame. A block of a late frame that is read after the next frame has
 started takes that frame's values, which does no harm, because the strip
 writer drops its elements by their tag.
 
-A block of an abandoned frame is not dropped. It issues with its old tag,
-and its pins then clear as usual. This keeps every filling entry pinned
-until its fill is complete.
+A checked block of an abandoned or late frame is not dropped. It issues
+with its old tag, and its pins then clear as usual. This keeps every
+filling entry pinned until its fill is complete.
 
 Fill requests
 -------------
