@@ -256,8 +256,8 @@ alternating between the previous and the next frame. Each read takes a
 free ID from 0 to 15, which it holds until its last beat has been
 written. Beat ``b`` of a tile row holds pairs ``4b`` to ``4b + 3``. An
 entry becomes resident when its four beats are written. Beats of different
-IDs can interleave in any order. The read response is not checked, and
-each beat is written as received.
+IDs can interleave in any order. Each beat is written as received, and a
+SLVERR or DECERR response also sets ``axi_error`` (interface, Ports).
 
 Fill budget
 -----------
