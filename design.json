@@ -104,7 +104,7 @@
       "+test=basic_100,basic_120,region_switch,malformed +seed=4,3,5,6",
       "+test=underflow,tall,pins,late_frame +seed=9,10,11,12",
       "+test=resets,reset_sweep +seed=7,8",
-      "+test=reset_edges,packet_resume +seed=11,12",
+      "+test=reset_edges,packet_resume,scan_capture +seed=11,12,22",
       "+test=scattered +seed=11",
       "+test=error_codes,okay_only,error_stale,error_hold,error_clear +seed=13,14,15,16,17"
     ],

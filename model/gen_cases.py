@@ -45,6 +45,7 @@ HOLD_ARREADY = 16
 HOLD_READ_DATA = 32
 STALE_ERROR = 64
 FLAG_SET = 128
+SCAN_CAPTURE = 256
 ONE_BEAT = 0x10000
 ALL_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY, model.RESPONSE_SLVERR, model.RESPONSE_DECERR)
 GOOD_RESPONSES = (model.RESPONSE_OKAY, model.RESPONSE_EXOKAY)
@@ -373,6 +374,8 @@ class Case:
         return vectors
 
     def event(self, kind, beat, trigger=0, cycles=0, delay=0, flags=0, length=0, region=None):
+        model.check(kind != EVENT_RESET or not flags & SCAN_CAPTURE or flags & RESET_ALL == RESET_ALL,
+                    "a scan capture is followed by all three resets")
         self.events.append(dict(kind=kind, beat=beat, trigger=trigger, cycles=cycles, delay=delay,
                                 flags=flags, length=length, region=region))
         if kind == EVENT_REGION:
@@ -813,6 +816,16 @@ def case_packet_resume():
     return case
 
 
+def case_scan_capture():
+    case = small_case("scan_capture", "Scan capture with the stream and AXI idle, then all three resets.", 1018)
+    case.statistics(60)
+    for number in range(5):
+        case.frame(gain=256, blend_mode=number % 2, fields=12)
+    case.reset_before(3, trigger=TRIGGER_DELAY, delay=2000, flags=RESET_ALL | SCAN_CAPTURE)
+    case.settings.update(stream_gap=20, watchdog=600)
+    return case
+
+
 def case_tall():
     raster = dict(H_ACTIVE=8, H_TOTAL=16, H_SYNC_START=10, H_SYNC_END=13,
                   V_ACTIVE=272, V_TOTAL=284, V_SYNC_START=274, V_SYNC_END=277)
@@ -936,7 +949,7 @@ def case_error_clear():
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
-         case_packet_resume, case_pins, case_late_frame,
+         case_packet_resume, case_scan_capture, case_pins, case_late_frame,
          case_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 

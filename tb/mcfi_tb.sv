@@ -57,6 +57,7 @@ module mcfi_tb;
   localparam int HOLD_READ_DATA = 32;
   localparam int STALE_ERROR = 64;
   localparam int FLAG_SET = 128;
+  localparam int SCAN_CAPTURE = 256;
 
   // read responses
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -217,30 +218,53 @@ module mcfi_tb;
   bit clocks_frozen = 0;
   bit raster_paused = 0;
 
+  // A held source stays low and keeps its phase, so that it restarts on its own edges.
+  bit sources_held = 0;
+
   initial begin
+    bit phase = 0;
     #(clock_phase(0, PROC_120_PERIOD));
-    forever #(PROC_120_PERIOD / 2.0) proc_clk_120 = ~proc_clk_120;
+    forever begin
+      #(PROC_120_PERIOD / 2.0) phase = ~phase;
+      proc_clk_120 = phase & ~sources_held;
+    end
   end
 
   initial begin
+    bit phase = 0;
     #(clock_phase(1, PROC_100_PERIOD));
-    forever #(PROC_100_PERIOD / 2.0) proc_clk_100 = ~proc_clk_100;
+    forever begin
+      #(PROC_100_PERIOD / 2.0) phase = ~phase;
+      proc_clk_100 = phase & ~sources_held;
+    end
   end
 
   initial begin
+    bit phase = 0;
     #(clock_phase(2, PIX_120_PERIOD));
-    forever #(PIX_120_PERIOD / 2.0) pix_clk_120 = ~pix_clk_120;
+    forever begin
+      #(PIX_120_PERIOD / 2.0) phase = ~phase;
+      pix_clk_120 = phase & ~sources_held;
+    end
   end
 
   initial begin
+    bit phase = 0;
     #(clock_phase(3, PIX_100_PERIOD));
-    forever #(PIX_100_PERIOD / 2.0) pix_clk_100 = ~pix_clk_100;
+    forever begin
+      #(PIX_100_PERIOD / 2.0) phase = ~phase;
+      pix_clk_100 = phase & ~sources_held;
+    end
   end
 
   initial begin
+    bit phase = 0;
     fab_phase = clock_phase(4, FAB_PERIOD);
     #(fab_phase);
-    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+    forever begin
+      #(FAB_PERIOD / 2.0) phase = ~phase;
+      fab_clk = phase & ~sources_held;
+    end
   end
 
   initial begin
@@ -1277,6 +1301,7 @@ module mcfi_tb;
     if ((setting & FLAG_SET) != 0 && !(error_expected && axi_error === 1'b1))
       error($sformatf("event %0d: axi_error is %b before the reset, so the reset shows nothing of the flag", number,
                       axi_error));
+    if ((setting & SCAN_CAPTURE) != 0) scan_capture(number, mask);
     count = coded_beats;
     stale_error_pending = (setting & STALE_ERROR) != 0;
     apply_reset(mask, length, (setting & RESET_OVERLAP) != 0);
@@ -1474,6 +1499,73 @@ module mcfi_tb;
     scan_clock_held = 0;
   endtask
 
+  function automatic bit reads_outstanding();
+    for (int slot = 0; slot < READ_SLOTS; slot++) if (read_live[slot]) return 1;
+    return 0;
+  endfunction
+
+  // Count scan_clk edges in scan mode
+  int scan_edges = 0;
+  int shift_edges = 0;
+
+  always @(posedge scan_clk) begin
+    if (scan_mode) begin
+      scan_edges++;
+      if (scan_en) shift_edges++;
+    end
+  end
+
+  // In scan mode every clock gate is open and the gated registers load whatever is at their inputs.
+  // The block leaves the model's state, so the resets of the event follow the capture.
+  task automatic scan_capture(input int number, input int mask);
+    bit idle = 0;
+    realtime start = 0;
+
+    // Find an instant in the fab_clk low phase with the stream and AXI idle
+    for (int wait_cycle = 0; wait_cycle < 2000 && !idle; wait_cycle++) begin
+      @(negedge fab_clk);
+      #1.0;
+      idle = !s_valid && !m_axi_arvalid && !m_axi_rvalid && !reads_outstanding();
+    end
+    if (!idle) error($sformatf("event %0d: the stream and AXI were not idle within 20 us", number));
+
+    // Stop every source low, then raise scan_mode
+    scan_clock_held = 1;
+    sources_held = 1;
+    clocks_frozen = 1;
+    raster_paused = 1;
+    wait (!scan_clk && !proc_clk_120 && !proc_clk_100 && !pix_clk_120 && !pix_clk_100 && !fab_clk);
+    scan_mode = 1;
+    scan_edges = 0;
+    shift_edges = 0;
+    start = $realtime;
+    $display("%s event %0d: functional clocks stopped low with the stream and AXI idle, scan_mode raised", now(),
+             number);
+
+    // Run scan_clk at 50 MHz with random scan inputs
+    scan_clock_held = 0;
+    for (int step = 0; step < 200; step++) begin
+      scan_en = random_below(director_random, 2) == 1;
+      scan_in = 8'(random_below(director_random, 256));
+      #(real'(5 + random_below(director_random, 56)));
+    end
+    scan_clock_held = 1;
+    wait (!scan_clk);
+    scan_en = 0;
+    scan_in = 0;
+    scan_mode = 0;
+    $display("%s event %0d: %0d scan_clk edges in %0.3f us, %0d of them with scan_en high, scan_mode lowered", now(),
+             number, scan_edges, ($realtime - start) / 1000.0, shift_edges);
+
+    // Assert the resets before any source restarts, so that no functional edge sees the captured state
+    for (int which = 1; which <= 4; which = which * 2) if ((mask & which) != 0) drive_reset(which, 0);
+    #1.0;
+    sources_held = 0;
+    clocks_frozen = 0;
+    raster_paused = 0;
+    scan_clock_held = 0;
+  endtask
+
   task automatic raster_event(input int number);
     int beat = event_word(number, 1);
     int frame = event_word(number, 3);
@@ -1644,6 +1736,7 @@ module mcfi_tb;
     director_random = seed_state(case_seed, 3);
     reset_before_edge = 0;
     scan_clock_held = 0;
+    sources_held = 0;
     clocks_frozen = 0;
     raster_paused = 0;
   endtask
