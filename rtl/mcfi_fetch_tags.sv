@@ -226,7 +226,9 @@ module mcfi_fetch_tags (
 
     always_ff @(posedge clk) begin
       if (rst_n && read_enable[macro / 2]) begin
-        assert (resident[read_entry]);
+        // A scan capture loads arbitrary state, so the check is off in test mode. Keep test_mode out of the
+        // condition above, because synthesis elaborates it without the assertion and a change there moves the netlist.
+        assert (test_mode || resident[read_entry]);
       end
     end
   end

@@ -187,7 +187,8 @@ the end of the cycle of its last read. The macros sample that read one
 cycle later, when the check first compares against the released pins, and
 an allocation takes effect one cycle after the compare. An assertion in
 ``u_tags`` fails on any port B read of an entry that is not resident, in
-the cycle in which the macros sample it.
+the cycle in which the macros sample it. It is off while ``test_mode`` is
+1, because a scan capture loads the registers with arbitrary values.
 
 In one cycle the check compares all 128 entries:
 
