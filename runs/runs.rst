@@ -849,3 +849,15 @@ floorplan removes.
      - 0 slew and 0 capacitance misses extracted
      -
      - ``e4_axi_error_eco.rst``
+   * - B11
+     - 1f605d7 (the case at 853f29f)
+     - bench, 8 runs, also at LANES = 3 by hand; make synth of the
+       assertion's two forms, netlist unchanged with test_mode in the
+       assertion
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b11_scan_capture.rst``
