@@ -184,10 +184,16 @@ flow run that covers the finding. The runs are listed by their plusargs.
        then drops every element with the old frame tag, and the reader
        restarts with the next frame. A frame whose vectors are still in the
        stream is abandoned, and vectors still queued when the next frame
-       starts are dropped by their tag. The specification now states what
-       a late frame shows.
+       starts are dropped by their tag. A block of the old frame that is
+       still in the vector pipeline or under check at the frame start is
+       dropped there too, and commits no allocation, so the new frame's
+       blocks never match its tiles. The specification now states what a
+       late frame shows.
      - ``+test=late_frame`` (one late frame abandoned, one drained with all
-       vectors taken, exact frames after each), passing
+       vectors taken, exact frames after each) and ``late_scattered``
+       (scattered vectors, AXI held until just after the frame start
+       event, so that blocks of the late frame are in the pipeline then),
+       passing
    * - DR-19
      - Noisy content, every vector far from its neighbours: nearly every
        window misses and a block allocates up to 24 tiles. The fill writes
