@@ -105,7 +105,7 @@
       "+test=underflow,tall,pins,late_frame +seed=9,10,11,12",
       "+test=resets,reset_sweep +seed=7,8",
       "+test=reset_edges,packet_resume +seed=11,12",
-      "+test=scattered +seed=11",
+      "+test=scattered,narrow_scattered +seed=11,18",
       "+test=error_codes,okay_only,error_stale,error_hold,error_clear +seed=13,14,15,16,17"
     ],
     "timescale": "1ns/1ps"

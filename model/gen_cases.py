@@ -838,6 +838,26 @@ def case_scattered():
     return case
 
 
+def narrow_raster(blocks):
+    """The production line time and 22 lines of vertical blanking, for a frame of two strips."""
+    return dict(H_ACTIVE=4 * blocks, H_TOTAL=750, H_SYNC_START=4 * blocks + 10, H_SYNC_END=4 * blocks + 30,
+                V_ACTIVE=16, V_TOTAL=38, V_SYNC_START=20, V_SYNC_END=24)
+
+
+def case_narrow_scattered(name="narrow_scattered", seed=1018, blocks=101, region=0, raster=None):
+    # Reads answered after 200 ns with arready and rvalid high, the conditions of the stated throughput.
+    case = Case(name, "Frames %d blocks wide of random vectors on the production line time, reads answered "
+                "after 200 ns." % blocks, seed, blocks, 2, raster or narrow_raster(blocks), region=region,
+                fb_base=0x38000000, stride_units=max(86, (blocks + 1) // 2))
+    case.statistics(90 if region == 0 else 40)
+    for number in range(3):
+        vectors = [(case.random.between(-2047, 2047), case.random.between(-2047, 2047), case.random.between(0, 15))
+                   for _ in range(blocks * 2)]
+        case.frame(gain=256, blend_mode=number % 2, vectors=vectors)
+    case.settings.update(stream_gap=0, arready_low=0, read_idle=0, latency=200, jitter=0, watchdog=1600 if region == 0 else 1900)
+    return case
+
+
 def case_underflow():
     case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
     case.statistics(80)
@@ -937,7 +957,7 @@ def case_error_clear():
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
          case_packet_resume, case_pins, case_late_frame,
-         case_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
+         case_scattered, case_narrow_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 
 def self_check():

@@ -353,6 +353,7 @@ FILL_BUDGET = 1120
 FILL_RESERVE = 6
 FILL_EXPENSIVE = 16
 FILL_EXPENSIVE_RESERVE = 7
+FILL_SURCHARGE = 10
 
 
 def window_tiles(wx, wy):
@@ -382,6 +383,11 @@ def allocate_tiles(tags, windows):
     return allocated
 
 
+def continues(window, earlier):
+    """A window continues an earlier block's when it starts up to two tile columns right and one tile row apart."""
+    return 0 <= (window[0] >> 4) - (earlier[0] >> 4) <= 2 and abs((window[1] >> 1) - (earlier[1] >> 1)) <= 1
+
+
 def fetched_vectors(frame, vectors):
     """Vectors as the fetch engine uses them: a block whose misses would overrun its strip's budget takes (0, 0)."""
     blocks = frame["blocks"]
@@ -392,17 +398,24 @@ def fetched_vectors(frame, vectors):
         by, bx = divmod(number, blocks)
         if bx == 0:
             spent = 0
+            history = []
         left = blocks - 1 - bx
         trial = dict(tags)
-        misses = allocate_tiles(trial, block_windows(frame, bx, by, vector))
-        over = spent + misses + FILL_RESERVE * left > FILL_BUDGET
-        expensive_over = misses > FILL_EXPENSIVE and spent + misses + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
+        windows = block_windows(frame, bx, by, vector)
+        misses = allocate_tiles(trial, windows)
+        scattered = history and not all(any(continues(window, earlier[which]) for earlier in history)
+                                        for which, window in enumerate(windows))
+        expensive = misses > FILL_EXPENSIVE or scattered
+        cost = misses + FILL_SURCHARGE if expensive else misses
+        over = spent + cost + FILL_RESERVE * left > FILL_BUDGET
+        expensive_over = expensive and spent + cost + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
+        history = [windows] + history[:1]
         if over or expensive_over:
             vector = (0, 0, vector[2])
             trial = dict(tags)
-            misses = allocate_tiles(trial, block_windows(frame, bx, by, vector))
+            cost = allocate_tiles(trial, block_windows(frame, bx, by, vector))
         tags = trial
-        spent += misses
+        spent += cost
         fetched.append(vector)
     return fetched
 

@@ -131,6 +131,15 @@ module mcfi_fetch_vector (
   logic signed [11:0]      headroom_expensive;
   logic signed [11:0]      headroom_start;
   logic signed [11:0]      headroom_expensive_start;
+  logic signed [11:0]      headroom_step;
+  logic signed [11:0]      headroom_expensive_step;
+  logic [1:0][6:0]         history_column [2];
+  logic [1:0][8:0]         history_row [2];
+  logic [1:0]              history_valid;
+  logic [1:0][1:0]         continued;
+  logic                    scattered;
+  logic                    expensive;
+  logic                    surcharged;
   logic                    headroom_clk;
 
   // Clamp one window coordinate
@@ -441,13 +450,72 @@ module mcfi_fetch_vector (
     end
   end
 
+  // Keep the own windows of the two blocks before
+  always_ff @(posedge stage_x_clk) begin
+    history_column[1] <= history_column[0];
+    history_column[0] <= {x_5[1][10:4], x_5[0][10:4]};
+  end
+
+  always_ff @(posedge stage_y_clk) begin
+    history_row[1] <= history_row[0];
+    history_row[0] <= {y_5[1][9:1], y_5[0][9:1]};
+  end
+
+  // Mark those that lie in the same strip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 2'b00;
+    end else if (load_5 && valid_4 && axis_4) begin
+      history_valid <= {history_valid[0] && block_x != 8'd0, block_x != 8'd0};
+    end
+  end
+
+  // Compare each own window with both earlier ones
+  for (genvar age = 0; age < 2; age++) begin : g_history
+    for (genvar frame = 0; frame < 2; frame++) begin : g_frame
+      logic [6:0] column_step;
+      logic [8:0] row_step;
+
+      assign column_step = x_5[frame][10:4] - history_column[age][frame];
+      assign row_step = y_5[frame][9:1] - history_row[age][frame];
+      assign continued[age][frame] = history_valid[age] && column_step <= 7'd2 && (row_step <= 9'd1 || row_step == 9'h1ff);
+    end
+  end
+
+  // Flag a block whose window in either frame continues neither earlier one. The flag
+  // settles long before the decision, because the next x token waits for the update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scattered <= 1'b0;
+    end else begin
+      scattered <= history_valid[0] && !((continued[0][0] || continued[1][0]) && (continued[0][1] || continued[1][1]));
+    end
+  end
+
+  assign expensive = allocated > 5'd16 || scattered;
+
   // Keep the headroom, which is the number of tiles that the next block may allocate:
   // the budget less the tiles spent and the reserve of every later block. The second
-  // headroom keeps a larger reserve and limits only blocks of more than 16 misses.
+  // headroom keeps a larger reserve and limits only expensive blocks. It also holds
+  // back their surcharge, so that the decision compares the misses alone.
   // The block counters already point past a counted block, so a count at column 0
   // ends a strip and restarts both.
+  localparam logic signed [11:0] SURCHARGE = 12'sd10;
+
   assign headroom_start = 12'sd1126 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
-  assign headroom_expensive_start = 12'sd1127 - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
+  assign headroom_expensive_start = 12'sd1127 - SURCHARGE - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
+
+  // Charge the surcharge of an expensive block that keeps its own windows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      surcharged <= 1'b0;
+    end else if (counted) begin
+      surcharged <= fits && expensive;
+    end
+  end
+
+  assign headroom_step = surcharged ? 12'sd6 - SURCHARGE : 12'sd6;
+  assign headroom_expensive_step = surcharged ? 12'sd7 - SURCHARGE : 12'sd7;
 
   mcfi_clock_gate u_headroom_gate (
     .clk         (clk),
@@ -461,8 +529,8 @@ module mcfi_fetch_vector (
       headroom <= headroom_start;
       headroom_expensive <= headroom_expensive_start;
     end else begin
-      headroom <= headroom + 12'sd6 - $signed({7'd0, allocated});
-      headroom_expensive <= headroom_expensive + 12'sd7 - $signed({7'd0, allocated});
+      headroom <= headroom + headroom_step - $signed({7'd0, allocated});
+      headroom_expensive <= headroom_expensive + headroom_expensive_step - $signed({7'd0, allocated});
     end
   end
 
@@ -470,7 +538,7 @@ module mcfi_fetch_vector (
   // compare is registered, and the decision after it either accepts the windows
   // or loads the co-located ones in the next cycle. Those are compared again
   // before they may allocate, so the budget allows them one cycle after the load.
-  assign fits = headroom >= $signed({7'd0, allocated}) && (allocated <= 5'd16 || headroom_expensive >= $signed({7'd0, allocated}));
+  assign fits = headroom >= $signed({7'd0, allocated}) && (!expensive || headroom_expensive >= $signed({7'd0, allocated}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
