@@ -265,24 +265,36 @@ every strip to a fixed budget of allocated tiles, counted over both
 frames.
 
 For the block in column ``bx`` of a strip, ``spent`` is the number of
-tiles allocated by the strip's earlier blocks, and ``M`` is the number of
+tiles charged to the strip's earlier blocks, and ``M`` is the number of
 tiles that the block's own two windows would allocate, as the rules of
-the window cache decide from the entries left by the blocks before it. The
-block is fetched with its own vector when
+the window cache decide from the entries left by the blocks before it.
+
+A block is expensive when ``M`` is greater than 16, or when it is
+scattered. A block is scattered when one of its own windows continues
+neither of the own windows of the same frame of the two blocks before it
+in the strip. A window at ``(wx, wy)`` continues one at ``(px, py)`` when
+
+``0 <= (wx >> 4) - (px >> 4) <= 2`` and ``-1 <= (wy >> 1) - (py >> 1) <= 1``
+
+which is a start at most two tile columns to the right and one tile row
+up or down. The first block of a strip is never scattered, and the second
+is compared with the first alone. The block is fetched with its own
+vector when
 
 ``spent + M + 6 * (B - 1 - bx) <= 1120``
 
-and, for a block with ``M`` greater than 16, also
+and, for an expensive block, also
 
-``spent + M + 7 * (B - 1 - bx) <= 1120``
+``spent + M + 10 + 7 * (B - 1 - bx) <= 1120``
 
 Otherwise it is fetched as if its vector were (0, 0). Both windows are
 then co-located (``wx = clamp(8 * bx - 1, 0, 8B - 11)``, ``wy`` alike, both
 fractions 0), and the block is interpolated and blended from them with its
-own ``vconf``, the frame's gain and its phase. The tiles that the chosen
-windows allocate are added to ``spent``, which restarts at 0 with every
-strip. The decision depends only on the frame's vectors and parameters,
-never on timing, so it is exact.
+own ``vconf``, the frame's gain and its phase. A block that keeps its own
+vector adds ``M`` to ``spent``, and an expensive one ``M + 10``. A block
+fetched co-located adds the tiles that its co-located windows allocate.
+``spent`` restarts at 0 with every strip. The decision depends only on the
+frame's vectors and parameters, never on timing, so it is exact.
 
 The term ``6 * (B - 1 - bx)`` reserves for every later block of the strip
 its co-located cost, because co-located blocks allocate one new tile
@@ -290,19 +302,39 @@ column of each frame every second block. A block fetched with its own
 vector never takes that reserve. Co-located blocks cost 12 and 0 tiles in
 turn, but the first of a run can cost 24 when the block before it used
 other tiles, so a strip of ``B = 171`` blocks allocates at most 1144
-tiles. The same strip fetched wholly co-located allocates 1032.
+tiles. The same strip fetched wholly co-located allocates 1032. From
+``B = 188`` no block keeps its own vector, because ``6 * (B - 1)`` alone
+exceeds 1,120.
+
+An expensive block is charged 10 tiles more for the fill time that a
+scattered block loses. Its windows lie away from those of the blocks ahead
+of it, so its tiles map onto entries that waiting blocks have pinned. Its
+hit check waits for those blocks to issue, and the fill writes stand idle
+for a whole read. At 120 Hz and a read latency of 200 ns that is 78
+proc_clk cycles, 24 of latency and 54 of crossing, request, write and
+issue (run B11). A block whose windows continue those before it allocates
+only the next tile column, whose entries the waiting blocks do not hold,
+and is not charged. The surcharge covers a read latency of up to 216 ns at
+120 Hz, and the strip's 10% margin the rest. Frames of random vectors at
+nine widths from ``B = 100`` to 188 at 120 Hz, and at ``B = 101`` and 171
+at 100 Hz, two seeds each, sent no blank pair with reads answered after
+200 ns, nor at 300, 400 and 600 ns at ``B = 101`` and 120 (run B11). With
+the surcharge on blocks of more than 16 misses alone, a strip of
+``B = 120`` at phase 0 underflowed, because most of its scattered blocks
+allocate 6 to 12 tiles.
 
 The second condition keeps a reserve of seven tiles a block against
 expensive blocks, most of which carry wrong vectors. They fall back while
 the strip still has room, and the blocks of smooth motion at the end of
 the strip, which allocate six or seven tiles each, keep their own vectors.
 Smooth content fetched co-located shows a visible defect at every phase
-other than 0. Measured with the model (run B10) on the first frames of
-``workload`` and ``whole_100`` at phases 64, 128 and 192, the first
-condition alone leaves 45 to 144 smooth blocks of 513 co-located, and both
-together leave 0 to 3. The second frame of ``whole_100``, whose strips
-need up to 1,202 tiles with every block on its own vector, still loses 2
-to 16 smooth blocks. That is the limit of the fill writes.
+other than 0. Measured with the model on the first frames of ``workload``
+and ``whole_100`` at phases 64, 128 and 192, the first condition alone
+leaves 45 to 144 smooth blocks of 513 co-located (run B10). With the rule
+above, 0 to 4 are left, and 1 or 2 in the second frame of ``whole_100``,
+whose strips need up to 1,202 tiles with every block on its own vector
+(run B11). That is the limit of the fill writes. The scenes' random
+outliers fall back instead, 14 to 24 of 21 to 29 a frame.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +351,16 @@ to 16 smooth blocks. That is the limit of the fill writes.
    * - Budget
      - at most 1,144 tiles allocated, 90% of the capacity
      - 1,120 tiles a strip
+   * - Surcharge
+     - 78 idle cycles behind a scattered block at 200 ns, eight cycles a
+       tile, rounded up
+     - 10 tiles
 
-The margin covers the memory latency that blocks with scattered windows
-expose. Their tiles map onto entries that waiting blocks have pinned, so
-their hit checks wait for those blocks to issue and the lookahead is
-lost. Runs of ``+test=scattered`` with the budget set to other values
-(run B5) sent blank pairs at 1,200 and 1,176 tiles, and none at 1,152 and
-1,120, the latter also over a whole frame of 96 strips on the production
-raster.
+The margin covers what the surcharge does not, such as continuing or
+co-located blocks whose entries a scattered block ahead has pinned. Runs
+of ``+test=scattered`` with the budget set to other values (run B5) sent
+blank pairs at 1,200 and 1,176 tiles, and none at 1,152 and 1,120, the
+latter also over a whole frame of 96 strips on the production raster.
 
 Read errors
 -----------

@@ -849,3 +849,14 @@ floorplan removes.
      - 0 slew and 0 capacitance misses extracted
      -
      - ``e4_axi_error_eco.rst``
+   * - B11
+     - 0434c6f
+     - bench, 8 runs (narrow_scattered added); mutants; coverage;
+       narrow_scattered at 9 widths, 120 and 100 Hz
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b11_fill_budget_width.rst``

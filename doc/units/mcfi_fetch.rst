@@ -93,11 +93,22 @@ Fill budget
 
 The fill budget of the specification is kept in two signed 12-bit
 registers. ``headroom`` is the number of tiles that the next block may
-allocate: the budget less the tiles spent in the strip and less the
+allocate: the budget less the tiles charged in the strip and less the
 reserve of six tiles for each later block. It starts at ``1126 - 6B``.
-``headroom_expensive`` keeps a reserve of seven tiles a block and starts
-at ``1127 - 7B``. Both start values are computed from ``frame_blocks``
-with shifted additions.
+``headroom_expensive`` keeps a reserve of seven tiles a block and also
+holds back the surcharge of 10 tiles, so it starts at ``1117 - 7B``. Both
+start values are computed from ``frame_blocks`` with shifted additions.
+
+Whether a block is scattered is decided from stage 5. When an x token
+enters stage 5, the tile columns (``x_5[f][10:4]``) of the block before
+move into ``history_column``, which keeps those of the two blocks before,
+and a y token does the same with the tile rows (``y_5[f][9:1]``) in
+``history_row``. ``history_valid`` marks which of the two lie in the
+strip, from the block counter at the y token. Each own window is compared
+with both, with a 7-bit and a 9-bit difference, and ``scattered`` is
+registered in every cycle. It is valid from the cycle after the y token
+arrives, at least two cycles before the decision, and holds until the
+update, because the next x token waits for the update.
 
 The block is first checked with its own windows, and the budget decides
 on the tiles that this check would allocate.
@@ -119,9 +130,11 @@ on the tiles that this check would allocate.
        (``allocated``), and ``counted`` is set for the next cycle
    * - decide
      - the cycle of ``counted``
-     - the windows fit when ``allocated <= headroom`` and, for more than
-       16 tiles, also ``allocated <= headroom_expensive``. Windows that
-       fit set ``check_budgeted``, others set ``fallback``.
+     - the windows fit when ``allocated <= headroom`` and, for an
+       expensive block (more than 16 tiles, or ``scattered``), also
+       ``allocated <= headroom_expensive``. Windows that fit set
+       ``check_budgeted``, others set ``fallback``. ``surcharged`` is set
+       for an expensive block that fits.
    * - fall back
      - the cycle of ``fallback``
      - the check register is loaded with the co-located windows from
@@ -133,12 +146,15 @@ on the tiles that this check would allocate.
    * - update
      - the next cycle
      - ``headroom + 6 - count`` and ``headroom_expensive + 7 - count``,
-       or the start values when the block counter is back at column 0 or
-       a frame starts
+       each 10 less when ``surcharged`` is set, or the start values when
+       the block counter is back at column 0 or a frame starts
 
 The tile compare, the count, the decision and the tag update each take a
 cycle of their own, with a register between each pair, so the path from
 the tags through the count into the tag update is never one cycle long.
+``scattered`` and ``surcharged`` are registers, so the decision gains only
+an OR with ``scattered``, and the update a choice between two constant
+steps.
 ``check_done`` needs a cycle in which ``u_tags`` has decided, which comes
 only after a compare. The first such cycle after the fallback load
 therefore holds the allocation bits of the co-located windows, and

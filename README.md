@@ -132,7 +132,8 @@ a6916fa). Runs are listed in `runs/runs.rst`.
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
-that the panel is never blanked (`runs/b7_fill_budget.rst`).
+that the panel is never blanked (`runs/b7_fill_budget.rst`, and at
+narrower widths `runs/b11_fill_budget_width.rst`).
 
 ## What is closed and what is open
 
@@ -166,9 +167,9 @@ the first is open the block is not signed off:
   its mux path's rise and fall delays differ by at most 1 ps at both
   corners; the NAND2 cells differ by 11 ps over the path at the slow
   corner.
-- `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
-  co-located in the whole_100 frame at phases 64 to 192, and 2 to 16 in
-  its second frame (`runs/b10_fill_budget_phase.rst`).
+- `fill_budget`: the fill budget still fetches 1 to 4 smooth blocks
+  co-located in the whole_100 frame at phases 64 to 192, and 1 or 2 in
+  its second frame (`runs/b11_fill_budget_width.rst`).
 - The bench takes 58 s in all (R16's sign-off run; 64 s with the eighth
   run of the patched copy) against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
