@@ -850,6 +850,17 @@ floorplan removes.
      -
      - ``e4_axi_error_eco.rst``
    * - B11
+     - 0434c6f
+     - bench, 8 runs (narrow_scattered added); mutants; coverage;
+       narrow_scattered at 9 widths, 120 and 100 Hz
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b11_fill_budget_width.rst``
+   * - B12
      - 1f605d7 (the case at 853f29f)
      - bench, 8 runs, also at LANES = 3 by hand; make synth of the
        assertion's two forms, netlist unchanged with test_mode in the
@@ -860,4 +871,4 @@ floorplan removes.
      -
      -
      -
-     - ``b11_scan_capture.rst``
+     - ``b12_scan_capture.rst``

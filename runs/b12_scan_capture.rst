@@ -1,4 +1,4 @@
-B11: scan capture and the residency assertion
+B12: scan capture and the residency assertion
 =============================================
 
 In scan mode every clock gate passes its clock, so a capture loads each
