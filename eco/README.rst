@@ -1,6 +1,15 @@
 AXI read error ECO
 ==================
 
+The files in this folder are outside the build and CI. Release 1.2 lays
+out ``axi_error`` with the rest of the design from synthesis (run R18),
+because its other changes touch the fetch logic, so the sources now carry
+the change themselves and ``eco/axi_error.patch`` no longer applies to
+them. The targets named below (``make eco-copy``, ``make eco`` and the
+rest) and ``eco/mcfi_axi_error.toml`` run at commit 62c2de1, on release
+1.1's routed database, as in trials E4 to E12
+(``runs/e4_axi_error_eco.rst``).
+
 Release 1.2 of ``mcfi`` adds one output, ``axi_error``, which reports a
 read beat that the AXI slave answered with SLVERR or DECERR. Until now
 such a beat was written into the window cache as pixels and nothing
