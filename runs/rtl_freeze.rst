@@ -75,3 +75,21 @@ cycle as those of the strip buffer before the change (commit 2e4eb70). The
 check fails, as it should, on two variants of the writer that each take
 one next-edge value at its present value. The macros are cut, with both
 copies given the same read data, and scan mode is not covered.
+
+Release 1.2 changes the RTL in three places and is laid out again from
+synthesis (run R18). The output ``axi_error`` and its flip-flop in the AXI
+master report a read beat taken with SLVERR or DECERR; the change was
+first made as an engineering change on release 1.1's database (trials E4
+to E12, ``e4_axi_error_eco.rst``) and now stands in the sources. The hit
+check drops a block of an earlier frame that is still in the vector
+pipeline or under check when the next frame starts, and commits no check
+of an earlier frame (case ``late_scattered``, which failed before with
+block (0, 0) of the frame after a late frame shown from its own vector).
+The fill budget charges an expensive block, one of more than 16 misses
+or one whose windows continue neither of the two blocks before it, 10
+tiles more than it allocates (case ``narrow_scattered``, which sent 508
+blank pairs before at ``B = 101``; run B11, ``b11_fill_budget_width.rst``).
+The window cache's residency assertion now holds in test mode too, since
+a scan capture loads arbitrary state; the assertion is not synthesized,
+and the netlist is byte for byte the one before (case ``scan_capture``,
+run B12, ``b12_scan_capture.rst``).
