@@ -198,35 +198,29 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/mcfi.toml --only lock,design,bench` on the
-frozen design, and `signoff run eco/mcfi_axi_error.toml --only
-lock,design,bench,mutants,coverage` on the patched copy of the sources
-that `make eco-copy` writes (see Engineering change below). The frozen
-design's mutants and coverage are no longer run in CI, because its RTL
-cannot change; they passed in R16's sign-off run. CI then runs the clock
-mux switch simulation on the RTL, the four-state run, the reset domain
-check, the mutant proofs, the strip buffer equivalence proof, the flow
-through global placement and scan stitching with its constraint,
-floorplan and `signoff --early` checks, the scan shift simulation on the
-stitched database, and the floorplan check's own failure test. It takes
-about 20 minutes on 15 cores.
+It runs `signoff run signoff/mcfi.toml --only
+lock,design,bench,mutants,coverage`, then the clock mux switch simulation
+on the RTL, the four-state run, the reset domain check, the mutant
+proofs, the strip buffer equivalence proof, the flow through global
+placement and scan stitching with its constraint, floorplan and `signoff
+--early` checks, the scan shift simulation on the stitched database, and
+the floorplan check's own failure test. It takes about 20 minutes on 15
+cores.
 
-`make signoff` builds the frozen design from synthesis to GDS (stages
+`make signoff` builds the design from synthesis to GDS (stages
 floorplan, macros, pins, scan_replace, pdn, global_place, scan_stitch,
-place, cts, scan_hold, grt, route, final, then the GDS merge), makes the
-engineering change on its routed database (`make eco`, below), builds the
-views of the change's layout, and runs `signoff run
-eco/mcfi_axi_error.toml`, which compares the committed views with the
-rebuilt ones, beside the own checks on the change's layout: clock
-insertion and skew on the extracted wires (`eco-own-clocks`), utilization
-and pin sides (`eco-own-floorplan`), the scan shift simulation
-(`eco-own-scan-shift`), the four-state run on the routed netlist
-(`eco-own-four-state`), and the clock mux switch simulation with the
-layout delays (`eco-own-clock-switch`: the RTL, its bad inputs and the
-routed netlist with the extracted delays of both corners). `make
-signoff-frozen` signs off the frozen design alone with
-`signoff/mcfi.toml` and the same own checks (`own-clocks` and the rest),
-as release 1.1 was. Each stage saves `build/mcfi/STAGE.odb` and can be
+place, cts, scan_hold, grt, route, final, then the GDS merge), builds the
+views, and runs `signoff run signoff/mcfi.toml`, which compares the
+committed views with the rebuilt ones, beside the own checks on the
+routed layout: insertion delay and skew of every tree in every mode on
+the extracted wires (`own-clocks`: proc, pix and fab on the 120 Hz and
+100 Hz sources in func_120 and func_100, and each tree on scan_clk in
+scan_shift, each against its own limits), utilization and pin sides
+(`own-floorplan`), the scan shift simulation (`own-scan-shift`), the
+four-state run on the routed netlist (`own-four-state`), and the clock
+mux switch simulation with the layout delays (`own-clock-switch`: the
+RTL, its bad inputs and the routed netlist with the extracted delays of
+both corners). Each stage saves `build/mcfi/STAGE.odb` and can be
 made alone (`make cts`, `make route`). `scan_hold` balances the three trees on scan_clk and repairs hold
 in scan_shift on the built trees, ahead of the routes. The engineering
 change runs inside the `route` stage's session: after the detailed route
@@ -244,41 +238,18 @@ GDS, 5 minutes for the views and 23 minutes of sign-off: about two hours.
 At a fixed thread count a run repeats: R10 and R11 gave the same figures
 up to the detailed route.
 
-## Engineering change
+## Engineering change scripts
 
-Release 1.2 adds the output `axi_error`, which reports a read beat that
-the AXI slave answered with SLVERR or DECERR, as an engineering change on
-release 1.1's routed database (`eco/README.rst`, findings EC-1 to EC-9
-in `doc/design_review.rst`). The frozen design's RTL, constraints and
-flow scripts are not edited, so `make` rebuilds release 1.1's database
-unchanged:
-
-- `eco/axi_error.patch` holds the RTL, the reference model, the bench
-  cases, the specification and interface text, the floorplan check's pin
-  side and the new pin's constraints. `make eco-copy` applies it to a copy
-  of the sources in `build/eco/copy` and writes `build/eco/design.json`,
-  the copy's design description with paths from the project root.
-- `make eco-synth` synthesizes the copy in `build/eco/synth`.
-- `make eco` runs `eco/axi_error.tcl` on `build/mcfi/final/6_final.odb`,
-  which it rebuilds when missing. `eco/patch_cone.py` finds the new
-  register, its gates and output by comparing the two synthesized
-  netlists by register and port names. The script adds them with the two
-  port buffers, puts the pin in the free slot of the west pin grid next to
-  `m_axi_rready`, places the new cells with every start cell locked,
-  stitches the register into fab chain 5, routes only the changed nets,
-  repairs on the extracted wires and fills. It writes
-  `build/eco/layout/mcfi.{odb,def,v}`, the extracted wires and a new
-  chain report.
-- `make eco-gds`, `make eco-views` and `make eco-check-views` stream,
-  write and check the change's views in `build/eco/views`, from the copy
-  with its constraints.
-- `eco/mcfi_axi_error.toml` is the change's sign-off configuration. It
-  includes `signoff/mcfi.limits.toml` unchanged, adds the budget of the
-  new pin, keeps logic, clock tree, placement, pins and outline frozen
-  against release 1.1's database except the new port, its register and
-  the next cell of chain 5, and sets goals of no cell moved or removed
-  and at most five cells added. Its `[[fault]]` plants a flag that only
-  SLVERR sets, which the bench must catch.
+`eco/` holds the engineering change that first added `axi_error` on
+release 1.1's routed database (`eco/README.rst`, findings EC-1 to EC-9 in
+`doc/design_review.rst`, trials E4 to E12 in
+`runs/e4_axi_error_eco.rst`): the patch of the sources, the ECO script,
+its netlist and DEF helpers and the sign-off configuration
+`eco/mcfi_axi_error.toml` with its `[frozen]` table. Release 1.2 lays the
+flag out with the rest of the design from synthesis instead, so these
+files are outside the build and CI. They run at commit 62c2de1, where
+`make eco`, `make eco-views` and `make signoff` build and sign off the
+change on release 1.1's database.
 
 The DRC of sign-off runs the kit's main rules only (`extra_rules = false`
 in `signoff/mcfi.toml`), as a release of a design of over 10,000 cells
