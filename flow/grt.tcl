@@ -7,6 +7,16 @@ read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# Keep the repairs off the cells placed FIRM (the registers at the macro
+# pins and the clock muxes at the south edge). In run R18 repair_design
+# resized u_strip.u_bank_2_hi.pin_data[63], and its legalization then
+# stopped on ODB-0359 when it tried to move that FIRM register.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Route on Metal2 to Metal5, leaving room on the lower layers for pin access
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
 foreach {layer adjustment} $route_layer_adjustments {
