@@ -7,13 +7,18 @@ read_constraints $main_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# Keep the repairs off the cells placed FIRM (the registers at the macro
-# pins and the clock muxes at the south edge). In run R18 repair_design
-# resized u_strip.u_bank_2_hi.pin_data[63], and its legalization then
-# stopped on ODB-0359 when it tried to move that FIRM register.
+# Release the registers placed FIRM at the macro pins to PLACED, so that
+# the repairs may size them. In run R18 repair_design resized
+# u_strip.u_bank_2_hi.pin_data[63], and its legalization stopped on
+# ODB-0359 when it tried to move the FIRM register; with the registers
+# marked do-not-touch instead, it stopped on RSZ-3006 at a buffer before
+# one of their inputs. Legalization moves a resized cell only to the
+# nearest free sites, and no later stage places cells again. The clock
+# mux cells at the south edge stay FIRM.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+      && ![string match u_clocks.* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
   }
 }
 

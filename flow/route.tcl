@@ -18,13 +18,6 @@ set_dont_use $dont_use_cells
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
-# Keep the ECO's repairs off the FIRM cells too (see flow/grt.tcl)
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Rename before the router reads the design: a net renamed later keeps its
 # old name inside the router, and the ECO route of run R7 stopped on
 # DRT-0206 at the two renamed tree nets that its repair had moved
