@@ -11,7 +11,10 @@ design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
 from the routed database of run R16 (``runs/r16_channel_driver.rst``),
-the run of release 1.1 (commit e800bbd).
+the run of release 1.1 (commit e800bbd). Version 1.2, whose sources add
+the output ``axi_error`` on the west edge among the AXI pins, is not laid
+out yet, so the pin table has no row for it and the figures are release
+1.1's.
 
 The block is not signed off. The requirements sign it off when one
 ``make signoff`` run gives SIGNOFF PASS and the project's own scripts

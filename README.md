@@ -21,70 +21,54 @@ the middle of the south edge. `runs/r16_placement.png`,
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**Version 1.1, released at commit b540f73 with the views of run R16.
-The block is not signed off:** the requirements sign the design off
-when one `make signoff` run gives SIGNOFF PASS and the project's own
-scripts pass, and in R16 the clock mux switch simulation with the layout
-delays (`own-clock-switch`) fails at the slow corner, where every high
-pulse is 10 ps under the half period (item `clock_switch` below); the
-own clock, floorplan, scan shift and four-state checks pass. R16's own
-`signoff run` inside `make signoff` failed `rebuilt` (the committed views
-were then R11's) and passed every other check that it reached before the
-kernel's memory killer stopped it, when a `--record` run was started
-beside it on the same build; that `--record` run, at 8b3f670, then
-passed every check (`SIGNOFF PASS mcfi: 30 passed`). `signoff run
-signoff/mcfi.toml --release` on R16's
-build at b540f73, the commit that holds R16's views, `signoff/pending`,
-the integration notes, the switch report and `runs/signoff.csv` renewed
-by `--record` (at 8b3f670), ended `SIGNOFF PASS mcfi: 31 passed`, the
-committed views equal to the rebuilt ones (`rebuilt`, 37 files) and the
-record met (`runs/r16_channel_driver.rst`).
+**The sources hold version 1.2, which is not laid out yet.** Over
+release 1.1 it adds the output `axi_error`, which reports a read beat
+answered with SLVERR or DECERR, drops the blocks of a late frame that
+are still in the vector pipeline or under check when the next frame
+starts (case `late_scattered`), and charges the fill budget for the read
+latency that scattered blocks expose, so that frames of 100 to 130
+blocks no longer blank the panel (case `narrow_scattered`,
+`runs/b11_fill_budget_width.rst`). The window cache's residency
+assertion is off in scan capture (case `scan_capture`,
+`runs/b12_scan_capture.rst`), and `make signoff` judges every clock tree
+in every mode. The RTL changes are listed in `runs/rtl_freeze.rst`. Run
+R18 (`runs/r18_release.rst`), `make signoff THREADS=14` of these sources
+from a clean checkout, stopped twice in its global route stage on the
+registers placed FIRM at the strip macros' pins; the stage now releases
+them before its repairs, and R18 went on from there but was ended with
+the session at the stage that its record gives. So the figures below are
+still release 1.1's, and the committed views in `views/` are R16's,
+which lack `axi_error`: `rebuilt` fails until 1.2's views are committed.
 
-**Version 1.2 is not released yet.** It adds the output `axi_error`,
-which reports a read beat answered with SLVERR or DECERR, as an
-engineering change on release 1.1's routed database (Engineering change
-below). R17 (`runs/r17_repeat.rst`), `make signoff THREADS=14` of commit
-62cfd05 from a clean checkout, rebuilt that database byte for byte, and
-its sign-off run ended `SIGNOFF PASS mcfi: 31 passed`. The change was made
-by trials E4 to E12 on R16's database (`runs/e4_axi_error_eco.rst`). In
-E10 every check of the change's configuration `eco/mcfi_axi_error.toml`
-passed (frozen with no change but the three excepted names, goals of 5
-cells added and none moved or removed, the bench fault caught, setup
-+0.274 ns, hold +0.039 ns) except routing and DRC, which failed on
-15,931 Metal2 minimum area misses, and `rebuilt` and `record`, which
-wait for the release's views and `runs/signoff.csv`. E12, with every
-wire but the change's equal to R16's, gave the same verdict with R16's
-slack and clock trees, which showed the cause: the ECO wrote its layout
-after the extraction, which rewrites every wire and drops the Metal2
-patches that give pin stubs their minimum area. The script now writes
-the layout ahead of the extraction, as the route stage does; that
-version has not been run. The release still needs `make signoff` from a
-clean checkout with the change, its views and integration notes
-committed, and the `--record` and `--release` runs of
-`eco/mcfi_axi_error.toml`.
+**Version 1.1, released at commit b540f73 with the views of run R16,
+is not signed off:** the requirements sign the design off when one `make
+signoff` run gives SIGNOFF PASS and the project's own scripts pass, and
+in R16 the clock mux switch simulation with the layout delays
+(`own-clock-switch`) fails at the slow corner, where every high pulse is
+10 ps under the half period (item `clock_switch` below); the own clock,
+floorplan, scan shift and four-state checks pass. `signoff run
+signoff/mcfi.toml --release` on R16's build at b540f73 ended `SIGNOFF
+PASS mcfi: 31 passed`, the committed views equal to the rebuilt ones
+(`rebuilt`, 37 files) and the record met (`runs/r16_channel_driver.rst`).
+To rebuild release 1.1, check out b540f73 and run `make signoff
+THREADS=14` with an empty `build/`; that repeats R16, as R17
+(`runs/r17_repeat.rst`) showed byte for byte. To rebuild release 1.0,
+check out ff76468 and do the same; that repeats run R11
+(`runs/r11_release.rst`). The engineering change that first added
+`axi_error` on release 1.1's database runs at commit 62c2de1
+(Engineering change scripts below).
 
 R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
-clean checkout of commit e800bbd with an empty `build/` (its clone was
-brought to dcb7c45, which changes only the switch simulation's SDF
-script and its Makefile default, before its own checks began). Over
-release 1.0 it has the strip writer's and reader's registered bank
-requests (`runs/rtl_freeze.rst`, proved equivalent at the strip
-buffer's ports by `make strip-equivalence`), clock wire estimates
-calibrated on routed trees, global-route repair margins measured against
-the extracted wires, and a tree stage that routes the clock nets alone,
-moves the driver of a clock net that runs round the strip macro column
-to the mouth of its channel, and moves a macro clock pin only where its
-read path needs it, no earlier than the tree's earliest register
-(trial T24, `runs/t24_clock_routes.rst`). Its figures are in the table
-below.
-
-To rebuild release 1.1, check out b540f73 and run `make signoff
-THREADS=14` with an empty `build/`; the stages repeat R16's, whose flow
-files are those of e800bbd, as R17 showed. At later commits `make
-signoff-frozen THREADS=14` builds and signs off the same layout. To rebuild
-release 1.0, check out ff76468 and run `make signoff THREADS=14` with an
-empty `build/`; that repeats run R11 (`runs/r11_release.rst`), whose
-views were committed at ff76468.
+clean checkout of commit e800bbd with an empty `build/`. Over release
+1.0 it has the strip writer's and reader's registered bank requests
+(`runs/rtl_freeze.rst`, proved equivalent at the strip buffer's ports by
+`make strip-equivalence`), clock wire estimates calibrated on routed
+trees, global-route repair margins measured against the extracted wires,
+and a tree stage that routes the clock nets alone, moves the driver of a
+clock net that runs round the strip macro column to the mouth of its
+channel, and moves a macro clock pin only where its read path needs it,
+no earlier than the tree's earliest register (trial T24,
+`runs/t24_clock_routes.rst`).
 
 Since R9 the clock muxes are built from NAND2 stages, which took the
 switch simulation's pulse error from 69 to 70 ps at the slow corner and
@@ -96,19 +80,23 @@ removal move with a segmentation fault in the global router (trial T18).
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
-setup uncertainty, from the run that the table names: R16 (commit
-e800bbd; its sign-off figures from `signoff run --record` on its build
-at commit 8b3f670), R11 (commit 6ca0188, release 1.0) or R5 (commit
-a6916fa). Runs are listed in `runs/runs.rst`.
+setup uncertainty, from the run that the table names. The sources' rows
+(throughput, bench, coverage, mutants) are from CI1, `signoff run
+--only lock,design,bench,mutants,coverage` on a clean clone of commit
+3d61a9b (version 1.2's RTL), run by `.ci/run` with an empty home. The
+layout rows are still release 1.1's: R16 (commit e800bbd; its sign-off
+figures from `signoff run --record` on its build at commit 8b3f670), R11
+(commit 6ca0188, release 1.0) or R5 (commit a6916fa). Runs are listed in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 155.6 Mpixel/s | R16 |
+| Throughput, workload run | at least 130 Mpixel/s | 159.0 Mpixel/s | CI1 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,971 cells from synthesis with the ABC buffers, 61,674 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,360 registers | R16 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 68.8% utilization after routing | R16 |
-| Bench | all pass, 12 runs at most, 40 s in all | 15 cases in 7 runs pass, 58 s | R16 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | R16 |
-| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | R16 |
+| Bench | all pass, 12 runs at most, 40 s in all | 23 cases in 8 runs pass, 80 s (sign-off notes the time) | CI1 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | CI1 |
+| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | CI1 |
 | Equivalence, RTL against layout | proved | pass (equiv, rtl) | R16 |
 | Gate-level bench on the routed netlist | all pass | pass | R16 |
 | Setup, func_120 and func_100, slow | no miss | +0.275 ns in func_120, +1.081 ns in func_100 | R16 |
@@ -139,21 +127,29 @@ narrower widths `runs/b11_fill_budget_width.rst`).
 
 Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, frozen at commit
-693682e and changed since in five places for the findings of R3, of the
-switch simulation and of the strip arbitration (`runs/rtl_freeze.rst`);
-the self-checking testbench, fifteen cases in seven runs; the Murphi
-models of the window cache; the clock mux switch simulation on the RTL
-and on the routed netlist with its layout delays, with its report
-(`doc/clock_switch.rst`); the four-state reset run and the reset domain
-check; the mutant proofs; the strip buffer equivalence proof; the
-constraints of all three modes; the flow from synthesis to GDS with scan
-chains, cloned clock gates in the trees, routing, antenna repair, an
-engineering change on the extracted wires and fill; the three clock
-trees within their insertion delay and skew limits on the extracted
-wires of R16; the hand-off views, committed in `views/` from R16 and
-compared with each rebuild, and their readback check (`make views`,
-`make check-views`); and the integration notes (`doc/integration.rst`).
-Every check of `signoff` on the design passes in R16.
+693682e and changed since for the findings of R3, of the switch
+simulation and of the strip arbitration, and for version 1.2
+(`runs/rtl_freeze.rst`); the self-checking testbench, 23 cases in eight
+runs; the Murphi models of the window cache; the clock mux switch
+simulation on the RTL and on the routed netlist with its layout delays,
+with its report (`doc/clock_switch.rst`); the four-state reset run and
+the reset domain check; the mutant proofs; the strip buffer equivalence
+proof; the constraints of all three modes; the flow from synthesis to GDS
+with scan chains, cloned clock gates in the trees, routing, antenna
+repair, an engineering change on the extracted wires and fill; the three
+clock trees within their insertion delay and skew limits on the
+extracted wires of R16 (func_120; the own check now judges func_100 and
+scan_shift too, and R16's figures there, 2.838 ns and 0.559 ns for
+proc_clk_100 and 2.698 ns and 0.559 ns for scan_clk on the proc tree,
+are within the limits); the hand-off views, committed in `views/` from
+R16 and compared with each rebuild, and their readback check (`make
+views`, `make check-views`); and the integration notes
+(`doc/integration.rst`). Every check of `signoff` on release 1.1's
+design passes in R16.
+
+Open: version 1.2's layout. `make signoff` from a clean checkout, then
+its views, integration tables and switch report committed, and the
+`--record` and `--release` runs (run R18 did not get that far).
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
 the first is open the block is not signed off:
@@ -170,9 +166,10 @@ the first is open the block is not signed off:
 - `fill_budget`: the fill budget still fetches 1 to 4 smooth blocks
   co-located in the whole_100 frame at phases 64 to 192, and 1 or 2 in
   its second frame (`runs/b11_fill_budget_width.rst`).
-- The bench takes 58 s in all (R16's sign-off run; 64 s with the eighth
-  run of the patched copy) against the 40 s that keeps gate-level
-  simulation and mutants short (sign-off notes it; not worked on).
+- The bench takes 80 s in all (CI1; 58 s in R16's sign-off run, before
+  the four cases of version 1.2's fixes and the read error flag's run)
+  against the 40 s that keeps gate-level simulation and mutants short
+  (sign-off notes it; not worked on).
 
 `clock_insertion` is closed: R16's proc tree runs 2.280 to 2.838 ns with
 0.558 ns of skew on its extracted wires, against 0.713 ns in release 1.0
