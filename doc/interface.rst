@@ -324,7 +324,8 @@ every domain that must see it.
      - clears the stream input, AXI master and the fab side of their FIFOs;
        ``s_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``axi_error``
        are 0
-     - proc: the parser drops to the next start-of-frame, the fetch engine
+     - proc: the parser is reset, so a start-of-frame packet that it holds
+       is lost, and it drops to the next start-of-frame; the fetch engine
        and cache tags are cleared and the frame is abandoned
    * - pix_rst_n
      - clears the raster (restarting at line 0, pair 0), the video output
