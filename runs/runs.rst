@@ -872,3 +872,17 @@ floorplan removes.
      -
      -
      - ``b12_scan_capture.rst``
+   * - R18
+     - 032075f, brought to 356d260 at the global route stage
+     - make signoff at 14 threads from a clean clone, version 1.2 (read
+       error flag, late frame and fill budget fixes); stopped twice in
+       the global route's design repair (ODB-0359, then RSZ-3006) on the
+       registers placed FIRM at the macro pins, went on after the fix,
+       and was ended with the session in that stage
+     - +0.143 after the tree, +0.167 at the global route before repair
+     - 0
+     - -0.555 fast at the global route before repair
+     - 0
+     -
+     - 3,526,253 after the scan hold stage
+     - ``r18_release.rst``
