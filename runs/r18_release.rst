@@ -88,7 +88,19 @@ looked at. A backtrace of the session in the first round showed it in
 left a miss at its margin (RSZ-0062), and the hold repair started on 783
 endpoints at 14:24.
 
-@@END@@
+The hold repair's first pass began at the strip macro's write enable:
+
+::
+
+    [INFO RSZ-0046] Found 783 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -0.505 | -17.748 | u_strip.u_bank_0_lo.u_mem/A_WEN
+
+It was still in that repair an hour later, when the session ended the
+run, again in the incremental global route after each buffer
+(``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``).
+Before the hold repair, the global route stage of R18 had taken 2 h 15
+min against about an hour in R16, so a full ``make signoff`` of these
+sources needs more than the time that was left.
 
 Not run
 -------
