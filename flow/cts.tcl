@@ -182,10 +182,12 @@ foreach net [$block getNets] {
 # buffer of its tree, so that it sees the same number of stages as the
 # registers.
 set leaves {}
+set all_leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
   set output [[$inst findITerm X] getNet]
   if {[catch {clock_tree $output} tree]} continue
+  lappend all_leaves $tree $inst
   # Leaves of clock gates sit a gate and a subtree early
   set first [[[lindex [$output getITerms] 0] getInst] getMaster]
   if {$first eq [$inst getMaster]} {
@@ -229,11 +231,18 @@ foreach {iterm tree} $macro_pins {
     continue
   }
 
+  # A buffer of its own hangs on a leaf's input net, beside the leaf, so
+  # any leaf serves, those of clock gates too: the strip macros' channels
+  # hold only leaves of clock gates, and in run R18 the nearest register
+  # leaf with room put bank 0's two buffers in bank 1's channel, 440 and
+  # 520 um from their pins across a macro, where their nets routed round
+  # the column (1,260 and 1,296 um) and fast-corner hold at the global
+  # route missed by 0.555 ns at those macros' inputs (trial T25).
   set nearest ""
   set best 0
   set full ""
   set full_best 0
-  foreach {leaf_tree leaf} $leaves {
+  foreach {leaf_tree leaf} $all_leaves {
     if {$leaf_tree ne $tree} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -304,6 +313,46 @@ estimate_parasitics -placement
 # In run R11 the proc tree reached 3.145 ns with a skew of 0.769 ns
 # against 3.0 and 0.6 ns.
 source flow/clock_tail.tcl
+
+# A macro clock pin on a buffer of its own beside a leaf of clock gates
+# arrives before the registers, since the gates' leaves sit a gate and a
+# subtree early: in trial T25 (runs/t25_macro_clock_buffers.rst), with
+# the buffers beside those leaves, the strip bank 0 low pin came at 1.786
+# ns against the proc tree's earliest register at 2.210 ns on the clock
+# routes. Delay each such pin by buffers beside its own until it arrives
+# no earlier than the earliest register of its tree, at the slow corner
+# on placement estimates, which follow its short wire.
+set tree_clocks {proc proc_clk_120 fab fab_clk pix pix_clk_120}
+set delayed 0
+set floors {}
+foreach inst [$block getInsts] {
+  if {![string match clock_buffer_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set tree [clock_tree $net]
+  set clock [dict get $tree_clocks $tree]
+  if {![dict exists $floors $tree]} {
+    dict set floors $tree [earliest_register $tree $clock]
+  }
+  set floor [dict get $floors $tree]
+  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set start [slow_arrival $pin $clock]
+    set buffers 0
+    while {[slow_arrival $pin $clock] < $floor} {
+      if {[incr buffers] > 16} { error "macro clock $pin does not reach $floor ns" }
+      set name macro_clock_delay_[incr delayed]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $location \
+        -buffer_name $name -net_name $name
+      [$iterm getNet] setSigType CLOCK
+      estimate_parasitics -placement
+    }
+    puts [format "Macro clock %s on its own buffer: %.3f ns, %d delay buffers, %.3f ns, earliest %s register %.3f ns" \
+      $pin $start $buffers [slow_arrival $pin $clock] $tree $floor]
+  }
+}
+
 puts "Proc tree: [buffer_mixed_registers proc $tail_leaf_buffer] registers given a leaf buffer"
 estimate_parasitics -placement
 puts "Proc tree: [move_late_branches proc proc_clk_120 $tail_margin $tail_window $tail_reach $gate_fanout] late branches moved"
