@@ -886,3 +886,19 @@ floorplan removes.
      -
      - 3,526,253 after the scan hold stage
      - ``r18_release.rst``
+   * - T25
+     - R18's placement; 858ae1b with two tree-stage changes, taken into
+       1e005ae
+     - trial: the tree stage, scan shift stage and a global route without
+       repair at 4 threads; macro clock buffers beside the nearest leaf
+       of any kind (bank 0's pins then came 0.4 ns before the earliest
+       register, proc skew 0.793 ns), then also delayed by three buffers
+       each to the earliest register (proc 2.185 to 2.579 ns)
+     - +0.143 after the tree, +0.097 at the global route before repair
+     - 0
+     - -0.382 fast at the global route before repair (R18: -0.555), 107
+       negative endpoints (R18: 194)
+     -
+     -
+     -
+     - ``t25_macro_clock_buffers.rst``
