@@ -17,9 +17,9 @@ register is full. The skid register is always the older beat and is
 written to the FIFO first. With the FIFO ready, the stream runs at one
 beat a fab_clk cycle and the skid register stays empty.
 
-Between the pins and the parser the unit holds at most 18 beats: the pin
-and skid registers and the 16 FIFO words. At two beats a vector, that is
-nine vector packets.
+Between the pins and the parser the unit holds at most 10 beats: the pin
+and skid registers and the 8 FIFO words (``DEPTH_LOG2`` 3). At two beats
+a vector, that is five vector packets.
 
 The proc side is the FIFO's read port. ``beat_data`` and ``beat_last``
 are the head word while ``beat_valid`` is 1. ``beat_valid`` and the read
