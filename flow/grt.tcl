@@ -34,6 +34,42 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage_slack "after global route"
 
+# An incremental route can leave a little overflow that it does not
+# report, and every later repair step then routes again with congestion
+# iterations: in run R19 the hold repair on the global routes sat in
+# FastRouteCore's overflow passes after each buffer, and the first design
+# repair took 57 minutes, while on the first route, with no overflow, the
+# same hold repair made 160 buffers in 4 minutes (trial T26). Each repair
+# here therefore ends with the whole design routed again.
+proc route_changed_nets {report} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/reports/$report.rpt
+}
+
+# Repair slew and capacitance to the margins first on placement
+# estimates, which takes seconds, and route the new buffers. In trial T26
+# this made 819 buffers where the first repair on the global routes made
+# 869, and left 16 slew and 15 capacitance misses on the global routes,
+# which the repair on them then takes.
+# The router follows the new cells only between -start_incremental and
+# -end_incremental: legalizing buffers made before the start stopped trial
+# T26 in GlobalRouter::addDirtyNet.
+global_route -start_incremental
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/reports/grt_congestion_placement_repair.rpt
+estimate_parasitics -global_routing
+report_stage_slack "after the design repair on placement estimates"
+
 # Repair on the global routes: slew and capacitance, then setup and hold,
 # then slew and capacitance again on the nets that the timing repair made
 repair_design_on_global_routes grt
