@@ -40,7 +40,15 @@ report_stage_slack "after global route"
 # FastRouteCore's overflow passes after each buffer, and the first design
 # repair took 57 minutes, while on the first route, with no overflow, the
 # same hold repair made 160 buffers in 4 minutes (trial T26). Each repair
-# here therefore ends with the whole design routed again.
+# here therefore ends with the whole design routed again, and the routes
+# that a repair makes step by step get only a few congestion iterations,
+# with the overflow left to that new route. The router keeps the last
+# setting that global_route gave it.
+set repair_congestion_iterations 3
+proc repair_routing_settings {} {
+  grt::set_congestion_iterations $::repair_congestion_iterations
+  grt::set_allow_congestion 1
+}
 proc route_changed_nets {report} {
   global build_dir
   global_route -start_incremental
@@ -48,6 +56,7 @@ proc route_changed_nets {report} {
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/$report.rpt
+  repair_routing_settings
 }
 
 # Repair slew and capacitance to the margins first on placement
@@ -67,6 +76,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/reports/grt_congestion_placement_repair.rpt
+repair_routing_settings
 estimate_parasitics -global_routing
 report_stage_slack "after the design repair on placement estimates"
 
@@ -98,6 +108,11 @@ proc repair_antennas_on_global_routes {} {
     $net setNonDefaultRule $rule
   }
 }
+# The antenna repair routes its diodes with the settings that the
+# incremental route after a repair left before this stage routed the
+# whole design after each repair (runs up to R18)
+grt::set_congestion_iterations 50
+grt::set_allow_congestion 1
 repair_antennas_on_global_routes
 # No repair follows the diodes: in run R14 a design repair here, after a
 # new estimate, stopped on EST-0104 (inconsistent parasitics state)
