@@ -36,14 +36,15 @@ report_stage_slack "after global route"
 
 # An incremental route can leave a little overflow that it does not
 # report, and every later repair step then routes again with congestion
-# iterations: in run R19 the hold repair on the global routes sat in
-# FastRouteCore's overflow passes after each buffer, and the first design
-# repair took 57 minutes, while on the first route, with no overflow, the
-# same hold repair made 160 buffers in 4 minutes (trial T26). Each repair
-# here therefore ends with the whole design routed again, and the routes
-# that a repair makes step by step get only a few congestion iterations,
-# with the overflow left to that new route. The router keeps the last
-# setting that global_route gave it.
+# iterations: in the first attempt at run R19 the first design repair
+# took 57 minutes, and the hold repair after it sat in FastRouteCore's
+# overflow passes after each buffer for over 30 minutes. On the first
+# route, with no overflow, the same hold repair made 160 buffers in 4
+# minutes and then slowed the same way (trial T26). Each repair here
+# therefore ends with the whole design routed again, and the routes that
+# a repair makes step by step get only a few congestion iterations, with
+# the overflow left to that new route. The router keeps the last setting
+# that global_route gave it.
 set repair_congestion_iterations 3
 proc repair_routing_settings {} {
   grt::set_congestion_iterations $::repair_congestion_iterations
