@@ -28,64 +28,111 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $build_dir/reports
+# The repairs read SPEF, whose reader takes a net that shares an
+# instance's name for that instance (start_repair_session)
+rename_instance_nets
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_slack "after global route"
 
-# An incremental route can leave a little overflow that it does not
-# report, and every later repair step then routes again with congestion
-# iterations: in the first attempt at run R19 the first design repair
-# took 57 minutes, and the hold repair after it sat in FastRouteCore's
-# overflow passes after each buffer for over 30 minutes. On the first
-# route, with no overflow, the same hold repair made 160 buffers in 4
-# minutes and then slowed the same way (trial T26). Each repair here
-# therefore ends with the whole design routed again, and the routes that
-# a repair makes step by step get only a few congestion iterations, with
-# the overflow left to that new route. The router keeps the last setting
-# that global_route gave it.
-set repair_congestion_iterations 3
-proc repair_routing_settings {} {
-  grt::set_congestion_iterations $::repair_congestion_iterations
-  grt::set_allow_congestion 1
-}
-proc route_changed_nets {report} {
-  global build_dir
+# The repairs time on the global routes' parasitics, written to SPEF and
+# read over placement estimates, so that a net that a repair changes gets
+# a placement estimate in place of a new route. On parasitics from the
+# global routes themselves every repair step routes its nets again, and
+# each such route scans the whole routing grid: in the first attempt at
+# run R19 the first design repair took 57 minutes for 869 buffers, and
+# the hold repair after it had not ended after 30 minutes (742
+# endpoints). In trial T26 the hold repair on the SPEF over placement
+# estimates took 64 s for 144 buffers, and on the new global route after
+# it fast hold was +0.003 ns, from -0.382 ns (runs/r19_release.rst).
+# Each repair ends with the whole design routed again.
+proc start_repair_session {name} {
+  global build_dir corners
+  estimate_parasitics -global_routing -spef_file $build_dir/reports/$name.spef
   global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set file $build_dir/reports/${name}_$corner.spef
+    if {![file exists $file]} {
+      error "no global-route parasitics $file"
+    }
+    # A net whose name is also an instance's is read as that instance's
+    # pins (STA-1652), and its parasitics would be lost: stop on any warning
+    tee -variable text -quiet [list read_spef -corner $corner $file]
+    if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $text found]} {
+      error "global-route parasitics $file: $found"
+    }
+  }
+}
+proc end_repair_session {report} {
+  global build_dir
   detailed_placement
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/$report.rpt
-  repair_routing_settings
+  estimate_parasitics -global_routing
 }
 
-# Repair slew and capacitance to the margins first on placement
-# estimates, which takes seconds, and route the new buffers. In trial T26
-# this made 819 buffers where the first repair on the global routes made
-# 869, and left 16 slew and 15 capacitance misses on the global routes,
-# which the repair on them then takes.
-# The router follows the new cells only between -start_incremental and
-# -end_incremental: legalizing buffers made before the start stopped trial
-# T26 in GlobalRouter::addDirtyNet.
-global_route -start_incremental
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-detailed_placement
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build_dir/reports/grt_congestion_placement_repair.rpt
-repair_routing_settings
-estimate_parasitics -global_routing
-report_stage_slack "after the design repair on placement estimates"
+# Repair slew and capacitance to the margins, with the scan controls free
+# so that the test enables are repaired too, and repeat while misses
+# remain on the new global routes. The margins cover the gap between the
+# global-route estimate and the extracted wires of the detailed route.
+proc repair_design_rounds {stage {rounds 4}} {
+  global grt_slew_margin grt_cap_margin
+  for {set round 1} {1} {incr round} {
+    set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "Design repair at %s, round %d: %d slew and %d capacitance misses" \
+      $stage $round {*}$misses]
+    # The first round repairs to the margins even where no limit is missed
+    if {$round > 1 && [tcl::mathop::+ {*}$misses] == 0} return
+    if {$round > $rounds} {
+      puts "Design repair at $stage leaves [tcl::mathop::+ {*}$misses] misses after $rounds rounds"
+      return
+    }
+    start_repair_session ${stage}_design_$round
+    set before [placement_signatures]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set changed [expr {$before ne [placement_signatures]}]
+    end_repair_session ${stage}_congestion_repair_$round
+    if {!$changed} {
+      puts "Design repair at $stage, round $round changed no cell"
+      return
+    }
+  }
+}
+
+# Repair setup with the calibrated margin, then hold with scan_en free and
+# held, and again while the new global route leaves a hold miss
+proc repair_timing_rounds {stage {rounds 2}} {
+  global grt_setup_margin grt_hold_margin corners
+  for {set round 1} {$round <= $rounds} {incr round} {
+    start_repair_session ${stage}_timing_$round
+    if {$round == 1} {
+      repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $grt_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $grt_hold_margin
+    end_repair_session ${stage}_congestion_timing_$round
+    report_stage_slack "$stage after timing round $round"
+    set missed 0
+    foreach corner $corners {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} { set missed 1 }
+    }
+    if {!$missed} return
+  }
+}
 
 # Repair on the global routes: slew and capacitance, then setup and hold,
 # then slew and capacitance again on the nets that the timing repair made
-repair_design_on_global_routes grt
-repair_timing_on_global_routes grt
-repair_design_on_global_routes grt_after_timing
+repair_design_rounds grt
+repair_timing_rounds grt
+repair_design_rounds grt_after_timing
 
 # Repair antennas on the global routes. In trial T12 the reroute of the
 # clock net clknet_0_u_strip.g_capture[5].capture_clk on the wide routing
@@ -110,8 +157,8 @@ proc repair_antennas_on_global_routes {} {
   }
 }
 # The antenna repair routes its diodes with the settings that the
-# incremental route after a repair left before this stage routed the
-# whole design after each repair (runs up to R18)
+# incremental route after a repair left in runs up to R18, before this
+# stage routed the whole design after each repair
 grt::set_congestion_iterations 50
 grt::set_allow_congestion 1
 repair_antennas_on_global_routes
