@@ -261,57 +261,6 @@ proc legalize_changed {before} {
   check_placement -verbose
 }
 
-# Legalize and route the nets that a repair changed. The incremental route
-# has few congestion iterations, and after 123 repair buffers in trial T7 it
-# stopped on overflow (GRT-0116), so where it leaves overflow the whole
-# design is routed again with the congestion iterations of the first route.
-proc route_changed_nets {report} {
-  global build_dir
-  global_route -start_incremental
-  detailed_placement
-  tee -variable text -quiet [list global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/reports/$report.rpt]
-  puts $text
-  if {[regexp {GRT-011[56]|finished with (congestion|overflow)} $text]} {
-    puts "The incremental route left overflow: routing the whole design again"
-    global_route -congestion_iterations 100 -verbose \
-      -congestion_report_file $build_dir/reports/${report}_whole.rpt
-  }
-}
-
-# Repair slew and capacitance on global-route parasitics, with the
-# scan controls free so that the test enables are repaired too, route the
-# nets that the repair made, and repeat while misses remain: the placement
-# estimate of a new buffer's net ignores the detour round the strip macro
-# column, which made 4,914 um of wire out of a 1,377 um net in run R5.
-# The margins cover the gap between the global-route estimate and the
-# extracted wires of the detailed route.
-proc repair_design_on_global_routes {stage {rounds 4}} {
-  global build_dir grt_slew_margin grt_cap_margin
-  for {set round 1} {1} {incr round} {
-    estimate_parasitics -global_routing
-    # The fanout count crashes OpenSTA (CheckFanouts::check) in this flow
-    set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    puts [format "Design repair at %s, round %d: %d slew and %d capacitance misses" \
-      $stage $round {*}$misses]
-    # The first round repairs to the margins even where no limit is missed
-    if {$round > 1 && [tcl::mathop::+ {*}$misses] == 0} return
-    if {$round > $rounds} {
-      puts "Design repair at $stage leaves [tcl::mathop::+ {*}$misses] misses after $rounds rounds"
-      return
-    }
-    set before [placement_signatures]
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    if {$before eq [placement_signatures]} {
-      puts "Design repair at $stage, round $round changed no cell"
-      return
-    }
-    route_changed_nets ${stage}_congestion_repair_$round
-  }
-}
-
 # The pin of a violator line's name. Brackets in an instance name are
 # escaped; a bus bit of a macro pin, such as A_DIN[2], keeps its index
 # (run R12 stopped on u_wcache.u_prev_0.u_mem/A_DIN[2] when every bracket
@@ -472,26 +421,6 @@ proc repair_all {} {
   # in a session on R9's routed database, where sizing after the hold
   # repair went on through legalization and the global route.
   size_up_overloaded_drivers
-}
-
-# Repair setup with the calibrated margin, then hold with scan_en free and
-# held, on global-route parasitics, and route the changed nets
-proc repair_timing_on_global_routes {stage} {
-  global build_dir grt_setup_margin grt_hold_margin
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
-  repair_hold_on_global_routes
-  route_changed_nets ${stage}_congestion_timing
-}
-
-# Repair hold on global-route parasitics with scan_en free, then held
-proc repair_hold_on_global_routes {} {
-  global grt_hold_margin
-  estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $grt_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $grt_hold_margin
 }
 
 # Route in detail with a fixed seed, so that a run repeats at one thread

@@ -902,3 +902,21 @@ floorplan removes.
      -
      -
      - ``t25_macro_clock_buffers.rst``
+   * - R19
+     - 858ae1b, brought to 1e005ae in the tree stage; global route stage
+       again at 9fcba02 and 4c5ec07 in a second clone from R19's
+       scan_hold.odb
+     - make signoff at 14 threads from a clean clone, version 1.2 with
+       T25's macro clock buffers; the global route stage's repairs ran a
+       global route after each step and did not end within the session
+       (T26); the stage with its repairs on SPEF over placement
+       estimates ran to its end in 59 minutes, with 11 slew misses left
+       on the global routes; no detailed route in the session
+     - +0.143 after the tree, +0.097 at the global route before repair,
+       +0.243 after
+     - 0
+     - -0.382 fast at the global route before repair, -0.070 after
+     - 0
+     - 11 slew misses at the global route
+     - 3,562,111 at the global route
+     - ``r19_release.rst``

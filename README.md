@@ -36,9 +36,17 @@ R18 (`runs/r18_release.rst`), `make signoff THREADS=14` of these sources
 from a clean checkout, stopped twice in its global route stage on the
 registers placed FIRM at the strip macros' pins; the stage now releases
 them before its repairs, and R18 went on from there but was ended with
-the session at the stage that its record gives. So the figures below are
-still release 1.1's, and the committed views in `views/` are R16's,
-which lack `axi_error`: `rebuilt` fails until 1.2's views are committed.
+the session at the stage that its record gives. Run R19
+(`runs/r19_release.rst`) gives the strip macros' own clock buffers a
+place in their own channel (trial T25, `runs/t25_macro_clock_buffers.rst`;
+fast hold at the global route -0.382 ns against R18's -0.555 ns), and
+its global route stage now repairs on the global routes' parasitics
+written to SPEF and read over placement estimates, since a repair on the
+routes themselves routed again after every step and did not end within
+a session (trial T26 in R19's record). R19 did not reach the detailed
+route. So the figures below are still release 1.1's, and the committed
+views in `views/` are R16's, which lack `axi_error`: `rebuilt` fails
+until 1.2's views are committed.
 
 **Version 1.1, released at commit b540f73 with the views of run R16,
 is not signed off:** the requirements sign the design off when one `make
@@ -149,7 +157,8 @@ design passes in R16.
 
 Open: version 1.2's layout. `make signoff` from a clean checkout, then
 its views, integration tables and switch report committed, and the
-`--record` and `--release` runs (run R18 did not get that far).
+`--record` and `--release` runs (runs R18 and R19 did not get that far;
+R19 ended after its global route stage, `runs/r19_release.rst`).
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
 the first is open the block is not signed off:
