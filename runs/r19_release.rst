@@ -147,8 +147,13 @@ global routes, where the stage on the routes themselves ended with none
 in R16 and R19's first attempt. A repair on the SPEF over placement
 estimates gives a net that it changes, a resized driver's net too, a
 placement estimate, which misses the net's detour, so it counts such a
-net as mended. Not run: which nets they are, and how many remain on the
-extracted wires. Trial T26 f (4 threads, 20:47) repairs round 1 on the
+net as mended. ``grt.odb`` routed again in a session of its own (4
+threads, same settings) gave 12 slew misses, all at window cache macro
+inputs against their 0.38 ns limit (``u_wcache.u_next_0.u_mem/A_DIN[13]``
+0.62 ns the worst; ``A_DIN``, ``B_ADDR[8]``, ``B_MEN`` and ``B_REN``),
+on nets of 240 to 390 um driven by the repair's ``wire*`` buffers, and
+fast hold -0.138 ns (TNS -0.338 ns), since that route differs from the
+stage's. Not run: how many remain on the extracted wires. Trial T26 f (4 threads, 20:47) repairs round 1 on the
 SPEF over placement estimates and later rounds on the routes themselves;
 its round 2 had not ended after 20 minutes when the session ended.
 
