@@ -880,6 +880,32 @@ def case_narrow_scattered(name="narrow_scattered", seed=1018, blocks=101, region
     return case
 
 
+def case_mixed_pan(name="mixed_pan", seed=1022, blocks=146, random_percent=64, latency=199):
+    # A smooth pan with a step by column and by strip, and blocks of random vectors among it: blocks of
+    # the pan after a random block, and co-located blocks, take entries that blocks ahead still pin.
+    raster = dict(H_ACTIVE=4 * blocks, H_TOTAL=750, H_SYNC_START=4 * blocks + 10, H_SYNC_END=4 * blocks + 30,
+                  V_ACTIVE=24, V_TOTAL=46, V_SYNC_START=28, V_SYNC_END=32)
+    case = Case(name, "Frames %d blocks wide of a smooth pan with %d%% of the blocks on random vectors, on the "
+                "production line time, reads answered after %d ns." % (blocks, random_percent, latency), seed, blocks, 3,
+                raster, fb_base=0x48000000, stride_units=96)
+    case.statistics(90)
+    for number in range(2):
+        step_x = case.random.between(-2, 2)
+        step_y = case.random.between(-1, 1)
+        vectors = [(72 + step_x * (block % blocks) + case.random.between(-6, 6),
+                    37 + step_y * (block // blocks) + case.random.between(-6, 6), case.random.between(0, 15))
+                   for block in range(blocks * 3)]
+        chosen = list(range(blocks * 3))
+        for index in range(len(chosen) - 1, 0, -1):
+            other = case.random.below(index + 1)
+            chosen[index], chosen[other] = chosen[other], chosen[index]
+        for block in chosen[:len(chosen) * random_percent // 100]:
+            vectors[block] = (case.random.between(-1266, 1266), case.random.between(-1266, 1266), vectors[block][2])
+        case.frame(gain=256, blend_mode=number % 2, vectors=vectors)
+    case.settings.update(stream_gap=0, arready_low=0, read_idle=0, latency=latency, jitter=0, watchdog=1600)
+    return case
+
+
 def case_underflow():
     case = small_case("underflow", "AXI stalled for a strip, then clean frames.", 1009)
     case.statistics(80)
@@ -997,7 +1023,7 @@ def case_error_clear():
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
          case_packet_resume, case_scan_capture, case_pins, case_late_frame, case_late_scattered,
-         case_scattered, case_narrow_scattered, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
+         case_scattered, case_narrow_scattered, case_mixed_pan, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 
 def self_check():

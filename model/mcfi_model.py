@@ -373,14 +373,31 @@ def block_windows(frame, bx, by, vector):
 
 def allocate_tiles(tags, windows):
     """Allocate the tiles of a block's windows that miss in the entries; return their number."""
-    allocated = 0
+    return len(allocate_entries(tags, windows))
+
+
+def allocate_entries(tags, windows):
+    """Allocate the tiles of a block's windows that miss in the entries; return those entries."""
+    allocated = []
     for which, (wx, wy) in enumerate(windows):
         for tx, ty in window_tiles(wx, wy):
             entry = (which, ty % 8, tx % 8)
             if tags.get(entry) != (tx, ty):
                 tags[entry] = (tx, ty)
-                allocated += 1
+                allocated.append(entry)
     return allocated
+
+
+def covered_entries(windows):
+    """Entries that a block's windows cover, and so pin until the block has issued."""
+    return {(which, ty % 8, tx % 8) for which, (wx, wy) in enumerate(windows) for tx, ty in window_tiles(wx, wy)}
+
+
+def charge(allocated, recent):
+    """Tiles charged for a check: its allocations, and the surcharge when one of them takes an entry
+    that one of the four blocks checked before it covers, so that the check may wait for that block."""
+    waits = any(entry in covered for covered in recent for entry in allocated)
+    return len(allocated) + (FILL_SURCHARGE if waits else 0)
 
 
 def continues(window, earlier):
@@ -392,6 +409,7 @@ def fetched_vectors(frame, vectors):
     """Vectors as the fetch engine uses them: a block whose misses would overrun its strip's budget takes (0, 0)."""
     blocks = frame["blocks"]
     tags = {}
+    recent = []
     spent = 0
     fetched = []
     for number, vector in enumerate(vectors):
@@ -402,19 +420,21 @@ def fetched_vectors(frame, vectors):
         left = blocks - 1 - bx
         trial = dict(tags)
         windows = block_windows(frame, bx, by, vector)
-        misses = allocate_tiles(trial, windows)
+        allocated = allocate_entries(trial, windows)
+        cost = charge(allocated, recent)
         scattered = history and not all(any(continues(window, earlier[which]) for earlier in history)
                                         for which, window in enumerate(windows))
-        expensive = misses > FILL_EXPENSIVE or scattered
-        cost = misses + FILL_SURCHARGE if expensive else misses
+        expensive = len(allocated) > FILL_EXPENSIVE or scattered
         over = spent + cost + FILL_RESERVE * left > FILL_BUDGET
         expensive_over = expensive and spent + cost + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
         history = [windows] + history[:1]
         if over or expensive_over:
             vector = (0, 0, vector[2])
+            windows = block_windows(frame, bx, by, vector)
             trial = dict(tags)
-            cost = allocate_tiles(trial, block_windows(frame, bx, by, vector))
+            cost = charge(allocate_entries(trial, windows), recent)
         tags = trial
+        recent = [covered_entries(windows)] + recent[:3]
         spent += cost
         fetched.append(vector)
     return fetched

@@ -62,6 +62,7 @@ module mcfi_fetch (
   logic [1:0][7:0]      check_row_hit;
   logic [1:0][7:0][5:0] check_row_tag;
   logic [1:0][11:0]     check_allocate;
+  logic                 check_conflict;
 
   logic                 queue_full;
   logic [1:0]           write_slot;
@@ -104,6 +105,7 @@ module mcfi_fetch (
     .check_compared   (check_compared),
     .check_done       (check_done),
     .check_allocate   (check_allocate),
+    .check_conflict   (check_conflict),
     .check_valid      (check_valid),
     .check_current    (check_current),
     .check_budgeted   (check_budgeted),
@@ -137,6 +139,7 @@ module mcfi_fetch (
     .check_compared   (check_compared),
     .check_done       (check_done),
     .check_allocate   (check_allocate),
+    .check_conflict   (check_conflict),
     .head_valid       (head_valid),
     .head_column      (head_column),
     .head_row         (head_row),

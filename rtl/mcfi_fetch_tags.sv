@@ -18,6 +18,7 @@ module mcfi_fetch_tags (
   output logic                 check_compared,
   output logic                 check_done,
   output logic [1:0][11:0]     check_allocate,
+  output logic                 check_conflict,
   input  logic                 head_valid,
   input  logic [1:0][3:0]      head_column,
   input  logic [1:0][2:0]      head_row,
@@ -58,6 +59,11 @@ module mcfi_fetch_tags (
   logic [127:0] allocate_decided;
   logic         decision_clk;
   logic         head_resident;
+  logic [3:0]           recent_valid;
+  logic [3:0][1:0][7:0] recent_row_hit;
+  logic [3:0][1:0][7:0] recent_column_hit;
+  logic [127:0] recent;
+  logic         recent_clk;
 
   // Decode window rows and columns; bit 3 marks a window that needs a second column
   function automatic logic column_in_window(input logic [2:0] column, input logic [3:0] left);
@@ -106,6 +112,15 @@ module mcfi_fetch_tags (
 
     assign pinned[entry] = |covered;
 
+    // Entries covered by one of the four blocks committed before in the frame
+    logic [3:0] recently;
+
+    for (genvar block = 0; block < 4; block++) begin : g_recent
+      assign recently[block] = recent_valid[block] & recent_row_hit[block][FRAME][ROW] & recent_column_hit[block][FRAME][COLUMN];
+    end
+
+    assign recent[entry] = |recently;
+
     // Load the tag on allocation
     mcfi_clock_gate u_gate (
       .clk         (clk),
@@ -148,6 +163,35 @@ module mcfi_fetch_tags (
   // so they always describe the window then in the check register.
   assign check_compared = decided;
   assign check_done = decided & check_budgeted & check_current & ~(|blocked_decided);
+
+  // Keep the windows of the last four blocks committed in the frame. At most four
+  // blocks ahead pin entries during a compare, and they are always the last ones
+  // committed, so a check can wait only for an entry that one of them covers. The
+  // flag depends on the frame's blocks alone, never on when they issue.
+  mcfi_clock_gate u_recent_gate (
+    .clk         (clk),
+    .enable      (check_done),
+    .test_enable (test_mode),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    recent_row_hit <= {recent_row_hit[2:0], check_row_hit};
+    recent_column_hit <= {recent_column_hit[2:0], check_column_hit};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid <= 4'b0000;
+    end else if (frame_start) begin
+      recent_valid <= 4'b0000;
+    end else if (check_done) begin
+      recent_valid <= {recent_valid[2:0], 1'b1};
+    end
+  end
+
+  // Flag a check that allocates an entry which one of those blocks covers
+  assign check_conflict = |(allocate_decided & recent);
 
   // Gather allocations in tile order
   for (genvar frame = 0; frame < 2; frame++) begin : g_gather

@@ -19,6 +19,7 @@ module mcfi_fetch_vector (
   input  logic                 check_compared,
   input  logic                 check_done,
   input  logic [1:0][11:0]     check_allocate,
+  input  logic                 check_conflict,
   output logic                 check_valid,
   output logic                 check_current,
   output logic                 check_budgeted,
@@ -123,6 +124,8 @@ module mcfi_fetch_vector (
   logic [10:0]             home;
   logic                    settled;
   logic [4:0]              allocated;
+  logic                    conflicted;
+  logic signed [11:0]      charge;
   logic                    allocated_valid;
   logic                    counted;
   logic                    check_home;
@@ -132,15 +135,12 @@ module mcfi_fetch_vector (
   logic signed [11:0]      headroom_expensive;
   logic signed [11:0]      headroom_start;
   logic signed [11:0]      headroom_expensive_start;
-  logic signed [11:0]      headroom_step;
-  logic signed [11:0]      headroom_expensive_step;
   logic [1:0][6:0]         history_column [2];
   logic [1:0][8:0]         history_row [2];
   logic [1:0]              history_valid;
   logic [1:0][1:0]         continued;
   logic                    scattered;
   logic                    expensive;
-  logic                    surcharged;
   logic                    headroom_clk;
 
   // Clamp one window coordinate
@@ -441,6 +441,7 @@ module mcfi_fetch_vector (
 
   always_ff @(posedge clk) begin
     allocated <= count_tiles(check_allocate);
+    conflicted <= check_conflict;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -495,28 +496,18 @@ module mcfi_fetch_vector (
 
   assign expensive = allocated > 5'd16 || scattered;
 
-  // Keep the headroom, which is the number of tiles that the next block may allocate:
-  // the budget less the tiles spent and the reserve of every later block. The second
-  // headroom keeps a larger reserve and limits only expensive blocks. It also holds
-  // back their surcharge, so that the decision compares the misses alone.
+  // Keep the headroom, which is the number of tiles that the next block may be charged:
+  // the budget less the tiles charged and the reserve of every later block. The second
+  // headroom keeps a larger reserve and limits only expensive blocks. A check is charged
+  // its allocations, and the surcharge when it allocates an entry that one of the four
+  // blocks committed before it covers, because it may then wait for that block to issue.
   // The block counters already point past a counted block, so a count at column 0
   // ends a strip and restarts both.
   localparam logic signed [11:0] SURCHARGE = 12'sd10;
 
   assign headroom_start = 12'sd1126 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
-  assign headroom_expensive_start = 12'sd1127 - SURCHARGE - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
-
-  // Charge the surcharge of an expensive block that keeps its own windows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      surcharged <= 1'b0;
-    end else if (counted) begin
-      surcharged <= fits && expensive;
-    end
-  end
-
-  assign headroom_step = surcharged ? 12'sd6 - SURCHARGE : 12'sd6;
-  assign headroom_expensive_step = surcharged ? 12'sd7 - SURCHARGE : 12'sd7;
+  assign headroom_expensive_start = 12'sd1127 - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
+  assign charge = $signed({7'd0, allocated}) + (conflicted ? SURCHARGE : 12'sd0);
 
   mcfi_clock_gate u_headroom_gate (
     .clk         (clk),
@@ -530,16 +521,16 @@ module mcfi_fetch_vector (
       headroom <= headroom_start;
       headroom_expensive <= headroom_expensive_start;
     end else begin
-      headroom <= headroom + headroom_step - $signed({7'd0, allocated});
-      headroom_expensive <= headroom_expensive + headroom_expensive_step - $signed({7'd0, allocated});
+      headroom <= headroom + 12'sd6 - charge;
+      headroom_expensive <= headroom_expensive + 12'sd7 - charge;
     end
   end
 
-  // Decide on the misses of the block's own windows. The count of their first
+  // Decide on the charge of the block's own windows. The count of their first
   // compare is registered, and the decision after it either accepts the windows
   // or loads the co-located ones in the next cycle. Those are compared again
   // before they may allocate, so the budget allows them one cycle after the load.
-  assign fits = headroom >= $signed({7'd0, allocated}) && (!expensive || headroom_expensive >= $signed({7'd0, allocated}));
+  assign fits = headroom >= charge && (!expensive || headroom_expensive >= charge);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
