@@ -284,23 +284,34 @@ in the strip. A window at ``(wx, wy)`` continues one at ``(px, py)`` when
 
 which is a start at most two tile columns to the right and one tile row
 up or down. The first block of a strip is never scattered, and the second
-is compared with the first alone. The block is fetched with its own
-vector when
+is compared with the first alone.
 
-``spent + M + 6 * (B - 1 - bx) <= 1120``
+A check waits when one of the tiles that it allocates maps onto an entry
+that one of the four blocks checked before it in the frame covers. At
+most four checked blocks pin entries during a hit check, and they are
+always the last four checked, so only such a check can find its entry
+pinned by another tile. Blocks of the frame before are not counted: which
+of them were checked depends on when that frame ended. The charge ``C``
+of a check is the number of tiles that it allocates, plus a surcharge of
+10 when it waits. ``C_own`` is the charge of the block's own windows. The
+block is fetched with its own vector when
+
+``spent + C_own + 6 * (B - 1 - bx) <= 1120``
 
 and, for an expensive block, also
 
-``spent + M + 10 + 7 * (B - 1 - bx) <= 1120``
+``spent + C_own + 7 * (B - 1 - bx) <= 1120``
 
 Otherwise it is fetched as if its vector were (0, 0). Both windows are
 then co-located (``wx = clamp(8 * bx - 1, 0, 8B - 11)``, ``wy`` alike, both
 fractions 0), and the block is interpolated and blended from them with its
-own ``vconf``, the frame's gain and its phase. A block that keeps its own
-vector adds ``M`` to ``spent``, and an expensive one ``M + 10``. A block
-fetched co-located adds the tiles that its co-located windows allocate.
-``spent`` restarts at 0 with every strip. The decision depends only on the
-frame's vectors and parameters, never on timing, so it is exact.
+own ``vconf``, the frame's gain and its phase. A block adds the charge of
+the windows that it is fetched with to ``spent``: ``C_own``, or the charge
+of its co-located windows, which wait when a block before them used
+other tiles on their entries. ``spent`` restarts at 0 with every strip,
+and the four blocks checked before carry on across strips. The decision
+depends only on the frame's vectors and parameters, never on timing, so
+it is exact.
 
 The term ``6 * (B - 1 - bx)`` reserves for every later block of the strip
 its co-located cost, because co-located blocks allocate one new tile
@@ -312,22 +323,27 @@ tiles. The same strip fetched wholly co-located allocates 1032. From
 ``B = 188`` no block keeps its own vector, because ``6 * (B - 1)`` alone
 exceeds 1,120.
 
-An expensive block is charged 10 tiles more for the fill time that a
-scattered block loses. Its windows lie away from those of the blocks ahead
-of it, so its tiles map onto entries that waiting blocks have pinned. Its
-hit check waits for those blocks to issue, and the fill writes stand idle
-for a whole read. At 120 Hz and a read latency of 200 ns that is 78
-proc_clk cycles, 24 of latency and 54 of crossing, request, write and
-issue (run B11). A block whose windows continue those before it allocates
-only the next tile column, whose entries the waiting blocks do not hold,
-and is not charged. The surcharge covers a read latency of up to 216 ns at
-120 Hz, and the strip's 10% margin the rest. Frames of random vectors at
-nine widths from ``B = 100`` to 188 at 120 Hz, and at ``B = 101`` and 171
-at 100 Hz, two seeds each, sent no blank pair with reads answered after
-200 ns, nor at 300, 400 and 600 ns at ``B = 101`` and 120 (run B11). With
-the surcharge on blocks of more than 16 misses alone, a strip of
-``B = 120`` at phase 0 underflowed, because most of its scattered blocks
-allocate 6 to 12 tiles.
+A check that waits is charged 10 tiles more for the fill time that it
+loses. Its hit check waits for the blocks ahead to issue, and the fill
+writes stand idle for up to a whole read. At 120 Hz and a read latency of
+200 ns that is 78 proc_clk cycles, 24 of latency and 54 of crossing,
+request, write and issue (run B11). A block whose windows continue those
+before it allocates only the next tile column, whose entries the blocks
+ahead do not cover, and is not charged; a block of a smooth pan that
+follows a block on another vector, and a co-located block after a block
+fetched with its own vector, usually are. The surcharge covers a read
+latency of up to 216 ns at 120 Hz. The strip's 10% margin covers the
+rest: the waits of the first blocks of a frame behind the blocks of the
+frame before, and the co-located blocks after the last block of a strip
+that keeps its own vector, which the reserve of six tiles does not charge
+(at most four wait, 40 tiles). Runs of two frames of a smooth pan with
+40% to 80% of the blocks on random vectors sent no blank pair: 90 runs at
+``B`` from 40 to 187 with reads answered after 199 to 216 ns, and 24 at
+250 and 300 ns, as did 24 runs with 5% to 100% of the blocks random (run
+B13). With the surcharge on expensive blocks alone, 18 of those 90 runs
+underflowed, all at ``B`` from 138 to 164 (run B13); with it on blocks of
+more than 16 misses alone, a strip of ``B = 120`` at phase 0 underflowed
+(run B11).
 
 The second condition keeps a reserve of seven tiles a block against
 expensive blocks, most of which carry wrong vectors. They fall back while
@@ -337,10 +353,11 @@ Smooth content fetched co-located shows a visible defect at every phase
 other than 0. Measured with the model on the first frames of ``workload``
 and ``whole_100`` at phases 64, 128 and 192, the first condition alone
 leaves 45 to 144 smooth blocks of 513 co-located (run B10). With the rule
-above, 0 to 4 are left, and 1 or 2 in the second frame of ``whole_100``,
-whose strips need up to 1,202 tiles with every block on its own vector
-(run B11). That is the limit of the fill writes. The scenes' random
-outliers fall back instead, 14 to 24 of 21 to 29 a frame.
+above, 0 to 3 are left, 11 in the first frame of ``whole_100`` at phase
+192, whose smooth blocks after its outliers wait, and 1 or 2 in its
+second frame, whose strips need up to 1,202 tiles with every block on
+its own vector (run B13). That is the limit of the fill writes. The
+scenes' random outliers fall back instead, 13 to 24 of 21 to 29 a frame.
 
 .. list-table::
    :header-rows: 1
@@ -358,12 +375,12 @@ outliers fall back instead, 14 to 24 of 21 to 29 a frame.
      - at most 1,144 tiles allocated, 90% of the capacity
      - 1,120 tiles a strip
    * - Surcharge
-     - 78 idle cycles behind a scattered block at 200 ns, eight cycles a
-       tile, rounded up
+     - 78 idle cycles behind a check that waits, at 200 ns, eight cycles
+       a tile, rounded up
      - 10 tiles
 
-The margin covers what the surcharge does not, such as continuing or
-co-located blocks whose entries a scattered block ahead has pinned. Runs
+The margin covers what the surcharge and the reserve do not (see
+above). Runs
 of ``+test=scattered`` with the budget set to other values (run B5) sent
 blank pairs at 1,200 and 1,176 tiles, and none at 1,152 and 1,120, the
 latter also over a whole frame of 96 strips on the production raster.

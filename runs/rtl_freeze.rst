@@ -93,3 +93,13 @@ The window cache's residency assertion now holds in test mode too, since
 a scan capture loads arbitrary state; the assertion is not synthesized,
 and the netlist is byte for byte the one before (case ``scan_capture``,
 run B12, ``b12_scan_capture.rst``).
+
+Version 1.2 changes the fill budget once more before it is laid out (run
+R20). A check is charged the surcharge of 10 tiles when it allocates an
+entry that one of the four blocks committed before it in the frame
+covers, with its own windows or its co-located ones, in place of every
+expensive block that keeps its own vector. The tags unit keeps the window
+decode of those four blocks (128 flip-flops and a valid bit each) and
+flags the allocation; the budget registers the flag beside the tile
+count (commit 8cc1bde, case ``mixed_pan``, which sent 640 blank pairs
+before at ``B = 146``; run B13, ``b13_fill_budget_waits.rst``).

@@ -94,12 +94,23 @@ Fill budget
 -----------
 
 The fill budget of the specification is kept in two signed 12-bit
-registers. ``headroom`` is the number of tiles that the next block may
-allocate: the budget less the tiles charged in the strip and less the
-reserve of six tiles for each later block. It starts at ``1126 - 6B``.
-``headroom_expensive`` keeps a reserve of seven tiles a block and also
-holds back the surcharge of 10 tiles, so it starts at ``1117 - 7B``. Both
-start values are computed from ``frame_blocks`` with shifted additions.
+registers. ``headroom`` is the charge that the next block may take: the
+budget less the tiles charged in the strip and less the reserve of six
+tiles for each later block. It starts at ``1126 - 6B``.
+``headroom_expensive`` keeps a reserve of seven tiles a block, so it
+starts at ``1127 - 7B``. Both start values are computed from
+``frame_blocks`` with shifted additions.
+
+Whether a check waits is decided in ``u_tags``. When a check commits
+(``check_done``), its row and column decode (``check_row_hit``,
+``check_column_hit``, 32 bits) moves into ``recent_row_hit`` and
+``recent_column_hit``, which keep those of the last four committed
+blocks, and ``recent_valid`` marks which of the four belong to the frame;
+``frame_start`` clears it. Each entry ANDs the decode of the four, as
+for the pins, and ``check_conflict`` is the OR over the 128 entries of
+that and the registered allocation bits. It is valid in the cycle of
+``check_compared``, like the allocation bits, and is registered beside
+the count (``conflicted``).
 
 Whether a block is scattered is decided from stage 5. When an x token
 enters stage 5, the tile columns (``x_5[f][10:4]``) of the block before
@@ -132,11 +143,11 @@ on the tiles that this check would allocate.
        (``allocated``), and ``counted`` is set for the next cycle
    * - decide
      - the cycle of ``counted``
-     - the windows fit when ``allocated <= headroom`` and, for an
-       expensive block (more than 16 tiles, or ``scattered``), also
-       ``allocated <= headroom_expensive``. Windows that fit set
-       ``check_budgeted``, others set ``fallback``. ``surcharged`` is set
-       for an expensive block that fits.
+     - the charge is ``allocated``, plus 10 when ``conflicted`` is set.
+       The windows fit when ``charge <= headroom`` and, for an expensive
+       block (more than 16 tiles, or ``scattered``), also
+       ``charge <= headroom_expensive``. Windows that fit set
+       ``check_budgeted``, others set ``fallback``.
    * - fall back
      - the cycle of ``fallback``
      - the check register is loaded with the co-located windows from
@@ -147,16 +158,16 @@ on the tiles that this check would allocate.
        again
    * - update
      - the next cycle
-     - ``headroom + 6 - count`` and ``headroom_expensive + 7 - count``,
-       each 10 less when ``surcharged`` is set, or the start values when
-       the block counter is back at column 0 or a frame starts
+     - ``headroom + 6 - charge`` and ``headroom_expensive + 7 -
+       charge``, from the count and ``conflicted`` of the committed
+       windows, or the start values when the block counter is back at
+       column 0 or a frame starts
 
 The tile compare, the count, the decision and the tag update each take a
 cycle of their own, with a register between each pair, so the path from
 the tags through the count into the tag update is never one cycle long.
-``scattered`` and ``surcharged`` are registers, so the decision gains only
-an OR with ``scattered``, and the update a choice between two constant
-steps.
+``scattered`` and ``conflicted`` are registers, so the decision gains
+only an OR with ``scattered`` and the charge an add of a constant.
 ``check_done`` needs a cycle in which ``u_tags`` has decided, which comes
 only after a compare. The first such cycle after the fallback load
 therefore holds the allocation bits of the co-located windows, and
@@ -395,6 +406,9 @@ Clock gates
    * - ``u_tags.g_entry[e].u_gate``
      - tag of entry ``e``
      - the entry is allocated
+   * - ``u_tags.u_recent_gate``
+     - window decode of the last four committed blocks
+     - a check commits
    * - ``u_issue.g_slot[s].u_gate``
      - block record ``s``
      - a checked block is written to it

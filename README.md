@@ -128,8 +128,9 @@ figures from `signoff run --record` on its build at commit 8b3f670), R11
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
-that the panel is never blanked (`runs/b7_fill_budget.rst`, and at
-narrower widths `runs/b11_fill_budget_width.rst`).
+that the panel is never blanked (`runs/b7_fill_budget.rst`, at
+narrower widths `runs/b11_fill_budget_width.rst`, and for every check
+that waits for pinned entries `runs/b13_fill_budget_waits.rst`).
 
 ## What is closed and what is open
 
@@ -172,9 +173,10 @@ the first is open the block is not signed off:
   its mux path's rise and fall delays differ by at most 1 ps at both
   corners; the NAND2 cells differ by 11 ps over the path at the slow
   corner.
-- `fill_budget`: the fill budget still fetches 1 to 4 smooth blocks
-  co-located in the whole_100 frame at phases 64 to 192, and 1 or 2 in
-  its second frame (`runs/b11_fill_budget_width.rst`).
+- `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
+  co-located in the whole_100 frame at phases 64 and 128 and 11 at
+  phase 192, and 1 or 2 in its second frame
+  (`runs/b13_fill_budget_waits.rst`).
 - The bench takes 80 s in all (CI1; 58 s in R16's sign-off run, before
   the four cases of version 1.2's fixes and the read error flag's run)
   against the 40 s that keeps gate-level simulation and mutants short
