@@ -299,6 +299,64 @@ proc estimate_placement_again {} {
   estimate_parasitics -placement
 }
 
+# A legal place for inst near (x, y): the nearest site of a row, in the
+# row's orientation, that no other placed instance covers. A moved cell
+# must stand legally before the end of an incremental global route: there
+# the router legalizes an illegal one itself, and in run R20's first
+# attempt that legalization stopped the tree stage on a segmentation fault
+# (dbInst::setLocation calling back into GlobalRouter::addDirtyNet).
+proc free_site {inst x y reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} continue
+    set box [$other getBBox]
+    if {[$box xMax] <= $x - $reach - $width || [$box xMin] >= $x + $reach + $width
+        || [$box yMax] <= $y - $reach - $height || [$box yMin] >= $y + $reach + $height} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {abs($row_y - $y) > $reach} continue
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set low [expr {max([$row_box xMin], $x - $reach)}]
+    set high [expr {min([$row_box xMax] - $width, $x + $reach)}]
+    if {$low > $high} continue
+    set first [expr {$origin + (($low - $origin + $site - 1) / $site) * $site}]
+    for {set cx $first} {$cx <= $high} {incr cx $site} {
+      set distance [expr {abs($cx - $x) + abs($row_y - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} continue
+      set free 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx < $x1 && $cx + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} { set best [list $distance $cx $row_y [$row getOrient]] }
+    }
+  }
+  if {$best eq ""} {
+    error [format "no free site for %s within %.0f um of (%.1f, %.1f) um" [$inst getName] $reach_um \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return [lrange $best 1 3]
+}
+
+# Move inst to the nearest free site of (x, y), in that row's orientation
+proc move_to_free_site {inst x y reach_um} {
+  lassign [free_site $inst $x $y $reach_um] fx fy orient
+  $inst setOrient $orient
+  $inst setLocation $fx $fy
+}
+
 # Length of a net's global route, in um
 proc global_route_length {net} {
   tee -variable text -quiet [list report_wire_length -net [$net getName] -global_route]
@@ -393,7 +451,8 @@ proc move_detour_drivers {ratio length} {
     set old_location [$driver getLocation]
     set input_net [[$driver findITerm A] getNet]
     set input_route [global_route_length $input_net]
-    $driver setLocation $mouth $cy
+    set old_orient [$driver getOrient]
+    move_to_free_site $driver $mouth $cy 80
     global_route -end_incremental
     set good 1
     set report {}
@@ -413,11 +472,13 @@ proc move_detour_drivers {ratio length} {
     lappend report [format "sum of squares %.2f against %.2f mm2 before" [expr {$squares / 1e6}] [expr {$before / 1e6}]]
     global_route -start_incremental
     if {$good} {
+      lassign [$driver getLocation] placed_x placed_y
       puts [format "  %s moved to the channel's mouth at (%.0f, %.0f) um: %s" [$driver getName] \
-        [ord::dbu_to_microns $mouth] [ord::dbu_to_microns $cy] [join $report {, }]]
+        [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y] [join $report {, }]]
       incr count
     } else {
       puts "  [$driver getName] at the channel's mouth: [join $report {, }]; a detour stays or the squares fall by less than a fifth, undone"
+      $driver setOrient $old_orient
       $driver setLocation {*}$old_location
     }
   }
@@ -583,6 +644,7 @@ proc move_macro_clocks {tree clock early late reach fanout candidates} {
     set buffer_input [$buffer findITerm A]
     set old_net [$buffer_input getNet]
     set old_location [$buffer getLocation]
+    set old_orient [$buffer getOrient]
     set correction 0.0
     set placed 0
     for {set try 1} {$try <= 3 && !$placed} {incr try} {
@@ -607,7 +669,7 @@ proc move_macro_clocks {tree clock early late reach fanout candidates} {
       lassign $best predicted driver net distance output
       $buffer_input disconnect
       $buffer_input connect $net
-      $buffer setLocation $x $y
+      move_to_free_site $buffer $x $y 80
       global_route -end_incremental
       estimate_clock_routes
       set measured [slow_arrival $name $clock]
@@ -622,6 +684,7 @@ proc move_macro_clocks {tree clock early late reach fanout candidates} {
       set correction [expr {$correction + $measured - $predicted}]
       $buffer_input disconnect
       $buffer_input connect $old_net
+      $buffer setOrient $old_orient
       $buffer setLocation {*}$old_location
     }
     if {!$placed} {
