@@ -872,6 +872,17 @@ floorplan removes.
      -
      -
      - ``b12_scan_capture.rst``
+   * - B13
+     - 8cc1bde
+     - bench, 8 runs (mixed_pan added); mutants; coverage; mixed_pan at
+       138 widths and seeds, 199 to 300 ns, on the RTL before and after
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b13_fill_budget_waits.rst``
    * - R18
      - 032075f, brought to 356d260 at the global route stage
      - make signoff at 14 threads from a clean clone, version 1.2 (read
