@@ -874,8 +874,9 @@ floorplan removes.
      - ``b12_scan_capture.rst``
    * - B13
      - 8cc1bde
-     - bench, 8 runs (mixed_pan added); mutants; coverage; mixed_pan at
-       138 widths and seeds, 199 to 300 ns, on the RTL before and after
+     - bench, 8 runs (mixed_pan added); mutants; coverage; mixed_pan in
+       138 runs of other widths, seeds and latencies (199 to 300 ns), 90
+       of them also on the RTL before
      -
      -
      -
