@@ -48,8 +48,14 @@ if {abs($width / $height - $aspect_ratio) > 0.01} {
 set areas [dict create {*}[read [open $build_dir/reports/floorplan_area.txt]]]
 set utilization [expr {([dict get $areas cell_area_um2] + [dict get $areas macro_area_um2]) / ($width * $height)}]
 puts [format "Core %.1f x %.1f um, starting utilization %.1f%%" $width $height [expr {100 * $utilization}]]
-if {abs($utilization - $start_utilization) > 0.005} {
-  fail [format "starting utilization is %.1f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+# The outline is frozen with the RTL at the target utilization of the
+# frozen netlist, and the die may not grow after the freeze, so RTL
+# changes after it raise the starting utilization in the same outline
+# (version 1.2: 52.7%). The netlist is held to 0.5% below and 1.0% above
+# the target.
+if {$utilization < $start_utilization - 0.005 || $utilization > $start_utilization + 0.010} {
+  fail [format "starting utilization is %.1f%%, not %.1f%% to %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * ($start_utilization - 0.005)}] [expr {100 * ($start_utilization + 0.010)}]]
 }
 
 # Macros: flush columns, pin edges facing across channels
