@@ -26,9 +26,11 @@ release 1.1 it adds the output `axi_error`, which reports a read beat
 answered with SLVERR or DECERR, drops the blocks of a late frame that
 are still in the vector pipeline or under check when the next frame
 starts (case `late_scattered`), and charges the fill budget for the read
-latency that scattered blocks expose, so that frames of 100 to 130
-blocks no longer blank the panel (case `narrow_scattered`,
-`runs/b11_fill_budget_width.rst`). The window cache's residency
+latency of every hit check that waits for entries pinned by the four
+blocks checked before it, so that narrower frames of scattered or mixed
+content no longer blank the panel (cases `narrow_scattered` and
+`mixed_pan`, `runs/b11_fill_budget_width.rst` and
+`runs/b13_fill_budget_waits.rst`). The window cache's residency
 assertion is off in scan capture (case `scan_capture`,
 `runs/b12_scan_capture.rst`), and `make signoff` judges every clock tree
 in every mode. The RTL changes are listed in `runs/rtl_freeze.rst`. Run
@@ -89,9 +91,10 @@ removal move with a segmentation fault in the global router (trial T18).
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV derates and 3%
 setup uncertainty, from the run that the table names. The sources' rows
-(throughput, bench, coverage, mutants) are from CI1, `signoff run
+(throughput, bench, coverage, mutants) are from CI6, `signoff run
 --only lock,design,bench,mutants,coverage` on a clean clone of commit
-3d61a9b (version 1.2's RTL), run by `.ci/run` with an empty home. The
+92fc8a0 (version 1.2's RTL), run by `.ci/run` with an empty home at
+nice 10 beside the layout run R20; CI6 passed in 33 minutes. The
 layout rows are still release 1.1's: R16 (commit e800bbd; its sign-off
 figures from `signoff run --record` on its build at commit 8b3f670), R11
 (commit 6ca0188, release 1.0) or R5 (commit a6916fa). Runs are listed in
@@ -99,12 +102,12 @@ figures from `signoff run --record` on its build at commit 8b3f670), R11
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 130 Mpixel/s | 159.0 Mpixel/s | CI1 |
+| Throughput, workload run | at least 130 Mpixel/s | 157.3 Mpixel/s | CI6 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,971 cells from synthesis with the ABC buffers, 61,674 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,360 registers | R16 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 68.8% utilization after routing | R16 |
-| Bench | all pass, 12 runs at most, 40 s in all | 23 cases in 8 runs pass, 80 s (sign-off notes the time) | CI1 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | CI1 |
-| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | CI1 |
+| Bench | all pass, 12 runs at most, 40 s in all | 24 cases in 8 runs pass, 175 s beside the layout run (sign-off notes the time) | CI6 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | CI6 |
+| Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | CI6 |
 | Equivalence, RTL against layout | proved | pass (equiv, rtl) | R16 |
 | Gate-level bench on the routed netlist | all pass | pass | R16 |
 | Setup, func_120 and func_100, slow | no miss | +0.275 ns in func_120, +1.081 ns in func_100 | R16 |
@@ -138,7 +141,7 @@ Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, frozen at commit
 693682e and changed since for the findings of R3, of the switch
 simulation and of the strip arbitration, and for version 1.2
-(`runs/rtl_freeze.rst`); the self-checking testbench, 23 cases in eight
+(`runs/rtl_freeze.rst`); the self-checking testbench, 24 cases in eight
 runs; the Murphi models of the window cache; the clock mux switch
 simulation on the RTL and on the routed netlist with its layout delays,
 with its report (`doc/clock_switch.rst`); the four-state reset run and
@@ -177,10 +180,11 @@ the first is open the block is not signed off:
   co-located in the whole_100 frame at phases 64 and 128 and 11 at
   phase 192, and 1 or 2 in its second frame
   (`runs/b13_fill_budget_waits.rst`).
-- The bench takes 80 s in all (CI1; 58 s in R16's sign-off run, before
-  the four cases of version 1.2's fixes and the read error flag's run)
-  against the 40 s that keeps gate-level simulation and mutants short
-  (sign-off notes it; not worked on).
+- The bench takes 175 s in all in CI6, which ran at nice 10 beside a
+  layout run (80 s with 23 cases in CI1 on an unloaded machine; 58 s in
+  R16's sign-off run, before the five cases of version 1.2's fixes and
+  the read error flag's run), against the 40 s that keeps gate-level
+  simulation and mutants short (sign-off notes it; not worked on).
 
 `clock_insertion` is closed: R16's proc tree runs 2.280 to 2.838 ns with
 0.558 ns of skew on its extracted wires, against 0.713 ns in release 1.0
