@@ -523,7 +523,9 @@ below came with its failing case.
      - At release 1.2 the change's views are committed and the frozen
        configuration's ``[[rebuilt]]`` entries are taken out. Release
        1.1's views stay in the history at its release commit.
-     - release 1.2 (not yet run)
+     - version 1.2 is laid out from synthesis in run R20, whose views
+       are committed; the change's configuration in ``eco/`` runs at
+       commit 62c2de1 only (README, Engineering change scripts)
    * - EC-4
      - The plan joined the new register to the reset net and scan enable
        net of ``u_axi.m_axi_rready``. In R16 each already drives eight
@@ -558,7 +560,7 @@ below came with its failing case.
      - No design change: the function was given without a clear, because
        a clear by a configuration packet needs a new crossing into
        fab_clk. The integration notes state how firmware clears the flag.
-     - ``doc/integration.rst`` at release 1.2 (not yet written)
+     - ``doc/integration.rst``, Stream and AXI ports
    * - EC-8
      - The integration notes still say that ``rresp`` is not checked, that
        both ``m_axi_rresp`` inputs drive nothing, and count the ports with
@@ -566,8 +568,8 @@ below came with its failing case.
      - minor
      - The integration notes and their tables are written from the
        change's layout at release 1.2.
-     - ``make integration-tables`` and ``make eco-check-views`` at release
-       1.2 (not yet run)
+     - ``make integration-tables TABLE_RUN=R20`` and ``make
+       check-views`` on R20 (``doc/integration.rst``, ``runs/r20_release.rst``)
    * - EC-9
      - The ``cells_added`` goal of 5 holds only for a two-gate mapping of
        the next-state logic and no repair cell.

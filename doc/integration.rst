@@ -10,20 +10,17 @@ the block does at its ports is specified in :doc:`interface`, and the
 design itself in :doc:`specification`.
 
 Figures name the run that made them. The generated tables below come
-from the routed database of run R16 (``runs/r16_channel_driver.rst``),
-the run of release 1.1 (commit e800bbd). Version 1.2, whose sources add
-the output ``axi_error`` on the west edge among the AXI pins, is not laid
-out yet, so the pin table has no row for it and the figures are release
-1.1's.
+from the routed database of run R20 (``runs/r20_release.rst``), the run
+of version 1.2 (commit 92fc8a0), which adds the output ``axi_error`` on
+the west edge among the AXI pins.
 
 The block is not signed off. The requirements sign it off when one
 ``make signoff`` run gives SIGNOFF PASS and the project's own scripts
-pass. In R16 every check of ``signoff`` on the design passed, and the
-own clock, floorplan, scan shift and four-state checks passed, but the
-clock mux switch simulation with the layout delays failed at the slow
-corner, where every high pulse at the mux outputs is 10 ps under the
-half period. It stands under Open items below with what it means for
-the top.
+pass. In R20 sign-off's ``slack`` failed on one setup endpoint by 27 ps,
+a scan input path in func_120, and the clock mux switch simulation with
+the layout delays failed at the slow corner, where every high pulse at
+the mux outputs is 10 ps under the half period, as in release 1.1. Both
+stand under Open items below with what they mean for the top.
 
 Outline and pins
 ----------------
@@ -176,44 +173,46 @@ earliest sink and the maximum the latest. Balance each clock of the top
 against these measured figures rather than the budgets, which are 3.0 ns
 on proc and 2.7 ns on pix and fab at the slow corner. The table is
 written by ``scripts/clock_table.py`` from ``scripts/clock_tree_report.tcl``
-run in each mode on R16's routed database, with the extracted wires of
+run in each mode on R20's routed database, with the extracted wires of
 each corner that sign-off and the hand-off views read, and its caption
 names the files. In scan_shift all three trees carry ``scan_clk``.
 
 .. include:: integration_clocks.inc
 
 The tables come from ``make integration-tables TABLE_DB=path/to/final.odb
-TABLE_RUN=R16``, which reads ``eco_after_slow.spef`` and
+TABLE_RUN=R20``, which reads ``eco_after_slow.spef`` and
 ``eco_after_fast.spef`` from the folder of the database
 (``TABLE_SPEF_SLOW`` and ``TABLE_SPEF_FAST`` name other files). On these
-wires R16's proc tree runs 2.280 to 2.838 ns at the slow corner, within
-its budget of 3.0 ns and its skew limit of 0.6 ns (0.558 ns), and the
-pix and fab trees are within both limits. Release 1.0 (run R11) had a
+wires R20's proc tree runs 2.204 to 2.734 ns at the slow corner, within
+its budget of 3.0 ns and its skew limit of 0.6 ns (0.530 ns), and the
+pix and fab trees are within both limits. Release 1.1 (run R16) had a
+proc skew of 0.558 ns on its extracted wires. Release 1.0 (run R11) had a
 proc skew of 0.713 ns on its extracted wires. Tables before R11's were
 measured on wires estimated from placement, which gave every tree 0.2 to
 0.45 ns more at the slow corner (``runs/r11_clock_trees_extracted.rst``
 compares the two).
 
 The mux itself is part of these figures. The table below gives the delay
-of each source from its port to the output of its own mux in run R16, on
+of each source from its port to the output of its own mux in run R20, on
 the routed database with the extracted wires of each corner, and with
 the clocks and case analysis of the mode named. Each figure is the late
 and the early arrival under the constraints' 5% derates. A rising source
 edge gives the rising output, and a falling edge the falling one. The
 table is written by ``scripts/mux_delay_table.py`` from
-``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R16``,
+``scripts/mux_delay_report.tcl`` (``make mux-delays TABLE_RUN=R20``,
 which ``make integration-tables`` also runs).
 
 .. include:: integration_mux_delays.inc
 
-At the slow corner a functional source takes 0.35 to 0.37 ns through its
-region mux and 0.21 to 0.22 ns through the fab test mux. ``scan_clk``
-takes 1.13 to 1.15 ns to the pix mux output, because the scan hold stage puts eight
-``sg13g2_buf_2`` buffers (``scan_delay_pix_*``) ahead of that mux's test
-input, so that the three trees reach their mean arrival together in scan
+At the slow corner a functional source takes 0.36 to 0.38 ns through its
+region mux and 0.20 to 0.21 ns through the fab test mux. ``scan_clk``
+takes 1.08 to 1.11 ns to the pix mux output, because the scan hold stage
+puts eight ``sg13g2_buf_2`` buffers (``scan_delay_pix_*``) ahead of that
+mux's test input, and three (``scan_delay_fab_*``) ahead of the fab
+mux's, so that the three trees reach their mean arrival together in scan
 shift. That scan path is also the longest arc from any source into a mux
-output when no clocks or case analysis are applied (1.10 ns slow, 0.46 ns
-fast on R16), the figure that the switch simulation allows for
+output when no clocks or case analysis are applied (1.06 ns slow, 0.45 ns
+fast on R20), the figure that the switch simulation allows for
 (:doc:`clock_switch`).
 
 Port timing
@@ -336,7 +335,7 @@ only while all three resets are low at once. Hold all three together for
 at least 150 ns whenever the muxes must return to the 120 Hz sources,
 because a brief overlap may not reach every mux flip-flop (one of 181 ps
 did not at the slow corner of trial R4, and overlaps of 181 and 235 ps
-did not at the slow corner of R16, see :doc:`clock_switch`).
+did not at the slow corner of R16 and of R20, see :doc:`clock_switch`).
 
 Region switch
 -------------
@@ -371,10 +370,10 @@ pulse follows the end of the resets. If ``region_sel`` is still 1 when
 the first reset is released, the muxes switch back to the 100 Hz sources
 as in the steps above. ``scan_mode`` holds the mux flip-flops in reset in
 the same way, so after scan the trees restart on the 120 Hz sources and
-fab_clk, and the muxes then follow ``region_sel``. On R16's routed netlist
+fab_clk, and the muxes then follow ``region_sel``. On R20's routed netlist
 with extracted wires (``make clock-switch``), ``scan_mode`` or a reset
-reaches the mux outputs up to 3.46 ns later at the slow corner and
-1.25 ns at the fast corner (R11: 3.11 and 1.15 ns).
+reaches the mux outputs up to 4.61 ns later at the slow corner and
+1.68 ns at the fast corner (R16: 3.46 and 1.25 ns).
 :doc:`clock_switch` gives the rules above as they were checked.
 
 Stream and AXI ports
@@ -429,6 +428,11 @@ The AXI interconnect must serve reads of this form:
    * - ``rresp``
      - SLVERR and DECERR set ``axi_error``, which holds until a fab reset;
        the beat's data is written into the window cache like any other
+
+Only ``fab_rst_n`` clears ``axi_error`` (:doc:`interface`, Resets). The
+interconnect and the stream source share that reset, so firmware clears
+the flag with a reset of the fabric side, and a second error is seen
+only after one.
 
 ``m_axi_arvalid`` stays high with a stable payload until
 ``m_axi_arready``, and each cycle with both high transfers exactly one
@@ -499,8 +503,8 @@ on those sources. A tree whose source is high rises in the instant that
 the clock gates lose their test enable, every gate passes that edge
 whatever its own enable, and the gated registers (configuration, fetch
 and raster state among them) load whatever is at their inputs. The mux
-outputs follow ``scan_mode`` up to 3.46 ns later at the slow corner of
-R16 (3.11 ns in R11), over a third of a ``proc_clk_120`` period, so the low phase cannot be hit from
+outputs follow ``scan_mode`` up to 4.61 ns later at the slow corner of
+R20 (3.46 ns in R16), over half a ``proc_clk_120`` period, so the low phase cannot be hit from
 the pin by timing alone. Stop the three sources low across the exit, or
 assert all three resets for 150 ns after ``scan_mode`` falls. The
 testbench runs the RTL without wire delays, so it simply lowers
@@ -532,24 +536,35 @@ limitation of this version.
 Open items
 ----------
 
-In run R16, the run of release 1.1, every check of ``signoff`` on the
-design passed, and the clock trees met their insertion delay and skew
-limits on the extracted wires. The switch simulation with the layout
-delays failed at the slow corner, so the block is not signed off. Each
-open item stands in
-``signoff/pending`` under its item name with its figure and cause.
+In run R20, the run of version 1.2, sign-off's ``slack`` failed on one
+setup endpoint, and the switch simulation with the layout delays failed
+at the slow corner, so the block is not signed off. The 26 other checks
+of ``signoff`` that had ended when its run was stopped passed, DRC, LVS,
+antennas, IR drop and port timing among them; its gate-level bench on
+the routed netlist and its routing check had not ended. The
+clock trees met their insertion delay and skew limits on the extracted
+wires in every mode. Each open item stands in ``signoff/pending`` under
+its item name with its figure and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Miss in R16
+     - Miss in R20
      - What it means for the top
+   * - ``slack``
+     - setup -0.027 ns in func_120 at the slow corner on the scan input
+       path from ``scan_in[4]`` into ``u_strip.u_bank_2_lo.pin_data[63]``
+     - The path counts only in scan shift, where it meets its constraint
+       (scan_shift setup passes); in the functional modes the scan
+       enable is low. Until a layout meets it, give ``scan_in[4]`` 27 ps
+       less than its input budget if the top times it in func_120.
    * - ``clock_switch``
      - every high pulse 10 ps under the half period at the slow corner;
        every pulse within it at the fast corner; at the slow corner both
        muxes stayed on the 100 Hz sources after overlaps of all three
-       resets of 181 and 235 ps (R11: 20 ps, and the 235 ps overlap)
+       resets of 181 and 235 ps (as on R16; R11: 20 ps, and the 235 ps
+       overlap)
      - The high phase of ``proc_clk`` and ``pix_clk`` inside the block is
        up to 10 ps shorter than the source's at the slow corner. The top
        cannot change it. Every switch kept its order and length. Hold all
@@ -740,11 +755,11 @@ setup, hold, recovery and removal requirement and each output's latest
 and earliest clock-to-output time. A figure passes when the two agree
 within 10 ps or 0.5%, whichever is larger. The check fails on any pin
 that the abstract and the models do not share, and on a figure that only
-one side has, and it lists the ports with no timed path. These are 35
-in the functional modes (the fixed fields of the AXI read address,
-``m_axi_rresp`` and the scan outputs, which are held low) and 29 in scan
-shift (the same AXI fields, ``m_axi_rresp``, ``scan_en`` and
-``scan_mode``). Because the input requirements are the flat design's by
+one side has, and it lists the ports with no timed path. On R20 these
+are 34 in the functional modes (the 25 fixed bits of the AXI read
+address, ``m_axi_rresp[0]``, which drives nothing, and the eight scan
+outputs, which are held low) and 28 in scan shift (the same AXI bits,
+``m_axi_rresp[0]``, ``scan_en`` and ``scan_mode``). Because the input requirements are the flat design's by
 construction, the check covers the writing and reading of those values.
 For outputs it covers the first model's own arcs, and in the second
 model tables measured at the table's loads, which the check reads at
@@ -801,11 +816,10 @@ model gives -4.1 ps at the same output. The earliest clock-to-output of
 failed on a copy of R4's database with ``s_valid`` moved inside the die
 and a ``VDD`` shape added on TopMetal1.
 
-On R16's views as its ``make signoff`` built them, ``make -j3 -k
-check-views`` passed in every mode and corner: 556 figures in each
-functional mode and 586 in scan_shift, with the largest differences
-+0.0072 ns at the slow corner, +0.0041 to +0.0042 ns at the typical
-corner and +0.0026 ns at the fast corner, and the same 35 ports without
-a timed path in the functional modes. The views of R16 are committed in
-``views/``, and ``signoff/mcfi.toml`` compares them with the views that
-each ``make signoff`` builds (``[[rebuilt]]``).
+On R20's views as its ``make signoff`` built them, ``make -j2 -k
+check-views`` passed in every mode and corner: 560 figures in each
+functional mode and 590 in scan_shift, with the largest differences
++0.0072 to +0.0073 ns at the slow corner, +0.0043 to +0.0044 ns at the
+typical corner and -0.0031 ns at the fast corner. The views of R20 are
+committed in ``views/``, and ``signoff/mcfi.toml`` compares them with
+the views that each ``make signoff`` builds (``[[rebuilt]]``).

@@ -932,3 +932,24 @@ floorplan removes.
      - 11 slew misses at the global route
      - 3,562,111 at the global route
      - ``r19_release.rst``
+   * - R20
+     - 92fc8a0; views committed at d728b83, --record there
+     - make signoff at 14 threads from a clean clone, version 1.2 with
+       B13's fill budget; no clock driver or macro clock pin moved; proc
+       2.204 to 2.734 ns, skew 0.530 ns on the final database's
+       extracted wires; own clocks in every mode, floorplan, scan shift
+       and four-state passed, the switch simulation with layout delays
+       failed as on R16 (10 ps at the slow corner); make signoff's
+       sign-off run stopped once the views were built; --record at
+       d728b83 failed on slack (-0.027 ns, one scan input endpoint in
+       func_120), so no --release
+     - +0.233 after the tree, +0.111 at the global route before repair,
+       +0.508 after, +0.015 extracted, +0.013 after the ECO (sign-off
+       -0.027)
+     - 0 in the flow; sign-off -0.027
+     - -0.447 fast at the global route before repair, -0.117 after;
+       -0.082 fast extracted, +0.027 after the ECO
+     - 0
+     - DRC and LVS clean (sign-off); routing check not ended
+     - 1,215,071 synthesized; 3,565,803 after the ECO (69%)
+     - ``r20_release.rst``

@@ -11,81 +11,83 @@ six SRAMs as YCbCr 4:2:2 pixel pairs. Three asynchronous clock domains
 level, so there is no flat-timing script across levels, and sign-off
 times the whole layout at once.
 
-![Routed layout](runs/r16_route.png)
+![Routed layout](runs/r20_route.png)
 
-The picture shows the routed layout of run R16 (`runs/r16_channel_driver.rst`):
+The picture shows the routed layout of run R20 (`runs/r20_release.rst`):
 the window cache pairs on the west side, the strip buffer stacks on the
 east side, logic between them, and the clock muxes at the clock pins in
-the middle of the south edge. `runs/r16_placement.png`,
-`runs/r16_clock_trees.png` and `runs/r16_congestion.png` show the
+the middle of the south edge. `runs/r20_placement.png`,
+`runs/r20_clock_trees.png` and `runs/r20_congestion.png` show the
 placement by unit, the three clock trees and the global-route congestion
 of the same run.
 
-**The sources hold version 1.2, which is not laid out yet.** Over
-release 1.1 it adds the output `axi_error`, which reports a read beat
-answered with SLVERR or DECERR, drops the blocks of a late frame that
-are still in the vector pipeline or under check when the next frame
-starts (case `late_scattered`), and charges the fill budget for the read
-latency of every hit check that waits for entries pinned by the four
-blocks checked before it, so that narrower frames of scattered or mixed
-content no longer blank the panel (cases `narrow_scattered` and
-`mixed_pan`, `runs/b11_fill_budget_width.rst` and
-`runs/b13_fill_budget_waits.rst`). The window cache's residency
-assertion is off in scan capture (case `scan_capture`,
-`runs/b12_scan_capture.rst`), and `make signoff` judges every clock tree
-in every mode. The RTL changes are listed in `runs/rtl_freeze.rst`. Run
-R18 (`runs/r18_release.rst`), `make signoff THREADS=14` of these sources
-from a clean checkout, stopped twice in its global route stage on the
-registers placed FIRM at the strip macros' pins; the stage now releases
-them before its repairs, and R18 went on from there but was ended with
-the session at the stage that its record gives. Run R19
-(`runs/r19_release.rst`) gives the strip macros' own clock buffers a
-place in their own channel (trial T25, `runs/t25_macro_clock_buffers.rst`;
-fast hold at the global route -0.382 ns against R18's -0.555 ns), and
-its global route stage now repairs on the global routes' parasitics
-written to SPEF and read over placement estimates, since a repair on the
-routes themselves routed again after every step and did not end within
-a session (trial T26 in R19's record). R19 did not reach the detailed
-route. So the figures below are still release 1.1's, and the committed
-views in `views/` are R16's, which lack `axi_error`: `rebuilt` fails
-until 1.2's views are committed.
+**Version 1.2 is laid out in run R20** (`runs/r20_release.rst`), `make
+signoff THREADS=14` from a clean clone of commit 92fc8a0 with an empty
+`build/` and an empty home folder. Over release 1.1 it adds the output
+`axi_error`, which reports a read beat answered with SLVERR or DECERR,
+drops the blocks of a late frame that are still in the vector pipeline
+or under check when the next frame starts (case `late_scattered`), and
+charges the fill budget for the read latency of every hit check that
+waits for entries pinned by the four blocks checked before it, so that
+narrower frames of scattered or mixed content no longer blank the panel
+(cases `narrow_scattered` and `mixed_pan`,
+`runs/b11_fill_budget_width.rst` and `runs/b13_fill_budget_waits.rst`).
+The window cache's residency assertion is off in scan capture (case
+`scan_capture`, `runs/b12_scan_capture.rst`), and `make signoff` judges
+every clock tree in every mode. The RTL changes are listed in
+`runs/rtl_freeze.rst`. Runs R18 and R19 of version 1.2 did not reach the
+detailed route (`runs/r18_release.rst`, `runs/r19_release.rst`); their
+findings (the registers placed FIRM at the strip macros' pins, the strip
+macros' own clock buffers, and repairs at the global route on the global
+routes' parasitics) are in the flow that R20 ran.
 
-**Version 1.1, released at commit b540f73 with the views of run R16,
-is not signed off:** the requirements sign the design off when one `make
-signoff` run gives SIGNOFF PASS and the project's own scripts pass, and
-in R16 the clock mux switch simulation with the layout delays
-(`own-clock-switch`) fails at the slow corner, where every high pulse is
-10 ps under the half period (item `clock_switch` below); the own clock,
-floorplan, scan shift and four-state checks pass. `signoff run
-signoff/mcfi.toml --release` on R16's build at b540f73 ended `SIGNOFF
-PASS mcfi: 31 passed`, the committed views equal to the rebuilt ones
-(`rebuilt`, 37 files) and the record met (`runs/r16_channel_driver.rst`).
+**Version 1.2 is not signed off.** R20's layout misses setup by
+0.027 ns on one endpoint: sign-off's `slack` fails in func_120 at the slow
+corner on the scan input path from `scan_in[4]` to
+`u_strip.u_bank_2_lo.pin_data[63]`, whose last hold delay cell drives
+181 fF with a 1.145 ns slew (item `slack` below). The route stage's
+engineering change read +0.013 ns there on its own extraction, and it
+repairs only negative slack. The clock mux switch simulation with the
+layout delays (`own-clock-switch`) fails at the slow corner as on R16
+(item `clock_switch`). R20's own clock check passes in func_120,
+func_100 and scan_shift on the extracted wires (proc 2.204 to 2.734 ns,
+skew 0.530 ns, at the slow corner), as do the floorplan, scan shift and
+four-state checks. `make signoff`'s own `signoff run` was stopped once
+the views were built, because it compares them with the views committed
+before, release 1.1's, and two sign-off runs do not fit in memory; R20's
+views were committed at d728b83, and `signoff run signoff/mcfi.toml
+--record` on R20's build at that commit failed `slack`. When it was
+stopped, with the session, 26 of its checks had passed (DRC, LVS,
+antennas, IR drop, power, clocks, equivalence, crossings and mutants
+among them); its gate-level bench, whose noisy-content run had been
+running for over 40 minutes a seed on the routed netlist, and its
+routing check had not ended, so it wrote no record and `runs/signoff.csv` is still R16's. No
+`--release` run was made.
+
 To rebuild release 1.1, check out b540f73 and run `make signoff
-THREADS=14` with an empty `build/`; that repeats R16, as R17
-(`runs/r17_repeat.rst`) showed byte for byte. To rebuild release 1.0,
-check out ff76468 and do the same; that repeats run R11
-(`runs/r11_release.rst`). The engineering change that first added
-`axi_error` on release 1.1's database runs at commit 62c2de1
-(Engineering change scripts below).
+THREADS=14` with an empty `build/`; that repeats R16
+(`runs/r16_channel_driver.rst`), as R17 (`runs/r17_repeat.rst`) showed
+byte for byte. To rebuild release 1.0, check out ff76468 and do the
+same; that repeats run R11 (`runs/r11_release.rst`). The engineering
+change that first added `axi_error` on release 1.1's database runs at
+commit 62c2de1 (Engineering change scripts below).
 
-R16 (`runs/r16_channel_driver.rst`) is `make signoff THREADS=14` from a
-clean checkout of commit e800bbd with an empty `build/`. Over release
-1.0 it has the strip writer's and reader's registered bank requests
-(`runs/rtl_freeze.rst`, proved equivalent at the strip buffer's ports by
-`make strip-equivalence`), clock wire estimates calibrated on routed
-trees, global-route repair margins measured against the extracted wires,
-and a tree stage that routes the clock nets alone, moves the driver of a
-clock net that runs round the strip macro column to the mouth of its
-channel, and moves a macro clock pin only where its read path needs it,
-no earlier than the tree's earliest register (trial T24,
-`runs/t24_clock_routes.rst`).
-
-Since R9 the clock muxes are built from NAND2 stages, which took the
-switch simulation's pulse error from 69 to 70 ps at the slow corner and
-29 to 30 ps at the fast corner to 20 ps and none (trial T16,
-`runs/t16_clock_mux_distortion.rst`). The ECO repairs setup by sizing,
-after its hold repair, since run R10 stopped in the setup repair's buffer
-removal move with a segmentation fault in the global router (trial T18).
+Since R16 (release 1.1) the design and flow have the strip writer's and reader's
+registered bank requests (`runs/rtl_freeze.rst`, proved equivalent at
+the strip buffer's ports by `make strip-equivalence`), clock wire
+estimates calibrated on routed trees, global-route repair margins
+measured against the extracted wires, and a tree stage that routes the
+clock nets alone, moves the driver of a clock net that runs round the
+strip macro column to the mouth of its channel where that shortens it,
+and moves a macro clock pin only where its read path needs it, no
+earlier than the tree's earliest register (trial T24,
+`runs/t24_clock_routes.rst`). Since R9 the clock muxes are built from
+NAND2 stages, which took the switch simulation's pulse error from 69 to
+70 ps at the slow corner and 29 to 30 ps at the fast corner to 20 ps
+and none (trial T16, `runs/t16_clock_mux_distortion.rst`). The ECO
+repairs setup by sizing, after its hold repair, since run R10 stopped
+in the setup repair's buffer removal move with a segmentation fault in
+the global router (trial T18).
 
 ## Targets and results
 
@@ -95,39 +97,40 @@ setup uncertainty, from the run that the table names. The sources' rows
 --only lock,design,bench,mutants,coverage` on a clean clone of commit
 92fc8a0 (version 1.2's RTL), run by `.ci/run` with an empty home at
 nice 10 beside the layout run R20; CI6 passed in 33 minutes. The
-layout rows are still release 1.1's: R16 (commit e800bbd; its sign-off
-figures from `signoff run --record` on its build at commit 8b3f670), R11
-(commit 6ca0188, release 1.0) or R5 (commit a6916fa). Runs are listed in
+layout rows are R20's (commit 92fc8a0; its sign-off figures from `signoff
+run --record` on its build at commit d728b83), except those that name R16
+(commit e800bbd, release 1.1, its sign-off figures from commit 8b3f670),
+R11 (commit 6ca0188, release 1.0) or R5 (commit a6916fa). Runs are listed in
 `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | at least 130 Mpixel/s | 157.3 Mpixel/s | CI6 |
 | Cells, synthesized netlist | about 62,000 logic cells planned | 127,971 cells from synthesis with the ABC buffers, 61,674 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,360 registers | R16 |
-| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 68.8% utilization after routing | R16 |
+| Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.7% at the floorplan, 69% utilization after routing | R20 |
 | Bench | all pass, 12 runs at most, 40 s in all | 24 cases in 8 runs pass, 175 s beside the layout run (sign-off notes the time) | CI6 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3% | CI6 |
 | Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | CI6 |
-| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R16 |
-| Gate-level bench on the routed netlist | all pass | pass | R16 |
-| Setup, func_120 and func_100, slow | no miss | +0.275 ns in func_120, +1.081 ns in func_100 | R16 |
-| Hold, every mode | no miss | met; worst +0.036 ns (scan_shift, fast), +0.061 ns in the functional modes at the fast corner | R16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (`electrical`, 28 items) | R16 |
-| Clock slew | 150 ps at the typical corner | met, worst 50.2 ps | R16 |
-| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.838 / 1.772 / 1.947 ns (own check, extracted wires; R11: 2.874 / 1.720 / 2.282 ns) | R16 |
-| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.558 / 0.193 / 0.241 ns (own check, extracted wires; R11: 0.713 / 0.185 / 0.421 ns) | R16 |
-| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.261 ns (scan_clk) | R16 |
-| Global route overflow | 0 | 0 | R16 |
-| Antennas | clean | clean (no stricter-deck run on R16; R11: no marker with `make antenna-strict`) | R16 |
-| LVS | clean | clean | R16 |
-| Routing check | clean | clean | R16 |
-| Static IR drop | 3% of 1.2 V | 0.121% | R16 |
-| DRC (kit deck, main rules) | no marker | none | R16 |
-| Crossings, structure | every crossing listed | pass | R16 |
-| Power, workload run at the typical corner | | 76.2 mW | R16 |
-| Switch simulation, routed netlist with layout delays | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 10 ps short, restarts on the 100 Hz sources after 181 and 235 ps reset overlaps; switches within 5.35 cycles | R16 |
-| Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass; largest difference +7.2 ps (slow) | R16 |
-| Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at 8b3f670) | R16 |
+| Equivalence, RTL against layout | proved | pass (equiv, rtl) | R20 |
+| Gate-level bench on the routed netlist | all pass | not ended on R20 when its record run was stopped: on the synthesized netlist all 8 runs passed at 4 seeds each, on the routed netlist 7 of 8 runs at every seed, the noisy-content run still running; pass on R16 | R20, R16 |
+| Setup, func_120 and func_100, slow | no miss | **missed**: -0.027 ns in func_120 on one endpoint of 33,730 (`scan_in[4]` into a scan input, item `slack`), +1.427 ns in func_100; R16: +0.275 ns | R20 |
+| Hold, every mode | no miss | met; worst +0.011 ns in every mode at the fast corner (a window cache data input) | R20 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (`electrical`, 28 items) | R20 |
+| Clock slew | 150 ps at the typical corner | met (`clocks`, 27 items; R16: worst 50.2 ps) | R20 |
+| Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.734 / 1.705 / 1.953 ns on the 120 Hz sources, 2.584 / 2.410 / 2.273 ns on scan_clk (own check, extracted wires, every mode; R16: 2.838 / 1.772 / 1.947 ns) | R20 |
+| Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.530 / 0.189 / 0.264 ns in every mode (own check, extracted wires; R16: 0.558 / 0.193 / 0.241 ns) | R20 |
+| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met (`clocks`; R16: worst 0.261 ns, scan_clk) | R20 |
+| Global route overflow | 0 | 0 | R20 |
+| Antennas | clean | clean (no stricter-deck run on R20 or R16; R11: no marker with `make antenna-strict`) | R20 |
+| LVS | clean | clean | R20 |
+| Routing check | clean | not ended on R20 when its record run was stopped; clean on R16 | R20, R16 |
+| Static IR drop | 3% of 1.2 V | 0.14% on VDD, 0.11% on VSS | R20 |
+| DRC (kit deck, main rules) | no marker | none | R20 |
+| Crossings, structure | every crossing listed | pass | R20 |
+| Power, workload run at the typical corner | | passed on R20, figure not read (the record run wrote no report); 76.2 mW on R16 | R20, R16 |
+| Switch simulation, routed netlist with layout delays | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 10 ps short, restarts on the 100 Hz sources after 181 and 235 ps reset overlaps; switches within 5.41 cycles | R20 |
+| Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass; largest difference +7.3 ps (slow) | R20 |
+| Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at d728b83) | R20 |
 
 The throughput is bound by the fill writes into the window cache, not by
 the AXI port. Scattered vectors are held to a fill budget per strip, so
@@ -150,24 +153,29 @@ proof; the constraints of all three modes; the flow from synthesis to GDS
 with scan chains, cloned clock gates in the trees, routing, antenna
 repair, an engineering change on the extracted wires and fill; the three
 clock trees within their insertion delay and skew limits on the
-extracted wires of R16 (func_120; the own check now judges func_100 and
-scan_shift too, and R16's figures there, 2.838 ns and 0.559 ns for
-proc_clk_100 and 2.698 ns and 0.559 ns for scan_clk on the proc tree,
-are within the limits); the hand-off views, committed in `views/` from
-R16 and compared with each rebuild, and their readback check (`make
-views`, `make check-views`); and the integration notes
-(`doc/integration.rst`). Every check of `signoff` on release 1.1's
-design passes in R16.
+extracted wires in every mode (R20: proc 2.204 to 2.734 ns, skew 0.530
+ns, on proc_clk_120 at the slow corner; 2.054 to 2.584 ns on scan_clk);
+the hand-off views, committed in `views/` from R20 and compared with each
+rebuild, and their readback check (`make views`, `make check-views`);
+and the integration notes (`doc/integration.rst`). Every check of
+`signoff` on release 1.1's design passed in R16.
 
-Open: version 1.2's layout. `make signoff` from a clean checkout, then
-its views, integration tables and switch report committed, and the
-`--record` and `--release` runs (runs R18 and R19 did not get that far;
-R19 ended after its global route stage, `runs/r19_release.rst`).
+Open: version 1.2's sign-off. R20 laid it out from a clean checkout,
+and its views, integration tables and switch report are committed; its
+`--record` run failed on `slack` (below), so no `--release` run was made.
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
-the first is open the block is not signed off:
+either of the first two is open the block is not signed off:
 
-- `clock_switch`: on R16's routed netlist every high pulse is 10 ps under
+- `slack`: on R20, setup -0.027 ns in func_120 at the slow corner on one
+  endpoint of 33,730, the scan input path from `scan_in[4]` into
+  `u_strip.u_bank_2_lo.pin_data[63]`. Its last hold delay cell drives 181
+  fF with a 1.145 ns slew. The route stage's engineering change read
+  +0.013 ns on its own extraction and repairs only negative slack;
+  sign-off's wires put the capture clock 45 ps earlier. Not yet
+  attempted: a setup margin in that repair, or an ECO on R20's routed
+  database that drives the net from beside the register.
+- `clock_switch`: on R20's routed netlist, as on R16's, every high pulse is 10 ps under
   the half period at the slow corner (R11: 20 ps), and at the slow corner
   both muxes restarted on the 100 Hz sources after overlaps of all three
   resets of only 181 and 235 ps (the integration rules ask for 150 ns).
@@ -186,12 +194,9 @@ the first is open the block is not signed off:
   the read error flag's run), against the 40 s that keeps gate-level
   simulation and mutants short (sign-off notes it; not worked on).
 
-`clock_insertion` is closed: R16's proc tree runs 2.280 to 2.838 ns with
-0.558 ns of skew on its extracted wires, against 0.713 ns in release 1.0
-(R11) and 0.684 ns in R14 and its repeat R15 (`runs/r15_repeat.rst`).
-The bank 2 high capture registers, which had hung on a clock net routed
-round the strip macro column, arrive at 2.748 ns (2.932 ns in R14), and
-bank 1's macro clock pins arrive after the earliest register.
+`clock_insertion` stays closed: R20's proc tree runs 2.204 to 2.734 ns
+with 0.530 ns of skew on its extracted wires (R16: 2.280 to 2.838 ns and
+0.558 ns; release 1.0, R11: 0.713 ns).
 
 The synthesized size is about twice the plan's estimate of 32,000 cells,
 within the specification's limit; two thirds of the area is flip-flops
@@ -247,8 +252,13 @@ R11, `make signoff THREADS=14` took 37 minutes to the global route, 22
 minutes of detailed routing, 29 minutes for its one ECO round (8 minutes
 of routing and two antenna rounds), 3 minutes for the final stage and
 GDS, 5 minutes for the views and 23 minutes of sign-off: about two hours.
-At a fixed thread count a run repeats: R10 and R11 gave the same figures
-up to the detailed route.
+In R20, version 1.2, it took 31 minutes to the scan hold stage, 59
+minutes for the global route stage, 2 hours 53 minutes for the route
+stage (47 minutes of detailed routing, then one ECO round: 20 minutes of
+routing and four antenna rounds of about an hour and a half in all) and
+11 minutes for the final stage, GDS and views. At a fixed thread count a
+run repeats: R10 and R11 gave the same figures up to the detailed route,
+and R20 those of an earlier attempt up to the global route.
 
 ## Engineering change scripts
 
@@ -281,7 +291,7 @@ Other targets:
   Liberty models of each mode and corner for late and early analysis,
   the scan chains), and `make check-views` reads the LEF and Liberty back
   into a wrapper and compares every port's timing with the routed design;
-  `views/README.rst` describes them. The views of R11 are committed in
+  `views/README.rst` describes them. The views of R20 are committed in
   `views/`.
 - `make antenna-strict` runs a stricter copy of the kit's antenna deck
   on the GDS (about 20 minutes on one core), and `make
