@@ -538,10 +538,9 @@ Open items
 
 In run R20, the run of version 1.2, sign-off's ``slack`` failed on one
 setup endpoint, and the switch simulation with the layout delays failed
-at the slow corner, so the block is not signed off. The 26 other checks
-of ``signoff`` that had ended when its run was stopped passed, DRC, LVS,
-antennas, IR drop and port timing among them; its gate-level bench on
-the routed netlist and its routing check had not ended. The
+at the slow corner, so the block is not signed off. The 30 other checks
+of ``signoff`` passed, DRC, LVS, routing, antennas, IR drop and the
+gate-level bench among them. The
 clock trees met their insertion delay and skew limits on the extracted
 wires in every mode. Each open item stands in ``signoff/pending`` under
 its item name with its figure and cause.

@@ -169,22 +169,19 @@ endpoint of 33,730) and passed lock, rebuilt (37 of 37 against R20's
 committed views), design, size, structure, bench, equiv, coverage,
 crossings, antenna, grid, parasitics, electrical, corners, mutants,
 placement, drc, rtl, power, lvs, macros, constrained, clocks,
-exceptions, sdc and ir (26 checks; frozen not applicable). It was
-stopped with the session at about 06:45, 75 minutes in, before its
-gate-level bench and routing check ended, so it wrote no verdict line,
-no report and no record: ``runs/signoff.csv`` is still R16's. The
-gate-level bench had passed all eight runs at four seeds each on the
-synthesized netlist and seven of eight at every seed on the routed
-netlist; the run of the noisy content (scattered, narrow_scattered and
-mixed_pan; the routed netlist simulates about 2.6 us a second) was
-still running at each seed after 40 minutes.
+exceptions, sdc, ir, routing, gatesim, goals and faults, in about 67
+minutes: ``SIGNOFF FAIL mcfi (not signed off): 30 passed; failed: slack;
+not applicable: frozen, levels, record``. It wrote R20's figures into
+``runs/signoff.csv`` (committed): 157.3 Mpixel/s, 132,063 synthesized
+cells, 64,064 logic cells and 15,561 registers, setup -0.027 ns, hold
++0.0105 ns, 75.1 mW, 106,085 timed endpoints. Clock slew 44.5 ps at
+most, port skew 0.299 ns at most.
 
-Figures read from the run's folder before it was stopped: hold +0.0105
+From the run's timing reports: hold +0.0105
 ns at the fast corner in every mode (``u_fetch.u_fill.write_data[16]``
 into a window cache macro's data input), +0.133 ns at the slow corner;
 setup +1.427 ns in func_100 and +3.354 ns in scan_shift at the slow
-corner; static IR drop 0.14% on VDD and 0.11% on VSS. The power figure
-was not read.
+corner; static IR drop 0.14% on VDD and 0.11% on VSS.
 
 The failing endpoint (``timing/func_120/slow_1p08V_125C/setup.rpt``):
 ``scan_in[4]`` has an input delay of 5.0 ns after the proc tree's mean

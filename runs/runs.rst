@@ -950,6 +950,6 @@ floorplan removes.
      - -0.447 fast at the global route before repair, -0.117 after;
        -0.082 fast extracted, +0.027 after the ECO
      - 0
-     - DRC and LVS clean (sign-off); routing check not ended
+     - DRC, LVS and routing clean (sign-off: 30 passed, slack failed)
      - 1,215,071 synthesized; 3,565,803 after the ECO (69%)
      - ``r20_release.rst``

@@ -56,13 +56,9 @@ four-state checks. `make signoff`'s own `signoff run` was stopped once
 the views were built, because it compares them with the views committed
 before, release 1.1's, and two sign-off runs do not fit in memory; R20's
 views were committed at d728b83, and `signoff run signoff/mcfi.toml
---record` on R20's build at that commit failed `slack`. When it was
-stopped, with the session, 26 of its checks had passed (DRC, LVS,
-antennas, IR drop, power, clocks, equivalence, crossings and mutants
-among them); its gate-level bench, whose noisy-content run had been
-running for over 40 minutes a seed on the routed netlist, and its
-routing check had not ended, so it wrote no record and `runs/signoff.csv` is still R16's. No
-`--release` run was made.
+--record` on R20's build at that commit ended `SIGNOFF FAIL mcfi (not
+signed off): 30 passed; failed: slack` and wrote R20's figures into
+`runs/signoff.csv`. No `--release` run was made.
 
 To rebuild release 1.1, check out b540f73 and run `make signoff
 THREADS=14` with an empty `build/`; that repeats R16
@@ -106,28 +102,28 @@ R11 (commit 6ca0188, release 1.0) or R5 (commit a6916fa). Runs are listed in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | at least 130 Mpixel/s | 157.3 Mpixel/s | CI6 |
-| Cells, synthesized netlist | about 62,000 logic cells planned | 127,971 cells from synthesis with the ABC buffers, 61,674 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,360 registers | R16 |
+| Cells, synthesized netlist | about 62,000 logic cells planned | 132,063 cells from synthesis with the ABC buffers, 64,064 logic cells without buffers and ties (sign-off size check, at most 96,000), 15,561 registers | R20 |
 | Outline | die area 5.20 to 5.27 mm2 | core 2873.3 x 1795.5 um, die 5.2608 mm2, 52.7% at the floorplan, 69% utilization after routing | R20 |
 | Bench | all pass, 12 runs at most, 40 s in all | 24 cases in 8 runs pass, 175 s beside the layout run (sign-off notes the time) | CI6 |
 | Coverage, lines and branches | 90% | 99.6% and 99.3% | CI6 |
 | Mutants caught | 85% over all modules | 28 of 30 and one proved equivalent, 20 of 20 in control logic; the two survivors (fetch `row_filled` never reset, `scan_mode` inverted at a scan-out gate) are proved equivalent at the RTL ports by `make mutant-proofs` | CI6 |
 | Equivalence, RTL against layout | proved | pass (equiv, rtl) | R20 |
-| Gate-level bench on the routed netlist | all pass | not ended on R20 when its record run was stopped: on the synthesized netlist all 8 runs passed at 4 seeds each, on the routed netlist 7 of 8 runs at every seed, the noisy-content run still running; pass on R16 | R20, R16 |
+| Gate-level bench on the routed netlist | all pass | pass (`gatesim`, 16 items) | R20 |
 | Setup, func_120 and func_100, slow | no miss | **missed**: -0.027 ns in func_120 on one endpoint of 33,730 (`scan_in[4]` into a scan input, item `slack`), +1.427 ns in func_100; R16: +0.275 ns | R20 |
 | Hold, every mode | no miss | met; worst +0.011 ns in every mode at the fast corner (a window cache data input) | R20 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in every mode and corner (`electrical`, 28 items) | R20 |
-| Clock slew | 150 ps at the typical corner | met (`clocks`, 27 items; R16: worst 50.2 ps) | R20 |
+| Clock slew | 150 ps at the typical corner | met, worst 44.5 ps | R20 |
 | Insertion delay, proc / pix / fab, slow | 3.0 / 2.7 / 2.7 ns | 2.734 / 1.705 / 1.953 ns on the 120 Hz sources, 2.584 / 2.410 / 2.273 ns on scan_clk (own check, extracted wires, every mode; R16: 2.838 / 1.772 / 1.947 ns) | R20 |
 | Skew, proc / pix / fab, slow | 0.6 / 0.5 / 0.5 ns | 0.530 / 0.189 / 0.264 ns in every mode (own check, extracted wires; R16: 0.558 / 0.193 / 0.241 ns) | R20 |
-| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met (`clocks`; R16: worst 0.261 ns, scan_clk) | R20 |
+| Port skew, every mode | 0.5 ns, scan_clk 0.6 ns | met, worst 0.299 ns | R20 |
 | Global route overflow | 0 | 0 | R20 |
 | Antennas | clean | clean (no stricter-deck run on R20 or R16; R11: no marker with `make antenna-strict`) | R20 |
 | LVS | clean | clean | R20 |
-| Routing check | clean | not ended on R20 when its record run was stopped; clean on R16 | R20, R16 |
+| Routing check | clean | clean | R20 |
 | Static IR drop | 3% of 1.2 V | 0.14% on VDD, 0.11% on VSS | R20 |
 | DRC (kit deck, main rules) | no marker | none | R20 |
 | Crossings, structure | every crossing listed | pass | R20 |
-| Power, workload run at the typical corner | | passed on R20, figure not read (the record run wrote no report); 76.2 mW on R16 | R20, R16 |
+| Power, workload run at the typical corner | | 75.1 mW | R20 |
 | Switch simulation, routed netlist with layout delays | no pulse under the half period, switches within 8 cycles | fast corner passes; slow corner: every high pulse 10 ps short, restarts on the 100 Hz sources after 181 and 235 ps reset overlaps; switches within 5.41 cycles | R20 |
 | Hand-off views against the routed design | within 10 ps or 0.5% | all nine modes and corners pass; largest difference +7.3 ps (slow) | R20 |
 | Committed views against a rebuild | equal | equal (`rebuilt`, 37 files, at d728b83) | R20 |
