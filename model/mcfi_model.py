@@ -426,7 +426,7 @@ def fetched_vectors(frame, vectors):
                                         for which, window in enumerate(windows))
         expensive = len(allocated) > FILL_EXPENSIVE or scattered
         over = spent + cost + FILL_RESERVE * left > FILL_BUDGET
-        expensive_over = expensive and spent + cost + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
+        expensive_over = expensive and spent + cost + FILL_SURCHARGE + FILL_EXPENSIVE_RESERVE * left > FILL_BUDGET
         history = [windows] + history[:1]
         if over or expensive_over:
             vector = (0, 0, vector[2])

@@ -501,12 +501,14 @@ module mcfi_fetch_vector (
   // headroom keeps a larger reserve and limits only expensive blocks. A check is charged
   // its allocations, and the surcharge when it allocates an entry that one of the four
   // blocks committed before it covers, because it may then wait for that block to issue.
+  // The second headroom also holds back one surcharge, which the next block is charged
+  // when it allocates an entry that an expensive block keeping its own windows covers.
   // The block counters already point past a counted block, so a count at column 0
   // ends a strip and restarts both.
   localparam logic signed [11:0] SURCHARGE = 12'sd10;
 
   assign headroom_start = 12'sd1126 - $signed({2'b00, frame_blocks, 2'b00}) - $signed({3'b000, frame_blocks, 1'b0});
-  assign headroom_expensive_start = 12'sd1127 - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
+  assign headroom_expensive_start = 12'sd1117 - $signed({1'b0, frame_blocks, 3'b000}) + $signed({4'b0000, frame_blocks});
   assign charge = $signed({7'd0, allocated}) + (conflicted ? SURCHARGE : 12'sd0);
 
   mcfi_clock_gate u_headroom_gate (

@@ -150,12 +150,20 @@ module mcfi_video_out (
   assign active = active_pair & (line < current_v_active) & ~waiting;
   assign last_active = (pair_next == {1'b0, current_h_active}) & (line_next == {1'b0, current_v_active}) & ~waiting;
 
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  // The frame start event leaves reset with the parity, so that an event that
+  // the parity misses at the release edge of pix_proc_rst_n never reaches proc_clk.
+  always_ff @(posedge pix_clk or negedge pix_proc_rst_n) begin
+    if (!pix_proc_rst_n) begin
       frame_event <= 1'b0;
-      after_event <= 1'b0;
     end else begin
       frame_event <= last_active;
+    end
+  end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      after_event <= 1'b0;
+    end else begin
       if (frame_end) begin
         after_event <= 1'b0;
       end else if (last_active) begin
