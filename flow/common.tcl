@@ -227,17 +227,18 @@ proc net_signatures {block} {
 }
 
 # Misses on the present parasitics: slew and capacitance pins, and each
-# corner and check with negative slack
+# corner and check with slack below its margin: the ECO's setup margin
+# for setup, zero for hold
 proc count_misses {label} {
-  global corners
+  global corners eco_setup_margin
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "Misses %s: %d slew and %d capacitance" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      if {[sta::worst_slack_scene $scene $side] < 0} {
-        puts "Misses $label: $side slack negative at the $corner corner"
+    foreach {side margin} [list max [expr {$eco_setup_margin * 1e-9}] min 0] {
+      if {[sta::worst_slack_scene $scene $side] < $margin} {
+        puts "Misses $label: $side slack below [expr {$margin * 1e9}] ns at the $corner corner"
         incr misses
       }
     }
@@ -402,7 +403,7 @@ proc diode_fanout_nets {} {
 # +0.049 ns by sizing two cells, as the sizing of R9's ECO went through
 # after its hold repair.
 proc repair_all {} {
-  global eco_hold_margin
+  global eco_hold_margin eco_setup_margin
   set diode_nets [diode_fanout_nets]
   puts "ECO repair: [llength $diode_nets] nets over the fanout limit only by their diodes left untouched"
   if {[llength $diode_nets]} { set_dont_touch $diode_nets }
@@ -414,7 +415,7 @@ proc repair_all {} {
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $eco_hold_margin
-  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Size last. In R9 a hold repair after replace_cell stopped the session
   # with a segmentation fault in the router's pin access update, as it did

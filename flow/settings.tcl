@@ -149,6 +149,14 @@ set grt_hold_margin 0.10
 # corner), and one of them, 0.67 ns, sat on the worst setup path after the
 # new route.
 set eco_hold_margin 0.02
+# Setup margin of the ECO. Sign-off timed run R20's worst setup path
+# (scan_in[4] to u_strip.u_bank_2_lo.pin_data[63]) at -0.027 ns, 0.040 ns
+# below the flow's extraction (+0.013 ns), its capture clock 45 ps
+# earlier. A round starts while the setup slack lies below the margin, and
+# its sizing repairs to it: on R20's routed database (trial T27) the
+# sizing made that path's last hold gate sg13g2_dlygate4sd2_1, setup
+# +0.356 ns at the slow corner and hold +0.52 ns at the fast corner on it.
+set eco_setup_margin 0.05
 # Rounds of the ECO in the detailed route's session, each taken only while
 # a miss remains on the extracted wires; each sizes cells only for setup.
 # In run R8 the second round's buffers, timed without wires, left -0.296 ns
