@@ -104,7 +104,7 @@
       "+test=basic_100,basic_120,region_switch,malformed +seed=4,3,5,6",
       "+test=underflow,tall,pins,late_frame,late_scattered +seed=9,10,11,12,13",
       "+test=resets,reset_sweep +seed=7,8",
-      "+test=reset_edges,packet_resume,scan_capture +seed=11,12,22",
+      "+test=reset_edges,packet_resume,scan_capture,release_event,release_event_100 +seed=11,12,22,23,24",
       "+test=scattered,narrow_scattered,mixed_pan +seed=11,18,19",
       "+test=error_codes,okay_only,error_stale,error_hold,error_clear +seed=13,14,15,16,17"
     ],

@@ -36,6 +36,7 @@ TRIGGER_FRAME_EVENT = 3
 TRIGGER_MID_BURST = 4
 TRIGGER_ADDRESS_WAIT = 5
 TRIGGER_BEFORE_EDGE = 6
+TRIGGER_BEFORE_EVENT = 7
 RESET_PROC = 1
 RESET_FAB = 2
 RESET_PIX = 4
@@ -551,10 +552,10 @@ def write_words(path, lines):
         handle.writelines(line + "\n" for line in lines)
 
 
-def write_case(case):
+def write_case(case, folder=CASES_DIR):
     block, memory, expected, incomplete = generate(case)
     frames = block.frames
-    directory = os.path.join(CASES_DIR, case.name)
+    directory = os.path.join(folder, case.name)
     os.makedirs(directory, exist_ok=True)
     raster = case.first_raster
     beats = case.stream.beats
@@ -825,6 +826,24 @@ def case_packet_resume():
     return case
 
 
+def case_release_event(name="release_event", seed=1019, region=0):
+    # The release of proc_rst_n alone lies 3.2, 3.5 and 3.8 pix_clk periods before the edge of a frame
+    # start event, so that pix_proc_rst_n leaves reset at that edge, four edges after the release.
+    case = small_case(name, "A proc reset alone released three to four pix_clk periods before the edge of a frame "
+                      "start event, at %s Hz." % ("100" if region else "120"), seed, region=region)
+    case.statistics(60 if region == 0 else 24)
+    for number in range(8):
+        case.frame(gain=256, blend_mode=number % 2, fields=12)
+    for frame, tenths in ((2, 32), (4, 35), (6, 38)):
+        case.reset_before(frame, trigger=TRIGGER_BEFORE_EVENT, cycles=tenths, flags=RESET_PROC, length=223)
+    case.settings.update(stream_gap=20, watchdog=800)
+    return case
+
+
+def case_release_event_100():
+    return case_release_event("release_event_100", 1020, region=1)
+
+
 def case_scan_capture():
     case = small_case("scan_capture", "Scan capture with the stream and AXI idle, then all three resets.", 1018)
     case.statistics(60)
@@ -1022,7 +1041,7 @@ def case_error_clear():
 
 CASES = (case_workload, case_whole_100, case_basic_120, case_basic_100, case_region_switch,
          case_malformed, case_resets, case_reset_sweep, case_underflow, case_tall, case_reset_edges,
-         case_packet_resume, case_scan_capture, case_pins, case_late_frame, case_late_scattered,
+         case_packet_resume, case_scan_capture, case_release_event, case_release_event_100, case_pins, case_late_frame, case_late_scattered,
          case_scattered, case_narrow_scattered, case_mixed_pan, case_error_codes, case_okay_only, case_error_stale, case_error_hold, case_error_clear)
 
 

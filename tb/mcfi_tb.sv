@@ -49,6 +49,7 @@ module mcfi_tb;
   localparam int TRIGGER_MID_BURST = 4;
   localparam int TRIGGER_ADDRESS_WAIT = 5;
   localparam int TRIGGER_BEFORE_EDGE = 6;
+  localparam int TRIGGER_BEFORE_EVENT = 7;
   localparam int RESET_PROC = 1;
   localparam int RESET_FAB = 2;
   localparam int RESET_PIX = 4;
@@ -1290,6 +1291,30 @@ module mcfi_tb;
         reset_before_edge = 1;
         $display("%s event %0d: reset %0.1f ns before a fab_clk edge with %s", now(), number,
                  real'(cycles) / 10.0, ((trigger >> 16) & 1) != 0 ? string'("a read address transfer") : string'("a read beat"));
+      end
+      TRIGGER_BEFORE_EVENT: begin
+        // Release the reset cycles/10 pix_clk periods before the edge that ends the last active pair,
+        // the edge of the frame start event, so that a reset synchronizer leaves reset at that edge.
+        real period = pix_sample_select ? PIX_100_PERIOD : PIX_120_PERIOD;
+        real lead = real'(cycles) / 10.0 * period;
+        int target = (v_active - 1) * h_total + h_active - 1;
+        int ahead = int'($ceil((lead + length) / period)) + 2;
+        int position;
+        realtime event_edge;
+        // after each sample, raster_h and raster_v hold the pair that the next sample takes
+        for (int wait_cycle = 0; wait_cycle < 4 * v_total * h_total; wait_cycle++) begin
+          @(negedge pix_sample_clock);
+          #0.1;
+          position = raster_v * h_total + raster_h;
+          if (raster_locked && position <= target && target - position == ahead) break;
+        end
+        if (!(raster_locked && target - position == ahead))
+          error($sformatf("event %0d: no frame start event found for a release before it", number));
+        event_edge = $realtime - 0.1 + real'(ahead + 1) * period - period / 2.0;
+        #(event_edge - lead - length - $realtime);
+        reset_before_edge = 1;
+        $display("%s event %0d: reset released %0.1f pix_clk periods before the frame start event edge at %0.3f us",
+                 now(), number, real'(cycles) / 10.0, event_edge / 1000.0);
       end
       TRIGGER_ADDRESS_WAIT: begin
         for (int wait_cycle = 0; wait_cycle < 1000 && !m_axi_arvalid; wait_cycle++) @(posedge fab_clk);
