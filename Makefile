@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "synth floorplan macros pins scan_replace pdn global_place scan_stitch place"
 	@echo "report-place ci ci-flow check-constraints check-floorplan check-floorplan-selftest early clean-flow"
-	@echo "function clock-mux four-state reset-domains mutant-proofs strip-equivalence scan-shift model"
+	@echo "function clock-mux four-state reset-domains mutant-proofs strip-equivalence fill-budget scan-shift model"
 	@echo "cts scan_hold grt route final gds signoff check-clocks pictures"
 	@echo "clock-switch clock-switch-report views check-views check-views-selftest integration-tables mux-delays"
 	@echo "antenna-strict antenna-strict-selftest"
@@ -193,6 +193,12 @@ SCAN_STAGE ?= place
 scan-shift: $(BUILD_DIR)/$(SCAN_STAGE).odb
 	DESIGN=$(BUILD_DIR)/$(SCAN_STAGE).odb bash tests/scan_shift/run.sh
 
+# Smooth blocks that the fill budget fetches co-located, against the
+# specification's figure (FILL_BUDGET_WRITE=1 also writes the run record's table)
+.PHONY: fill-budget
+fill-budget:
+	python3 model/fill_budget_report.py $(if $(FILL_BUDGET_WRITE),--write)
+
 # Murphi models of the window cache, outside CI
 .PHONY: model
 model:
@@ -209,6 +215,7 @@ ci:
 	$(MAKE) reset-domains
 	$(MAKE) mutant-proofs
 	$(MAKE) strip-equivalence
+	$(MAKE) fill-budget
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift SCAN_STAGE=scan_stitch
 	$(MAKE) check-floorplan-selftest CHECK_STAGE=scan_stitch

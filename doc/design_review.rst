@@ -216,13 +216,16 @@ flow run that covers the finding. The runs are listed by their plusargs.
        up to 17,152 pixels off. The bench frames run at phase 0, which
        shows only the co-located previous window, so no run showed it.
      - serious
-     - A block decides on the tiles that its check would allocate, and a
-       block of more than 16 such tiles also keeps seven tiles for every
-       later block. The model applies the same rule. At those phases 0 to 3
-       smooth blocks of those frames still fall back (2 to 16 in the
-       second whole_100 frame), where the fill writes limit the strip.
+     - A block decides on the tiles that its own windows allocate, with a
+       surcharge of 10 when it waits, and an expensive block also keeps
+       seven tiles for every later block and one surcharge
+       (specification, Fill budget). The model applies the same rule. At
+       those phases at most 3 smooth blocks of a frame still fall back
+       (run B14), in strips that need more tiles than the budget.
      - ``+test=whole_100``, second frame at phase 64, passing, and failing
-       on the design before the fix (run B10)
+       on the design before the fix (run B10); ``make fill-budget``,
+       failing above four a frame, and failing on the rule before
+       a475acd (run B14)
    * - RF-6
      - Four mutants survive the mutant check (26 of 30 caught): the proc
        mux's ``enable_b_1`` and the fill writer's ``row_filled`` never

@@ -155,7 +155,7 @@ stages of its own clock:
    * - ``pix_proc_rst_n``
      - pix
      - pix_rst_n, proc_rst_n
-     - pix side of the pixel FIFO, video frame parity
+     - pix side of the pixel FIFO, video frame parity and frame start event register
 
 It also gives status levels, each a two-stage synchronized copy of a
 raw reset: ``proc_fab_in_reset`` and ``proc_pix_in_reset`` (proc),

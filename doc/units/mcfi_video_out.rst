@@ -4,8 +4,9 @@ Video output
 ``mcfi_video_out`` (instance ``u_video``) runs the raster on pix_clk,
 takes the words of the pixel FIFO and drives the pixel bus. It also gives
 the frame start event. The behaviour follows the specification, section
-Pixel output. The raster, the pixel bus and the event use ``pix_rst_n``.
-The frame parity uses ``pix_proc_rst_n``, like the read side of the FIFO.
+Pixel output. The raster and the pixel bus use ``pix_rst_n``. The frame
+parity and the ``frame_event`` register use ``pix_proc_rst_n``, like the
+read side of the FIFO.
 
 Ports
 -----
@@ -68,7 +69,11 @@ The counters mark the last active pair of line ``V_ACTIVE - 1``. At the
 end of that cycle the parity toggles and ``frame_event`` is set for one
 cycle, which is the first counter cycle after the last active pair. At
 the pins it coincides with the last active pair, because the bus is one
-register later.
+register later. The parity and ``frame_event`` leave reset at the same
+edge, so a frame start event at the edge where ``pix_proc_rst_n`` rises
+toggles neither the parity nor, through ``u_frame_event_sync``, the strip
+reader's parity, and the two parities stay equal (cases
+``release_event`` and ``release_event_100``).
 
 Word look-up
 ------------

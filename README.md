@@ -180,10 +180,12 @@ either of the first two is open the block is not signed off:
   its mux path's rise and fall delays differ by at most 1 ps at both
   corners; the NAND2 cells differ by 11 ps over the path at the slow
   corner.
-- `fill_budget`: the fill budget still fetches 1 to 3 smooth blocks
-  co-located in the whole_100 frame at phases 64 and 128 and 11 at
-  phase 192, and 1 or 2 in its second frame
-  (`runs/b13_fill_budget_waits.rst`).
+- `fill_budget`: the fill budget still fetches 3, 2 and 2 smooth blocks
+  co-located in the whole_100 frame at phases 64, 128 and 192, and 2, 1
+  and 3 in its second frame, none in the workload frame, within the
+  figure of four a frame that `make fill-budget` holds; those strips need
+  up to 1,205 tiles with every block on its own vector, more than the
+  budget of 1,120 (`runs/b14_fill_budget_surcharge.rst`).
 - The bench takes 175 s in all in CI6, which ran at nice 10 beside a
   layout run (80 s with 23 cases in CI1 on an unloaded machine; 58 s in
   R16's sign-off run, before the five cases of version 1.2's fixes and
@@ -299,6 +301,11 @@ Other targets:
 - `make strip-equivalence` (in CI) proves that the strip buffer with
   registered bank requests behaves at its ports and macro pins as the
   strip buffer before that change.
+- `make fill-budget` (in CI) counts the smooth blocks that the fill
+  budget fetches co-located in the first frames of workload and
+  whole_100 at phases 64, 128 and 192 with the reference model, and fails
+  above the specification's figure of four a frame (it failed on the rule
+  before a475acd, with 11 in whole_100's first frame at phase 192).
 - `make pictures` draws the placement by unit, the clock trees, the
   congestion and the route of a run.
 - `make own-clocks` measures the clock trees of the routed database on
