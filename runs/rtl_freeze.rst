@@ -103,3 +103,14 @@ decode of those four blocks (128 flip-flops and a valid bit each) and
 flags the allocation; the budget registers the flag beside the tile
 count (commit 8cc1bde, case ``mixed_pan``, which sent 640 blank pairs
 before at ``B = 146``; run B13, ``b13_fill_budget_waits.rst``).
+
+Version 1.2 changes the RTL twice more (commit a475acd, not yet laid out
+to the end; run R21 stopped in its route stage). The video output's
+``frame_event`` register is reset by ``pix_proc_rst_n``, as the frame
+parity is, so that a frame start event at the edge where a proc reset
+leaves the pix side is missed by both parities; before, the event reached
+the strip reader's parity alone, and every frame after the reset was
+blank (cases ``release_event`` and ``release_event_100``). The fill
+budget's second headroom starts 10 tiles lower, so an expensive block
+keeps its own vector only when one surcharge is also left (run B14,
+``b14_fill_budget_surcharge.rst``).

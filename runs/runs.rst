@@ -953,3 +953,20 @@ floorplan removes.
      - DRC, LVS and routing clean (sign-off: 30 passed, slack failed)
      - 1,215,071 synthesized; 3,565,803 after the ECO (69%)
      - ``r20_release.rst``
+   * - R21
+     - 4e670d7
+     - make signoff at 14 threads from a clean clone, version 1.2 with
+       the frame start event and B14 fill budget mends and the ECO's
+       0.05 ns setup margin; detailed route with 0 violations; the route
+       stage stopped with signal 11 in its first ECO round (hold repair
+       after a resize), no routed database
+     - +0.010 after the tree, -1.069 at the global route before repair,
+       +0.465 after timing repair, -2.152 after the stage's last route,
+       -6.971 extracted (one endpoint, not identified)
+     - -6.971
+     - -0.335 fast at the global route before repair, +0.030 fast
+       extracted
+     - not read
+     - 0 after detailed routing
+     -
+     - ``r21_release.rst``

@@ -41,6 +41,19 @@ findings (the registers placed FIRM at the strip macros' pins, the strip
 macros' own clock buffers, and repairs at the global route on the global
 routes' parasitics) are in the flow that R20 ran.
 
+**The present sources are not laid out.** Commit a475acd mends two
+findings on R20's version: a proc reset released so that
+`pix_proc_rst_n` leaves reset at the edge of a frame start event left
+every later frame blank (the video output's `frame_event` register is now
+reset with the frame parity; cases `release_event` and
+`release_event_100`), and the fill budget now holds back one surcharge
+for expensive blocks (run B14, `make fill-budget`). Run R21 of those
+sources with a 0.05 ns setup margin in the route stage's engineering
+change (`runs/r21_release.rst`) stopped with signal 11 in that change's
+first round, with -6.971 ns on one endpoint of its extracted wires, so
+the views, integration tables, switch report and `runs/signoff.csv` are
+still R20's, which the rest of this section describes.
+
 **Version 1.2 is not signed off.** R20's layout misses setup by
 0.027 ns on one endpoint: sign-off's `slack` fails in func_120 at the slow
 corner on the scan input path from `scan_in[4]` to
@@ -140,7 +153,7 @@ Closed: the specification and interface documents, the reference model,
 the RTL of every unit at full size with `LANES = 2`, frozen at commit
 693682e and changed since for the findings of R3, of the switch
 simulation and of the strip arbitration, and for version 1.2
-(`runs/rtl_freeze.rst`); the self-checking testbench, 24 cases in eight
+(`runs/rtl_freeze.rst`); the self-checking testbench, 26 cases in eight
 runs; the Murphi models of the window cache; the clock mux switch
 simulation on the RTL and on the routed netlist with its layout delays,
 with its report (`doc/clock_switch.rst`); the four-state reset run and
