@@ -332,38 +332,30 @@ before it allocates only the next tile column, whose entries the blocks
 ahead do not cover, and is not charged; a block of a smooth pan that
 follows a block on another vector, and a co-located block after a block
 fetched with its own vector, usually are. The surcharge covers a read
-latency of up to 216 ns at 120 Hz. The strip's 10% margin covers the
-rest: the waits of the first blocks of a frame behind the blocks of the
-frame before, and the co-located blocks after the last block of a strip
-that keeps its own vector, which the reserve of six tiles does not charge
-(at most four wait, 40 tiles). Runs of two frames of a smooth pan with
-40% to 80% of the blocks on random vectors sent no blank pair: 90 runs at
-``B`` from 40 to 187 with reads answered after 199 to 216 ns, and 24 at
-250 and 300 ns, as did 24 runs with 5% to 100% of the blocks random (run
-B13). With the rule above, 144 such runs at ``B`` from 40 to 185 with
-reads answered after 150 to 300 ns and 5% to 100% of the blocks random
-sent no blank pair and matched the model (run B14). With the surcharge on expensive blocks alone, 18 of those 90 runs
-underflowed, all at ``B`` from 138 to 164 (run B13); with it on blocks of
-more than 16 misses alone, a strip of ``B = 120`` at phase 0 underflowed
-(run B11).
+latency of up to 216 ns at 120 Hz. The strip's 10% margin covers the rest:
+the waits of the first blocks of a frame behind the blocks of the frame
+before, and the co-located blocks after the last block of a strip that
+keeps its own vector, which the reserve of six tiles does not charge (at
+most four wait, 40 tiles). With the rule above, 144 runs of two frames of
+a smooth pan with 5% to 100% of the blocks on random vectors, at ``B``
+from 40 to 185 with reads answered after 150 to 300 ns, sent no blank pair
+and matched the model (run B14).
 
 The second condition keeps a reserve of seven tiles a block against
 expensive blocks, most of which carry wrong vectors, and holds back one
 surcharge: a block after an expensive block that keeps its own vector is
 charged it when it allocates an entry that the expensive block covers.
-Expensive blocks fall back while the strip still has room, and the
-blocks of smooth motion at the end of the strip, which allocate six or
-seven tiles each, keep their own vectors. Smooth content fetched
-co-located shows a visible defect at every phase other than 0. Measured
-with the model on the first frames of ``workload`` and ``whole_100`` at
-phases 64, 128 and 192 (``make fill-budget``, which fails above four in
-a frame), the first condition alone leaves 45 to 144 smooth blocks of
-513 co-located (run B10). With the rule above, ``workload`` leaves none,
-the first frame of ``whole_100`` 3, 2 and 2, and its second frame 2, 1
-and 3; their strips need up to 1,205 and 1,202 tiles with every block on
-its own vector, more than the budget (run B14). Without the held-back surcharge, the first frame of
-``whole_100`` left 11 at phase 192 (run B13). The scenes' random outliers
-fall back instead, 15 to 25 of 21 to 29 a frame.
+Expensive blocks fall back while the strip still has room, and the blocks
+of smooth motion at the end of the strip, which allocate six or seven
+tiles each, keep their own vectors. Smooth content fetched co-located
+shows a visible defect at every phase other than 0. Measured with the
+model on the first frames of ``workload`` and ``whole_100`` at phases 64,
+128 and 192 (``make fill-budget``, which fails above four in a frame), the
+rule above leaves no smooth block of ``workload`` co-located, 3, 2 and 2
+in the first frame of ``whole_100``, and 2, 1 and 3 in its second frame;
+their strips need up to 1,205 and 1,202 tiles with every block on its own
+vector, more than the budget (run B14). Of the scenes' random outliers, 15
+to 25 a frame fall back at those phases (run B14).
 
 .. list-table::
    :header-rows: 1
