@@ -66,9 +66,24 @@ proc start_repair_session {name} {
     }
   }
 }
+# Legalize the repairs' cells within 240 um across and 100 um up or down
+# (the legalizer's own bound is 500 sites, 240 um, across and 100 rows,
+# 378 um, up or down). Its search counts a row like a site, so a row,
+# 3.78 um, costs no more than a site, 0.48 um, and in the full rows of the
+# stream and AXI logic west of the window cache macros it moved cells
+# across a macro (about 250 um) at every legalization of the stage. In
+# run R21, and again in R22's first global route stage, it moved the
+# parser's _198672_ (sg13g2_nand2_1) from (244.3, 1270.1) um into the pin
+# channel between u_wcache.u_prev_1 and u_prev_0, at (14.4, 1523.3) um;
+# its two nets then routed round the macro, about 2 mm each, with 2.8 and
+# 2.2 ns slews, and setup missed by 2.152 ns at the end of the stage (and
+# by 6.971 ns on R21's extracted wires; trial T28,
+# flow/trials/worst_endpoint.tcl). A macro with its halos is over 200 um
+# tall, so no cell crosses one within the vertical bound.
+set legalize_displacement {240 100}
 proc end_repair_session {report} {
-  global build_dir
-  detailed_placement
+  global build_dir legalize_displacement
+  detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/$report.rpt

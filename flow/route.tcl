@@ -26,6 +26,22 @@ route_in_detail route
 # The routed design before any change, for trials
 write_db $build_dir/route_before_eco.odb
 
+# Give the global router this session's design before any repair. After
+# the detailed route the session holds the detailed router's pin access
+# and a global router that has not routed. A repair that resizes a cell
+# then renews that cell's access points, which calls back into the idle
+# global router, and the next parasitics update stops with signal 11 in
+# GlobalRouter::addDirtyNet: run R12's first ECO round, and run R21's,
+# where repair_design resized one instance and the hold repair's update
+# stopped. On R12's routed database, with pin access run, a global route
+# ahead of the same repairs (it routes only nets without wires, here
+# none) let them go through (runs/r12_eco_stops.rst, stop (b)).
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/reports/route_grt_state.rpt
+
 # Each round saves the database ahead of its extraction, so the last save
 # is the routed design that the last extraction timed. Antennas are
 # repaired after the last detailed route only, because each round of them
