@@ -66,24 +66,54 @@ proc start_repair_session {name} {
     }
   }
 }
-# Legalize the repairs' cells within 240 um across and 100 um up or down
-# (the legalizer's own bound is 500 sites, 240 um, across and 100 rows,
-# 378 um, up or down). Its search counts a row like a site, so a row,
-# 3.78 um, costs no more than a site, 0.48 um, and in the full rows of the
-# stream and AXI logic west of the window cache macros it moved cells
-# across a macro (about 250 um) at every legalization of the stage. In
+# The legalizer's search counts a row like a site, so a row, 3.78 um,
+# costs no more than a site, 0.48 um. In the full rows of the stream and
+# AXI logic west of the window cache macros it moved cells across a
+# macro, about 250 um up or down, at every legalization of this stage. In
 # run R21, and again in R22's first global route stage, it moved the
 # parser's _198672_ (sg13g2_nand2_1) from (244.3, 1270.1) um into the pin
 # channel between u_wcache.u_prev_1 and u_prev_0, at (14.4, 1523.3) um;
 # its two nets then routed round the macro, about 2 mm each, with 2.8 and
 # 2.2 ns slews, and setup missed by 2.152 ns at the end of the stage (and
 # by 6.971 ns on R21's extracted wires; trial T28,
-# flow/trials/worst_endpoint.tcl). A macro with its halos is over 200 um
-# tall, so no cell crosses one within the vertical bound.
-set legalize_displacement {240 100}
+# flow/trials/worst_endpoint.tcl). A bound on the legalizer's move, 240 um
+# across and 100 um up or down, left a clock gate clone without a place
+# (DPL-0036, R22's second global route stage). So the legalizer runs
+# unbounded, and every cell that it moved more than jump_limit um up or
+# down goes back to the nearest free site within jump_limit um of its
+# place before, or failing that within jump_reach um. A macro with its
+# halos stands over 180 um tall, so neither crosses one. A cell with no
+# free site in reach keeps the legalizer's place and is listed.
+source flow/clock_tail.tcl
+set jump_limit 100
+set jump_reach 150
+proc return_jumps {before} {
+  global jump_limit jump_reach
+  set limit [ord::microns_to_dbu $jump_limit]
+  set returned 0
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [[$inst getMaster] isBlock]} continue
+    lassign [dict get $before $name] x0 y0
+    if {abs([lindex [$inst getLocation] 1] - $y0) <= $limit} continue
+    if {[catch {move_to_free_site $inst $x0 $y0 $jump_limit}]
+        && [catch {move_to_free_site $inst $x0 $y0 $jump_reach}]} {
+      lappend kept $name
+      continue
+    }
+    incr returned
+  }
+  puts "Legalization: $returned cells moved over $jump_limit um up or down returned near their places, [llength $kept] kept: $kept"
+}
 proc end_repair_session {report} {
-  global build_dir legalize_displacement
-  detailed_placement -max_displacement $legalize_displacement
+  global build_dir
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  return_jumps $before
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/$report.rpt
@@ -193,6 +223,5 @@ save_stage grt
 
 # The three trees on the global routes, with the clock wire values fitted
 # to extracted clock nets (flow/clock_tail.tcl), after the database is saved
-source flow/clock_tail.tcl
 estimate_clock_routes
 report_tree_spread "at the global route"
