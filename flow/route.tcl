@@ -44,8 +44,14 @@ global_route -congestion_iterations 100 -verbose \
 
 # Each round saves the database ahead of its extraction, so the last save
 # is the routed design that the last extraction timed. Antennas are
-# repaired after the last detailed route only, because each round of them
-# is a detailed route of its own (four rounds took 52 minutes in R7).
+# repaired once, after the last ECO route, because each round of them is
+# a detailed route of its own (four rounds took 52 minutes in R7), and
+# because no repair may follow the antenna repair in this session: in run
+# R22 the second round's repair_design, after the first round's antenna
+# rounds, stopped on EST-0104 (inconsistent parasitics state), as a
+# design repair after the antenna repair did in R14's global route
+# stage. The extraction after the antenna repair is the last; its misses
+# are reported and left to sign-off.
 set antennas_repaired 0
 for {set round 1} {1} {incr round} {
   save_stage route
@@ -54,8 +60,11 @@ for {set round 1} {1} {incr round} {
   report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_setup.txt
   report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > $build_dir/reports/eco_before_${round}_hold.txt
   set misses [count_misses "before ECO round $round"]
+  if {$antennas_repaired} {
+    puts "ECO round $round: after the antenna repair, $misses misses left"
+    break
+  }
   if {$misses == 0 || $round > $eco_rounds} {
-    if {$antennas_repaired} break
     puts "ECO round $round: antennas only, with $misses misses"
     repair_routed_antennas eco_$round
     set antennas_repaired 1
@@ -80,6 +89,13 @@ for {set round 1} {1} {incr round} {
     }
     incr changed
   }
+  if {$changed == 0} {
+    # Nothing to route again: the next extraction repeats this one, so go
+    # on to the antenna repair
+    puts "ECO round $round: the repair changed no net"
+    set round $eco_rounds
+    continue
+  }
   puts "ECO round $round: routing $changed changed nets of [dict size $nets_before] again"
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -87,8 +103,6 @@ for {set round 1} {1} {incr round} {
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/eco_${round}_congestion.rpt
   route_in_detail eco_$round
-  repair_routed_antennas eco_$round
-  set antennas_repaired 1
   check_placement -verbose
   check_supplies
 }
