@@ -970,3 +970,22 @@ floorplan removes.
      - 0 after detailed routing
      -
      - ``r21_release.rst``
+   * - R22
+     - 33a11c9 to the first global route stage; 1b50b90 (global route
+       stage), 3d86f94 (route stage)
+     - make THREADS=14 from a clean clone, version 1.2 with a475acd's
+       mends; the first global route stage repeated R21 (-2.152 ns on
+       ``u_parser.payload[33]``, trial T28: a gate moved across window
+       cache macro ``u_prev_1``); with the cells that a legalization moves
+       over 100 um up or down returned, the stage ended at +0.345 ns;
+       detailed route with 0 violations; ECO round 1 went through; round
+       2 stopped on EST-0104 after the antenna rounds, no routed database
+     - -1.069 at the global route before repair, +0.345 after the stage,
+       +0.509 extracted, +0.526 before ECO round 2
+     - 0
+     - -0.335 fast at the global route before repair, -0.078 after;
+       +0.042 fast extracted and before ECO round 2
+     - 0
+     - 0 after detailed routing; 1 slew miss extracted
+     - 3,577,702 at the global route (69%)
+     - ``r22_release.rst``

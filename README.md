@@ -47,12 +47,28 @@ findings on R20's version: a proc reset released so that
 every later frame blank (the video output's `frame_event` register is now
 reset with the frame parity; cases `release_event` and
 `release_event_100`), and the fill budget now holds back one surcharge
-for expensive blocks (run B14, `make fill-budget`). Run R21 of those
-sources with a 0.05 ns setup margin in the route stage's engineering
-change (`runs/r21_release.rst`) stopped with signal 11 in that change's
-first round, with -6.971 ns on one endpoint of its extracted wires, so
-the views, integration tables, switch report and `runs/signoff.csv` are
-still R20's, which the rest of this section describes.
+for expensive blocks (run B14, `make fill-budget`). The last finished
+layout is R20's, of commit 92fc8a0, and the views, integration tables,
+switch report and `runs/signoff.csv` are still R20's, which the rest of
+this section describes. Two runs of the present sources did not finish:
+
+- R21 (`runs/r21_release.rst`) stopped with signal 11 in its route
+  stage's first engineering change round. Run R22 found the cause of its
+  -2.152 ns at the global route (-6.971 ns on its extracted wires): the
+  legalizer moved a parser gate across window cache macro `u_prev_1`
+  into its pin channel, and two nets of 2 mm routed round the macro. The
+  global route stage now returns every cell that a legalization moved
+  over 100 um up or down to a free site near its place before, and the
+  route stage runs a global route ahead of its first repair, which cures
+  the stop.
+- R22 (`runs/r22_release.rst`) then ended its global route stage at
+  +0.345 ns setup and routed in detail with no violation: +0.509 ns setup
+  and +0.042 ns fast hold on the flow's extraction, one slew miss at a
+  window cache data input. Its second engineering change round stopped on
+  EST-0104 in a design repair after the first round's antenna repair.
+  Since f18acd6 antennas are repaired once, after the last round. The
+  route stage was run again with that commit, and had not ended when the
+  session's work was committed.
 
 **Version 1.2 is not signed off.** R20's layout misses setup by
 0.027 ns on one endpoint: sign-off's `slack` fails in func_120 at the slow
@@ -169,9 +185,12 @@ rebuild, and their readback check (`make views`, `make check-views`);
 and the integration notes (`doc/integration.rst`). Every check of
 `signoff` on release 1.1's design passed in R16.
 
-Open: version 1.2's sign-off. R20 laid it out from a clean checkout,
-and its views, integration tables and switch report are committed; its
-`--record` run failed on `slack` (below), so no `--release` run was made.
+Open: version 1.2's sign-off. R20 laid out the sources before a475acd
+from a clean checkout, and its views, integration tables and switch
+report are committed; its `--record` run failed on `slack` (below), so
+no `--release` run was made. The present sources have no finished
+layout (R21 and R22 above); the next step is `make signoff THREADS=14`
+from a clean checkout of the head.
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
 either of the first two is open the block is not signed off:
@@ -254,11 +273,14 @@ in scan_shift on the built trees, ahead of the routes. The engineering
 change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
 the nets that the repair changed and routes those again, in up to three
-rounds while a miss remains. Each round repairs hold, then sizes cells
+rounds while a miss remains, then repairs antennas once and extracts
+the wires a last time. Each round repairs hold, then sizes cells
 only for setup, leaves the nets that only antenna diodes take over
 eight loads, and sizes up the drivers of the slew and capacitance misses
 that its design repair leaves on the extracted wires (`flow/route.tcl`,
-`flow/common.tcl`). `make picture` draws the routed layout. In run
+`flow/common.tcl`). After each legalization of the global route stage,
+a cell that moved over 100 um up or down goes back to a free site near
+its place before, so that none crosses a macro (`flow/grt.tcl`). `make picture` draws the routed layout. In run
 R11, `make signoff THREADS=14` took 37 minutes to the global route, 22
 minutes of detailed routing, 29 minutes for its one ECO round (8 minutes
 of routing and two antenna rounds), 3 minutes for the final stage and
@@ -269,7 +291,10 @@ stage (47 minutes of detailed routing, then one ECO round: 20 minutes of
 routing and four antenna rounds of about an hour and a half in all) and
 11 minutes for the final stage, GDS and views. At a fixed thread count a
 run repeats: R10 and R11 gave the same figures up to the detailed route,
-and R20 those of an earlier attempt up to the global route.
+and R20 those of an earlier attempt up to the global route. On the
+machine of R22 (15 cores), synthesis to the scan hold stage took 14
+minutes, the global route stage 37 and 45 minutes and the detailed route
+23 minutes.
 
 ## Engineering change scripts
 
