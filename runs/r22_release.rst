@@ -108,16 +108,23 @@ same way in R14's global route stage. R20 never reached a second round.
 Commit f18acd6 repairs antennas once, after the last ECO route, with no
 repair after them, and goes on to the antenna repair when a round's
 repair changes no net. The route stage was started again from
-``grt.odb`` at 03:03 with that commit; it had not ended when this record
-was written, and its figures are not part of it.
+``grt.odb`` at 03:03 with that commit, beside a CI rehearsal. It
+repeated the detailed route and ECO round 1 (the same figures and the
+same 100 changed nets, routed again in 951 s). Before round 2, with no
+antenna repair yet: setup +0.509 ns slow, hold +0.122 ns slow and
++0.042 ns fast, and no slew or capacitance miss, so the slew miss at
+the window cache data input of the first attempt's round 2 came with
+its antenna rounds. The stage then began its antenna rounds at about
+04:00; they and the extraction after them had not ended when this
+record was written, and the session's stop ended the run.
 
 Not run on R22: final stage, GDS, views, own checks, sign-off. The
 views, integration tables, switch report and ``runs/signoff.csv`` stay
 R20's.
 
 The route stage's extracted setup of +0.509 to +0.526 ns and fast hold
-of +0.042 ns are the flow's own extraction, not sign-off's. The one slew
-miss at a window cache data input stayed after its driver became
-``sg13g2_buf_16``, the largest buffer that the ECO's size-up takes, and
-the round's design repair on the extracted wires did not buffer its
-net.
+of +0.042 ns are the flow's own extraction, not sign-off's. Whether the
+antenna rounds bring back the slew miss at the window cache data input
+is open: the last extraction, after them, reports its misses and
+leaves them to sign-off, since no repair may follow the antenna repair
+in that session.

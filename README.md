@@ -67,8 +67,10 @@ this section describes. Two runs of the present sources did not finish:
   window cache data input. Its second engineering change round stopped on
   EST-0104 in a design repair after the first round's antenna repair.
   Since f18acd6 antennas are repaired once, after the last round. The
-  route stage was run again with that commit, and had not ended when the
-  session's work was committed.
+  route stage run again with that commit went through both rounds with
+  no miss before its antenna rounds (+0.509 ns setup, +0.042 ns fast
+  hold); the session ended during those rounds, so it made no routed
+  database.
 
 **Version 1.2 is not signed off.** R20's layout misses setup by
 0.027 ns on one endpoint: sign-off's `slack` fails in func_120 at the slow
