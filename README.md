@@ -67,8 +67,8 @@ this section describes. Two runs of the present sources did not finish:
   window cache data input. Its second engineering change round stopped on
   EST-0104 in a design repair after the first round's antenna repair.
   Since f18acd6 antennas are repaired once, after the last round. The
-  route stage run again with that commit went through both rounds with
-  no miss before its antenna rounds (+0.509 ns setup, +0.042 ns fast
+  route stage run again with that commit went through ECO round 1 and
+  found no miss before its antenna rounds (+0.509 ns setup, +0.042 ns fast
   hold); the session ended during those rounds, so it made no routed
   database.
 
