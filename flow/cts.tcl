@@ -506,6 +506,62 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[lindex $latest 0] - [lindex $earliest 0] < 0.40} break
 }
 
+# Split slow leaves. The builder can join registers far apart on one
+# leaf net where the tree is sparse: in run R23 it joined three pix
+# registers of the pixel FIFO at x = 2,081 um to two video output
+# registers beside its buf_16 at x = 2,585 um (a 552 um span). On
+# placement estimates those three clock pins had 0.124 ns of slew at the
+# slow corner, against at most 0.073 ns on any other register clock net,
+# and sign-off's clock check read 165.5 ps at the typical corner against
+# its 150 ps limit. A leaf whose register or macro clock pins come over
+# leaf_slew_limit ns is cut into groups that span at most gate_span um,
+# and each group with a pin over the limit gets a leaf buffer at its
+# centre.
+set leaf_slew_limit 0.10
+proc split_slow_leaves {limit} {
+  global gate_span tail_leaf_buffer
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set sinks {}
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {!([[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]])} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+      if {[get_property [get_pins $name] slew_max] > $limit * 1e-9} {
+        dict set over $iterm 1
+      }
+    }
+    if {![dict size $over]} continue
+    foreach group [split_sinks $sinks $gate_span] {
+      set pins {}
+      set slow 0
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        if {[dict exists $over $iterm]} { incr slow }
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      if {!$slow} continue
+      set x [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      set name leaf_split_[incr count]
+      insert_buffer -buffer_cell $tail_leaf_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+      [$block findNet $name] setSigType CLOCK
+      puts "Leaf buffer $name for [llength $group] sinks of [$net getName], $slow of them over $limit ns"
+    }
+  }
+  return $count
+}
+estimate_parasitics -placement
+puts "Slow leaves: [split_slow_leaves $leaf_slew_limit] leaf buffers added"
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout, with the scan controls free so
 # that the test enables of the cloned clock gates are buffered too
 unset_case_analysis [get_ports {scan_en scan_mode}]
