@@ -552,7 +552,8 @@ proc split_slow_leaves {limit} {
       set name leaf_split_[incr count]
       insert_buffer -buffer_cell $tail_leaf_buffer -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
-      [$block findNet $name] setSigType CLOCK
+      set first [lindex $group 0 0]
+      [[[$first getInst] findITerm [[$first getMTerm] getName]] getNet] setSigType CLOCK
       puts "Leaf buffer $name for [llength $group] sinks of [$net getName], $slow of them over $limit ns"
     }
   }
