@@ -533,7 +533,7 @@ proc split_slow_leaves {limit} {
       set name [$inst getName]/[[$iterm getMTerm] getName]
       lassign [$inst getLocation] x y
       lappend sinks [list $iterm $x $y]
-      if {[get_property [get_pins $name] slew_max] > $limit * 1e-9} {
+      if {[get_property [get_pins $name] slew_max] > $limit} {
         dict set over $iterm 1
       }
     }
