@@ -275,12 +275,19 @@ in scan_shift on the built trees, ahead of the routes. The engineering
 change runs inside the `route` stage's session: after the detailed route
 it repairs on the extracted wires in func_120, takes the wires off only
 the nets that the repair changed and routes those again, in up to three
-rounds while a miss remains, then repairs antennas once and extracts
-the wires a last time. Each round repairs hold, then sizes cells
+rounds while a miss remains, then repairs antennas once. Where the
+antenna diodes leave a slew or capacitance miss, up to two sizing rounds
+follow: each sizes up the missed net's driver one drive strength (or adds
+an `sg13g2_buf_16` where no stronger cell is allowed), routes the changed
+nets again and checks and repairs antennas again; the last extraction
+comes after them. Each round repairs hold, then sizes cells
 only for setup, leaves the nets that only antenna diodes take over
 eight loads, and sizes up the drivers of the slew and capacitance misses
 that its design repair leaves on the extracted wires (`flow/route.tcl`,
-`flow/common.tcl`). After each legalization of the global route stage,
+`flow/common.tcl`). The tree stage gives a leaf buffer to each group of
+register or macro clock pins whose slew on placement estimates is over
+0.10 ns at the slow corner, where the tree builder joined registers far
+apart on one leaf (`flow/cts.tcl`). After each legalization of the global route stage,
 a cell that moved over 100 um up or down goes back to a free site near
 its place before, so that none crosses a macro (`flow/grt.tcl`). `make picture` draws the routed layout. In run
 R11, `make signoff THREADS=14` took 37 minutes to the global route, 22
