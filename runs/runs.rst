@@ -989,3 +989,31 @@ floorplan removes.
      - 0 after detailed routing; 1 slew miss extracted
      - 3,577,702 at the global route (69%)
      - ``r22_release.rst``
+   * - R23
+     - a7b9ae4, with the route stage of 70a9436
+     - make signoff THREADS=14 from a clean clone; repeated R22 to ECO
+       round 2 (slack as R22); the tree stage's leaf
+       ``clknet_4_9__leaf_pix_clk_regs`` read 0.124 ns of slew on
+       placement estimates; stopped during the antenna rounds to give
+       R24 the machine
+     - +0.345 after the global route stage, +0.509 extracted
+     - 0
+     - -0.078 fast after the global route stage; +0.042 fast extracted
+     - 0
+     - 0 after detailed routing; 1 slew miss extracted before round 1,
+       none before round 2
+     - 3,577,702 at the global route (69%)
+     - ``r24_release.rst``
+   * - R24
+     - b89b87a (R23's stages to placement)
+     - make signoff THREADS=14 from the tree stage in a clean clone; one
+       slow leaf split; stopped by the end of the session in the route stage's fifth antenna round
+     - +0.010 after the tree, +0.440 after the global route stage,
+       +0.110 extracted
+     - 0
+     - -0.028 fast after the global route stage; +0.031 fast extracted
+     - 0
+     - 0 after detailed routing; 1 slew miss extracted before round 1,
+       none before round 2
+     - 3,576,735 at the global route (69%)
+     - ``r24_release.rst``

@@ -41,36 +41,30 @@ findings (the registers placed FIRM at the strip macros' pins, the strip
 macros' own clock buffers, and repairs at the global route on the global
 routes' parasitics) are in the flow that R20 ran.
 
-**The present sources are not laid out.** Commit a475acd mends two
+**The present sources are not signed off.** Commit a475acd mends two
 findings on R20's version: a proc reset released so that
 `pix_proc_rst_n` leaves reset at the edge of a frame start event left
 every later frame blank (the video output's `frame_event` register is now
 reset with the frame parity; cases `release_event` and
 `release_event_100`), and the fill budget now holds back one surcharge
-for expensive blocks (run B14, `make fill-budget`). The last finished
-layout is R20's, of commit 92fc8a0, and the views, integration tables,
-switch report and `runs/signoff.csv` are still R20's, which the rest of
-this section describes. Two runs of the present sources did not finish:
+for expensive blocks (run B14, `make fill-budget`). The last layout with
+committed views and sign-off figures is R20's, of commit 92fc8a0, and
+the views, integration tables, switch report and `runs/signoff.csv` are
+still R20's, which the rest of this section describes.
 
-- R21 (`runs/r21_release.rst`) stopped with signal 11 in its route
-  stage's first engineering change round. Run R22 found the cause of its
-  -2.152 ns at the global route (-6.971 ns on its extracted wires): the
-  legalizer moved a parser gate across window cache macro `u_prev_1`
-  into its pin channel, and two nets of 2 mm routed round the macro. The
-  global route stage now returns every cell that a legalization moved
-  over 100 um up or down to a free site near its place before, and the
-  route stage runs a global route ahead of its first repair, which cures
-  the stop.
-- R22 (`runs/r22_release.rst`) then ended its global route stage at
-  +0.345 ns setup and routed in detail with no violation: +0.509 ns setup
-  and +0.042 ns fast hold on the flow's extraction, one slew miss at a
-  window cache data input. Its second engineering change round stopped on
-  EST-0104 in a design repair after the first round's antenna repair.
-  Since f18acd6 antennas are repaired once, after the last round. The
-  route stage run again with that commit went through ECO round 1 and
-  found no miss before its antenna rounds (+0.509 ns setup, +0.042 ns fast
-  hold); the session ended during those rounds, so it made no routed
-  database.
+Sign-off of commit a7b9ae4 (`make signoff` from a clean checkout) met
+setup (+0.49253 ns) and failed, outside the earlier pending items, on a
+slew of 0.62 ns at window cache data input
+`u_wcache.u_next_0.u_mem/A_DIN[8]` against 0.5952 ns after the route
+stage's antenna rounds, on a clock-pin slew of 165.52 ps at the typical
+corner against 150 ps on three pixel FIFO registers of one leaf that
+the tree builder ran 552 um from its driver, and on `record`, whose
+figures are R20's. The route stage now follows the antenna repair with
+sizing rounds, and the tree stage gives such leaves a buffer beside
+their far registers (`runs/r24_release.rst`). Run R24 lays out the
+present sources with both mends; it had not reached sign-off when this
+was written (it was in its route stage's antenna rounds, after a detailed route with no violation, +0.110 ns setup and +0.031 ns fast hold on its own extraction). The three items stand in `signoff/pending`
+with their figures until a layout with the mends is signed off.
 
 **Version 1.2 is not signed off.** R20's layout misses setup by
 0.027 ns on one endpoint: sign-off's `slack` fails in func_120 at the slow
@@ -190,21 +184,32 @@ and the integration notes (`doc/integration.rst`). Every check of
 Open: version 1.2's sign-off. R20 laid out the sources before a475acd
 from a clean checkout, and its views, integration tables and switch
 report are committed; its `--record` run failed on `slack` (below), so
-no `--release` run was made. The present sources have no finished
-layout (R21 and R22 above); the next step is `make signoff THREADS=14`
-from a clean checkout of the head.
+no `--release` run was made. The present sources have no signed-off
+layout (R24 above); the next step is sign-off of R24's layout, or
+`make signoff THREADS=14` from a clean checkout of the head, then its
+views, `--record` and `--release`.
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
-either of the first two is open the block is not signed off:
+any of the first five is open the block is not signed off:
+
+- `mcfi:electrical:slew/*`: sign-off of a7b9ae4 read 0.62 ns at
+  `u_wcache.u_next_0.u_mem/A_DIN[8]` against 0.5952 ns, after the
+  antenna rounds; mended by the route stage's sizing rounds, not yet
+  signed off.
+- `mcfi:clocks:slew/*`: sign-off of a7b9ae4 read 165.52 ps at the
+  typical corner against 150 ps on three registers of
+  `clknet_4_9__leaf_pix_clk_regs`; mended by the tree stage's split of
+  slow leaves, not yet signed off.
+- `mcfi:record:*`: `runs/signoff.csv` holds R20's figures until a layout
+  of the present sources is recorded.
 
 - `slack`: on R20, setup -0.027 ns in func_120 at the slow corner on one
   endpoint of 33,730, the scan input path from `scan_in[4]` into
-  `u_strip.u_bank_2_lo.pin_data[63]`. Its last hold delay cell drives 181
-  fF with a 1.145 ns slew. The route stage's engineering change read
-  +0.013 ns on its own extraction and repairs only negative slack;
-  sign-off's wires put the capture clock 45 ps earlier. Not yet
-  attempted: a setup margin in that repair, or an ECO on R20's routed
-  database that drives the net from beside the register.
+  `u_strip.u_bank_2_lo.pin_data[63]`, 0.040 ns below the flow's own
+  extraction. The route stage's engineering change now counts setup
+  below 0.05 ns as a miss and sizes to that margin. Sign-off of a7b9ae4
+  met setup (+0.49253 ns); R24 reads +0.110 ns on that path on its own
+  extraction.
 - `clock_switch`: on R20's routed netlist, as on R16's, every high pulse is 10 ps under
   the half period at the slow corner (R11: 20 ps), and at the slow corner
   both muxes restarted on the 100 Hz sources after overlaps of all three
