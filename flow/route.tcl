@@ -93,6 +93,17 @@ proc unroute_changed_nets {block nets_before} {
   return $changed
 }
 
+# Route globally with the route stage's layer adjustments, writing the
+# congestion report NAME.rpt
+proc route_globally {name} {
+  global route_layer_adjustments build_dir
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/reports/$name.rpt
+}
+
 load_stage grt
 set ::clock_tree_built 1
 read_constraints $main_constraints
@@ -120,11 +131,7 @@ write_db $build_dir/route_before_eco.odb
 # stopped. On R12's routed database, with pin access run, a global route
 # ahead of the same repairs (it routes only nets without wires, here
 # none) let them go through (runs/r12_eco_stops.rst, stop (b)).
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build_dir/reports/route_grt_state.rpt
+route_globally route_grt_state
 
 # Each round saves the database ahead of its extraction, so the last save
 # is the routed design that the last extraction timed. Antennas are
@@ -160,11 +167,7 @@ for {set round 1} {1} {incr round} {
     }
     incr sizing_round
     puts "ECO round $round: sizing round $sizing_round after the antenna repair, for $electrical slew and capacitance misses"
-    foreach {layer adjustment} $route_layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 100 -verbose \
-      -congestion_report_file $build_dir/reports/sizing_${sizing_round}_grt_state.rpt
+    route_globally sizing_${sizing_round}_grt_state
     set nets_before [net_signatures $block]
     set before [placement_signatures]
     set mended [mend_electrical_misses]
@@ -177,11 +180,7 @@ for {set round 1} {1} {incr round} {
     rename_instance_nets
     set changed [unroute_changed_nets $block $nets_before]
     puts "ECO round $round: routing $changed changed nets of [dict size $nets_before] again after sizing"
-    foreach {layer adjustment} $route_layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 100 -verbose \
-      -congestion_report_file $build_dir/reports/sizing_${sizing_round}_congestion.rpt
+    route_globally sizing_${sizing_round}_congestion
     route_in_detail sizing_$sizing_round
     check_placement -verbose
     check_supplies
@@ -213,11 +212,7 @@ for {set round 1} {1} {incr round} {
     continue
   }
   puts "ECO round $round: routing $changed changed nets of [dict size $nets_before] again"
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $build_dir/reports/eco_${round}_congestion.rpt
+  route_globally eco_${round}_congestion
   route_in_detail eco_$round
   check_placement -verbose
   check_supplies
