@@ -80,14 +80,20 @@ machine.
   from ``sg13g2_buf_8`` to ``sg13g2_buf_16`` and routed 109 changed nets
   again in 1,673 s. Before round 2: the same slack, no slew or
   capacitance miss; antenna repair.
-- Antenna repair: five rounds after the ECO route (each a detailed
-  route of its own); the fifth was running at 00:10.
+- Antenna repair: five rounds after the ECO route (2 and 1 nets found
+  in rounds 4 and 5), each a detailed route of its own; after them 0 net
+  and 0 pin violations and 0 routing violations.
+- Last extraction, after the antenna repair: setup +0.115 ns at the slow
+  corner, hold +0.134 ns slow and +0.031 ns fast, no slew or capacitance
+  miss, so no sizing round ran; 3,577,105 um2 (69%). The route stage
+  ended at 00:42.
 
-State at the end of the session: R24's route stage had not ended, so
-its extraction after the antenna rounds, its final stage, GDS, views,
-own checks and sign-off were not run. Whether the antenna rounds leave
-a slew miss on R24 and whether a sizing round mends it is not known from
-this run, and the clock-pin slew of the split leaf has been read only on
-placement estimates, not at the typical corner on extracted wires. The
-two pending rows for these items stay until a layout with both mends is
-signed off.
+State at the end of the session: R24's final stage had just started, so
+its GDS, views, own checks and sign-off were not run. The flow's own
+extraction after the antenna rounds shows no slew miss on R24 (on
+a7b9ae4 the sign-off found one at ``u_wcache.u_next_0.u_mem/A_DIN[8]``
+where the flow did not report it), and the sizing rounds were not
+exercised by a miss in R23 or R24. The clock-pin slew of the split leaf
+has been read only on placement estimates, not at the typical corner on
+extracted wires. The two pending rows for these items stay until a
+layout with both mends is signed off.

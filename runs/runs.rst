@@ -1007,13 +1007,14 @@ floorplan removes.
    * - R24
      - b89b87a (R23's stages to placement)
      - make signoff THREADS=14 from the tree stage in a clean clone; one
-       slow leaf split; stopped by the end of the session in the route stage's fifth antenna round
+       slow leaf split; route stage ended with no miss after five antenna rounds; final stage, views and sign-off not run
      - +0.010 after the tree, +0.440 after the global route stage,
-       +0.110 extracted
+       +0.110 extracted, +0.115 after the antenna rounds
      - 0
      - -0.028 fast after the global route stage; +0.031 fast extracted
      - 0
-     - 0 after detailed routing; 1 slew miss extracted before round 1,
-       none before round 2
-     - 3,576,735 at the global route (69%)
+     - 0 after detailed routing and the antenna rounds; 1 slew miss
+       extracted before round 1, none before round 2 or after the antenna
+       rounds
+     - 3,577,105 after the route stage (69%)
      - ``r24_release.rst``

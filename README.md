@@ -63,7 +63,7 @@ figures are R20's. The route stage now follows the antenna repair with
 sizing rounds, and the tree stage gives such leaves a buffer beside
 their far registers (`runs/r24_release.rst`). Run R24 lays out the
 present sources with both mends; it had not reached sign-off when this
-was written (it was in its route stage's antenna rounds, after a detailed route with no violation, +0.110 ns setup and +0.031 ns fast hold on its own extraction). The three items stand in `signoff/pending`
+was written (its route stage ended with no routing or antenna violation and, on the flow's own extraction after five antenna rounds, +0.115 ns setup, +0.031 ns fast hold and no slew or capacitance miss; its final stage, views and sign-off were not run). The three items stand in `signoff/pending`
 with their figures until a layout with the mends is signed off.
 
 **Version 1.2 is not signed off.** R20's layout misses setup by
