@@ -627,8 +627,9 @@ under ``views/``, whose README describes each file for the integrator.
      - ``mcfi_slow.spef.gz``, ``mcfi_typical.spef.gz``,
        ``mcfi_fast.spef.gz``
      - slow, typical, fast
-     - The extraction after the ECO route, scaled by 1.12 for slow and
-       0.88 for fast, and unscaled for typical
+     - The extraction after the ECO route; for slow and fast its
+       capacitance is scaled by 1.12 and 0.88 and its resistance is
+       as extracted; typical is unscaled
    * - Constraints
      - ``sdc/mcfi_MODE_CORNER.sdc``
      - each mode at slow, typical and fast

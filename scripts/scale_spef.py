@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-# Scale a SPEF's resistance and capacitance
+# Scale a SPEF's capacitance (each net's total, ground and coupling
+# capacitors), leaving its resistance as extracted: sign-off's slow and
+# fast corners scale the extracted capacitance alone
 
 import sys
 
@@ -13,7 +15,7 @@ def scale(source, target, factor):
                 section = fields[0]
                 if section == "*D_NET" and len(fields) == 3:
                     line = "%s %s %.6g\n" % (fields[0], fields[1], float(fields[2]) * factor)
-            elif section in ("*CAP", "*RES") and len(fields) >= 3:
+            elif section == "*CAP" and len(fields) >= 3:
                 fields[-1] = "%.6g" % (float(fields[-1]) * factor)
                 line = " ".join(fields) + "\n"
             out.write(line)
