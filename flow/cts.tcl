@@ -506,17 +506,15 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[lindex $latest 0] - [lindex $earliest 0] < 0.40} break
 }
 
-# Split slow leaves. The builder can join registers far apart on one
-# leaf net where the tree is sparse: in run R23 it joined three pix
-# registers of the pixel FIFO at x = 2,081 um to two video output
-# registers beside its buf_16 at x = 2,585 um (a 552 um span). On
-# placement estimates those three clock pins had 0.124 ns of slew at the
-# slow corner, against at most 0.073 ns on any other register clock net,
-# and sign-off's clock check read 165.5 ps at the typical corner against
-# its 150 ps limit. A leaf whose register or macro clock pins come over
-# leaf_slew_limit ns is cut into groups that span at most gate_span um,
-# and each group with a pin over the limit gets a leaf buffer at its
-# centre.
+# Split slow leaves. Where the tree is sparse the builder can join
+# registers far apart on one leaf net, and the far clock pins then read
+# more slew than sign-off's clock check allows (150 ps at the typical
+# corner). A leaf whose register or macro clock pins come over
+# leaf_slew_limit ns at the slow corner on placement estimates is cut
+# into groups that span at most gate_span um, and each group with a pin
+# over the limit gets a leaf buffer at its centre. The limit lies above
+# the slew of the builder's ordinary leaves, so only such far groups are
+# split.
 set leaf_slew_limit 0.10
 proc split_slow_leaves {limit} {
   global gate_span tail_leaf_buffer
