@@ -1018,3 +1018,17 @@ floorplan removes.
        rounds
      - 3,577,105 after the route stage (69%)
      - ``r24_release.rst``
+   * - R25
+     - 2518e50 to the global route, route stage of cf77377
+     - make signoff THREADS=14 from a clean clone; extraction with the
+       capacitance alone scaled for slow and fast; one slow leaf split;
+       stopped by the session's end during the antenna rounds
+     - +0.010 after the tree, +0.440 after the global route stage,
+       +0.092 extracted
+     - 0
+     - -0.028 fast after the global route stage; +0.029 fast extracted
+     - 0
+     - 0 after detailed routing and the ECO route; 1 slew miss extracted
+       before round 1, none before round 2
+     - 3,576,735 at the global route (69%)
+     - ``r25_release.rst``

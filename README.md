@@ -60,10 +60,16 @@ stage's antenna rounds, on a clock-pin slew of 165.52 ps at the typical
 corner against 150 ps on three pixel FIFO registers of one leaf that
 the tree builder ran 552 um from its driver, and on `record`, whose
 figures are R20's. The route stage now follows the antenna repair with
-sizing rounds, and the tree stage gives such leaves a buffer beside
-their far registers (`runs/r24_release.rst`). Run R24 lays out the
-present sources with both mends; it had not reached sign-off when this
-was written (its route stage ended with no routing or antenna violation and, on the flow's own extraction after five antenna rounds, +0.115 ns setup, +0.031 ns fast hold and no slew or capacitance miss; its final stage, views and sign-off were not run). The three items stand in `signoff/pending`
+sizing rounds while a slew or capacitance miss remains, the tree stage
+gives a leaf with far, slow clock pins a buffer beside them, and the
+route stage's extraction scales only the capacitance for the slow and
+fast corners, as sign-off does, so that its slews and fast hold agree
+with sign-off's (`runs/r25_release.rst`). No layout with these mends
+has been signed off: run R25 (`make signoff THREADS=14` of these
+sources) ended its detailed route and engineering change with no routing
+violation, +0.092 ns setup, +0.029 ns fast hold and no slew or
+capacitance miss on its own extraction, and was stopped during its
+antenna rounds, before its final stage, views and sign-off. The three items stand in `signoff/pending`
 with their figures until a layout with the mends is signed off.
 
 **Version 1.2 is not signed off.** R20's layout misses setup by
@@ -185,17 +191,18 @@ Open: version 1.2's sign-off. R20 laid out the sources before a475acd
 from a clean checkout, and its views, integration tables and switch
 report are committed; its `--record` run failed on `slack` (below), so
 no `--release` run was made. The present sources have no signed-off
-layout (R24 above); the next step is sign-off of R24's layout, or
-`make signoff THREADS=14` from a clean checkout of the head, then its
-views, `--record` and `--release`.
+layout (R24 and R25 above, neither complete); the next step is `make
+signoff THREADS=14` from a clean checkout of the head (about four hours
+on 15 cores), then its views, `--record` and `--release`.
 
 Open, each in `signoff/pending` with its figure, cause and attempts; while
 any of the first five is open the block is not signed off:
 
 - `mcfi:electrical:slew/*`: sign-off of a7b9ae4 read 0.62 ns at
   `u_wcache.u_next_0.u_mem/A_DIN[8]` against 0.5952 ns, after the
-  antenna rounds; mended by the route stage's sizing rounds, not yet
-  signed off.
+  antenna rounds; mended by the route stage's sizing rounds, whose
+  extraction now reads slews as sign-off does (on R20's database the old
+  scaling read them higher); not yet signed off.
 - `mcfi:clocks:slew/*`: sign-off of a7b9ae4 read 165.52 ps at the
   typical corner against 150 ps on three registers of
   `clknet_4_9__leaf_pix_clk_regs`; mended by the tree stage's split of
@@ -205,11 +212,12 @@ any of the first five is open the block is not signed off:
 
 - `slack`: on R20, setup -0.027 ns in func_120 at the slow corner on one
   endpoint of 33,730, the scan input path from `scan_in[4]` into
-  `u_strip.u_bank_2_lo.pin_data[63]`, 0.040 ns below the flow's own
-  extraction. The route stage's engineering change now counts setup
-  below 0.05 ns as a miss and sizes to that margin. Sign-off of a7b9ae4
-  met setup (+0.49253 ns); R24 reads +0.110 ns on that path on its own
-  extraction.
+  `u_strip.u_bank_2_lo.pin_data[63]`; the route stage's extraction,
+  with the capacitance alone scaled as sign-off scales it, reads
+  -0.012 ns there on R20's database. The route stage's engineering
+  change counts setup below 0.05 ns as a miss and sizes to that margin.
+  Sign-off of a7b9ae4 met setup (+0.49253 ns); R25 reads +0.092 ns on
+  its own extraction.
 - `clock_switch`: on R20's routed netlist, as on R16's, every high pulse is 10 ps under
   the half period at the slow corner (R11: 20 ps), and at the slow corner
   both muxes restarted on the 100 Hz sources after overlaps of all three
