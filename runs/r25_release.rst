@@ -72,7 +72,8 @@ Stages
   round 2 the extraction read the same slack (+0.092 ns setup,
   +0.123 ns slow and +0.029 ns fast hold) and no slew or capacitance
   miss, so the stage went to the antenna repair at about 17:50. Antenna
-  round 1 found 22 violations and routed in detail.
+  rounds 1, 2 and 3 found 22, 8 and 3 violations, each followed by a
+  detailed route; round 3's route was running at 18:40.
 
 State at the end of the session: R25's antenna rounds had begun; the
 extraction after them, any sizing round, the final stage, GDS, views,
